@@ -1,0 +1,474 @@
+Interface
+=========
+
+This note gives everything that can be seen at the ports of ``funen_corr`` and of its
+channel partition ``corr_channel``: pins, timing references, the register map, the
+waveform stream, and what happens when two requests meet on one address or resource.
+The behaviour behind the registers is in the specification (sections are cited by
+title).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``dir_fclk``
+     - in
+     - 1
+     - own
+     - zenith forwarded clock, 40.92 MHz
+   * - ``dir_data``
+     - in
+     - 4
+     - ``dir_fclk``
+     - zenith lanes: I on the rising edge, Q on the falling edge
+   * - ``dir_rst_n``
+     - in
+     - 1
+     - async
+     - zenith link reset, active low
+   * - ``ref_fclk``, ``ref_data``, ``ref_rst_n``
+     - in
+     - 1, 4, 1
+     - ``ref_fclk``
+     - nadir link, as for the zenith link
+   * - ``reg_clk``
+     - in
+     - 1
+     - own
+     - register bus clock, 50 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register bus reset, active low
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1, 1
+     - ``reg_clk``
+     - request and direction (1 writes)
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``wf_data``
+     - out
+     - 32
+     - ``core_clk``
+     - waveform stream word
+   * - ``wf_valid``, ``wf_last``
+     - out
+     - 1, 1
+     - ``core_clk``
+     - word valid, last word of a waveform
+   * - ``wf_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - packetizer ready
+   * - ``epoch``
+     - in
+     - 1
+     - ``core_clk``
+     - epoch strobe from the timing unit, at least one cycle high
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - own, async
+     - core clock, 100 MHz; core reset, active low
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     - 1, 1, 1
+     - own
+     - scan clock (25 MHz), shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11, 11
+     - ``scan_clk``
+     - scan chains (8 through the partitions, 3 in the top)
+
+In the func mode ``test_mode`` and ``scan_en`` are 0. In the shift mode both are 1, every
+clock is replaced by ``scan_clk``, and every reset is held inactive.
+
+Pin timing
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Timing
+   * - ``dir_data``, ``ref_data``
+     - own forwarded clock at its pin, both edges
+     - valid 4.0 ns either side of each edge (input delay 4.0 ns min, 8.219 ns max)
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input delay 8.0 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output delay 9.0 ns
+   * - ``wf_data``, ``wf_valid``, ``wf_last``
+     - ``core_clk``
+     - output delay 4.5 ns
+   * - ``wf_ready``, ``epoch``
+     - ``core_clk``
+     - input delay 5.0 ns
+   * - scan ports
+     - ``scan_clk``, shift mode
+     - 12.0 ns each way
+
+Every input is driven by an ``sg13g2_buf_4`` and every output drives 20 fF.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own domain's
+synchroniser. Minimum lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``core_rst_n``
+     - 100 ns, with ``core_clk`` running
+     - every core_clk register, the read side of both FIFOs, all four partitions, and
+       (through the writer hold) both FIFO write sides
+   * - ``dir_rst_n``
+     - 4 cycles of ``dir_fclk`` (97.8 ns), with ``dir_fclk`` running
+     - the zenith capture and FIFO write side, and, synchronised into core_clk, the
+       zenith FIFO read side; the pairer flushes and realigns
+   * - ``ref_rst_n``
+     - 4 cycles of ``ref_fclk`` (97.8 ns), with ``ref_fclk`` running
+     - as for ``dir_rst_n``, for the nadir link
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk`` (80 ns), with ``reg_clk`` running
+     - the register port's reg_clk handshake state and ``reg_ack``
+
+A reset of one domain alone has these effects:
+
+- ``core_rst_n`` alone: all registers return to their reset values, the channels stop,
+  both FIFOs are emptied, and the links must be started again by ``LINK_CTRL.start``.
+  A register request that is waiting is performed after the reset ends (see below).
+  The writers stay held until the read side has left reset.
+- ``dir_rst_n`` or ``ref_rst_n`` alone: both FIFOs are flushed, ``LINK_STATUS.slip`` is
+  set, ``LOST_COUNT`` counts the discarded entries, and the pairer realigns once both
+  links write again. Registers and channels keep their state. The NCOs hold while no
+  sample arrives.
+- ``reg_rst_n`` alone: ``reg_ack`` falls and the port returns to idle. A request already
+  seen by the core is performed as issued, and a request not yet seen is not performed.
+  The held address and data have no reset, so a write in flight either completes as
+  issued or does not happen. After the reset the port accepts a new request once the
+  core has finished any access in flight.
+
+Register port
+-------------
+
+The port is a four-phase handshake in ``reg_clk``. The master raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack``
+rises. It then lowers ``reg_req``, and the port lowers ``reg_ack`` in the next cycle
+(or later). ``reg_rdata`` is valid while ``reg_ack`` is high after a read, and reads 0
+after a write. A new request may be raised once ``reg_ack`` is low.
+
+The request is synchronised into core_clk, performed there, and acknowledged back.
+An access takes about 25 core cycles for the top and 40 for a channel register. While
+``core_rst_n`` is low no request is accepted: ``reg_ack`` stays low and the request is
+performed after the reset ends. If ``core_rst_n`` falls after a write was performed but
+before its acknowledge crossed back, the write is performed a second time after the
+reset, which repeats the same value. ``COMMIT`` and the write-one-to-clear bits are
+idempotent, so the repeat changes nothing further.
+
+Address map
+~~~~~~~~~~~
+
+``reg_addr[11:9]`` selects the target: 0 the top's own registers, 1 to 4 channel 0 to
+3. Other values read 0 and ignore writes. ``reg_addr[8:0]`` is the word address inside
+the target. An address not listed reads 0 and ignores writes.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x464E4301
+     - block identifier
+   * - 0x001
+     - ``LINK_CTRL``
+     - RW
+     - 0
+     - [0] ``start``: both link writers run while 1; [1] ``resync``: write 1 to flush
+       both FIFOs and realign (reads 0)
+   * - 0x002
+     - ``LINK_STATUS``
+     - R/W1C
+     - 0
+     - [0] ``aligned`` (R); [1] ``slip`` (sticky, W1C); [2] ``timeout`` (sticky, W1C);
+       [3] ``overflow`` (sticky, W1C); [4] ``drift`` (sticky, W1C)
+   * - 0x003
+     - ``LOST_COUNT``
+     - R/W
+     - 0
+     - [31:0] FIFO entries discarded since the last write (any write clears it);
+       saturates at 0xFFFFFFFF
+   * - 0x004
+     - ``ALIGN_OFFSET``
+     - R
+     - 0
+     - [15:0] the pairing offset *d* in samples, two's complement (zenith index
+       minus nadir index)
+   * - 0x005
+     - ``ALIGN_SUM``
+     - R
+     - 0
+     - [27:0] the last window sum of the write-count difference, two's complement
+   * - 0x010 + 4k
+     - ``DELAY_NEXT`` k
+     - RW
+     - 0
+     - [31:0] delay for the next epoch, unsigned Q18.14 samples
+   * - 0x011 + 4k
+     - ``RATE_NEXT`` k
+     - RW
+     - 0
+     - [31:0] delay rate for the next epoch, two's complement, in 2^-22 samples per
+       update (128 core cycles)
+   * - 0x012 + 4k
+     - ``COMMIT`` k
+     - RW
+     - 0
+     - [0] write 1 after ``DELAY_NEXT`` and ``RATE_NEXT``; cleared when the epoch takes
+       the pair
+   * - 0x013 + 4k
+     - ``DELAY_NOW`` k
+     - R
+     - 0
+     - [31:0] the delay being sent to channel k, Q18.14 samples
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``: a rising edge starts the channel (see the specification, Channel
+       start); [1] ``dll_enable``
+   * - 0x001
+     - ``STATUS``
+     - R/W1C
+     - 0
+     - [0] ``locked`` (R); [1] ``clamped`` (R, while the delay is clamped);
+       [2] ``sat`` (sticky, W1C); [3] ``slip`` (sticky, W1C); [4] ``drop`` (sticky, W1C)
+   * - 0x002
+     - ``CARR_DIR``
+     - RW
+     - 0
+     - [31:0] direct carrier NCO step per sample
+   * - 0x003
+     - ``CARR_REF``
+     - RW
+     - 0
+     - [31:0] reflected carrier NCO step per sample
+   * - 0x004
+     - ``CODE_STEP``
+     - RW
+     - 0x40000000
+     - [31:0] code NCO step per sample (2^30 is four samples per P chip)
+   * - 0x005
+     - ``COH_LEN``
+     - RW
+     - 0
+     - [9:0] W chips per coherent interval, minus 1
+   * - 0x006
+     - ``INC_LEN``
+     - RW
+     - 0
+     - [9:0] coherent intervals per waveform, minus 1
+   * - 0x007
+     - ``SHIFTS``
+     - RW
+     - 0
+     - [3:0] coherent shift; [11:8] power shift
+   * - 0x008
+     - ``DELAY``
+     - RW
+     - 0
+     - [31:0] modeled delay, unsigned Q18.14 samples; written by the delay model every
+       128 core cycles
+   * - 0x009
+     - ``DLL_CFG``
+     - RW
+     - 0
+     - [7:0] threshold fraction in 1/256 of the peak; [15:8] target lag
+   * - 0x00A
+     - ``DLL_KP``
+     - RW
+     - 0
+     - [15:0] proportional gain, two's complement
+   * - 0x00B
+     - ``DLL_KI``
+     - RW
+     - 0
+     - [15:0] integral gain, two's complement
+   * - 0x00C
+     - ``DLL_CORR``
+     - R
+     - 0
+     - [31:0] loop correction, two's complement Q16.16 samples
+   * - 0x00D
+     - ``DLL_VEL``
+     - R
+     - 0
+     - [31:0] loop integrator, two's complement Q16.16 samples
+   * - 0x00E
+     - ``OFFSET``
+     - R
+     - 0
+     - [17:0] present offset of the reflected generator, samples; [31:14] of the
+       next word are not used
+   * - 0x00F
+     - ``DROP_COUNT``
+     - R/W
+     - 0
+     - [15:0] coherent intervals dropped for want of a free buffer (any write clears it)
+   * - 0x010 to 0x013
+     - ``PINIT_X1A`` .. ``PINIT_X2B``
+     - RW
+     - see below
+     - [11:0] start state of each P-code register (bit *i* - 1 is stage *i*)
+   * - 0x014
+     - ``PRN``
+     - RW
+     - 1
+     - [5:0] X2 delay in chips, 1 to 37
+   * - 0x015
+     - ``WF_COUNT``
+     - R
+     - 0
+     - [15:0] waveforms completed since the channel started
+   * - 0x016
+     - ``EDGE``
+     - R
+     - 0
+     - [7:0] leading-edge lag of the last waveform that the loop read
+
+The start states reset to the values of the GPS interface specification: X1A
+0x248, X1B 0x2AA, X2A 0x925, X2B 0x2AA (stage 1 in bit 0).
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+Inside the block the top drives one configuration bus to all four partitions. It carries
+the processor's channel accesses and the delay model's writes of ``DELAY``. The delay
+model has a fixed slot every 32 core cycles. A processor access that meets the slot
+waits one cycle. The two never write the same register, except that a processor write
+to a channel's ``DELAY`` lasts only until the delay model's next write (at most 128
+cycles), which is the intended override for test.
+
+Waveform stream
+---------------
+
+A waveform leaves on ``wf_data`` as 65 words, a header followed by the power of lags 0
+to 63, with ``wf_last`` high on the final word. A word transfers in each cycle in which
+``wf_valid`` and ``wf_ready`` are both high. ``wf_valid`` does not fall and the word does
+not change until it has transferred. Waveforms of the four channels are taken whole, in
+turn (round robin), so words of two waveforms never interleave.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:30]
+     - channel
+   * - [29:22]
+     - sequence number, the low 8 bits of ``WF_COUNT`` after this waveform
+   * - [21:18]
+     - power shift used
+   * - [17]
+     - saturation: some lag's sum was clipped at 2^32 - 1
+   * - [16]
+     - slip: the links realigned while this waveform was summed
+   * - [15:8]
+     - realignments while this waveform was summed (saturates at 255)
+   * - [7:0]
+     - epoch strobes seen by the channel since it started, low 8 bits, when the
+       waveform completed
+
+Each power word is unsigned, the sum over the waveform's coherent intervals of
+(I\ :sup:`2` + Q\ :sup:`2`) >> power shift, saturated at 2^32 - 1 (see the
+specification, Incoherent sums).
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - processor access and a delay-model write on the configuration bus in one cycle
+     - the delay-model write goes first, the processor access one cycle later
+   * - processor write and delay-model write to a channel's ``DELAY``
+     - the later write holds; the delay model writes again within 128 cycles
+   * - processor write of ``DELAY_NEXT``/``RATE_NEXT``/``COMMIT`` k and the epoch
+     - the epoch takes the pair only if ``COMMIT`` was set before the epoch's cycle; a
+       ``COMMIT`` written in the epoch's cycle waits for the next epoch
+   * - write 1 to a sticky status bit in the cycle in which the event sets it again
+     - the bit stays set
+   * - direct-path write and reflected-path read of one delay-line bank in one cycle
+     - the read goes first, the write one cycle later; the estimate is written before
+       any read of it because the delay is at least 8 samples
+   * - waveform port A (sums) and port B (loop, stream) on one buffer
+     - cannot happen: port A works on the buffer being summed, port B only on complete
+       buffers
+   * - coherent-memory read and write of one lag
+     - the memory alternates read and write cycles, so the read of lag *j* + 1 and the
+       write of lag *j* never share a cycle
+   * - register read while ``core_rst_n`` is low
+     - not accepted until the reset ends, then performed; it reads the reset values
+   * - register request while ``reg_rst_n`` is low
+     - ignored; the master raises it again after the reset
+   * - ``LINK_CTRL.resync`` while a link is in reset
+     - both FIFOs are flushed, and alignment starts once both links write

@@ -1,0 +1,559 @@
+Funen-CORR specification
+========================
+
+Funen-CORR is the correlator block of a spaceborne GNSS-R altimeter. A zenith
+(direct) and a nadir (reflected) front-end each send 4-bit I and Q samples at
+40.92 Msps over a forwarded-clock link. Four identical channels each track one
+specular point. A channel correlates the reflected signal against a delayed,
+semi-codeless replica of the direct P(Y) code, whose unknown W bits it estimates
+from the direct signal, and sums delay waveforms of 64 lags at quarter-chip spacing.
+The waveforms leave on a 32-bit valid/ready stream.
+
+The block is built in IHP SG13G2 and runs at 100 MHz at the slow corner (1.08 V,
+125 C) with 5% OCV. It has two levels: the top ``funen_corr`` and the channel
+partition ``corr_channel``, placed four times (``u_chan0`` to ``u_chan3``).
+
+Ports, registers and the stream format are in the interface note. This document
+gives the behaviour behind them, exactly enough to build the reference model from.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   dir link --> link_rx --> FIFO --+                          +--> u_chan0 --+
+                                   +--> sample_pairer --------+--> u_chan1 --+--> stream_mux --> wf_*
+   ref link --> link_rx --> FIFO --+    (one valid, slip)     +--> u_chan2 --+
+                                                              +--> u_chan3 --+
+   reg bus --> reg_port --> reg_bank --> configuration bus --> all four, read-back chain
+                          delay_model -^
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - ``core_clk``
+     - chip clock pin, middle of the south edge
+     - 10.000 ns
+     - 0.300 / 0.050 ns
+     - top core logic, all four partitions, 16 SRAMs
+   * - ``dir_fclk``
+     - zenith link, west
+     - 24.438 ns, both edges used
+     - 0.734 / 0.050 ns
+     - zenith capture flops, FIFO write side
+   * - ``ref_fclk``
+     - nadir link, west
+     - 24.438 ns, both edges used
+     - 0.734 / 0.050 ns
+     - nadir capture flops, FIFO write side
+   * - ``reg_clk``
+     - processor bus, north
+     - 20.000 ns
+     - 0.600 / 0.050 ns
+     - register port
+   * - ``scan_clk``
+     - test pin, south
+     - 40.000 ns
+     - 1.200 / 0.050 ns
+     - every flop, shift mode only
+
+The links, ``reg_clk`` and ``core_clk`` are asynchronous to each other. Both
+front-ends are locked to the instrument's reference, so the two link clocks have
+the same frequency and a fixed, unknown phase. In the shift mode a clock mux at
+each clock's entry point (``clock_mux``) replaces ``core_clk``, ``dir_fclk``,
+``ref_fclk`` and ``reg_clk`` by ``scan_clk``. The partition has one clock pin,
+``core_clk``, on which its shift-mode constraints create ``scan_clk``.
+
+Clock targets at the slow corner, measured on the flat design by our own scripts:
+
+- ``core_clk`` insertion at most 5.1 ns from the pin to every flop and SRAM clock pin,
+  and skew over all those sinks in all five placements at most 0.8 ns. We budget
+  1.6 ns for the top trunk to the partition pins and 2.5 ns inside a partition, which
+  leaves 1.0 ns. SRAM clock pins may arrive up to 0.3 ns ahead of their partition's
+  flops, inside the skew budget.
+- ``dir_fclk`` and ``ref_fclk`` insertion at most 2.7 ns and skew at most 0.5 ns.
+  For every lane and edge the data delay from the pin to its capture flop lies within
+  1.5 ns of the clock's insertion delay, the spread over the eight lane-edges of one
+  link is at most 0.5 ns, and capture slack is non-negative at both corners.
+
+The DDR window follows from the pins: data is valid 4.0 ns either side of each edge,
+so at the pins the setup margin is 4.0 ns and the hold margin 4.0 ns. With the clock
+and data delays matched within 1.5 ns and 0.734 ns of setup uncertainty, 1.77 ns of
+setup and 2.45 ns of hold remain for flop setup, hold and on-chip variation.
+
+Sample links
+------------
+
+Each link has a forwarded clock and four lanes. On each rising edge the lanes carry
+the sample's I, and on the following falling edge its Q, both as 4-bit two's
+complement (-8 to 7). ``link_rx`` captures I on the rising edge and Q on the falling
+edge, through a clock inverter wrapper (``clock_inv``). On the next rising edge it
+writes the pair {I, Q} into its FIFO, while ``LINK_CTRL.start``, synchronised into
+the link domain by two flops, is 1.
+
+Number the link's rising edges 0, 1, 2 and so on from the first edge at which the
+first synchroniser flop sees ``start`` at 1, and call sample *k* the I of edge *k* with
+the Q of the falling edge after it. The second flop is 1 after edge 1, so edge 2 writes
+sample 1, and edge *k* + 1 writes sample *k* from then on. A bench that sets ``start``
+while the link clock is stopped, and then starts the clock, therefore knows that the
+first entry holds the sample sent with the clock's second rising edge.
+
+The FIFO has 16 entries of 8 bits, a write pointer and a read pointer of 5 bits in
+Gray code, and two-flop synchronisers for each pointer. The writer does not look at
+the read pointer: it writes one entry per link clock cycle, so its write count
+measures time. The read side declares an overflow when the occupancy it sees
+reaches 12 entries.
+
+Each FIFO is reset as one unit. The link reset clears the write side at once and,
+synchronised into core_clk, clears the read side. The core reset clears the read
+side. The read side's reset state (``core_rst_n`` or the synchronised link reset) is
+synchronised back into the link domain, where it holds the writer, so a writer is
+released only after its read side has left reset. The pointers therefore always start
+together from zero.
+
+Pairing and alignment
+---------------------
+
+The pairer (``sample_pairer``) works in core_clk. For each link it keeps a 16-bit
+write count, the number of entries written since the last flush, built by adding
+the change of the synchronised write pointer (modulo 32) every cycle, and a read
+count. It has three states.
+
+- **Flush.** Entered after reset, on ``LINK_CTRL.resync``, on a link reset, on a
+  timeout, on an overflow or on drift. The read pointers are set to the synchronised
+  write pointers, the entries so discarded are added to ``LOST_COUNT``, and both
+  counts are cleared. If the pairer was aligned, ``slip`` is set and a slip is
+  flagged to the channels with the next valid. Next: Align.
+- **Align.** Every entry that arrives is read and discarded (and counted in
+  ``LOST_COUNT`` and in the read counts). Once both write counts are non-zero, the
+  pairer adds the difference *D* = (zenith write count - nadir write count) over a
+  window of 2048 core cycles into the window sum *S*. It then sets the pairing offset
+  *d* = floor((*S* + 1024) / 2048), which is *S* / 2048 rounded to the nearest integer
+  (halves up), limited to -512 to 512. It goes on discarding up to nadir entry 1023 and
+  zenith entry 1023 + *d*, counted from 0 at the first entry written after the flush.
+  Next: Pair, with ``aligned`` set. The first pair is therefore nadir entry 1024 with
+  zenith entry 1024 + *d*, whatever the cycle timing. 1024 entries take 25 us, which
+  is longer than the window (about 840 samples) for any start offset up to 180
+  samples. If an entry beyond those was already discarded when the window ends (a
+  later start offset), the pairer flushes again and counts a timeout.
+- **Pair.** When both FIFOs hold an entry and no pair was sent in the cycle before, it
+  reads one entry of each and sends the pair to the four partitions with
+  ``smp_valid``. It goes on summing *D* in windows of 2048 cycles. At the end of each
+  window, if \|*S* - 2048 *d*\| > 1024 + 64, it sets ``drift`` and flushes.
+
+Averaging the difference over 2048 cycles measures the links' offset to a fraction of
+a sample, because the 100 MHz samples of the two 40.92 MHz counts fall at phases that
+sweep the sample period evenly. A decision made from whole core cycles alone can be
+one sample off. The 64 counts of guard (1/32 sample) keep measurement noise from
+flushing a link whose offset lies near a half sample, so pairs stay within 17/32 of a
+sample of each other after drift. A link that has written nothing for 64 core cycles
+while ``start`` is 1 has timed out (sticky ``timeout``), and the pairer flushes and
+waits in Align until both links write again.
+
+Zenith entry *i* + *d* is paired with nadir entry *i*, counted from the flush. That
+pairs samples that arrived within half a sample of each other, whichever link
+started first and whatever the link was doing before.
+
+Sample broadcast
+----------------
+
+The top sends one pair at most every two core cycles on ``smp_valid`` with
+``smp_dir_i``, ``smp_dir_q``, ``smp_ref_i`` and ``smp_ref_q``, and ``smp_slip`` high
+with the first pair after any flush that followed an aligned state. Every partition
+takes the pair on each valid.
+
+Channel
+-------
+
+A channel runs while ``CTRL.enable`` is 1 and processes each valid pair in order.
+All arithmetic below is exact; the reference model and the RTL agree bit for bit.
+
+Channel start
+~~~~~~~~~~~~~
+
+On the rising edge of ``enable``, before the next pair: both code generators load the
+``PINIT`` states, their chip-in-W counts and W counts become 0 and their boundary
+flags 1, all NCO accumulators become 0, the W-chip integrator, the lag accumulators,
+the shift line, the dump, the coherent and incoherent counts and the four buffers are
+cleared, ``OFFSET`` becomes 0, and ``locked`` becomes 0. While ``enable`` is 0 the
+channel ignores pairs, and its stream ends after any waveform in flight.
+
+Carrier wipe-off
+~~~~~~~~~~~~~~~~
+
+Each path has a 32-bit carrier NCO. For each pair the phase index is *p* = bits
+[31:29] of the accumulator, and the accumulator then adds the step (``CARR_DIR`` or
+``CARR_REF``, modulo 2^32). With
+
+.. list-table::
+   :header-rows: 1
+
+   * - *p*
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 3
+     - 1
+     - -1
+     - -3
+     - -3
+     - -1
+     - 1
+     - 3
+   * - sin
+     - 1
+     - 3
+     - 3
+     - 1
+     - -1
+     - -3
+     - -3
+     - -1
+
+the wiped sample is *I'* = *I* cos + *Q* sin and *Q'* = *Q* cos - *I* sin, each
+within -32 to 32.
+
+P-code generator
+~~~~~~~~~~~~~~~~
+
+Each path has a P-code generator built as in the GPS interface specification: four
+12-stage shift registers X1A, X1B, X2A and X2B with the feedback polynomials
+
+- X1A: 1 + X^6 + X^8 + X^11 + X^12
+- X1B: 1 + X + X^2 + X^5 + X^8 + X^9 + X^10 + X^11 + X^12
+- X2A: 1 + X + X^3 + X^4 + X^5 + X^7 + X^8 + X^9 + X^10 + X^11 + X^12
+- X2B: 1 + X^2 + X^3 + X^4 + X^8 + X^9 + X^12
+
+Stage *i* is bit *i* - 1. A register's output is stage 12. On a step, the feedback
+(XOR of the stages named by the polynomial's terms X^k, k >= 1) enters stage 1, and
+every stage moves up by one. X1A and X2A return to their start states after 4092 steps,
+X1B and X2B after 4093 steps, counted by 12-bit counters from the start state. X2 is
+X2A xor X2B; a 37-bit history holds its last 37 values (newest in bit 0, shifted on
+every step). The chip is X1A xor X1B xor history[``PRN`` - 1], evaluated on the state
+before the step. The 1.5 s X1 epoch and the week reset are not built: the processor
+restarts a channel with new start states when it needs them.
+
+The generator counts chips within the W chip (0 to 19) and W chips (modulo 2^16).
+When the chip count wraps from 19 to 0, the W count increments and the boundary flag
+is set.
+
+Code NCOs
+~~~~~~~~~
+
+Each path has a 32-bit code NCO that adds ``CODE_STEP`` for each pair it advances. A
+carry out of bit 31 steps the generator once. ``CODE_STEP`` must be below 2^31.
+
+**Direct path**, for each pair: the code sample is (chip, flag), where flag is the
+boundary flag, which is then cleared. Then the NCO advances once.
+
+**Reflected path.** The reflected generator and NCO start equal to the direct ones
+and are held back by a whole number of samples, the offset *o* (``OFFSET``). For
+each pair the channel compares *o* with the target *t* (below):
+
+- *o* < *t*: hold. The code sample is (chip, 0). The flag is kept, and the NCO does
+  not advance. *o* becomes *o* + 1.
+- *o* > *t*: double. The code sample is (chip, flag), the flag is cleared, and the NCO
+  advances twice, so the generator can step twice. *o* becomes *o* - 1.
+- otherwise the path advances as the direct path does.
+
+``locked`` is set in the first pair in which *o* = *t* after the start, and stays set
+until the channel stops. Starting with *o* = 0 and holding is how the reflected
+generator takes the direct generator's state and waits for the initial delay.
+
+Delay target
+~~~~~~~~~~~~
+
+The target is *t* = floor((4 ``DELAY`` + ``DLL_CORR`` + 2^15) / 2^16), the modeled
+delay (Q18.14) plus the loop correction (Q16.16), rounded to whole samples, clamped
+to [8, 163760]. 163760 samples are 2047 W chips, and 8 samples (about 20 core cycles)
+cover the estimate's write and read latency. ``clamped`` is high while the clamp
+acts. The target uses the values present when the pair is processed.
+
+W-chip integrator and delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each direct pair with code sample (c, f): if f is 1, the sum so far is the
+estimate of the W chip that just ended, number *n* - 1 (*n* the direct W count after
+the step that set the flag, modulo 2048), and the sum restarts from the present
+pair's term; otherwise the term is added. The term is *I'* if c is 0 and -*I'* if c
+is 1. The estimate is the sum, saturated to 16 bits.
+
+The delay line holds 2048 estimates in two single-port 1024x16 memories: W chip *m*
+lies in bank *m* mod 2, address (*m* div 2) mod 1024. It spans 4.0 ms.
+
+Lag bank
+~~~~~~~~
+
+The reflected code samples enter a 64-stage shift line: tap 0 is the present pair's
+code sample, and tap *j* is tap *j* - 1 of the pair before. Lag *j* (0 to 63) holds
+14-bit two's complement sums of I and Q. For each pair, with tap *j* = (c, f): if f
+is 1, the lag's sums go to the dump, tagged with the lag number, and restart from the
+present term; otherwise the term is added. The terms are ±*I'* and ±*Q'* of the
+reflected pair, negative when c is 1. Sums wrap at 14 bits; a W chip of up to 255
+samples cannot wrap them.
+
+The bank is built as eight groups of eight lags, each with its own clock gate and its
+own registered copy of the wiped sample and of its eight taps, so that no sample bit
+drives more than 16 accumulators.
+
+Lag count
+~~~~~~~~~
+
+``LAGS`` is 64. The memories below hold at most 64 lags (the 64x64 coherent memory
+has 64 words, and four waveforms of ``LAGS`` words must fit in 256), so the RTL
+refuses at elaboration any ``LAGS`` outside 48 to 64. A W chip is 80 samples
+(20 chips of 4 samples), and code Doppler moves it by at most one, so at most one lag
+crosses a boundary per pair and the dump must retire one lag per pair, or one per
+2.44 core cycles on average and one per two cycles at the broadcast's highest rate.
+
+Dump
+~~~~
+
+A *sweep* is the 64 dumps of one W chip, starting with lag 0. When lag 0 dumps, the
+reflected W count *n* (after the step that set the flag) gives the W chip that just
+ended, *m* = *n* - 1 (modulo 2048), and the dump reads the estimate *e* of W chip
+*m* from the delay line. Sweeps are written only from the second lag-0 dump after
+``locked`` was set; the dumps before are discarded.
+
+For each lag sum (*a*, *b*) of a written sweep, the products *a e* and *b e* (30-bit)
+are shifted right arithmetically by the coherent shift and added into the lag's
+coherent sums (*C_I*, *C_Q*), two 32-bit two's complement words in the single-port
+64x64 memory. The first W chip of each coherent interval writes instead of adding.
+Sums saturate at -2^31 and 2^31 - 1.
+
+The dump queue holds four lag sums. The memory alternates read and write cycles: the
+read data is registered, added in the next cycle and written in the cycle after. It
+retires one lag every two cycles. Lag 0 waits in the queue until its estimate has
+been read (at most five cycles), while up to two more lags arrive behind it.
+
+A coherent interval is ``COH_LEN`` + 1 W chips, counted in written sweeps.
+
+Incoherent sums
+~~~~~~~~~~~~~~~
+
+In the last sweep of a coherent interval, for each lag the dump takes the upper 16
+bits of the new sums, *i* = *C_I*\ [31:16] and *q* = *C_Q*\ [31:16] (two's
+complement), forms *P* = (*i*\ :sup:`2` + *q*\ :sup:`2`) >> power shift (unsigned,
+at most 2^31), and adds *P* into the lag's word of the waveform being summed, in the
+two-port 256x32 memory, by read-modify-write on port A. The first coherent interval
+of a waveform writes *P*. Sums saturate at 2^32 - 1, which sets the waveform's
+saturation flag and ``STATUS.sat``.
+
+The memory holds four waveform buffers of 64 words (buffer *b* at addresses 64 *b* to
+64 *b* + 63). A waveform is complete after ``INC_LEN`` + 1 coherent intervals. It is
+then handed to the loop and the stream, and summing moves to the next buffer (modulo
+4). A buffer is full from its completion until its last beat has been streamed. If
+the buffer being summed is full when the last sweep of a coherent interval starts,
+that interval's power is dropped: ``DROP_COUNT`` counts it, ``STATUS.drop`` is set,
+and the waveform's interval count does not advance. The coherent sums go on
+regardless.
+
+A waveform's slip flag is set if ``smp_slip`` arrived since the previous waveform
+completed (or the channel started), and its realignment count counts those slips
+(saturating at 255).
+
+Delay-lock loop
+~~~~~~~~~~~~~~~
+
+When a waveform completes and ``dll_enable`` is 1, the loop reads it through port B
+before it is streamed: first the peak *W*\ :sub:`max` over the 64 lags, then the
+first lag *k* with 256 *W*\ :sub:`k` > *W*\ :sub:`max` × ``DLL_CFG.frac``. If no lag
+qualifies, nothing changes. Otherwise the error is *err* = *k* - ``DLL_CFG.target``
+(two's complement), and
+
+- ``DLL_VEL`` = sat32(``DLL_VEL`` + *err* × ``DLL_KI``)
+- ``DLL_CORR`` = sat32(``DLL_CORR`` + *err* × ``DLL_KP`` + ``DLL_VEL``), using the new
+  ``DLL_VEL``.
+
+A leading edge later than the target raises the correction, which delays the
+reflected replica further. The correction moves the target, and with it the
+reflected code NCO and the delay-line read.
+
+Stream
+~~~~~~
+
+Complete waveforms are streamed in order of completion: the header word, then the
+words of lags 0 to 63, each as two 16-bit beats on ``wf_data``, upper half first, with
+``wf_last`` on the last beat. The buffer is free again after its last beat. The
+channel field of the header is sent as 0 and filled in by the top.
+
+The partition's ``wf_ready`` is registered on both sides, so the partition may send a
+beat in any cycle in which the ``wf_ready`` it has registered is 1, and the top
+accepts up to four beats after it lowers ``wf_ready``. ``stream_mux`` holds an
+eight-beat FIFO for each partition, and raises ``wf_ready`` while at least five places
+are free. It takes waveforms whole, round robin, and joins beat pairs into words.
+
+Configuration bus and read-back
+-------------------------------
+
+The top drives ``cfg_sel`` (one per partition), ``cfg_write``, ``cfg_read``,
+``cfg_addr`` and ``cfg_wdata`` from registers. A partition registers them, and on a
+read with its ``cfg_sel`` loads its held read data; on a read without it, it clears
+the held data. ``cfg_rdata_out`` is the register of (registered ``cfg_rdata_in`` OR
+held read data). The chain runs u_chan0, u_chan1, u_chan2, u_chan3 to the top, whose
+input ``cfg_rdata_in`` of u_chan0 is 0. The top samples the end of the chain 12
+cycles after the read strobe, which covers the ten register stages of the chain.
+
+Delay model
+-----------
+
+For each channel the delay model holds ``DELAY_NEXT``, ``RATE_NEXT`` and ``COMMIT``
+(written by the processor) and a running delay *D* (unsigned Q18.22, 40 bits) and
+rate *R*. Every 128 core cycles it adds *R* (sign-extended) to *D*, saturating at 0
+and 2^40 - 1. At each epoch strobe (the first cycle of ``epoch`` high, after its
+input register), a channel whose ``COMMIT`` is set takes *D* = ``DELAY_NEXT`` × 2^8
+and *R* = ``RATE_NEXT``, and ``COMMIT`` is cleared. Otherwise the channel continues
+from its present *D*. Channel *k* is written *D*\ [39:8] on the configuration bus at
+cycle 32 *k* + 1 of each 128-cycle period, which is at least once per W chip (195
+cycles).
+
+Resets and test
+---------------
+
+Each domain has one reset synchroniser, which asserts at once and releases after two
+cycles of its clock. In test mode every synchroniser's output is held inactive. The
+top registers the core reset twice more for the partitions (the partition reset
+pipeline), so the partitions leave reset two cycles after the top's core logic.
+Minimum lengths and the effect of each reset alone are in the interface note.
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``), and every clock gate is
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Scan is inserted after
+synthesis. A partition has two chains, and the top has two core_clk chains and one
+through its dir_fclk, ref_fclk and reg_clk segments, with a lockup latch
+(``sg13g2_dllrq_1``) between segments. No chain ends on a synchroniser's first stage.
+The RTL declares the scan ports, with ``scan_out`` tied low until insertion.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Per partition
+     - Slow clock-to-Q
+   * - delay line
+     - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - 2
+     - 7.1 to 7.3 ns
+   * - coherent sums
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - 5.2 ns
+   * - waveforms
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - 5.3 ns
+
+Each macro sits behind its own wrapper. Read data goes straight into a register,
+because the 1024x16 leaves under 2 ns of the cycle. Bit masks are tied high, A_DLY
+and B_DLY to 1, and the BIST inputs inactive.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Notes
+   * - ``core_clk``, ``rst_n``
+     - in
+     - 1, 1
+     - ``rst_n`` is synchronous to core_clk
+   * - ``smp_valid``, ``smp_slip``
+     - in
+     - 1, 1
+     - sample broadcast
+   * - ``smp_dir_i``, ``smp_dir_q``, ``smp_ref_i``, ``smp_ref_q``
+     - in
+     - 4 each
+     - sample broadcast
+   * - ``epoch``
+     - in
+     - 1
+     - registered epoch strobe, one cycle
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_read``
+     - in
+     - 1, 1, 1
+     - configuration bus
+   * - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 9, 32
+     - configuration bus
+   * - ``cfg_rdata_in``, ``cfg_rdata_out``
+     - in, out
+     - 32, 32
+     - read-back chain
+   * - ``wf_data``, ``wf_valid``, ``wf_last``
+     - out
+     - 16, 1, 1
+     - waveform stream
+   * - ``wf_ready``
+     - in
+     - 1
+     - waveform stream
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - two chains
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+
+Every partition port is registered on both sides of the boundary. Top-to-partition
+paths arrive at the partition pin within 6.0 ns of the mean clock arrival, and
+partition outputs are at their pin within 3.0 ns.
+
+Floorplan
+---------
+
+The partition's first outline is 1150 x 880 um, to be re-derived from the first
+synthesis for a utilization of 54% (standard-cell area over the core less macros and
+halos). Its interface pins lie in a macro-free corner: the east edge up to 300 um from
+the south-east corner, and the last 150 um of the south edge. The macros lie along the
+north and south edges with their pins (all on the bottom edge) facing the logic: the
+64x64 at the north-west corner with one 1024x16 beside it, the 256x32 (flipped) at the
+south-west corner with the other 1024x16 (flipped) beside it, ending about 170 um
+short of the pin corner. Halos are 20 um. The lag bank fills the middle, the dump lies
+between the 64x64 and the 256x32 on the west side, and the direct path lies between
+the two delay-line banks on the east side, next to the pins.
+
+The top die is about 2520 x 1940 um (1.30:1). The copies are placed R0 (north-west),
+MY (north-east), MX (south-west) and R180 (south-east), so that all interface pins
+meet at the centre of the array. The array leaves 40 um channels, which hold only
+buffers. The strips around it are 120 um west (links, FIFOs, pairer), 100 um north
+(register port, register bank, delay model), 60 um east (stream mux, epoch) and 40 um
+south (clock entry, resets, scan ports). The core_clk trunk runs up the vertical
+channel from the south pin to the centre.
+
+Partitions route Metal1 to Metal5 and have TopMetal1 straps as their supply pins, with
+Metal5 straps over the SRAMs (whose supply pins run upright on Metal4). The top
+routes up to TopMetal1 and runs TopMetal2 straps that join the partitions' TopMetal1
+pins. The 3% static IR-drop limit is split as 1.5% in each partition and 1.5% in the
+top, on VDD and VSS.
+
+Sizes
+~~~~~
+
+The estimate is 18,000 cells per partition and 10,000 in the top's own logic, 82,000
+placed cells in all. The first synthesis recounts them; the outline and chain lengths
+follow from that count (see runs/).
