@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who
+had only the requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. A second reading of the plan later added the
+cases R-1 to R-5. Each row gives the failing case, its severity, the fix (or why there
+is none) and the test or run that covers it. A run named here is a run of the
+top-level testbench (``+test=NAME``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At 96 lags, or with a W chip under 16 P chips, two lags dump on one sample for
+       16 samples of each W chip, and about 13 lag sums a W chip are lost on the
+       single-port coherent memory.
+     - serious
+     - One dump lane retiring a lag every two cycles, a four-entry queue, the W chip
+       fixed at 20 P chips, and ``LAGS`` limited to 48..64 (see R-3) by an
+       elaboration check.
+     - ``max_rate`` (pairs every two cycles, every lag checked); the elaboration
+       check in ``corr_channel``
+   * - DR-2
+     - The zenith link starts 41 samples before the nadir link, or the nadir link
+       drops out for 41 samples, and every later pair is 16 samples apart with
+       nothing reported.
+     - serious
+     - Both links start on one register command, the offset is measured from the
+       write counts, the earlier link's leading samples are dropped, and a reset,
+       timeout or overflow flushes both FIFOs and realigns with a sticky slip flag,
+       a lost-entry count and a slip flag in each waveform header.
+     - ``late_link``, ``outage``
+   * - DR-3
+     - ``ref_rst_n`` alone with write pointer 10 and read pointer 9 drops the
+       writer to 0 while the reader keeps 9, and the reader sees 23 entries in a
+       16-entry FIFO.
+     - serious
+     - Each FIFO is reset as one unit: the link reset is synchronised into core_clk
+       to clear the read side, the read side's reset is synchronised back to hold
+       the writer, and the writer is released only after the reader. Minimum reset
+       lengths cover both synchronisers.
+     - ``ref_reset`` (4 and 40 samples, core reset alone), ``resets`` (each cycle
+       of the pointer crossing)
+   * - DR-4
+     - Two full-scale coherent intervals wrap a 32-bit incoherent sum to 0, and the
+       loop takes its threshold from a shoulder lag.
+     - serious
+     - A power shift of 0 to 15 before the add, saturation at 2^32 - 1 and a
+       saturation flag in the header.
+     - ``saturate``
+   * - DR-5
+     - The partition's pin corner sat on a delay-line macro, which blocks Metal1 to
+       Metal4 in front of every pin, and put a macro at the centre of the array.
+     - serious
+     - Pins in a macro-free corner (east edge up to 300 um, last 150 um of the south
+       edge), the second 1024x16 beside the 256x32, about 170 um short of the
+       corner.
+     - the floorplan check in CI (pin sides, macro-free pin corner); global routing
+       of the partition (not yet run)
+   * - DR-6
+     - The plan's 54% utilization and sign-off's ``utilisation_pct`` measure
+       different things (about 8 points apart).
+     - minor
+     - The specification states its measure, and the floorplan check reports it.
+     - the floorplan check in CI
+   * - DR-7
+     - The named registers alone come to about 2,550 per partition, so the first
+       flop count was low.
+     - minor
+     - Recount at the first synthesis and re-derive chains, outline and tree.
+     - runs/ (first synthesis)
+   * - DR-8
+     - A bus reset during a transfer cleared the held address and data after the
+       core had seen the request, and the core wrote 0 to address 0.
+     - minor
+     - The held address and data have no reset and load only on a captured request.
+     - ``resets`` (``reg_rst_n`` in each cycle of the handshake)
+   * - DR-9
+     - The reset tests lacked resets together, a random start and a reset in each
+       cycle of a transfer between clocks.
+     - minor
+     - Added to the test plan.
+     - ``resets``, ``random_start``
+   * - DR-10
+     - A delay above 2047 W chips or below zero wraps the delay-line address.
+     - minor
+     - The target is clamped to 8 .. 163760 samples, with a status flag.
+     - ``delay_clamp``
+   * - R-1
+     - Writes of the two links seen in whole core cycles: nadir 15 ns after zenith
+       is measured as 10 or 20 ns by the phase of the core clock, so the same
+       hardware can start one sample off.
+     - serious
+     - The pairer averages the write-count difference over 2048 core cycles and
+       rounds it to choose the offset.
+     - ``late_link``, ``workload`` (link phases chosen on both sides of a half
+       sample)
+   * - R-2
+     - Delay and rate are two writes, so an epoch between them mixes old and new; a
+       missed epoch reloaded a stale delay.
+     - serious
+     - A ``COMMIT`` bit per channel, written after both values; the epoch takes the
+       pair only if it is set, and otherwise the model goes on from its present
+       delay.
+     - ``registers`` (commit and missed epoch)
+   * - R-3
+     - At 72 lags the 64x64 coherent memory aliases lags 64 to 71 onto 0 to 7, and
+       four waveforms need 288 words of a 256-word memory.
+     - serious
+     - ``LAGS`` limited to 48..64 with these memories, checked at elaboration.
+     - the elaboration check in ``corr_channel``
+   * - R-4
+     - A five-cycle gap in one link clock neither times out nor overflows, and every
+       later pair is five samples apart with no flag.
+     - serious
+     - The pairer keeps averaging after alignment; a move of more than half a
+       sample (plus 1/32 of guard) sets ``drift``, flushes and realigns.
+     - ``outage`` (short gap), not yet a separate run
+   * - R-5
+     - The slip flag had no path to the partition that builds the header, and a
+       flag read at output time would mark the wrong waveforms.
+     - serious
+     - ``smp_slip`` added to the sample broadcast; each waveform latches the slips
+       seen while it was summed, as a flag and a count in its header. The lost-entry
+       total stays in the top's ``LOST_COUNT``.
+     - ``outage`` (header slip flag)
