@@ -297,7 +297,7 @@ Channel registers
    * - 0x001
      - ``STATUS``
      - R/W1C
-     - 0
+     - 0x2
      - [0] ``locked`` (R); [1] ``clamped`` (R, while the delay is clamped);
        [2] ``sat`` (sticky, W1C); [3] ``slip`` (sticky, W1C); [4] ``drop`` (sticky, W1C)
    * - 0x002

@@ -1,0 +1,366 @@
+from collections import deque
+from dataclasses import dataclass
+
+import numpy as np
+
+from pcode import CodeNco, DEFAULT_PINIT, PCodeGenerator
+
+LAGS = 64
+BUFFERS = 4
+DELAY_LINE_WORDS = 2048
+TARGET_MIN = 8
+TARGET_MAX = 163760
+MASK32 = 0xFFFFFFFF
+
+COS = (3, 1, -1, -3, -3, -1, 1, 3)
+SIN = (1, 3, 3, 1, -1, -3, -3, -1)
+
+# The lag-0 dump of the locking pair is the first after locked was set, so one
+# sweep is discarded before sums are written.
+DISCARDED_SWEEPS = 1
+
+
+def wrap(value, bits):
+    half = 1 << (bits - 1)
+    return ((value + half) & ((1 << bits) - 1)) - half
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+@dataclass
+class ChannelConfig:
+    dll_enable: bool = False
+    carrier_direct: int = 0
+    carrier_reflected: int = 0
+    code_step: int = 0x40000000
+    coherent_length: int = 0
+    incoherent_length: int = 0
+    coherent_shift: int = 0
+    power_shift: int = 0
+    delay: int = 0
+    dll_fraction: int = 0
+    dll_target: int = 0
+    dll_kp: int = 0
+    dll_ki: int = 0
+    pinit: tuple = DEFAULT_PINIT
+    prn: int = 1
+    rate: int = 0
+
+    def sweeps_per_waveform(self):
+        return (self.coherent_length + 1) * (self.incoherent_length + 1)
+
+    def registers(self):
+        return {
+            'CTRL': 1 | (int(self.dll_enable) << 1),
+            'CARR_DIR': self.carrier_direct & MASK32,
+            'CARR_REF': self.carrier_reflected & MASK32,
+            'CODE_STEP': self.code_step & MASK32,
+            'COH_LEN': self.coherent_length & 0x3FF,
+            'INC_LEN': self.incoherent_length & 0x3FF,
+            'SHIFTS': (self.coherent_shift & 0xF) | ((self.power_shift & 0xF) << 8),
+            'DLL_CFG': (self.dll_fraction & 0xFF) | ((self.dll_target & 0xFF) << 8),
+            'DLL_KP': self.dll_kp & 0xFFFF,
+            'DLL_KI': self.dll_ki & 0xFFFF,
+            'PINIT_X1A': self.pinit[0],
+            'PINIT_X1B': self.pinit[1],
+            'PINIT_X2A': self.pinit[2],
+            'PINIT_X2B': self.pinit[3],
+            'PRN': self.prn & 0x3F,
+            'DELAY_NEXT': self.delay & MASK32,
+            'RATE_NEXT': self.rate & MASK32,
+        }
+
+
+@dataclass
+class Waveform:
+    words: list
+    pair: int
+    dll_corr: int
+    dll_vel: int
+    edge: int
+
+
+@dataclass
+class Sweep:
+    estimate: int
+    first: bool
+    last: bool
+    dropped: bool = False
+
+
+@dataclass
+class Boundary:
+    pair: int
+    w_count: int
+    sweep: object = None
+
+
+class Channel:
+
+    def __init__(self, number, config, stream_delay=0):
+        self.number = number
+        self.config = config
+        self.delay = config.delay
+        self.stream_delay = stream_delay
+        self.enabled = False
+        self.estimates = [0] * DELAY_LINE_WORDS
+        self.dll_corr = 0
+        self.dll_vel = 0
+        self.edge = 0
+        self.status_sat = False
+        self.status_slip = False
+        self.status_drop = False
+        self.drop_count = 0
+        self.wf_count = 0
+        self.offset = 0
+        self.locked = False
+        self.pairs = 0
+        self.waveforms = []
+
+    # CONTROL
+
+    def start(self):
+        config = self.config
+        self.enabled = True
+        self.direct = PCodeGenerator(config.pinit, config.prn)
+        self.reflected = PCodeGenerator(config.pinit, config.prn)
+        self.direct_nco = CodeNco(config.code_step)
+        self.reflected_nco = CodeNco(config.code_step)
+        self.carrier_direct = 0
+        self.carrier_reflected = 0
+        self.integrator = 0
+        self.offset = 0
+        self.locked = False
+        self.tap_signs = np.ones(LAGS, dtype=np.int64)
+        self.boundaries = deque()
+        self.sum_i = np.zeros(LAGS, dtype=np.int64)
+        self.sum_q = np.zeros(LAGS, dtype=np.int64)
+        self.lag0_since_lock = 0
+        self.coherent_i = [0] * LAGS
+        self.coherent_q = [0] * LAGS
+        self.coherent_index = 0
+        self.interval_index = 0
+        self.buffer = 0
+        self.buffer_free_pair = [0] * BUFFERS
+        self.buffer_words = [[0] * LAGS for _ in range(BUFFERS)]
+        self.waveform_sat = False
+        self.slips = 0
+        self.epochs = 0
+        self.wf_count = 0
+        self.pairs = 0
+        self.waveforms = []
+
+    def stop(self):
+        self.enabled = False
+
+    def target(self):
+        raw = (4 * self.delay + self.dll_corr + (1 << 15)) >> 16
+        clamped = raw < TARGET_MIN or raw > TARGET_MAX
+        return min(max(raw, TARGET_MIN), TARGET_MAX), clamped
+
+    def status(self):
+        _, clamped = self.target()
+        return (int(self.locked) | (int(clamped) << 1) | (int(self.status_sat) << 2)
+                | (int(self.status_slip) << 3) | (int(self.status_drop) << 4))
+
+    def final_registers(self):
+        return [self.wf_count, self.status(), self.offset & 0x3FFFF, self.dll_corr & MASK32,
+                self.dll_vel & MASK32, self.edge, self.drop_count, 0]
+
+    # PAIR
+
+    def process(self, dir_i, dir_q, ref_i, ref_q, slip=False, epoch=False):
+        if not self.enabled:
+            return
+        config = self.config
+        pair = self.pairs
+        self.pairs += 1
+
+        if epoch:
+            self.epochs += 1
+        if slip:
+            self.slips += 1
+            self.status_slip = True
+
+        # CARRIER WIPE-OFF
+        phase = self.carrier_direct >> 29
+        self.carrier_direct = (self.carrier_direct + config.carrier_direct) & MASK32
+        direct_wiped = dir_i * COS[phase] + dir_q * SIN[phase]
+
+        phase = self.carrier_reflected >> 29
+        self.carrier_reflected = (self.carrier_reflected + config.carrier_reflected) & MASK32
+        reflected_i = ref_i * COS[phase] + ref_q * SIN[phase]
+        reflected_q = ref_q * COS[phase] - ref_i * SIN[phase]
+
+        # DIRECT PATH
+        generator = self.direct
+        chip = generator.chip()
+        flag = generator.flag
+        generator.flag = 0
+        term = -direct_wiped if chip else direct_wiped
+        if flag:
+            ended = (generator.w_count - 1) % DELAY_LINE_WORDS
+            self.estimates[ended] = saturate(self.integrator, 16)
+            self.integrator = term
+        else:
+            self.integrator += term
+        if self.direct_nco.advance():
+            generator.step()
+
+        # REFLECTED PATH
+        generator = self.reflected
+        target, _ = self.target()
+        chip = generator.chip()
+        w_count = generator.w_count
+        if self.offset < target:
+            flag = 0
+            self.offset += 1
+        elif self.offset > target:
+            flag = generator.flag
+            generator.flag = 0
+            for _ in range(2):
+                if self.reflected_nco.advance():
+                    generator.step()
+            self.offset -= 1
+        else:
+            flag = generator.flag
+            generator.flag = 0
+            if self.reflected_nco.advance():
+                generator.step()
+            self.locked = True
+
+        # LAG BANK
+        self.tap_signs[1:] = self.tap_signs[:-1]
+        self.tap_signs[0] = -1 if chip else 1
+        if flag:
+            self.boundaries.appendleft(Boundary(pair, w_count))
+
+        dumps = []
+        for boundary in self.boundaries:
+            lag = pair - boundary.pair
+            dumps.append((lag, wrap(int(self.sum_i[lag]), 14), wrap(int(self.sum_q[lag]), 14), boundary))
+            self.sum_i[lag] = 0
+            self.sum_q[lag] = 0
+        self.sum_i += reflected_i * self.tap_signs
+        self.sum_q += reflected_q * self.tap_signs
+        while self.boundaries and pair - self.boundaries[-1].pair >= LAGS - 1:
+            self.boundaries.pop()
+
+        # DUMP
+        for lag, sum_i, sum_q, boundary in reversed(dumps):
+            self.dump(pair, lag, sum_i, sum_q, boundary)
+
+    def dump(self, pair, lag, sum_i, sum_q, boundary):
+        config = self.config
+        if lag == 0:
+            boundary.sweep = self.open_sweep(pair, boundary.w_count)
+        sweep = boundary.sweep
+        if sweep is None:
+            return
+
+        # COHERENT SUMS
+        shift = config.coherent_shift
+        product_i = (sum_i * sweep.estimate) >> shift
+        product_q = (sum_q * sweep.estimate) >> shift
+        if sweep.first:
+            coherent_i, coherent_q = product_i, product_q
+        else:
+            coherent_i = saturate(self.coherent_i[lag] + product_i, 32)
+            coherent_q = saturate(self.coherent_q[lag] + product_q, 32)
+        self.coherent_i[lag] = coherent_i
+        self.coherent_q[lag] = coherent_q
+        if not sweep.last or sweep.dropped:
+            return
+
+        # INCOHERENT SUMS
+        upper_i = coherent_i >> 16
+        upper_q = coherent_q >> 16
+        power = (upper_i * upper_i + upper_q * upper_q) >> config.power_shift
+        words = self.buffer_words[self.buffer]
+        if self.interval_index == 0:
+            words[lag] = power
+        else:
+            total = words[lag] + power
+            if total > MASK32:
+                total = MASK32
+                self.waveform_sat = True
+                self.status_sat = True
+            words[lag] = total
+
+        if lag == LAGS - 1:
+            self.interval_index += 1
+            if self.interval_index == config.incoherent_length + 1:
+                self.complete(pair)
+
+    def open_sweep(self, pair, w_count):
+        config = self.config
+        if self.locked:
+            self.lag0_since_lock += 1
+        if not self.locked or self.lag0_since_lock <= DISCARDED_SWEEPS:
+            return None
+
+        estimate = self.estimates[(w_count - 1) % DELAY_LINE_WORDS]
+        sweep = Sweep(estimate, self.coherent_index == 0,
+                      self.coherent_index == config.coherent_length)
+        self.coherent_index = 0 if sweep.last else self.coherent_index + 1
+        if sweep.last and pair < self.buffer_free_pair[self.buffer]:
+            sweep.dropped = True
+            self.drop_count = min(self.drop_count + 1, 0xFFFF)
+            self.status_drop = True
+        return sweep
+
+    # WAVEFORM
+
+    def complete(self, pair):
+        config = self.config
+        self.wf_count = (self.wf_count + 1) & 0xFFFF
+        words = list(self.buffer_words[self.buffer])
+        if config.dll_enable:
+            self.update_loop(words)
+
+        header = ((self.wf_count & 0xFF) << 22
+                  | (config.power_shift & 0xF) << 18 | int(self.waveform_sat) << 17
+                  | int(self.slips > 0) << 16 | min(self.slips, 255) << 8 | (self.epochs & 0xFF))
+        self.waveforms.append(Waveform([header] + words, pair, self.dll_corr, self.dll_vel, self.edge))
+
+        self.buffer_free_pair[self.buffer] = pair + self.stream_delay
+        self.buffer = (self.buffer + 1) % BUFFERS
+        self.interval_index = 0
+        self.waveform_sat = False
+        self.slips = 0
+
+    def update_loop(self, words):
+        config = self.config
+        peak = max(words)
+        threshold = peak * config.dll_fraction
+        for lag, value in enumerate(words):
+            if 256 * value > threshold:
+                error = lag - config.dll_target
+                kp = wrap(config.dll_kp & 0xFFFF, 16)
+                ki = wrap(config.dll_ki & 0xFFFF, 16)
+                self.edge = lag
+                self.dll_vel = saturate(self.dll_vel + error * ki, 32)
+                self.dll_corr = saturate(self.dll_corr + error * kp + self.dll_vel, 32)
+                return
+
+
+def stream_beats(words):
+    beats = []
+    for index, word in enumerate(words):
+        last = index == len(words) - 1
+        beats.append((word >> 16, False))
+        beats.append((word & 0xFFFF, last))
+    return beats
+
+
+def join_beats(beats, channel):
+    words = []
+    for index in range(0, len(beats), 2):
+        word = (beats[index][0] << 16) | beats[index + 1][0]
+        if index == 0:
+            word = (word & 0x3FFFFFFF) | (channel << 30)
+        words.append(word)
+    return words

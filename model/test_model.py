@@ -1,0 +1,191 @@
+import os
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from channel import MASK32, Channel, ChannelConfig, TARGET_MAX, TARGET_MIN, join_beats, stream_beats
+from pcode import DEFAULT_PINIT, NEXT_STATE, SHORT_CYCLE, PCodeGenerator, chip_sequence
+from stimulus import Satellite, synthesise
+from top import DelayModel, align, fifo_writes, with_channel
+
+
+class PCodeTest(unittest.TestCase):
+
+    def test_short_cycles(self):
+        generator = PCodeGenerator()
+        first_return = [None] * 4
+        for step in range(1, 4094):
+            generator.step()
+            for index in range(4):
+                if first_return[index] is None and generator.state[index] == DEFAULT_PINIT[index]:
+                    first_return[index] = step
+        self.assertEqual(first_return, [4092, 4093, 4092, 4093])
+        self.assertEqual(list(SHORT_CYCLE), first_return)
+
+    def test_register_shift(self):
+        # X1A feedback from stages 6, 8, 11 and 12 enters stage 1.
+        state = 0b100000100000
+        feedback = 1 ^ 0 ^ 0 ^ 1
+        self.assertEqual(NEXT_STATE[0][state], ((state << 1) & 0xFFF) | feedback)
+
+    def test_x2_delay_is_prn(self):
+        count = 300
+        prn = 7
+        x1 = []
+        x2 = []
+        generator = PCodeGenerator(prn=prn)
+        for _ in range(count):
+            x1.append(((generator.state[0] ^ generator.state[1]) >> 11) & 1)
+            x2.append(((generator.state[2] ^ generator.state[3]) >> 11) & 1)
+            generator.step()
+        chips = chip_sequence(DEFAULT_PINIT, prn, count)
+        for chip in range(count):
+            delayed = x2[chip - prn] if chip >= prn else 0
+            self.assertEqual(chips[chip], x1[chip] ^ delayed)
+
+    def test_w_boundary(self):
+        generator = PCodeGenerator()
+        self.assertEqual(generator.flag, 1)
+        generator.flag = 0
+        for _ in range(19):
+            generator.step()
+        self.assertEqual((generator.flag, generator.w_count), (0, 0))
+        generator.step()
+        self.assertEqual((generator.flag, generator.w_count, generator.chip_in_w), (1, 1, 0))
+
+
+class ChannelTest(unittest.TestCase):
+
+    def test_target_rounding_and_clamp(self):
+        channel = Channel(0, ChannelConfig())
+        cases = ((int(7.49 * 2**14), 0, TARGET_MIN, True), (8 << 14, 0, 8, False),
+                 (100 << 14, (1 << 15) - 1, 100, False), (100 << 14, 1 << 15, 101, False),
+                 (100 << 14, -(1 << 15), 100, False), (100 << 14, -(1 << 15) - 1, 99, False),
+                 (TARGET_MAX << 14, 0, TARGET_MAX, False), ((TARGET_MAX + 1) << 14, 0, TARGET_MAX, True))
+        for delay, correction, target, clamped in cases:
+            channel.delay = delay
+            channel.dll_corr = correction
+            self.assertEqual(channel.target(), (target, clamped))
+
+    def test_correlation_peak(self):
+        rng = np.random.default_rng(5)
+        target = 40
+        lag = 23
+        config = ChannelConfig(carrier_direct=0x02000000, carrier_reflected=0x01F00000, coherent_length=3,
+                               prn=11, delay=target << 14)
+        satellite = Satellite(config, target + lag, 3.0, 2.5)
+        dir_i, dir_q, ref_i, ref_q = synthesise([satellite], 1200, rng, 0.8, 1.2)
+        channel = Channel(0, config)
+        channel.start()
+        for pair in range(1200):
+            channel.process(int(dir_i[pair]), int(dir_q[pair]), int(ref_i[pair]), int(ref_q[pair]))
+
+        self.assertTrue(channel.locked)
+        self.assertEqual(channel.offset, target)
+        self.assertEqual(len(channel.waveforms), 3)
+        for waveform in channel.waveforms:
+            powers = np.array(waveform.words[1:])
+            self.assertEqual(int(powers.argmax()), lag)
+            self.assertGreater(powers.max(), 20 * np.median(powers) + 20)
+        # Lock at pair 40, a discarded sweep, then four W chips to the last lag.
+        self.assertEqual(channel.waveforms[0].pair, target + 80 + 4 * 80 - 80 + 63)
+
+    def test_header_fields(self):
+        config = ChannelConfig(power_shift=5)
+        channel = Channel(2, config)
+        channel.start()
+        channel.wf_count = 0x1FF
+        channel.slips = 300
+        channel.epochs = 0x1234
+        channel.waveform_sat = True
+        channel.complete(0)
+        header = with_channel(channel.waveforms[0].words, 2)[0]
+        self.assertEqual(header >> 30, 2)
+        self.assertEqual((header >> 22) & 0xFF, 0x00)
+        self.assertEqual((header >> 18) & 0xF, 5)
+        self.assertEqual((header >> 16) & 3, 3)
+        self.assertEqual((header >> 8) & 0xFF, 255)
+        self.assertEqual(header & 0xFF, 0x34)
+
+    def test_loop_update(self):
+        config = ChannelConfig(dll_enable=True, dll_fraction=128, dll_target=10, dll_kp=0xFF9C, dll_ki=7)
+        channel = Channel(0, config)
+        channel.start()
+        words = [0] * 64
+        words[12] = 49
+        words[13] = 51
+        words[20] = 100
+        channel.update_loop(words)
+        self.assertEqual(channel.edge, 13)
+        self.assertEqual(channel.dll_vel, 21)
+        self.assertEqual(channel.dll_corr, 3 * -100 + 21)
+
+        channel.dll_vel = (1 << 31) - 10
+        channel.update_loop(words)
+        self.assertEqual(channel.dll_vel, (1 << 31) - 1)
+
+        channel.update_loop([0] * 64)
+        self.assertEqual(channel.edge, 13)
+
+
+class TopTest(unittest.TestCase):
+
+    def test_stream_words(self):
+        words = [0x00ABCDEF] + list(range(0x10000, 0x10000 + 64))
+        beats = stream_beats(words)
+        self.assertEqual(len(beats), 130)
+        self.assertEqual(beats[0], (0x00AB, False))
+        self.assertEqual(beats[-1], (0x003F, True))
+        self.assertEqual(join_beats(beats, 3), with_channel(words, 3))
+
+    def test_fresh_start_pairs_entry_1024(self):
+        on = np.ones(1100, dtype=bool)
+        zenith = fifo_writes(on, 0.3)
+        nadir = fifo_writes(on, 0.0)
+        self.assertEqual(nadir[0].sample_slot, 1)
+        offset, pairs = align(zenith, nadir, 0)
+        self.assertEqual(offset, 0)
+        self.assertEqual(pairs[0], (1025, 1025))
+
+    def test_late_zenith(self):
+        zenith_on = np.ones(1200, dtype=bool)
+        zenith_on[:41] = False
+        zenith = fifo_writes(zenith_on, 0.2)
+        nadir = fifo_writes(np.ones(1200, dtype=bool), 0.0)
+        offset, pairs = align(zenith, nadir, 0)
+        self.assertEqual(offset, -41)
+        self.assertEqual(pairs[0], (1025, 1025))
+
+    def test_stopped_clock_writes_last_sample(self):
+        on = np.ones(200, dtype=bool)
+        on[100:141] = False
+        writes = fifo_writes(on, 0.0)
+        resumed = next(write for write in writes if write.write_slot == 141)
+        self.assertEqual(resumed.sample_slot, 99)
+
+    def test_delay_model(self):
+        model = DelayModel()
+        model.write_next(1000 << 14, 500 << 8)
+        model.epoch()
+        for _ in range(3):
+            model.update()
+        self.assertEqual(model.delay_now(), (1000 << 14) + 1500)
+        model.epoch()
+        self.assertEqual(model.delay_now(), (1000 << 14) + 1500)
+
+        model.write_next(5, 0x80000000)
+        model.epoch()
+        model.update()
+        self.assertEqual(model.delay_now(), 0)
+
+        model.write_next(0xFFFFFFF0, 0x7FFFFFFF)
+        model.epoch()
+        model.update()
+        self.assertEqual(model.delay_now(), MASK32)
+
+
+if __name__ == '__main__':
+    unittest.main()

@@ -1,0 +1,2 @@
+tb/link_driver.sv
+tb/funen_corr_tb.sv
