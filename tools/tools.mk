@@ -1,0 +1,43 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# SYNTHESIS
+# $(call synthesize,DESIGN,FILELIST,SDC,OUTDIR,BLACK_BOXES)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $1 $2 $3 $4 $5 2>&1 | tee $4/synth.log
+
+# LAYOUT
+# $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(NUM_CORES) $1 2>&1 | tee $2
+
+# EQUIVALENCE
+# $(call equivalence,DESIGN,FILELIST,STAGES,DATABASE,CLOCKS,OUTDIR)
+# The checker refuses linked paths and inputs in its own folder, so the
+# inputs are copied one level below the real build folder.
+define equivalence
+rm -rf $6 && mkdir -p $6/in
+$(SYNTH_TOOL) ref --top $1 -f $2 --lib $(LIB_FILES) $(ADDITIONAL_LIBS:%=--lib %) \
+    --remove-port scan_out -o $6/in/reference.v --findings $6/in/findings.txt 2>&1 | tee $6/reference.log
+EQUIV_DATABASE=$4 EQUIV_NETLIST=$6/in/netlist.v \
+    $(LAYOUT_TOOL) -exit -no_splash tools/equiv_netlist.tcl 2>&1 | tee $6/netlist.log
+cp -r $3 $6/in/stages
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+    "verilog_design1_top: $1" \
+    "verilog_design2_top: $1" \
+    "liberty_files: [$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(LIB_FILES) $(ADDITIONAL_LIBS)))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: [$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$5))]" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "hints: ['in/stages']" \
+    "threads: $(NUM_CORES)" \
+    "budget_wall_s: 1200" \
+    "report_json: report.json" > $6/job.yaml
+cd "$$(realpath $6)" && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee equiv.log
+endef
+comma := ,
