@@ -1,0 +1,28 @@
+# CLOCKS
+create_clock -name core_clk -period 10.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# MODE
+# Functional mode holds the scan controls low, so every clock gate follows its
+# functional enable.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# BOUNDARY
+# Both sides of every partition port are registered. The top delivers an input
+# at the pin 6.0 ns after the mean clock arrival, and takes an output that is
+# at the pin 3.0 ns after it, which leaves the top 7.0 ns of the period.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set inputs [get_ports {rst_n smp_* epoch cfg_sel cfg_write cfg_read cfg_addr* cfg_wdata* cfg_rdata_in* wf_ready scan_in*}]
+set_input_delay {*}$core -max 6.0 $inputs
+set_input_delay {*}$core -min 0.0 $inputs
+set_output_delay {*}$core -max 7.0 [all_outputs]
+set_output_delay {*}$core -min 0.0 [all_outputs]
