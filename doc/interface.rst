@@ -394,7 +394,7 @@ Channel registers
      - [7:0] leading-edge lag of the last waveform that the loop read
 
 The start states reset to the values of the GPS interface specification: X1A
-0x248, X1B 0x2AA, X2A 0x925, X2B 0x2AA (stage 1 in bit 0).
+0x248, X1B 0x554, X2A 0x925, X2B 0x554 (stage 1 in bit 0).
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~

@@ -183,7 +183,8 @@ On the rising edge of ``enable``, before the next pair: both code generators loa
 ``PINIT`` states, their chip-in-W counts and W counts become 0 and their boundary
 flags 1, all NCO accumulators become 0, the W-chip integrator, the lag accumulators,
 the shift line, the dump, the coherent and incoherent counts and the four buffers are
-cleared, ``OFFSET`` becomes 0, and ``locked`` becomes 0. While ``enable`` is 0 the
+cleared, ``OFFSET``, ``WF_COUNT``, ``DLL_CORR`` and ``DLL_VEL`` become 0, and ``locked``
+becomes 0. ``EDGE``, ``DROP_COUNT`` and the sticky status bits keep their values. While ``enable`` is 0 the
 channel ignores pairs, and its stream ends after any waveform in flight.
 
 Carrier wipe-off
@@ -243,7 +244,8 @@ Stage *i* is bit *i* - 1. A register's output is stage 12. On a step, the feedba
 every stage moves up by one. X1A and X2A return to their start states after 4092 steps,
 X1B and X2B after 4093 steps, counted by 12-bit counters from the start state. X2 is
 X2A xor X2B; a 37-bit history holds its last 37 values (newest in bit 0, shifted on
-every step). The chip is X1A xor X1B xor history[``PRN`` - 1], evaluated on the state
+every step), and a load sets it to all ones, so that the first chips of PRN 1 to 37 are
+those of the GPS interface specification's table. The chip is X1A xor X1B xor history[``PRN`` - 1], evaluated on the state
 before the step. The 1.5 s X1 epoch and the week reset are not built: the processor
 restarts a channel with new start states when it needs them.
 
@@ -266,9 +268,14 @@ each pair the channel compares *o* with the target *t* (below):
 
 - *o* < *t*: hold. The code sample is (chip, 0). The flag is kept, and the NCO does
   not advance. *o* becomes *o* + 1.
-- *o* > *t*: double. The code sample is (chip, flag), the flag is cleared, and the NCO
-  advances twice, so the generator can step twice. *o* becomes *o* - 1.
+- *o* > *t*, and no double was made in the 15 pairs before: double. The code sample is
+  (chip, flag), the flag is cleared, and the NCO advances twice, so the generator can
+  step twice. *o* becomes *o* - 1.
 - otherwise the path advances as the direct path does.
+
+Doubles are spaced so that a W chip of the reflected code never lasts fewer than 75
+pairs, which keeps the lag bank to one dump per pair. Without the spacing, a target
+that fell by 16 samples or more would shorten a W chip below the 64 lags.
 
 ``locked`` is set in the first pair in which *o* = *t* after the start, and stays set
 until the channel stops. Starting with *o* = 0 and holding is how the reflected

@@ -10,6 +10,7 @@ BUFFERS = 4
 DELAY_LINE_WORDS = 2048
 TARGET_MIN = 8
 TARGET_MAX = 163760
+DOUBLE_SPACING = 16
 MASK32 = 0xFFFFFFFF
 
 COS = (3, 1, -1, -3, -3, -1, 1, 3)
@@ -133,6 +134,7 @@ class Channel:
         self.carrier_reflected = 0
         self.integrator = 0
         self.offset = 0
+        self.double_wait = 0
         self.locked = False
         self.tap_signs = np.ones(LAGS, dtype=np.int64)
         self.boundaries = deque()
@@ -150,6 +152,8 @@ class Channel:
         self.slips = 0
         self.epochs = 0
         self.wf_count = 0
+        self.dll_corr = 0
+        self.dll_vel = 0
         self.pairs = 0
         self.waveforms = []
 
@@ -215,10 +219,11 @@ class Channel:
         target, _ = self.target()
         chip = generator.chip()
         w_count = generator.w_count
+        doubling = self.offset > target and self.double_wait == 0
         if self.offset < target:
             flag = 0
             self.offset += 1
-        elif self.offset > target:
+        elif doubling:
             flag = generator.flag
             generator.flag = 0
             for _ in range(2):
@@ -230,7 +235,12 @@ class Channel:
             generator.flag = 0
             if self.reflected_nco.advance():
                 generator.step()
-            self.locked = True
+            if self.offset == target:
+                self.locked = True
+        if doubling:
+            self.double_wait = DOUBLE_SPACING - 1
+        elif self.double_wait:
+            self.double_wait -= 1
 
         # LAG BANK
         self.tap_signs[1:] = self.tap_signs[:-1]

@@ -11,7 +11,7 @@ FEEDBACK_TERMS = (
     (2, 3, 4, 8, 9, 12),
 )
 SHORT_CYCLE = (4092, 4093, 4092, 4093)
-DEFAULT_PINIT = (0x248, 0x2AA, 0x925, 0x2AA)
+DEFAULT_PINIT = (0x248, 0x554, 0x925, 0x554)
 
 
 def shift_once(state, terms):
@@ -36,8 +36,9 @@ class PCodeGenerator:
     def load(self):
         self.state = list(self.pinit)
         self.count = [0, 0, 0, 0]
-        # A load clears the X2 history, so the first PRN chips are X1 alone.
-        self.history = 0
+        # A load sets the X2 history to ones, as the interface specification's
+        # table of first chips assumes.
+        self.history = HISTORY_MASK
         self.chip_in_w = 0
         self.w_count = 0
         self.flag = 1

@@ -43,8 +43,15 @@ class PCodeTest(unittest.TestCase):
             generator.step()
         chips = chip_sequence(DEFAULT_PINIT, prn, count)
         for chip in range(count):
-            delayed = x2[chip - prn] if chip >= prn else 0
+            delayed = x2[chip - prn] if chip >= prn else 1
             self.assertEqual(chips[chip], x1[chip] ^ delayed)
+
+    def test_first_chips_match_gps_table(self):
+        # First 12 chips of PRN 1 to 7 in octal, from the GPS interface specification
+        table = {1: 0o4444, 2: 0o4000, 3: 0o4222, 4: 0o4333, 5: 0o4377, 6: 0o4355, 7: 0o4344}
+        for prn, expected in table.items():
+            chips = chip_sequence(DEFAULT_PINIT, prn, 12)
+            self.assertEqual(int("".join(map(str, chips)), 2), expected)
 
     def test_w_boundary(self):
         generator = PCodeGenerator()

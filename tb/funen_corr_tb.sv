@@ -81,7 +81,7 @@ module funen_corr_tb;
   };
   localparam logic [31:0] CONFIG_RESET [0:14] = '{
     32'h0, 32'h0, 32'h0, 32'h4000_0000, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-    32'h248, 32'h2AA, 32'h925, 32'h2AA, 32'h1
+    32'h248, 32'h554, 32'h925, 32'h554, 32'h1
   };
 
   // PORTS
@@ -1006,7 +1006,7 @@ module funen_corr_tb;
     for (int channel = 1; channel < 3; channel++) begin
       check_register(channel_address(channel, CTRL), 32'h0, '1, "CTRL reset value");
       check_register(channel_address(channel, CODE_STEP), 32'h4000_0000, '1, "CODE_STEP reset value");
-      check_register(channel_address(channel, PINIT_X1A + 9'h3), 32'h2AA, '1, "PINIT_X2B reset value");
+      check_register(channel_address(channel, PINIT_X1A + 9'h3), 32'h554, '1, "PINIT_X2B reset value");
       check_register(channel_address(channel, PRN), 32'h1, '1, "PRN reset value");
     end
 
