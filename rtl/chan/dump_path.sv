@@ -313,6 +313,6 @@ module dump_path #(
   // sooner than six cycles after it. An unknown value passes, as in the queue.
   assign estimate_late = lag_valid && (lag_index == 6'd3) && lag0_queued && !est_held && !est_valid;
 
-  assert property (@(posedge clk) estimate_late !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) estimate_late !== 1'b1);
 
 endmodule

@@ -75,7 +75,7 @@ module dump_queue (
   assign overflow  = push && !pop && !clear && (count == 3'(DEPTH));
   assign underflow = pop && (count == 3'd0);
 
-  assert property (@(posedge clk) overflow !== 1'b1);
-  assert property (@(posedge clk) underflow !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) overflow !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) underflow !== 1'b1);
 
 endmodule

@@ -1,0 +1,101 @@
+{
+  "top": "corr_channel",
+  "files": [
+    "rtl/lib/clock_gate.sv",
+    "rtl/chan/sram_1024x16.sv",
+    "rtl/chan/carrier_nco.sv",
+    "rtl/chan/code_nco.sv",
+    "rtl/chan/pcode_gen.sv",
+    "rtl/chan/w_integrator.sv",
+    "rtl/chan/delay_line.sv",
+    "rtl/chan/ref_tracker.sv",
+    "rtl/chan/lag_group.sv",
+    "rtl/chan/lag_bank.sv",
+    "rtl/chan/chan_regs.sv",
+    "rtl/chan/sram_64x64.sv",
+    "rtl/chan/sram_256x32.sv",
+    "rtl/chan/dump_queue.sv",
+    "rtl/chan/coherent_sum.sv",
+    "rtl/chan/power_sum.sv",
+    "rtl/chan/wave_buffers.sv",
+    "rtl/chan/edge_loop.sv",
+    "rtl/chan/wave_stream.sv",
+    "rtl/chan/dump_path.sv",
+    "rtl/chan/corr_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "funen_corr_tb",
+    "files": [
+      "rtl/lib/sync_2ff.sv",
+      "rtl/lib/reset_sync.sv",
+      "rtl/lib/clock_mux.sv",
+      "rtl/lib/clock_inv.sv",
+      "rtl/top/link_rx.sv",
+      "rtl/top/link_fifo_read.sv",
+      "rtl/top/sample_pairer.sv",
+      "rtl/top/reg_port.sv",
+      "rtl/top/delay_model.sv",
+      "rtl/top/reg_bank.sv",
+      "rtl/top/stream_mux.sv",
+      "rtl/top/funen_corr.sv",
+      "tb/link_driver.sv",
+      "tb/funen_corr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=max_rate",
+      "+test=late_link",
+      "+test=outage",
+      "+test=ref_reset",
+      "+test=saturate",
+      "+test=resets",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=delay_clamp",
+      "+test=dll",
+      "+test=registers"
+    ],
+    "instance": "dut.u_chan0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/channel.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/corr_channel.func.sdc",
+      "constraints/corr_channel.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channel_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

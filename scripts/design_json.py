@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+import json
+import pathlib
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+MACROS = ["RM_IHPSG13_1P_1024x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
+          "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+RUNS = ["+test=workload", "+test=max_rate", "+test=late_link", "+test=outage",
+        "+test=ref_reset", "+test=saturate", "+test=resets", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+        "+test=delay_clamp", "+test=dll", "+test=registers"]
+
+
+def expand(list_file):
+    files = []
+    for line in (ROOT / list_file).read_text().splitlines():
+        line = line.split("//")[0].strip()
+        if not line:
+            continue
+        if line.startswith("-f "):
+            files += expand(line[3:].strip())
+        else:
+            files.append(line)
+    return files
+
+
+def common(top, files, clocks, reset, more_resets, bench, sdc, macros):
+    return {
+        "top": top,
+        "files": files,
+        "inc": [],
+        "clocks": clocks,
+        "reset": reset,
+        "more_resets": more_resets,
+        "bench": bench,
+        "spec": "doc/specification.rst",
+        "model": "model/channel.py",
+        "macros": macros,
+        "platform": "ihp-sg13g2",
+        "flow": {"config": "Makefile", "sdc": sdc},
+        "goal": {"figure": "bench_channel_msps", "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+
+
+top_files = expand("rtl/top/top.f")
+chan_files = expand("rtl/chan/chan.f")
+bench_files = expand("tb/bench.f")
+bench_top = {"top": "funen_corr_tb", "files": bench_files, "inc": [], "data": ["tests/cases"],
+             "seconds": 40, "plusargs": RUNS}
+
+top = common(
+    "funen_corr", top_files,
+    [{"port": "core_clk", "period_ns": 10.0, "target_ns": 10.0},
+     {"port": "dir_fclk", "period_ns": 24.4379, "target_ns": 24.4379},
+     {"port": "ref_fclk", "period_ns": 24.4379, "target_ns": 24.4379},
+     {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0},
+     {"port": "scan_clk", "period_ns": None, "target_ns": 40.0}],
+    {"port": "core_rst_n", "active": "low", "sync": False},
+    [{"port": "dir_rst_n", "active": "low", "sync": False},
+     {"port": "ref_rst_n", "active": "low", "sync": False},
+     {"port": "reg_rst_n", "active": "low", "sync": False}],
+    bench_top,
+    ["constraints/funen_corr.func.sdc", "constraints/funen_corr.shift.sdc"],
+    MACROS + ["corr_channel"])
+
+rest = [f for f in top_files if f not in chan_files]
+chan_bench = dict(bench_top)
+chan_bench["files"] = rest + bench_files
+chan_bench["instance"] = "dut.u_chan0"
+chan = common(
+    "corr_channel", chan_files,
+    [{"port": "core_clk", "period_ns": 10.0, "target_ns": 10.0}],
+    {"port": "rst_n", "active": "low", "sync": True},
+    [],
+    chan_bench,
+    ["constraints/corr_channel.func.sdc", "constraints/corr_channel.shift.sdc"],
+    MACROS)
+
+for name, data in (("funen_corr", top), ("corr_channel", chan)):
+    path = ROOT / "designs" / f"{name}.json"
+    path.write_text(json.dumps(data, indent=2) + "\n")
