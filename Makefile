@@ -23,6 +23,13 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrb
     sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 MEMORY_LEFS := $(MEMORIES:%=$(SRAM_DIR)/lef/%.lef)
 MEMORY_LIBS := $(MEMORIES:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
+MEMORY_FAST_LIBS := $(MEMORIES:%=$(SRAM_DIR)/lib/%_fast_1p32V_m55C.lib)
+MEMORY_GDS := $(MEMORIES:%=$(SRAM_DIR)/gds/%.gds)
+
+# From the clock tree on, stages time the fast corner beside the slow one,
+# and estimate wires by the platform's extraction rules.
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Standard cells and SRAMs of each corner, for the partition's timing views
 CELLS_slow := slow_1p08V_125C
@@ -43,7 +50,7 @@ define record_sums
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-STAGES := floorplan scan_swap pins pdn place_global scan_stitch place
+STAGES := floorplan scan_swap pins pdn place_global scan_stitch place cts global_route detailed_route final
 
 # PARTITION
 CHANNEL := $(BUILD)/corr_channel
@@ -55,6 +62,7 @@ $(CHANNEL)/%: export RESULTS_DIR := $(CHANNEL)/layout
 $(CHANNEL)/%: export REPORTS_DIR := $(CHANNEL)/reports
 $(CHANNEL)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS)
 $(CHANNEL)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS)
+$(CHANNEL)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS)
 
 $(CHANNEL)/synth/inputs.sum: $(RTL) tools/synth.tcl $(CHANNEL_SDC) FORCE
 	$(record_sums)
@@ -72,6 +80,14 @@ $(CHANNEL)/layout/pdn.sum: $(CHANNEL)/layout/pins.odb
 $(CHANNEL)/layout/place_global.sum: $(CHANNEL)/layout/pdn.odb
 $(CHANNEL)/layout/scan_stitch.sum: $(CHANNEL)/layout/place_global.odb
 $(CHANNEL)/layout/place.sum: $(CHANNEL)/layout/scan_stitch.odb
+$(CHANNEL)/layout/cts.sum: $(CHANNEL)/layout/place.odb
+$(CHANNEL)/layout/global_route.sum: $(CHANNEL)/layout/cts.odb
+$(CHANNEL)/layout/detailed_route.sum: $(CHANNEL)/layout/global_route.odb
+$(CHANNEL)/layout/final.sum: $(CHANNEL)/layout/detailed_route.odb
+
+# Detailed routing is most of the partition's run time, so it gets eight
+# threads. The machine has fifteen cores, shared with other runs.
+$(CHANNEL)/layout/detailed_route.odb: NUM_CORES := 8
 
 # The partition's abstract and timing views for the top come from the placed
 # partition until the routed one replaces them.
@@ -155,3 +171,20 @@ test-check-floorplan: $(CHANNEL)/layout/place.odb
 	if python3 scripts/check_floorplan.py $(CHANNEL)/reports/pin_moved.def corr_channel $(SC_LEF) $(MEMORY_LEFS) \
 	    > $(CHANNEL)/reports/pin_moved.log; then echo "the moved pin passed"; exit 1; fi
 	grep "FAIL pin cfg_addr\[0\]" $(CHANNEL)/reports/pin_moved.log
+
+# SIGN-OFF
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: function early ci
+function:
+	signoff run signoff/funen_corr.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/corr_channel.toml --only lock,design --out $(SIGNOFF_OUT)/ci_design
+
+# The top is judged on its placed database, because the exceptions on the
+# scan chain's lockup latches match paths only once the chains are stitched.
+early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
+	signoff run signoff/corr_channel.toml --early $(CHANNEL)/layout/place.def --out $(SIGNOFF_OUT)/early_corr_channel
+	signoff run signoff/funen_corr.toml --early $(TOP)/layout/place.def --out $(SIGNOFF_OUT)/early_funen_corr
+
+# What every landing runs, in this order.
+ci: function ci-flow equiv test-check-floorplan early
