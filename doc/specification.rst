@@ -533,9 +533,8 @@ partition outputs are at their pin within 3.0 ns.
 Floorplan
 ---------
 
-The partition's first outline is 1150 x 880 um, to be re-derived from the first
-synthesis for a utilization of 54% (standard-cell area over the core less macros and
-halos). Its interface pins lie in a macro-free corner: the east edge up to 300 um from
+The partition's core is 1387.20 x 1065.96 um (see Sizes below), for a utilization of
+54% (standard-cell area over the core less macros and halos). Its interface pins lie in a macro-free corner: the east edge up to 300 um from
 the south-east corner, and the last 150 um of the south edge. The macros lie along the
 north and south edges with their pins (all on the bottom edge) facing the logic: the
 64x64 at the north-west corner with one 1024x16 beside it, the 256x32 (flipped) at the
@@ -544,7 +543,7 @@ short of the pin corner. Halos are 20 um. The lag bank fills the middle, the dum
 between the 64x64 and the 256x32 on the west side, and the direct path lies between
 the two delay-line banks on the east side, next to the pins.
 
-The top die is about 2520 x 1940 um (1.30:1). The copies are placed R0 (north-west),
+The top die is 2994.24 x 2312.52 um (1.30:1). The copies are placed R0 (north-west),
 MY (north-east), MX (south-west) and R180 (south-east), so that all interface pins
 meet at the centre of the array. The array leaves 40 um channels, which hold only
 buffers. The strips around it are 120 um west (links, FIFOs, pairer), 100 um north
@@ -561,6 +560,22 @@ top, on VDD and VSS.
 Sizes
 ~~~~~
 
-The estimate is 18,000 cells per partition and 10,000 in the top's own logic, 82,000
-placed cells in all. The first synthesis recounts them; the outline and chain lengths
-follow from that count (see runs/).
+The first estimate was 18,000 cells per partition and 10,000 in the top's own logic,
+82,000 placed cells in all. The first synthesis at 64 lags gave 29,143 cells and 4,850
+registers per partition, and 10,089 cells and 2,162 registers in the top (run R1). We
+keep 64 lags: 48 lags would save only 13% of the partition, and the sign-off limit's
+planned size for the partition is 36,000 cells.
+
+The outline follows from the placed cell area of 558,824 um2 plus about 3% for the
+clock tree and hold repair. At 54%, the rows must hold about 1,070,000 um2. The macros
+with their 20 um halos take 383,619 um2, so the core is about 1,458,000 um2, which at
+1.30:1 and on the site grid is 1387.20 x 1065.96 um (rows of 1,074,433 um2).
+
+The top die is two partitions wide plus a 39.84 um channel, the 120 um west strip and
+the 60 um east strip (2994.24 um), and two partitions high plus a 39.90 um channel, the
+100 um north strip and the 40 um south strip (2312.52 um). The channels are just under
+40 um so that the mirrored copies' pins stay on the routing grid.
+
+Each partition's 4,850 flops form two scan chains of about 2,425. The top's 2,162 flops
+form two core_clk chains of about 890 and one chain of about 390 through its link and
+register-bus domains.
