@@ -1,0 +1,71 @@
+# INPUTS
+# The top is read flat with all four partitions, and a partition alone when
+# its own constraints are checked.
+set design $::env(CHECK_DESIGN)
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set sdc constraints/$design.$mode.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+    set sdc $::env(CHECK_SDC)
+}
+set netlists [list $::env(CHANNEL_NETLIST)]
+set parasitics [list $::env(CHANNEL_SPEF)]
+if {$design eq "funen_corr"} {
+    set netlists [list $::env(TOP_NETLIST) $::env(CHANNEL_NETLIST)]
+    set parasitics [list $::env(TOP_SPEF) $::env(CHANNEL_SPEF)]
+}
+foreach file [concat $sdc $netlists $parasitics $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    if {![file readable $file]} {
+        error "missing input $file"
+    }
+}
+
+# LIBRARIES
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+
+# NETLISTS
+# The partition is read as its netlist, so every copy is timed through its
+# own cells and no timing model stands in for it. The hierarchy is kept, so
+# each copy takes the partition's parasitics under its instance name.
+foreach netlist $netlists {
+    read_verilog $netlist
+}
+link_design -hier $design
+set partitions {}
+if {$design eq "funen_corr"} {
+    set partitions [get_cells -filter "ref_name =~ corr_channel*" u_chan?]
+    if {[llength $partitions] != 4} {
+        error "expected four partitions, found [llength $partitions]"
+    }
+}
+
+# PARASITICS
+read_spef [lindex $parasitics 0]
+foreach partition $partitions {
+    read_spef -path [get_full_name $partition] [lindex $parasitics 1]
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+puts -nonewline $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "the parasitic annotation report was not read"
+}
+if {$unannotated > 0} {
+    error "$unannotated drivers have no parasitics"
+}
+
+# CONSTRAINTS
+# Timing follows sign-off: on-chip variation, propagated clocks, and
+# recovery, removal and clock gating checks.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1

@@ -1,0 +1,1 @@
+0,/^ROW /s//ROW ROW_north CoreSite 4800 2000000 N DO 10 BY 1 STEP 480 0 ;\nROW /

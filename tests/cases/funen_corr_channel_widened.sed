@@ -1,0 +1,1 @@
+s/^\( *- u_chan[02] corr_channel + FIXED ( \)[0-9]*/\10/
