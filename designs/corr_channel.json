@@ -71,7 +71,8 @@
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=delay_clamp",
       "+test=dll",
-      "+test=registers"
+      "+test=registers",
+      "+test=delay_step"
     ],
     "instance": "dut.u_chan0"
   },

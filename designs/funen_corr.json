@@ -59,7 +59,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -107,7 +107,8 @@
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=delay_clamp",
       "+test=dll",
-      "+test=registers"
+      "+test=registers",
+      "+test=delay_step"
     ]
   },
   "spec": "doc/specification.rst",

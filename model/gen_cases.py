@@ -122,7 +122,8 @@ class Case:
     def signal(self, count, delays, noise=(0.8, 1.2)):
         return synthesise(satellites(self.configs, delays), count, self.rng, *noise)
 
-    def run(self, pairs, slips=(), epochs=(), channels=None):
+    # Delays maps a pair index to {channel number: DELAY}, taken before that pair.
+    def run(self, pairs, slips=(), epochs=(), channels=None, delays=None):
         if channels is None:
             channels = [Channel(number, config) for number, config in enumerate(self.configs)]
             for number, channel in enumerate(channels):
@@ -130,10 +131,13 @@ class Case:
                     channel.start()
         slips = set(slips)
         epochs = set(epochs)
+        delays = delays or {}
         for index, (zenith_slot, nadir_slot) in enumerate(pairs):
             values = (int(self.dir_i[zenith_slot]), int(self.dir_q[zenith_slot]),
                       int(self.ref_i[nadir_slot]), int(self.ref_q[nadir_slot]))
             for channel in channels:
+                if channel.number in delays.get(index, {}):
+                    channel.delay = delays[index][channel.number]
                 channel.process(*values, slip=index in slips, epoch=index in epochs)
         return channels
 
@@ -228,6 +232,13 @@ def lost_count(zenith, nadir, pairs):
     return len(zenith) + len(nadir) - 2 * len(pairs)
 
 
+# A flush while both links run falls at some phase of their clocks, so the
+# offset measured after it is known only to one sample.
+def offset_range(zenith, nadir, slot):
+    offsets = [align(zenith, nadir, edge_time(slot, phase / 10))[0] for phase in range(10)]
+    return min(offsets), max(offsets)
+
+
 def pairs_for(waveforms, target=max(STANDARD_TARGETS), margin=40):
     return target + LAGS - 1 + 4 * W_CHIP_PAIRS * waveforms + margin
 
@@ -268,20 +279,35 @@ def max_rate(args):
 def late_link(args):
     late = 41
     pairs_needed = pairs_for(2)
-    case = Case('late_link', 1030 + pairs_needed, dir_phase=0.2, seed=13)
+    barrier = 1030 + pairs_needed
+
+    # After each of two more stops one link starts again 800 samples after the
+    # other, beyond the offset limit, first the zenith link and then the nadir link.
+    beyond = 800
+    second = barrier + beyond + 2800
+    case = Case('late_link', second + beyond + 2800, dir_phase=0.2, seed=13)
     case.configs = normal_configs()
     case.stop(case.dir_on, 0, late)
+    case.stop(case.dir_on, barrier, barrier + beyond)
+    case.stop(case.ref_on, second, second + beyond)
     case.barrier[0] = True
+    case.barrier[barrier] = True
+    case.barrier[second] = True
     zenith, nadir = case.writes(0)
-    offset, pairs = align(zenith, nadir, 0)
+    offset, pairs = align(zenith, nadir, 0, end=edge_time(barrier, 0.0))
     case.place(pairs, case.signal(pairs_needed, (50, 92)))
     channels = case.run(pairs)
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
+    case.segment([channels], limit=len(pairs), check_final=True, first_slot=pairs[0][1])
     case.params[P_ALIGN_OFFSET] = offset
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    written = [[write for write in writes if write.write_slot < barrier] for writes in (zenith, nadir)]
+    case.params[P_LOST_FINAL] = lost_count(*written, pairs)
     case.event(0, 300)
     # aligned, timeout
     case.event(1, 0x05)
+    for index, slot in enumerate((barrier + beyond + 900, second + beyond + 900)):
+        low, high = offset_range(zenith, nadir, slot)
+        case.event(2 + 2 * index, low)
+        case.event(3 + 2 * index, high)
     return case
 
 
@@ -502,11 +528,13 @@ def registers(args):
     configs[3].coherent_length, configs[3].incoherent_length = 3, 1
     first = pairs_for(2, margin=60)
     skip = 1025 + first + 1400
-    resync = skip + 1800 + 1100
+    gap = skip + 2900
+    resync = gap + 4300
     slots = resync + 200
     case = Case('registers', slots, seed=21)
     case.configs = configs
     case.stop(case.ref_on, skip, skip + 1)
+    case.stop(case.dir_on, gap, gap + 5)
     case.barrier[0] = True
     zenith, nadir = case.writes(0)
     _, pairs = align(zenith, nadir, 0, end=edge_time(1025 + first, 0.0))
@@ -516,6 +544,67 @@ def registers(args):
     case.params[P_WATCHDOG_US] = 3000
     case.event(0, skip)
     case.event(1, resync)
+    case.event(2, gap)
+    low, high = offset_range(zenith, nadir, gap + 1000)
+    case.event(3, low)
+    case.event(4, high)
+    return case
+
+
+def delay_step(args):
+    high, low = 130, 105
+    step_pair = 6000
+    configs = normal_configs(targets=(40, 100, 60, high))
+    configs[0].coherent_length, configs[0].incoherent_length = 7, 5
+    configs[1].coherent_length, configs[1].incoherent_length = 3, 11
+    configs[3].coherent_length, configs[3].incoherent_length = 7, 3
+
+    # Channel 2 sums nothing above the power shift, so its loop finds no edge.
+    configs[2].coherent_length, configs[2].incoherent_length = 3, 7
+    configs[2].power_shift = 15
+    configs[2].dll_enable = True
+    configs[2].dll_fraction = 128
+    configs[2].dll_target = 10
+    configs[2].dll_kp = 100
+    configs[2].dll_ki = 10
+
+    # Channels 0, 1 and 3 complete a waveform after the short cycles of their
+    # P-code registers.
+    wrap_pair = 4093 * 4 + high
+    pairs_needed = wrap_pair + 2560 + 400
+    case = Case('delay_step', 1030 + pairs_needed, seed=22)
+    case.configs = configs
+    case.params[P_WATCHDOG_US] = 1500
+    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (70, 150))
+
+    # The bench pulses the epoch once the nadir slot of step_pair has been sent,
+    # and the new DELAY reaches the channel a few pairs later.
+    epoch_pair = step_pair + 2
+    plain = case.run(pairs, epochs=[epoch_pair])
+    completions = [waveform.pair for channel in plain for waveform in channel.waveforms]
+    if min(abs(pair - epoch_pair) for pair in completions) <= 40:
+        sys.exit('delay_step: a waveform completes next to the epoch')
+    runs = []
+    for hypothesis in range(args.step_hypotheses):
+        stepped = Channel(3, configs[3])
+        stepped.start()
+        delays = {step_pair - 4 + hypothesis: {3: low << 14}}
+        case.run(pairs, epochs=[epoch_pair], channels=[stepped], delays=delays)
+        runs.append(plain[:3] + [stepped])
+    if any(runs[0][number].waveforms[-1].pair < wrap_pair + 200 for number in (0, 1, 3)):
+        sys.exit('delay_step: a channel ends before its P-code wraps')
+    case.segment(runs, check_final=True, first_slot=pairs[0][1])
+    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+
+    # The stream is held for the last waveforms, which leave in test mode.
+    hold = min(channel.waveforms[-1].pair for channel in runs[0]) - 60
+    for channel in runs[0]:
+        held = [waveform for waveform in channel.waveforms if waveform.pair > hold]
+        if not 1 <= len(held) <= 2:
+            sys.exit(f'delay_step: channel {channel.number} holds {len(held)} waveforms')
+    case.event(0, pairs[step_pair][1] + 1)
+    case.event(1, low << 14)
+    case.event(2, pairs[hold][1])
     return case
 
 
@@ -531,6 +620,7 @@ RUNS = {
     'delay_clamp': delay_clamp,
     'dll': dll,
     'registers': registers,
+    'delay_step': delay_step,
 }
 
 
@@ -538,6 +628,8 @@ def main():
     parser = argparse.ArgumentParser(description='Write the testbench cases into tests/cases.')
     parser.add_argument('runs', nargs='*', help='runs to write (default: all)')
     parser.add_argument('--workload-waveforms', type=int, default=10)
+    parser.add_argument('--step-hypotheses', type=int, default=16,
+                        help='pairs at which the delay step may reach channel 3')
     parser.add_argument('--fast-saturate', action='store_true',
                         help='send the saturation case at the highest link rate')
     args = parser.parse_args()

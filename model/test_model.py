@@ -100,6 +100,28 @@ class ChannelTest(unittest.TestCase):
         # Lock at pair 40, a discarded sweep, then four W chips to the last lag.
         self.assertEqual(channel.waveforms[0].pair, target + 80 + 4 * 80 - 80 + 63)
 
+    def test_double_spacing(self):
+        rng = np.random.default_rng(9)
+        channel = Channel(0, ChannelConfig(delay=130 << 14))
+        channel.start()
+        doubles = []
+        lines = []
+        for pair in range(1200):
+            if pair == 400:
+                channel.delay = 105 << 14
+            offset = channel.offset
+            channel.process(*(int(value) for value in rng.integers(-8, 8, size=4)))
+            if channel.offset < offset:
+                doubles.append(pair)
+            lines.append(len(channel.boundaries))
+
+        # One double per 16 pairs from the step down, so a W chip keeps 75 pairs
+        # and never two boundaries share the 64-lag line.
+        self.assertEqual(doubles, list(range(400, 400 + 25 * 16, 16)))
+        self.assertEqual(channel.offset, 105)
+        self.assertTrue(channel.locked)
+        self.assertLessEqual(max(lines), 1)
+
     def test_header_fields(self):
         config = ChannelConfig(power_shift=5)
         channel = Channel(2, config)

@@ -7,7 +7,7 @@ MACROS = ["RM_IHPSG13_1P_1024x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
           "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 RUNS = ["+test=workload", "+test=max_rate", "+test=late_link", "+test=outage",
         "+test=ref_reset", "+test=saturate", "+test=resets", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-        "+test=delay_clamp", "+test=dll", "+test=registers"]
+        "+test=delay_clamp", "+test=dll", "+test=registers", "+test=delay_step"]
 
 
 def expand(list_file):
@@ -54,7 +54,7 @@ top = common(
      {"port": "dir_fclk", "period_ns": 24.4379, "target_ns": 24.4379},
      {"port": "ref_fclk", "period_ns": 24.4379, "target_ns": 24.4379},
      {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0},
-     {"port": "scan_clk", "period_ns": None, "target_ns": 40.0}],
+     {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}],
     {"port": "core_rst_n", "active": "low", "sync": False},
     [{"port": "dir_rst_n", "active": "low", "sync": False},
      {"port": "ref_rst_n", "active": "low", "sync": False},

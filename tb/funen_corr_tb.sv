@@ -204,6 +204,16 @@ module funen_corr_tb;
   int          ready_percent;
   logic        ready_forced_low;
   int          waveforms_checked;
+  logic [31:0] header_log [0:3][0:WAVEFORMS_MAX-1];
+  int          headers_seen [0:3];
+
+  // TEST MODE
+  logic        core_clock_on = 1'b1;
+  logic        scan_clock_on = 1'b0;
+  logic        stream_clock;
+
+  // The stream runs on whichever clock the block's clock muxes select.
+  assign stream_clock = test_mode ? scan_clk : core_clk;
 
   // CLOCKS
   initial begin
@@ -211,7 +221,12 @@ module funen_corr_tb;
     if ($value$plusargs("period_ns=%f", core_period))
       $display("core_clk period %0.3f ns", core_period);
     core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(core_period / 2.0) core_clk = core_clock_on ? ~core_clk : 1'b0;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #20.0 scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
   end
 
   initial begin
@@ -486,6 +501,8 @@ module funen_corr_tb;
     logic [31:0] survivors;
 
     channel = int'(words[0][31:30]);
+    header_log[channel][headers_seen[channel] % WAVEFORMS_MAX] = words[0];
+    headers_seen[channel]++;
     if (segment < 0) begin
       extra[channel]++;
       return;
@@ -529,7 +546,7 @@ module funen_corr_tb;
     waveforms_checked++;
   endtask
 
-  always @(posedge core_clk) begin
+  always @(posedge stream_clock) begin
     if (!monitor_on || core_rst_n !== 1'b1) begin
       word_index = 0;
       held_valid = 1'b0;
@@ -560,7 +577,7 @@ module funen_corr_tb;
   end
 
   // Back-pressure changes a nanosecond after the edge.
-  always @(posedge core_clk) begin
+  always @(posedge stream_clock) begin
     #1;
     if (ready_forced_low)
       wf_ready = 1'b0;
@@ -581,7 +598,21 @@ module funen_corr_tb;
   endtask
 
   // FINAL STATE
+  task automatic check_received(input int number);
+    for (int channel = 0; channel < 4; channel++)
+      if (received[channel] != segment_param(number, 2 + channel) || extra[channel] != 0)
+        fail($sformatf("channel %0d sent %0d waveforms, expected %0d", channel,
+                       received[channel] + extra[channel], segment_param(number, 2 + channel)));
+  endtask
+
   task automatic final_checks(input int number);
+    wait ((dir_finished || dir_parked) && (ref_finished || ref_parked));
+    core_cycles(400);
+    check_received(number);
+    check_final_registers(number);
+  endtask
+
+  task automatic check_final_registers(input int number);
     int hypothesis;
     int base;
     string names [0:6];
@@ -589,13 +620,8 @@ module funen_corr_tb;
     names = '{"WF_COUNT", "STATUS", "OFFSET", "DLL_CORR", "DLL_VEL", "EDGE", "DROP_COUNT"};
     offsets = '{WF_COUNT, STATUS, OFFSET, DLL_CORR, DLL_VEL, EDGE, DROP_COUNT};
 
-    wait (dir_finished && ref_finished);
-    core_cycles(400);
     hypothesis = first_set(alive);
     for (int channel = 0; channel < 4; channel++) begin
-      if (received[channel] != segment_param(number, 2 + channel) || extra[channel] != 0)
-        fail($sformatf("channel %0d sent %0d waveforms, expected %0d", channel,
-                       received[channel] + extra[channel], segment_param(number, 2 + channel)));
       base = final_base(number, hypothesis, channel);
       for (int index = 0; index < 7; index++)
         check_register(channel_address(channel, offsets[index]), expected[base + index], '1,
@@ -692,6 +718,46 @@ module funen_corr_tb;
     check_alignment(event_param(1), segment_param(0, 7));
     wait_segment(0);
     final_checks(0);
+
+    segment = -1;
+    check_offset_limit(-512, int'(event_param(2)), int'(event_param(3)), "with the zenith link late");
+    check_offset_limit(512, int'(event_param(4)), int'(event_param(5)), "with the nadir link late");
+  endtask
+
+  // After a stop one link starts again 800 samples after the other. The pairer
+  // takes the offset limit, finds that it has already discarded entries beyond
+  // it, and flushes again with a timeout.
+  task automatic check_offset_limit(input int limit, input int low, input int high, input string what);
+    logic [31:0] data;
+    logic [31:0] previous;
+    int reads;
+    wait (dir_parked && ref_parked);
+    core_cycles(100);
+    write_register(top_address(LINK_STATUS), STATUS_SLIP | STATUS_TIMEOUT);
+    check_register(top_address(LINK_STATUS), 32'h0, 32'h1F, {"LINK_STATUS before the start ", what});
+    read_register(top_address(ALIGN_OFFSET), previous);
+    releases = releases + 1;
+
+    reads = 0;
+    do begin
+      read_register(top_address(ALIGN_OFFSET), data);
+      reads++;
+      if (reads > 400)
+        fail({"ALIGN_OFFSET unchanged ", what});
+    end while (data[15:0] == previous[15:0]);
+    if (data[15:0] !== 16'(limit))
+      fail($sformatf("ALIGN_OFFSET %0d %s, expected %0d", $signed(data[15:0]), what, limit));
+    check_register(top_address(LINK_STATUS), STATUS_TIMEOUT, STATUS_ALIGNED | STATUS_TIMEOUT,
+                   {"LINK_STATUS at the offset limit ", what});
+
+    reads = 0;
+    do begin
+      read_register(top_address(LINK_STATUS), data);
+      reads++;
+      if (reads > 400)
+        fail({"links not aligned again ", what});
+    end while ((data & STATUS_ALIGNED) == 0);
+    check_link_offset(low, high, {"after the flush ", what});
   endtask
 
   task automatic run_outage();
@@ -832,6 +898,13 @@ module funen_corr_tb;
     final_checks(0);
   endtask
 
+  // Both FIFOs are emptied by a core reset, so nothing is left to count as lost.
+  task automatic check_top_reset(input string what);
+    check_register(top_address(LOST_COUNT), 32'h0, '1, {"LOST_COUNT ", what});
+    check_register(top_address(LINK_STATUS), 32'h0, '1, {"LINK_STATUS ", what});
+    check_register(top_address(ALIGN_OFFSET), 32'h0, '1, {"ALIGN_OFFSET ", what});
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] previous;
@@ -862,6 +935,7 @@ module funen_corr_tb;
     // core reset alone in mid-traffic
     wait_slot(int'(event_param(2)), "core reset");
     core_reset(100.0);
+    check_top_reset("after a core reset in mid-traffic");
     check_register(top_address(LINK_CTRL), 32'h0, '1, "LINK_CTRL after a core reset");
     check_register(channel_address(2, CODE_STEP), 32'h4000_0000, '1, "CODE_STEP after a core reset");
 
@@ -921,6 +995,7 @@ module funen_corr_tb;
       @(posedge ref_fclk);
       #(phase * link_period / 6.0);
       core_reset(100.0);
+      check_top_reset($sformatf("after a core reset at phase %0d/6", phase));
       write_register(top_address(LINK_CTRL), 32'd1);
       wait_slot(int'(event_param(3)) + 120 * phase + 90, "core reset sweep");
       check_register(top_address(LINK_STATUS), 32'h0, STATUS_OVERFLOW | STATUS_DRIFT,
@@ -969,6 +1044,36 @@ module funen_corr_tb;
   task automatic check_read_only(input logic [11:0] address, input logic [31:0] value, input string name);
     write_register(address, '1);
     check_register(address, value, '1, $sformatf("%s after a write", name));
+  endtask
+
+  // Waveforms that complete before the flush were streamed while the links
+  // realigned. The next one of each channel carries the slip, and the one after
+  // it does not.
+  task automatic check_realignment(input int low, input int high, input string what);
+    logic [31:0] data;
+    int limit;
+    int headers_before [0:3];
+    logic [31:0] header;
+    limit = 0;
+    do begin
+      read_register(top_address(LINK_STATUS), data);
+      limit++;
+      if (limit > 400)
+        fail($sformatf("links not aligned again %s", what));
+    end while ((data & STATUS_ALIGNED) == 0);
+    check_link_offset(low, high, what);
+
+    for (int channel = 0; channel < 4; channel++)
+      headers_before[channel] = headers_seen[channel];
+    for (int channel = 0; channel < 4; channel++) begin
+      wait (headers_seen[channel] >= headers_before[channel] + 2);
+      header = header_log[channel][headers_before[channel] % WAVEFORMS_MAX];
+      if (header[16] !== 1'b1 || header[15:8] !== 8'd1)
+        fail($sformatf("channel %0d header %08h without the slip %s", channel, header, what));
+      header = header_log[channel][(headers_before[channel] + 1) % WAVEFORMS_MAX];
+      if (header[16] !== 1'b0 || header[15:8] !== 8'd0)
+        fail($sformatf("channel %0d header %08h repeats the slip %s", channel, header, what));
+    end
   endtask
 
   task automatic run_registers();
@@ -1148,12 +1253,123 @@ module funen_corr_tb;
     write_register(top_address(LINK_STATUS), STATUS_SLIP);
     check_register(top_address(LINK_STATUS), 32'h0, STATUS_SLIP | STATUS_DRIFT, "LINK_STATUS after clearing slip");
 
+    // A five-cycle gap in the zenith clock neither times out nor overflows, and
+    // is seen as drift.
+    wait_slot(int'(event_param(2)), "zenith gap");
+    limit = 0;
+    do begin
+      read_register(top_address(LINK_STATUS), data);
+      limit++;
+      if (limit > 400)
+        fail($sformatf("no drift after a zenith gap (LINK_STATUS %02h)", data));
+    end while ((data & STATUS_DRIFT) == 0);
+    if ((data & (STATUS_SLIP | STATUS_TIMEOUT | STATUS_OVERFLOW)) != STATUS_SLIP)
+      fail($sformatf("LINK_STATUS %02h at drift after a zenith gap", data));
+    check_realignment(int'(event_param(3)), int'(event_param(4)), "after the zenith gap");
+    write_register(top_address(LINK_STATUS), STATUS_SLIP | STATUS_DRIFT);
+
     // resync from the aligned state
     wait_slot(int'(event_param(1)), "resync");
     check_register(top_address(LINK_STATUS), STATUS_ALIGNED, 32'h1F, "LINK_STATUS before resync");
     write_register(top_address(LINK_CTRL), 32'h3);
     check_register(top_address(LINK_CTRL), 32'h1, '1, "LINK_CTRL after resync");
     check_register(top_address(LINK_STATUS), STATUS_SLIP, STATUS_ALIGNED | STATUS_SLIP, "LINK_STATUS after resync");
+  endtask
+
+  // The delay model takes the new DELAY at the epoch and sends it within 128
+  // cycles. The processor also writes it at once, which narrows the pair at
+  // which it arrives to the model's hypotheses.
+  task automatic run_delay_step();
+    logic [31:0] delay;
+    power_on();
+    bring_up(0, 0);
+    check_alignment(STATUS_ALIGNED, segment_param(0, 7));
+
+    // target step of channel 3
+    delay = event_param(1);
+    write_register(top_address(DELAY_NEXT + 9'hC), delay);
+    write_register(top_address(COMMIT + 9'hC), 32'd1);
+    wait_slot_exactly(int'(event_param(0)), "delay step");
+    pulse_epoch();
+    write_register(channel_address(3, DELAY), delay);
+    check_register(top_address(COMMIT + 9'hC), 32'h0, '1, "COMMIT 3 after the epoch");
+    check_register(top_address(DELAY_NOW + 9'hC), delay, '1, "DELAY_NOW 3 after the epoch");
+
+    // One double per 16 pairs brings the offset down to the new target.
+    wait_slot(int'(event_param(0)) + 16 * 32, "end of the doubles");
+    check_register(channel_address(3, OFFSET), 32'(delay >> 14), '1, "channel 3 OFFSET after the step");
+    check_register(channel_address(3, STATUS), 32'h1, 32'h3, "channel 3 STATUS after the step");
+
+    wait_slot(int'(event_param(2)), "stream hold");
+    ready_forced_low = 1'b1;
+    wait (dir_finished && ref_finished);
+    core_cycles(400);
+    check_final_registers(0);
+    drain_in_test_mode();
+    check_received(0);
+  endtask
+
+  // The held waveforms leave with every clock replaced by scan_clk. Each stream
+  // output is sampled in the middle of both phases, and must change only after
+  // a rising edge.
+  task automatic drain_in_test_mode();
+    logic [33:0] high_phase;
+    logic [33:0] previous;
+    int changes;
+    int cycles;
+    logic draining;
+    logic complete;
+
+    // The link clocks become scan_clk too, so the writers are stopped first.
+    write_register(top_address(LINK_CTRL), 32'd0);
+    @(negedge core_clk);
+    core_clock_on = 1'b0;
+    #(core_period);
+    test_mode = 1'b1;
+    scan_clock_on = 1'b1;
+    ready_forced_low = 1'b0;
+
+    draining = 1'b1;
+    changes = 0;
+    previous = {wf_valid, wf_last, wf_data};
+    fork
+      while (draining) begin
+        @(posedge scan_clk);
+        #10;
+        high_phase = {wf_valid, wf_last, wf_data};
+        if (high_phase !== previous)
+          changes++;
+        @(negedge scan_clk);
+        #10;
+        if ({wf_valid, wf_last, wf_data} !== high_phase)
+          fail("stream output changed after a falling edge of scan_clk");
+        previous = high_phase;
+      end
+    join_none
+
+    cycles = 0;
+    do begin
+      @(posedge scan_clk);
+      cycles++;
+      if (cycles > 8000)
+        fail("held waveforms did not leave in test mode");
+      complete = 1'b1;
+      for (int channel = 0; channel < 4; channel++)
+        if (received[channel] < segment_param(segment, 2 + channel))
+          complete = 1'b0;
+    end while (!complete);
+    repeat (4) @(posedge scan_clk);
+    draining = 1'b0;
+    if (changes < WORDS)
+      fail($sformatf("only %0d stream changes in test mode", changes));
+    $display("%0d stream changes in test mode, all after rising edges of scan_clk", changes);
+
+    @(negedge scan_clk);
+    scan_clock_on = 1'b0;
+    #40;
+    test_mode = 1'b0;
+    core_clock_on = 1'b1;
+    core_cycles(10);
   endtask
 
   // MAIN
@@ -1167,7 +1383,6 @@ module funen_corr_tb;
     reg_addr = 12'd0;
     reg_wdata = 32'd0;
     epoch = 1'b0;
-    scan_clk = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 11'd0;
@@ -1188,6 +1403,7 @@ module funen_corr_tb;
     for (int channel = 0; channel < 4; channel++) begin
       received[channel] = 0;
       extra[channel] = 0;
+      headers_seen[channel] = 0;
     end
 
     if (!$value$plusargs("test=%s", test))
@@ -1224,6 +1440,7 @@ module funen_corr_tb;
           "delay_clamp": run_delay_clamp();
           "dll": run_dll();
           "registers": run_registers();
+          "delay_step": run_delay_step();
           default: fail($sformatf("unknown test %s", test));
         endcase
         $display("%0d waveforms checked, %0d outside the compared segments", waveforms_checked,
