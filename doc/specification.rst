@@ -99,9 +99,15 @@ edge, through a clock inverter wrapper (``clock_inv``). On the next rising edge 
 writes the pair {I, Q} into its FIFO, while ``LINK_CTRL.start``, synchronised into
 the link domain by two flops, is 1.
 
+The writer's reset is the link reset, or the read side's reset, asserted at once and
+released by two flops on the link clock. A core reset therefore clears the write side
+even while the link clock is stopped, and the writer then leaves reset on the second
+rising edge of the link clock after the read side has left reset (the two edges write
+nothing).
+
 Number the link's rising edges 0, 1, 2 and so on from the first edge at which the
-first synchroniser flop sees ``start`` at 1, and call sample *k* the I of edge *k* with
-the Q of the falling edge after it. The second flop is 1 after edge 1, so edge 2 writes
+writer is out of reset and the first synchroniser flop sees ``start`` at 1, and call
+sample *k* the I of edge *k* with the Q of the falling edge after it. The second flop is 1 after edge 1, so edge 2 writes
 sample 1, and edge *k* + 1 writes sample *k* from then on. A bench that sets ``start``
 while the link clock is stopped, and then starts the clock, therefore knows that the
 first entry holds the sample sent with the clock's second rising edge.
@@ -114,10 +120,10 @@ reaches 12 entries.
 
 Each FIFO is reset as one unit. The link reset clears the write side at once and,
 synchronised into core_clk, clears the read side. The core reset clears the read
-side. The read side's reset state (``core_rst_n`` or the synchronised link reset) is
-synchronised back into the link domain, where it holds the writer, so a writer is
-released only after its read side has left reset. The pointers therefore always start
-together from zero.
+side. The read side's reset state (``core_rst_n`` or the synchronised link reset)
+resets the writer at once and is released into the link domain by its synchroniser, so
+a writer is released only after its read side has left reset, whether or not the link
+clock runs during the reset. The pointers therefore always start together from zero.
 
 Pairing and alignment
 ---------------------

@@ -45,6 +45,8 @@ module funen_corr (
   logic             core_reset_n;
   logic             dir_reset_n;
   logic             ref_reset_n;
+  logic             dir_writer_reset_n;
+  logic             ref_writer_reset_n;
   logic             reg_reset_n;
   logic             dir_core_reset_n;
   logic             ref_core_reset_n;
@@ -157,16 +159,21 @@ module funen_corr (
     .rst_out_n (core_reset_n)
   );
 
+  // A writer enters reset at once with its read side, so that a core reset
+  // clears the write pointer even while the link clock is stopped
+  assign dir_writer_reset_n = dir_rst_n & dir_ready;
+  assign ref_writer_reset_n = ref_rst_n & ref_ready;
+
   reset_sync u_dir_reset (
     .clk       (dir_clock),
-    .rst_in_n  (dir_rst_n),
+    .rst_in_n  (dir_writer_reset_n),
     .test_mode (test_mode),
     .rst_out_n (dir_reset_n)
   );
 
   reset_sync u_ref_reset (
     .clk       (ref_clock),
-    .rst_in_n  (ref_rst_n),
+    .rst_in_n  (ref_writer_reset_n),
     .test_mode (test_mode),
     .rst_out_n (ref_reset_n)
   );
