@@ -25,8 +25,9 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - One dump lane retiring a lag every two cycles, a four-entry queue, the W chip
        fixed at 20 P chips, and ``LAGS`` limited to 48..64 (see R-3) by an
        elaboration check.
-     - ``max_rate`` (pairs every two cycles, every lag checked); the elaboration
-       check in ``corr_channel``
+     - ``max_rate`` (pairs every two cycles, every lag checked), ``delay_step`` (a
+       target that falls by 25 samples, with doubles spaced by 16 pairs); the
+       elaboration check in ``corr_channel``
    * - DR-2
      - The zenith link starts 41 samples before the nadir link, or the nadir link
        drops out for 41 samples, and every later pair is 16 samples apart with
@@ -100,8 +101,9 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - serious
      - The pairer averages the write-count difference over 2048 core cycles and
        rounds it to choose the offset.
-     - ``late_link``, ``workload`` (link phases chosen on both sides of a half
-       sample)
+     - ``late_link`` (offsets of 41 and 800 samples either way), ``workload``
+       (zenith 0.3 of a sample after nadir); a sweep of the phase across a half
+       sample ran only in a unit bench, not yet in the testbench
    * - R-2
      - Delay and rate are two writes, so an epoch between them mixes old and new; a
        missed epoch reloaded a stale delay.
@@ -122,7 +124,8 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - serious
      - The pairer keeps averaging after alignment; a move of more than half a
        sample (plus 1/32 of guard) sets ``drift``, flushes and realigns.
-     - ``outage`` (short gap), not yet a separate run
+     - ``registers`` (a five-cycle gap in the zenith clock sets ``drift`` with no
+       timeout or overflow, and the next header carries the slip)
    * - R-5
      - The slip flag had no path to the partition that builds the header, and a
        flag read at output time would mark the wrong waveforms.
