@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who
 had only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. A second reading of the plan later added the
-cases R-1 to R-5. Each row gives the failing case, its severity, the fix (or why there
-is none) and the test or run that covers it. A run named here is a run of the
+cases R-1 to R-5, and testing since then the cases L-1 and L-2. Each row gives the
+failing case, its severity, the fix (or why there is none) and the test or run that
+covers it. A run named here is a run of the
 top-level testbench (``+test=NAME``) unless it says otherwise.
 
 .. list-table::
@@ -134,3 +135,18 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
        seen while it was summed, as a flag and a count in its header. The lost-entry
        total stays in the top's ``LOST_COUNT``.
      - ``outage`` (header slip flag)
+   * - L-1
+     - Found while testing the channel: a target that falls by 16 samples or more
+       makes the reflected code double on every pair, a W chip shrinks below 64
+       pairs, and two lags dump on one pair into a queue sized for one.
+     - serious
+     - Doubles are spaced by 16 pairs, so a W chip lasts at least 75 pairs.
+     - ``delay_step``; a model unit test of the spacing
+   * - L-2
+     - Found by the testbench: a core reset while a link clock is stopped left the
+       writer's pointer as it was, because the writer's hold needed link clock edges,
+       and the read side took the stale pointer for new entries.
+     - serious
+     - The writer's reset follows its read side's reset at once, and is released by
+       the link's reset synchroniser.
+     - ``ref_reset`` or ``outage`` (core reset during an outage), being added
