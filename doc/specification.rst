@@ -110,7 +110,8 @@ writer is out of reset and the first synchroniser flop sees ``start`` at 1, and 
 sample *k* the I of edge *k* with the Q of the falling edge after it. The second flop is 1 after edge 1, so edge 2 writes
 sample 1, and edge *k* + 1 writes sample *k* from then on. A bench that sets ``start``
 while the link clock is stopped, and then starts the clock, therefore knows that the
-first entry holds the sample sent with the clock's second rising edge.
+first entry holds the sample sent with the clock's second rising edge, or with its
+fourth if the writer was still in reset when the clock started.
 
 The FIFO has 16 entries of 8 bits, a write pointer and a read pointer of 5 bits in
 Gray code, and two-flop synchronisers for each pointer. The writer does not look at

@@ -8,7 +8,7 @@ import numpy as np
 
 from channel import LAGS, Channel, ChannelConfig
 from stimulus import Satellite, filler, full_scale, synthesise
-from top import edge_time, fifo_writes, align, with_channel
+from top import FIRST_WRITE, FIRST_WRITE_FROM_RESET, edge_time, fifo_writes, align, with_channel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -29,8 +29,6 @@ P_REF_PHASE_PS = 3
 P_SEGMENTS = 4
 P_READY_PERCENT = 5
 P_WATCHDOG_US = 6
-P_ALIGN_OFFSET = 7
-P_LOST_FINAL = 8
 P_EVENT = 16
 P_CHANNEL = 64
 P_SEGMENT = 192
@@ -94,8 +92,6 @@ class Case:
         self.params = [0] * PARAM_WORDS
         self.params[P_READY_PERCENT] = 100
         self.params[P_WATCHDOG_US] = 2000
-        self.params[P_ALIGN_OFFSET] = 0
-        self.params[P_LOST_FINAL] = NO_CHECK
         self.configs = [ChannelConfig() for _ in range(4)]
         self.enabled = [True] * 4
         self.segments = []
@@ -106,9 +102,12 @@ class Case:
     def stop(self, link_on, first, last):
         link_on[first:last] = False
 
-    def writes(self, start):
-        zenith = fifo_writes(self.dir_on, self.dir_phase, start)
-        nadir = fifo_writes(self.ref_on, 0.0, start)
+    # in_reset names the links whose writer is still in reset when its clock starts.
+    def writes(self, start, in_reset=()):
+        zenith = fifo_writes(self.dir_on, self.dir_phase, start,
+                             FIRST_WRITE_FROM_RESET if 'dir' in in_reset else FIRST_WRITE)
+        nadir = fifo_writes(self.ref_on, 0.0, start,
+                            FIRST_WRITE_FROM_RESET if 'ref' in in_reset else FIRST_WRITE)
         return zenith, nadir
 
     def place(self, pairs, content):
@@ -141,7 +140,9 @@ class Case:
                 channel.process(*values, slip=index in slips, epoch=index in epochs)
         return channels
 
-    def segment(self, hypotheses, limit=None, check_final=False, first_slot=0):
+    # The bench reads ALIGN_OFFSET once the segment is aligned, and LOST_COUNT with
+    # the final registers.
+    def segment(self, hypotheses, limit=None, check_final=False, first_slot=0, offset=0, lost=NO_CHECK):
         counts = []
         for number in range(4):
             completions = [waveform.pair for waveform in hypotheses[0][number].waveforms]
@@ -156,7 +157,7 @@ class Case:
             for number in range(4):
                 if len(channels[number].waveforms) < counts[number]:
                     sys.exit(f'{self.name}: a hypothesis completes fewer waveforms on channel {number}')
-        self.segments.append((hypotheses, counts, check_final, first_slot))
+        self.segments.append((hypotheses, counts, check_final, first_slot, offset, lost))
         return counts
 
     # FILES
@@ -191,13 +192,15 @@ class Case:
                 params[P_CHANNEL + CHANNEL_WORDS * number + index] = registers[name]
 
         expected = []
-        for index, (hypotheses, counts, check_final, first_slot) in enumerate(self.segments):
+        for index, (hypotheses, counts, check_final, first_slot, offset, lost) in enumerate(self.segments):
             base = P_SEGMENT + SEGMENT_WORDS * index
             params[base + 0] = len(hypotheses)
             params[base + 1] = len(expected)
             params[base + 2:base + 6] = counts
             params[base + 6] = int(check_final)
             params[base + 7] = first_slot
+            params[base + 8] = offset
+            params[base + 9] = lost
             for channels in hypotheses:
                 for number, channel in enumerate(channels):
                     waveforms = channel.waveforms[:counts[number]]
@@ -216,7 +219,7 @@ class Case:
             handle.writelines(f'{value & 0xFFFFFFFF:08x}\n' for value in expected)
 
         counts = ' '.join('/'.join(map(str, counts)) + (f' x{len(hypotheses)}' if len(hypotheses) > 1 else '')
-                          for hypotheses, counts, _, _ in self.segments)
+                          for hypotheses, counts, *_ in self.segments)
         peaks = []
         for channel in self.segments[0][0][0]:
             if channel.waveforms:
@@ -245,9 +248,9 @@ def pairs_for(waveforms, target=max(STANDARD_TARGETS), margin=40):
 
 # RUNS
 
-def fresh(case, barrier_slot, count, delays, end=math.inf):
+def fresh(case, barrier_slot, count, delays, end=math.inf, in_reset=()):
     case.barrier[barrier_slot] = True
-    zenith, nadir = case.writes(barrier_slot)
+    zenith, nadir = case.writes(barrier_slot, in_reset)
     _, pairs = align(zenith, nadir, barrier_slot, end)
     case.place(pairs, case.signal(count, delays))
     return zenith, nadir, pairs
@@ -259,8 +262,8 @@ def workload(args):
     case.configs = normal_configs()
     zenith, nadir, pairs = fresh(case, 0, pairs_needed, (70, 75))
     channels = case.run(pairs)
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1],
+                 lost=lost_count(zenith, nadir, pairs))
     return case
 
 
@@ -271,8 +274,8 @@ def max_rate(args):
     case.params[P_READY_PERCENT] = 80
     zenith, nadir, pairs = fresh(case, 0, pairs_needed, (60, 88))
     channels = case.run(pairs)
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1],
+                 lost=lost_count(zenith, nadir, pairs))
     return case
 
 
@@ -297,10 +300,9 @@ def late_link(args):
     offset, pairs = align(zenith, nadir, 0, end=edge_time(barrier, 0.0))
     case.place(pairs, case.signal(pairs_needed, (50, 92)))
     channels = case.run(pairs)
-    case.segment([channels], limit=len(pairs), check_final=True, first_slot=pairs[0][1])
-    case.params[P_ALIGN_OFFSET] = offset
     written = [[write for write in writes if write.write_slot < barrier] for writes in (zenith, nadir)]
-    case.params[P_LOST_FINAL] = lost_count(*written, pairs)
+    case.segment([channels], limit=len(pairs), check_final=True, first_slot=pairs[0][1], offset=offset,
+                 lost=lost_count(*written, pairs))
     case.event(0, 300)
     # aligned, timeout
     case.event(1, 0x05)
@@ -316,15 +318,25 @@ def outage(args):
     before = pairs_for(1, margin=150)
     after = pairs_for(3, target=0)
     stop = 1025 + before
-    slots = stop + length + 1030 + after
+    parked = stop + length + 1030 + after
+
+    # Both links wait at parked, and the nadir clock stays stopped once they go
+    # on. The bench resets the core in that outage, so the nadir writer is still
+    # in reset when its clock starts again at restart.
+    core_reset = parked + 40
+    restart = parked + 200
+    slots = restart + 1030 + pairs_for(2)
     case = Case('outage', slots, seed=14)
     case.configs = normal_configs()
     case.stop(case.ref_on, stop, stop + length)
+    case.stop(case.ref_on, parked, restart)
     case.barrier[0] = True
+    case.barrier[parked] = True
     zenith, nadir = case.writes(0)
 
+    # segment 0, across the first outage
     _, first = align(zenith, nadir, 0, end=edge_time(stop - 1, 0.0) + 0.5)
-    _, second = align(zenith, nadir, edge_time(stop, 0.0))
+    _, second = align(zenith, nadir, edge_time(stop, 0.0), end=edge_time(parked, 0.0))
     pairs = first + second
     case.place(pairs, case.signal(len(pairs), (66, 80)))
     channels = case.run(pairs, slips=[len(first)])
@@ -332,13 +344,29 @@ def outage(args):
         for waveform in channel.waveforms:
             if abs(waveform.pair - len(first)) < GUARD_PAIRS:
                 sys.exit('outage: a waveform completes next to the slip')
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    written = [[write for write in writes if write.write_slot < parked] for writes in (zenith, nadir)]
+    case.segment([channels], check_final=True, first_slot=pairs[0][1], lost=lost_count(*written, pairs))
+
+    # A nadir writer that kept its pointer through the core reset would show the
+    # old entries as new ones, unless the pointer happened to be zero.
+    if len(written[1]) % 32 == 0:
+        sys.exit('outage: the nadir write pointer is zero at the core reset')
+
+    # segment 1, after the core reset
+    case.barrier[restart] = True
+    zenith, nadir = case.writes(restart, in_reset=('ref',))
+    offset, pairs = align(zenith, nadir, restart)
+    case.place(pairs, case.signal(len(pairs), (66, 80)))
+    channels = case.run(pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1], offset=offset,
+                 lost=lost_count(zenith, nadir, pairs))
+
     # aligned, slip, timeout, overflow
     case.event(0, second[0][1] + 40)
     case.event(1, 0x0F)
     case.event(2, 1)
     case.event(3, length)
+    case.event(4, core_reset)
     return case
 
 
@@ -382,8 +410,8 @@ def ref_reset(args):
     # segment 3, after the core reset
     zenith, nadir, pairs = fresh(case, barrier, slots - barrier - 1030, delays)
     channels = case.run(pairs)
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1],
+                 lost=lost_count(zenith, nadir, pairs))
 
     case.event(0, first_reset)
     case.event(1, 4)
@@ -411,8 +439,8 @@ def saturate(args):
     _, pairs = align(zenith, nadir, 0)
     case.place(pairs, full_scale(configs[0], pairs_needed, 8 + 10, case.rng))
     channels = case.run(pairs)
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1],
+                 lost=lost_count(zenith, nadir, pairs))
     case.params[P_WATCHDOG_US] = 3000
     if not channels[0].status_sat:
         sys.exit('saturate: channel 0 does not saturate')
@@ -446,8 +474,8 @@ def resets(args):
 
     zenith, nadir, pairs = fresh(case, barrier, slots - barrier - 1030, delays)
     channels = case.run(pairs)
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1],
+                 lost=lost_count(zenith, nadir, pairs))
     case.params[P_WATCHDOG_US] = 3000
 
     for index, value in enumerate((dir_reset, ref_reset, core_reset, core_sweep, dir_sweep,
@@ -462,8 +490,8 @@ def random_start(args):
     case.configs = normal_configs()
     zenith, nadir, pairs = fresh(case, 0, pairs_needed, (55, 70))
     channels = case.run(pairs)
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1],
+                 lost=lost_count(zenith, nadir, pairs))
     return case
 
 
@@ -477,8 +505,8 @@ def delay_clamp(args):
     case.configs = configs
     zenith, nadir, pairs = fresh(case, 0, pairs_needed, (28, None))
     channels = case.run(pairs)
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1],
+                 lost=lost_count(zenith, nadir, pairs))
 
     probe = 150
     probed = case.run(pairs[:probe])
@@ -513,8 +541,8 @@ def dll(args):
         corrections = [waveform.dll_corr for waveform in channel.waveforms]
         if any(abs(value) >= 1 << 15 for value in corrections):
             sys.exit(f'dll: channel {channel.number} moves its target')
-    case.segment([channels], check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment([channels], check_final=True, first_slot=pairs[0][1],
+                 lost=lost_count(zenith, nadir, pairs))
     case.event(0, 0)
     case.event(1, 2)
     for index, pair in enumerate(epochs):
@@ -535,8 +563,10 @@ def registers(args):
     case.configs = configs
     case.stop(case.ref_on, skip, skip + 1)
     case.stop(case.dir_on, gap, gap + 5)
+
+    # The bench resets the core while both links wait at slot 0.
     case.barrier[0] = True
-    zenith, nadir = case.writes(0)
+    zenith, nadir = case.writes(0, in_reset=('dir', 'ref'))
     _, pairs = align(zenith, nadir, 0, end=edge_time(1025 + first, 0.0))
     case.place(pairs, case.signal(len(pairs) + 10, (70, 75)))
     channels = case.run(pairs)
@@ -593,8 +623,7 @@ def delay_step(args):
         runs.append(plain[:3] + [stepped])
     if any(runs[0][number].waveforms[-1].pair < wrap_pair + 200 for number in (0, 1, 3)):
         sys.exit('delay_step: a channel ends before its P-code wraps')
-    case.segment(runs, check_final=True, first_slot=pairs[0][1])
-    case.params[P_LOST_FINAL] = lost_count(zenith, nadir, pairs)
+    case.segment(runs, check_final=True, first_slot=pairs[0][1], lost=lost_count(zenith, nadir, pairs))
 
     # The stream is held for the last waveforms, which leave in test mode.
     hold = min(channel.waveforms[-1].pair for channel in runs[0]) - 60

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from channel import MASK32, Channel, ChannelConfig, TARGET_MAX, TARGET_MIN, join_beats, stream_beats
 from pcode import DEFAULT_PINIT, NEXT_STATE, SHORT_CYCLE, PCodeGenerator, chip_sequence
 from stimulus import Satellite, synthesise
-from top import DelayModel, align, fifo_writes, with_channel
+from top import FIRST_WRITE_FROM_RESET, DelayModel, align, fifo_writes, with_channel
 
 
 class PCodeTest(unittest.TestCase):
@@ -187,6 +187,25 @@ class TopTest(unittest.TestCase):
         offset, pairs = align(zenith, nadir, 0)
         self.assertEqual(offset, -41)
         self.assertEqual(pairs[0], (1025, 1025))
+
+    def test_writers_leaving_reset_pair_entry_1024(self):
+        on = np.ones(1100, dtype=bool)
+        zenith = fifo_writes(on, 0.3, 0, FIRST_WRITE_FROM_RESET)
+        nadir = fifo_writes(on, 0.0, 0, FIRST_WRITE_FROM_RESET)
+        self.assertEqual(nadir[0].sample_slot, 3)
+        offset, pairs = align(zenith, nadir, 0)
+        self.assertEqual(offset, 0)
+        self.assertEqual(pairs[0], (1027, 1027))
+
+    # Only the nadir writer was reset while its clock was stopped, so it starts
+    # two entries behind, and the pairs still match in time.
+    def test_nadir_writer_leaving_reset(self):
+        on = np.ones(1100, dtype=bool)
+        zenith = fifo_writes(on, 0.3)
+        nadir = fifo_writes(on, 0.0, 0, FIRST_WRITE_FROM_RESET)
+        offset, pairs = align(zenith, nadir, 0)
+        self.assertEqual(offset, 2)
+        self.assertEqual(pairs[0], (1027, 1027))
 
     def test_stopped_clock_writes_last_sample(self):
         on = np.ones(200, dtype=bool)

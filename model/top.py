@@ -20,9 +20,16 @@ def edge_time(slot, phase):
     return slot + 0.25 + phase
 
 
+# Edges count from the first one at or after from_slot, and start lets edge 2
+# write. A writer that is in reset when its clock starts spends edges 0 and 1
+# leaving it, which moves its first write to edge 4.
+FIRST_WRITE = 2
+FIRST_WRITE_FROM_RESET = 4
+
+
 # A write holds the sample of the clock edge before it, so the first write after
 # a stopped clock carries the last sample sent before the stop.
-def fifo_writes(on, phase, from_slot=0, first_edge=2):
+def fifo_writes(on, phase, from_slot=0, first_edge=FIRST_WRITE):
     edges = [slot for slot in range(len(on)) if on[slot]]
     start = next(index for index, slot in enumerate(edges) if slot >= from_slot)
     writes = []

@@ -11,8 +11,6 @@ module funen_corr_tb;
   localparam int P_SEGMENTS = 4;
   localparam int P_READY_PERCENT = 5;
   localparam int P_WATCHDOG_US = 6;
-  localparam int P_ALIGN_OFFSET = 7;
-  localparam int P_LOST_FINAL = 8;
   localparam int P_EVENT = 16;
   localparam int P_CHANNEL = 64;
   localparam int P_SEGMENT = 192;
@@ -355,8 +353,8 @@ module funen_corr_tb;
     ref_rst_n = 1'b1;
     reg_rst_n = 1'b1;
 
-    // The writers stay held until the read side's release crosses back, which
-    // needs link clock edges, so the idle clocks run on for a while.
+    // The writers leave reset on link clock edges after the read side does, so
+    // the idle clocks run on for a while.
     core_cycles(60);
     link_mode = LINKS_PLAYING;
     wait (dir_parked && ref_parked);
@@ -627,17 +625,17 @@ module funen_corr_tb;
         check_register(channel_address(channel, offsets[index]), expected[base + index], '1,
                        $sformatf("channel %0d %s at the end", channel, names[index]));
     end
-    if (param[P_LOST_FINAL] != NO_CHECK)
-      check_register(top_address(LOST_COUNT), param[P_LOST_FINAL], '1, "LOST_COUNT at the end");
+    if (segment_param(number, 9) != NO_CHECK)
+      check_register(top_address(LOST_COUNT), segment_param(number, 9), '1, "LOST_COUNT at the end");
   endtask
 
-  task automatic check_alignment(input logic [31:0] status, input int first_pair_slot);
+  task automatic check_alignment(input logic [31:0] status, input int number);
     logic [31:0] data;
     logic signed [15:0] offset;
     logic signed [27:0] sum;
-    wait_slot(first_pair_slot + 100, "alignment check");
+    wait_slot(segment_param(number, 7) + 100, "alignment check");
     check_register(top_address(LINK_STATUS), status, 32'h1F, "LINK_STATUS once aligned");
-    offset = 16'(param[P_ALIGN_OFFSET]);
+    offset = 16'(segment_param(number, 8));
     check_register(top_address(ALIGN_OFFSET), 32'(offset), 32'hFFFF, "ALIGN_OFFSET");
     read_register(top_address(ALIGN_SUM), data);
     sum = data[27:0];
@@ -702,7 +700,7 @@ module funen_corr_tb;
   task automatic run_plain();
     power_on();
     bring_up(0, 0);
-    check_alignment(STATUS_ALIGNED, segment_param(0, 7));
+    check_alignment(STATUS_ALIGNED, 0);
     wait_segment(0);
     final_checks(0);
   endtask
@@ -715,7 +713,7 @@ module funen_corr_tb;
   task automatic run_late_link();
     power_on();
     bring_up(0, int'(event_param(0)));
-    check_alignment(event_param(1), segment_param(0, 7));
+    check_alignment(event_param(1), 0);
     wait_segment(0);
     final_checks(0);
 
@@ -765,7 +763,7 @@ module funen_corr_tb;
     logic signed [15:0] offset;
     power_on();
     bring_up(0, 0);
-    check_alignment(STATUS_ALIGNED, segment_param(0, 7));
+    check_alignment(STATUS_ALIGNED, 0);
 
     wait_slot(int'(event_param(0)), "realignment after the outage");
     check_register(top_address(LINK_STATUS), event_param(1), 32'h1F, "LINK_STATUS after the outage");
@@ -784,6 +782,20 @@ module funen_corr_tb;
     final_checks(0);
     write_register(channel_address(1, STATUS), 32'h08);
     check_register(channel_address(1, STATUS), 32'h0, 32'h08, "channel STATUS.slip after clearing");
+
+    // CORE RESET IN A NADIR OUTAGE
+    // The zenith link goes on alone, and the nadir write pointer must be cleared
+    // although no nadir edge comes until both links start again.
+    check_register(top_address(LINK_STATUS), STATUS_SLIP | STATUS_TIMEOUT, 32'h1F,
+                   "LINK_STATUS with both links stopped");
+    releases = releases + 1;
+    wait_slot_exactly(int'(event_param(4)), "core reset in the nadir outage");
+    core_reset(100.0);
+    check_top_reset("after a core reset in the nadir outage");
+    bring_up(1, 0);
+    check_alignment(STATUS_ALIGNED, 1);
+    wait_segment(1);
+    final_checks(1);
   endtask
 
   task automatic run_ref_reset();
@@ -819,11 +831,16 @@ module funen_corr_tb;
     end
 
     // core reset in mid-traffic with a request waiting
+    // The links stop 30 slots after it, and the model has both writers leave
+    // reset before that.
     wait_slot_exactly(core_reset_slot, "core reset");
     wait_segment(2);
     segment = -1;
     fork
-      core_reset(150.0);
+      begin
+        core_reset(150.0);
+        require_before(core_reset_slot + 27, "core reset");
+      end
       begin
         #40;
         read_register(top_address(LINK_CTRL), data);
@@ -1029,6 +1046,7 @@ module funen_corr_tb;
     dir_rst_n = 1'b1;
     ref_rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    require_before(int'(event_param(7)) + 37, "all resets");
     check_register(top_address(ID), ID_VALUE, '1, "ID after all resets");
 
     bring_up(1, 0);
@@ -1218,7 +1236,7 @@ module funen_corr_tb;
 
     // TRAFFIC
     bring_up(0, 0);
-    check_alignment(STATUS_ALIGNED, segment_param(0, 7));
+    check_alignment(STATUS_ALIGNED, 0);
     wait_segment(0);
     segment = -1;
     write_register(top_address(LOST_COUNT), 32'h1);
@@ -1283,7 +1301,7 @@ module funen_corr_tb;
     logic [31:0] delay;
     power_on();
     bring_up(0, 0);
-    check_alignment(STATUS_ALIGNED, segment_param(0, 7));
+    check_alignment(STATUS_ALIGNED, 0);
 
     // target step of channel 3
     delay = event_param(1);
