@@ -149,4 +149,4 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - serious
      - The writer's reset follows its read side's reset at once, and is released by
        the link's reset synchroniser.
-     - ``ref_reset`` or ``outage`` (core reset during an outage), being added
+     - ``outage`` (core reset during a nadir outage; it fails on the earlier RTL)
