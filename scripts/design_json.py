@@ -70,7 +70,7 @@ chan_bench["instance"] = "dut.u_chan0"
 chan = common(
     "corr_channel", chan_files,
     [{"port": "core_clk", "period_ns": 10.0, "target_ns": 10.0}],
-    {"port": "rst_n", "active": "low", "sync": True},
+    {"port": "rst_n", "active": "low", "sync": False},
     [],
     chan_bench,
     ["constraints/corr_channel.func.sdc", "constraints/corr_channel.shift.sdc"],
