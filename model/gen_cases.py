@@ -485,10 +485,21 @@ def resets(args):
 
 
 def random_start(args):
-    pairs_needed = pairs_for(2)
+    # Channel 0 reads each estimate after the next one of its bank has been
+    # written, and completes a waveform per W chip until WF_COUNT passes 64.
+    # The other channels sum 16 W chips per waveform, so the stream keeps up.
+    target = 200
+    waveforms = 66
+    configs = normal_configs(targets=(target, 30, target + 15, 58))
+    configs[0].coherent_length, configs[0].incoherent_length = 0, 0
+    configs[0].power_shift = 0
+    configs[1].incoherent_length = 7
+    configs[2].incoherent_length = 15
+    configs[3].incoherent_length = 7
+    pairs_needed = target + LAGS - 1 + W_CHIP_PAIRS * (waveforms + 1) + 40
     case = Case('random_start', 1030 + pairs_needed, seed=18)
-    case.configs = normal_configs()
-    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (55, 70))
+    case.configs = configs
+    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (target + 30, 70))
     channels = case.run(pairs)
     case.segment([channels], check_final=True, first_slot=pairs[0][1],
                  lost=lost_count(zenith, nadir, pairs))

@@ -22,7 +22,7 @@ module funen_corr_tb;
   localparam int RECORD_WORDS = 4;
   localparam int FINAL_WORDS = 8;
   localparam int HYPOTHESES_MAX = 32;
-  localparam int WAVEFORMS_MAX = 64;
+  localparam int WAVEFORMS_MAX = 128;
 
   localparam logic [1:0] LINKS_STOPPED = 2'd0;
   localparam logic [1:0] LINKS_IDLE = 2'd1;
