@@ -2,10 +2,14 @@ include = "signoff/corr_channel.limits.toml"
 design = "designs/corr_channel.json"
 patience = 3
 
+# The build folder, which make passes as -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/corr_channel/synth/netlist.v"
-def = "build/corr_channel/final/final.def"
-gds = "build/corr_channel/final/final.gds"
+synth = "$build/corr_channel/synth/netlist.v"
+def = "$build/corr_channel/final/final.def"
+gds = "$build/corr_channel/final/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@ include = "signoff/funen_corr.limits.toml"
 design = "designs/funen_corr.json"
 patience = 4
 
+# The build folder, which make passes as -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/funen_corr/synth/netlist.v"
-def = "build/funen_corr/final/final.def"
-gds = "build/funen_corr/final/final.gds"
+synth = "$build/funen_corr/synth/netlist.v"
+def = "$build/funen_corr/final/final.def"
+gds = "$build/funen_corr/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +30,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "corr_channel"
-lef = "build/corr_channel/views/corr_channel.lef"
-gds = "build/corr_channel/final/final.gds"
-lib = { slow = "build/corr_channel/views/corr_channel_slow.lib", typical = "build/corr_channel/views/corr_channel_typ.lib", fast = "build/corr_channel/views/corr_channel_fast.lib" }
+lef = "$build/corr_channel/views/corr_channel.lef"
+gds = "$build/corr_channel/final/final.gds"
+lib = { slow = "$build/corr_channel/views/corr_channel_slow.lib", typical = "$build/corr_channel/views/corr_channel_typ.lib", fast = "$build/corr_channel/views/corr_channel_fast.lib" }
+report = "$build/signoff/corr_channel/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -42,3 +47,43 @@ scheme = "reset"
 from = ["core_rst_n", "dir_rst_n", "ref_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released by its own domain's synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dir_rx.write_gray", "u_ref_rx.write_gray", "u_reg_bank.link_start", "u_reg_port.core_done", "u_reg_port.core_idle", "u_reg_port.request"]
+reason = "Gray write pointers, the link start level and the register handshake flags, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_dir_fifo.ready", "u_ref_fifo.ready"]
+modes = ["func"]
+reason = "a FIFO read side's ready resets its writer at once and is released by the link's reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dir_rx.entries", "u_ref_rx.entries"]
+to = ["u_pairer.smp_dir_i", "u_pairer.smp_dir_q", "u_pairer.smp_ref_i", "u_pairer.smp_ref_q"]
+reason = "FIFO words, read only below the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_wdata", "u_reg_port.held_address"]
+to = ["u_reg_port.access_write", "u_reg_port.access_wdata", "u_reg_port.access_address"]
+reason = "held request, loaded before the request flag and taken after its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held read data, loaded before the done flag and taken after its synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.u_done_sync.q"]
+to = ["scan_out"]
+reason = "the last flop of the third scan chain drives its scan output, which carries no function in the func mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "lockup latches between the clock segments of the third scan chain"
