@@ -1,6 +1,7 @@
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
 
 # SYNTHESIS
 # $(call synthesize,DESIGN,FILELIST,SDC,OUTDIR,BLACK_BOXES)
@@ -9,6 +10,10 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $1 $2 $3 $4 $5 2>&1 | tee $4/synth.lo
 # LAYOUT
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(NUM_CORES) $1 2>&1 | tee $2
+
+# SIMULATION
+# $(call simulate,FILELIST,TOP,LOG)
+simulate = $(SIM_TOOL) sim -f $1 --top $2 --threads $(NUM_CORES) 2>&1 | tee $3
 
 # EQUIVALENCE
 # $(call equivalence,DESIGN,FILELIST,STAGES,DATABASE,CLOCKS,OUTDIR)
@@ -41,3 +46,8 @@ printf '%s\n' \
 cd "$$(realpath $6)" && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee equiv.log
 endef
 comma := ,
+
+# FOUR-STATE SIMULATION
+# $(call fourstate,TOP,MODELS,FILELIST,BENCH,LOG)
+# Registers start unknown, and the kit's models run without their timing.
+fourstate = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads 1 --top $1 $2 -f $3 $4 2>&1 | tee $5
