@@ -50,7 +50,7 @@ define record_sums
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-STAGES := floorplan scan_swap pins pdn place_global scan_stitch place cts global_route detailed_route final
+STAGES := floorplan scan_swap pins pdn place_global scan_stitch place cts global_route detailed_route
 
 # PARTITION
 CHANNEL := $(BUILD)/corr_channel
@@ -70,7 +70,7 @@ $(CHANNEL)/synth/inputs.sum: $(RTL) tools/synth.tcl $(CHANNEL_SDC) FORCE
 $(CHANNEL)/synth/netlist.v: $(CHANNEL)/synth/inputs.sum
 	$(call synthesize,corr_channel,rtl/chan/chan.f,$(CHANNEL_SDC),$(@D))
 
-$(STAGES:%=$(CHANNEL)/layout/%.sum): $(CHANNEL)/layout/%.sum: flow/corr_channel/%.tcl $(FLOW_COMMON) $(CHANNEL_SDC) FORCE
+$(STAGES:%=$(CHANNEL)/layout/%.sum) $(CHANNEL)/layout/final.sum: $(CHANNEL)/layout/%.sum: flow/corr_channel/%.tcl $(FLOW_COMMON) $(CHANNEL_SDC) FORCE
 	$(record_sums)
 
 $(CHANNEL)/layout/floorplan.sum: $(CHANNEL)/synth/netlist.v
@@ -84,31 +84,48 @@ $(CHANNEL)/layout/cts.sum: $(CHANNEL)/layout/place.odb
 $(CHANNEL)/layout/global_route.sum: $(CHANNEL)/layout/cts.odb
 $(CHANNEL)/layout/detailed_route.sum: $(CHANNEL)/layout/global_route.odb
 $(CHANNEL)/layout/final.sum: $(CHANNEL)/layout/detailed_route.odb
+$(CHANNEL)/final/final.def: $(CHANNEL)/layout/final.sum
+	@mkdir -p $(REPORTS_DIR) $(CHANNEL)/logs
+	$(call layout,flow/corr_channel/final.tcl,$(CHANNEL)/logs/final.log)
 
 # Detailed routing is most of the partition's run time, so it gets eight
 # threads. The machine has fifteen cores, shared with other runs.
-$(CHANNEL)/layout/detailed_route.odb: NUM_CORES := 8
+$(CHANNEL)/layout/detailed_route.odb: private NUM_CORES := 8
 
-# The partition's abstract and timing views for the top come from the placed
-# partition until the routed one replaces them.
-CHANNEL_VIEWS := $(CHANNEL)/views/corr_channel.lef $(CHANNEL)/views/corr_channel_slow.lib
+# VIEWS
+# The top is built against the routed partition's abstract, its netlist,
+# and a timing view and parasitics for each corner, each written in a
+# session of its own.
 CORNERS := slow typ fast
+CHANNEL_VIEWS := $(CHANNEL)/views/corr_channel.lef $(CORNERS:%=$(CHANNEL)/views/corr_channel_%.lib)
 
-$(CHANNEL)/views/corr_channel_%.lib: export VIEW_CORNER = $*
-$(CHANNEL)/views/corr_channel_%.lib: export VIEW_DIR = $(@D)
-$(CHANNEL)/views/corr_channel_%.lib: export VIEW_SDC = $(@D)/corr_channel.views.sdc
-$(CHANNEL)/views/corr_channel_%.lib: export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_$*).lib
-$(CHANNEL)/views/corr_channel_%.lib: export ADDITIONAL_LIBS = $(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_$*).lib)
-$(CHANNEL)/views/corr_channel_%.lib: $(CHANNEL)/layout/place.odb flow/corr_channel/views.tcl $(CHANNEL_SDC)
+# The corner's settings go on the command line, since target variables would
+# pass on to the stages that the view depends on.
+channel_view_env = VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/corr_channel.views.sdc \
+    LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_$*).lib" \
+    ADDITIONAL_LIBS="$(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_$*).lib)"
+
+$(CHANNEL)/views/corr_channel_%.lib: $(CHANNEL)/final/final.def flow/corr_channel/views.tcl $(CHANNEL_SDC)
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $(CHANNEL_SDC) > $(VIEW_SDC)
-	$(call layout,flow/corr_channel/views.tcl,$(CHANNEL)/logs/views_$*.log)
+	grep -v set_driving_cell $(CHANNEL_SDC) > $(@D)/corr_channel.views.sdc
+	$(channel_view_env) $(call layout,flow/corr_channel/views.tcl,$(CHANNEL)/logs/views_$*.log)
 
 $(CHANNEL)/views/corr_channel.lef: $(CHANNEL)/views/corr_channel_slow.lib
+
+# GDS
+# The routed DEF is streamed with the kit's cell and SRAM layouts.
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+stream_gds = $(KLAYOUT_PYTHON) flow/common/stream_gds.py --map $(PLATFORM_DIR)/sg13g2.map
+
+$(CHANNEL)/final/final.gds: $(CHANNEL)/final/final.def flow/common/stream_gds.py
+	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
+	    2>&1 | tee $(CHANNEL)/logs/gds.log
 
 # TOP
 TOP := $(BUILD)/funen_corr
 TOP_SDC := constraints/funen_corr.func.sdc
+TOP_SHIFT_SDC := constraints/funen_corr.shift.sdc
 
 $(TOP)/%: export DESIGN_NAME := funen_corr
 $(TOP)/%: export SDC_FILE := $(TOP_SDC)
@@ -116,6 +133,8 @@ $(TOP)/%: export RESULTS_DIR := $(TOP)/layout
 $(TOP)/%: export REPORTS_DIR := $(TOP)/reports
 $(TOP)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef
 $(TOP)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib
+$(TOP)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS) $(CHANNEL)/views/corr_channel_fast.lib
+$(TOP)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
 
 $(TOP)/synth/inputs.sum: $(RTL) tools/synth.tcl $(TOP_SDC) $(CHANNEL_VIEWS) FORCE
 	$(record_sums)
@@ -123,16 +142,41 @@ $(TOP)/synth/inputs.sum: $(RTL) tools/synth.tcl $(TOP_SDC) $(CHANNEL_VIEWS) FORC
 $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sum
 	$(call synthesize,funen_corr,rtl/top/top.f,$(TOP_SDC),$(@D),corr_channel)
 
-$(STAGES:%=$(TOP)/layout/%.sum): $(TOP)/layout/%.sum: flow/funen_corr/%.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+$(STAGES:%=$(TOP)/layout/%.sum) $(TOP)/layout/final.sum: $(TOP)/layout/%.sum: flow/funen_corr/%.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(record_sums)
 
-$(TOP)/layout/floorplan.sum: $(TOP)/synth/netlist.v
+$(TOP)/layout/floorplan.sum: $(TOP)/synth/netlist.v $(CHANNEL)/views/corr_channel.lef
 $(TOP)/layout/scan_swap.sum: $(TOP)/layout/floorplan.odb
 $(TOP)/layout/pins.sum: $(TOP)/layout/scan_swap.odb
 $(TOP)/layout/pdn.sum: $(TOP)/layout/pins.odb
 $(TOP)/layout/place_global.sum: $(TOP)/layout/pdn.odb
 $(TOP)/layout/scan_stitch.sum: $(TOP)/layout/place_global.odb
 $(TOP)/layout/place.sum: $(TOP)/layout/scan_stitch.odb
+$(TOP)/layout/cts.sum: $(TOP)/layout/place.odb $(CHANNEL_VIEWS)
+$(TOP)/layout/global_route.sum: $(TOP)/layout/cts.odb
+$(TOP)/layout/detailed_route.sum: $(TOP)/layout/global_route.odb
+$(TOP)/layout/final.sum: $(TOP)/layout/detailed_route.odb
+$(TOP)/final/final.def: $(TOP)/layout/final.sum
+	@mkdir -p $(REPORTS_DIR) $(TOP)/logs
+	$(call layout,flow/funen_corr/final.tcl,$(TOP)/logs/final.log)
+
+TOP_VIEWS := $(TOP)/views/funen_corr.lef $(CORNERS:%=$(TOP)/views/funen_corr_%.lib)
+
+top_view_env = VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/funen_corr.views.sdc \
+    LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_$*).lib" \
+    ADDITIONAL_LIBS="$(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_$*).lib) $(CHANNEL)/views/corr_channel_$*.lib"
+
+$(TOP)/views/funen_corr_%.lib: $(TOP)/final/final.def flow/funen_corr/views.tcl $(TOP_SDC) $(CHANNEL_VIEWS)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $(@D)/funen_corr.views.sdc
+	$(top_view_env) $(call layout,flow/funen_corr/views.tcl,$(TOP)/logs/views_$*.log)
+
+$(TOP)/views/funen_corr.lef: $(TOP)/views/funen_corr_slow.lib
+
+# The partitions come in whole from their own GDS, after the kit's cells.
+$(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/final.gds flow/common/stream_gds.py
+	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
+	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP)/logs/gds.log
 
 # STAGES
 $(BUILD)/%.odb: $(BUILD)/%.sum
@@ -140,11 +184,36 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(call layout,flow/$(subst /layout/,/,$*).tcl,$(dir $(@D))logs/$(notdir $*).log)
 
 # TARGETS
-.PHONY: synth-corr_channel place-corr_channel synth-funen_corr place-funen_corr
+LEVELS := corr_channel funen_corr
+.PHONY: $(foreach step,synth place route views gds,$(LEVELS:%=$(step)-%)) hand-off
 synth-corr_channel: $(CHANNEL)/synth/netlist.v
-place-corr_channel: $(CHANNEL)/layout/place.odb $(CORNERS:%=$(CHANNEL)/views/corr_channel_%.lib)
+place-corr_channel: $(CHANNEL)/layout/place.odb
+route-corr_channel: $(CHANNEL)/final/final.def
+views-corr_channel: $(CHANNEL_VIEWS)
+gds-corr_channel: $(CHANNEL)/final/final.gds
 synth-funen_corr: $(TOP)/synth/netlist.v
 place-funen_corr: $(TOP)/layout/place.odb
+route-funen_corr: $(TOP)/final/final.def
+views-funen_corr: $(TOP_VIEWS)
+gds-funen_corr: $(TOP)/final/final.gds
+
+# HAND-OFF
+# GDS, abstract, netlist, constraints of both modes, and a timing view and
+# parasitics for each corner, of both levels.
+HANDOFF := $(BUILD)/hand-off
+
+define hand_off_level
+mkdir -p $(HANDOFF)/$1
+cp $(BUILD)/$1/final/final.gds $(HANDOFF)/$1/$1.gds
+cp $(BUILD)/$1/views/$1.lef $(BUILD)/$1/views/$1.v $(HANDOFF)/$1/
+cp $(CORNERS:%=$(BUILD)/$1/views/$1_%.lib) $(CORNERS:%=$(BUILD)/$1/views/$1_%.spef) $(HANDOFF)/$1/
+cp constraints/$1.func.sdc constraints/$1.shift.sdc $(HANDOFF)/$1/
+endef
+
+hand-off: gds-corr_channel views-corr_channel gds-funen_corr views-funen_corr
+	rm -rf $(HANDOFF)
+	$(call hand_off_level,corr_channel)
+	$(call hand_off_level,funen_corr)
 
 # CI
 # Synthesis and the partition's flow through global placement, scan stitching
@@ -188,3 +257,46 @@ early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
 
 # What every landing runs, in this order.
 ci: function ci-flow equiv test-check-floorplan early
+
+# FULL SIGN-OFF
+# Both levels are built again from their sources to GDS and views, each is
+# judged by the sign-off command with its own output folder, the partition
+# first since the top's check of levels reads its report, and then the
+# project's own checks run. Every step runs, and the target fails at the end
+# if one of them failed.
+OWN_CHECKS ?=
+
+.PHONY: signoff
+signoff:
+	rm -rf $(CHANNEL) $(TOP) $(HANDOFF)
+	$(MAKE) --no-print-directory hand-off
+	status=0; \
+	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel || status=1; \
+	signoff run signoff/funen_corr.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+include scripts/checks.mk
+
+# FOUR-STATE CHECK
+FOURSTATE := $(BUILD)/fourstate
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(MEMORIES:%=$(SRAM_DIR)/verilog/%.v)
+
+.PHONY: fourstate test-fourstate
+fourstate:
+	@mkdir -p $(FOURSTATE)
+	$(call fourstate,fourstate_tb,$(KIT_MODELS),rtl/top/top.f,tb/fourstate_tb.sv,$(FOURSTATE)/fourstate.log)
+	grep -q "FOURSTATE PASS" $(FOURSTATE)/fourstate.log
+
+# A copy of the RTL whose stream valid has no reset must fail the check.
+test-fourstate:
+	rm -rf $(FOURSTATE)/valid_unreset && mkdir -p $(FOURSTATE)/valid_unreset
+	cp -r rtl $(FOURSTATE)/valid_unreset/
+	patch -s -p1 -d $(FOURSTATE)/valid_unreset < tests/cases/fourstate_valid_unreset.patch
+	cd $(FOURSTATE)/valid_unreset && if $(call fourstate,fourstate_tb,$(KIT_MODELS),rtl/top/top.f,$(CURDIR)/tb/fourstate_tb.sv,run.log); then \
+	    echo "the unreset stream valid passed"; exit 1; fi
+	grep "FOURSTATE FAIL wf_valid" $(FOURSTATE)/valid_unreset/run.log

@@ -20,6 +20,58 @@ proc open_stage {stage} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# From the clock tree on, every stage times the slow and the fast corner
+# together, so that hold is repaired where it is tightest. Estimates follow
+# the platform's extraction rules, which sign-off extracts with.
+proc read_corners {} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# The port budgets count from the mean clock arrival once the tree stands,
+# so the constraints are read with the tree marked as built.
+proc open_clocked_stage {stage} {
+    read_corners
+    read_db $::env(RESULTS_DIR)/$stage.odb
+    set_extraction_rules_file $::env(RCX_RULES)
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# The same with the shift mode beside the functional one, so that repairs
+# also see the scan clock, which joins every clock domain.
+proc open_clocked_modes {stage} {
+    read_corners
+    read_db $::env(RESULTS_DIR)/$stage.odb
+    set_extraction_rules_file $::env(RCX_RULES)
+    read_modes
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Naming the first mode drops the constraints that it held, so the
+# functional ones are read after it is named. The shift scenes must stand
+# before the shift constraints are read, so that the port budgets find the
+# mean clock arrival of the scan clock.
+proc read_modes {} {
+    set ::clock_tree_built 1
+    set_mode func
+    read_constraints $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)]
+    read_constraints $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 proc save_stage {stage} {
     write_db $::env(RESULTS_DIR)/$stage.odb
     write_def $::env(RESULTS_DIR)/$stage.def

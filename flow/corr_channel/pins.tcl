@@ -15,8 +15,9 @@ set_io_pin_constraint -region bottom:[expr {$width - 150}]-[expr {$width - 5}] \
 set_io_pin_constraint -region right:5-300 \
     -pin_names [get_ports {rst_n cfg_* scan_* test_mode}]
 
-# The clock pin sits next to the corner, where the top's trunk arrives.
-place_pin -pin_name core_clk -layer Metal3 -location [list $width 6.30] -pin_size {0.4 0.4}
+# The clock pin sits next to the corner, where the top's trunk arrives. Its
+# shape is that of the other pins, and lies wholly inside the die.
+place_pin -pin_name core_clk -layer Metal3 -location [list [expr {$width - 0.36}] 6.30] -pin_size {0.72 0.2}
 
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
 

@@ -2,7 +2,10 @@ source flow/common/stage.tcl
 open_stage scan_stitch
 
 # REPAIR
-# Buffer trees for scan_en and the other wide nets come in here.
+# Every port that switches gets a buffer of its own, since outputs straight
+# from their flops failed sign-off's check of port buffers. Buffer trees for
+# scan_en and the other wide nets come in here.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -1,17 +1,43 @@
 source flow/common/stage.tcl
 read_libraries
-read_db $::env(RESULTS_DIR)/place.odb
+read_db [file dirname $::env(RESULTS_DIR)]/final/final.odb
+
+# PARASITICS
+set corner $::env(VIEW_CORNER)
+set name $::env(DESIGN_NAME)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(VIEW_DIR)/${name}_$corner.spef
+read_spef $::env(VIEW_DIR)/${name}_$corner.spef
 
 # TIMING VIEW
 # One session for each corner, since a session with several corners gives
 # every view the slow clock-to-output. The constraints have no driving cells,
-# or the clock pin's driver would count into every arc.
+# or the clock pin's driver would count into every arc. The arcs include the
+# partition's own clock tree.
+set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
-estimate_parasitics -placement
-set corner $::env(VIEW_CORNER)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
+report_clock_latency -clock core_clk -digits 3
 
-# ABSTRACT
+# ABSTRACT AND NETLIST
+# The supply straps are the partition's only metal on TopMetal1, and they
+# stand in the abstract as its supply pins. The blockage of the whole layer
+# is taken out, so that the top can route over the partition between them,
+# since the 40 um channels alone cannot carry the nets to the pins.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    set lef $::env(VIEW_DIR)/$name.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    set start [string first "\n  OBS\n" $text]
+    set blockages [string range $text $start end]
+    if {$start < 0 || ![regsub {\n *LAYER TopMetal1 ;\n *RECT [^;\n]*;} $blockages {} blockages]} {
+        utl::error FLW 30 "no TopMetal1 blockage in $lef"
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [string range $text 0 [expr {$start - 1}]]$blockages
+    close $channel
+    write_verilog $::env(VIEW_DIR)/$name.v
 }

@@ -2,7 +2,14 @@ source flow/common/stage.tcl
 open_stage scan_stitch
 
 # REPAIR
-# Buffer trees for scan_en and the other wide nets come in here.
+# Every port that switches gets a buffer of its own. The tool leaves out the
+# scan controls, which the constraints hold constant, so they get theirs by
+# hand. Buffer trees for scan_en and the other wide nets come in here.
+buffer_ports
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[[ord::get_db_block] findBTerm $port] getNet] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

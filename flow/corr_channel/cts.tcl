@@ -1,0 +1,45 @@
+source flow/common/stage.tcl
+read_corners
+read_db $::env(RESULTS_DIR)/place.odb
+set_extraction_rules_file $::env(RCX_RULES)
+read_constraints $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 holds on clock nets too, so no leaf buffer
+# drives more than eight sinks. The skew bound keeps the tree builder from
+# spending skew on data paths, which the top's balance could not follow.
+# A limit on the distance between buffers is left out, because it made the
+# tree three times deeper and 0.6 ns later.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+report_cts -out_file $::env(REPORTS_DIR)/cts.rpt
+
+# CONSTRAINTS AGAIN
+# Port budgets now count from the mean arrival at the flops.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -clock core_clk -digits 3
+
+# REPAIR
+# Hold is repaired with 0.1 ns in hand, since the SRAM inputs need about
+# that much more at sign-off than the placement estimate shows.
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies {}
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency -clock core_clk -digits 3
+report_placement $::env(REPORTS_DIR)/cts.rpt.summary
+
+save_stage cts

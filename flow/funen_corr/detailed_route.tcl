@@ -1,0 +1,23 @@
+source flow/common/stage.tcl
+open_clocked_modes global_route
+
+# FILL
+# Plain fill cells go in before the wires. The kit's decap cells are left
+# out, because beside some cells they break its Metal1 spacing rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
+detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+    -droute_end_iter 64 -verbose 1
+
+# ROUTED REPAIR
+# Long nets along the strips are judged again on extracted wires, with the
+# same 15% in hand for slew and load, and the changed nets are routed anew.
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -design_args {-slew_margin 15 -cap_margin 15} -hold_args {-hold_margin 0.05}
+check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
+
+save_stage detailed_route

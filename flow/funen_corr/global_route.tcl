@@ -1,0 +1,77 @@
+source flow/common/stage.tcl
+open_clocked_modes cts
+
+# PARTITION ANTENNAS
+# The partition's abstract has no antenna values, so a net that crosses its
+# edge can break the antenna rule in the merged GDS while the router's own
+# check passes. Every partition input gets a diode beside its pin, and every
+# gate that a partition output drives gets one beside its input.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc add_diode {net box} {
+    global block diode diodes
+    set inst [odb::dbInst_create $block $diode "partition_antenna_$diodes"]
+    [$inst findITerm A] connect $net
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr diodes
+}
+
+foreach partition [instances_of corr_channel] {
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            add_diode $net [$iterm getBBox]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    add_diode $net [$load getBBox]
+                }
+            }
+        }
+    }
+}
+utl::info FLW 21 "$diodes diodes at partition pins and at the gates they drive"
+global_connect
+detailed_placement
+check_placement
+
+# CAPACITY
+# The top's rows are sparse, and its crowded places are the channels, which
+# hold few cell pins. Metal2 and Metal3 keep more of their capacity here than
+# in the partition.
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2-Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# GLOBAL ROUTE
+# The route stops with an error on any overflow that is left.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+
+# REPAIR
+# Slew and load keep 15% in hand, because sign-off extracts the slow corner
+# with the rules' upper resistance and capacitance, about 11% over the
+# nominal values that the flow estimates with. Wires along the strips are
+# cut at 800 um, since a small buffer that drove 1.3 mm of the east strip
+# missed the slew limit at sign-off while the flow's estimate met it.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 800
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement
+check_antennas -report_file $::env(REPORTS_DIR)/antenna_global.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_placement $::env(REPORTS_DIR)/global_route.rpt
+
+save_stage global_route
