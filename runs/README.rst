@@ -38,8 +38,53 @@ clocks and placement parasitics. A record follows for each run that decided some
      - not routed
      - not run
      - 227,684 (own logic)
+   * - R3
+     - 2e09f22
+     - corr_channel
+     - routed, GDS
+     - +1.597
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 579,850
+   * - R3
+     - 2e09f22
+     - funen_corr
+     - routed, GDS
+     - +0.456
+     - 0.000
+     - +0.080
+     - 0 on real tracks
+     - 0
+     - 236,752
+   * - R8
+     - f2058e8
+     - corr_channel
+     - routed, GDS, full sign-off
+     - +1.299 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 580,000
+   * - R8
+     - f2058e8
+     - funen_corr
+     - routed, GDS, sign-off
+     - +0.397 (sign-off)
+     - 0.000
+     - +0.057 (sign-off)
+     - 0 on real tracks
+     - 0 (router)
+     - 242,897
 
 Records
 -------
 
 - R1: first synthesis and placement (the lag count and the partition outline).
+- R2 to R8: first full pass to GDS (top routing, clock tree, sign-off findings).
+
+The commit column names the RTL that a run built; the routed runs used the flow as
+committed at the end of that work. The top's R1 and R2 stopped in global routing and
+are described in the record, not in the table.
