@@ -246,7 +246,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: function early ci
 function:
-	signoff run signoff/funen_corr.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/funen_corr.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 	signoff run signoff/corr_channel.toml --only lock,design --out $(SIGNOFF_OUT)/ci_design
 
 # The top is judged on its placed database, because the exceptions on the
