@@ -78,12 +78,23 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 on real tracks
      - 0 (router)
      - 242,897
+   * - R9
+     - f2058e8
+     - funen_corr
+     - global route (failed)
+     - not reached
+     - not reached
+     - not reached
+     - 141% at the array centre
+     - not run
+     - not reached
 
 Records
 -------
 
 - R1: first synthesis and placement (the lag count and the partition outline).
 - R2 to R8: first full pass to GDS (top routing, clock tree, sign-off findings).
+- R9: a delay cell ahead of each lane's capture flops (failed, taken back).
 
 The commit column names the RTL that a run built; the routed runs used the flow as
 committed at the end of that work. The top's R1 and R2 stopped in global routing and
