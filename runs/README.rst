@@ -95,6 +95,7 @@ Records
 - R1: first synthesis and placement (the lag count and the partition outline).
 - R2 to R8: first full pass to GDS (top routing, clock tree, sign-off findings).
 - R9: a delay cell ahead of each lane's capture flops (failed, taken back).
+- Sign-off excerpts of R8: the summary of the partition's whole sign-off run.
 
 The commit column names the RTL that a run built; the routed runs used the flow as
 committed at the end of that work. The top's R1 and R2 stopped in global routing and
