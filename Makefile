@@ -274,6 +274,7 @@ signoff:
 	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel || status=1; \
 	signoff run signoff/funen_corr.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	cp $(BUILD)/checks/lane_capture.txt $(HANDOFF)/funen_corr/ || status=1; \
 	exit $$status
 
 include scripts/checks.mk
