@@ -46,3 +46,47 @@ record items stand in signoff/pending.
    N/A   faults       no [[fault]] is listed for this run
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL corr_channel (not signed off): 26 passed; failed: mutants, rtl, record; not applicable: frozen, rebuilt, levels, goals, faults
+
+The whole run on the routed top of R8 was stopped during DRC with the kit's extra
+rules, after 90 minutes, when the session that started it ended. Its lines up to then:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   FAIL  structure    5 of 6 items passed, 9 s
+           fail latch: 2 latches not listed under [[allow]] what = "latch": scan_lockup_0, scan_lockup_1
+   PASS  placement    3 of 3 items passed, 18 s
+   FAIL  crossings    2 of 3 items passed, 28 s
+           fail unlisted/func: 355 crossings with no [[crossing]] entry: u_dir_fifo.ready (core_clk) to u_dir_rx.u_release_sync.first_stage (dir_fclk), u
+   PASS  equiv        6 of 6 items passed, 31 s
+   PASS  antenna      1 of 1 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  parasitics   3 of 3 items passed, 89 s
+   PASS  bench        19 of 19 items passed, 90 s
+   PASS  electrical   19 of 19 items passed, 90 s
+   PASS  slack        42 of 42 items passed, 93 s
+   PASS  corners      12 of 12 items passed, 96 s
+   PASS  macros       7 of 7 items passed, 108 s
+   PASS  rtl          6 of 6 items passed, 125 s
+   PASS  coverage     3 of 3 items passed, 131 s
+   PASS  clocks       19 of 19 items passed, 136 s
+   PASS  constrained  19 of 19 items passed, 136 s
+   PASS  exceptions   3 of 3 items passed, 136 s
+   PASS  sdc          26 of 26 items passed, 139 s
+   PASS  routing      6 of 6 items passed, 250 s
+   PASS  gatesim      24 of 24 items passed, 255 s
+   PASS  power        6 of 6 items passed, 262 s
+   PASS  ir           2 of 2 items passed, 419 s
+   ERROR lvs          10 of 11 items passed, 649 s
+           error inside/corr_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   PASS  mutants      2 of 2 items passed, 659 s
+
+The structure and crossings failures were answered with entries in the top's
+configuration (the lockup latches, and the crossings by scheme), and a run of those two
+checks alone on the same layout then passed (9 of 9 crossings, 7 of 7 structure
+items). The LVS error comes from the partition's report, which was written in a build
+folder outside the project, so the top could not match it to the partition's GDS.
