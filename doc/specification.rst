@@ -550,11 +550,11 @@ short of the pin corner. Halos are 20 um. The lag bank fills the middle, the dum
 between the 64x64 and the 256x32 on the west side, and the direct path lies between
 the two delay-line banks on the east side, next to the pins.
 
-The top die is 2994.24 x 2312.52 um (1.30:1). The copies are placed R0 (north-west),
+The top die is 3074.24 x 2312.52 um (1.33:1). The copies are placed R0 (north-west),
 MY (north-east), MX (south-west) and R180 (south-east), so that all interface pins
 meet at the centre of the array. The array leaves 40 um channels, which hold only
 buffers. The strips around it are 120 um west (links, FIFOs, pairer), 100 um north
-(register port, register bank, delay model), 60 um east (stream mux, epoch) and 40 um
+(register port, register bank, delay model), 140 um east (stream mux, epoch) and 40 um
 south (clock entry, resets, scan ports). The core_clk trunk runs up the vertical
 channel from the south pin to the centre.
 
@@ -579,9 +579,14 @@ with their 20 um halos take 383,619 um2, so the core is about 1,458,000 um2, whi
 1.30:1 and on the site grid is 1387.20 x 1065.96 um (rows of 1,074,433 um2).
 
 The top die is two partitions wide plus a 39.84 um channel, the 120 um west strip and
-the 60 um east strip (2994.24 um), and two partitions high plus a 39.90 um channel, the
+the 140 um east strip (3074.24 um), and two partitions high plus a 39.90 um channel, the
 100 um north strip and the 40 um south strip (2312.52 um). The channels are just under
 40 um so that the mirrored copies' pins stay on the routing grid.
+
+The east strip was first 60 um. The stream mux holds 512 buffer flops and a 32-way
+word select, about 60,000 um2 of cells, and in that strip it spread over the whole east
+edge and into the south strip, so that its select tree alone took 4.5 ns. At 140 um nine
+tenths of its cells lie within 620 um of the stream pins (run R10).
 
 Each partition's 4,850 flops form two scan chains of about 2,425. The top's 2,162 flops
 form two core_clk chains of about 890 and one chain of about 390 through its link and

@@ -26,7 +26,7 @@ set partition [[ord::get_db] findMaster corr_channel]
 set block_width [microns [$partition getWidth]]
 set block_height [microns [$partition getHeight]]
 set west 120.00
-set east 60.00
+set east 140.00
 set south 40.32
 set north 100.38
 set channel_x 39.84
@@ -71,5 +71,13 @@ set middle_x [expr {$west + $block_width}]
 set middle_y [expr {$south + $block_height}]
 create_blockage -soft -region [list $middle_x $south [expr {$middle_x + $channel_x}] [expr {$height - $north}]]
 create_blockage -soft -region [list $west $middle_y [expr {$width - $east}] [expr {$middle_y + $channel_y}]]
+
+# Legalization slid cells from the strips a micron into the channel mouths,
+# since the rows run on. The first 5 um of each mouth is closed.
+set mouth 5.0
+create_blockage -region [list $middle_x $south [expr {$middle_x + $channel_x}] [expr {$south + $mouth}]]
+create_blockage -region [list $middle_x [expr {$height - $north - $mouth}] [expr {$middle_x + $channel_x}] [expr {$height - $north}]]
+create_blockage -region [list $west $middle_y [expr {$west + $mouth}] [expr {$middle_y + $channel_y}]]
+create_blockage -region [list [expr {$width - $east - $mouth}] $middle_y [expr {$width - $east}] [expr {$middle_y + $channel_y}]]
 
 save_stage floorplan

@@ -62,6 +62,65 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 800
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+
+# LANE BALANCE
+# In the shift mode the scan clock reaches the rising-edge capture flop of
+# each lane half a period before the falling-edge one, so hold repair delays
+# the rising-edge flop's branch alone. That left the two edges of a lane
+# 0.6 ns apart and the spread within each link over its limit. The flop on
+# the shorter branch now takes its data from the end of the longer one, so
+# that both edges of a lane see the same delay. No cell is added.
+proc lane_chain {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $nets
+}
+
+proc lane_flops {net} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+            lappend flops {*}[lane_flops [[[$iterm getInst] findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "D"} {
+            lappend flops $iterm
+        }
+    }
+    return $flops
+}
+
+set block [ord::get_db_block]
+foreach port [get_ports {dir_data* ref_data*}] {
+    set name [get_full_name $port]
+    set flops [lane_flops [[$block findBTerm $name] getNet]]
+    if {[llength $flops] != 2} {
+        utl::error FLW 23 "$name reaches [llength $flops] capture flops, not two"
+    }
+    lassign $flops first second
+    set first_chain [lane_chain $first]
+    set second_chain [lane_chain $second]
+    if {[llength $first_chain] < [llength $second_chain]} {
+        lassign [list $second $first] first second
+        lassign [list $second_chain $first_chain] first_chain second_chain
+    }
+    if {[lindex $first_chain 0] eq [lindex $second_chain 0]} continue
+    if {[lsearch -exact $first_chain [lindex $second_chain 0]] < 0} {
+        utl::error FLW 24 "the capture flops of $name sit on separate delay branches"
+    }
+    $second disconnect
+    $second connect [lindex $first_chain 0]
+    utl::info FLW 25 "$name: [[$second getInst] getName] joins [[$first getInst] getName] on [[lindex $first_chain 0] getName]"
+}
+
 detailed_placement
 global_route -end_incremental
 
