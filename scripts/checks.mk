@@ -164,9 +164,9 @@ test-check-clock-slew:
 	    echo "the slew limit passed"; exit 1; fi
 	grep "^FAIL slew" $(CASES)/slew_limit/clock_slew_funen_corr-func-slow.log
 
-# A partition core stretched far north, and a top whose west column of
+# A partition core stretched far north, a top whose west column of
 # partitions stands on the edge of the die, which widens the channel by the
-# west strip.
+# west strip, and a top with the stream's valid flop in the vertical channel.
 test-check-utilization:
 	@mkdir -p $(CASES)
 	sed -f tests/cases/corr_channel_core_stretched.sed $(CHANNEL_DEF) > $(CASES)/core_stretched.def
@@ -177,6 +177,10 @@ test-check-utilization:
 	if $(MAKE) top-channels TOP_DEF=$(CASES)/channel_widened.def CHECKS=$(CASES)/channel_widened; then \
 	    echo "the wide channel passed"; exit 1; fi
 	grep "^FAIL vertical channel" $(CASES)/channel_widened/channels.log
+	sed -f tests/cases/funen_corr_flop_in_channel.sed $(TOP_DEF) > $(CASES)/flop_in_channel.def
+	if $(MAKE) top-channels TOP_DEF=$(CASES)/flop_in_channel.def CHECKS=$(CASES)/flop_in_channel; then \
+	    echo "the flop in a channel passed"; exit 1; fi
+	grep "^FAIL u_stream_mux.wf_valid.* stands in a channel" $(CASES)/flop_in_channel/channels.log
 
 # A flop whose clock pin is tied low stops its chain.
 test-check-scan: $(SCAN_MODELS)/cells.v

@@ -86,6 +86,9 @@ if {[$block getName] eq "corr_channel"} {
     # CHANNELS
     # The gaps between neighbouring partitions, and what stands in them. Only
     # buffers and cells without logic (fill, decap, antenna diodes) may.
+    # Inverters count with the buffers, since repair and the clock tree use
+    # them as repeaters, and tie cells hold partition inputs constant next to
+    # their pins.
     set partitions {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "corr_channel"} {
@@ -128,9 +131,10 @@ if {[$block getName] eq "corr_channel"} {
             if {$left >= $x1 || $right <= $x0 || $bottom >= $y1 || $top <= $y0} {
                 continue
             }
-            if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+            if {[regexp {^sg13g2_(buf|dlygate|inv)_} [$master getName]]} {
                 incr buffers
-            } elseif {![$master isFiller] && [$master getType] ne "CORE_ANTENNACELL"} {
+            } elseif {![regexp {^sg13g2_tie(lo|hi)$} [$master getName]] &&
+                      ![$master isFiller] && [$master getType] ne "CORE_ANTENNACELL"} {
                 lappend logic "[$inst getName] ([$master getName])"
             }
             break
