@@ -263,16 +263,17 @@ ci: function ci-flow equiv test-check-floorplan early
 # judged by the sign-off command with its own output folder, the partition
 # first since the top's check of levels reads its report, and then the
 # project's own checks run. Every step runs, and the target fails at the end
-# if one of them failed.
+# if one of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS ?=
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
 	rm -rf $(CHANNEL) $(TOP) $(HANDOFF)
 	$(MAKE) --no-print-directory hand-off
 	status=0; \
-	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel || status=1; \
-	signoff run signoff/funen_corr.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr || status=1; \
+	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/funen_corr.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	cp $(BUILD)/checks/lane_capture.txt $(HANDOFF)/funen_corr/ || status=1; \
 	exit $$status
