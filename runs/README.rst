@@ -88,6 +88,16 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 141% at the array centre
      - not run
      - not reached
+   * - R10c
+     - f2058e8
+     - funen_corr
+     - routed, GDS
+     - +0.744
+     - 0.000
+     - +0.105
+     - 0 on real tracks
+     - 0 (router)
+     - 239,152
 
 Records
 -------
@@ -95,6 +105,7 @@ Records
 - R1: first synthesis and placement (the lag count and the partition outline).
 - R2 to R8: first full pass to GDS (top routing, clock tree, sign-off findings).
 - R9: a delay cell ahead of each lane's capture flops (failed, taken back).
+- R10: top logic out of the channels, a 140 um east strip, and balanced lanes.
 - Sign-off excerpts of R8: the summary of the partition's whole sign-off run.
 
 The commit column names the RTL that a run built; the routed runs used the flow as
