@@ -241,6 +241,15 @@ test-check-floorplan: $(CHANNEL)/layout/place.odb
 	    > $(CHANNEL)/reports/pin_moved.log; then echo "the moved pin passed"; exit 1; fi
 	grep "FAIL pin cfg_addr\[0\]" $(CHANNEL)/reports/pin_moved.log
 
+# PICTURES
+# The README's layout pictures, drawn from each level's GDS.
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: pictures
+pictures: $(CHANNEL)/final/final.gds $(TOP)/final/final.gds
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
+
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
 
