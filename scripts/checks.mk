@@ -166,7 +166,8 @@ test-check-clock-slew:
 
 # A partition core stretched far north, a top whose west column of
 # partitions stands on the edge of the die, which widens the channel by the
-# west strip, and a top with the stream's valid flop in the vertical channel.
+# west strip, and tops with the stream's valid flop or a synthesis inverter in
+# the vertical channel. A hold delay cell moved there must not count as logic.
 test-check-utilization:
 	@mkdir -p $(CASES)
 	sed -f tests/cases/corr_channel_core_stretched.sed $(CHANNEL_DEF) > $(CASES)/core_stretched.def
@@ -181,6 +182,15 @@ test-check-utilization:
 	if $(MAKE) top-channels TOP_DEF=$(CASES)/flop_in_channel.def CHECKS=$(CASES)/flop_in_channel; then \
 	    echo "the flop in a channel passed"; exit 1; fi
 	grep "^FAIL u_stream_mux.wf_valid.* stands in a channel" $(CASES)/flop_in_channel/channels.log
+	sed -f tests/cases/funen_corr_inverter_in_channel.sed $(TOP_DEF) > $(CASES)/inverter_in_channel.def
+	if $(MAKE) top-channels TOP_DEF=$(CASES)/inverter_in_channel.def CHECKS=$(CASES)/inverter_in_channel; then \
+	    echo "the synthesis inverter in a channel passed"; exit 1; fi
+	grep "^FAIL _[0-9]*_ (sg13g2_inv_[0-9]*) stands in a channel" $(CASES)/inverter_in_channel/channels.log
+	sed -f tests/cases/funen_corr_delay_in_channel.sed $(TOP_DEF) > $(CASES)/delay_in_channel.def
+	$(MAKE) top-channels TOP_DEF=$(CASES)/delay_in_channel.def CHECKS=$(CASES)/delay_in_channel || true
+	grep "cells with logic and" $(CASES)/delay_in_channel/channels.log
+	if grep "^FAIL hold[0-9]* (sg13g2_dlygate" $(CASES)/delay_in_channel/channels.log; then \
+	    echo "a hold delay cell in a channel counted as logic"; exit 1; fi
 
 # A flop whose clock pin is tied low stops its chain.
 test-check-scan: $(SCAN_MODELS)/cells.v

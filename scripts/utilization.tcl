@@ -86,9 +86,10 @@ if {[$block getName] eq "corr_channel"} {
     # CHANNELS
     # The gaps between neighbouring partitions, and what stands in them. Only
     # buffers and cells without logic (fill, decap, antenna diodes) may.
-    # Inverters count with the buffers, since repair and the clock tree use
-    # them as repeaters, and tie cells hold partition inputs constant next to
-    # their pins.
+    # Inverters that repair and the clock tree add are repeaters and count
+    # with the buffers, while those from synthesis keep its numbered names and
+    # count as logic. Tie cells hold partition inputs constant next to their
+    # pins.
     set partitions {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "corr_channel"} {
@@ -131,9 +132,11 @@ if {[$block getName] eq "corr_channel"} {
             if {$left >= $x1 || $right <= $x0 || $bottom >= $y1 || $top <= $y0} {
                 continue
             }
-            if {[regexp {^sg13g2_(buf|dlygate|inv)_} [$master getName]]} {
+            set name [$master getName]
+            if {[regexp {^sg13g2_(buf_|dlygate)} $name] ||
+                ([regexp {^sg13g2_inv_} $name] && ![regexp {^_[0-9]+_$} [$inst getName]])} {
                 incr buffers
-            } elseif {![regexp {^sg13g2_tie(lo|hi)$} [$master getName]] &&
+            } elseif {![regexp {^sg13g2_tie(lo|hi)$} $name] &&
                       ![$master isFiller] && [$master getType] ne "CORE_ANTENNACELL"} {
                 lappend logic "[$inst getName] ([$master getName])"
             }
