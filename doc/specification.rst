@@ -553,7 +553,8 @@ the two delay-line banks on the east side, next to the pins.
 The top die is 3074.24 x 2312.52 um (1.33:1). The copies are placed R0 (north-west),
 MY (north-east), MX (south-west) and R180 (south-east), so that all interface pins
 meet at the centre of the array. The array leaves 40 um channels, which hold only
-buffers. The strips around it are 120 um west (links, FIFOs, pairer), 100 um north
+repeaters (buffers, delay cells and the inverters that repair and the clock tree add),
+the tie cells of partition inputs that are held constant, fill and antenna diodes. The strips around it are 120 um west (links, FIFOs, pairer), 100 um north
 (register port, register bank, delay model), 140 um east (stream mux, epoch) and 40 um
 south (clock entry, resets, scan ports). The core_clk trunk runs up the vertical
 channel from the south pin to the centre.

@@ -98,6 +98,16 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 on real tracks
      - 0 (router)
      - 239,152
+   * - R10d
+     - f2058e8
+     - funen_corr
+     - routed, GDS
+     - +0.721
+     - 0.000
+     - +0.083
+     - 2 edges on real tracks (global), 0 after detailed routing
+     - 0 (router)
+     - 241,310
 
 Records
 -------

@@ -4,7 +4,7 @@ R10: top logic out of the channels, a wider east strip, balanced lanes
 Two of the project's own checks failed on the top of R8: 198 cells with logic stood in
 the 40 um channels, and the lane spread at the slow corner was 0.702 ns (zenith) and
 0.795 ns (nadir) against 0.5 ns. R10 rebuilt the top three times from R8's partition
-views (R10a to R10c). The partition did not change.
+views (R10a to R10d). The partition did not change.
 
 Logic in the channels
 ---------------------
@@ -32,11 +32,22 @@ from 544 um to 22 um, and only three cells remained in the channels, each one mi
 inside a channel mouth after later legalization. R10c closed the first 5 um of each
 mouth with a hard blockage, and no logic cell was left.
 
+R10a to R10c sent each moved cell to the strip nearest to where the placer had left it,
+which split buses between the north and south strips: 20 of the 32 read-chain capture
+flops ``u_reg_bank.chain_in`` went south, and one of them then ran 830 um down to the
+south strip and 2400 um back up to its load in the north strip. R10d sends each cell to
+the strip nearest to the mean of its other pins, leaving out partition pins, and all 32
+flops now stand in the north strip beside the register bank. Of the 140 cells moved, 126
+went north, 13 west and one south.
+
 The channel check counted inverters and tie cells as logic. The clock tree and timing
 repair use inverters as repeaters, and the tie cells hold the chain input of
-``u_chan0`` low next to its pins, so both now count with the buffers and the cells
-without logic. A copy of the top with a flop moved into the vertical channel must
-still fail the check (``make test-check-utilization``).
+``u_chan0`` low next to its pins, so the specification now lists what may stand in a
+channel: buffers, delay cells, the inverters that repair and the clock tree add, tie
+cells of constant partition inputs, fill and antenna diodes. Synthesis inverters keep
+their numbered names and still count as logic. ``make test-check-utilization`` moves a
+flop and a synthesis inverter into the vertical channel, which must fail, and a hold
+delay cell, which must not.
 
 East strip
 ----------
@@ -55,8 +66,9 @@ In the shift mode, hold repair delays only the rising-edge capture flop of each 
 (one ``sg13g2_dlygate4sd3_1``, 0.63 ns), because the falling-edge flop captures half a
 scan period later. R9 had put a delay cell ahead of the split and upset the routing at
 the centre. R10b instead connects the falling-edge flop to the end of the rising-edge
-flop's delay chain after the last hold repair, so both edges see one delay and no cell
-is added.
+flop's delay chain after the hold repair of global routing, so both edges see one delay
+and no cell is added. The repair after detailed routing runs hold repair once more, and
+it changed nothing on the lanes in R10c and R10d.
 
 Results
 -------
@@ -72,34 +84,55 @@ little.
      - R8
      - R10a
      - R10c
+     - R10d
    * - Setup WNS, final (ns)
      - +0.689
      - +0.036
      - +0.744
+     - +0.721
    * - Hold WNS, final (ns)
      - +0.055
      - +0.074
      - +0.105
+     - +0.083
    * - Gcell edges over adjusted capacity (tracks)
      - 3302 (6157)
      - 3087 (5887)
      - 888 (1768)
+     - 1450 (3091), 2 short of real tracks
    * - Tightest global-route area
      - 130%
      - 134%
      - 130%
+     - 127%
+   * - Router violations after detailed routing
+     - 0
+     - 0
+     - 0
+     - 0
    * - Logic cells in the channels
      - 198
      - 3
+     - 0
      - 0
    * - Lane spread, slow (ns)
      - 0.702 / 0.795
      - not measured
      - 0.079 / 0.089
+     - 0.216 / 0.110
    * - Lane spread, fast (ns)
      - 0.291 / 0.328
      - not measured
      - 0.024 / 0.034
+     - 0.092 / 0.040
+
+In R10d the lanes of one link differ more from each other than the two edges of a lane
+do, since their capture flops stand at different distances from the pins. R10d also
+left two gcell edges near the array centre with more wires than tracks after global
+routing, which detailed routing cleared, so the centre still has little margin.
 
 The die grew from 2994.24 to 3074.24 um in width (1.33:1). R10 ran no sign-off; the
-next whole run from a clean build judges it.
+next whole run from a clean build judges it. A review of the change worked the lane
+timing at both corners, the outline, the boundary budgets and the IR-drop feed, and
+found the three faults fixed above: the split buses, the unclear rule for channels, and
+a pattern in the channel check that would have counted delay cells as logic.

@@ -8,9 +8,12 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 # The placer leaves a few hundred cells over the partitions, mostly those
 # that the partition pins at the array centre pull inwards, and legalizing
 # them puts them in the channels, which are kept for buffers. Each cell
-# inside the array's outline moves to the nearest strip, and is legalized
-# there while hard blockages close the channels. Repair buffers may still
-# use the channels afterwards.
+# inside the array's outline moves to the strip nearest to the mean of its
+# other pins (partition pins left out), so that a register between a
+# partition and the register bank joins the north strip, whichever half of
+# the array it was left in. It lands at that strip's point nearest to where
+# it stood, and is legalized there while hard blockages close the channels.
+# Repair buffers may still use the channels afterwards.
 set block [ord::get_db_block]
 set partitions [instances_of corr_channel]
 set array_box [[lindex $partitions 0] getBBox]
@@ -26,26 +29,82 @@ foreach partition [lrange $partitions 1 end] {
     set top [expr {max($top, [$box yMax])}]
 }
 
-set moved 0
+proc inside_array {x y} {
+    global left bottom right top
+    expr {$x > $left && $x < $right && $y > $bottom && $y < $top}
+}
+
+proc centre_of {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_centroid {inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || [[$other_inst getMaster] isBlock]} continue
+            lassign [centre_of [$other_inst getBBox]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [centre_of [$bterm getBBox]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return [centre_of [$inst getBBox]]
+    }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# The strip nearest to a point, by its distance to each strip's inner edge
+proc nearest_strip {x y} {
+    global left bottom right top
+    set distances [list \
+        [expr {max($x - $left, 0)}] west \
+        [expr {max($right - $x, 0)}] east \
+        [expr {max($y - $bottom, 0)}] south \
+        [expr {max($top - $y, 0)}] north]
+    lindex [lsort -integer -stride 2 -index 0 $distances] 1
+}
+
+set moves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
-    set width [$box dx]
-    set height [$box dy]
-    set distances [list [expr {$x - $left}] west [expr {$right - $x}] east \
-        [expr {$y - $bottom}] south [expr {$top - $y}] north]
-    switch [lindex [lsort -integer -stride 2 -index 0 $distances] 1] {
-        west { $inst setLocation [expr {$left - $width}] [$box yMin] }
+    lassign [centre_of $box] x y
+    if {![inside_array $x $y]} continue
+    lassign [pin_centroid $inst] pin_x pin_y
+    if {[inside_array $pin_x $pin_y]} {
+        set strip [nearest_strip $pin_x $pin_y]
+    } else {
+        set strip [nearest_strip [expr {min(max($pin_x, $left), $right)}] [expr {min(max($pin_y, $bottom), $top)}]]
+    }
+    lappend moves $inst $strip
+}
+
+# All cells are chosen before any moves, so that each sees the placer's result.
+set moved [dict create west 0 east 0 south 0 north 0]
+foreach {inst strip} $moves {
+    set box [$inst getBBox]
+    switch $strip {
+        west { $inst setLocation [expr {$left - [$box dx]}] [$box yMin] }
         east { $inst setLocation $right [$box yMin] }
-        south { $inst setLocation [$box xMin] [expr {$bottom - $height}] }
+        south { $inst setLocation [$box xMin] [expr {$bottom - [$box dy]}] }
         north { $inst setLocation [$box xMin] $top }
     }
-    incr moved
+    dict incr moved $strip
 }
-utl::info FLW 22 "$moved cells moved from the partition array to the strips"
+utl::info FLW 22 "cells moved from the partition array to the strips: $moved"
 
 set closed {}
 foreach blockage [$block getBlockages] {
