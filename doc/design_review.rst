@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who
 had only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. A second reading of the plan later added the
-cases R-1 to R-5, and testing since then the cases L-1 and L-2. Each row gives the
+cases R-1 to R-5, and testing since then the cases L-1 and L-2. The floorplan change of
+run R10 (a 140 um east strip, top cells kept out of the channels, both edges of a lane
+on one delay, and the top's IR drop fed at the strap ends) was reviewed in the same way
+and gave F-1 to F-3. Each row gives the
 failing case, its severity, the fix (or why there is none) and the test or run that
 covers it. A run named here is a run of the
 top-level testbench (``+test=NAME``) unless it says otherwise.
@@ -150,3 +153,25 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - The writer's reset follows its read side's reset at once, and is released by
        the link's reset synchroniser.
      - ``outage`` (core reset during a nadir outage; it fails on the earlier RTL)
+   * - F-1
+     - The channel check's new repeater pattern ``sg13g2_(buf|dlygate|inv)_`` does not
+       match ``sg13g2_dlygate4sd3_1``, so a hold delay cell that repair puts in a
+       channel would count as logic and fail the check.
+     - minor
+     - Delay cells match again. A hold delay cell moved into a channel must pass.
+     - ``make test-check-utilization``
+   * - F-2
+     - Cells moved out of the array to the nearest strip split buses: 20 of the 32
+       read-chain capture flops went to the south strip, and ``chain_in[17]`` ran
+       830 um down and 2400 um back up to the register bank.
+     - minor
+     - Each cell goes to the strip nearest to the mean of its other pins. All 32
+       flops now stand in the north strip.
+     - run R10d
+   * - F-3
+     - The plan said the channels hold only buffers, while the layout and the check
+       let inverters and tie cells stand there, and any inverter passed.
+     - minor
+     - The specification lists what may stand in a channel. Synthesis inverters count
+       as logic, and one moved into a channel must fail the check.
+     - ``make test-check-utilization``; run R10d
