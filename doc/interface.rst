@@ -314,7 +314,8 @@ Channel registers
      - ``CODE_STEP``
      - RW
      - 0x40000000
-     - [31:0] code NCO step per sample (2^30 is four samples per P chip)
+     - [31:0] code NCO step per sample (2^30 is four samples per P chip), at most
+       2^30 + 2^26
    * - 0x005
      - ``COH_LEN``
      - RW

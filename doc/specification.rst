@@ -264,7 +264,10 @@ Code NCOs
 ~~~~~~~~~
 
 Each path has a 32-bit code NCO that adds ``CODE_STEP`` for each pair it advances. A
-carry out of bit 31 steps the generator once. ``CODE_STEP`` must be below 2^31.
+carry out of bit 31 steps the generator once. ``CODE_STEP`` must be at most
+2^30 + 2^26, a P chip of at least 3.76 samples. A W chip then lasts at least 75
+samples, and at least 70 pairs while the reflected code doubles once every 16 pairs,
+so no two lags of one group can dump on one pair. Slower codes are allowed.
 
 **Direct path**, for each pair: the code sample is (chip, flag), where flag is the
 boundary flag, which is then cleared. Then the NCO advances once.
