@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -15,10 +16,12 @@ args = parser.parse_args()
 
 # DEF WITH LEF ABSTRACTS
 # Every LEF is named by its full path, because a relative one would be
-# looked for beside the DEF and lost with only a warning.
+# looked for beside the DEF and lost with only a warning. The top's merge lost
+# the partition's abstract that way, and placed the mirrored copies by a dummy
+# macro without its size, so three partitions landed off their sites.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = args.lef
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 config.map_file = args.map
 config.dbu = 0.001
@@ -70,6 +73,20 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
+
+# BLOCK PLACEMENT
+# Macros and hardened blocks must keep the sites that the database gives
+# them. A block placed by the wrong origin lands across its neighbour or
+# off the die, so every large instance is held to that.
+blocks = [inst for inst in top.each_inst() if inst.dbbox().area() > 10000.0]
+for inst in blocks:
+    box = inst.dbbox()
+    if box.left < 0 or box.bottom < 0:
+        sys.exit(f"{inst.cell.name} at {box} lies off the die")
+for index, inst in enumerate(blocks):
+    for other in blocks[index + 1:]:
+        if inst.dbbox().overlaps(other.dbbox()):
+            sys.exit(f"{inst.cell.name} at {inst.dbbox()} overlaps {other.cell.name} at {other.dbbox()}")
 
 layout.write(args.out)
 print(f"{args.out}: top cell {top.name}, {len(abstracts)} cell layouts, {layout.cells()} cells in all")
