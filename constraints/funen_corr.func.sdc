@@ -52,12 +52,26 @@ set_input_delay {*}$core -max 5.0 [get_ports {wf_ready epoch}]
 set_input_delay {*}$core -min 0.0 [get_ports {wf_ready epoch}]
 
 # SCAN PORTS
-# The chains are idle in this mode, and their ports get the core clock's
-# budget so that no path through them stays untimed.
-set_input_delay {*}$core -max 5.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# The chains are idle in this mode, and their ports get the budget of the
+# clock that each chain end meets, so that no path through them stays untimed
+# and none crosses clocks. Chains 0 to 9 run on the core clock. Chain 10
+# starts in the zenith link segment and ends in the register bus segment.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 10} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 5.0 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 5.0 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
+
+set zenith [at_mean_arrival dir_fclk]
+set_input_delay {*}$zenith -max 5.0 [get_ports "scan_in\[10\]"]
+set_input_delay {*}$zenith -min 0.0 [get_ports "scan_in\[10\]"]
+set_output_delay {*}$bus -max 5.0 [get_ports "scan_out\[10\]"]
+set_output_delay {*}$bus -min 0.0 [get_ports "scan_out\[10\]"]
 
 # RESETS
 # Resets assert asynchronously and release through each domain's synchroniser,

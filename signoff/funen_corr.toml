@@ -82,12 +82,6 @@ from = ["u_reg_port.core_rdata"]
 to = ["u_reg_port.reg_rdata"]
 reason = "held read data, loaded before the done flag and taken after its synchroniser"
 
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.u_done_sync.q"]
-to = ["scan_out"]
-reason = "the last flop of the third scan chain drives its scan output, which carries no function in the func mode"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_0", "scan_lockup_1"]
