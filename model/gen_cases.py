@@ -268,11 +268,13 @@ def workload(args):
 
 
 def max_rate(args):
-    pairs_needed = pairs_for(6)
+    # At two W chips of delay, channel 0 reads each bank on the pair that writes it.
+    targets = (2 * W_CHIP_PAIRS,) + STANDARD_TARGETS[1:]
+    pairs_needed = pairs_for(6, target=max(targets))
     case = Case('max_rate', 1030 + pairs_needed, period_ps=MAX_RATE_PERIOD_PS, seed=12)
-    case.configs = normal_configs()
+    case.configs = normal_configs(targets)
     case.params[P_READY_PERCENT] = 80
-    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (60, 88))
+    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (200, 88))
     channels = case.run(pairs)
     case.segment([channels], check_final=True, first_slot=pairs[0][1],
                  lost=lost_count(zenith, nadir, pairs))
