@@ -32,7 +32,7 @@ field = $(word $2,$(subst -, ,$1))
 .PHONY: own-checks check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan
 
 # Every check runs, and the target fails at the end if one of them failed.
-OWN_CHECK_TARGETS := check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan
+OWN_CHECK_TARGETS := check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan fourstate
 own-checks:
 	@failed=""; for check in $(OWN_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
