@@ -67,8 +67,8 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - Pins in a macro-free corner (east edge up to 300 um, last 150 um of the south
        edge), the second 1024x16 beside the 256x32, about 170 um short of the
        corner.
-     - the floorplan check in CI (pin sides, macro-free pin corner); global routing
-       of the partition (not yet run)
+     - the floorplan check in CI (pin sides, macro-free pin corner); the
+       partition's routing in runs R3 to R12 (no overflow, no DRC)
    * - DR-6
      - The plan's 54% utilization and sign-off's ``utilisation_pct`` measure
        different things (about 8 points apart).

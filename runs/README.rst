@@ -108,6 +108,36 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 2 edges on real tracks (global), 0 after detailed routing
      - 0 (router)
      - 241,310
+   * - R11
+     - f2058e8
+     - both
+     - routed, GDS, partition sign-off; top sign-off stopped at LVS
+     - partition +1.299 (sign-off)
+     - 0.000
+     - partition +0.060 (sign-off)
+     - partition 0; top as R10c
+     - partition 0 (sign-off DRC); top not reached
+     - partition 580,000; top as R10c
+   * - R12
+     - f2058e8
+     - corr_channel
+     - routed, GDS, full sign-off (OPEN: mutants)
+     - +1.299 (sign-off)
+     - 0.000
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 579,998
+   * - R12
+     - f2058e8
+     - funen_corr
+     - routed, GDS, full sign-off (OPEN: levels)
+     - +0.308 (sign-off); +0.030 flat
+     - 0.000
+     - +0.098 (sign-off); +0.061 flat
+     - 17 edges over the reduced capacity (global), 0 after detailed routing
+     - 0 (sign-off DRC)
+     - 239,011
 
 Records
 -------
@@ -117,6 +147,12 @@ Records
 - R9: a delay cell ahead of each lane's capture flops (failed, taken back).
 - R10: top logic out of the channels, a 140 um east strip, and balanced lanes.
 - Sign-off excerpts of R8: the summary of the partition's whole sign-off run.
+- R11: the first whole run from a clean build, and the misplaced partitions in the top's
+  GDS.
+- R12: the whole run with every check of both levels, and its sign-off and own-check
+  lines.
+- runs/signoff.csv holds the sign-off figures of R12, written by the sign-off command
+  itself (``make signoff SIGNOFF_ARGS=--record``).
 
 The commit column names the RTL that a run built; the routed runs used the flow as
 committed at the end of that work. The top's R1 and R2 stopped in global routing and
