@@ -543,8 +543,9 @@ partition outputs are at their pin within 3.0 ns.
 Floorplan
 ---------
 
-The partition's core is 1387.20 x 1065.96 um (see Sizes below), for a utilization of
-54% (standard-cell area over the core less macros and halos). Its interface pins lie in a macro-free corner: the east edge up to 300 um from
+The partition is 1387.20 x 1065.96 um, with a core of 1377.60 x 1058.40 um (see Sizes
+below), for a utilization of 54% (standard-cell area over the core less macros and
+halos). Its interface pins lie in a macro-free corner: the east edge up to 300 um from
 the south-east corner, and the last 150 um of the south edge. The macros lie along the
 north and south edges with their pins (all on the bottom edge) facing the logic: the
 64x64 at the north-west corner with one 1024x16 beside it, the 256x32 (flipped) at the
@@ -580,7 +581,9 @@ planned size for the partition is 36,000 cells.
 The outline follows from the placed cell area of 558,824 um2 plus about 3% for the
 clock tree and hold repair. At 54%, the rows must hold about 1,070,000 um2. The macros
 with their 20 um halos take 383,619 um2, so the core is about 1,458,000 um2, which at
-1.30:1 and on the site grid is 1387.20 x 1065.96 um (rows of 1,074,433 um2).
+1.30:1 and on the site grid is 1377.60 x 1058.40 um (rows of 1,074,433 um2). The core
+keeps one row and ten sites clear of each edge for the pins, so the partition is
+1387.20 x 1065.96 um.
 
 The top die is two partitions wide plus a 39.84 um channel, the 120 um west strip and
 the 140 um east strip (3074.24 um), and two partitions high plus a 39.90 um channel, the
