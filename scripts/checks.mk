@@ -130,7 +130,7 @@ CASES = $(BUILD)/checks/cases
 .PHONY: test-own-checks test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
     test-check-utilization test-check-scan
 test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
-    test-check-utilization test-check-scan
+    test-check-utilization test-check-scan test-fourstate
 
 # A 5 ns core clock fails setup.
 test-check-flat-timing:
@@ -152,6 +152,8 @@ test-check-clocks:
 test-check-lanes:
 	@mkdir -p $(CASES)
 	sed -f tests/cases/funen_corr_lane_resistive.sed $(call top_parasitics,slow) > $(CASES)/lane_resistive.spef
+	if cmp -s $(call top_parasitics,slow) $(CASES)/lane_resistive.spef; then \
+	    echo "the resistive lane case changed nothing"; exit 1; fi
 	if $(MAKE) lanes-slow top_parasitics=$(CASES)/lane_resistive.spef CHECKS=$(CASES)/lane_resistive; then \
 	    echo "the resistive lane passed"; exit 1; fi
 	grep "^FAIL dir_fclk spread" $(CASES)/lane_resistive/lanes_slow.txt
