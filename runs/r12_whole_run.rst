@@ -111,5 +111,16 @@ Not run
 -------
 
 - DRC with the kit's extra rules on the top, and density checks on both levels.
-- A stricter antenna deck on the top's GDS, for nets that cross a partition's edge.
-  It was started as a probe after the run; its result is in the README.
+- The sign-off command's antenna check does not see nets that cross a partition's
+  edge, since the abstract has no antenna values. After the run, the kit's antenna
+  deck was run by hand on the top's GDS with a diode counted only from the layer at
+  which the metal joins it to the gate (a stricter reading than the kit's), as a
+  one-off probe. It gave no
+  marker in 16 minutes. It is not part of ``make signoff``, and it was not shown to
+  fail on a bad input.
+
+After the run, ``make test-own-checks`` ran every own check's bad input on the R12
+layouts. The resistive-lane case had stopped applying (the extraction now ends each
+resistor line with a space), so its test stopped with "the resistive lane passed".
+With the case fixed, the lane check fails on it (``FAIL dir_fclk spread 2.775 ns,
+limit 0.5``), and all eight bad inputs fail their checks.
