@@ -138,6 +138,16 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 17 edges over the reduced capacity (global), 0 after detailed routing
      - 0 (sign-off DRC)
      - 239,011
+   * - R13
+     - f2058e8
+     - both
+     - repeat of R12 from a clean build, with the four-state check
+     - as R12
+     - 0.000
+     - as R12
+     - as R12
+     - 0 (sign-off DRC)
+     - as R12
 
 Records
 -------
@@ -151,6 +161,9 @@ Records
   GDS.
 - R12: the whole run with every check of both levels, and its sign-off and own-check
   lines.
+- R13 repeated R12 at commit 45fb967 (no record of its own): the sign-off command's
+  record check found every figure equal to runs/signoff.csv, the partition passed 28
+  checks and the top 30, and every own check passed, four-state included.
 - runs/signoff.csv holds the sign-off figures of R12, written by the sign-off command
   itself (``make signoff SIGNOFF_ARGS=--record``).
 
