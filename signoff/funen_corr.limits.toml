@@ -90,3 +90,7 @@ output_ns = [0.0, 12.0]
 [[goal]]
 figure = "bench_channel_msps"
 min = 40.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 7109242
