@@ -432,7 +432,7 @@ def saturate(args):
     configs[3].coherent_length = 8
     configs[3].incoherent_length = 3
     chips = 36 * 545.5
-    pairs_needed = int(8 + 63 + 546 + chips + 60)
+    pairs_needed = int(8 + LAGS - 1 + 546 + chips + 60)
     period = MAX_RATE_PERIOD_PS if args.fast_saturate else PERIOD_PS
     case = Case('saturate', 1030 + pairs_needed, period_ps=period, seed=16)
     case.configs = configs

@@ -6,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from channel import MASK32, Channel, ChannelConfig, TARGET_MAX, TARGET_MIN, join_beats, stream_beats
+from channel import LAGS, MASK32, Channel, ChannelConfig, TARGET_MAX, TARGET_MIN, join_beats, stream_beats
 from pcode import DEFAULT_PINIT, NEXT_STATE, SHORT_CYCLE, PCodeGenerator, chip_sequence
 from stimulus import Satellite, synthesise
 from top import FIRST_WRITE_FROM_RESET, DelayModel, align, fifo_writes, with_channel
@@ -98,7 +98,7 @@ class ChannelTest(unittest.TestCase):
             self.assertEqual(int(powers.argmax()), lag)
             self.assertGreater(powers.max(), 20 * np.median(powers) + 20)
         # Lock at pair 40, a discarded sweep, then four W chips to the last lag.
-        self.assertEqual(channel.waveforms[0].pair, target + 80 + 4 * 80 - 80 + 63)
+        self.assertEqual(channel.waveforms[0].pair, target + 80 + 4 * 80 - 80 + LAGS - 1)
 
     def test_double_spacing(self):
         rng = np.random.default_rng(9)
@@ -116,7 +116,7 @@ class ChannelTest(unittest.TestCase):
             lines.append(len(channel.boundaries))
 
         # One double per 16 pairs from the step down, so a W chip keeps 75 pairs
-        # and never two boundaries share the 64-lag line.
+        # and never two boundaries share the lag line.
         self.assertEqual(doubles, list(range(400, 400 + 25 * 16, 16)))
         self.assertEqual(channel.offset, 105)
         self.assertTrue(channel.locked)
@@ -143,7 +143,7 @@ class ChannelTest(unittest.TestCase):
         config = ChannelConfig(dll_enable=True, dll_fraction=128, dll_target=10, dll_kp=0xFF9C, dll_ki=7)
         channel = Channel(0, config)
         channel.start()
-        words = [0] * 64
+        words = [0] * LAGS
         words[12] = 49
         words[13] = 51
         words[20] = 100
@@ -156,18 +156,18 @@ class ChannelTest(unittest.TestCase):
         channel.update_loop(words)
         self.assertEqual(channel.dll_vel, (1 << 31) - 1)
 
-        channel.update_loop([0] * 64)
+        channel.update_loop([0] * LAGS)
         self.assertEqual(channel.edge, 13)
 
 
 class TopTest(unittest.TestCase):
 
     def test_stream_words(self):
-        words = [0x00ABCDEF] + list(range(0x10000, 0x10000 + 64))
+        words = [0x00ABCDEF] + list(range(0x10000, 0x10000 + LAGS))
         beats = stream_beats(words)
-        self.assertEqual(len(beats), 130)
+        self.assertEqual(len(beats), 2 * (LAGS + 1))
         self.assertEqual(beats[0], (0x00AB, False))
-        self.assertEqual(beats[-1], (0x003F, True))
+        self.assertEqual(beats[-1], (LAGS - 1, True))
         self.assertEqual(join_beats(beats, 3), with_channel(words, 3))
 
     def test_fresh_start_pairs_entry_1024(self):

@@ -18,7 +18,7 @@ module funen_corr_tb;
   localparam int SEGMENT_WORDS = 16;
   localparam logic [31:0] NO_CHECK = 32'hFFFF_FFFF;
   localparam int EXPECT_MAX = 65536;
-  localparam int WORDS = 65;
+  localparam int WORDS = 49;
   localparam int RECORD_WORDS = 4;
   localparam int FINAL_WORDS = 8;
   localparam int HYPOTHESES_MAX = 32;
