@@ -10,6 +10,47 @@ read_verilog [file dirname $::env(RESULTS_DIR)]/synth/netlist.v
 link_design $::env(DESIGN_NAME)
 read_constraints $::env(SDC_FILE)
 
+# OUTLINE
+# The core is sized from the synthesized cell area for 54% utilization of
+# the rows left beside the macros and their halos, at an aspect ratio of
+# 1.30. The cells grow by a factor of 1.23 from synthesis to the routed
+# partition (scan flops, repair buffers, clock tree and hold repair).
+set growth 1.23
+set utilization 0.54
+set aspect 1.30
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+
+# Every memory sits on the north or south edge, and the 64x64 and the
+# 256x32 also on the west edge, so only the halos that face the logic take
+# rows.
+set halo 20.0
+set coherent [lindex [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] 0]
+set waveforms [lindex [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] 0]
+lassign [instances_of RM_IHPSG13_1P_1024x16_c2_bm_bist] delay_north delay_south
+set macro_area 0.0
+foreach {inst halos_x} [list $coherent 1 $waveforms 1 $delay_north 2 $delay_south 2] {
+    set master [$inst getMaster]
+    set blocked_x [expr {[microns [$master getWidth]] + $halos_x * $halo}]
+    set blocked_y [expr {[microns [$master getHeight]] + $halo}]
+    set macro_area [expr {$macro_area + $blocked_x * $blocked_y}]
+}
+set core_area [expr {$cell_area * $growth / $utilization + $macro_area}]
+set row_height 3.78
+set site_width 0.48
+set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set margin_x [expr {10 * $site_width}]
+set width [expr {$core_width + 2 * $margin_x}]
+set height [expr {$core_height + 2 * $row_height}]
+puts [format "Outline: cells %.0f um2, macros with halos %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $width $height]
+
 # Synthesis buffers go, since repair after placement buffers by distance.
 # Every tied pin gets its own tie cell, which also frees the tied scan
 # outputs for stitching.
@@ -17,15 +58,10 @@ remove_buffers
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
-# OUTLINE
-# The die is redrawn from each synthesis for 54% utilization of the core
-# less macros and halos. The core keeps one row and ten sites clear of the
-# edge for the pins.
-set width 1387.20
-set height 1065.96
+# The core keeps one row and ten sites clear of each edge for the pins.
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $width $height] \
-    -core_area [list 4.80 3.78 [expr {$width - 4.80}] [expr {$height - 3.78}]]
+    -core_area [list $margin_x $row_height [expr {$width - $margin_x}] [expr {$height - $row_height}]]
 
 # TRACKS
 # Metal1 to Metal5 share one grid, which puts every cell pin on a track.
@@ -44,11 +80,6 @@ set core [[ord::get_db_block] getCoreArea]
 set left [microns [$core xMin]]
 set bottom [microns [$core yMin]]
 set top [microns [$core yMax]]
-set halo 20.0
-
-set coherent [lindex [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] 0]
-set waveforms [lindex [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] 0]
-lassign [instances_of RM_IHPSG13_1P_1024x16_c2_bm_bist] delay_north delay_south
 
 proc place_memory {inst x y orientation} {
     set x [expr {ceil($x / 0.48) * 0.48}]
@@ -57,8 +88,8 @@ proc place_memory {inst x y orientation} {
     return [microns [[$inst getBBox] xMax]]
 }
 
-set right [place_memory $coherent $left [expr {$top - 64.36}] R0]
-place_memory $delay_north [expr {$right + 2 * $halo}] [expr {$top - 336.46}] R0
+set right [place_memory $coherent $left [expr {$top - [microns [[$coherent getMaster] getHeight]]}] R0]
+place_memory $delay_north [expr {$right + 2 * $halo}] [expr {$top - [microns [[$delay_north getMaster] getHeight]]}] R0
 set right [place_memory $waveforms $left $bottom MX]
 place_memory $delay_south [expr {$right + 2 * $halo}] $bottom MX
 check_macros
