@@ -410,8 +410,8 @@ cycles), which is the intended override for test.
 Waveform stream
 ---------------
 
-A waveform leaves on ``wf_data`` as 65 words, a header followed by the power of lags 0
-to 63, with ``wf_last`` high on the final word. A word transfers in each cycle in which
+A waveform leaves on ``wf_data`` as 49 words, a header followed by the power of lags 0
+to 47, with ``wf_last`` high on the final word. A word transfers in each cycle in which
 ``wf_valid`` and ``wf_ready`` are both high. ``wf_valid`` does not fall and the word does
 not change until it has transferred. Waveforms of the four channels are taken whole, in
 turn (round robin), so words of two waveforms never interleave.

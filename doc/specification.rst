@@ -6,7 +6,8 @@ Funen-CORR is the correlator block of a spaceborne GNSS-R altimeter. A zenith
 40.92 Msps over a forwarded-clock link. Four identical channels each track one
 specular point. A channel correlates the reflected signal against a delayed,
 semi-codeless replica of the direct P(Y) code, whose unknown W bits it estimates
-from the direct signal, and sums delay waveforms of 64 lags at quarter-chip spacing.
+from the direct signal, and sums delay waveforms of 48 lags at quarter-chip spacing
+(a span of 12 chips).
 The waveforms leave on a 32-bit valid/ready stream.
 
 The block is built in IHP SG13G2 and runs at 100 MHz at the slow corner (1.08 V,
@@ -285,7 +286,8 @@ each pair the channel compares *o* with the target *t* (below):
 
 Doubles are spaced so that a W chip of the reflected code never lasts fewer than 75
 pairs, which keeps the lag bank to one dump per pair. Without the spacing, a target
-that fell by 16 samples or more would shorten a W chip below the 64 lags.
+that fell by more than 32 samples within one W chip would shorten it below the 48
+pairs of the lag line.
 
 ``locked`` is set in the first pair in which *o* = *t* after the start, and stays set
 until the channel stops. Starting with *o* = 0 and holding is how the reflected
@@ -315,32 +317,34 @@ lies in bank *m* mod 2, address (*m* div 2) mod 1024. It spans 4.0 ms.
 Lag bank
 ~~~~~~~~
 
-The reflected code samples enter a 64-stage shift line: tap 0 is the present pair's
-code sample, and tap *j* is tap *j* - 1 of the pair before. Lag *j* (0 to 63) holds
+The reflected code samples enter a 48-stage shift line: tap 0 is the present pair's
+code sample, and tap *j* is tap *j* - 1 of the pair before. Lag *j* (0 to 47) holds
 14-bit two's complement sums of I and Q. For each pair, with tap *j* = (c, f): if f
 is 1, the lag's sums go to the dump, tagged with the lag number, and restart from the
 present term; otherwise the term is added. The terms are ±*I'* and ±*Q'* of the
 reflected pair, negative when c is 1. Sums wrap at 14 bits; a W chip of up to 255
 samples cannot wrap them.
 
-The bank is built as eight groups of eight lags, each with its own clock gate and its
+The bank is built as six groups of eight lags, each with its own clock gate and its
 own registered copy of the wiped sample and of its eight taps, so that no sample bit
 drives more than 16 accumulators.
 
 Lag count
 ~~~~~~~~~
 
-``LAGS`` is 64. The memories below hold at most 64 lags (the 64x64 coherent memory
-has 64 words, and four waveforms of ``LAGS`` words must fit in 256), so the RTL
-refuses at elaboration any ``LAGS`` outside 48 to 64. A W chip is 80 samples
-(20 chips of 4 samples), and code Doppler moves it by at most one, so at most one lag
-crosses a boundary per pair and the dump must retire one lag per pair, or one per
-2.44 core cycles on average and one per two cycles at the broadcast's highest rate.
+``LAGS`` is 48, the lowest value that the requirements accept and the one nearest the
+stated size (see Sizes below). The waveforms span 12 chips. The memories below hold
+at most 64 lags (the 64x64 coherent memory has 64 words, and four waveforms of
+``LAGS`` words must fit in 256), so the RTL refuses at elaboration any ``LAGS`` outside
+48 to 64. A W chip is 80 samples (20 chips of 4 samples), and code Doppler moves it
+by at most one, so at most one lag crosses a boundary per pair and the dump must
+retire one lag per pair, or one per 2.44 core cycles on average and one per two
+cycles at the broadcast's highest rate.
 
 Dump
 ~~~~
 
-A *sweep* is the 64 dumps of one W chip, starting with lag 0. When lag 0 dumps, the
+A *sweep* is the 48 dumps of one W chip, starting with lag 0. When lag 0 dumps, the
 reflected W count *n* (after the step that set the flag) gives the W chip that just
 ended, *m* = *n* - 1 (modulo 2048), and the dump reads the estimate *e* of W chip
 *m* from the delay line. Sweeps are written only from the second lag-0 dump after
@@ -348,8 +352,8 @@ ended, *m* = *n* - 1 (modulo 2048), and the dump reads the estimate *e* of W chi
 
 For each lag sum (*a*, *b*) of a written sweep, the products *a e* and *b e* (30-bit)
 are shifted right arithmetically by the coherent shift and added into the lag's
-coherent sums (*C_I*, *C_Q*), two 32-bit two's complement words in the single-port
-64x64 memory. The first W chip of each coherent interval writes instead of adding.
+coherent sums (*C_I*, *C_Q*), two 32-bit two's complement words in word *j* of the
+single-port 64x64 memory (words 48 to 63 are not used). The first W chip of each coherent interval writes instead of adding.
 Sums saturate at -2^31 and 2^31 - 1.
 
 The dump queue holds four lag sums. The memory alternates read and write cycles: the
@@ -370,8 +374,8 @@ two-port 256x32 memory, by read-modify-write on port A. The first coherent inter
 of a waveform writes *P*. Sums saturate at 2^32 - 1, which sets the waveform's
 saturation flag and ``STATUS.sat``.
 
-The memory holds four waveform buffers of 64 words (buffer *b* at addresses 64 *b* to
-64 *b* + 63). A waveform is complete after ``INC_LEN`` + 1 coherent intervals. It is
+The memory holds four waveform buffers, 64 words apart: buffer *b* holds lag *j* at
+address 64 *b* + *j*, and addresses 64 *b* + 48 to 64 *b* + 63 are not used. A waveform is complete after ``INC_LEN`` + 1 coherent intervals. It is
 then handed to the loop and the stream, and summing moves to the next buffer (modulo
 4). A buffer is full from its completion until its last beat has been streamed. If
 the buffer being summed is full when the last sweep of a coherent interval starts,
@@ -387,7 +391,7 @@ Delay-lock loop
 ~~~~~~~~~~~~~~~
 
 When a waveform completes and ``dll_enable`` is 1, the loop reads it through port B
-before it is streamed: first the peak *W*\ :sub:`max` over the 64 lags, then the
+before it is streamed: first the peak *W*\ :sub:`max` over the 48 lags, then the
 first lag *k* with 256 *W*\ :sub:`k` > *W*\ :sub:`max` × ``DLL_CFG.frac``. If no lag
 qualifies, nothing changes. Otherwise the error is *err* = *k* - ``DLL_CFG.target``
 (two's complement), and
@@ -404,8 +408,8 @@ Stream
 ~~~~~~
 
 Complete waveforms are streamed in order of completion: the header word, then the
-words of lags 0 to 63, each as two 16-bit beats on ``wf_data``, upper half first, with
-``wf_last`` on the last beat. The buffer is free again after its last beat. The
+words of lags 0 to 47 (49 words), each as two 16-bit beats on ``wf_data``, upper half
+first, with ``wf_last`` on the last (98th) beat. The buffer is free again after its last beat. The
 channel field of the header is sent as 0 and filled in by the top.
 
 The partition's ``wf_ready`` is registered on both sides, so the partition may send a
@@ -543,18 +547,18 @@ partition outputs are at their pin within 3.0 ns.
 Floorplan
 ---------
 
-The partition is 1387.20 x 1065.96 um, with a core of 1377.60 x 1058.40 um (see Sizes
+The partition is 1316.64 x 1009.26 um, with a core of 1307.04 x 1001.70 um (see Sizes
 below), for a utilization of 54% (standard-cell area over the core less macros and
 halos). Its interface pins lie in a macro-free corner: the east edge up to 300 um from
 the south-east corner, and the last 150 um of the south edge. The macros lie along the
 north and south edges with their pins (all on the bottom edge) facing the logic: the
 64x64 at the north-west corner with one 1024x16 beside it, the 256x32 (flipped) at the
-south-west corner with the other 1024x16 (flipped) beside it, ending about 170 um
+south-west corner with the other 1024x16 (flipped) beside it, ending about 180 um
 short of the pin corner. Halos are 20 um. The lag bank fills the middle, the dump lies
 between the 64x64 and the 256x32 on the west side, and the direct path lies between
 the two delay-line banks on the east side, next to the pins.
 
-The top die is 3074.24 x 2312.52 um (1.33:1). The copies are placed R0 (north-west),
+The top die is 2933.12 x 2199.12 um (1.33:1). The copies are placed R0 (north-west),
 MY (north-east), MX (south-west) and R180 (south-east), so that all interface pins
 meet at the centre of the array. The array leaves 40 um channels, which hold only
 repeaters (buffers, delay cells and the inverters that repair and the clock tree add),
@@ -573,28 +577,92 @@ Sizes
 ~~~~~
 
 The first estimate was 18,000 cells per partition and 10,000 in the top's own logic,
-82,000 placed cells in all. The first synthesis at 64 lags gave 29,143 cells and 4,850
-registers per partition, and 10,089 cells and 2,162 registers in the top (run R1). We
-keep 64 lags: 48 lags would save only 13% of the partition, and the sign-off limit's
-planned size for the partition is 36,000 cells.
+82,000 placed cells in all. The first synthesis, at 64 lags, gave 29,143 cells and 4,850
+registers per partition (run R1), 62% over the estimate. The lag count is the size
+parameter that the requirements name, so it is set to 48, the value in the accepted
+range nearest the stated size. The planned size is the measured one at 48 lags:
 
-The outline follows from the placed cell area of 558,824 um2 plus about 3% for the
-clock tree and hold repair. At 54%, the rows must hold about 1,070,000 um2. The macros
-with their 20 um halos take 383,619 um2, so the core is about 1,458,000 um2, which at
-1.30:1 and on the site grid is 1377.60 x 1058.40 um (rows of 1,074,433 um2). The core
-keeps one row and ten sites clear of each edge for the pins, so the partition is
-1387.20 x 1065.96 um.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Registers
+     - Placed cells (routed)
+   * - ``corr_channel``
+     - 25,307
+     - 4,258
+     - 29,077
+   * - ``funen_corr``, own logic
+     - 10,120
+     - 2,162
+     - 14,329
+   * - whole block (four partitions and the top)
+     - 111,348
+     - 19,194
+     - 130,637
+
+The counts leave out the 16 SRAMs. The placed counts are from run R14 and include the
+tie cells, repair and hold buffers, the clock tree and the top's antenna diodes, but
+not filler cells. The partition's cells split by unit as
+below (each unit synthesized alone with a 10 ns clock, so the sum differs a little
+from the whole).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - lag bank (six groups of eight lags)
+     - 11,242
+     - 1,808
+   * - dump path (queue, coherent sums, power sums, buffers, loop, stream)
+     - 8,302
+     - 1,390
+   * - reflected path (carrier and code NCOs, P-code, offset tracker)
+     - 1,849
+     - 296
+   * - direct path (carrier and code NCOs, P-code, W-chip integrator)
+     - 1,661
+     - 270
+   * - channel registers
+     - 1,420
+     - 329
+   * - delay line (bank select and read pipeline)
+     - 184
+     - 56
+
+The estimate was low because of the lag bank's registers. Each lag holds two 14-bit
+sums, and each group keeps its own registered copy of the wiped sample and its taps
+(296 registers a group). The kit has no full-adder cell, so each accumulator bit is
+built from about five gates, and the multipliers of the coherent sums (two 14 x 16),
+the power sums (two 16 x 16 squares) and the loop are arrays of the same gates. Every
+flop is a scan flop, which adds area but no cells. Nothing was added or left out to
+reach a size.
+
+The outline follows from the synthesized standard-cell area, 408,405 um2 at 48 lags.
+From synthesis to the routed partition the cells grew by a factor of 1.23 in run R12
+(scan flops, repair buffers, clock tree and hold repair), so about 502,000 um2 is
+planned. At 54% the rows must hold about 930,000 um2. The memories sit on the north
+and south edges, two of them also on the west edge, so only the halos that face the
+logic take rows, and they block 378,665 um2. The core is then about 1,309,000 um2,
+which at 1.30:1 and on the site and row grid is 1307.04 x 1001.70 um (265 rows). The
+core keeps one row and ten sites clear of each edge for the pins, so the partition is
+1316.64 x 1009.26 um. The floorplan script computes these figures from the netlist in
+the same way.
 
 The top die is two partitions wide plus a 39.84 um channel, the 120 um west strip and
-the 140 um east strip (3074.24 um), and two partitions high plus a 39.90 um channel, the
-100 um north strip and the 40 um south strip (2312.52 um). The channels are just under
-40 um so that the mirrored copies' pins stay on the routing grid.
+the 140 um east strip (2933.12 um), and two partitions high plus a 39.90 um channel,
+the 100.38 um north strip and the 40.32 um south strip (2199.12 um). The channels are
+just under 40 um so that the mirrored copies' pins stay on the routing grid. Both
+outlines lie under the sign-off limits on die area (1,478,700 um2 and 7,109,242 um2).
 
 The east strip was first 60 um. The stream mux holds 512 buffer flops and a 32-way
 word select, about 60,000 um2 of cells, and in that strip it spread over the whole east
 edge and into the south strip, so that its select tree alone took 4.5 ns. At 140 um nine
 tenths of its cells lie within 620 um of the stream pins (run R10).
 
-Each partition's 4,850 flops form two scan chains of about 2,425. The top's 2,162 flops
+Each partition's 4,258 flops form two scan chains of about 2,129. The top's 2,162 flops
 form two core_clk chains of about 890 and one chain of about 390 through its link and
 register-bus domains.
