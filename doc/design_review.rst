@@ -7,7 +7,10 @@ reported the faults they could show. A second reading of the plan later added th
 cases R-1 to R-5, and testing since then the cases L-1 and L-2. The floorplan change of
 run R10 (a 140 um east strip, top cells kept out of the channels, both edges of a lane
 on one delay, and the top's IR drop fed at the strap ends) was reviewed in the same way
-and gave F-1 to F-3. Each row gives the
+and gave F-1 to F-3. The change of the lag count from 64 to 48, with the outlines
+redrawn from it, was reviewed in the same way, from the requirements, the changed
+specification and interface note and the floorplan scripts, and gave S-1 to S-9. Each
+row gives the
 failing case, its severity, the fix (or why there is none) and the test or run that
 covers it. A run named here is a run of the
 top-level testbench (``+test=NAME``) unless it says otherwise.
@@ -175,3 +178,75 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - The specification lists what may stand in a channel. Synthesis inverters count
        as logic, and one moved into a channel must fail the check.
      - ``make test-check-utilization``; run R10d
+   * - S-1
+     - At the highest ``CODE_STEP`` (2^30 + 2^26) with a double every 16 pairs, a
+       reflected W chip lasts 70 pairs, while the offset tracker's text said never
+       fewer than 75, and a fall of 28 samples without the spacing already gives a
+       47-pair W chip against the stated 32. An assertion written from the text would
+       fail on legal input.
+     - moderate
+     - The text gives 70 pairs, 27 samples at the highest step (32 at 2^30) and a W
+       chip of 75 to 80 samples. The design stands, since 70 pairs exceed the 48-stage
+       line.
+     - model test ``test_double_spacing``; ``max_rate``
+   * - S-2
+     - ``DLL_CFG.target`` takes 0 to 255, but the edge can only be lag 0 to 47. A
+       target of 56, legal at 64 lags, makes every error negative, and the correction
+       runs down until the target is clamped at 8 samples, with ``DLL_VEL`` still
+       integrating.
+     - moderate
+     - The interface note and the specification give the range 0 to 47 and the outcome
+       outside it. The RTL is left as it is.
+     - ``dll`` (targets within 0 to 47); no run sets a target above 47
+   * - S-3
+     - The loop and the stream share port B, and a waveform can complete while the
+       previous one streams. The plan stated neither who takes the port nor from which
+       pair the new correction applies, which a bit-exact model needs.
+     - moderate
+     - The specification states that the loop takes port B first, the stream waits,
+       and the registers are written within about 100 cycles of completion. The pair
+       at which the correction takes effect is left open, and is compared per
+       waveform.
+     - ``dll`` (back-pressure on the stream, registers compared per waveform)
+   * - S-4
+     - The RTL accepts any ``LAGS`` from 48 to 64, but the plan described the bank only
+       in whole groups of eight.
+     - minor
+     - The specification says that the last group holds the remainder.
+     - none; only 48 is built
+   * - S-5
+     - The outline formula counted the halos to the micron, while rows are cut whole,
+       so the rows held 925,643 um2 against 930,256 planned, and the routed partition
+       of run R14 read 54.5% against the 54% aimed at.
+     - minor
+     - Each macro's blocked height is rounded up to whole rows in the floorplan script.
+     - run R15 (utilization check)
+   * - S-6
+     - The interface note described ``OFFSET`` as "[31:14] of the next word", which has
+       no meaning for an 18-bit field.
+     - minor
+     - [17:0] offset, [31:18] read as 0.
+     - ``registers``
+   * - S-7
+     - At the highest ``CODE_STEP`` a W chip is 75.3 samples, so the clamp at 163,760
+       samples is 2,175 W chips, beyond the 2,048 that the delay line holds. Reads then
+       return overwritten estimates. This predates the change.
+     - minor
+     - The specification states that the processor must keep ``DELAY`` within 2046 W
+       chips of the programmed code. The channel does not check it.
+     - none
+   * - S-8
+     - A target that rises by 200 samples at an epoch gives 200 holds and a W chip of
+       280 pairs, and 32 x 280 = 8,960 wraps a 14-bit lag sum. This predates the change.
+     - minor
+     - The specification states that such a sweep's sums wrap modulo 2^14, as in the
+       model. A rise above 175 samples within one W chip is a processor's choice.
+     - none
+   * - S-9
+     - The 140 um east strip is not a whole number of sites and the top's core height
+       not a whole number of rows, so the top's rows end 0.32 um short of the core and
+       its top 2.94 um has no row.
+     - minor
+     - East strip 140.16 um and north strip 101.22 um, so the top die is 2933.28 x
+       2199.96 um. The partitions do not move.
+     - run R15

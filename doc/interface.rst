@@ -341,7 +341,7 @@ Channel registers
      - ``DLL_CFG``
      - RW
      - 0
-     - [7:0] threshold fraction in 1/256 of the peak; [15:8] target lag
+     - [7:0] threshold fraction in 1/256 of the peak; [15:8] target lag, 0 to 47
    * - 0x00A
      - ``DLL_KP``
      - RW
@@ -366,8 +366,7 @@ Channel registers
      - ``OFFSET``
      - R
      - 0
-     - [17:0] present offset of the reflected generator, samples; [31:14] of the
-       next word are not used
+     - [17:0] present offset of the reflected generator, samples; [31:18] read as 0
    * - 0x00F
      - ``DROP_COUNT``
      - R/W

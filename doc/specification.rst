@@ -284,10 +284,10 @@ each pair the channel compares *o* with the target *t* (below):
   step twice. *o* becomes *o* - 1.
 - otherwise the path advances as the direct path does.
 
-Doubles are spaced so that a W chip of the reflected code never lasts fewer than 75
+Doubles are spaced so that a W chip of the reflected code never lasts fewer than 70
 pairs, which keeps the lag bank to one dump per pair. Without the spacing, a target
-that fell by more than 32 samples within one W chip would shorten it below the 48
-pairs of the lag line.
+that fell by more than 27 samples within one W chip (32 at a ``CODE_STEP`` of 2^30)
+would shorten it below the 48 pairs of the lag line.
 
 ``locked`` is set in the first pair in which *o* = *t* after the start, and stays set
 until the channel stops. Starting with *o* = 0 and holding is how the reflected
@@ -298,9 +298,16 @@ Delay target
 
 The target is *t* = floor((4 ``DELAY`` + ``DLL_CORR`` + 2^15) / 2^16), the modeled
 delay (Q18.14) plus the loop correction (Q16.16), rounded to whole samples, clamped
-to [8, 163760]. 163760 samples are 2047 W chips, and 8 samples (about 20 core cycles)
-cover the estimate's write and read latency. ``clamped`` is high while the clamp
-acts. The target uses the values present when the pair is processed.
+to [8, 163760]. 163760 samples are 2047 W chips of 80 samples, and 8 samples (about 20
+core cycles) cover the estimate's write and read latency. ``clamped`` is high while
+the clamp acts. The target uses the values present when the pair is processed.
+
+The clamp does not follow the code rate. At a faster code a W chip is shorter (75.3
+samples at the highest ``CODE_STEP``), and the delay line's 2048 estimates then span
+fewer samples, about 154,200 at that step. A target beyond 2046 W chips of the present
+code reads estimates that have already been overwritten, so the processor must keep
+``DELAY`` within 2046 W chips of the code it programs. Nothing checks this in the
+channel.
 
 W-chip integrator and delay line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,9 +330,12 @@ code sample, and tap *j* is tap *j* - 1 of the pair before. Lag *j* (0 to 47) ho
 is 1, the lag's sums go to the dump, tagged with the lag number, and restart from the
 present term; otherwise the term is added. The terms are ±*I'* and ±*Q'* of the
 reflected pair, negative when c is 1. Sums wrap at 14 bits; a W chip of up to 255
-samples cannot wrap them.
+pairs cannot wrap them. A W chip is longer only when the target rises by more than
+175 samples within it (each hold adds a pair), and that sweep's sums then wrap
+modulo 2^14 as stated, in the RTL and the model alike.
 
-The bank is built as six groups of eight lags, each with its own clock gate and its
+The bank is built as six groups of eight lags (for another ``LAGS``, the last group
+holds the remainder), each with its own clock gate and its
 own registered copy of the wiped sample and of its eight taps, so that no sample bit
 drives more than 16 accumulators.
 
@@ -336,8 +346,8 @@ Lag count
 stated size (see Sizes below). The waveforms span 12 chips. The memories below hold
 at most 64 lags (the 64x64 coherent memory has 64 words, and four waveforms of
 ``LAGS`` words must fit in 256), so the RTL refuses at elaboration any ``LAGS`` outside
-48 to 64. A W chip is 80 samples (20 chips of 4 samples), and code Doppler moves it
-by at most one, so at most one lag crosses a boundary per pair and the dump must
+48 to 64. A W chip is 75 to 80 samples (20 P chips) and at least 70 pairs, more
+than the 48 stages of the lag line, so at most one lag crosses a boundary per pair and the dump must
 retire one lag per pair, or one per 2.44 core cycles on average and one per two
 cycles at the broadcast's highest rate.
 
@@ -402,7 +412,17 @@ qualifies, nothing changes. Otherwise the error is *err* = *k* - ``DLL_CFG.targe
 
 A leading edge later than the target raises the correction, which delays the
 reflected replica further. The correction moves the target, and with it the
-reflected code NCO and the delay-line read.
+reflected code NCO and the delay-line read. ``DLL_CFG.target`` must lie within 0 to
+47; with a larger value every error is negative, and the correction runs down to its
+limit. ``DLL_VEL`` goes on integrating while the target is clamped.
+
+The loop and the stream share port B. The loop reads a waveform before the stream
+does, and where both want the port in one cycle the loop takes it and the stream
+waits a cycle. The loop writes ``DLL_CORR``, ``DLL_VEL`` and ``EDGE`` when its search
+ends, within about 100 core cycles after the waveform completes. The pair from which the
+target uses the new correction is therefore not fixed here, and a verifier compares
+the registers per waveform, as the testbench does, and not the pair at which the
+correction takes effect.
 
 Stream
 ~~~~~~
