@@ -110,7 +110,21 @@ $(CHANNEL)/views/corr_channel_%.lib: $(CHANNEL)/final/final.def flow/corr_channe
 	grep -v set_driving_cell $(CHANNEL_SDC) > $(@D)/corr_channel.views.sdc
 	$(channel_view_env) $(call layout,flow/corr_channel/views.tcl,$(CHANNEL)/logs/views_$*.log)
 
-$(CHANNEL)/views/corr_channel.lef: $(CHANNEL)/views/corr_channel_slow.lib
+# The top's router and antenna check see through a partition pin only the
+# gate and diffusion areas that the abstract states, so these are held to the
+# routed partition's nets before the abstract becomes the partition's LEF.
+$(CHANNEL)/views/corr_channel.lef: $(CHANNEL)/views/corr_channel_slow.lib scripts/abstract_antenna.tcl
+	ABSTRACT_LEF=$(@D)/corr_channel.abstract.lef $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL)/logs/abstract_antenna.log)
+	cp $(@D)/corr_channel.abstract.lef $@
+
+# A copy of the abstract with one pin's gate area made tiny must fail.
+.PHONY: test-abstract-antenna
+test-abstract-antenna: $(CHANNEL)/views/corr_channel.lef
+	sed -f tests/cases/corr_channel_tiny_gate.sed $< > $(CHANNEL)/views/tiny_gate.lef
+	cmp -s $< $(CHANNEL)/views/tiny_gate.lef && { echo "case changed nothing"; exit 1; } || true
+	if RESULTS_DIR=$(CHANNEL)/layout ABSTRACT_LEF=$(CHANNEL)/views/tiny_gate.lef $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL)/logs/tiny_gate.log); then \
+	    echo "the tiny gate area passed"; exit 1; fi
+	grep "^FAIL cfg_sel gate" $(CHANNEL)/logs/tiny_gate.log
 
 # GDS
 # The routed DEF is streamed with the kit's cell and SRAM layouts.

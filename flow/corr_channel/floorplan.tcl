@@ -28,8 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Every memory sits on the north or south edge, and the 64x64 and the
 # 256x32 also on the west edge, so only the halos that face the logic take
-# rows.
+# rows. A row that a halo touches is cut whole.
 set halo 20.0
+set row_height 3.78
+set site_width 0.48
 set coherent [lindex [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist] 0]
 set waveforms [lindex [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] 0]
 lassign [instances_of RM_IHPSG13_1P_1024x16_c2_bm_bist] delay_north delay_south
@@ -37,12 +39,10 @@ set macro_area 0.0
 foreach {inst halos_x} [list $coherent 1 $waveforms 1 $delay_north 2 $delay_south 2] {
     set master [$inst getMaster]
     set blocked_x [expr {[microns [$master getWidth]] + $halos_x * $halo}]
-    set blocked_y [expr {[microns [$master getHeight]] + $halo}]
+    set blocked_y [expr {ceil(([microns [$master getHeight]] + $halo) / $row_height) * $row_height}]
     set macro_area [expr {$macro_area + $blocked_x * $blocked_y}]
 }
 set core_area [expr {$cell_area * $growth / $utilization + $macro_area}]
-set row_height 3.78
-set site_width 0.48
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set margin_x [expr {10 * $site_width}]

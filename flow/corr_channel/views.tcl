@@ -26,7 +26,9 @@ report_clock_latency -clock core_clk -digits 3
 # is taken out, so that the top can route over the partition between them,
 # since the 40 um channels alone cannot carry the nets to the pins.
 if {$corner eq "slow"} {
-    set lef $::env(VIEW_DIR)/$name.lef
+    # This file becomes the partition's LEF only once make has held its pin
+    # antenna areas to the routed partition.
+    set lef $::env(VIEW_DIR)/$name.abstract.lef
     write_abstract_lef -bloat_occupied_layers $lef
     set channel [open $lef]
     set text [read $channel]

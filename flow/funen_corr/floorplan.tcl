@@ -21,18 +21,21 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # delay model on the north, the stream mux on the east, and clock entry,
 # resets and scan ports on the south. The channels stay just under 40 um so
 # that each copy's origin, and with it every mirrored pin, lies on the track
-# grid.
+# grid. The east and north strips, at least 140 and 100 um, are widened to
+# whole sites and rows.
 set partition [[ord::get_db] findMaster corr_channel]
 set block_width [microns [$partition getWidth]]
 set block_height [microns [$partition getHeight]]
 set west 120.00
-set east 140.00
 set south 40.32
-set north 100.38
 set channel_x 39.84
 set channel_y 39.90
-set width [expr {$west + 2 * $block_width + $channel_x + $east}]
-set height [expr {$south + 2 * $block_height + $channel_y + $north}]
+set site_width 0.48
+set row_height 3.78
+set width [expr {ceil(($west + 2 * $block_width + $channel_x + 140.0) / $site_width - 1e-6) * $site_width}]
+set height [expr {ceil(($south + 2 * $block_height + $channel_y + 100.0) / $row_height - 1e-6) * $row_height}]
+set east [expr {$width - $west - 2 * $block_width - $channel_x}]
+set north [expr {$height - $south - 2 * $block_height - $channel_y}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $width $height] \
     -core_area [list 4.80 3.78 [expr {$width - 4.80}] [expr {$height - 3.78}]]

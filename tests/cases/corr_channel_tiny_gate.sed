@@ -1,0 +1,1 @@
+/^  PIN cfg_sel$/,/^  END cfg_sel$/s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 0.000100/
