@@ -296,10 +296,28 @@ signoff:
 	$(MAKE) --no-print-directory hand-off
 	status=0; \
 	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
 	signoff run signoff/funen_corr.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	cp $(BUILD)/checks/lane_capture.txt $(HANDOFF)/funen_corr/ || status=1; \
 	exit $$status
+
+# The top's supply sources come from its routed straps, and each partition's
+# power from the partition's own sign-off report.
+TOP_POWER := signoff/funen_corr.power.toml
+
+$(TOP_POWER): $(TOP)/final/final.def $(SIGNOFF_OUT)/corr_channel/report.json scripts/power_setup.py
+	python3 scripts/power_setup.py --def $(TOP)/final/final.def --layer TopMetal2 --nets VDD VSS \
+	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel/report.json --out $@
+
+# Without the partition's report the set-up must not be written.
+.PHONY: test-power-setup
+test-power-setup: $(TOP)/final/final.def
+	if python3 scripts/power_setup.py --def $< --layer TopMetal2 --nets VDD VSS \
+	    --partition corr_channel $(BUILD)/no_such_report.json --out $(BUILD)/power_setup_test.toml \
+	    > $(BUILD)/power_setup_test.log 2>&1; then echo "the missing report passed"; exit 1; fi
+	test ! -e $(BUILD)/power_setup_test.toml
+	grep "no sign-off report" $(BUILD)/power_setup_test.log
 
 include scripts/checks.mk
 

@@ -1,4 +1,4 @@
-include = "signoff/funen_corr.limits.toml"
+include = ["signoff/funen_corr.limits.toml", "signoff/funen_corr.power.toml"]
 design = "designs/funen_corr.json"
 patience = 4
 
@@ -88,54 +88,9 @@ names = ["scan_lockup_0", "scan_lockup_1"]
 reason = "lockup latches between the clock segments of the third scan chain"
 
 # POWER
-# The chip's grid is taken to join the TopMetal2 straps at the west and east
-# edges of the die, so each strap is fed at both ends. VDD straps lie every
-# 58.205 um from y = 55.78 um and VSS straps from y = 43.78 um. Each partition
-# draws what its own sign-off run measured (22.58 mW in R8), because its
-# timing view carries no power.
-[power]
-macro_mw.corr_channel = 22.6
-sources.VDD = [
-    ["TopMetal2", 10.0, 55.78], ["TopMetal2", 3064.0, 55.78], ["TopMetal2", 10.0, 113.985], ["TopMetal2", 3064.0, 113.985],
-    ["TopMetal2", 10.0, 172.19], ["TopMetal2", 3064.0, 172.19], ["TopMetal2", 10.0, 230.395], ["TopMetal2", 3064.0, 230.395],
-    ["TopMetal2", 10.0, 288.6], ["TopMetal2", 3064.0, 288.6], ["TopMetal2", 10.0, 346.805], ["TopMetal2", 3064.0, 346.805],
-    ["TopMetal2", 10.0, 405.01], ["TopMetal2", 3064.0, 405.01], ["TopMetal2", 10.0, 463.215], ["TopMetal2", 3064.0, 463.215],
-    ["TopMetal2", 10.0, 521.42], ["TopMetal2", 3064.0, 521.42], ["TopMetal2", 10.0, 579.625], ["TopMetal2", 3064.0, 579.625],
-    ["TopMetal2", 10.0, 637.83], ["TopMetal2", 3064.0, 637.83], ["TopMetal2", 10.0, 696.035], ["TopMetal2", 3064.0, 696.035],
-    ["TopMetal2", 10.0, 754.24], ["TopMetal2", 3064.0, 754.24], ["TopMetal2", 10.0, 812.445], ["TopMetal2", 3064.0, 812.445],
-    ["TopMetal2", 10.0, 870.65], ["TopMetal2", 3064.0, 870.65], ["TopMetal2", 10.0, 928.855], ["TopMetal2", 3064.0, 928.855],
-    ["TopMetal2", 10.0, 987.06], ["TopMetal2", 3064.0, 987.06], ["TopMetal2", 10.0, 1045.265], ["TopMetal2", 3064.0, 1045.265],
-    ["TopMetal2", 10.0, 1103.47], ["TopMetal2", 3064.0, 1103.47], ["TopMetal2", 10.0, 1161.675], ["TopMetal2", 3064.0, 1161.675],
-    ["TopMetal2", 10.0, 1219.88], ["TopMetal2", 3064.0, 1219.88], ["TopMetal2", 10.0, 1278.085], ["TopMetal2", 3064.0, 1278.085],
-    ["TopMetal2", 10.0, 1336.29], ["TopMetal2", 3064.0, 1336.29], ["TopMetal2", 10.0, 1394.495], ["TopMetal2", 3064.0, 1394.495],
-    ["TopMetal2", 10.0, 1452.7], ["TopMetal2", 3064.0, 1452.7], ["TopMetal2", 10.0, 1510.905], ["TopMetal2", 3064.0, 1510.905],
-    ["TopMetal2", 10.0, 1569.11], ["TopMetal2", 3064.0, 1569.11], ["TopMetal2", 10.0, 1627.315], ["TopMetal2", 3064.0, 1627.315],
-    ["TopMetal2", 10.0, 1685.52], ["TopMetal2", 3064.0, 1685.52], ["TopMetal2", 10.0, 1743.725], ["TopMetal2", 3064.0, 1743.725],
-    ["TopMetal2", 10.0, 1801.93], ["TopMetal2", 3064.0, 1801.93], ["TopMetal2", 10.0, 1860.135], ["TopMetal2", 3064.0, 1860.135],
-    ["TopMetal2", 10.0, 1918.34], ["TopMetal2", 3064.0, 1918.34], ["TopMetal2", 10.0, 1976.545], ["TopMetal2", 3064.0, 1976.545],
-    ["TopMetal2", 10.0, 2034.75], ["TopMetal2", 3064.0, 2034.75], ["TopMetal2", 10.0, 2092.955], ["TopMetal2", 3064.0, 2092.955],
-    ["TopMetal2", 10.0, 2151.16], ["TopMetal2", 3064.0, 2151.16], ["TopMetal2", 10.0, 2209.365], ["TopMetal2", 3064.0, 2209.365],
-    ["TopMetal2", 10.0, 2267.57], ["TopMetal2", 3064.0, 2267.57],
-]
-sources.VSS = [
-    ["TopMetal2", 10.0, 43.78], ["TopMetal2", 3064.0, 43.78], ["TopMetal2", 10.0, 101.985], ["TopMetal2", 3064.0, 101.985],
-    ["TopMetal2", 10.0, 160.19], ["TopMetal2", 3064.0, 160.19], ["TopMetal2", 10.0, 218.395], ["TopMetal2", 3064.0, 218.395],
-    ["TopMetal2", 10.0, 276.6], ["TopMetal2", 3064.0, 276.6], ["TopMetal2", 10.0, 334.805], ["TopMetal2", 3064.0, 334.805],
-    ["TopMetal2", 10.0, 393.01], ["TopMetal2", 3064.0, 393.01], ["TopMetal2", 10.0, 451.215], ["TopMetal2", 3064.0, 451.215],
-    ["TopMetal2", 10.0, 509.42], ["TopMetal2", 3064.0, 509.42], ["TopMetal2", 10.0, 567.625], ["TopMetal2", 3064.0, 567.625],
-    ["TopMetal2", 10.0, 625.83], ["TopMetal2", 3064.0, 625.83], ["TopMetal2", 10.0, 684.035], ["TopMetal2", 3064.0, 684.035],
-    ["TopMetal2", 10.0, 742.24], ["TopMetal2", 3064.0, 742.24], ["TopMetal2", 10.0, 800.445], ["TopMetal2", 3064.0, 800.445],
-    ["TopMetal2", 10.0, 858.65], ["TopMetal2", 3064.0, 858.65], ["TopMetal2", 10.0, 916.855], ["TopMetal2", 3064.0, 916.855],
-    ["TopMetal2", 10.0, 975.06], ["TopMetal2", 3064.0, 975.06], ["TopMetal2", 10.0, 1033.265], ["TopMetal2", 3064.0, 1033.265],
-    ["TopMetal2", 10.0, 1091.47], ["TopMetal2", 3064.0, 1091.47], ["TopMetal2", 10.0, 1149.675], ["TopMetal2", 3064.0, 1149.675],
-    ["TopMetal2", 10.0, 1207.88], ["TopMetal2", 3064.0, 1207.88], ["TopMetal2", 10.0, 1266.085], ["TopMetal2", 3064.0, 1266.085],
-    ["TopMetal2", 10.0, 1324.29], ["TopMetal2", 3064.0, 1324.29], ["TopMetal2", 10.0, 1382.495], ["TopMetal2", 3064.0, 1382.495],
-    ["TopMetal2", 10.0, 1440.7], ["TopMetal2", 3064.0, 1440.7], ["TopMetal2", 10.0, 1498.905], ["TopMetal2", 3064.0, 1498.905],
-    ["TopMetal2", 10.0, 1557.11], ["TopMetal2", 3064.0, 1557.11], ["TopMetal2", 10.0, 1615.315], ["TopMetal2", 3064.0, 1615.315],
-    ["TopMetal2", 10.0, 1673.52], ["TopMetal2", 3064.0, 1673.52], ["TopMetal2", 10.0, 1731.725], ["TopMetal2", 3064.0, 1731.725],
-    ["TopMetal2", 10.0, 1789.93], ["TopMetal2", 3064.0, 1789.93], ["TopMetal2", 10.0, 1848.135], ["TopMetal2", 3064.0, 1848.135],
-    ["TopMetal2", 10.0, 1906.34], ["TopMetal2", 3064.0, 1906.34], ["TopMetal2", 10.0, 1964.545], ["TopMetal2", 3064.0, 1964.545],
-    ["TopMetal2", 10.0, 2022.75], ["TopMetal2", 3064.0, 2022.75], ["TopMetal2", 10.0, 2080.955], ["TopMetal2", 3064.0, 2080.955],
-    ["TopMetal2", 10.0, 2139.16], ["TopMetal2", 3064.0, 2139.16], ["TopMetal2", 10.0, 2197.365], ["TopMetal2", 3064.0, 2197.365],
-    ["TopMetal2", 10.0, 2255.57], ["TopMetal2", 3064.0, 2255.57],
-]
+# The supply sources and each partition's power are in funen_corr.power.toml,
+# written by scripts/power_setup.py from the routed top and the partition's
+# own sign-off report. We take the chip's grid to join the TopMetal2 straps at
+# the west and east edges of the die, and feed each strap at the ends that
+# reach them. A partition draws what its own run measured, because its timing
+# view carries no power.
