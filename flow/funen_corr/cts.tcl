@@ -30,6 +30,27 @@ foreach port {core_clk dir_fclk ref_fclk reg_clk} {
     $mux setPlacementStatus PLACED
     dict set entries $port $mux
 }
+
+# SCAN CLOCK BRANCHES
+# The scan clock gets a branch of its own from its pin to each clock mux.
+# As one net, repair buffered it as a tree that reached the core clock mux
+# through the branch to the west links, 6 ns after the pin.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_x [$scan_box xMin]
+set scan_y [expr {max([$scan_box yMin], [$core yMin])}]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach port {core_clk dir_fclk ref_fclk reg_clk} {
+    set load [[dict get $entries $port] findITerm A1]
+    set branch_net [odb::dbNet_create $block scan_clk_to_$port]
+    set branch [odb::dbInst_create $block $branch_master scan_clk_branch_$port]
+    [$branch findITerm A] connect $scan_net
+    [$branch findITerm X] connect $branch_net
+    $load disconnect
+    $load connect $branch_net
+    $branch setLocation $scan_x $scan_y
+    $branch setPlacementStatus PLACED
+}
 detailed_placement
 
 # The tree builder and the repairs would otherwise move the muxes back.
