@@ -19,6 +19,7 @@ MAX_RATE_PERIOD_PS = 20040
 DIR_PHASE = 0.3
 GUARD_PAIRS = 12
 W_CHIP_PAIRS = 80
+CODE_STEP_MAX = (1 << 30) + (1 << 26)
 
 # PARAMETER LAYOUT
 # Word indices of param.hex, shared with tb/funen_corr_tb.sv.
@@ -260,7 +261,7 @@ def workload(args):
     pairs_needed = pairs_for(args.workload_waveforms)
     case = Case('workload', 1030 + pairs_needed, seed=11)
     case.configs = normal_configs()
-    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (70, 75))
+    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (54, 67))
     channels = case.run(pairs)
     case.segment([channels], check_final=True, first_slot=pairs[0][1],
                  lost=lost_count(zenith, nadir, pairs))
@@ -273,8 +274,12 @@ def max_rate(args):
     pairs_needed = pairs_for(6, target=max(targets))
     case = Case('max_rate', 1030 + pairs_needed, period_ps=MAX_RATE_PERIOD_PS, seed=12)
     case.configs = normal_configs(targets)
+
+    # Satellite B at the highest code rate gives W chips of 75 pairs, in 48 of
+    # which a lag dumps, one every two cycles.
+    case.configs[1].code_step = case.configs[3].code_step = CODE_STEP_MAX
     case.params[P_READY_PERCENT] = 80
-    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (200, 88))
+    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (184, 67))
     channels = case.run(pairs)
     case.segment([channels], check_final=True, first_slot=pairs[0][1],
                  lost=lost_count(zenith, nadir, pairs))
@@ -300,7 +305,7 @@ def late_link(args):
     case.barrier[second] = True
     zenith, nadir = case.writes(0)
     offset, pairs = align(zenith, nadir, 0, end=edge_time(barrier, 0.0))
-    case.place(pairs, case.signal(pairs_needed, (50, 92)))
+    case.place(pairs, case.signal(pairs_needed, (52, 68)))
     channels = case.run(pairs)
     written = [[write for write in writes if write.write_slot < barrier] for writes in (zenith, nadir)]
     case.segment([channels], limit=len(pairs), check_final=True, first_slot=pairs[0][1], offset=offset,
@@ -340,7 +345,7 @@ def outage(args):
     _, first = align(zenith, nadir, 0, end=edge_time(stop - 1, 0.0) + 0.5)
     _, second = align(zenith, nadir, edge_time(stop, 0.0), end=edge_time(parked, 0.0))
     pairs = first + second
-    case.place(pairs, case.signal(len(pairs), (66, 80)))
+    case.place(pairs, case.signal(len(pairs), (55, 66)))
     channels = case.run(pairs, slips=[len(first)])
     for channel in channels:
         for waveform in channel.waveforms:
@@ -358,7 +363,7 @@ def outage(args):
     case.barrier[restart] = True
     zenith, nadir = case.writes(restart, in_reset=('ref',))
     offset, pairs = align(zenith, nadir, restart)
-    case.place(pairs, case.signal(len(pairs), (66, 80)))
+    case.place(pairs, case.signal(len(pairs), (55, 66)))
     channels = case.run(pairs)
     case.segment([channels], check_final=True, first_slot=pairs[0][1], offset=offset,
                  lost=lost_count(zenith, nadir, pairs))
@@ -373,7 +378,7 @@ def outage(args):
 
 
 def ref_reset(args):
-    delays = (73, 71)
+    delays = (53, 69)
     run_pairs = pairs_for(1, margin=200)
     hypotheses = range(16)
     nominal = 5
@@ -450,7 +455,7 @@ def saturate(args):
 
 
 def resets(args):
-    delays = (64, 86)
+    delays = (56, 67)
     first = pairs_for(1, margin=60)
     dir_reset = 1025 + first + 50
     ref_reset = dir_reset + 100
@@ -532,7 +537,7 @@ def delay_clamp(args):
 
 def dll(args):
     configs = normal_configs()
-    gains = ((128, 50, 100, 20), (64, 40, -80, -10), (200, 30, 40, 3), (0, 2, 30, 3))
+    gains = ((128, 34, 100, 20), (64, 31, -80, -10), (200, 14, 40, 3), (0, 2, 30, 3))
     for config, (fraction, target, kp, ki) in zip(configs, gains):
         config.dll_enable = True
         config.dll_fraction = fraction
@@ -543,7 +548,7 @@ def dll(args):
     case = Case('dll', 1030 + pairs_needed, seed=20)
     case.configs = configs
     case.params[P_READY_PERCENT] = 70
-    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (70, 75))
+    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (54, 66))
 
     # Epoch strobes land between waveform completions, so each header's count is fixed.
     completions = [waveform.pair for channel in case.run(pairs) for waveform in channel.waveforms]
@@ -581,7 +586,7 @@ def registers(args):
     case.barrier[0] = True
     zenith, nadir = case.writes(0, in_reset=('dir', 'ref'))
     _, pairs = align(zenith, nadir, 0, end=edge_time(1025 + first, 0.0))
-    case.place(pairs, case.signal(len(pairs) + 10, (70, 75)))
+    case.place(pairs, case.signal(len(pairs) + 10, (54, 66)))
     channels = case.run(pairs)
     case.segment([channels], limit=len(pairs), first_slot=pairs[0][1])
     case.params[P_WATCHDOG_US] = 3000
@@ -602,6 +607,10 @@ def delay_step(args):
     configs[1].coherent_length, configs[1].incoherent_length = 3, 11
     configs[3].coherent_length, configs[3].incoherent_length = 7, 3
 
+    # Satellite B runs at the highest code rate, so that channel 3's W chips
+    # shrink to about 70 pairs while it doubles.
+    configs[1].code_step = configs[3].code_step = CODE_STEP_MAX
+
     # Channel 2 sums nothing above the power shift, so its loop finds no edge.
     configs[2].coherent_length, configs[2].incoherent_length = 3, 7
     configs[2].power_shift = 15
@@ -618,7 +627,7 @@ def delay_step(args):
     case = Case('delay_step', 1030 + pairs_needed, seed=22)
     case.configs = configs
     case.params[P_WATCHDOG_US] = 1500
-    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (70, 150))
+    zenith, nadir, pairs = fresh(case, 0, pairs_needed, (70, 139))
 
     # The bench pulses the epoch once the nadir slot of step_pair has been sent,
     # and the new DELAY reaches the channel a few pairs later.

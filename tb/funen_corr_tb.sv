@@ -263,9 +263,15 @@ module funen_corr_tb;
   // REGISTER BUS
   task automatic bus_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata);
-    int cycles;
     @(posedge reg_clk);
     #1;
+    bus_request(write, address, data, rdata);
+  endtask
+
+  // The request rises at once, so that the next reg_clk edge samples it.
+  task automatic bus_request(input logic write, input logic [11:0] address, input logic [31:0] data,
+                             output logic [31:0] rdata);
+    int cycles;
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
@@ -948,6 +954,31 @@ module funen_corr_tb;
     // register reset alone
     reg_reset(4);
     check_register(top_address(ID), ID_VALUE, '1, "ID after a register reset");
+
+    // register reset in a channel 3 read, then a read of another address in its first cycle
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = channel_address(3, CARR_DIR);
+    repeat (5) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("channel 3 read acknowledged before the register reset");
+    end
+    #1 reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (4) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack high during the register reset");
+    end
+    #1 reg_rst_n = 1'b1;
+    bus_request(1'b0, channel_address(3, CARR_REF), 32'd0, data);
+    value = channel_param(3, 2);
+    if (data !== value)
+      fail($sformatf("channel 3 CARR_REF reads %08h after a register reset in a CARR_DIR read, expected %08h",
+                     data, value));
 
     // core reset alone in mid-traffic
     wait_slot(int'(event_param(2)), "core reset");

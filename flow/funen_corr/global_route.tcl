@@ -63,6 +63,27 @@ repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 800
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 
+# SCAN CLOCK REPEATERS
+# Repair strings its smallest buffers along the scan clock branches, and the
+# scan clock then reached the register port 1.4 ns after the mean of the
+# port registers. Every repeater of a branch becomes an eight-fold buffer,
+# and keeps its size through the later repairs.
+foreach port {core_clk dir_fclk ref_fclk reg_clk} {
+    set net [$block findNet scan_clk_to_$port]
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                replace_cell [$inst getName] sg13g2_buf_8
+                set_dont_touch [$inst getName]
+                set next [[$inst findITerm X] getNet]
+            }
+        }
+        set net $next
+    }
+}
+
 # LANE BALANCE
 # In the shift mode the scan clock reaches the rising-edge capture flop of
 # each lane half a period before the falling-edge one, so hold repair delays
