@@ -148,6 +148,37 @@ clocks and placement parasitics. A record follows for each run that decided some
      - as R12
      - 0 (sign-off DRC)
      - as R12
+   * - R14
+     - 0f9b0b0
+     - both
+     - routed, GDS; partition sign-off (OPEN: mutants; record)
+     - partition +1.493 (sign-off); top +0.561 (flow)
+     - 0.000
+     - partition +0.066 (sign-off); top +0.102 (flow)
+     - top 1,324 edges over the reduced capacity (global), 0 after detailed routing
+     - 0 (sign-off DRC, partition); 0 (router, top)
+     - 504,089; top 250,719
+   * - R15
+     - 11c2c46
+     - both
+     - routed, GDS, full sign-off of both (top FAIL: shift-mode setup and scan clock skew)
+     - partition +1.166; top -0.126 (shift, sign-off)
+     - top -0.227 (shift)
+     - partition +0.082; top +0.081
+     - top 1,491 edges over the reduced capacity, 0 after detailed routing
+     - 0 (partition sign-off DRC); top not reached
+     - 504,601; top 256,302
+   * - R16
+     - 06f5c74
+     - funen_corr
+     - routed, GDS, full sign-off (FAIL: scan clock port skew 1.379 ns), then slack,
+       clocks and electrical again after the repeater change (R16b, all pass)
+     - +1.141; R16b +1.127 (sign-off)
+     - 0.000
+     - +0.113; R16b +0.105 (sign-off)
+     - 0 after detailed routing
+     - 0 (sign-off DRC)
+     - 246,639; R16b 246,856
 
 Records
 -------
@@ -164,6 +195,8 @@ Records
 - R13 repeated R12 at commit 45fb967 (no record of its own): the sign-off command's
   record check found every figure equal to runs/signoff.csv, the partition passed 28
   checks and the top 30, and every own check passed, four-state included.
+- R14 to R16: the lag count of 48, the outlines drawn from it, and the scan clock
+  branches of the top.
 - runs/signoff.csv holds the sign-off figures of R12, written by the sign-off command
   itself (``make signoff SIGNOFF_ARGS=--record``).
 
