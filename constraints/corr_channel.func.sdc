@@ -3,6 +3,11 @@ create_clock -name core_clk -period 10.0 [get_ports core_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# Every clock pin, ports and tree cells included, is held to 0.15 ns. The
+# slowest planned stage of the tree gives about 0.12 ns at the slow corner,
+# and the rest is kept for routing detours.
+set_max_transition -clock_path 0.15 [all_clocks]
+
 # MODE
 # Functional mode holds the scan controls low, so every clock gate follows its
 # functional enable.

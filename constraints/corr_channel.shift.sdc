@@ -4,6 +4,11 @@ create_clock -name scan_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.20 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
+# Every clock pin, ports and tree cells included, is held to 0.15 ns. The
+# slowest planned stage of the tree gives about 0.12 ns at the slow corner,
+# and the rest is kept for routing detours.
+set_max_transition -clock_path 0.15 [all_clocks]
+
 # MODE
 # Shift mode holds the scan controls high, so every flop takes its scan input
 # and every clock gate stays open.

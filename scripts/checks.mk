@@ -68,7 +68,7 @@ lanes-%: FORCE
 	LANE_TABLE=$(CHECKS)/lanes_$*.txt $(call timing_session,scripts/link_capture.tcl,funen_corr,func,$*,$(CHECKS)/lanes_$*.log)
 
 # Each level is held to its own constraints, and a session without a
-# clock-path slew limit in its constraints ends before it reads the design.
+# clock-path slew limit in its constraints fails before it reads the design.
 check-clock-slew:
 	$(MAKE) -k $(foreach design,funen_corr corr_channel,$(foreach mode,func shift,$(foreach corner,slow fast,clock-slew-$(design)-$(mode)-$(corner))))
 
@@ -130,7 +130,7 @@ CASES = $(BUILD)/checks/cases
 .PHONY: test-own-checks test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
     test-check-utilization test-check-scan
 test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
-    test-check-utilization test-check-scan test-fourstate
+    test-check-utilization test-check-scan test-fourstate test-abstract-antenna test-power-setup
 
 # A 5 ns core clock fails setup.
 test-check-flat-timing:
@@ -158,13 +158,19 @@ test-check-lanes:
 	    echo "the resistive lane passed"; exit 1; fi
 	grep "^FAIL dir_fclk spread" $(CASES)/lane_resistive/lanes_slow.txt
 
-# A clock-path slew limit that no tree meets.
+# A clock-path slew limit that no tree meets, and constraints that set none.
 test-check-clock-slew:
 	@mkdir -p $(CASES)
 	sed -f tests/cases/funen_corr_clock_slew_limit.sed constraints/funen_corr.func.sdc > $(CASES)/slew_limit.sdc
+	if cmp -s constraints/funen_corr.func.sdc $(CASES)/slew_limit.sdc; then \
+	    echo "the slew limit case changed nothing"; exit 1; fi
 	if CHECK_SDC=$(CASES)/slew_limit.sdc $(MAKE) clock-slew-funen_corr-func-slow CHECKS=$(CASES)/slew_limit; then \
 	    echo "the slew limit passed"; exit 1; fi
 	grep "^FAIL slew" $(CASES)/slew_limit/clock_slew_funen_corr-func-slow.log
+	grep -v -e "-clock_path" constraints/funen_corr.func.sdc > $(CASES)/no_slew_limit.sdc
+	if CHECK_SDC=$(CASES)/no_slew_limit.sdc $(MAKE) clock-slew-funen_corr-func-slow CHECKS=$(CASES)/no_slew_limit; then \
+	    echo "the constraints without a slew limit passed"; exit 1; fi
+	grep "^FAIL .* sets no clock-path slew limit" $(CASES)/no_slew_limit/clock_slew_funen_corr-func-slow.log
 
 # A partition core stretched far north, a top whose west column of
 # partitions stands on the edge of the die, which widens the channel by the

@@ -1,6 +1,7 @@
 # LIMITS
 # The constraints are read as text first, since only set_max_transition
-# -clock_path sets a limit here, and without one there is nothing to measure.
+# -clock_path sets a limit here. A level whose constraints set none fails,
+# because its trees would then go unmeasured.
 set design $::env(CHECK_DESIGN)
 set mode $::env(CHECK_MODE)
 set sdc constraints/$design.$mode.sdc
@@ -16,9 +17,9 @@ foreach line [split $text \n] {
     if {![regexp {^\s*set_max_transition\s} $line] || ![regexp {\s-clock_path\y} $line]} {
         continue
     }
-    if {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[all_clocks\]\s*$} $line -> value]} {
+    if {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[all_clocks\]\s*(;\s*#.*)?$} $line -> value]} {
         lappend limits * $value
-    } elseif {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[get_clocks\s+\{?([\w\s*]+?)\}?\]\s*$} $line -> value names]} {
+    } elseif {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[get_clocks\s+\{?([\w\s*]+?)\}?\]\s*(;\s*#.*)?$} $line -> value names]} {
         foreach name $names {
             lappend limits $name $value
         }
@@ -27,8 +28,8 @@ foreach line [split $text \n] {
     }
 }
 if {![llength $limits]} {
-    puts "$sdc sets no clock-path slew limit, so there is nothing to measure"
-    exit 0
+    puts "FAIL $sdc sets no clock-path slew limit"
+    exit 1
 }
 
 source scripts/flat_design.tcl
@@ -37,9 +38,16 @@ source scripts/flat_design.tcl
 # Every pin that carries a clock, from the ports through buffers, gates and
 # muxes to the register and SRAM clock pins. The pins of the partitions'
 # boundaries carry no slew of their own and are left out.
+set pins [get_pins -hierarchical -filter "is_hierarchical == 0" *]
+foreach port [get_ports *] {
+    lappend pins [sta::get_port_pin $port]
+}
+
 set checked 0
+set unlimited {}
+set worst {}
 set over {}
-foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
+foreach pin $pins {
     if {![sta::is_clock $pin]} {
         continue
     }
@@ -52,22 +60,32 @@ foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
         }
     }
     if {$limit eq ""} {
+        lappend unlimited [get_full_name $pin]
         continue
     }
     incr checked
     set slew [get_property $pin slew_max]
+    set entry [list $slew $limit [get_full_name $pin] [get_name [get_property $pin clocks]]]
+    if {$worst eq "" || $slew > [lindex $worst 0]} {
+        set worst $entry
+    }
     if {$slew > $limit} {
-        lappend over [list $slew $limit [get_full_name $pin]]
+        lappend over $entry
     }
 }
 if {!$checked} {
     error "no clock pin was found under the limits $limits"
 }
 
-foreach pin [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
-    puts [format "FAIL slew %.3f ns, limit %.3f, at %s" {*}$pin]
+# A clock pin that no limit covers stays unmeasured, so it fails too.
+foreach name [lrange $unlimited 0 19] {
+    puts "FAIL no clock-path slew limit at $name"
 }
-puts "[llength $over] of $checked clock pins over their slew limit in $mode at $corner"
-if {[llength $over]} {
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+    puts [format "FAIL slew %.3f ns, limit %.3f, at %s (%s)" {*}$entry]
+}
+puts [format "worst clock pin slew %.3f ns, limit %.3f, at %s (%s)" {*}$worst]
+puts "[llength $over] of $checked clock pins over their slew limit, [llength $unlimited] without one, in $mode at $corner"
+if {[llength $over] || [llength $unlimited]} {
     exit 1
 }

@@ -11,7 +11,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # spending skew on data paths, which the top's balance could not follow.
 # A limit on the distance between buffers is left out, because it made the
 # tree three times deeper and 0.6 ns later.
+# The builder aims at 0.12 ns, a fifth inside the constraints' clock-path
+# limit. At the limit itself the worst clock pin came to 0.134 ns at
+# sign-off, too close for a tree that the next placement can change. The
+# constraints read again below restore the limit for the repairs.
 estimate_parasitics -placement
+set_max_transition -clock_path 0.12 [all_clocks]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 report_cts -out_file $::env(REPORTS_DIR)/cts.rpt
 

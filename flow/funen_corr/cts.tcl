@@ -34,22 +34,35 @@ foreach port {core_clk dir_fclk ref_fclk reg_clk} {
 # SCAN CLOCK BRANCHES
 # The scan clock gets a branch of its own from its pin to each clock mux.
 # As one net, repair buffered it as a tree that reached the core clock mux
-# through the branch to the west links, 6 ns after the pin.
+# through the branch to the west links, 6 ns after the pin. The branch to
+# the register clock mux starts with two delay cells, since its short tree
+# took the scan clock to the register port 1.32 ns ahead of the mean of the
+# port registers, where 1.2 ns is allowed. A buffer follows them, because a
+# delay cell's edge is too slow for the clock-path slew limit on a long wire.
 set scan_net [[$block findBTerm scan_clk] getNet]
 set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_x [$scan_box xMin]
 set scan_y [expr {max([$scan_box yMin], [$core yMin])}]
-set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
+set branch_cells [dict create core_clk sg13g2_buf_4 dir_fclk sg13g2_buf_4 ref_fclk sg13g2_buf_4 \
+    reg_clk {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4}]
 foreach port {core_clk dir_fclk ref_fclk reg_clk} {
     set load [[dict get $entries $port] findITerm A1]
-    set branch_net [odb::dbNet_create $block scan_clk_to_$port]
-    set branch [odb::dbInst_create $block $branch_master scan_clk_branch_$port]
-    [$branch findITerm A] connect $scan_net
-    [$branch findITerm X] connect $branch_net
+    set net $scan_net
+    set index 0
+    foreach cell [dict get $branch_cells $port] {
+        set next [odb::dbNet_create $block scan_clk_to_${port}_$index]
+        set branch [odb::dbInst_create $block [[ord::get_db] findMaster $cell] scan_clk_branch_${port}_$index]
+        [$branch findITerm A] connect $net
+        [$branch findITerm X] connect $next
+        $branch setLocation $scan_x $scan_y
+        $branch setPlacementStatus PLACED
+        set_dont_touch [$branch getName]
+        set net $next
+        incr index
+    }
     $load disconnect
-    $load connect $branch_net
-    $branch setLocation $scan_x $scan_y
-    $branch setPlacementStatus PLACED
+    $load connect $net
+    $net rename scan_clk_to_$port
 }
 detailed_placement
 
@@ -65,23 +78,57 @@ foreach mux [dict values $entries] {
 # limit on the distance between buffers is left out, because the builder then
 # strung weak buffers along the channels and the core clock reached the
 # partition pins 1.1 ns later.
+#
+# The core and bus trees aim at 0.12 ns, a fifth inside the constraints'
+# clock-path limit. With the limit alone the long branches along the strips
+# came to 0.144 ns at sign-off, and small changes to the builder's options
+# took them to 0.157 and 0.195 ns. The builder applies the tightest limit to
+# every tree of one build, and the link trees at 0.12 ns came out 0.25 ns
+# later, which moved the zenith lanes past their 1.5 ns window. The link
+# trees are short, so they are built on their own at the limit. The modes
+# read below restore the limit for the repairs.
+proc entry_nets {ports} {
+    global entries
+    set names {}
+    foreach port $ports {
+        lappend names [[[[dict get $entries $port] findITerm X] getNet] getName]
+    }
+    return $names
+}
+
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
-report_cts -out_file $::env(REPORTS_DIR)/cts.rpt
+set_max_transition -clock_path 0.12 [all_clocks]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -clk_nets [entry_nets {core_clk reg_clk}]
+report_cts -out_file $::env(REPORTS_DIR)/cts_core.rpt
+
+set_max_transition -clock_path 0.15 [all_clocks]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -clk_nets [entry_nets {dir_fclk ref_fclk}]
+report_cts -out_file $::env(REPORTS_DIR)/cts_links.rpt
 
 # LINK CLOCK DELAY
 # In the shift mode the scan clock reaches the link capture flops through
-# their short trees 1.3 ns ahead of the mean of the port registers, where
+# their short trees well ahead of the mean of the port registers, where
 # 1.2 ns is allowed. A delay cell behind each link clock mux makes those
-# trees 0.6 ns later. The lanes then stay within 1 ns of their clock, inside
-# the 1.5 ns that the specification allows.
+# trees about 0.6 ns later. The delay cell is weak, and with the tree's root
+# as its load its edge reached 0.17 ns, so a buf_4 and a buf_8 follow it.
+# With the buf_8 alone the flops were still 1.201 ns ahead. The buf_4 brings
+# that to 1.14 ns, and the lanes stay within 1.36 ns of their clock, inside
+# the 1.5 ns that the specification allows. Each buffer goes in right behind
+# the delay cell, so the one inserted last drives the other.
 foreach port {dir_fclk ref_fclk} {
     set mux [dict get $entries $port]
     set net [[$mux findITerm X] getNet]
     lassign [$mux getLocation] x y
+    set location [list [microns $x] [microns $y]]
     set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$net getName] \
-        -location [list [microns $x] [microns $y]] -buffer_name ${port}_delay -net_name ${port}_delayed]
-    set_dont_touch $delay
+        -location $location -buffer_name ${port}_delay -net_name ${port}_delayed]
+    set cells [list $delay]
+    foreach cell {sg13g2_buf_8 sg13g2_buf_4} {
+        set delayed [get_nets -of_objects [get_pins -of_objects $delay -filter "direction == output"]]
+        lappend cells [insert_buffer -buffer_cell $cell -net [get_full_name $delayed] \
+            -location $location -buffer_name ${port}_delay_drive -net_name ${port}_driven]
+    }
+    set_dont_touch $cells
 }
 
 # CONSTRAINTS AGAIN

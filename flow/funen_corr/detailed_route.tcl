@@ -18,9 +18,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -bottom_routing_lay
 # same 15% in hand for slew and load, and the changed nets are routed anew.
 # Setup keeps 0.5 ns in hand, because sign-off extracts the slow corner about
 # 11% higher. A scan output path of 4.9 ns of buffered wire met by 0.72 ns here
-# and missed by 0.15 ns at sign-off (run R10d).
+# and missed by 0.15 ns at sign-off (run R10d). Hold keeps 0.1 ns, because
+# sign-off's fast corner extracts lower, and a scan input path kept 0.05 ns
+# here and missed by 0.007 ns there (run R17).
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 0.5 \
-    -design_args {-slew_margin 15 -cap_margin 15} -hold_args {-hold_margin 0.05}
+    -design_args {-slew_margin 15 -cap_margin 15} -hold_args {-hold_margin 0.1}
 check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 
 save_stage detailed_route

@@ -1,2 +1,1 @@
-$ a\
-set_max_transition -clock_path 0.05 [all_clocks]
+s/-clock_path [0-9.]*/-clock_path 0.05/
