@@ -85,6 +85,21 @@ Clock targets at the slow corner, measured on the flat design by our own scripts
   1.5 ns of the clock's insertion delay, the spread over the eight lane-edges of one
   link is at most 0.5 ns, and capture slack is non-negative at both corners.
 
+Every clock pin, from the clock ports through the muxes, gates and tree cells to the
+register and SRAM clock pins, has a slew of at most 0.15 ns at every corner, in both
+modes and at both levels (``set_max_transition -clock_path`` in the constraints). The
+limit follows from the tree plan at the slow corner:
+
+- A leaf is a buf_4 or inv_4 driving eight flop clock pins (2.7 fF each) over about
+  100 um of wire (0.19 fF/um), about 41 fF. Its edge is 30 ps plus 1.46 ps/fF, or
+  0.09 ns.
+- The levels above are buf_8 and buf_16 or their inverters, driving five to seven
+  tree cells over the branch between two levels. A buf_16 keeps the far-end edge near
+  0.12 ns up to about 1 mm of branch, and a longer branch gets a cell of its own.
+- The slowest planned stage is therefore about 0.12 ns, and the limit keeps a fifth
+  over that for detours and for the upper extraction corner. The trees are built to
+  0.12 ns, and the SRAMs' own limit (0.595 ns) lies far above.
+
 The DDR window follows from the pins: data is valid 4.0 ns either side of each edge,
 so at the pins the setup margin is 4.0 ns and the hold margin 4.0 ns. With the clock
 and data delays matched within 1.5 ns and 0.734 ns of setup uncertainty, 1.77 ns of
