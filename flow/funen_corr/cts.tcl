@@ -64,6 +64,50 @@ foreach port {core_clk dir_fclk ref_fclk reg_clk} {
     $load connect $net
     $net rename scan_clk_to_$port
 }
+
+# UNLOADED SCAN CLOCK BUFFERS
+# Repair at placement buffered the scan clock as one net. The buffers that
+# fed the muxes now drive nothing, and a driver without a load has no
+# parasitics at sign-off, so they are removed from the leaves back.
+proc unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set tree {}
+set front [list $scan_net]
+while {[llength $front] > 0} {
+    set next_front {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match scan_clk_branch_* [$inst getName]]} {
+                continue
+            }
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend tree $inst
+            lappend next_front [[$inst findITerm X] getNet]
+        }
+    }
+    set front $next_front
+}
+foreach inst [lreverse $tree] {
+    set output [[$inst findITerm X] getNet]
+    if {[unloaded $output]} {
+        puts "removed [$inst getName], which drove nothing"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
 detailed_placement
 
 # The tree builder and the repairs would otherwise move the muxes back.
