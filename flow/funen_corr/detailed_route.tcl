@@ -13,6 +13,20 @@ set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
     -droute_end_iter 64 -verbose 1
 
+# ROUTED BUDGETS
+# The port budgets count from the mean clock arrival as it stood when the
+# constraints were read, which on opening this stage came from unrouted
+# wires and chose another reference flop than sign-off does. They are read
+# again on the extracted layout. Without this a scan input path kept 0.105 ns
+# of hold here and missed by 0.008 ns at sign-off (run R19a).
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set_mode shift
+read_constraints $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_mode func
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # ROUTED REPAIR
 # Long nets along the strips are judged again on extracted wires, with the
 # same 15% in hand for slew and load, and the changed nets are routed anew.
