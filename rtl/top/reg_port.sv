@@ -29,6 +29,7 @@ module reg_port (
   logic [31:0] held_wdata;
   logic        core_idle_synced;
   logic        core_done_synced;
+  logic        done_reset_n;
 
   logic        request_synced;
   logic        core_idle;        // crossing flag, low while an access is in flight
@@ -51,9 +52,13 @@ module reg_port (
     .q     (core_idle_synced)
   );
 
+  // A core reset also clears the done flag on this side, because a flag still in
+  // the synchroniser would acknowledge a write that the reset has undone
+  assign done_reset_n = reg_rst_n & core_rst_n;
+
   sync_2ff u_done_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
+    .rst_n (done_reset_n),
     .d     (core_done),
     .q     (core_done_synced)
   );
