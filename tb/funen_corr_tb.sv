@@ -201,6 +201,9 @@ module funen_corr_tb;
   logic        held_last;
   int          ready_percent;
   logic        ready_forced_low;
+  logic        last_word_waits;      // hold every last word for a cycle
+  logic        last_word_held;
+  int          last_word_stalls;
   int          waveforms_checked;
   logic [31:0] header_log [0:3][0:WAVEFORMS_MAX-1];
   int          headers_seen [0:3];
@@ -361,6 +364,27 @@ module funen_corr_tb;
 
     // The writers leave reset on link clock edges after the read side does, so
     // the idle clocks run on for a while.
+    core_cycles(60);
+    link_mode = LINKS_PLAYING;
+    wait (dir_parked && ref_parked);
+  endtask
+
+  // All four resets fall together, and each rises after its own minimum low time.
+  task automatic power_on_minimum();
+    core_rst_n = 1'b0;
+    dir_rst_n = 1'b0;
+    ref_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    link_mode = LINKS_IDLE;
+    fork
+      #80.0 reg_rst_n = 1'b1;
+      begin
+        #(4.0 * link_period);
+        dir_rst_n = 1'b1;
+        ref_rst_n = 1'b1;
+      end
+      #100.0 core_rst_n = 1'b1;
+    join
     core_cycles(60);
     link_mode = LINKS_PLAYING;
     wait (dir_parked && ref_parked);
@@ -574,6 +598,13 @@ module funen_corr_tb;
         end
       end
 
+      if (wf_valid === 1'b1 && wf_last === 1'b1) begin
+        if (wf_ready !== 1'b1)
+          last_word_stalls++;
+        else
+          last_word_held = 1'b0;
+      end
+
       held_valid = (wf_valid === 1'b1) && (wf_ready !== 1'b1);
       held_data = wf_data;
       held_last = wf_last;
@@ -583,12 +614,16 @@ module funen_corr_tb;
   // Back-pressure changes a nanosecond after the edge.
   always @(posedge stream_clock) begin
     #1;
-    if (ready_forced_low)
+    if (ready_forced_low) begin
       wf_ready = 1'b0;
-    else if (ready_percent >= 100)
+    end else if (last_word_waits && wf_valid === 1'b1 && wf_last === 1'b1 && !last_word_held) begin
+      wf_ready = 1'b0;
+      last_word_held = 1'b1;
+    end else if (ready_percent >= 100) begin
       wf_ready = 1'b1;
-    else
+    end else begin
       wf_ready = ($urandom_range(99) < ready_percent);
+    end
   end
 
   task automatic wait_segment(input int number);
@@ -711,6 +746,37 @@ module funen_corr_tb;
     final_checks(0);
   endtask
 
+  task automatic run_random_start();
+    power_on_minimum();
+    bring_up(0, 0);
+    check_alignment(STATUS_ALIGNED, 0);
+    wait_segment(0);
+    final_checks(0);
+  endtask
+
+  // While every channel dumps, the settings it uses are written with the values
+  // they hold, and the loop gains, which it does not use, with new values. The
+  // waveforms must not change, and the gains must read back.
+  task automatic run_max_rate();
+    power_on();
+    bring_up(0, 0);
+    check_alignment(STATUS_ALIGNED, 0);
+    for (int channel = 3; channel >= 0; channel--) begin
+      for (int index = 0; index < 7; index++)
+        write_register(channel_address(channel, CONFIG_ADDRESS[index]), channel_param(channel, index));
+      write_register(channel_address(channel, PRN), channel_param(channel, 14));
+      write_register(channel_address(channel, DLL_KP), 32'(16'h7F00 + channel));
+      write_register(channel_address(channel, DLL_KI), 32'(16'h8100 + channel));
+    end
+    wait_segment(0);
+    final_checks(0);
+
+    for (int channel = 0; channel < 4; channel++) begin
+      check_register(channel_address(channel, DLL_KP), 32'(16'h7F00 + channel), '1, "DLL_KP written while the channel dumps");
+      check_register(channel_address(channel, DLL_KI), 32'(16'h8100 + channel), '1, "DLL_KI written while the channel dumps");
+    end
+  endtask
+
   task automatic run_workload();
     run_plain();
     report_rate();
@@ -804,8 +870,48 @@ module funen_corr_tb;
     final_checks(1);
   endtask
 
+  // LOST_COUNT is read while the pairer discards entries to realign. It must never
+  // fall except at a write, which clears it at once, and it stops once the links are
+  // aligned. Without a write the realignment discards 1024 nadir entries and 1024 + d
+  // zenith entries, d being 0 to 16 here.
+  task automatic watch_lost_count(input logic [31:0] base, input int deadline, input logic clear);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] settled;
+    int reads;
+    logic cleared;
+    previous = base;
+    reads = 0;
+    cleared = 1'b0;
+    while (ref_slot < deadline) begin
+      read_register(top_address(LOST_COUNT), data);
+      if (data < previous)
+        fail($sformatf("LOST_COUNT fell from %0d to %0d while counting", previous, data));
+      previous = data;
+      reads++;
+      if (clear && !cleared && data - base > 600) begin
+        write_register(top_address(LOST_COUNT), 32'h0);
+        read_register(top_address(LOST_COUNT), data);
+        if (data > 64)
+          fail($sformatf("LOST_COUNT reads %0d after a write while counting", data));
+        previous = data;
+        cleared = 1'b1;
+      end
+    end
+    read_register(top_address(LOST_COUNT), data);
+    read_register(top_address(LOST_COUNT), settled);
+    if (data < previous || settled !== data)
+      fail($sformatf("LOST_COUNT %0d, %0d, %0d once aligned", previous, data, settled));
+    if (clear && !cleared)
+      fail("LOST_COUNT was not written while counting");
+    if (!clear && (settled - base < 2048 - 64 || settled - base > 2048 + 16 + 64))
+      fail($sformatf("LOST_COUNT rose by %0d over a realignment", settled - base));
+    $display("LOST_COUNT read %0d times while counting, %0d once aligned", reads, settled);
+  endtask
+
   task automatic run_ref_reset();
     logic [31:0] data;
+    logic [31:0] lost;
     int first_reset;
     int second_reset;
     int core_reset_slot;
@@ -818,17 +924,29 @@ module funen_corr_tb;
     bring_up(0, 0);
 
     // short and long nadir resets, each with an access in the first cycle after
+    // The long one has a resync written while the nadir link is in reset.
     for (int index = 0; index < 2; index++) begin
       reset_slot = index == 0 ? first_reset : second_reset;
       wait_slot_exactly(reset_slot, "nadir reset");
-      link_reset(1'b0, int'(event_param(1 + 2 * index)), 0.375 * link_period);
+      fork
+        link_reset(1'b0, int'(event_param(1 + 2 * index)), 0.375 * link_period);
+        if (index == 1) begin
+          repeat (8) @(posedge ref_fclk);
+          write_register(top_address(LINK_CTRL), 32'h3);
+          if (ref_rst_n !== 1'b0)
+            fail("the resync write ended after the nadir reset");
+        end
+      join
       read_register(top_address(LINK_STATUS), data);
       if ((data & STATUS_SLIP) == 0)
         fail($sformatf("LINK_STATUS %02h without slip after a nadir reset", data));
+      read_register(top_address(LOST_COUNT), lost);
       wait_segment(index);
       restart_channels(index + 1, reset_slot + 1000);
 
-      wait_slot(reset_slot + 1100, "realignment after a nadir reset");
+      watch_lost_count(lost, reset_slot + 1100, index == 1);
+      if (index == 1)
+        check_register(top_address(LINK_CTRL), 32'h1, '1, "LINK_CTRL after a resync in a nadir reset");
       check_register(top_address(LINK_STATUS),
                      STATUS_ALIGNED | STATUS_SLIP | (index == 1 ? STATUS_TIMEOUT : 32'h0), 32'h1F,
                      "LINK_STATUS after a nadir reset");
@@ -903,6 +1021,7 @@ module funen_corr_tb;
     logic [31:0] data;
     channel = int'(event_param(0));
     count = int'(event_param(1));
+    last_word_waits = 1'b1;
     power_on();
     bring_up(0, 0);
     fork
@@ -934,6 +1053,10 @@ module funen_corr_tb;
     logic [31:0] value;
     int handshake;
     int completed;
+    logic acknowledged;
+    logic acknowledged_in_reset;
+    int misses;
+    int waited;
     realtime step;
 
     power_on();
@@ -951,9 +1074,27 @@ module funen_corr_tb;
     link_reset(1'b0, 4, 0.375 * link_period);
     check_register(top_address(ID), ID_VALUE, '1, "ID after a nadir reset");
 
-    // register reset alone
-    reg_reset(4);
+    // register reset alone, with a write raised and lowered inside it
+    write_register(top_address(DELAY_NEXT + 9'hC), 32'h2468_ACE0);
+    @(posedge reg_clk);
+    #1 reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = top_address(DELAY_NEXT + 9'hC);
+    reg_wdata = 32'h1111_2222;
+    repeat (2) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack high during the register reset");
+    end
+    #1 reg_req = 1'b0;
+    @(posedge reg_clk);
+    #1 reg_rst_n = 1'b1;
     check_register(top_address(ID), ID_VALUE, '1, "ID after a register reset");
+    check_register(top_address(DELAY_NEXT + 9'hC), 32'h2468_ACE0, '1,
+                   "DELAY_NEXT 3 after a write raised inside a register reset");
 
     // register reset in a channel 3 read, then a read of another address in its first cycle
     @(posedge reg_clk);
@@ -980,9 +1121,34 @@ module funen_corr_tb;
       fail($sformatf("channel 3 CARR_REF reads %08h after a register reset in a CARR_DIR read, expected %08h",
                      data, value));
 
-    // core reset alone in mid-traffic
+    // core reset alone in mid-traffic, in the middle of a waveform on the stream
     wait_slot(int'(event_param(2)), "core reset");
-    core_reset(100.0);
+    waited = 0;
+    while (word_index < 8 || word_index >= WORDS - 8) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 5000)
+        fail("no waveform on the stream for the core reset");
+    end
+    #2;
+    fork
+      core_reset(100.0);
+      begin
+        #0.5;
+        if (wf_valid !== 1'b0)
+          fail("wf_valid did not fall with core_rst_n");
+        while (core_rst_n !== 1'b1) begin
+          @(posedge core_clk);
+          if (wf_valid !== 1'b0)
+            fail("wf_valid high during a core reset");
+        end
+      end
+    join
+    repeat (40) begin
+      @(posedge core_clk);
+      if (wf_valid !== 1'b0)
+        fail("wf_valid high after a core reset with the channels stopped");
+    end
     check_top_reset("after a core reset in mid-traffic");
     check_register(top_address(LINK_CTRL), 32'h0, '1, "LINK_CTRL after a core reset");
     check_register(channel_address(2, CODE_STEP), 32'h4000_0000, '1, "CODE_STEP after a core reset");
@@ -1083,6 +1249,73 @@ module funen_corr_tb;
     bring_up(1, 0);
     wait_segment(1);
     final_checks(1);
+
+    // core reset in each cycle of a write handshake
+    // A write acknowledged before the reset is cleared by it, and any other is
+    // performed after the reset. Every cycle is tried before the run fails.
+    misses = 0;
+    for (int cycle = 0; cycle <= handshake + 1; cycle++) begin
+      value = 32'h6C00_0000 + cycle;
+      acknowledged = 1'b0;
+      acknowledged_in_reset = 1'b0;
+      @(posedge reg_clk);
+      #1;
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = top_address(DELAY_NEXT + 9'h8);
+      reg_wdata = value;
+      repeat (cycle) begin
+        @(posedge reg_clk);
+        if (reg_ack === 1'b1 && !acknowledged) begin
+          acknowledged = 1'b1;
+          #1 reg_req = 1'b0;
+        end
+      end
+      // An acknowledge that rose on the last edge counts as before the reset
+      #2;
+      if (reg_ack === 1'b1 && !acknowledged)
+        acknowledged = 1'b1;
+      fork
+        core_reset(100.0);
+        begin
+          #0.5;
+          while (core_rst_n !== 1'b1) begin
+            @(posedge reg_clk or posedge core_rst_n);
+            if (core_rst_n !== 1'b1 && reg_ack === 1'b1 && !acknowledged)
+              acknowledged_in_reset = 1'b1;
+          end
+        end
+      join
+      finish_handshake();
+      read_register(top_address(DELAY_NEXT + 9'h8), data);
+      if (acknowledged_in_reset || data !== (acknowledged ? 32'h0 : value)) begin
+        $display("BENCH MISS core reset in handshake cycle %0d of %0d: %sDELAY_NEXT 2 reads %08h, expected %08h",
+                 cycle, handshake, acknowledged_in_reset ? "reg_ack rose during the reset, " : "", data,
+                 acknowledged ? 32'h0 : value);
+        misses++;
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("%0d core resets in a write handshake broke the stated outcome", misses));
+  endtask
+
+  // The master completes a handshake that a reset interrupted.
+  task automatic finish_handshake();
+    int cycles;
+    cycles = 0;
+    while (reg_req === 1'b1 && reg_ack !== 1'b1) begin
+      @(posedge reg_clk);
+      cycles++;
+      if (cycles > 2000)
+        fail("no acknowledge after a reset");
+    end
+    #1 reg_req = 1'b0;
+    while (reg_ack !== 1'b0) begin
+      @(posedge reg_clk);
+      cycles++;
+      if (cycles > 2000)
+        fail("acknowledge stuck after a reset");
+    end
   endtask
 
   task automatic check_read_write(input logic [11:0] address, input logic [31:0] mask, input string name);
@@ -1122,6 +1355,192 @@ module funen_corr_tb;
       header = header_log[channel][(headers_before[channel] + 1) % WAVEFORMS_MAX];
       if (header[16] !== 1'b0 || header[15:8] !== 8'd0)
         fail($sformatf("channel %0d header %08h repeats the slip %s", channel, header, what));
+    end
+  endtask
+
+  // A processor write of DELAY holds until the delay model writes the channel again,
+  // within 128 cycles, and the model's value then stays. The writes are spread over
+  // the model's period.
+  task automatic check_delay_override();
+    logic [31:0] data;
+    logic overwritten;
+    int seen;
+    realtime written;
+    seen = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      repeat (16 * trial) @(posedge reg_clk);
+      write_register(channel_address(2, DELAY), 32'h1357_9BDF);
+      written = $realtime;
+      overwritten = 1'b0;
+      do begin
+        read_register(channel_address(2, DELAY), data);
+        if (data === 32'h1357_9BDF) begin
+          if (overwritten)
+            fail("the processor's DELAY came back after the delay model's write");
+          seen++;
+        end else if (data === 32'h0) begin
+          overwritten = 1'b1;
+        end else begin
+          fail($sformatf("channel 2 DELAY reads %08h after a write", data));
+        end
+      end while (!overwritten && $realtime - written < 250.0 * core_period);
+      if (!overwritten)
+        fail("the delay model did not write DELAY again within 128 cycles");
+      check_register(channel_address(2, DELAY), 32'h0, '1, "channel 2 DELAY after the delay model's write");
+    end
+    if (seen == 0)
+      fail("no read returned the processor's DELAY");
+  endtask
+
+  // EPOCH AGAINST A WRITE
+  // The cycle that performs a write cannot be seen at the ports, so the epoch is
+  // raised 0 to EPOCH_SWEEP - 1 core cycles after the request, which spans the
+  // write. Every trial must give one of the two stated outcomes, the first trial
+  // the early one and the last the late one, and the outcome changes only once.
+  localparam int EPOCH_SWEEP = 24;
+  localparam logic [31:0] RATE_STEP = 32'h0040_0000;   // one sample per update
+
+  task automatic write_against_epoch(input logic [8:0] offset, input logic [31:0] value, input int cycles);
+    logic [31:0] ignored;
+    @(posedge reg_clk);
+    fork
+      begin
+        #1;
+        bus_request(1'b1, top_address(offset), value, ignored);
+      end
+      begin
+        core_cycles(cycles);
+        #1 epoch = 1'b1;
+        core_cycles(2);
+        #1 epoch = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic check_sweep_order(input int cycles, input logic late, inout int first_late,
+                                   input string what);
+    if (late && first_late < 0)
+      first_late = cycles;
+    if (!late && first_late >= 0)
+      fail($sformatf("%s: epoch %0d cycles after the request gives the early outcome, %0d gave the late one",
+                     what, cycles, first_late));
+    if (cycles == 0 && late)
+      fail($sformatf("%s: the epoch sweep starts after the write", what));
+    if (cycles == EPOCH_SWEEP - 1) begin
+      if (!late)
+        fail($sformatf("%s: the epoch sweep ends before the write", what));
+      $display("%s: the late outcome from an epoch %0d core cycles after the request", what, first_late);
+    end
+  endtask
+
+  // A COMMIT written in the epoch's cycle waits for the next epoch.
+  task automatic sweep_epoch_commit();
+    logic [31:0] commit;
+    logic [31:0] now;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic late;
+    int first_late;
+    read_register(top_address(DELAY_NOW + 9'hC), previous);
+    first_late = -1;
+    for (int cycles = 0; cycles < EPOCH_SWEEP; cycles++) begin
+      value = 32'h0300_0000 + 32'(cycles << 8);
+      write_register(top_address(DELAY_NEXT + 9'hC), value);
+      write_against_epoch(COMMIT + 9'hC, 32'd1, cycles);
+      read_register(top_address(COMMIT + 9'hC), commit);
+      read_register(top_address(DELAY_NOW + 9'hC), now);
+      if (commit === 32'h0 && now === value)
+        late = 1'b1;
+      else if (commit === 32'h1 && now === previous)
+        late = 1'b0;
+      else
+        fail($sformatf("epoch %0d cycles after a COMMIT request: COMMIT %0d, DELAY_NOW %08h (before %08h, next %08h)",
+                       cycles, commit, now, previous, value));
+      check_sweep_order(cycles, late, first_late, "COMMIT against the epoch");
+      if (!late) begin
+        pulse_epoch();
+        check_register(top_address(DELAY_NOW + 9'hC), value, '1, "DELAY_NOW 3 at the epoch after a waiting COMMIT");
+      end
+      previous = value;
+    end
+  endtask
+
+  // The epoch takes the DELAY_NEXT held before its cycle.
+  task automatic sweep_epoch_delay();
+    logic [31:0] now;
+    logic [31:0] value;
+    logic [31:0] held;
+    logic late;
+    int first_late;
+    first_late = -1;
+    for (int cycles = 0; cycles < EPOCH_SWEEP; cycles++) begin
+      held = 32'h0400_0000 + 32'(cycles << 8);
+      value = held + 32'h80;
+      write_register(top_address(DELAY_NEXT + 9'hC), held);
+      write_register(top_address(COMMIT + 9'hC), 32'd1);
+      write_against_epoch(DELAY_NEXT + 9'hC, value, cycles);
+      check_register(top_address(COMMIT + 9'hC), 32'h0, '1, "COMMIT 3 after an epoch against DELAY_NEXT");
+      check_register(top_address(DELAY_NEXT + 9'hC), value, '1, "DELAY_NEXT 3 written against the epoch");
+      read_register(top_address(DELAY_NOW + 9'hC), now);
+      if (now === value)
+        late = 1'b1;
+      else if (now === held)
+        late = 1'b0;
+      else
+        fail($sformatf("epoch %0d cycles after a DELAY_NEXT request: DELAY_NOW %08h (held %08h, written %08h)",
+                       cycles, now, held, value));
+      check_sweep_order(cycles, late, first_late, "DELAY_NEXT against the epoch");
+    end
+  endtask
+
+  // The epoch takes the RATE_NEXT held before its cycle. The rate is seen from
+  // DELAY_NOW over three updates.
+  task automatic sweep_epoch_rate();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] start;
+    logic late;
+    int first_late;
+    first_late = -1;
+    for (int cycles = 0; cycles < EPOCH_SWEEP; cycles++) begin
+      start = 32'h0500_0000 + 32'(cycles << 16);
+      write_register(top_address(DELAY_NEXT + 9'hC), start);
+      write_register(top_address(RATE_NEXT + 9'hC), 32'h0);
+      write_register(top_address(COMMIT + 9'hC), 32'd1);
+      write_against_epoch(RATE_NEXT + 9'hC, RATE_STEP, cycles);
+      check_register(top_address(COMMIT + 9'hC), 32'h0, '1, "COMMIT 3 after an epoch against RATE_NEXT");
+      read_register(top_address(DELAY_NOW + 9'hC), first);
+      core_cycles(3 * 128);
+      read_register(top_address(DELAY_NOW + 9'hC), second);
+      if (first === start && second === start)
+        late = 1'b0;
+      else if (first >= start && second - first >= 32'h0000_8000 && (second - first) % 32'h4000 == 0)
+        late = 1'b1;
+      else
+        fail($sformatf("epoch %0d cycles after a RATE_NEXT request: DELAY_NOW %08h then %08h from %08h",
+                       cycles, first, second, start));
+      check_sweep_order(cycles, late, first_late, "RATE_NEXT against the epoch");
+    end
+    write_register(top_address(RATE_NEXT + 9'hC), 32'h0);
+    write_register(top_address(COMMIT + 9'hC), 32'd1);
+    pulse_epoch();
+  endtask
+
+  // The delay model owns the configuration bus in one cycle of every 32. After a
+  // core reset the delay model's period starts afresh, and a channel write and
+  // read follow 0 to 15 reg_clk cycles later. The second pass releases the reset
+  // one core cycle later against reg_clk, so that the two passes start the
+  // accesses in every cycle of the period.
+  task automatic sweep_configuration_slot(input int pass);
+    logic [31:0] value;
+    for (int trial = 0; trial < 16; trial++) begin
+      value = 32'h0000_5A00 + 32'(16 * pass + trial);
+      @(posedge reg_clk);
+      #(1.0 + 10.0 * pass);
+      core_reset(100.0);
+      repeat (trial) @(posedge reg_clk);
+      write_register(channel_address(trial % 4, DLL_KP), value);
+      check_register(channel_address(trial % 4, DLL_KP), value, '1, "DLL_KP against the delay model's slot");
     end
   endtask
 
@@ -1187,11 +1606,7 @@ module funen_corr_tb;
       check_read_write(channel_address(0, PINIT_X1A + 9'(index)), 32'hFFF, "PINIT");
     check_read_write(channel_address(0, PRN), 32'h3F, "PRN");
 
-    // A processor write of DELAY holds until the delay model's next write.
-    write_register(channel_address(2, DELAY), 32'h1357_9BDF);
-    read_register(channel_address(2, DELAY), data);
-    if (data !== 32'h1357_9BDF && data !== 32'h0)
-      fail($sformatf("channel 2 DELAY reads %08h after a write", data));
+    check_delay_override();
 
     // READ-ONLY AND CLEARED BY WRITES
     check_read_only(top_address(ID), ID_VALUE, "ID");
@@ -1263,6 +1678,11 @@ module funen_corr_tb;
     check_register(top_address(DELAY_NOW + 9'h4), 32'h0, '1, "DELAY_NOW saturated at zero");
     check_register(top_address(DELAY_NOW + 9'h8), '1, '1, "DELAY_NOW saturated at the top");
     check_register(channel_address(2, DELAY), '1, '1, "channel 2 DELAY saturated at the top");
+    sweep_epoch_commit();
+    sweep_epoch_delay();
+    sweep_epoch_rate();
+    for (int pass = 0; pass < 2; pass++)
+      sweep_configuration_slot(pass);
     core_reset(100.0);
 
     // TRAFFIC
@@ -1447,6 +1867,9 @@ module funen_corr_tb;
     held_data = 32'd0;
     held_last = 1'b0;
     ready_forced_low = 1'b0;
+    last_word_waits = 1'b0;
+    last_word_held = 1'b0;
+    last_word_stalls = 0;
     ready_percent = 100;
     waveforms_checked = 0;
     for (int channel = 0; channel < 4; channel++) begin
@@ -1479,13 +1902,13 @@ module funen_corr_tb;
       begin
         case (test)
           "workload": run_workload();
-          "max_rate": run_plain();
+          "max_rate": run_max_rate();
           "late_link": run_late_link();
           "outage": run_outage();
           "ref_reset": run_ref_reset();
           "saturate": run_saturate();
           "resets": run_resets();
-          "random_start": run_plain();
+          "random_start": run_random_start();
           "delay_clamp": run_delay_clamp();
           "dll": run_dll();
           "registers": run_registers();
@@ -1494,6 +1917,11 @@ module funen_corr_tb;
         endcase
         $display("%0d waveforms checked, %0d outside the compared segments", waveforms_checked,
                  extra[0] + extra[1] + extra[2] + extra[3]);
+        if (ready_percent < 100 || last_word_waits) begin
+          $display("%0d cycles with a last word waiting for wf_ready", last_word_stalls);
+          if (last_word_stalls == 0)
+            fail("wf_ready never fell on the last word of a waveform");
+        end
         $display("BENCH PASS");
         $finish;
       end
