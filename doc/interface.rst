@@ -443,32 +443,116 @@ specification, Incoherent sums).
 Requests that meet
 ------------------
 
+The cycle in which an access is performed inside the block is not seen at the ports.
+Where two requests meet in one cycle, the testbench therefore moves one of them over
+every cycle around the other, checks that each trial ends in one of the stated
+outcomes, and checks that the outcome changes only once along the sweep.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
+     - Shown by
    * - processor access and a delay-model write on the configuration bus in one cycle
      - the delay-model write goes first, the processor access one cycle later
+     - ``+test=registers``: a channel write and read-back 0 to 15 reg_clk cycles after
+       core resets released at both core_clk phases, which starts them in every cycle
+       of the slot period
    * - processor write and delay-model write to a channel's ``DELAY``
      - the later write holds; the delay model writes again within 128 cycles
-   * - processor write of ``DELAY_NEXT``/``RATE_NEXT``/``COMMIT`` k and the epoch
+     - ``+test=registers``: ``DELAY`` written at four points of the 128-cycle period
+       and read until the model's value returns, which must then stay
+   * - processor write of ``COMMIT`` k and the epoch
      - the epoch takes the pair only if ``COMMIT`` was set before the epoch's cycle; a
        ``COMMIT`` written in the epoch's cycle waits for the next epoch
+     - ``+test=registers``: epoch raised 0 to 23 core cycles after the request, with
+       ``COMMIT`` and ``DELAY_NOW`` read after each trial
+   * - processor write of ``DELAY_NEXT`` or ``RATE_NEXT`` k and the epoch
+     - the epoch takes the value held before its cycle; a value written in the epoch's
+       cycle stays in the register and waits for the next ``COMMIT``
+     - ``+test=registers``: the same sweep for each register, with ``DELAY_NOW`` read
+       once, or twice three updates apart for the rate
    * - write 1 to a sticky status bit in the cycle in which the event sets it again
      - the bit stays set
+     - not shown: neither cycle is seen at the ports, and the testbench only clears
+       bits apart from their events (``+test=registers``, ``+test=outage``,
+       ``+test=saturate``)
+   * - register read of a counter while it counts (``LOST_COUNT``, ``OFFSET``,
+       ``DELAY_NOW``)
+     - the read returns the value of one cycle of the access, never a mix of two
+     - ``+test=ref_reset``: ``LOST_COUNT`` read about 100 times in each realignment,
+       never falling and still once aligned; ``+test=delay_clamp``: ``OFFSET`` rising
+       while the reflected code holds; ``+test=registers``: ``DELAY_NOW`` along its ramp
+   * - write of ``LOST_COUNT`` while it counts
+     - the count restarts from zero at the write; whether an entry discarded in the
+       write's own cycle is counted is free
+     - ``+test=ref_reset``: a write in the second realignment, after which the count
+       reads at most 64 and rises again
+   * - channel register written while that channel dumps
+     - the write is performed as in an idle channel, and neither waits for the other.
+       A write of the value held changes nothing. A new value of a setting in use
+       reaches the sums from a pair that is not fixed, so such settings are changed
+       while the channel is stopped
+     - ``+test=max_rate``: every setting in use rewritten with its own value, and the
+       unused loop gains with new values, while all four channels dump one lag every
+       two cycles; waveforms compared and the gains read back
+   * - ``wf_ready`` low in the cycle of the last word of a waveform
+     - the last word and ``wf_last`` are held until a cycle with ``wf_ready`` high, and
+       the next waveform's header follows it
+     - ``+test=dll``: every last word held at least one cycle; ``+test=max_rate`` at 80%
+       ready; the stream monitor fails on a word that changes before it transfers
+   * - register read of a waveform buffer while it streams
+     - the map has no such access: only the loop and the stream read the buffers
+     - ``+test=registers``: unmapped channel addresses read 0
    * - direct-path write and reflected-path read of one delay-line bank in one cycle
      - the read goes first, the write one cycle later; the estimate is written before
        any read of it because the delay is at least 8 samples
+     - ``+test=max_rate``: channel 0 at two W chips of delay, waveforms compared
    * - waveform port A (sums) and port B (loop, stream) on one buffer
      - cannot happen: port A works on the buffer being summed, port B only on complete
        buffers
+     - ``+test=registers``: four full buffers behind a stalled stream drop the next
+       interval; ``+test=dll``: waveforms compared
+   * - loop read and stream read on port B in one cycle
+     - the loop takes the port and the stream waits a cycle
+     - ``+test=dll``: waveforms and the loop registers compared per waveform
    * - coherent-memory read and write of one lag
      - the memory alternates read and write cycles, so the read of lag *j* + 1 and the
        write of lag *j* never share a cycle
+     - ``+test=max_rate``: one lag every two cycles, waveforms compared
    * - register read while ``core_rst_n`` is low
      - not accepted until the reset ends, then performed; it reads the reset values
+     - ``+test=ref_reset``: ``LINK_CTRL`` read raised inside a core reset
+   * - ``core_rst_n`` falls during a register write handshake
+     - a write acknowledged before the reset is cleared by it; any other is performed
+       after the reset, a second time if it was performed before, and ``reg_ack``
+       stays low while ``core_rst_n`` is low
+     - ``+test=resets``: a core reset in each reg_clk cycle of a write handshake
    * - register request while ``reg_rst_n`` is low
      - ignored; the master raises it again after the reset
+     - ``+test=resets``: a write raised and lowered inside a register reset is not
+       performed and gets no ``reg_ack``
+   * - ``reg_rst_n`` falls during a register handshake
+     - a request already seen by the core is performed as issued, and one not yet seen
+       is not performed
+     - ``+test=resets``: a register reset in each reg_clk cycle of a write handshake,
+       and one in a channel 3 read
+   * - ``core_rst_n`` falls while a waveform streams
+     - ``wf_valid`` falls with the reset and the rest of the waveform is lost; the
+       channels stop
+     - ``+test=resets``: a core reset in the middle of a waveform, ``wf_valid`` low
+       through it and for 40 cycles after
+   * - ``core_rst_n`` falls while the links write
+     - both FIFOs are emptied and the writers stay held until the read side has left
+       reset
+     - ``+test=resets``: core resets at six phases of the nadir clock;
+       ``+test=outage``: a core reset with the nadir clock stopped
+   * - ``dir_rst_n`` or ``ref_rst_n`` falls while the links write
+     - both FIFOs are flushed, ``LINK_STATUS.slip`` is set and the pairer realigns
+     - ``+test=resets``: link resets at twelve phases of each link clock;
+       ``+test=ref_reset``: waveforms after each nadir reset
    * - ``LINK_CTRL.resync`` while a link is in reset
      - both FIFOs are flushed, and alignment starts once both links write
+     - ``+test=ref_reset``: resync written inside the 40-cycle nadir reset, then
+       alignment and waveforms checked

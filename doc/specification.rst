@@ -493,6 +493,128 @@ through its dir_fclk, ref_fclk and reg_clk segments, with a lockup latch
 (``sg13g2_dllrq_1``) between segments. No chain ends on a synchroniser's first stage.
 The RTL declares the scan ports, with ``scan_out`` tied low until insertion.
 
+Test plan
+---------
+
+The self-checking testbench drives the top through its ports alone: both links, the
+register port, the epoch strobe and the stream's ``wf_ready``. The reference model
+writes each run's link samples, channel settings and expected waveforms (see the
+note Testbench cases), and the stream monitor compares every waveform of a segment
+bit for bit, checks the valid/ready rule and the 49-word length, and fails on
+``wf_valid`` dropping or a word changing before it transfers. Each run ends with
+``BENCH PASS`` or the first failing check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+     - What it checks
+   * - ``workload``
+     - four channels at 40.92 Msps, full ready
+     - waveforms, final channel registers, ``LOST_COUNT``, the sustained rate
+       (``FIGURE channel_msps``)
+   * - ``max_rate``
+     - links at 49.9 MHz (a pair every two cycles), 80% ready, the highest
+       ``CODE_STEP`` on two channels, a delay-line read on every write of its bank;
+       every setting in use rewritten with its value and the loop gains with new
+       values while the channels dump
+     - waveforms, final registers, loop gains read back
+   * - ``late_link``
+     - zenith 41 slots late, then each link 800 samples late after a stop
+     - ``ALIGN_OFFSET`` and its limits, timeout, realignment, waveforms
+   * - ``outage``
+     - a 41-slot nadir stop, then a core reset while the nadir clock is stopped
+     - sticky flags and their clearing, slip in the header, top registers after the
+       core reset, realignment, waveforms
+   * - ``ref_reset``
+     - nadir resets of 4 and 40 cycles, a resync inside the long one, a register read
+       raised inside a core reset
+     - realignment, ``LOST_COUNT`` read while counting and written once, waveforms
+       for every edge at which the nadir writer may restart, no ``reg_ack`` in the
+       core reset
+   * - ``saturate``
+     - full-scale input
+     - clipped sums, header flag, ``STATUS.sat`` and its clearing
+   * - ``resets``
+     - every reset alone and together in mid-traffic, sweeps of each reset over the
+       handshake and the link clocks, a core reset in the middle of a waveform
+     - accesses right after each reset, register values after each sweep step,
+       ``wf_valid`` low in a core reset, alignment and waveforms after
+   * - ``random_start``
+     - random register and memory values, all four resets at their minimum length
+       together, channel 0 at 200 samples of delay
+     - waveforms, final registers, ``WF_COUNT`` past 64
+   * - ``delay_clamp``
+     - delays below, at and above both clamps
+     - ``STATUS.clamped``, ``OFFSET`` while holding, waveforms
+   * - ``dll``
+     - loop on in all four channels, 70% ready, every last word held a cycle, epoch
+       strobes
+     - loop registers per waveform, headers, waveforms
+   * - ``registers``
+     - every register, the delay model, epoch sweeps over ``COMMIT``, ``DELAY_NEXT``
+       and ``RATE_NEXT`` writes, channel accesses over the model's slot, a stalled
+       stream, link gaps and a resync
+     - reset values, writable bits, unmapped addresses, write-one-to-clear bits,
+       ``DELAY`` override, commit rule, drop, drift and slip
+   * - ``delay_step``
+     - a 25-sample step of channel 3's target at the highest ``CODE_STEP``, the last
+       waveforms streamed in test mode on ``scan_clk``
+     - ``OFFSET`` after the doubles, waveforms for each pair at which the step may
+       arrive, stream changes only after rising edges of ``scan_clk``
+
+The resets are tested as below. A link reset's first access is the sample on the first
+link edge after it, which the link sends in every run. An entry "not applicable"
+marks a reset that has no part in that transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``core_rst_n``
+     - ``dir_rst_n``
+     - ``ref_rst_n``
+     - ``reg_rst_n``
+   * - alone in mid-traffic
+     - ``resets``, ``ref_reset``, ``outage``
+     - ``resets``
+     - ``resets``, ``ref_reset``
+     - ``resets``
+   * - access in the first cycle after it ends
+     - ``resets`` (top registers), ``ref_reset`` (a read waiting)
+     - ``resets`` (``LINK_STATUS`` read and the next samples)
+     - ``ref_reset`` (samples on every edge, waveforms compared)
+     - ``resets`` (a read after a reset that cut a read)
+   * - alone at its minimum length
+     - ``resets`` (100 ns)
+     - ``resets`` (4 cycles)
+     - ``resets``, ``ref_reset`` (4 cycles)
+     - ``resets`` (4 cycles)
+   * - all four together at their minimum lengths from a random start
+     - ``random_start``
+     - ``random_start``
+     - ``random_start``
+     - ``random_start``
+   * - in each cycle of a register handshake
+     - ``resets``
+     - not applicable
+     - not applicable
+     - ``resets``
+   * - at each phase of a link FIFO transfer
+     - ``resets`` (six phases of the nadir clock)
+     - ``resets`` (twelve phases)
+     - ``resets`` (twelve phases)
+     - not applicable
+
+Known gaps:
+
+- The order of a write-one-to-clear and the event that sets the bit in the same cycle
+  is not tested, because neither cycle can be seen at the ports.
+- Which cycle performs a write is not seen at the ports, so the epoch sweeps show
+  that the outcome changes once and that no trial loses a commit or takes half a
+  pair, but not on which side of the write's own cycle the change falls.
+
 Memories
 --------
 
