@@ -156,7 +156,7 @@ $(TOP)/synth/inputs.sum: $(RTL) tools/synth.tcl $(TOP_SDC) $(CHANNEL_VIEWS) FORC
 $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sum
 	$(call synthesize,funen_corr,rtl/top/top.f,$(TOP_SDC),$(@D),corr_channel)
 
-$(STAGES:%=$(TOP)/layout/%.sum) $(TOP)/layout/final.sum: $(TOP)/layout/%.sum: flow/funen_corr/%.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
+$(STAGES:%=$(TOP)/layout/%.sum) $(TOP)/layout/eco.sum $(TOP)/layout/final.sum: $(TOP)/layout/%.sum: flow/funen_corr/%.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(record_sums)
 
 $(TOP)/layout/floorplan.sum: $(TOP)/synth/netlist.v $(CHANNEL)/views/corr_channel.lef
@@ -169,7 +169,8 @@ $(TOP)/layout/place.sum: $(TOP)/layout/scan_stitch.odb
 $(TOP)/layout/cts.sum: $(TOP)/layout/place.odb $(CHANNEL_VIEWS)
 $(TOP)/layout/global_route.sum: $(TOP)/layout/cts.odb
 $(TOP)/layout/detailed_route.sum: $(TOP)/layout/global_route.odb
-$(TOP)/layout/final.sum: $(TOP)/layout/detailed_route.odb
+$(TOP)/layout/eco.sum: $(TOP)/layout/detailed_route.odb
+$(TOP)/layout/final.sum: $(TOP)/layout/eco.odb
 $(TOP)/final/final.def: $(TOP)/layout/final.sum
 	@mkdir -p $(REPORTS_DIR) $(TOP)/logs
 	$(call layout,flow/funen_corr/final.tcl,$(TOP)/logs/final.log)

@@ -1,5 +1,5 @@
 source flow/common/stage.tcl
-open_clocked_modes detailed_route
+open_clocked_modes eco
 
 # FILL
 # Gaps that antenna repair left get fill too. Every new cell then takes its
