@@ -39,6 +39,12 @@ MEMORY_slow := slow_1p08V_125C
 MEMORY_typ := typ_1p20V_25C
 MEMORY_fast := fast_1p32V_m55C
 
+# Capacitance of the extracted wires at each corner, the kit's largest and
+# smallest RC as sign-off takes them
+CAPACITANCE_slow := 1.12
+CAPACITANCE_typ := 1
+CAPACITANCE_fast := 0.88
+
 RTL := $(wildcard rtl/*/*.sv rtl/*/*.f)
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 
@@ -101,7 +107,7 @@ CHANNEL_VIEWS := $(CHANNEL)/views/corr_channel.lef $(CORNERS:%=$(CHANNEL)/views/
 
 # The corner's settings go on the command line, since target variables would
 # pass on to the stages that the view depends on.
-channel_view_env = VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/corr_channel.views.sdc \
+channel_view_env = VIEW_CORNER=$* VIEW_CAPACITANCE=$(CAPACITANCE_$*) VIEW_DIR=$(@D) VIEW_SDC=$(@D)/corr_channel.views.sdc \
     LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_$*).lib" \
     ADDITIONAL_LIBS="$(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_$*).lib)"
 
@@ -177,7 +183,7 @@ $(TOP)/final/final.def: $(TOP)/layout/final.sum
 
 TOP_VIEWS := $(TOP)/views/funen_corr.lef $(CORNERS:%=$(TOP)/views/funen_corr_%.lib)
 
-top_view_env = VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_SDC=$(@D)/funen_corr.views.sdc \
+top_view_env = VIEW_CORNER=$* VIEW_CAPACITANCE=$(CAPACITANCE_$*) VIEW_DIR=$(@D) VIEW_SDC=$(@D)/funen_corr.views.sdc \
     LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_$*).lib" \
     ADDITIONAL_LIBS="$(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_$*).lib) $(CHANNEL)/views/corr_channel_$*.lib"
 
@@ -214,21 +220,36 @@ gds-funen_corr: $(TOP)/final/final.gds
 
 # HAND-OFF
 # GDS, abstract, netlist, constraints of both modes, and a timing view and
-# parasitics for each corner, of both levels.
+# parasitics for each corner, of both levels. The constraints are written
+# out from the routed layout at the slow corner, so that each port budget
+# names the flop whose clock it counts from.
 HANDOFF := $(BUILD)/hand-off
+
+# $(call hand_off_sdc,LEVEL,MODE,LIBS)
+hand_off_sdc = HANDOFF_DESIGN=$1 HANDOFF_MODE=$2 HANDOFF_DATABASE=$(BUILD)/$1/final/final.odb \
+    HANDOFF_SPEF=$(BUILD)/$1/views/$1_slow.spef HANDOFF_SDC=$(HANDOFF)/$1/$1.$2.sdc ADDITIONAL_LIBS="$3" \
+    $(call layout,scripts/handoff_sdc.tcl,$(BUILD)/$1/logs/hand_off_$2.log)
 
 define hand_off_level
 mkdir -p $(HANDOFF)/$1
 cp $(BUILD)/$1/final/final.gds $(HANDOFF)/$1/$1.gds
 cp $(BUILD)/$1/views/$1.lef $(BUILD)/$1/views/$1.v $(HANDOFF)/$1/
+cp $(BUILD)/$1/final/final_pg.v $(HANDOFF)/$1/$1_pg.v
 cp $(CORNERS:%=$(BUILD)/$1/views/$1_%.lib) $(CORNERS:%=$(BUILD)/$1/views/$1_%.spef) $(HANDOFF)/$1/
-cp constraints/$1.func.sdc constraints/$1.shift.sdc $(HANDOFF)/$1/
+$(call hand_off_sdc,$1,func,$2)
+$(call hand_off_sdc,$1,shift,$2)
 endef
 
+# The lane capture report comes from the checks that make signoff runs on
+# the same layouts.
+LANE_REPORT := $(BUILD)/checks/lane_capture.txt
+
 hand-off: gds-corr_channel views-corr_channel gds-funen_corr views-funen_corr
+	@test -s $(LANE_REPORT) || { echo "no $(LANE_REPORT): make signoff writes it"; exit 1; }
 	rm -rf $(HANDOFF)
-	$(call hand_off_level,corr_channel)
-	$(call hand_off_level,funen_corr)
+	$(call hand_off_level,corr_channel,$(MEMORY_LIBS))
+	$(call hand_off_level,funen_corr,$(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib)
+	cp $(LANE_REPORT) $(HANDOFF)/funen_corr/
 
 # CI
 # Synthesis and the partition's flow through global placement, scan stitching
@@ -293,14 +314,14 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(CHANNEL) $(TOP) $(HANDOFF)
-	$(MAKE) --no-print-directory hand-off
+	rm -rf $(CHANNEL) $(TOP) $(HANDOFF) $(BUILD)/checks
+	$(MAKE) --no-print-directory gds-corr_channel views-corr_channel gds-funen_corr views-funen_corr
 	status=0; \
 	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
 	signoff run signoff/funen_corr.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	cp $(BUILD)/checks/lane_capture.txt $(HANDOFF)/funen_corr/ || status=1; \
+	$(MAKE) --no-print-directory hand-off || status=1; \
 	exit $$status
 
 # The top's supply sources come from its routed straps, and each partition's

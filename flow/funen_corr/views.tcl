@@ -8,8 +8,21 @@ read_db [file dirname $::env(RESULTS_DIR)]/final/final.odb
 set corner $::env(VIEW_CORNER)
 set name $::env(DESIGN_NAME)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VIEW_DIR)/${name}_$corner.spef
-read_spef $::env(VIEW_DIR)/${name}_$corner.spef
+set spef $::env(VIEW_DIR)/${name}_$corner.spef
+write_spef $spef
+
+# The kit has one set of extraction rules. The slow and fast corners take the
+# largest and smallest capacitance, as sign-off does, through the SPEF's unit.
+set channel [open $spef]
+set text [read $channel]
+close $channel
+if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $::env(VIEW_CAPACITANCE) PF\n" text]} {
+    utl::error FLW 31 "no capacitance unit in $spef"
+}
+set channel [open $spef w]
+puts -nonewline $channel $text
+close $channel
+read_spef $spef
 
 # TIMING VIEW
 # One session for each corner, from constraints without driving cells.
