@@ -4,16 +4,19 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who
 had only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. A second reading of the plan later added the
-cases R-1 to R-5, and testing since then the cases L-1 and L-2. The floorplan change of
+cases R-1 to R-5, and testing since then the cases L-1 to L-3. The floorplan change of
 run R10 (a 140 um east strip, top cells kept out of the channels, both edges of a lane
 on one delay, and the top's IR drop fed at the strap ends) was reviewed in the same way
 and gave F-1 to F-3. The change of the lag count from 64 to 48, with the outlines
 redrawn from it, was reviewed in the same way, from the requirements, the changed
-specification and interface note and the floorplan scripts, and gave S-1 to S-9. Each
-row gives the
-failing case, its severity, the fix (or why there is none) and the test or run that
-covers it. A run named here is a run of the
-top-level testbench (``+test=NAME``) unless it says otherwise.
+specification and interface note and the floorplan scripts, and gave S-1 to S-9.
+
+Each row gives the failing case, its severity, the fix (or why there is none) and what
+covers it. A name in plain code type is a run of the top-level testbench (``resets``
+is the run ``+test=resets``), ``make`` with a target is one of our own checks, a
+sign-off check is named as the sign-off command names it, and a run record is the
+record of that run among the runs. Where nothing covers a case, the row says so and
+why.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +36,9 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
        fixed at 20 P chips, and ``LAGS`` limited to 48..64 (see R-3) by an
        elaboration check.
      - ``max_rate`` (pairs every two cycles, every lag checked), ``delay_step`` (a
-       target that falls by 25 samples, with doubles spaced by 16 pairs); the
-       elaboration check in ``corr_channel``
+       target that falls by 25 samples, with doubles spaced by 16 pairs). The
+       elaboration check on ``LAGS`` is not tested, because only 48 lags are built and
+       nothing elaborates a count outside 48 to 64.
    * - DR-2
      - The zenith link starts 41 samples before the nadir link, or the nadir link
        drops out for 41 samples, and every later pair is 16 samples apart with
@@ -54,8 +58,9 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
        to clear the read side, the read side's reset is synchronised back to hold
        the writer, and the writer is released only after the reader. Minimum reset
        lengths cover both synchronisers.
-     - ``ref_reset`` (4 and 40 samples, core reset alone), ``resets`` (each cycle
-       of the pointer crossing)
+     - ``ref_reset`` (nadir resets of 4 and 40 link cycles, and a core reset alone),
+       ``resets`` (link resets at twelve phases and core resets at six phases of a link
+       clock period)
    * - DR-4
      - Two full-scale coherent intervals wrap a 32-bit incoherent sum to 0, and the
        loop takes its threshold from a shoulder lag.
@@ -70,32 +75,37 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - Pins in a macro-free corner (east edge up to 300 um, last 150 um of the south
        edge), the second 1024x16 beside the 256x32, about 170 um short of the
        corner.
-     - the floorplan check in CI (pin sides, macro-free pin corner); the
-       partition's routing in runs R3 to R12 (no overflow, no DRC)
+     - ``make check-floorplan`` (pin sides and the macro-free pin corner); sign-off
+       checks ``routing`` and ``drc`` of the partition
    * - DR-6
      - The plan's 54% utilization and sign-off's ``utilisation_pct`` measure
        different things (about 8 points apart).
      - minor
      - The specification states its measure, and the floorplan check reports it.
-     - the floorplan check in CI
+     - ``make check-utilization`` (the specification's measure) and
+       ``make check-floorplan``
    * - DR-7
      - The named registers alone come to about 2,550 per partition, so the first
        flop count was low.
      - minor
      - Recount at the first synthesis and re-derive chains, outline and tree.
-     - runs/ (first synthesis)
+     - run record R1
    * - DR-8
      - A bus reset during a transfer cleared the held address and data after the
        core had seen the request, and the core wrote 0 to address 0.
      - minor
      - The held address and data have no reset and load only on a captured request.
-     - ``resets`` (``reg_rst_n`` in each cycle of the handshake)
+     - ``resets`` (``reg_rst_n`` in each cycle of a write handshake, then ``DELAY_NEXT``
+       0 read back unchanged)
    * - DR-9
      - The reset tests lacked resets together, a random start and a reset in each
        cycle of a transfer between clocks.
      - minor
      - Added to the test plan.
-     - ``resets``, ``random_start``
+     - ``resets`` (all four resets together for 120 ns, ``reg_rst_n`` and ``core_rst_n``
+       in each cycle of a write handshake, core resets at six phases and link resets at
+       twelve phases of a link clock period), ``random_start`` (all four resets
+       together from a random state, each released at its own minimum length)
    * - DR-10
      - A delay above 2047 W chips or below zero wraps the delay-line address.
      - minor
@@ -108,9 +118,9 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - serious
      - The pairer averages the write-count difference over 2048 core cycles and
        rounds it to choose the offset.
-     - ``late_link`` (offsets of 41 and 800 samples either way), ``workload``
-       (zenith 0.3 of a sample after nadir); a sweep of the phase across a half
-       sample ran only in a unit bench, not yet in the testbench
+     - ``late_link`` (offsets of 41 and 800 samples either way), ``workload`` (zenith
+       0.3 of a sample after nadir). A sweep of the link phase across half a sample is
+       not tested, because every case fixes one phase.
    * - R-2
      - Delay and rate are two writes, so an epoch between them mixes old and new; a
        missed epoch reloaded a stale delay.
@@ -118,13 +128,15 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - A ``COMMIT`` bit per channel, written after both values; the epoch takes the
        pair only if it is set, and otherwise the model goes on from its present
        delay.
-     - ``registers`` (commit and missed epoch)
+     - ``registers`` (``COMMIT`` cleared by the epoch, and an epoch without ``COMMIT``
+       going on from the present delay)
    * - R-3
      - At 72 lags the 64x64 coherent memory aliases lags 64 to 71 onto 0 to 7, and
        four waveforms need 288 words of a 256-word memory.
      - serious
      - ``LAGS`` limited to 48..64 with these memories, checked at elaboration.
-     - the elaboration check in ``corr_channel``
+     - Not tested. Only 48 lags are built, so the elaboration check never meets a count
+       outside 48 to 64.
    * - R-4
      - A five-cycle gap in one link clock neither times out nor overflows, and every
        later pair is five samples apart with no flag.
@@ -140,14 +152,16 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - ``smp_slip`` added to the sample broadcast; each waveform latches the slips
        seen while it was summed, as a flag and a count in its header. The lost-entry
        total stays in the top's ``LOST_COUNT``.
-     - ``outage`` (header slip flag)
+     - ``outage`` (header slip flag), ``registers`` (slip in the next header of every
+       channel after the zenith gap)
    * - L-1
      - Found while testing the channel: a target that falls by 16 samples or more
        makes the reflected code double on every pair, a W chip shrinks below 64
        pairs, and two lags dump on one pair into a queue sized for one.
      - serious
      - Doubles are spaced by 16 pairs, so a W chip lasts at least 75 pairs.
-     - ``delay_step``; a model unit test of the spacing
+     - ``delay_step`` (a target that falls by 25 samples at the highest ``CODE_STEP``,
+       with W chips of 70 pairs while doubling)
    * - L-2
      - Found by the testbench: a core reset while a link clock is stopped left the
        writer's pointer as it was, because the writer's hold needed link clock edges,
@@ -155,14 +169,26 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - serious
      - The writer's reset follows its read side's reset at once, and is released by
        the link's reset synchroniser.
-     - ``outage`` (core reset during a nadir outage; it fails on the earlier RTL)
+     - ``outage`` (core reset during the second nadir outage; it fails on the earlier
+       RTL)
+   * - L-3
+     - Found by the testbench: a core reset that fell while a write's done flag was in
+       the register port's reg_clk synchroniser let ``reg_ack`` rise during the reset,
+       and the write, already performed, was undone by the reset and not repeated
+       (cycles 5 and 6 of an 11-cycle handshake).
+     - serious
+     - The core reset also clears the done synchroniser on the bus side, so the
+       request stays open through the reset and is performed again after it.
+     - ``resets`` (core reset in each reg_clk cycle of a write handshake; it fails on
+       the earlier RTL)
    * - F-1
      - The channel check's new repeater pattern ``sg13g2_(buf|dlygate|inv)_`` does not
        match ``sg13g2_dlygate4sd3_1``, so a hold delay cell that repair puts in a
        channel would count as logic and fail the check.
      - minor
      - Delay cells match again. A hold delay cell moved into a channel must pass.
-     - ``make test-check-utilization``
+     - ``make test-check-utilization`` (a hold delay cell in the vertical channel must
+       pass)
    * - F-2
      - Cells moved out of the array to the nearest strip split buses: 20 of the 32
        read-chain capture flops went to the south strip, and ``chain_in[17]`` ran
@@ -170,14 +196,15 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - minor
      - Each cell goes to the strip nearest to the mean of its other pins. All 32
        flops now stand in the north strip.
-     - run R10d
+     - run record R10 (R10d)
    * - F-3
      - The plan said the channels hold only buffers, while the layout and the check
        let inverters and tie cells stand there, and any inverter passed.
      - minor
      - The specification lists what may stand in a channel. Synthesis inverters count
        as logic, and one moved into a channel must fail the check.
-     - ``make test-check-utilization``; run R10d
+     - ``make test-check-utilization`` (a flop and a synthesis inverter in the vertical
+       channel must fail); run record R10
    * - S-1
      - At the highest ``CODE_STEP`` (2^30 + 2^26) with a double every 16 pairs, a
        reflected W chip lasts 70 pairs, while the offset tracker's text said never
@@ -188,7 +215,8 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - The text gives 70 pairs, 27 samples at the highest step (32 at 2^30) and a W
        chip of 75 to 80 samples. The design stands, since 70 pairs exceed the 48-stage
        line.
-     - model test ``test_double_spacing``; ``max_rate``
+     - ``delay_step`` (W chips of 70 pairs while doubling at the highest ``CODE_STEP``),
+       ``max_rate`` (W chips of 75 pairs at a pair every two cycles)
    * - S-2
      - ``DLL_CFG.target`` takes 0 to 255, but the edge can only be lag 0 to 47. A
        target of 56, legal at 64 lags, makes every error negative, and the correction
@@ -197,7 +225,8 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - moderate
      - The interface note and the specification give the range 0 to 47 and the outcome
        outside it. The RTL is left as it is.
-     - ``dll`` (targets within 0 to 47); no run sets a target above 47
+     - ``dll`` (targets within 0 to 47). A target above 47 is not tested, because the
+       range is a rule for the processor that the RTL does not enforce.
    * - S-3
      - The loop and the stream share port B, and a waveform can complete while the
        previous one streams. The plan stated neither who takes the port nor from which
@@ -207,26 +236,28 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
        and the registers are written within about 100 cycles of completion. The pair
        at which the correction takes effect is left open, and is compared per
        waveform.
-     - ``dll`` (back-pressure on the stream, registers compared per waveform)
+     - ``dll`` (70% ready on the stream, loop registers compared per waveform). The loop
+       and the stream asking for port B in one cycle is not tested.
    * - S-4
      - The RTL accepts any ``LAGS`` from 48 to 64, but the plan described the bank only
        in whole groups of eight.
      - minor
      - The specification says that the last group holds the remainder.
-     - none; only 48 is built
+     - Not tested. Only 48 lags are built, which fill six whole groups.
    * - S-5
      - The outline formula counted the halos to the micron, while rows are cut whole,
        so the rows held 925,643 um2 against 930,256 planned, and the routed partition
        of run R14 read 54.5% against the 54% aimed at.
      - minor
      - Each macro's blocked height is rounded up to whole rows in the floorplan script.
-     - run R15 (utilization check)
+     - ``make check-utilization`` (partition utilization); run record R14 to R16
    * - S-6
      - The interface note described ``OFFSET`` as "[31:14] of the next word", which has
        no meaning for an 18-bit field.
      - minor
      - [17:0] offset, [31:18] read as 0.
-     - ``registers``
+     - ``registers`` (``OFFSET`` after a write), ``delay_clamp`` (the whole ``OFFSET``
+       word at both clamps)
    * - S-7
      - At the highest ``CODE_STEP`` a W chip is 75.3 samples, so the clamp at 163,760
        samples is 2,175 W chips, beyond the 2,048 that the delay line holds. Reads then
@@ -234,14 +265,15 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - minor
      - The specification states that the processor must keep ``DELAY`` within 2046 W
        chips of the programmed code. The channel does not check it.
-     - none
+     - Not tested. The processor must keep ``DELAY`` within 2046 W chips, and the
+       channel does not check it.
    * - S-8
      - A target that rises by 200 samples at an epoch gives 200 holds and a W chip of
        280 pairs, and 32 x 280 = 8,960 wraps a 14-bit lag sum. This predates the change.
      - minor
      - The specification states that such a sweep's sums wrap modulo 2^14, as in the
        model. A rise above 175 samples within one W chip is a processor's choice.
-     - none
+     - Not tested. No run raises the target by more than 175 samples within one W chip.
    * - S-9
      - The 140 um east strip is not a whole number of sites and the top's core height
        not a whole number of rows, so the top's rows end 0.32 um short of the core and
@@ -249,4 +281,4 @@ top-level testbench (``+test=NAME``) unless it says otherwise.
      - minor
      - East strip 140.16 um and north strip 101.22 um, so the top die is 2933.28 x
        2199.96 um. The partitions do not move.
-     - run R15
+     - run record R14 to R16 (R15)

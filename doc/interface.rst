@@ -516,7 +516,8 @@ outcomes, and checks that the outcome changes only once along the sweep.
        interval; ``+test=dll``: waveforms compared
    * - loop read and stream read on port B in one cycle
      - the loop takes the port and the stream waits a cycle
-     - ``+test=dll``: waveforms and the loop registers compared per waveform
+     - ``+test=dll``: waveforms and the loop registers compared per waveform; the run
+       does not check that the two reads fall in one cycle
    * - coherent-memory read and write of one lag
      - the memory alternates read and write cycles, so the read of lag *j* + 1 and the
        write of lag *j* never share a cycle
