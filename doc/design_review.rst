@@ -280,5 +280,5 @@ why.
        its top 2.94 um has no row.
      - minor
      - East strip 140.16 um and north strip 101.22 um, so the top die is 2933.28 x
-       2199.96 um. The partitions do not move.
+       2207.52 um, with a core of 2923.68 x 2199.96 um. The partitions do not move.
      - run record R14 to R16 (R15)

@@ -704,7 +704,7 @@ partition outputs are at their pin within 3.0 ns.
 Floorplan
 ---------
 
-The partition is 1316.64 x 1009.26 um, with a core of 1307.04 x 1001.70 um (see Sizes
+The partition is 1316.64 x 1013.04 um, with a core of 1307.04 x 1005.48 um (see Sizes
 below), for a utilization of 54% (standard-cell area over the core less macros and
 halos). Its interface pins lie in a macro-free corner: the east edge up to 300 um from
 the south-east corner, and the last 150 um of the south edge. The macros lie along the
@@ -715,7 +715,7 @@ short of the pin corner. Halos are 20 um. The lag bank fills the middle, the dum
 between the 64x64 and the 256x32 on the west side, and the direct path lies between
 the two delay-line banks on the east side, next to the pins.
 
-The top die is 2933.12 x 2199.12 um (1.33:1). The copies are placed R0 (north-west),
+The top die is 2933.28 x 2207.52 um (1.33:1). The copies are placed R0 (north-west),
 MY (north-east), MX (south-west) and R180 (south-east), so that all interface pins
 meet at the centre of the array. The array leaves 40 um channels, which hold only
 repeaters (buffers, delay cells and the inverters that repair and the clock tree add),
@@ -803,15 +803,16 @@ From synthesis to the routed partition the cells grew by a factor of 1.23 in run
 (scan flops, repair buffers, clock tree and hold repair), so about 502,000 um2 is
 planned. At 54% the rows must hold about 930,000 um2. The memories sit on the north
 and south edges, two of them also on the west edge, so only the halos that face the
-logic take rows, and they block 378,665 um2. The core is then about 1,309,000 um2,
-which at 1.30:1 and on the site and row grid is 1307.04 x 1001.70 um (265 rows). The
-core keeps one row and ten sites clear of each edge for the pins, so the partition is
-1316.64 x 1009.26 um. The floorplan script computes these figures from the netlist in
+logic take rows, and they block 383,496 um2, since a row that a halo touches is cut
+whole. The core is then about 1,313,000 um2, which at 1.30:1 and on the site and row
+grid is 1307.04 x 1005.48 um (266 rows). The core keeps one row and ten sites clear of
+each edge for the pins, so the partition is 1316.64 x 1013.04 um. The floorplan script computes these figures from the netlist in
 the same way.
 
 The top die is two partitions wide plus a 39.84 um channel, the 120 um west strip and
-the 140 um east strip (2933.12 um), and two partitions high plus a 39.90 um channel,
-the 100.38 um north strip and the 40.32 um south strip (2199.12 um). The channels are
+the 140.16 um east strip (2933.28 um), and two partitions high plus a 39.90 um channel,
+the 101.22 um north strip and the 40.32 um south strip (2207.52 um). The east and north
+strips are rounded up to whole sites and rows, so that the top's rows fill its core. The channels are
 just under 40 um so that the mirrored copies' pins stay on the routing grid. Both
 outlines lie under the sign-off limits on die area (1,478,700 um2 and 7,109,242 um2).
 
