@@ -60,6 +60,13 @@ reason = "Gray write pointers, the link start level and the register handshake f
 
 [[crossing]]
 scheme = "reset"
+from = ["u_core_reset.second_stage"]
+to = ["u_reg_port.u_done_sync.first_stage", "u_reg_port.u_done_sync.q"]
+modes = ["func"]
+reason = "the core reset clears the register port's done synchroniser at once, and releases it while the core's done flag that it samples is low"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_dir_fifo.ready", "u_ref_fifo.ready"]
 modes = ["func"]
 reason = "a FIFO read side's ready resets its writer at once and is released by the link's reset synchroniser"
