@@ -749,17 +749,17 @@ range nearest the stated size. The planned size is the measured one at 48 lags:
    * - ``corr_channel``
      - 25,307
      - 4,258
-     - 29,077
+     - 29,155
    * - ``funen_corr``, own logic
-     - 10,120
+     - 10,105
      - 2,162
-     - 14,329
+     - 13,628
    * - whole block (four partitions and the top)
-     - 111,348
+     - 111,333
      - 19,194
-     - 130,637
+     - 130,248
 
-The counts leave out the 16 SRAMs. The placed counts are from run R14 and include the
+The counts leave out the 16 SRAMs. The placed counts are from run R20 and include the
 tie cells, repair and hold buffers, the clock tree and the top's antenna diodes, but
 not filler cells. The partition's cells split by unit as
 below (each unit synthesized alone with a 10 ns clock, so the sum differs a little
