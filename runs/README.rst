@@ -179,6 +179,61 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 after detailed routing
      - 0 (sign-off DRC)
      - 246,639; R16b 246,856
+   * - R17
+     - 36e3b95
+     - both
+     - routed, GDS; the clock-path slew limit in the constraints and the trees built to
+       it; the top's slack, clocks and electrical checks only
+     - as R18
+     - 0.000
+     - as R18
+     - 0 after detailed routing
+     - not run
+     - as R18
+   * - R18
+     - 70d9cf3
+     - both
+     - whole ``make signoff`` (OPEN: partition mutants, top levels); four own checks
+       stopped on a driver without parasitics
+     - partition +1.086, top +0.422 (sign-off)
+     - 0.000
+     - partition +0.077, top +0.082 (sign-off)
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both)
+     - 505,350; top 237,900
+   * - R19
+     - 43b0952
+     - both
+     - whole ``make signoff`` (OPEN as R18); own clock-slew check failed (0.343 ns)
+     - partition +1.086, top +1.320 (sign-off)
+     - 0.000
+     - partition +0.077, top +0.107 (sign-off)
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both)
+     - 505,350; top 241,200
+   * - R20
+     - fe451f0
+     - both
+     - whole ``make signoff`` from a clean checkout with the record (partition OPEN:
+       mutants; top FAIL: one unlisted reset crossing; levels open); every own check
+       passed
+     - partition +1.086, top +1.297 (sign-off)
+     - 0.000
+     - partition +0.077, top +0.078 (sign-off)
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both)
+     - 505,350; top 240,560
+   * - R21
+     - ccb25fb
+     - both
+     - release run, ``make signoff`` with the release bars from a clean checkout
+       (partition FAIL: mutants; top FAIL: levels); every own check passed
+     - as R20 (record check passed)
+     - 0.000
+     - as R20
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both)
+     - as R20
 
 Records
 -------
@@ -197,7 +252,9 @@ Records
   checks and the top 30, and every own check passed, four-state included.
 - R14 to R16: the lag count of 48, the outlines drawn from it, and the scan clock
   branches of the top.
-- runs/signoff.csv holds the sign-off figures of R12, written by the sign-off command
+- R18 to R21: the whole runs at 48 lags, the routed ECO stage for clock slew, the
+  register port's reset fix, and the release run.
+- runs/signoff.csv holds the sign-off figures of R20, written by the sign-off command
   itself (``make signoff SIGNOFF_ARGS=--record``).
 
 The commit column names the RTL that a run built; the routed runs used the flow as
