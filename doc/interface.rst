@@ -112,6 +112,27 @@ Top-level ports
 In the func mode ``test_mode`` and ``scan_en`` are 0. In the shift mode both are 1, every
 clock is replaced by ``scan_clk``, and every reset is held inactive.
 
+Every output comes from a flop. The outputs take these values at once when their reset
+is asserted, and hold them until the first transfer after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Reset
+     - Value
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_rst_n``
+     - 0
+   * - ``wf_valid``, ``wf_last``, ``wf_data``
+     - ``core_rst_n``
+     - 0
+   * - ``scan_out``
+     - none in the func mode
+     - the last flop of each chain, at that flop's reset value; chain 10 ends on a
+       held write-data flop of the register port in release 1.0, which has no reset,
+       so ``scan_out[10]`` is undefined until the first register request
+
 Pin timing
 ~~~~~~~~~~
 
