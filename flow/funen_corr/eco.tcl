@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # sign-off gave 0.343 ns, so a tenth of the limit is enough in hand. Only pins
 # at least 300 um from their driver count, because a short net that is slow
 # drives too much load, and a repeater smaller than its driver made such a
-# net slower (0.12 to 0.22 ns, run R20).
+# net slower (0.12 to 0.22 ns in a trial before run R20).
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set aim 0.135
 set reach 300
