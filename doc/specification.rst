@@ -814,7 +814,7 @@ the 140.16 um east strip (2933.28 um), and two partitions high plus a 39.90 um c
 the 101.22 um north strip and the 40.32 um south strip (2207.52 um). The east and north
 strips are rounded up to whole sites and rows, so that the top's rows fill its core. The channels are
 just under 40 um so that the mirrored copies' pins stay on the routing grid. Both
-outlines lie under the sign-off limits on die area (1,478,700 um2 and 7,109,242 um2).
+outlines lie under the sign-off limits on die area (1,334,000 um2 and 6,476,000 um2, set at these outlines).
 
 The east strip was first 60 um. The stream mux holds 512 buffer flops and a 32-way
 word select, about 60,000 um2 of cells, and in that strip it spread over the whole east

@@ -26,4 +26,4 @@ uncertainty_ns = [0.05, 1.20]
 
 [[goal]]
 figure = "die_area_um2"
-max = 1478700
+max = 1334000

@@ -93,4 +93,4 @@ min = 40.9
 
 [[goal]]
 figure = "die_area_um2"
-max = 7109242
+max = 6476000
