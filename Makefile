@@ -342,6 +342,7 @@ test-power-setup: $(TOP)/final/final.def
 	grep "no sign-off report" $(BUILD)/power_setup_test.log
 
 include scripts/checks.mk
+include scripts/proofs.mk
 
 # FOUR-STATE CHECK
 FOURSTATE := $(BUILD)/fourstate

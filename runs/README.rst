@@ -254,6 +254,8 @@ Records
   branches of the top.
 - R18 to R21: the whole runs at 48 lags, the routed ECO stage for clock slew, the
   register port's reset fix, and the release run.
+- R21 survivors: the partition's nine mutant survivors of the release run, and the
+  section of the specification that rules out the input that would show each.
 - runs/signoff.csv holds the sign-off figures of R20, written by the sign-off command
   itself (``make signoff SIGNOFF_ARGS=--record``).
 
