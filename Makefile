@@ -199,13 +199,50 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/final.gds flow/c
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
 	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP)/logs/gds.log
 
+# LANE WINDOW ECO
+# The released top's routed database gets a delay in each link lane, so
+# that the lanes sit in the middle of their capture window. The result is a
+# level of its own, which sign-off compares with the released top.
+TOP_ECO := $(BUILD)/funen_corr_eco
+
+$(TOP_ECO)/%: export DESIGN_NAME := funen_corr
+$(TOP_ECO)/%: export SDC_FILE := $(TOP_SDC)
+$(TOP_ECO)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
+$(TOP_ECO)/%: export RESULTS_DIR := $(TOP_ECO)/layout
+$(TOP_ECO)/%: export REPORTS_DIR := $(TOP_ECO)/reports
+$(TOP_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef
+$(TOP_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib
+$(TOP_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS) $(CHANNEL)/views/corr_channel_fast.lib
+
+$(TOP_ECO)/layout/lane_window.sum: flow/funen_corr/lane_window.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) \
+    $(TOP)/final/final.def FORCE
+	$(record_sums)
+
+$(TOP_ECO)/final/final.def: $(TOP_ECO)/layout/lane_window.sum
+	@mkdir -p $(REPORTS_DIR) $(TOP_ECO)/logs
+	ECO_START=$(TOP)/final/final.odb ECO_DIR=$(@D) \
+	    $(call layout,flow/funen_corr/lane_window.tcl,$(TOP_ECO)/logs/lane_window.log)
+
+TOP_ECO_VIEWS := $(TOP_ECO)/views/funen_corr.lef $(CORNERS:%=$(TOP_ECO)/views/funen_corr_%.lib)
+
+$(TOP_ECO)/views/funen_corr_%.lib: $(TOP_ECO)/final/final.def flow/funen_corr/views.tcl $(TOP_SDC) $(CHANNEL_VIEWS)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $(@D)/funen_corr.views.sdc
+	$(top_view_env) $(call layout,flow/funen_corr/views.tcl,$(TOP_ECO)/logs/views_$*.log)
+
+$(TOP_ECO)/views/funen_corr.lef: $(TOP_ECO)/views/funen_corr_slow.lib
+
+$(TOP_ECO)/final/final.gds: $(TOP_ECO)/final/final.def $(CHANNEL)/final/final.gds flow/common/stream_gds.py
+	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
+	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP_ECO)/logs/gds.log
+
 # STAGES
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	@mkdir -p $(REPORTS_DIR) $(dir $(@D))logs
 	$(call layout,flow/$(subst /layout/,/,$*).tcl,$(dir $(@D))logs/$(notdir $*).log)
 
 # TARGETS
-LEVELS := corr_channel funen_corr
+LEVELS := corr_channel funen_corr funen_corr_eco
 .PHONY: $(foreach step,synth place route views gds,$(LEVELS:%=$(step)-%)) hand-off
 synth-corr_channel: $(CHANNEL)/synth/netlist.v
 place-corr_channel: $(CHANNEL)/layout/place.odb
@@ -217,38 +254,43 @@ place-funen_corr: $(TOP)/layout/place.odb
 route-funen_corr: $(TOP)/final/final.def
 views-funen_corr: $(TOP_VIEWS)
 gds-funen_corr: $(TOP)/final/final.gds
+route-funen_corr_eco: $(TOP_ECO)/final/final.def
+views-funen_corr_eco: $(TOP_ECO_VIEWS)
+gds-funen_corr_eco: $(TOP_ECO)/final/final.gds
 
 # HAND-OFF
 # GDS, abstract, netlist, constraints of both modes, and a timing view and
-# parasitics for each corner, of both levels. The constraints are written
-# out from the routed layout at the slow corner, so that each port budget
-# names the flop whose clock it counts from.
+# parasitics for each corner, of the partition and of the top after its
+# lane window ECO. The constraints are written out from the routed layout at
+# the slow corner, so that each port budget names the flop whose clock it
+# counts from.
 HANDOFF := $(BUILD)/hand-off
 
-# $(call hand_off_sdc,LEVEL,MODE,LIBS)
-hand_off_sdc = HANDOFF_DESIGN=$1 HANDOFF_MODE=$2 HANDOFF_DATABASE=$(BUILD)/$1/final/final.odb \
-    HANDOFF_SPEF=$(BUILD)/$1/views/$1_slow.spef HANDOFF_SDC=$(HANDOFF)/$1/$1.$2.sdc ADDITIONAL_LIBS="$3" \
-    $(call layout,scripts/handoff_sdc.tcl,$(BUILD)/$1/logs/hand_off_$2.log)
+# $(call hand_off_sdc,DESIGN,FOLDER,MODE,LIBS)
+hand_off_sdc = HANDOFF_DESIGN=$1 HANDOFF_MODE=$3 HANDOFF_DATABASE=$2/final/final.odb \
+    HANDOFF_SPEF=$2/views/$1_slow.spef HANDOFF_SDC=$(HANDOFF)/$1/$1.$3.sdc ADDITIONAL_LIBS="$4" \
+    $(call layout,scripts/handoff_sdc.tcl,$2/logs/hand_off_$3.log)
 
+# $(call hand_off_level,DESIGN,FOLDER,LIBS)
 define hand_off_level
 mkdir -p $(HANDOFF)/$1
-cp $(BUILD)/$1/final/final.gds $(HANDOFF)/$1/$1.gds
-cp $(BUILD)/$1/views/$1.lef $(BUILD)/$1/views/$1.v $(HANDOFF)/$1/
-cp $(BUILD)/$1/final/final_pg.v $(HANDOFF)/$1/$1_pg.v
-cp $(CORNERS:%=$(BUILD)/$1/views/$1_%.lib) $(CORNERS:%=$(BUILD)/$1/views/$1_%.spef) $(HANDOFF)/$1/
-$(call hand_off_sdc,$1,func,$2)
-$(call hand_off_sdc,$1,shift,$2)
+cp $2/final/final.gds $(HANDOFF)/$1/$1.gds
+cp $2/views/$1.lef $2/views/$1.v $(HANDOFF)/$1/
+cp $2/final/final_pg.v $(HANDOFF)/$1/$1_pg.v
+cp $(CORNERS:%=$2/views/$1_%.lib) $(CORNERS:%=$2/views/$1_%.spef) $(HANDOFF)/$1/
+$(call hand_off_sdc,$1,$2,func,$3)
+$(call hand_off_sdc,$1,$2,shift,$3)
 endef
 
 # The lane capture report comes from the checks that make signoff runs on
 # the same layouts.
 LANE_REPORT := $(BUILD)/checks/lane_capture.txt
 
-hand-off: gds-corr_channel views-corr_channel gds-funen_corr views-funen_corr
+hand-off: gds-corr_channel views-corr_channel gds-funen_corr_eco views-funen_corr_eco
 	@test -s $(LANE_REPORT) || { echo "no $(LANE_REPORT): make signoff writes it"; exit 1; }
 	rm -rf $(HANDOFF)
-	$(call hand_off_level,corr_channel,$(MEMORY_LIBS))
-	$(call hand_off_level,funen_corr,$(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib)
+	$(call hand_off_level,corr_channel,$(CHANNEL),$(MEMORY_LIBS))
+	$(call hand_off_level,funen_corr,$(TOP_ECO),$(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib)
 	cp $(LANE_REPORT) $(HANDOFF)/funen_corr/
 
 # CI
@@ -282,9 +324,9 @@ test-check-floorplan: $(CHANNEL)/layout/place.odb
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: pictures
-pictures: $(CHANNEL)/final/final.gds $(TOP)/final/final.gds
+pictures: $(CHANNEL)/final/final.gds $(TOP_ECO)/final/final.gds
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP_ECO)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -304,25 +346,33 @@ early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
 ci: function ci-flow equiv test-check-floorplan early
 
 # FULL SIGN-OFF
-# Both levels are built again from their sources to GDS and views, each is
-# judged by the sign-off command with its own output folder, the partition
-# first since the top's check of levels reads its report, and then the
-# project's own checks run. Every step runs, and the target fails at the end
-# if one of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Both levels are built again from their sources to GDS, the released top
+# through its lane window ECO, and each is judged by the sign-off command
+# with its own output folder, the partition first since the top's check of
+# levels reads its report. The project's own checks then run on the same
+# layouts. Every step runs, and the target fails at the end if one of them
+# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(CHANNEL) $(TOP) $(HANDOFF) $(BUILD)/checks
-	$(MAKE) --no-print-directory gds-corr_channel views-corr_channel gds-funen_corr views-funen_corr
+	rm -rf $(CHANNEL) $(TOP) $(TOP_ECO) $(HANDOFF) $(BUILD)/checks
+	$(MAKE) --no-print-directory gds-corr_channel views-corr_channel gds-funen_corr_eco views-funen_corr_eco
 	status=0; \
 	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
-	signoff run signoff/funen_corr.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/funen_corr_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr_eco $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory hand-off || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules on the top, apart from make signoff, whose top
+# run leaves them out.
+.PHONY: drc-extra
+drc-extra: $(TOP_ECO)/final/final.gds
+	signoff run signoff/funen_corr_eco.toml -D build=$(BUILD) -D rules=extra_rules --only drc \
+	    --out $(SIGNOFF_OUT)/drc_extra
 
 # The top's supply sources come from its routed straps, and each partition's
 # power from the partition's own sign-off report.

@@ -2,8 +2,9 @@ OWN_CHECKS := own-checks
 CHECKS := $(BUILD)/checks
 
 # FINAL LAYOUTS
+# The top is checked as it leaves its lane window ECO.
 CHANNEL_FINAL := $(BUILD)/corr_channel/final
-TOP_FINAL := $(BUILD)/funen_corr/final
+TOP_FINAL := $(BUILD)/funen_corr_eco/final
 CHANNEL_NETLIST = $(CHANNEL_FINAL)/final.v
 TOP_NETLIST = $(TOP_FINAL)/final.v
 CHANNEL_DEF = $(CHANNEL_FINAL)/final.def
@@ -12,7 +13,7 @@ TOP_DEF = $(TOP_FINAL)/final.def
 # The parasitics are those of each level's sign-off run, which extracts every
 # corner with its own RC scaling.
 channel_parasitics = $(SIGNOFF_OUT)/corr_channel/parasitics/$(CELLS_$1).spef
-top_parasitics = $(SIGNOFF_OUT)/funen_corr/parasitics/$(CELLS_$1).spef
+top_parasitics = $(SIGNOFF_OUT)/funen_corr_eco/parasitics/$(CELLS_$1).spef
 
 # TIMING SESSIONS
 # $(call timing_session,SCRIPT,DESIGN,MODE,CORNER,LOG)
@@ -32,7 +33,8 @@ field = $(word $2,$(subst -, ,$1))
 .PHONY: own-checks check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan
 
 # Every check runs, and the target fails at the end if one of them failed.
-OWN_CHECK_TARGETS := check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan fourstate
+OWN_CHECK_TARGETS := check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan fourstate \
+    prove-lag-drain
 own-checks:
 	@failed=""; for check in $(OWN_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -54,7 +56,10 @@ check-clocks:
 	$(call timing_session,scripts/core_clock.tcl,funen_corr,func,slow,$(CHECKS)/core_clock.log)
 
 # The capture table of both corners goes into the hand-off, also when a lane
-# misses its budget.
+# misses its budget. Each lane is held to 1.2 ns of its clock, which leaves
+# 0.3 ns of the specification's 1.5 ns window to the chip's own routing.
+LANE_AIM := 1.2
+
 check-lanes:
 	$(MAKE) -k lanes-slow lanes-fast || { $(MAKE) lane-table; exit 1; }
 	$(MAKE) lane-table
@@ -65,7 +70,7 @@ lane-table: FORCE
 lanes-%: FORCE
 	@mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/lanes_$*.txt
-	LANE_TABLE=$(CHECKS)/lanes_$*.txt $(call timing_session,scripts/link_capture.tcl,funen_corr,func,$*,$(CHECKS)/lanes_$*.log)
+	LANE_TABLE=$(CHECKS)/lanes_$*.txt LANE_OFFSET_LIMIT=$(LANE_AIM) $(call timing_session,scripts/link_capture.tcl,funen_corr,func,$*,$(CHECKS)/lanes_$*.log)
 
 # Each level is held to its own constraints, and a session without a
 # clock-path slew limit in its constraints fails before it reads the design.
@@ -130,7 +135,7 @@ CASES = $(BUILD)/checks/cases
 .PHONY: test-own-checks test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
     test-check-utilization test-check-scan
 test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
-    test-check-utilization test-check-scan test-fourstate test-abstract-antenna test-power-setup
+    test-check-utilization test-check-scan test-fourstate test-abstract-antenna test-power-setup test-prove-lag-drain
 
 # A 5 ns core clock fails setup.
 test-check-flat-timing:
@@ -157,6 +162,7 @@ test-check-lanes:
 	if $(MAKE) lanes-slow top_parasitics=$(CASES)/lane_resistive.spef CHECKS=$(CASES)/lane_resistive; then \
 	    echo "the resistive lane passed"; exit 1; fi
 	grep "^FAIL dir_fclk spread" $(CASES)/lane_resistive/lanes_slow.txt
+	grep "^dir_data\[0\] .* FAIL$$" $(CASES)/lane_resistive/lanes_slow.txt
 
 # A clock-path slew limit that no tree meets, and constraints that set none.
 test-check-clock-slew:

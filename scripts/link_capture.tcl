@@ -2,10 +2,10 @@ source scripts/flat_design.tcl
 
 set insertion_limit 2.7
 set skew_limit 0.5
-set offset_limit 1.5
+set offset_limit $::env(LANE_OFFSET_LIMIT)
 set spread_limit 0.5
 
-set table [list "Corner $corner, mode $mode, times in ns" \
+set table [list "Corner $corner, mode $mode, times in ns, offset limit $offset_limit ns" \
     [format "%-12s %-4s %-36s %7s %7s %7s %7s %7s" lane edge "capture flop" data clock offset setup hold]]
 set failed 0
 

@@ -1,0 +1,2 @@
+[decks]
+extra_rules = true
