@@ -105,6 +105,35 @@ so at the pins the setup margin is 4.0 ns and the hold margin 4.0 ns. With the c
 and data delays matched within 1.5 ns and 0.734 ns of setup uncertainty, 1.77 ns of
 setup and 2.45 ns of hold remain for flop setup, hold and on-chip variation.
 
+Lane window
+~~~~~~~~~~~
+
+The 1.5 ns window is met at the block's pins, but the chip's own routes from the pad
+ring to the west pins add skew between each lane and its clock before the block sees
+them. We therefore hold every lane and edge to 1.2 ns of its clock's insertion delay
+at both corners, and leave 0.3 ns of the window to the chip. That covers a difference
+of about 1 mm of Metal3 to Metal5 between a lane's route and its clock's, or one
+mismatched buffer of the pad side, at the slow corner.
+
+Release 1.0 met the window with little in hand. Its link clocks reach their capture
+flops 1.50 to 1.59 ns after their pins at the slow corner and 0.64 to 0.68 ns at the
+fast corner, while the lanes reach theirs 0.11 to 0.15 ns and 0.05 to 0.06 ns after
+theirs, so the offsets were -1.46 to -1.37 ns and -0.62 to -0.59 ns. The clock side
+can't be made shorter, because the delay cell behind each link clock mux keeps the
+shift-mode scan clock at the link capture flops within 1.2 ns of the mean of the port
+registers. The data side gets the delay instead: each lane has two delay cells
+(``sg13g2_dlygate4sd3_1``) in series after its input buffer, ahead of the split to its
+two capture flops, so both edges of a lane see the same delay and every lane the same
+cells. One such cell takes about 0.57 ns at the slow corner and 0.26 ns at the fast
+one, so the pair moves the lanes by about 1.15 and 0.53 ns, and the offsets come to
+about -0.2 ns and -0.1 ns. One cell would leave the slow corner near -0.9 ns, and
+three would put the lanes 0.4 ns behind their clocks there. Setup at the capture flops
+loses the same 1.15 ns and keeps about 2.9 ns, and hold gains it.
+
+The cells are added by an ECO on the released top's routed database (the top's lane
+window ECO), which moves no placed cell and leaves the clock trees, pins and outline as
+they are.
+
 Sample links
 ------------
 
