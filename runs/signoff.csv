@@ -26,3 +26,17 @@ funen_corr,setup_slack_ns,1.29654
 funen_corr,synth_cells,10105
 funen_corr,timed_endpoints,11593
 funen_corr,wire_length_um,1.32469e+06
+funen_corr-eco,bench_channel_msps,40.921
+funen_corr-eco,cell_area_um2,240822
+funen_corr-eco,core_area_um2,6.43198e+06
+funen_corr-eco,die_area_um2,6.47527e+06
+funen_corr-eco,excepted_endpoints,260
+funen_corr-eco,exceptions,12
+funen_corr-eco,hold_slack_ns,0.078394
+funen_corr-eco,max_delays_ns,10
+funen_corr-eco,period_ns,10
+funen_corr-eco,power_mw,89.8767
+funen_corr-eco,setup_slack_ns,1.29654
+funen_corr-eco,synth_cells,10105
+funen_corr-eco,timed_endpoints,11593
+funen_corr-eco,wire_length_um,1.32485e+06
