@@ -124,11 +124,11 @@ shift-mode scan clock at the link capture flops within 1.2 ns of the mean of the
 registers. The data side gets the delay instead: each lane has two delay cells
 (``sg13g2_dlygate4sd3_1``) in series after its input buffer, ahead of the split to its
 two capture flops, so both edges of a lane see the same delay and every lane the same
-cells. One such cell takes about 0.57 ns at the slow corner and 0.26 ns at the fast
-one, so the pair moves the lanes by about 1.15 and 0.53 ns, and the offsets come to
-about -0.2 ns and -0.1 ns. One cell would leave the slow corner near -0.9 ns, and
-three would put the lanes 0.4 ns behind their clocks there. Setup at the capture flops
-loses the same 1.15 ns and keeps about 2.9 ns, and hold gains it.
+cells. One such cell with its wire takes about 0.63 ns at the slow corner and 0.26 ns
+at the fast one, so the pair moves the lanes by about 1.26 and 0.53 ns, and the
+offsets come to about -0.2 ns and -0.1 ns. One cell would leave the slow corner near
+-0.8 ns, and three would put the lanes 0.5 ns behind their clocks there. Setup at the
+capture flops loses the same 1.26 ns and keeps about 2.9 ns, and hold gains it.
 
 The cells are added by an ECO on the released top's routed database (the top's lane
 window ECO), which moves no placed cell and leaves the clock trees, pins and outline as
@@ -790,7 +790,8 @@ range nearest the stated size. The planned size is the measured one at 48 lags:
 
 The counts leave out the 16 SRAMs. The placed counts are from run R20 and include the
 tie cells, repair and hold buffers, the clock tree and the top's antenna diodes, but
-not filler cells. The partition's cells split by unit as
+not filler cells. The lane window ECO adds 16 delay cells to the top, which then holds
+13,644 placed cells, 130,264 in all (run R22). The partition's cells split by unit as
 below (each unit synthesized alone with a 10 ns clock, so the sum differs a little
 from the whole).
 

@@ -32,8 +32,8 @@ lane_delays before
 # The forwarded clocks reach their capture flops about 1.5 ns after their
 # pins at the slow corner and 0.65 ns at the fast one, and the lanes only
 # 0.1 ns after theirs. Two delay cells in each lane, between its input
-# buffer and the split to its two capture flops, add about 1.15 ns at the
-# slow corner and 0.5 ns at the fast one, so that both edges of every lane
+# buffer and the split to its two capture flops, add about 1.26 ns at the
+# slow corner and 0.53 ns at the fast one, so that both edges of every lane
 # move to the middle of the window. The clock side stays as it is, because
 # its delay keeps the shift-mode scan clock at the link flops near the mean
 # of the port registers.
