@@ -6,9 +6,11 @@ partition ``corr_channel`` four times. The chip places ``funen_corr`` as one mac
 partition's own views come with it, for flat timing and for LVS of the block's inside.
 Ports, their timing, the resets and the register map are in the interface note.
 
-Every figure below is from run R20 (commit fe451f0), ``make signoff`` from a clean
-checkout. Figures that rest on the partition's abstract or timing view instead of its own
-layout are marked as estimates.
+Every figure below is from run R23 (commit 0a2add3, release 1.1), ``make signoff`` with
+the release bars from a clean checkout. The top is delivered as it leaves its lane window
+ECO, which added two delay cells to each link lane of the routed top of release 1.0 and
+changed nothing else (specification, Lane window). Figures that rest on the partition's
+abstract or timing view instead of its own layout are marked as estimates.
 
 Views
 -----
@@ -17,9 +19,9 @@ Views
 level. ``make signoff`` builds both levels again, runs the sign-off command and our own
 checks, and then the hand-off, which takes the lane capture report from those checks
 (``make hand-off`` alone stops if that report is missing). Every view below was made
-by R20.
+by R23, the top's from its database after the lane window ECO.
 
-.. list-table:: Hand-off views (R20)
+.. list-table:: Hand-off views (R23)
    :header-rows: 1
    :widths: 14 30 56
 
@@ -71,7 +73,7 @@ hold the result instead, so they read in any timing tool.
 Outlines
 --------
 
-.. list-table:: Outlines (R20, um)
+.. list-table:: Outlines (R23, um)
    :header-rows: 1
 
    * - Level
@@ -90,7 +92,7 @@ Outlines
 The partitions stand in a 2x2 array, with each copy's pin corner turned towards the
 centre.
 
-.. list-table:: Partitions in the top (R20)
+.. list-table:: Partitions in the top (R23)
    :header-rows: 1
 
    * - Instance
@@ -112,7 +114,7 @@ centre.
 This leaves a vertical channel of 39.84 um and a horizontal one of 39.90 um, a west
 strip of 120.00 um, an east strip of 140.16 um, a north strip of 101.22 um and a south
 strip of 40.32 um. The channels hold 457 buffers and no logic cells, and the partition
-utilization is 54.0% by the specification's measure (our own checks, R20).
+utilization is 54.0% by the specification's measure (our own checks, R23).
 
 Pins
 ----
@@ -123,7 +125,7 @@ in order, from the south end or the west end, with the position of the pin's cen
 um from the south-west corner. Bus bits are not in index order, because the pin placer
 put each pin near its own logic.
 
-.. list-table:: Top pin edges (R20)
+.. list-table:: Top pin edges (R23)
    :header-rows: 1
 
    * - Edge
@@ -230,7 +232,7 @@ every metal layer of the kit, so no chip wiring can pass over it.
 Inside, each partition has 26 TopMetal1 straps of each net, 4 um wide at a pitch of
 50.16 um, which run the height of its core and which the top's TopMetal2 straps cross.
 
-.. list-table:: Static IR drop (R20)
+.. list-table:: Static IR drop (R23)
    :header-rows: 1
 
    * - Level
@@ -256,7 +258,7 @@ on VSS at most, within the 3% of the specification.
 Power at the typical corner (1.20 V, 25 C) comes from the sustained workload run of the
 testbench at 100 MHz:
 
-.. list-table:: Power at the typical corner (R20)
+.. list-table:: Power at the typical corner (R23)
    :header-rows: 1
 
    * - Level
@@ -264,10 +266,10 @@ testbench at 100 MHz:
    * - ``corr_channel``, each
      - 19.46 mW
    * - ``funen_corr``, whole block (estimate)
-     - 89.86 mW
+     - 89.88 mW
 
 The block's total takes the four partitions as 77.84 mW from the partition's own run,
-which leaves 12.02 mW for the top's own logic. The timing views carry no power.
+which leaves 12.04 mW for the top's own logic. The timing views carry no power.
 
 Clocks
 ------
@@ -278,16 +280,17 @@ The core clock tree reaches every flop and SRAM clock pin in all five placements
 the earliest an SRAM of ``u_chan2``. The partitions' flops lie between 2.246 and 2.365
 ns, the top's flops between 2.412 and 2.586 ns, and each partition's SRAMs lead its
 flops by at most 0.090 ns. These figures are from our own check on the flat design
-(R20). The chip's clock tree must balance the block's ``core_clk`` pin against its
+(R23). The chip's clock tree must balance the block's ``core_clk`` pin against its
 neighbours with this insertion behind the pin. The timing views carry it as the clock
 pin's minimum and maximum clock tree path.
 
-The forwarded clocks are used at the pins as they arrive. Each lane's data delay to its
-capture flop lies within 1.5 ns of its clock's insertion, as the table shows, so the
-board and package must meet the data window of the interface note (Pin timing) at the
-block's pins.
+The forwarded clocks are used at the pins as they arrive. Each lane has two delay
+cells after its input buffer, so that its data delay to the capture flops is close to
+its clock's insertion delay at both corners. Every lane and edge lies within 0.198 ns
+of its clock, where the block's own aim is 1.2 ns and the specification's window
+1.5 ns.
 
-.. list-table:: Forwarded clocks and lanes (R20)
+.. list-table:: Forwarded clocks and lanes (R23)
    :header-rows: 1
 
    * - Figure
@@ -298,61 +301,67 @@ block's pins.
      - Limit
    * - clock insertion (ns)
      - 1.569
-     - 1.588
+     - 1.589
      - 0.671
      - 0.682
      - 2.7
    * - clock skew (ns)
      - 0.071
      - 0.071
-     - 0.030
+     - 0.029
      - 0.027
      - 0.5
    * - data delay to the capture flop (ns)
-     - 0.112 to 0.133
-     - 0.145 to 0.154
-     - 0.048 to 0.055
-     - 0.059 to 0.062
+     - 1.371 to 1.409
+     - 1.412 to 1.438
+     - 0.574 to 0.586
+     - 0.588 to 0.597
      -
    * - data delay less clock insertion (ns)
-     - -1.456 to -1.374
-     - -1.443 to -1.369
-     - -0.622 to -0.591
-     - -0.623 to -0.594
-     - within ±1.5
+     - -0.198 to -0.097
+     - -0.177 to -0.086
+     - -0.096 to -0.060
+     - -0.093 to -0.060
+     - within ±1.2 (aim), ±1.5
    * - spread over the eight lane-edges (ns)
-     - 0.082
-     - 0.075
-     - 0.031
-     - 0.029
+     - 0.100
+     - 0.090
+     - 0.037
+     - 0.033
      - 0.5
    * - least setup slack (ns)
-     - 4.156
-     - 4.145
-     - 3.662
-     - 3.664
+     - 2.869
+     - 2.856
+     - 3.129
+     - 3.128
      - 0
    * - least hold slack (ns)
-     - 2.724
-     - 2.742
-     - 3.421
-     - 3.421
+     - 3.827
+     - 3.847
+     - 3.896
+     - 3.897
      - 0
 
-Each lane and edge has its own line in the lane capture report.
+Each lane and edge has its own line in the lane capture report. Release 1.0 had the
+lanes 1.369 to 1.456 ns ahead of their clocks at the slow corner, and 0.591 to 0.623 ns
+at the fast corner (run R21).
 
-Note that the zenith link's falling-edge lanes arrive 1.456 ns ahead of their clock
-at the slow corner, 44 ps inside the 1.5 ns window, so a chip-level change of the link
-clock's path into the block would have to be checked with the lane capture report.
+The window applies at the block's west pins, so the chip's routes from the pad ring to
+those pins may add skew between a lane and its clock. Counting a lane that arrives
+later than its clock as positive, the chip may add from -1.30 ns to +1.56 ns at the
+slow corner and from -1.40 ns to +1.56 ns at the fast corner before a lane leaves the
+1.5 ns window, and from -1.00 ns to +1.26 ns before it leaves the 1.2 ns aim. Capture
+slack allows more (2.856 ns later, 3.827 ns earlier), so the window is what binds. The
+lane capture report gives each lane's own figure.
 
 Every clock pin is limited to a slew of 0.15 ns in the constraints of both levels. In
-R20 the worst clock pin is at 0.114 ns in the partition and 0.127 ns in the top, both
+R23 the worst clock pin is at 0.114 ns in the partition and 0.127 ns in the top, both
 at the slow corner.
 
 Timing
 ------
 
-.. list-table:: Least slack (R20, ns)
+.. list-table:: Least slack (R23, ns)
    :header-rows: 1
 
    * - Analysis
@@ -368,7 +377,7 @@ Timing
      - +1.075
      - +0.077
    * - flat design, our own check, shift
-     - +4.768
+     - +4.005
      - +0.077
 
 The top's sign-off times each partition through its timing view, so its figures are
@@ -394,7 +403,7 @@ gate stays open. In the func mode both must be held at 0. Only the shift mode is
 constrained, so a capture cycle (``test_mode`` 1, ``scan_en`` 0) is not timed by the
 delivered constraints.
 
-.. list-table:: Scan chains (R20)
+.. list-table:: Scan chains (R23)
    :header-rows: 1
 
    * - Ports
@@ -425,7 +434,7 @@ delivered constraints.
 The 11 chains hold 19,194 flops. Chain 10 passes a lockup latch (``sg13g2_dllrq_1``)
 after its zenith segment (``scan_lockup_0``) and after its nadir segment
 (``scan_lockup_1``). No chain is inverted, and our own shift simulation passed every
-chain in R20. The scan ports are timed in the shift mode with 12.0 ns of input and
+chain in R23. The scan ports are timed in the shift mode with 12.0 ns of input and
 output delay against ``scan_clk``.
 
 Memories
@@ -471,11 +480,10 @@ Left to the chip
 ----------------
 
 - Metal fill and the density rules. Both levels hold filler cells but no metal fill,
-  and sign-off did not check density at either level.
-- The kit's extra DRC rules on the merged block. The partition's sign-off runs the
-  kit's deck with them (862 rules, no violation in R20). The top's sign-off runs it
-  without them (590 rules, no violation), because they took over 90 minutes on this
-  die, so the merged GDS has not been checked with them.
+  and sign-off did not check density at either level. The kit's deck with its extra
+  rules (862 rules) found no violation in either level (R22): the partition in its own
+  sign-off run, and the top in ``make drc-extra``, with the partitions taken as checked
+  by their own run.
 - Pads, seal ring and the chip's supply grid, with its feed to both ends of every
   TopMetal2 strap.
 - The SRAMs' insides. Sign-off DRC and LVS take the kit's SRAMs as black boxes at both

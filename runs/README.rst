@@ -234,6 +234,29 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 after detailed routing
      - 0 (sign-off DRC, both)
      - as R20
+   * - R22
+     - 302189e
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, the top through its
+       lane window ECO (partition OPEN: mutants; top OPEN: levels); every own check
+       passed; lanes within 0.198 ns of their clocks
+     - +1.086; top +1.297
+     - 0.000
+     - +0.077; top +0.078
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both; the top's extra rules too)
+     - 505,350; top 240,822
+   * - R23
+     - 0a2add3
+     - both
+     - release run, ``make signoff`` with the release bars from a clean checkout
+       (partition FAIL: mutants; top FAIL: levels); every own check passed
+     - as R22 (record check passed)
+     - 0.000
+     - as R22
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both)
+     - as R22
 
 Records
 -------
@@ -256,8 +279,11 @@ Records
   register port's reset fix, and the release run.
 - R21 survivors: the partition's nine mutant survivors of the release run, and the
   section of the specification that rules out the input that would show each.
-- runs/signoff.csv holds the sign-off figures of R20, written by the sign-off command
-  itself (``make signoff SIGNOFF_ARGS=--record``).
+- R22 and R23: the top's lane window ECO, the kit's extra DRC rules on the top, and
+  the release run of 1.1.
+- runs/signoff.csv holds the sign-off figures of R20 for both levels and of R22 for the
+  top after its ECO (``funen_corr-eco``), written by the sign-off command itself
+  (``make signoff SIGNOFF_ARGS=--record``).
 
 The commit column names the RTL that a run built; the routed runs used the flow as
 committed at the end of that work. The top's R1 and R2 stopped in global routing and
