@@ -482,8 +482,8 @@ Left to the chip
 - Metal fill and the density rules. Both levels hold filler cells but no metal fill,
   and sign-off did not check density at either level. The kit's deck with its extra
   rules (862 rules) found no violation in either level (R22): the partition in its own
-  sign-off run, and the top in ``make drc-extra``, with the partitions taken as checked
-  by their own run.
+  sign-off run, and the top in a DRC run of its own, with the partitions taken as
+  checked by their own run. The top's sign-off in ``make signoff`` now runs them too.
 - Pads, seal ring and the chip's supply grid, with its feed to both ends of every
   TopMetal2 strap.
 - The SRAMs' insides. Sign-off DRC and LVS take the kit's SRAMs as black boxes at both

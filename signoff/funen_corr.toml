@@ -11,11 +11,6 @@ synth = "$build/funen_corr/synth/netlist.v"
 def = "$build/funen_corr/final/final.def"
 gds = "$build/funen_corr/final/final.gds"
 
-# The kit's extra rules took over 90 minutes on this die, as a release of over
-# 10,000 cells leaves them out. The partition's runs keep them.
-[decks]
-extra_rules = false
-
 [[mode]]
 name = "func"
 sdc = ["constraints/funen_corr.func.sdc"]

@@ -4,11 +4,11 @@ design = "designs/funen_corr.json"
 patience = 4
 
 # The build folder, which make passes as -D build=FOLDER, and the DRC rule
-# set. The kit's extra rules run only in make drc-extra, because on this die
-# they take longer than the rest of the run.
+# set. The kit's extra rules took 628 s on this die in run R22, against about
+# 17 minutes for a whole release run, so make signoff keeps them.
 [vars]
 build = "build"
-rules = "main_rules"
+rules = "extra_rules"
 
 [files]
 synth = "$build/funen_corr/synth/netlist.v"
