@@ -50,3 +50,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# GOALS
+# Power on the workload at the typical corner, 15% below release 1.1's 19.46 mW
+[[goal]]
+figure = "power_mw"
+max = 16.5

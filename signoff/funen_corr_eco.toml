@@ -108,3 +108,10 @@ reason = "lockup latches between the clock segments of the third scan chain"
 # the west and east edges of the die, and feed each strap at the ends that
 # reach them. A partition draws what its own run measured, because its timing
 # view carries no power.
+
+# GOALS
+# Power of the block on the workload at the typical corner, each partition at its
+# own run's figure, 15% below release 1.1's 89.88 mW
+[[goal]]
+figure = "power_mw"
+max = 76.4
