@@ -2,6 +2,7 @@
 module carrier_nco (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              restart,
   input  logic              advance,
   input  logic [31:0]       step,
@@ -16,6 +17,7 @@ module carrier_nco (
   logic signed [2:0] sine;
   logic signed [6:0] rotated_i;
   logic signed [6:0] rotated_q;
+  logic              step_clk;
 
   // PHASE TABLE
   always_comb begin
@@ -48,7 +50,16 @@ module carrier_nco (
   assign rotated_i = 7'(sample_i) * 7'(cosine) + 7'(sample_q) * 7'(sine);
   assign rotated_q = 7'(sample_q) * 7'(cosine) - 7'(sample_i) * 7'(sine);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // STEP
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (restart || advance),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase   <= '0;
       wiped_i <= '0;

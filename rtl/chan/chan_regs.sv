@@ -2,6 +2,7 @@
 module chan_regs (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Configuration bus, registered at the partition port
   input  logic               cfg_sel,
@@ -91,15 +92,34 @@ module chan_regs (
   logic        sticky_drop;
   logic [31:0] read_value;
   logic [31:0] held_rdata;
+  logic        settings_clk;
+  logic        read_clk;
 
   assign write_strobe = cfg_sel && cfg_write;
 
-  // SETTINGS
+  // RESTART
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= write_strobe && cfg_addr == ADDR_CTRL && cfg_wdata[0] && !enable;
+    end
+  end
+
+  // SETTINGS
+  // The settings load only on a bus write, so their clock runs only then.
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (write_strobe),
+    .test_enable (scan_en),
+    .gclk        (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable     <= 1'b0;
       dll_enable <= 1'b0;
-      restart    <= 1'b0;
       carr_dir   <= '0;
       carr_ref   <= '0;
       code_step  <= CODE_STEP_RESET;
@@ -118,7 +138,6 @@ module chan_regs (
       start_x2b  <= X2B_RESET;
       prn        <= PRN_RESET;
     end else begin
-      restart <= write_strobe && cfg_addr == ADDR_CTRL && cfg_wdata[0] && !enable;
       if (write_strobe) begin
         unique case (cfg_addr)
           ADDR_CTRL: begin
@@ -202,14 +221,26 @@ module chan_regs (
     endcase
   end
 
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (cfg_read),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_rdata <= '0;
+    end else if (cfg_read) begin
+      held_rdata <= cfg_sel ? read_value : 32'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_rdata    <= '0;
       cfg_rdata_out <= '0;
     end else begin
-      if (cfg_read) begin
-        held_rdata <= cfg_sel ? read_value : 32'd0;
-      end
       cfg_rdata_out <= cfg_rdata_in | held_rdata;
     end
   end

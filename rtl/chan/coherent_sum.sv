@@ -1,8 +1,8 @@
 // Estimate multiply and read-modify-write of the coherent sums.
 module coherent_sum (
   input  logic        clk,
-  input  logic        dump_clk,           // gated, for the data stages
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // queue head
@@ -36,13 +36,21 @@ module coherent_sum (
   input  logic [63:0] memory_read_data,
 
   // new sums
-  output logic        active,
   output logic        sum_valid,
   output logic [5:0]  sum_index,
   output logic [15:0] sum_i_upper,
   output logic [15:0] sum_q_upper,
   output logic [4:0]  sum_tag
 );
+
+  logic               sweep_clk;
+  logic               multiply_clk;
+  logic               head_clk;
+  logic               product_clk;
+  logic               read_clk;
+  logic               total_clk;
+  logic               sum_clk;
+  logic               read_due;
 
   logic               head_lag0;
   logic               estimate_ready;
@@ -112,7 +120,15 @@ module coherent_sum (
   // ESTIMATE
   // A new lag 0 discards any estimate still held, which can only belong to a
   // sweep that never reached the dump.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (est_valid || lag0_arrival || sweep_start || clear),
+    .test_enable (scan_en),
+    .gclk        (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_hold <= '0;
       est_held <= 1'b0;
@@ -145,7 +161,7 @@ module coherent_sum (
   assign sweep_last  = (coh_index >= coh_len);
   assign first       = head_lag0 ? sweep_first : sweep_first_held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       coh_index        <= '0;
       sweep_estimate   <= '0;
@@ -180,8 +196,6 @@ module coherent_sum (
     end
   end
 
-  assign active = pop || stage1_valid || stage2_valid || stage3_valid;
-
   // MULTIPLY
   // I is multiplied in the pop cycle and Q in the next. Each 14x16 product is
   // split at bit 8 of the estimate, and joined and shifted one cycle later.
@@ -190,18 +204,43 @@ module coherent_sum (
   assign product         = {partial_high, 8'd0} + {{7{partial_low[22]}}, partial_low};
   assign shifted         = product >>> coh_shift;
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  // Each stage of the pipeline has its own clock gate, open in the cycles
+  // in which its valid data arrives. Outside them the stages hold stale
+  // values, which nothing reads.
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (pop || stage1_valid),
+    .test_enable (scan_en),
+    .gclk        (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_high  <= '0;
-      partial_low   <= '0;
+      partial_high <= '0;
+      partial_low  <= '0;
+    end else begin
+      partial_high <= factor * $signed(factor_estimate[15:8]);
+      partial_low  <= factor * $signed({1'b0, factor_estimate[7:0]});
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold_q        <= '0;
       hold_estimate <= '0;
       stage1_index  <= '0;
       stage1_first  <= 1'b0;
       stage1_tag    <= '0;
     end else begin
-      partial_high  <= factor * $signed(factor_estimate[15:8]);
-      partial_low   <= factor * $signed({1'b0, factor_estimate[7:0]});
       hold_q        <= head_q;
       hold_estimate <= estimate;
       stage1_index  <= head_index;
@@ -210,35 +249,65 @@ module coherent_sum (
     end
   end
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_i    <= '0;
       stage2_index <= '0;
       stage2_first <= 1'b0;
       stage2_tag   <= '0;
     end else begin
-      if (stage1_valid) begin
-        product_i <= shifted;
-      end
+      product_i    <= shifted;
       stage2_index <= stage1_index;
       stage2_first <= stage1_first;
       stage2_tag   <= stage1_tag;
     end
   end
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gclk        (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_q     <= '0;
-      coherent_read <= '0;
-      stage3_index  <= '0;
-      stage3_first  <= 1'b0;
-      stage3_tag    <= '0;
+      product_q    <= '0;
+      stage3_index <= '0;
+      stage3_first <= 1'b0;
+      stage3_tag   <= '0;
     end else begin
-      product_q     <= shifted;
+      product_q    <= shifted;
+      stage3_index <= stage2_index;
+      stage3_first <= stage2_first;
+      stage3_tag   <= stage2_tag;
+    end
+  end
+
+  // The first W chip of an interval neither reads the memory nor takes its
+  // read data.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      ((stage2_valid && !stage2_first) ),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coherent_read <= '0;
+    end else begin
       coherent_read <= memory_read_data;
-      stage3_index  <= stage2_index;
-      stage3_first  <= stage2_first;
-      stage3_tag    <= stage2_tag;
     end
   end
 
@@ -266,7 +335,15 @@ module coherent_sum (
     end
   end
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i        <= '0;
       sum_q        <= '0;
@@ -283,9 +360,10 @@ module coherent_sum (
   // MEMORY PORT
   // The read goes out one cycle after the pop, so that both products are
   // ready when the read data has been registered.
-  assign memory_read       = stage1_valid;
+  assign read_due          = stage1_valid && !stage1_first;
+  assign memory_read       = read_due;
   assign memory_write      = stage4_valid;
-  assign memory_enable     = stage1_valid || stage4_valid;
+  assign memory_enable     = read_due || stage4_valid;
   assign memory_address    = stage4_valid ? stage4_index : stage1_index;
   assign memory_write_data = {sum_q, sum_i};
 

@@ -77,8 +77,6 @@ module corr_channel #(
       cfg_sel_q      <= 1'b0;
       cfg_write_q    <= 1'b0;
       cfg_read_q     <= 1'b0;
-      cfg_addr_q     <= '0;
-      cfg_wdata_q    <= '0;
       cfg_rdata_in_q <= '0;
       wf_ready_q     <= 1'b0;
     end else begin
@@ -92,10 +90,30 @@ module corr_channel #(
       cfg_sel_q      <= cfg_sel;
       cfg_write_q    <= cfg_write;
       cfg_read_q     <= cfg_read;
-      cfg_addr_q     <= cfg_addr;
-      cfg_wdata_q    <= cfg_wdata;
       cfg_rdata_in_q <= cfg_rdata_in;
       wf_ready_q     <= wf_ready;
+    end
+  end
+
+  // The bus address and data are read only with cfg_sel_q, so they load only
+  // with a select.
+  logic bus_clk;
+
+  clock_gate u_bus_gate (
+    .clk         (core_clk),
+    .reset_n     (reset_n),
+    .enable      (cfg_sel),
+    .test_enable (scan_en),
+    .gclk        (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      cfg_addr_q  <= '0;
+      cfg_wdata_q <= '0;
+    end else if (cfg_sel) begin
+      cfg_addr_q  <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata;
     end
   end
 
@@ -136,6 +154,7 @@ module corr_channel #(
   chan_regs u_regs (
     .clk              (core_clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .cfg_sel          (cfg_sel_q),
     .cfg_write        (cfg_write_q),
     .cfg_read         (cfg_read_q),
@@ -206,6 +225,7 @@ module corr_channel #(
   carrier_nco u_dir_carrier (
     .clk      (core_clk),
     .rst_n    (reset_n),
+    .scan_en  (scan_en),
     .restart  (restart),
     .advance  (accept),
     .step     (carr_dir),
@@ -220,6 +240,7 @@ module corr_channel #(
   code_nco u_dir_code (
     .clk     (core_clk),
     .rst_n   (reset_n),
+    .scan_en (scan_en),
     .restart (restart),
     .advance (accept),
     .step    (code_step),
@@ -229,6 +250,7 @@ module corr_channel #(
   pcode_gen u_dir_pcode (
     .clk       (core_clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .restart   (restart),
     .step      (dir_carry),
     .take      (accept),
@@ -245,6 +267,7 @@ module corr_channel #(
   w_integrator u_integrator (
     .clk            (core_clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .restart        (restart),
     .sample_valid   (accept),
     .code_chip      (dir_chip),
@@ -276,6 +299,7 @@ module corr_channel #(
   carrier_nco u_ref_carrier (
     .clk      (core_clk),
     .rst_n    (reset_n),
+    .scan_en  (scan_en),
     .restart  (restart),
     .advance  (accept),
     .step     (carr_ref),
@@ -288,6 +312,7 @@ module corr_channel #(
   code_nco u_ref_code (
     .clk     (core_clk),
     .rst_n   (reset_n),
+    .scan_en (scan_en),
     .restart (restart),
     .advance (ref_advance),
     .step    (code_step),
@@ -297,6 +322,7 @@ module corr_channel #(
   pcode_gen u_ref_pcode (
     .clk       (core_clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .restart   (restart),
     .step      (ref_carry),
     .take      (ref_take),
@@ -313,6 +339,7 @@ module corr_channel #(
   ref_tracker u_tracker (
     .clk           (core_clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .restart       (restart),
     .enable        (enable),
     .sample_valid  (accept),
@@ -342,6 +369,7 @@ module corr_channel #(
   delay_line u_delay_line (
     .clk         (core_clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .restart     (restart),
     .write_valid (estimate_valid),
     .write_wchip (estimate_wchip),

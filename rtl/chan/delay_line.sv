@@ -2,6 +2,7 @@
 module delay_line (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               restart,
   input  logic               write_valid,
   input  logic [10:0]        write_wchip,     // held until the next write
@@ -29,6 +30,7 @@ module delay_line (
   logic              select_valid;
   logic              select_keep;
   logic              select_bank;
+  logic              data_clk;
 
   // ARBITRATION
   // A read goes first and a write to the same bank waits one cycle. One cycle is
@@ -48,6 +50,15 @@ module delay_line (
     end
   end
 
+  // READ DATA CLOCK
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (data_valid || select_valid),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
   // BANKS
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_read[b]    = read_valid && read_bank == 1'(b);
@@ -64,8 +75,10 @@ module delay_line (
       .read_data  (bank_dout[b])
     );
 
-    // Read data arrives late in the cycle, so it goes straight into a flop.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Read data arrives late in the cycle, so it goes straight into a flop
+    // without an enable. Its gated clock also runs in the select cycle, whose
+    // load nothing reads.
+    always_ff @(posedge data_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_data[b] <= '0;
       end else begin
@@ -100,14 +113,18 @@ module delay_line (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       est_valid <= 1'b0;
-      est_value <= '0;
     end else if (restart) begin
       est_valid <= 1'b0;
     end else begin
       est_valid <= select_valid && select_keep;
-      if (select_valid) begin
-        est_value <= select_bank ? bank_data[1] : bank_data[0];
-      end
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_value <= '0;
+    end else if (!restart && select_valid) begin
+      est_value <= select_bank ? bank_data[1] : bank_data[0];
     end
   end
 

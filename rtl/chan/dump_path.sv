@@ -51,11 +51,6 @@ module dump_path #(
     $fatal(1, "dump_path: LAGS must lie within 48 to 64");
   end
 
-  logic        dump_clk;
-  logic        dump_active;
-  logic        coherent_active;
-  logic        power_active;
-
   logic        head_valid;
   logic [5:0]  head_index;
   logic [13:0] head_i;
@@ -108,24 +103,13 @@ module dump_path #(
   logic [31:0] port_b_data;
   logic [31:0] port_b_read;
 
-  // CLOCK GATE
-  // Only the data stages of the dump run on the gated clock. Valid bits, counts
-  // and pointers stay on clk.
-  assign dump_active = coherent_active || power_active;
-
-  clock_gate u_dump_gate (
-    .clk         (clk),
-    .enable      (dump_active),
-    .test_enable (scan_en),
-    .gclk        (dump_clk)
-  );
-
   // QUEUE
   assign lag0_arrival = lag_valid && (lag_index == 6'd0);
 
   dump_queue u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (restart),
     .push        (lag_valid),
     .push_index  (lag_index),
@@ -142,8 +126,8 @@ module dump_path #(
   // COHERENT SUMS
   coherent_sum u_coherent (
     .clk               (clk),
-    .dump_clk          (dump_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .clear             (restart),
     .head_valid        (head_valid),
     .head_index        (head_index),
@@ -165,7 +149,6 @@ module dump_path #(
     .memory_address    (coherent_address),
     .memory_write_data (coherent_write_data),
     .memory_read_data  (coherent_read_data),
-    .active            (coherent_active),
     .sum_valid         (sum_valid),
     .sum_index         (sum_index),
     .sum_i_upper       (sum_i_upper),
@@ -188,8 +171,8 @@ module dump_path #(
     .LAGS (LAGS)
   ) u_power (
     .clk               (clk),
-    .dump_clk          (dump_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .clear             (restart),
     .sum_valid         (sum_valid),
     .sum_index         (sum_index),
@@ -203,7 +186,6 @@ module dump_path #(
     .memory_address    (wave_address),
     .memory_write_data (wave_write_data),
     .memory_read_data  (wave_read_data),
-    .active            (power_active),
     .complete          (complete),
     .saturated         (sat_event)
   );
@@ -211,6 +193,7 @@ module dump_path #(
   wave_buffers u_buffers (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clear            (restart),
     .sweep_start      (sweep_start),
     .sweep_last       (sweep_last),
@@ -270,6 +253,7 @@ module dump_path #(
   ) u_loop (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (restart),
     .start        (loop_start),
     .buffer       (loop_buffer),
@@ -293,6 +277,7 @@ module dump_path #(
   ) u_stream (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (stream_start),
     .buffer       (stream_buffer),
     .header       (stream_header),

@@ -2,6 +2,7 @@
 module dump_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   input  logic        push,
@@ -20,6 +21,7 @@ module dump_queue (
   localparam int DEPTH = 4;
 
   logic [33:0]            entry [DEPTH];  // {index, i, q}, head in entry 0
+  logic [DEPTH-1:0]       entry_clk;
   logic [2:0]             count;
   logic [2:0]             slot;
   logic                   overflow;
@@ -34,18 +36,37 @@ module dump_queue (
 
   assign slot = count - {2'd0, pop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < DEPTH; k++) begin
+  // ENTRIES
+  // Each entry has its own clock gate, open exactly when the entry loads.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        take_push;
+    logic        take_behind;
+    logic [33:0] behind;
+
+    if (k < DEPTH - 1) begin : g_shift
+      assign behind = entry[k + 1];
+    end else begin : g_tail
+      assign behind = entry[k];
+    end
+
+    assign take_push   = push && slot == 3'(k);
+    assign take_behind = pop && k < DEPTH - 1;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (take_push || take_behind),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
         entry[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < DEPTH; k++) begin
-        if (push && slot == 3'(k)) begin
-          entry[k] <= {push_index, push_i, push_q};
-        end else if (pop && k < DEPTH - 1) begin
-          entry[k] <= entry[k + 1];
-        end
+      end else if (take_push) begin
+        entry[k] <= {push_index, push_i, push_q};
+      end else if (take_behind) begin
+        entry[k] <= behind;
       end
     end
   end

@@ -4,6 +4,7 @@ module edge_loop #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   input  logic        start,
@@ -40,6 +41,7 @@ module edge_loop #(
     CORRECTION
   } state_t;
 
+  logic               loop_clk;
   state_t             state;
   logic [1:0]         loop_buffer;
   logic [6:0]         issue_index;
@@ -64,11 +66,20 @@ module edge_loop #(
   logic signed [33:0] velocity_sum;
   logic signed [33:0] correction_sum;
 
+  // CLOCK GATE
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (busy || start || clear || read1_valid || read2_valid),
+    .test_enable (scan_en),
+    .gclk        (loop_clk)
+  );
+
   // READS
   assign read_enable  = (state == PEAK || state == SEARCH) && (issue_index < LAG_COUNT);
   assign read_address = {loop_buffer, issue_index[5:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       read1_valid <= 1'b0;
       read1_index <= '0;
@@ -76,9 +87,13 @@ module edge_loop #(
       read2_index <= '0;
     end else begin
       read1_valid <= read_enable && !clear;
-      read1_index <= issue_index[5:0];
       read2_valid <= read1_valid && !clear;
-      read2_index <= read1_index;
+      if (read_enable) begin
+        read1_index <= issue_index[5:0];
+      end
+      if (read1_valid) begin
+        read2_index <= read1_index;
+      end
     end
   end
 
@@ -95,7 +110,7 @@ module edge_loop #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       loop_buffer <= '0;
@@ -179,7 +194,7 @@ module edge_loop #(
 
   // THRESHOLD
   // The peak times frac is built by shift and add over eight cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= '0;
     end else if (state == PEAK) begin
@@ -201,7 +216,7 @@ module edge_loop #(
   assign velocity_sum   = 34'($signed(dll_vel)) + 34'(product_i);
   assign correction_sum = 34'($signed(dll_corr)) + 34'(product_p) + 34'($signed(dll_vel));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_p <= '0;
       product_i <= '0;

@@ -31,6 +31,7 @@ module lag_bank #(
   logic              found;
   logic [2:0]        pick;
   logic              unused_chain_end;
+  logic              lag_clk;
 
   // GROUPS
   assign chain_chip[0]     = code_chip;
@@ -88,18 +89,30 @@ module lag_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lag_valid <= 1'b0;
-      lag_index <= '0;
-      lag_i     <= '0;
-      lag_q     <= '0;
     end else if (restart) begin
       lag_valid <= 1'b0;
     end else begin
       lag_valid <= found;
-      if (found) begin
-        lag_index <= {pick, group_dump_lane[pick]};
-        lag_i     <= group_dump_i[pick];
-        lag_q     <= group_dump_q[pick];
-      end
+    end
+  end
+
+  clock_gate u_lag_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (found),
+    .test_enable (scan_en),
+    .gclk        (lag_clk)
+  );
+
+  always_ff @(posedge lag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_index <= '0;
+      lag_i     <= '0;
+      lag_q     <= '0;
+    end else if (!restart && found) begin
+      lag_index <= {pick, group_dump_lane[pick]};
+      lag_i     <= group_dump_i[pick];
+      lag_q     <= group_dump_q[pick];
     end
   end
 

@@ -27,6 +27,9 @@ module lag_group #(
   logic signed [6:0]        copy_i;
   logic signed [6:0]        copy_q;
   logic                     gclk;
+  logic                     copy_clk;
+  logic                     capture_clk;
+  logic                     capture;
   logic [LANES-1:0]         tap_chip;
   logic [LANES-1:0]         tap_boundary;
   logic [LANES-1:0]         tap_written;
@@ -45,18 +48,33 @@ module lag_group #(
     if (!rst_n) begin
       group_strobe  <= 1'b0;
       group_restart <= 1'b0;
-      copy_i        <= '0;
-      copy_q        <= '0;
     end else begin
       group_strobe  <= strobe;
       group_restart <= restart;
-      copy_i        <= sample_i;
-      copy_q        <= sample_q;
+    end
+  end
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (strobe),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_i <= '0;
+      copy_q <= '0;
+    end else if (strobe) begin
+      copy_i <= sample_i;
+      copy_q <= sample_q;
     end
   end
 
   clock_gate u_clock_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (group_strobe || group_restart),
     .test_enable (scan_en),
     .gclk        (gclk)
@@ -136,21 +154,37 @@ module lag_group #(
     end
   end
 
+  assign capture = group_strobe && |lane_dump;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_valid <= 1'b0;
-      dump_lane  <= '0;
-      dump_i     <= '0;
-      dump_q     <= '0;
     end else if (group_restart) begin
       dump_valid <= 1'b0;
-    end else if (group_strobe && |lane_dump) begin
+    end else if (capture) begin
       dump_valid <= 1'b1;
-      dump_lane  <= selected_lane;
-      dump_i     <= selected_i;
-      dump_q     <= selected_q;
     end else if (dump_taken) begin
       dump_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_lane <= '0;
+      dump_i    <= '0;
+      dump_q    <= '0;
+    end else if (!group_restart && capture) begin
+      dump_lane <= selected_lane;
+      dump_i    <= selected_i;
+      dump_q    <= selected_q;
     end
   end
 

@@ -2,6 +2,7 @@
 module pcode_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        step,
   input  logic        take,           // code sample taken, boundary flag consumed
@@ -36,6 +37,7 @@ module pcode_gen (
   logic [63:0] history_padded;
   logic [5:0]  history_index;
   logic        w_wrap;
+  logic        step_clk;
 
   // CHIP OUTPUT
   // PRN 0 and PRN above 37 index the zero padding, so their X2 term is 0.
@@ -45,7 +47,16 @@ module pcode_gen (
   assign w_wrap         = step && (chip_in_w == CHIP_LAST);
 
   // SHIFT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every register but the boundary flag changes only on a restart or a code step.
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (restart || step),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       x1a     <= '0;
       x2a     <= '0;
@@ -67,7 +78,7 @@ module pcode_gen (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       x1b     <= '0;
       x2b     <= '0;
@@ -90,7 +101,7 @@ module pcode_gen (
   end
 
   // X2 HISTORY
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
     end else if (restart) begin
@@ -101,7 +112,7 @@ module pcode_gen (
   end
 
   // W CHIPS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_in_w <= '0;
       w_count   <= '0;

@@ -3,8 +3,8 @@ module power_sum #(
   parameter int LAGS = 48
 ) (
   input  logic        clk,
-  input  logic        dump_clk,           // gated, for the data stages
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // new coherent sums
@@ -23,12 +23,18 @@ module power_sum #(
   output logic [31:0] memory_write_data,
   input  logic [31:0] memory_read_data,
 
-  output logic        active,
   output logic        complete,           // last word of a waveform written
   output logic        saturated
 );
 
   localparam logic [5:0] LAST_LAG = 6'(LAGS - 1);
+
+  logic               square_clk;
+  logic               head_clk;
+  logic               first_clk;
+  logic               second_clk;
+  logic               power_clk;
+  logic               sum_clk;
 
   logic               take;
   logic signed [15:0] root;
@@ -88,45 +94,81 @@ module power_sum #(
     end
   end
 
-  assign active = take || stage1_valid || stage2_valid || stage3_valid || stage4_valid;
-
   // SQUARES
   // One squarer takes I in the first cycle and Q in the next, split at bit 8
   // like the estimate multiply.
   assign root   = stage1_valid ? hold_q : sum_i_upper;
   assign square = {partial_high, 8'd0} + {{7{partial_low[24]}}, partial_low};
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  // Each stage of the pipeline has its own clock gate, open in the cycles
+  // in which its valid data arrives.
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (take || stage1_valid),
+    .test_enable (scan_en),
+    .gclk        (square_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_high <= '0;
       partial_low  <= '0;
+    end else begin
+      partial_high <= root * $signed(root[15:8]);
+      partial_low  <= root * $signed({1'b0, root[7:0]});
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold_q       <= '0;
       stage1_index <= '0;
       stage1_tag   <= '0;
     end else begin
-      partial_high <= root * $signed(root[15:8]);
-      partial_low  <= root * $signed({1'b0, root[7:0]});
       hold_q       <= sum_q_upper;
       stage1_index <= sum_index;
       stage1_tag   <= sum_tag[3:0];
     end
   end
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_i     <= '0;
       stage2_index <= '0;
       stage2_tag   <= '0;
     end else begin
-      if (stage1_valid) begin
-        square_i <= square;
-      end
+      square_i     <= square;
       stage2_index <= stage1_index;
       stage2_tag   <= stage1_tag;
     end
   end
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_q     <= '0;
       stage3_index <= '0;
@@ -140,7 +182,15 @@ module power_sum #(
 
   // POWER
   // Each square is at most 2^30, so the sum fits 32 bits before the shift.
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  clock_gate u_power_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gclk        (power_clk)
+  );
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n) begin
       power        <= '0;
       wave_read    <= '0;
@@ -157,7 +207,15 @@ module power_sum #(
   // ADD AND SATURATE
   assign total = {1'b0, wave_read} + {1'b0, power};
 
-  always_ff @(posedge dump_clk or negedge rst_n) begin
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (stage4_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       wave_sum     <= '0;
       stage5_index <= '0;

@@ -2,6 +2,7 @@
 module ref_tracker (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               restart,
   input  logic               enable,
   input  logic               sample_valid,    // pair taken this cycle
@@ -39,6 +40,8 @@ module ref_tracker (
   logic               locked_after;
   logic [10:0]        sample_wchip;
   logic               lag0_seen;
+  logic               pair_clk;
+  logic               read_clk;
 
   // DELAY TARGET
   // Two stages keep the 36-bit add apart from the clamp, so the target follows
@@ -78,15 +81,31 @@ module ref_tracker (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset         <= '0;
       second_advance <= 1'b0;
-      double_wait    <= '0;
     end else if (restart) begin
-      offset         <= '0;
       second_advance <= 1'b0;
-      double_wait    <= '0;
     end else begin
       second_advance <= doubling;
+    end
+  end
+
+  // The offset, its double spacing and the code sample change only with a pair.
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (restart || sample_valid),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset      <= '0;
+      double_wait <= '0;
+    end else if (restart) begin
+      offset      <= '0;
+      double_wait <= '0;
+    end else begin
       if (doubling) begin
         double_wait <= 4'd15;
       end else if (sample_valid && double_wait != 4'd0) begin
@@ -122,23 +141,28 @@ module ref_tracker (
   // CODE SAMPLE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe       <= 1'b0;
+      strobe <= 1'b0;
+    end else if (restart) begin
+      strobe <= 1'b0;
+    end else begin
+      strobe <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
       chip         <= 1'b0;
       boundary     <= 1'b0;
       written      <= 1'b0;
       sample_wchip <= '0;
     end else if (restart) begin
-      strobe   <= 1'b0;
       boundary <= 1'b0;
       written  <= 1'b0;
-    end else begin
-      strobe <= sample_valid;
-      if (sample_valid) begin
-        chip         <= gen_chip;
-        boundary     <= sample_boundary;
-        written      <= sample_boundary && locked_after && lag0_seen;
-        sample_wchip <= gen_w_count - 11'd1;
-      end
+    end else if (sample_valid) begin
+      chip         <= gen_chip;
+      boundary     <= sample_boundary;
+      written      <= sample_boundary && locked_after && lag0_seen;
+      sample_wchip <= gen_w_count - 11'd1;
     end
   end
 
@@ -146,16 +170,28 @@ module ref_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_wchip <= '0;
-      read_keep  <= 1'b0;
     end else if (restart) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= strobe && boundary;
-      if (strobe && boundary) begin
-        read_wchip <= sample_wchip;
-        read_keep  <= written;
-      end
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (strobe && boundary),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wchip <= '0;
+      read_keep  <= 1'b0;
+    end else if (strobe && boundary) begin
+      read_wchip <= sample_wchip;
+      read_keep  <= written;
     end
   end
 

@@ -2,6 +2,7 @@
 module w_integrator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               restart,
   input  logic               sample_valid,    // pair taken this cycle
   input  logic               code_chip,
@@ -23,21 +24,35 @@ module w_integrator (
   logic signed [23:0] term;
   logic signed [23:0] sum;
   logic signed [15:0] saturated;
+  logic               sample_clk;
+  logic               sum_clk;
 
   // CODE SAMPLE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid    <= 1'b0;
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= sample_valid;
+    end
+  end
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pair_chip     <= 1'b0;
       pair_boundary <= 1'b0;
       pair_wchip    <= '0;
-    end else begin
-      pair_valid <= sample_valid;
-      if (sample_valid) begin
-        pair_chip     <= code_chip;
-        pair_boundary <= code_boundary;
-        pair_wchip    <= w_count - 11'd1;
-      end
+    end else if (sample_valid) begin
+      pair_chip     <= code_chip;
+      pair_boundary <= code_boundary;
+      pair_wchip    <= w_count - 11'd1;
     end
   end
 
@@ -57,22 +72,35 @@ module w_integrator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum            <= '0;
       estimate_valid <= 1'b0;
-      estimate_wchip <= '0;
-      estimate       <= '0;
     end else if (restart) begin
-      sum            <= '0;
       estimate_valid <= 1'b0;
     end else begin
       estimate_valid <= pair_valid && pair_boundary;
-      if (pair_valid && pair_boundary) begin
-        sum            <= term;
-        estimate_wchip <= pair_wchip;
-        estimate       <= saturated;
-      end else if (pair_valid) begin
-        sum <= sum + term;
-      end
+    end
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (restart || pair_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum            <= '0;
+      estimate_wchip <= '0;
+      estimate       <= '0;
+    end else if (restart) begin
+      sum <= '0;
+    end else if (pair_valid && pair_boundary) begin
+      sum            <= term;
+      estimate_wchip <= pair_wchip;
+      estimate       <= saturated;
+    end else if (pair_valid) begin
+      sum <= sum + term;
     end
   end
 

@@ -2,6 +2,7 @@
 module wave_buffers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // sweeps
@@ -47,6 +48,9 @@ module wave_buffers (
   logic [2:0]       occupied;
   logic [2:0]       restart_pointer;
 
+  logic             sweep_clk;
+  logic             wave_clk;
+
   logic [9:0]       interval_count;
   logic [4:0]       sweep_tag;
   logic             buffer_full;
@@ -66,6 +70,25 @@ module wave_buffers (
   logic             loop_pending;
   logic             loop_skip;
 
+  // CLOCK GATES
+  // The sweep registers load at a sweep start, the waveform registers at a
+  // completion or a header event, and both on a clear.
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (sweep_start || drop_count_clear || clear),
+    .test_enable (scan_en),
+    .gclk        (sweep_clk)
+  );
+
+  clock_gate u_wave_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (complete || saturated || slip || epoch || clear),
+    .test_enable (scan_en),
+    .gclk        (wave_clk)
+  );
+
   // SWEEP DECISION
   assign occupied    = sum_pointer - stream_pointer;
   assign buffer_full = (occupied == 3'd4);
@@ -76,7 +99,7 @@ module wave_buffers (
   assign start_tag   = {power, wave_first, wave_done, sum_pointer[1:0]};
   assign wave_tag    = sweep_start ? start_tag : sweep_tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_tag      <= '0;
       interval_count <= '0;
@@ -96,25 +119,33 @@ module wave_buffers (
   // to its end so that the stream stays whole.
   assign restart_pointer = stream_pointer + {2'd0, stream_busy};
 
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_pointer <= '0;
+    end else if (clear) begin
+      sum_pointer <= restart_pointer;
+    end else if (sweep_start && power && wave_done) begin
+      sum_pointer <= sum_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge wave_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_pointer <= '0;
+    end else if (clear) begin
+      complete_pointer <= restart_pointer;
+    end else if (complete) begin
+      complete_pointer <= complete_pointer + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_pointer      <= '0;
-      complete_pointer <= '0;
-      loop_pointer     <= '0;
+      loop_pointer <= '0;
     end else if (clear) begin
-      sum_pointer      <= restart_pointer;
-      complete_pointer <= restart_pointer;
-      loop_pointer     <= restart_pointer;
-    end else begin
-      if (sweep_start && power && wave_done) begin
-        sum_pointer <= sum_pointer + 3'd1;
-      end
-      if (complete) begin
-        complete_pointer <= complete_pointer + 3'd1;
-      end
-      if (loop_done || loop_skip) begin
-        loop_pointer <= loop_pointer + 3'd1;
-      end
+      loop_pointer <= restart_pointer;
+    end else if (loop_done || loop_skip) begin
+      loop_pointer <= loop_pointer + 3'd1;
     end
   end
 
@@ -127,7 +158,7 @@ module wave_buffers (
   end
 
   // COMPLETION
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge wave_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         header[k] <= '0;
@@ -145,7 +176,7 @@ module wave_buffers (
   end
 
   // Saturations and slips in the completion cycle count for the next waveform.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge wave_clk or negedge rst_n) begin
     if (!rst_n) begin
       wave_saturated <= 1'b0;
       slip_count     <= '0;
@@ -172,16 +203,20 @@ module wave_buffers (
   end
 
   // DROPS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
+    end else if (drop_count_clear) begin
+      drop_count <= {15'd0, drop};
+    end else if (drop) begin
+      drop_count <= drop_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       drop_event <= 1'b0;
     end else begin
-      if (drop_count_clear) begin
-        drop_count <= {15'd0, drop};
-      end else if (drop) begin
-        drop_count <= drop_count + 16'd1;
-      end
       drop_event <= drop;
     end
   end

@@ -4,6 +4,7 @@ module wave_stream #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [1:0]  buffer,
@@ -27,6 +28,9 @@ module wave_stream #(
   localparam int         DEPTH      = 3;
   localparam logic [6:0] WORD_COUNT = 7'(LAGS);
 
+  logic                   stream_clk;
+  logic                   word_clk;
+
   logic [6:0]             fetch_index;    // 0 is the header, k is lag k - 1
   logic                   fetch_open;
   logic                   credit;
@@ -49,6 +53,23 @@ module wave_stream #(
   logic                   send;
   logic                   send_last;
   logic                   pop;
+
+  // CLOCK GATES
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (busy || start || send),
+    .test_enable (scan_en),
+    .gclk        (stream_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (read2_valid),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
 
   // FETCH
   // Three words, buffered or in flight, cover the three cycles from a read to
@@ -77,13 +98,13 @@ module wave_stream #(
   end
 
   // WORD BUFFER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < DEPTH; k++) begin
         word[k] <= '0;
       end
       write_pointer <= '0;
-    end else if (read2_valid) begin
+    end else begin
       for (int k = 0; k < DEPTH; k++) begin
         if (write_pointer == 2'(k)) begin
           word[k] <= read2_header ? header : read_data;
@@ -110,17 +131,23 @@ module wave_stream #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-      count        <= '0;
-      half         <= 1'b0;
-      send_index   <= '0;
-      wf_data      <= '0;
-      wf_valid     <= 1'b0;
-      wf_last      <= 1'b0;
+      count    <= '0;
+      wf_valid <= 1'b0;
+      wf_last  <= 1'b0;
     end else begin
       count    <= count + {2'd0, read2_valid} - {2'd0, pop};
       wf_valid <= send;
       wf_last  <= done;
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      half         <= 1'b0;
+      send_index   <= '0;
+      wf_data      <= '0;
+    end else begin
       if (send) begin
         wf_data <= half ? head_word[15:0] : head_word[31:16];
         half    <= !half;
@@ -138,18 +165,21 @@ module wave_stream #(
   // ENGINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy        <= 1'b0;
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_index <= '0;
     end else if (start) begin
-      busy        <= 1'b1;
       fetch_index <= '0;
-    end else begin
-      if (fetch) begin
-        fetch_index <= fetch_index + 7'd1;
-      end
-      if (done) begin
-        busy <= 1'b0;
-      end
+    end else if (fetch) begin
+      fetch_index <= fetch_index + 7'd1;
     end
   end
 
