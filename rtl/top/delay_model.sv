@@ -2,6 +2,7 @@
 module delay_model (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        epoch,        // one-cycle strobe
 
   // processor registers
@@ -21,6 +22,8 @@ module delay_model (
   localparam logic [1:0] REG_COMMIT     = 2'd2;
 
   logic [6:0]        cycle;         // position in the 128-cycle period
+  logic [3:0]        next_clock;
+  logic [3:0]        model_clock;
   logic [3:0][31:0]  delay_next;
   logic [3:0][31:0]  rate_next;
   logic [3:0]        commit;
@@ -65,11 +68,20 @@ module delay_model (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_channel
-    always_ff @(posedge clk or negedge rst_n) begin
+    // NEXT EPOCH
+    clock_gate u_next_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (write && address[3:2] == k && !address[1]),
+      .test_enable (scan_en),
+      .gclk        (next_clock[k])
+    );
+
+    always_ff @(posedge next_clock[k] or negedge rst_n) begin
       if (!rst_n) begin
         delay_next[k] <= '0;
         rate_next[k]  <= '0;
-      end else if (write && address[3:2] == k) begin
+      end else begin
         if (address[1:0] == REG_DELAY_NEXT) begin
           delay_next[k] <= wdata;
         end
@@ -90,14 +102,23 @@ module delay_model (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // MODEL STATE
+    clock_gate u_model_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      ((epoch && commit[k]) || (update && channel == k)),
+      .test_enable (scan_en),
+      .gclk        (model_clock[k])
+    );
+
+    always_ff @(posedge model_clock[k] or negedge rst_n) begin
       if (!rst_n) begin
         delay[k] <= '0;
         rate[k]  <= '0;
       end else if (epoch && commit[k]) begin
         delay[k] <= {delay_next[k], 8'd0};
         rate[k]  <= rate_next[k];
-      end else if (update && channel == k) begin
+      end else begin
         delay[k] <= saturated;
       end
     end

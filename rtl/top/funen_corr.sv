@@ -263,6 +263,7 @@ module funen_corr (
   sample_pairer u_pairer (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .start          (link_start),
     .resync         (link_resync),
     .lost_clear     (lost_clear),
@@ -306,6 +307,7 @@ module funen_corr (
     .reg_rdata      (reg_rdata),
     .core_clk       (core_clock),
     .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
     .access_start   (access_start),
     .access_write   (access_write),
     .access_address (access_address),
@@ -317,6 +319,7 @@ module funen_corr (
   reg_bank u_reg_bank (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .access_start      (access_start),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -367,6 +370,7 @@ module funen_corr (
   delay_model u_delay_model (
     .clk         (core_clock),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .epoch       (epoch_pulse),
     .write       (model_write),
     .address     (model_address),
@@ -491,6 +495,7 @@ module funen_corr (
   stream_mux u_stream_mux (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .chan_data  (chan_wf_data),
     .chan_valid (chan_wf_valid),
     .chan_last  (chan_wf_last),

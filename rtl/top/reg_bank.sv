@@ -2,6 +2,7 @@
 module reg_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // processor access
   input  logic        access_start,
@@ -70,6 +71,9 @@ module reg_bank (
   logic [4:1]  sticky;        // drift, overflow, timeout, slip
   logic [4:1]  sticky_clear;
   logic [4:1]  sticky_set;
+  logic        bus_clock;
+  logic        chain_clock;
+  logic        completion_clock;
 
   // DECODE
   assign target         = access_address[11:9];
@@ -142,20 +146,14 @@ module reg_bank (
       cfg_sel   <= '0;
       cfg_write <= 1'b0;
       cfg_read  <= 1'b0;
-      cfg_addr  <= '0;
-      cfg_wdata <= '0;
     end else if (model_cfg_write) begin
       cfg_sel   <= 4'b0001 << model_cfg_channel;
       cfg_write <= 1'b1;
       cfg_read  <= 1'b0;
-      cfg_addr  <= CHANNEL_DELAY;
-      cfg_wdata <= model_cfg_data;
     end else if (issue) begin
       cfg_sel   <= channel_select;
       cfg_write <= access_write;
       cfg_read  <= !access_write;
-      cfg_addr  <= word;
-      cfg_wdata <= access_wdata;
     end else begin
       cfg_sel   <= '0;
       cfg_write <= 1'b0;
@@ -163,8 +161,39 @@ module reg_bank (
     end
   end
 
+  // Address and data load with each bus cycle and are held between them
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (model_cfg_write || channel_pending),
+    .test_enable (scan_en),
+    .gclk        (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr  <= '0;
+      cfg_wdata <= '0;
+    end else if (model_cfg_write) begin
+      cfg_addr  <= CHANNEL_DELAY;
+      cfg_wdata <= model_cfg_data;
+    end else begin
+      cfg_addr  <= word;
+      cfg_wdata <= access_wdata;
+    end
+  end
+
   // READ-BACK CHAIN
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The chain is sampled only at the end of a read, so it is loaded only while one waits
+  clock_gate u_chain_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (read_waiting),
+    .test_enable (scan_en),
+    .gclk        (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock or negedge rst_n) begin
     if (!rst_n) begin
       chain_in <= '0;
     end else begin
@@ -188,18 +217,30 @@ module reg_bank (
   // COMPLETION
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_done  <= 1'b0;
-      access_rdata <= '0;
+      access_done <= 1'b0;
     end else begin
       access_done <= top_access || other_access || (issue && access_write)
                      || (read_waiting && read_cycle == READ_WAIT);
-      if (top_access) begin
-        access_rdata <= top_rdata;
-      end else if (read_waiting && read_cycle == READ_WAIT) begin
-        access_rdata <= chain_in;
-      end else if (access_start) begin
-        access_rdata <= '0;
-      end
+    end
+  end
+
+  clock_gate u_completion_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (access_start || read_waiting),
+    .test_enable (scan_en),
+    .gclk        (completion_clock)
+  );
+
+  always_ff @(posedge completion_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      access_rdata <= '0;
+    end else if (top_access) begin
+      access_rdata <= top_rdata;
+    end else if (read_waiting && read_cycle == READ_WAIT) begin
+      access_rdata <= chain_in;
+    end else if (access_start) begin
+      access_rdata <= '0;
     end
   end
 

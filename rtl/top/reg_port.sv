@@ -13,6 +13,7 @@ module reg_port (
   // core side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        access_start,
   output logic        access_write,
   output logic [11:0] access_address,
@@ -35,6 +36,10 @@ module reg_port (
   logic        core_idle;        // crossing flag, low while an access is in flight
   logic        core_done;        // crossing flag, high from completion until the request falls
   logic [31:0] core_rdata;
+  logic        hold_clock;       // reg_clk
+  logic        answer_clock;     // reg_clk
+  logic        access_clock;     // core_clk
+  logic        result_clock;     // core_clk
 
   // BUS SIDE
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -69,27 +74,47 @@ module reg_port (
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      request   <= 1'b0;
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+      request <= 1'b0;
+      reg_ack <= 1'b0;
     end else if (capture) begin
       request <= 1'b1;
     end else if (request && core_done_synced) begin
-      request   <= 1'b0;
-      reg_ack   <= 1'b1;
-      reg_rdata <= core_rdata;
+      request <= 1'b0;
+      reg_ack <= 1'b1;
     end else if (reg_ack && !request_in) begin
       reg_ack <= 1'b0;
     end
   end
 
-  // Held address and data have no reset, so a bus reset never changes an access in flight
-  always_ff @(posedge reg_clk) begin
-    if (capture) begin
-      held_write   <= reg_write;
-      held_address <= reg_addr;
-      held_wdata   <= reg_wdata;
+  clock_gate u_answer_gate (
+    .clk         (reg_clk),
+    .reset_n     (reg_rst_n),
+    .enable      (request && core_done_synced),
+    .test_enable (scan_en),
+    .gclk        (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= core_rdata;
     end
+  end
+
+  // Held address and data have no reset, so a bus reset never changes an access in flight
+  clock_gate u_hold_gate (
+    .clk         (reg_clk),
+    .reset_n     (reg_rst_n),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    held_write   <= reg_write;
+    held_address <= reg_addr;
+    held_wdata   <= reg_wdata;
   end
 
   // CORE SIDE
@@ -118,12 +143,20 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  clock_gate u_access_gate (
+    .clk         (core_clk),
+    .reset_n     (core_rst_n),
+    .enable      (core_idle && request_synced),
+    .test_enable (scan_en),
+    .gclk        (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       access_write   <= 1'b0;
       access_address <= '0;
       access_wdata   <= '0;
-    end else if (core_idle && request_synced) begin
+    end else begin
       access_write   <= held_write;
       access_address <= held_address;
       access_wdata   <= held_wdata;
@@ -132,10 +165,16 @@ module reg_port (
 
   // Read data has no reset either. A core reset would otherwise change it while the bus
   // side takes it after a late acknowledge
-  always_ff @(posedge core_clk) begin
-    if (!core_idle && !core_done && access_done) begin
-      core_rdata <= access_write ? '0 : access_rdata;
-    end
+  clock_gate u_result_gate (
+    .clk         (core_clk),
+    .reset_n     (core_rst_n),
+    .enable      (!core_idle && !core_done && access_done),
+    .test_enable (scan_en),
+    .gclk        (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    core_rdata <= access_write ? '0 : access_rdata;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module sample_pairer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        resync,
   input  logic        lost_clear,
@@ -89,6 +90,11 @@ module sample_pairer (
   logic               pair;
   logic [5:0]         lost_step;
   logic [32:0]        lost_sum;
+  logic               read_clock;
+  logic               sum_clock;
+  logic               offset_clock;
+  logic               lost_clock;
+  logic               sample_clock;
 
   assign aligned   = (state == PAIR);
   assign dir_flush = (state == FLUSH);
@@ -123,16 +129,32 @@ module sample_pairer (
     if (!rst_n) begin
       dir_count <= '0;
       ref_count <= '0;
-      dir_reads <= '0;
-      ref_reads <= '0;
     end else if (state == FLUSH) begin
       dir_count <= {11'd0, dir_arrived};
       ref_count <= {11'd0, ref_arrived};
-      dir_reads <= '0;
-      ref_reads <= '0;
     end else begin
       dir_count <= dir_count + {11'd0, dir_arrived};
       ref_count <= ref_count + {11'd0, ref_arrived};
+    end
+  end
+
+  // In Pair the only reads are those of a pair
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      ((state != PAIR) || pair),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_reads <= '0;
+      ref_reads <= '0;
+    end else if (state == FLUSH) begin
+      dir_reads <= '0;
+      ref_reads <= '0;
+    end else begin
       dir_reads <= dir_reads + {15'd0, dir_read};
       ref_reads <= ref_reads + {15'd0, ref_read};
     end
@@ -151,7 +173,6 @@ module sample_pairer (
       window_active  <= 1'b0;
       window_cycle   <= '0;
       window_running <= '0;
-      window_sum     <= '0;
     end else if (state == FLUSH) begin
       window_active  <= 1'b0;
       window_cycle   <= '0;
@@ -161,10 +182,25 @@ module sample_pairer (
       window_cycle  <= window_cycle + 11'd1;
       if (window_last) begin
         window_running <= '0;
-        window_sum     <= running_next;
       end else begin
         window_running <= running_next;
       end
+    end
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (window_last && (state != FLUSH)),
+    .test_enable (scan_en),
+    .gclk        (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_sum <= '0;
+    end else begin
+      window_sum <= running_next;
     end
   end
 
@@ -191,15 +227,29 @@ module sample_pairer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset       <= '0;
-      dir_target   <= '0;
       offset_valid <= 1'b0;
     end else if (state == FLUSH) begin
       offset_valid <= 1'b0;
     end else if (window_done && !offset_valid) begin
-      offset       <= clamped;
-      dir_target   <= 11'(REF_TARGET) + clamped;
       offset_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (window_done && !offset_valid && (state != FLUSH)),
+    .test_enable (scan_en),
+    .gclk        (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      offset     <= '0;
+      dir_target <= '0;
+    end else begin
+      offset     <= clamped;
+      dir_target <= 11'(REF_TARGET) + clamped;
     end
   end
 
@@ -272,7 +322,16 @@ module sample_pairer (
 
   assign lost_sum = {1'b0, lost_count} + {27'd0, lost_step};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // In Pair nothing is discarded, so the count holds unless it is cleared
+  clock_gate u_lost_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      ((state != PAIR) || lost_clear),
+    .test_enable (scan_en),
+    .gclk        (lost_clock)
+  );
+
+  always_ff @(posedge lost_clock or negedge rst_n) begin
     if (!rst_n) begin
       lost_count <= '0;
     end else if (lost_clear) begin
@@ -305,13 +364,21 @@ module sample_pairer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (pair),
+    .test_enable (scan_en),
+    .gclk        (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
       smp_dir_i <= '0;
       smp_dir_q <= '0;
       smp_ref_i <= '0;
       smp_ref_q <= '0;
-    end else if (pair) begin
+    end else begin
       smp_dir_i <= dir_data[7:4];
       smp_dir_q <= dir_data[3:0];
       smp_ref_i <= ref_data[7:4];

@@ -2,6 +2,7 @@
 module stream_mux (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // partition streams
   input  logic [3:0][15:0] chan_data,
@@ -18,6 +19,11 @@ module stream_mux (
 
   localparam logic [3:0] READY_LEVEL = 4'd3;   // at least five of eight places free
 
+  logic [3:0]            beat_clock;
+  logic [3:0][7:0]       slot_clock;
+  logic [3:0]            pointer_clock;
+  logic                  output_clock;
+  logic                  skid_clock;
   logic [3:0][15:0]      beat_data;
   logic [3:0]            beat_valid;
   logic [3:0]            beat_last;
@@ -52,34 +58,68 @@ module stream_mux (
   for (genvar k = 0; k < 4; k++) begin : g_channel
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        beat_data[k]  <= '0;
         beat_valid[k] <= 1'b0;
-        beat_last[k]  <= 1'b0;
       end else begin
-        beat_data[k]  <= chan_data[k];
         beat_valid[k] <= chan_valid[k];
-        beat_last[k]  <= chan_last[k];
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Beat data is used only with its valid, so it loads only on a valid beat
+    clock_gate u_beat_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (chan_valid[k]),
+      .test_enable (scan_en),
+      .gclk        (beat_clock[k])
+    );
+
+    always_ff @(posedge beat_clock[k] or negedge rst_n) begin
       if (!rst_n) begin
-        buffer_data[k] <= '0;
-        buffer_last[k] <= '0;
-      end else if (beat_valid[k]) begin
-        buffer_data[k][write_pointer[k][2:0]] <= beat_data[k];
-        buffer_last[k][write_pointer[k][2:0]] <= beat_last[k];
+        beat_data[k] <= '0;
+        beat_last[k] <= 1'b0;
+      end else begin
+        beat_data[k] <= chan_data[k];
+        beat_last[k] <= chan_last[k];
+      end
+    end
+
+    // SLOTS
+    for (genvar s = 0; s < 8; s++) begin : g_slot
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .reset_n     (rst_n),
+        .enable      (beat_valid[k] && write_pointer[k][2:0] == 3'(s)),
+        .test_enable (scan_en),
+        .gclk        (slot_clock[k][s])
+      );
+
+      always_ff @(posedge slot_clock[k][s] or negedge rst_n) begin
+        if (!rst_n) begin
+          buffer_data[k][s] <= '0;
+          buffer_last[k][s] <= 1'b0;
+        end else begin
+          buffer_data[k][s] <= beat_data[k];
+          buffer_last[k][s] <= beat_last[k];
+        end
       end
     end
 
     assign count[k]      = write_pointer[k] - read_pointer[k];
     assign count_next[k] = count[k] + {3'd0, beat_valid[k]} - ((push && current == k) ? 4'd2 : 4'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // POINTERS
+    clock_gate u_pointer_gate (
+      .clk         (clk),
+      .reset_n     (rst_n),
+      .enable      (beat_valid[k] || (busy && current == k)),
+      .test_enable (scan_en),
+      .gclk        (pointer_clock[k])
+    );
+
+    always_ff @(posedge pointer_clock[k] or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer[k] <= '0;
         read_pointer[k]  <= '0;
-        chan_ready[k]    <= 1'b0;
       end else begin
         if (beat_valid[k]) begin
           write_pointer[k] <= write_pointer[k] + 4'd1;
@@ -87,6 +127,13 @@ module stream_mux (
         if (push && current == k) begin
           read_pointer[k] <= read_pointer[k] + 4'd2;
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chan_ready[k] <= 1'b0;
+      end else begin
         chan_ready[k] <= (count_next[k] <= READY_LEVEL);
       end
     end
@@ -143,30 +190,62 @@ module stream_mux (
   // to this stage alone
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wf_data    <= '0;
-      wf_last    <= 1'b0;
       wf_valid   <= 1'b0;
-      skid_data  <= '0;
-      skid_last  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (push) begin
       if (!wf_valid || wf_ready) begin
-        wf_data  <= word;
-        wf_last  <= word_last;
         wf_valid <= 1'b1;
       end else begin
-        skid_data  <= word;
-        skid_last  <= word_last;
         skid_valid <= 1'b1;
       end
     end else if (wf_valid && wf_ready) begin
       if (skid_valid) begin
-        wf_data    <= skid_data;
-        wf_last    <= skid_last;
         skid_valid <= 1'b0;
       end else begin
         wf_valid <= 1'b0;
       end
+    end
+  end
+
+  // The gates leave wf_ready out of their enables, because it comes from a pin
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (push || skid_valid),
+    .test_enable (scan_en),
+    .gclk        (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      wf_data <= '0;
+      wf_last <= 1'b0;
+    end else if (!wf_valid || wf_ready) begin
+      if (skid_valid) begin
+        wf_data <= skid_data;
+        wf_last <= skid_last;
+      end else begin
+        wf_data <= word;
+        wf_last <= word_last;
+      end
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (push && wf_valid),
+    .test_enable (scan_en),
+    .gclk        (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else if (!wf_ready) begin
+      skid_data <= word;
+      skid_last <= word_last;
     end
   end
 
