@@ -51,3 +51,11 @@ comma := ,
 # $(call fourstate,TOP,MODELS,FILELIST,BENCH,LOG)
 # Registers start unknown, and the kit's models run without their timing.
 fourstate = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads 1 --top $1 $2 -f $3 $4 2>&1 | tee $5
+
+# WORKLOAD ACTIVITY
+# $(call workload_dump,FILELIST,SCOPE,VCD,LOG)
+# The testbench runs its workload with the netlist and the kit's cell models
+# without timing. The dump module writes the nets of SCOPE and the pins of the
+# cells below it, which the power estimate reads by instance and pin.
+workload_dump = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(NUM_CORES) --top funen_corr_tb --top power_dump \
+    -DPOWER_SCOPE=$2 -f $1 scripts/power_dump.sv +test=workload +power_vcd=$3 2>&1 | tee $4
