@@ -367,6 +367,13 @@ signoff:
 	$(MAKE) --no-print-directory hand-off || status=1; \
 	exit $$status
 
+# The kit's extra DRC rules on the top, apart from make signoff, whose top
+# run leaves them out.
+.PHONY: drc-extra
+drc-extra: $(TOP_ECO)/final/final.gds
+	signoff run signoff/funen_corr_eco.toml -D build=$(BUILD) -D rules=extra_rules --only drc \
+	    --out $(SIGNOFF_OUT)/drc_extra
+
 # The top's supply sources come from its routed straps, and each partition's
 # power from the partition's own sign-off report.
 TOP_POWER := signoff/funen_corr.power.toml
@@ -386,6 +393,7 @@ test-power-setup: $(TOP)/final/final.def
 
 include scripts/checks.mk
 include scripts/proofs.mk
+include scripts/power.mk
 
 # FOUR-STATE CHECK
 FOURSTATE := $(BUILD)/fourstate
