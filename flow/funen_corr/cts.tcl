@@ -140,9 +140,22 @@ proc entry_nets {ports} {
     return $names
 }
 
+# A net behind a clock gate gets a tree only when it is named, and every gate
+# of the top is on the core or the bus clock.
+proc gated_nets {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend names [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    return $names
+}
+
 estimate_parasitics -placement
 set_max_transition -clock_path 0.12 [all_clocks]
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -clk_nets [entry_nets {core_clk reg_clk}]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 \
+    -clk_nets [concat [entry_nets {core_clk reg_clk}] [gated_nets]]
 report_cts -out_file $::env(REPORTS_DIR)/cts_core.rpt
 
 set_max_transition -clock_path 0.15 [all_clocks]
