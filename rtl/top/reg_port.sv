@@ -36,8 +36,6 @@ module reg_port (
   logic        core_idle;        // crossing flag, low while an access is in flight
   logic        core_done;        // crossing flag, high from completion until the request falls
   logic [31:0] core_rdata;
-  logic        hold_clock;       // reg_clk
-  logic        answer_clock;     // reg_clk
   logic        access_clock;     // core_clk
   logic        result_clock;     // core_clk
 
@@ -86,35 +84,23 @@ module reg_port (
     end
   end
 
-  clock_gate u_answer_gate (
-    .clk         (reg_clk),
-    .reset_n     (reg_rst_n),
-    .enable      (request && core_done_synced),
-    .test_enable (scan_en),
-    .gclk        (answer_clock)
-  );
-
-  always_ff @(posedge answer_clock or negedge reg_rst_n) begin
+  // The bus's port registers stay on the free clock, as port registers behind a
+  // gate arrived 0.7 ns after the others (run R24)
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;
-    end else begin
+    end else if (request && core_done_synced) begin
       reg_rdata <= core_rdata;
     end
   end
 
   // Held address and data have no reset, so a bus reset never changes an access in flight
-  clock_gate u_hold_gate (
-    .clk         (reg_clk),
-    .reset_n     (reg_rst_n),
-    .enable      (capture),
-    .test_enable (scan_en),
-    .gclk        (hold_clock)
-  );
-
-  always_ff @(posedge hold_clock) begin
-    held_write   <= reg_write;
-    held_address <= reg_addr;
-    held_wdata   <= reg_wdata;
+  always_ff @(posedge reg_clk) begin
+    if (capture) begin
+      held_write   <= reg_write;
+      held_address <= reg_addr;
+      held_wdata   <= reg_wdata;
+    end
   end
 
   // CORE SIDE

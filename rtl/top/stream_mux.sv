@@ -22,8 +22,6 @@ module stream_mux (
   logic [3:0]            beat_clock;
   logic [3:0][7:0]       slot_clock;
   logic [3:0]            pointer_clock;
-  logic                  output_clock;
-  logic                  skid_clock;
   logic [3:0][15:0]      beat_data;
   logic [3:0]            beat_valid;
   logic [3:0]            beat_last;
@@ -187,65 +185,34 @@ module stream_mux (
 
   // OUTPUT SLICE
   // The skid register holds a word while the pin is not ready, which keeps wf_ready
-  // to this stage alone
+  // to this stage alone. The slice stays on the free clock, as port registers
+  // behind a gate arrived 0.7 ns after the others (run R24).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      wf_data    <= '0;
+      wf_last    <= 1'b0;
       wf_valid   <= 1'b0;
+      skid_data  <= '0;
+      skid_last  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (push) begin
       if (!wf_valid || wf_ready) begin
+        wf_data  <= word;
+        wf_last  <= word_last;
         wf_valid <= 1'b1;
       end else begin
+        skid_data  <= word;
+        skid_last  <= word_last;
         skid_valid <= 1'b1;
       end
     end else if (wf_valid && wf_ready) begin
       if (skid_valid) begin
+        wf_data    <= skid_data;
+        wf_last    <= skid_last;
         skid_valid <= 1'b0;
       end else begin
         wf_valid <= 1'b0;
       end
-    end
-  end
-
-  // The gates leave wf_ready out of their enables, because it comes from a pin
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .reset_n     (rst_n),
-    .enable      (push || skid_valid),
-    .test_enable (scan_en),
-    .gclk        (output_clock)
-  );
-
-  always_ff @(posedge output_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      wf_data <= '0;
-      wf_last <= 1'b0;
-    end else if (!wf_valid || wf_ready) begin
-      if (skid_valid) begin
-        wf_data <= skid_data;
-        wf_last <= skid_last;
-      end else begin
-        wf_data <= word;
-        wf_last <= word_last;
-      end
-    end
-  end
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .reset_n     (rst_n),
-    .enable      (push && wf_valid),
-    .test_enable (scan_en),
-    .gclk        (skid_clock)
-  );
-
-  always_ff @(posedge skid_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_data <= '0;
-      skid_last <= 1'b0;
-    end else if (!wf_ready) begin
-      skid_data <= word;
-      skid_last <= word_last;
     end
   end
 
