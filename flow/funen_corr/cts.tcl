@@ -140,22 +140,73 @@ proc entry_nets {ports} {
     return $names
 }
 
+# GATE DRIVERS
 # A net behind a clock gate gets a tree only when it is named, and every gate
-# of the top is on the core or the bus clock.
-proc gated_nets {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-            lappend names [[[$inst findITerm GCLK] getNet] getName]
-        }
+# of the top is on the core clock. A gate is too weak to drive the leaves of
+# its tree, which spread over a few hundred microns: in the first top with
+# gates they reached 0.26 ns, where 0.15 ns is the limit. Each gate therefore
+# drives a buf_8 beside it, and its tree starts at that buffer.
+set gated_nets {}
+set index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
     }
-    return $names
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] x y
+    set driver [insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+        -location [list [microns $x] [microns $y]] -buffer_name gate_driver_$index -net_name gated_clock_$index]
+    lappend gated_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]]
+    incr index
 }
+utl::info FLW 43 "$index clock gates with a driver"
 
+# The trees behind the gates are built first, so that the core tree then
+# balances each gate with the delay of its own tree. Built in one pass with
+# the core tree, the gated registers came 0.6 to 0.8 ns after the others
+# (run R24). The builder strung the leaves of a gate's tree up to 450 um from
+# its root with no buffer between, and they reached 0.25 ns, so these trees
+# have a buffer at least every 40 rows.
 estimate_parasitics -placement
 set_max_transition -clock_path 0.12 [all_clocks]
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 \
-    -clk_nets [concat [entry_nets {core_clk reg_clk}] [gated_nets]]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -distance_between_buffers 152 -clk_nets $gated_nets
+report_cts -out_file $::env(REPORTS_DIR)/cts_gated.rpt
+
+# The builder left a few gates' registers on their driver alone (17 in the
+# first trial), over the Liberty fanout limit of 8. Such loads are split into
+# leaves of at most eight along x, each with a buf_4 at its centre.
+set leaf 0
+foreach name $gated_nets {
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y [$iterm getName /]]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach load $group {
+            lassign $load x y pin
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins $pin
+        }
+        set location [list [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $name -load_pins $pins -location $location \
+            -buffer_name gate_leaf_$leaf -net_name gate_leaf_net_$leaf
+        incr leaf
+    }
+}
+utl::info FLW 44 "$leaf leaves split from gates' drivers"
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -clk_nets [entry_nets {core_clk reg_clk}]
 report_cts -out_file $::env(REPORTS_DIR)/cts_core.rpt
 
 set_max_transition -clock_path 0.15 [all_clocks]
