@@ -412,7 +412,8 @@ Sums saturate at -2^31 and 2^31 - 1.
 
 The dump queue holds four lag sums. The memory alternates read and write cycles: the
 read data is registered, added in the next cycle and written in the cycle after. It
-retires one lag every two cycles. Lag 0 waits in the queue until its estimate has
+retires one lag every two cycles. The first W chip of a coherent interval, which writes
+without adding, leaves its read cycle idle with the memory disabled (see Power). Lag 0 waits in the queue until its estimate has
 been read (at most five cycles), while up to two more lags arrive behind it.
 
 A coherent interval is ``COH_LEN`` + 1 W chips, counted in written sweeps.
@@ -516,7 +517,10 @@ pipeline), so the partitions leave reset two cycles after the top's core logic.
 Minimum lengths and the effect of each reset alone are in the interface note.
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1``), and every clock gate is
-``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Scan is inserted after
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gate is also open while
+its domain's reset is asserted. The flops reset asynchronously and need no clock for
+it, but a simulation whose reset is low from time zero gives them no reset edge and
+resets them only on a clock edge. Scan is inserted after
 synthesis. A partition has two chains, and the top has two core_clk chains and one
 through its dir_fclk, ref_fclk and reg_clk segments, with a lockup latch
 (``sg13g2_dllrq_1``) between segments. No chain ends on a synchroniser's first stage.
@@ -788,6 +792,11 @@ range nearest the stated size. The planned size is the measured one at 48 lags:
      - 19,194
      - 130,248
 
+The clock gating of release 1.2 (see Power) changed the counts: the partition
+synthesizes to 25,763 cells and places 29,613 (54.7% of its rows), and the top's own
+logic to 8,514 and 12,516 with the lane window ECO, 130,968 placed cells in all (run
+R25). The registers are the same.
+
 The counts leave out the 16 SRAMs. The placed counts are from run R20 and include the
 tie cells, repair and hold buffers, the clock tree and the top's antenna diodes, but
 not filler cells. The lane window ECO adds 16 delay cells to the top, which then holds
@@ -836,8 +845,10 @@ and south edges, two of them also on the west edge, so only the halos that face 
 logic take rows, and they block 383,496 um2, since a row that a halo touches is cut
 whole. The core is then about 1,313,000 um2, which at 1.30:1 and on the site and row
 grid is 1307.04 x 1005.48 um (266 rows). The core keeps one row and ten sites clear of
-each edge for the pins, so the partition is 1316.64 x 1013.04 um. The floorplan script computes these figures from the netlist in
-the same way.
+each edge for the pins, so the partition is 1316.64 x 1013.04 um. The floorplan script
+computed these figures from the netlist in the same way up to release 1.1. The outline
+and every pin of both levels have been held since (see Power), and the script prints
+the size that the present netlist would give beside the held one.
 
 The top die is two partitions wide plus a 39.84 um channel, the 120 um west strip and
 the 140.16 um east strip (2933.28 um), and two partitions high plus a 39.90 um channel,
@@ -854,3 +865,207 @@ tenths of its cells lie within 620 um of the stream pins (run R10).
 Each partition's 4,258 flops form two scan chains of about 2,129. The top's 2,162 flops
 form two core_clk chains of about 890 and one chain of about 390 through its link and
 register-bus domains.
+
+Power
+-----
+
+Power is judged by the sign-off command on the testbench's workload run
+(``+test=workload``, about 124 us with ``core_clk`` at 10 ns). The activity is that of
+the final netlist simulated without delays, so glitch power is not counted, and power
+is computed at the typical corner (1.20 V, 25 C) with that corner's extracted
+parasitics. The top's figure counts each partition at its own run's figure. The kit's
+SRAMs have Liberty views at all three corners, so no figure here rests on a
+typical-only model.
+
+The goals are at most 16.5 mW for a partition and 76.4 mW for the block, 15% below
+release 1.1, and they stand as goals in the sign-off configurations of both levels.
+
+Estimate
+~~~~~~~~
+
+We judge changes before a whole run with our own estimate (``make power-LEVEL
+STAGE=place|cts|final``). It simulates the workload on the stage's netlist, dumps the
+nets and cell pins of one partition or of the top's own logic, and computes power with
+the router from the typical libraries, with wires estimated from placement before
+routing and the typical SPEF after it. A second pass holds every register pin but the
+clock at zero activity, which splits a register's power into its clock pin and its
+data. OpenROAD, whose figures the sign-off command reports, counts a register's
+clock-pin energy at twice the router's figure, so we add the registers' clock-pin power
+once more to compare with sign-off. On release 1.1 the estimate was then 3.5% above
+sign-off for the partition and 1.6% above for the top's own logic.
+``make power-breakdown-LEVEL`` splits an estimate by kind, by unit, by clock gate and
+by SRAM enable.
+
+Release 1.1
+~~~~~~~~~~~
+
+Run R23 measured 19.46 mW in each partition and 89.88 mW for the block, 12.04 mW of it
+in the top's own logic. The tables give our estimate on the final layouts in the
+router's scale (each register's clock pin counted once), so their totals lie below
+the sign-off figures, which are in the last row.
+
+.. list-table:: Power by kind (mW, router's scale)
+   :header-rows: 1
+
+   * - Kind
+     - Partition, 1.1 (R23)
+     - Partition, 1.2 (R24, R25)
+     - Top's own logic, 1.1 (R23)
+     - Top's own logic, 1.2 (R25)
+   * - clock tree buffers
+     - 4.70
+     - 2.34
+     - 3.56
+     - 2.05
+   * - clock gates
+     - 0.02
+     - 0.13
+     - 0.00
+     - 0.10
+   * - register clock pins
+     - 5.71
+     - 1.76
+     - 3.89
+     - 0.97
+   * - register data
+     - 1.58
+     - 1.25
+     - 0.40
+     - 0.26
+   * - combinational logic
+     - 1.81
+     - 1.75
+     - 0.50
+     - 0.52
+   * - SRAMs (coherent, waveform, delay line)
+     - 0.60, 0.02, 0.00
+     - 0.42, 0.01, 0.00
+     - none
+     - none
+   * - total of the estimate
+     - 14.43
+     - 7.68
+     - 8.34
+     - 3.90
+   * - sign-off
+     - 19.46
+     - 9.40
+     - 12.04
+     - 4.68
+
+.. list-table:: Power by unit (mW, router's scale, clock pins in their unit)
+   :header-rows: 1
+
+   * - Unit
+     - 1.1 (R23)
+     - 1.2 (R24, top R25)
+   * - lag bank
+     - 3.33
+     - 2.85
+   * - dump path (without its SRAMs)
+     - 3.08
+     - 0.96
+   * - reflected path
+     - 0.87
+     - 0.37
+   * - direct path
+     - 0.85
+     - 0.41
+   * - delay line (without its SRAMs)
+     - 0.12
+     - 0.02
+   * - channel registers
+     - 0.83
+     - 0.16
+   * - partition's clock network (tree and gates)
+     - 4.72
+     - 2.48
+   * - top: link receivers and FIFOs
+     - 0.53
+     - 0.52
+   * - top: register port and bank
+     - 0.58
+     - 0.20
+   * - top: delay model
+     - 1.21
+     - 0.09
+   * - top: stream mux
+     - 1.68
+     - 0.32
+   * - top: pairer
+     - 0.75
+     - 0.58
+   * - top: clock network
+     - 3.56
+     - 2.15
+
+In release 1.1, 2,069 of the partition's 4,258 flops (49%) were behind a clock gate:
+the six lag groups, whose gates opened in 27% of the cycles, and the dump's data
+stages, open in 40%. None of the top's 2,162 flops was. A flop whose clock runs in
+every cycle draws its clock-pin power whether it loads or not, and the clock pins and
+the tree that drives them made 72% of the partition's estimate and 89% of the top's.
+Most of those flops load rarely: channel settings on bus writes, the NCOs and P-code
+generators with a pair or a code step, the dump's pipeline with a lag, the loop once
+an interval, the stream mux's buffer slots once a beat, the delay model once in 128
+cycles per channel.
+
+The SRAMs' enables were already held only for accesses: the coherent memory was
+enabled in 31.6% of the cycles, 15.8% reads and 15.8% writes, the waveform memory in
+3.9% on each port and each delay-line bank in 0.3%. The read of the first W chip of a
+coherent interval, which writes without adding, was made but not used. The sample
+broadcast to the lag groups changes only with a pair, since the carrier NCO loads the
+wiped sample with the pair, so it carries no activity between pairs. Only the groups'
+copies of it were clocked in every cycle.
+
+Changes
+~~~~~~~
+
+Every change keeps what is seen at the ports in every cycle, and the testbench passes
+unchanged. A gated group either holds the value that it held before in every cycle, or
+loads only in the cycles in which its value is read.
+
+- Partition, front: gates on the channel settings (260 flops, open in 1.0% of the
+  cycles), the bus address and data (41, 1.1%), the read-back register (32, 0.4%), the
+  four NCOs (149, 27%), both P-code generators (250, 6.9%), the W-chip integrator (64,
+  27%), the offset tracker (36 at 27%, 12 at 0.5%), the delay line's read data and
+  estimate (48, 0.9%), each lag group's sample copy (14, 27%) and dump capture (31,
+  2.8%), and the lag bank's output (34, 16%). The estimate fell from 14.43 to
+  11.07 mW on a trial layout (before the outline was held).
+- Partition, dump path: the one gate of the data stages gave way to a gate for each
+  pipeline stage, queue entry, the loop, the buffers and the stream, 26 gates over
+  1,327 of its 1,390 flops, and the coherent memory now skips the unused read (enabled
+  in 27.4% of the cycles). The estimate fell to 7.54 mW on the same trial layout
+  and came to 7.68 mW on run R24's layout, where sign-off measured 9.40 mW, 52% below
+  release 1.1. 4,008 of the partition's 4,258 flops (94%) are now behind a gate.
+- Top: gates on the stream mux's beat registers, buffer slots and pointers, the delay
+  model's registers, the pairer's counts, sums and samples, and the register bank and
+  the core side of the register port, 58 gates over 1,500 of its 2,164 registers
+  (69%). The estimate fell from 8.34 to 3.90 mW, and sign-off measured 4.68 mW (run
+  R25, 42.28 mW for the block less four partitions at 9.40 mW).
+- The port registers of the stream and the register bus stay on free clocks. Behind
+  gates they arrived 0.7 ns after the other port registers in run R24, which broke the
+  port skew limits of ``core_clk`` and ``reg_clk``. The link receivers keep their clocks
+  ungated too, because a gate in a link clock tree would move the capture clocks that
+  the lane window sets.
+- In the top, each gate drives a buf_8 beside it, the trees behind the gates are built
+  before the core tree, and a gate's loads are split into leaves of eight where the
+  tree builder left them on the driver. Built in one pass with the core tree, the
+  gated registers came 0.6 to 0.8 ns late (``core_clk`` skew 1.514 ns in run R24) and
+  the leaves behind the gates reached 0.26 ns of slew. In the partition the tree
+  builder, which starts at the clock pin there, balanced the gates unaided.
+- Every clock gate is also open during reset (see Resets and test).
+
+What did not pay: sizing cells down on paths with slack (``repair_timing
+-recover_power``, keeping 0.45 ns of setup) at the partition's global route changed
+the estimate from 11.07 to 11.12 mW and took the flow's setup slack from 1.40 to
+0.44 ns, so it was taken out. Combinational logic is under a tenth of the partition's
+estimate, and the cells on the slack paths were already small.
+
+Setup margin
+~~~~~~~~~~~~
+
+Setup slack stays at least 0.3 ns at the slow corner on both levels and flat, so that a
+later functional ECO has room without a new tree or placement. Such an ECO adds a gate
+level or a mux on a path, about 0.2 ns for an IHP two-input cell with a fanout of two
+to three at the slow corner, and its rerouted nets detour round the standing wires,
+about 0.1 ns more over a few hundred microns. Release 1.2 keeps 0.750 ns in the partition, 0.705 ns at the top and 0.705 ns flat (run R25).
