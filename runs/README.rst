@@ -257,6 +257,30 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 after detailed routing
      - 0 (sign-off DRC, both)
      - as R22
+   * - R24
+     - 38930d0
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout after the clock
+       gating (partition PASS at 9.40 mW; top FAIL: hold at reg_addr, port skew of
+       core_clk and reg_clk); own checks failed flat hold, core_clk skew and clock-path
+       slew
+     - +0.750; top +1.095
+     - 0.000
+     - +0.089; top -0.025
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both, with the extra rules)
+     - 511,360; top 238,421
+   * - R25
+     - 5aab15e
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout (partition PASS, top
+       PASS, block 42.28 mW); every own check passed
+     - +0.750; top +0.705
+     - 0.000
+     - +0.089; top +0.086
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both, with the extra rules)
+     - 511,360; top 249,148
 
 Records
 -------
@@ -281,9 +305,12 @@ Records
   section of the specification that rules out the input that would show each.
 - R22 and R23: the top's lane window ECO, the kit's extra DRC rules on the top, and
   the release run of 1.1.
-- runs/signoff.csv holds the sign-off figures of R20 for both levels and of R22 for the
-  top after its ECO (``funen_corr-eco``), written by the sign-off command itself
-  (``make signoff SIGNOFF_ARGS=--record``).
+- R24 to R26: clock gating for power, the held outline and pins, the top's gated
+  clock trees, and the release run of 1.2.
+- runs/signoff.csv holds the sign-off figures of R25 for both levels (the top as
+  ``funen_corr-eco``), written by the sign-off command itself (``make signoff
+  SIGNOFF_ARGS=--record``). Its ``funen_corr`` rows are still those of release 1.0's
+  top before the lane window ECO (R20), which ``make signoff`` no longer judges.
 
 The commit column names the RTL that a run built; the routed runs used the flow as
 committed at the end of that work. The top's R1 and R2 stopped in global routing and
