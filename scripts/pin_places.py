@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write a Tcl file of place_pin commands from the PINS section of a DEF."""
 import argparse
 import re
 import sys
