@@ -1,1 +1,1 @@
-/^ *- cfg_addr\[0\] + NET/,/PLACED/ s/PLACED ( [0-9]* [0-9]* ) [NSEW]/PLACED ( 700320 0 ) N/
+/^ *- cfg_addr\[0\] + NET/,/\(PLACED\|FIXED\)/ s/\(PLACED\|FIXED\) ( [0-9]* [0-9]* ) [NSEW]/FIXED ( 700320 0 ) N/
