@@ -363,6 +363,7 @@ signoff:
 	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
 	signoff run signoff/funen_corr_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr_eco $(SIGNOFF_ARGS) || status=1; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel drc-extra-funen_corr_eco || status=1;) \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory hand-off || status=1; \
 	exit $$status
@@ -373,6 +374,13 @@ signoff:
 drc-extra: $(TOP_ECO)/final/final.gds
 	signoff run signoff/funen_corr_eco.toml -D build=$(BUILD) -D rules=extra_rules --only drc \
 	    --out $(SIGNOFF_OUT)/drc_extra
+
+# A release run of the sign-off command leaves the kit's extra DRC rules out
+# above 10,000 cells, so make signoff then runs DRC alone once more on each
+# level without the release bars, which keeps them.
+.PHONY: drc-extra-corr_channel drc-extra-funen_corr_eco
+drc-extra-corr_channel drc-extra-funen_corr_eco: drc-extra-%:
+	signoff run signoff/$*.toml -D build=$(BUILD) --only drc --out $(SIGNOFF_OUT)/$*_extra_rules
 
 # The top's supply sources come from its routed straps, and each partition's
 # power from the partition's own sign-off report.

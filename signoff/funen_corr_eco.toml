@@ -5,7 +5,8 @@ patience = 4
 
 # The build folder, which make passes as -D build=FOLDER, and the DRC rule
 # set. The kit's extra rules took 628 s on this die in run R22, against about
-# 17 minutes for a whole release run, so make signoff keeps them.
+# 17 minutes for a whole release run, so they are kept. The release bars leave
+# them out above 10,000 cells, and make signoff then runs DRC alone again.
 [vars]
 build = "build"
 rules = "extra_rules"
