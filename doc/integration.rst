@@ -6,9 +6,11 @@ partition ``corr_channel`` four times. The chip places ``funen_corr`` as one mac
 partition's own views come with it, for flat timing and for LVS of the block's inside.
 Ports, their timing, the resets and the register map are in the interface note.
 
-Every figure below is from run R23 (commit 0a2add3, release 1.1), ``make signoff`` with
-the release bars from a clean checkout. The top is delivered as it leaves its lane window
-ECO, which added two delay cells to each link lane of the routed top of release 1.0 and
+Every figure below is from run R27 (commit ecef8fb, release 1.2), ``make signoff`` with
+the release bars from a clean checkout. Release 1.2 adds clock gating to both levels for
+power (specification, Power) and keeps the outlines, partition placements and pins of
+release 1.1 (specification, Sizes). The top is delivered as it leaves its lane window
+ECO, which added two delay cells to each link lane of the routed top of release 1.2 and
 changed nothing else (specification, Lane window). Figures that rest on the partition's
 abstract or timing view instead of its own layout are marked as estimates.
 
@@ -19,9 +21,9 @@ Views
 level. ``make signoff`` builds both levels again, runs the sign-off command and our own
 checks, and then the hand-off, which takes the lane capture report from those checks
 (``make hand-off`` alone stops if that report is missing). Every view below was made
-by R23, the top's from its database after the lane window ECO.
+by R27, the top's from its database after the lane window ECO.
 
-.. list-table:: Hand-off views (R23)
+.. list-table:: Hand-off views (R27)
    :header-rows: 1
    :widths: 14 30 56
 
@@ -73,7 +75,7 @@ hold the result instead, so they read in any timing tool.
 Outlines
 --------
 
-.. list-table:: Outlines (R23, um)
+.. list-table:: Outlines (R27, um)
    :header-rows: 1
 
    * - Level
@@ -92,7 +94,7 @@ Outlines
 The partitions stand in a 2x2 array, with each copy's pin corner turned towards the
 centre.
 
-.. list-table:: Partitions in the top (R23)
+.. list-table:: Partitions in the top (R27)
    :header-rows: 1
 
    * - Instance
@@ -113,8 +115,8 @@ centre.
 
 This leaves a vertical channel of 39.84 um and a horizontal one of 39.90 um, a west
 strip of 120.00 um, an east strip of 140.16 um, a north strip of 101.22 um and a south
-strip of 40.32 um. The channels hold 457 buffers and no logic cells, and the partition
-utilization is 54.0% by the specification's measure (our own checks, R23).
+strip of 40.32 um. The channels hold 441 buffers and no logic cells, and the partition
+utilization is 54.7% by the specification's measure (our own checks, R27).
 
 Pins
 ----
@@ -125,7 +127,7 @@ in order, from the south end or the west end, with the position of the pin's cen
 um from the south-west corner. Bus bits are not in index order, because the pin placer
 put each pin near its own logic.
 
-.. list-table:: Top pin edges (R23)
+.. list-table:: Top pin edges (R27)
    :header-rows: 1
 
    * - Edge
@@ -232,7 +234,7 @@ every metal layer of the kit, so no chip wiring can pass over it.
 Inside, each partition has 26 TopMetal1 straps of each net, 4 um wide at a pitch of
 50.16 um, which run the height of its core and which the top's TopMetal2 straps cross.
 
-.. list-table:: Static IR drop (R23)
+.. list-table:: Static IR drop (R27)
    :header-rows: 1
 
    * - Level
@@ -241,56 +243,62 @@ Inside, each partition has 26 TopMetal1 straps of each net, 4 um wide at a pitch
      - Limit
      - Fed at
    * - ``funen_corr`` (estimate)
-     - 0.133% (1.60 mV)
-     - 0.166% (1.99 mV)
+     - 0.138% (1.65 mV)
+     - 0.062% (0.74 mV)
      - 1.5%
      - both ends of every full TopMetal2 strap
    * - ``corr_channel``
-     - 0.020% (0.24 mV)
-     - 0.026% (0.31 mV)
+     - 0.014% (0.17 mV)
+     - 0.013% (0.15 mV)
      - 1.5%
      - its TopMetal1 straps
 
 The top's figure is an estimate, because sign-off draws each partition's current from
-the power that the partition's own run measured. The two levels' drops add, to 0.19%
-on VSS at most, within the 3% of the specification.
+the power that the partition's own run measured. The two levels' drops add, to 0.15%
+on VDD at most, within the 3% of the specification.
 
 Power at the typical corner (1.20 V, 25 C) comes from the sustained workload run of the
 testbench at 100 MHz:
 
-.. list-table:: Power at the typical corner (R23)
+.. list-table:: Power at the typical corner (R27)
    :header-rows: 1
 
    * - Level
      - Power
    * - ``corr_channel``, each
-     - 19.46 mW
+     - 9.40 mW
    * - ``funen_corr``, whole block (estimate)
-     - 89.88 mW
+     - 42.28 mW
 
-The block's total takes the four partitions as 77.84 mW from the partition's own run,
-which leaves 12.04 mW for the top's own logic. The timing views carry no power.
+The block's total takes the four partitions as 37.60 mW from the partition's own run,
+which leaves 4.68 mW for the top's own logic. The clock gates of release 1.2 brought
+both figures to under half of release 1.1's (19.46 and 89.88 mW, run R23). The timing
+views carry no power.
 
 Clocks
 ------
 
 The core clock tree reaches every flop and SRAM clock pin in all five placements from
-2.232 to 2.586 ns after the ``core_clk`` pin at the slow corner, with 0.355 ns of skew
-(limits 5.1 ns and 0.8 ns). The latest sink is a flop of the top's stream mux, and
-the earliest an SRAM of ``u_chan2``. The partitions' flops lie between 2.246 and 2.365
-ns, the top's flops between 2.412 and 2.586 ns, and each partition's SRAMs lead its
-flops by at most 0.090 ns. These figures are from our own check on the flat design
-(R23). The chip's clock tree must balance the block's ``core_clk`` pin against its
-neighbours with this insertion behind the pin. The timing views carry it as the clock
-pin's minimum and maximum clock tree path.
+2.253 to 2.619 ns after the ``core_clk`` pin at the slow corner, with 0.365 ns of skew
+(limits 5.1 ns and 0.8 ns). The latest sink is a flop of the top's delay model, and
+the earliest an SRAM of ``u_chan0``. The partitions' flops lie between 2.345 and 2.490
+ns, the top's flops between 2.493 and 2.619 ns, and each partition's SRAMs lead its
+flops by at most 0.189 ns. The lead was 0.090 ns in release 1.1 (run R23). It grew
+because most of a partition's flops now sit behind a clock gate and arrive about 0.1 ns
+later, while the SRAM clock pins are not gated. These figures are from our own check
+on the flat design (R27). The chip's clock tree must balance the block's ``core_clk``
+pin against its neighbours with this insertion behind the pin. The timing views carry
+it as the clock pin's minimum and maximum clock tree path.
 
 The forwarded clocks are used at the pins as they arrive. Each lane has two delay
 cells after its input buffer, so that its data delay to the capture flops is close to
-its clock's insertion delay at both corners. Every lane and edge lies within 0.198 ns
+its clock's insertion delay at both corners. Every lane and edge lies within 0.196 ns
 of its clock, where the block's own aim is 1.2 ns and the specification's window
-1.5 ns.
+1.5 ns. In release 1.2 ``ref_fclk`` reaches its capture flops 1.380 to 1.457 ns after
+its pin at the slow corner, against 1.523 to 1.589 ns in release 1.1 (run R23), so the
+nadir lanes of the rising edge now arrive up to 0.048 ns after their clock.
 
-.. list-table:: Forwarded clocks and lanes (R23)
+.. list-table:: Forwarded clocks and lanes (R27)
    :header-rows: 1
 
    * - Figure
@@ -300,46 +308,46 @@ of its clock, where the block's own aim is 1.2 ns and the specification's window
      - ``ref_fclk``, fast
      - Limit
    * - clock insertion (ns)
-     - 1.569
-     - 1.589
-     - 0.671
-     - 0.682
+     - 1.595
+     - 1.457
+     - 0.670
+     - 0.626
      - 2.7
    * - clock skew (ns)
-     - 0.071
-     - 0.071
+     - 0.091
+     - 0.077
      - 0.029
      - 0.027
      - 0.5
    * - data delay to the capture flop (ns)
-     - 1.371 to 1.409
-     - 1.412 to 1.438
-     - 0.574 to 0.586
-     - 0.588 to 0.597
+     - 1.398 to 1.423
+     - 1.383 to 1.429
+     - 0.582 to 0.592
+     - 0.579 to 0.594
      -
    * - data delay less clock insertion (ns)
-     - -0.198 to -0.097
-     - -0.177 to -0.086
-     - -0.096 to -0.060
-     - -0.093 to -0.060
+     - -0.196 to -0.090
+     - -0.074 to +0.048
+     - -0.088 to -0.050
+     - -0.047 to -0.006
      - within ±1.2 (aim), ±1.5
    * - spread over the eight lane-edges (ns)
-     - 0.100
-     - 0.090
-     - 0.037
-     - 0.033
+     - 0.106
+     - 0.122
+     - 0.038
+     - 0.041
      - 0.5
    * - least setup slack (ns)
-     - 2.869
-     - 2.856
-     - 3.129
-     - 3.128
+     - 2.864
+     - 2.735
+     - 3.120
+     - 3.080
      - 0
    * - least hold slack (ns)
-     - 3.827
-     - 3.847
-     - 3.896
-     - 3.897
+     - 3.825
+     - 3.947
+     - 3.904
+     - 3.944
      - 0
 
 Each lane and edge has its own line in the lane capture report. Release 1.0 had the
@@ -348,37 +356,39 @@ at the fast corner (run R21).
 
 The window applies at the block's west pins, so the chip's routes from the pad ring to
 those pins may add skew between a lane and its clock. Counting a lane that arrives
-later than its clock as positive, the chip may add from -1.30 ns to +1.56 ns at the
-slow corner and from -1.40 ns to +1.56 ns at the fast corner before a lane leaves the
-1.5 ns window, and from -1.00 ns to +1.26 ns before it leaves the 1.2 ns aim. Capture
-slack allows more (2.856 ns later, 3.827 ns earlier), so the window is what binds. The
-lane capture report gives each lane's own figure.
+later than its clock as positive, the chip may add from -1.30 ns to +1.45 ns at the
+slow corner and from -1.41 ns to +1.50 ns at the fast corner before a lane leaves the
+1.5 ns window, and from -1.00 ns to +1.15 ns before it leaves the 1.2 ns aim. Each
+figure is the window less the largest offset on that side at that corner, rounded
+towards zero, and the aim's figures take the worse corner. Capture slack allows more
+(2.735 ns later, 3.825 ns earlier), so the window is what binds. The lane capture
+report gives each lane's own figure.
 
 Every clock pin is limited to a slew of 0.15 ns in the constraints of both levels. In
-R23 the worst clock pin is at 0.114 ns in the partition and 0.127 ns in the top, both
+R27 the worst clock pin is at 0.115 ns in the partition and 0.128 ns in the top, both
 at the slow corner.
 
 Timing
 ------
 
-.. list-table:: Least slack (R23, ns)
+.. list-table:: Least slack (R27, ns)
    :header-rows: 1
 
    * - Analysis
      - Setup, slow
      - Hold, fast
    * - ``corr_channel``, sign-off, func
-     - +1.086
-     - +0.077
+     - +0.750
+     - +0.089
    * - ``funen_corr``, sign-off, func (estimate)
-     - +1.297
-     - +0.078
+     - +0.705
+     - +0.086
    * - flat design, our own check, func
-     - +1.075
-     - +0.077
+     - +0.705
+     - +0.086
    * - flat design, our own check, shift
-     - +4.005
-     - +0.077
+     - +3.771
+     - +0.086
 
 The top's sign-off times each partition through its timing view, so its figures are
 estimates. The flat check reads the partition's netlist in all four places, with the
@@ -399,11 +409,12 @@ Test
 Every flop of the block is a scan flop on one of 11 chains, shifted at 25 MHz on
 ``scan_clk`` (40 ns). In the shift mode ``test_mode`` and ``scan_en`` are 1, every
 clock mux passes ``scan_clk``, every reset synchroniser stays inactive and every clock
-gate stays open. In the func mode both must be held at 0. Only the shift mode is
-constrained, so a capture cycle (``test_mode`` 1, ``scan_en`` 0) is not timed by the
-delivered constraints.
+gate stays open. In the func mode both must be held at 0. Release 1.2 puts most flops
+of both levels behind a clock gate, and every gate is also open while its domain's
+reset is asserted. Only the shift mode is constrained, so a capture cycle
+(``test_mode`` 1, ``scan_en`` 0) is not timed by the delivered constraints.
 
-.. list-table:: Scan chains (R23)
+.. list-table:: Scan chains (R27)
    :header-rows: 1
 
    * - Ports
@@ -434,7 +445,7 @@ delivered constraints.
 The 11 chains hold 19,194 flops. Chain 10 passes a lockup latch (``sg13g2_dllrq_1``)
 after its zenith segment (``scan_lockup_0``) and after its nadir segment
 (``scan_lockup_1``). No chain is inverted, and our own shift simulation passed every
-chain in R23. The scan ports are timed in the shift mode with 12.0 ns of input and
+chain in R27. The scan ports are timed in the shift mode with 12.0 ns of input and
 output delay against ``scan_clk``.
 
 Memories
@@ -481,9 +492,10 @@ Left to the chip
 
 - Metal fill and the density rules. Both levels hold filler cells but no metal fill,
   and sign-off did not check density at either level. The kit's deck with its extra
-  rules (862 rules) found no violation in either level (R22): the partition in its own
-  sign-off run, and the top in a DRC run of its own, with the partitions taken as
-  checked by their own run. The top's sign-off in ``make signoff`` now runs them too.
+  rules (862 rules) found no violation at either level in runs R25 and R27, with the
+  partitions taken in the top as checked by their own run. The release bars of the
+  sign-off command leave those rules out above 10,000 cells, so in R27 ``make signoff``
+  ran DRC alone once more on each level with them.
 - Pads, seal ring and the chip's supply grid, with its feed to both ends of every
   TopMetal2 strap.
 - The SRAMs' insides. Sign-off DRC and LVS take the kit's SRAMs as black boxes at both

@@ -281,6 +281,29 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 after detailed routing
      - 0 (sign-off DRC, both, with the extra rules)
      - 511,360; top 249,148
+   * - R26
+     - 83c1c49
+     - both
+     - release run, ``make signoff`` with the release bars from a clean checkout
+       (partition PASS, top PASS); every own check passed; the release bars left the
+       kit's extra DRC rules out
+     - as R25 (record check passed)
+     - 0.000
+     - as R25
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both)
+     - as R25
+   * - R27
+     - ecef8fb
+     - both
+     - release run of 1.2, as R26 with DRC alone again on both levels with the kit's
+       extra rules (partition PASS, top PASS); every own check passed
+     - as R25 (record check passed)
+     - 0.000
+     - as R25
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both, and the extra rules on both)
+     - as R25
 
 Records
 -------
@@ -305,7 +328,7 @@ Records
   section of the specification that rules out the input that would show each.
 - R22 and R23: the top's lane window ECO, the kit's extra DRC rules on the top, and
   the release run of 1.1.
-- R24 to R26: clock gating for power, the held outline and pins, the top's gated
+- R24 to R27: clock gating for power, the held outline and pins, the top's gated
   clock trees, and the release run of 1.2.
 - runs/signoff.csv holds the sign-off figures of R25 for both levels (the top as
   ``funen_corr-eco``), written by the sign-off command itself (``make signoff

@@ -1,4 +1,4 @@
-R24 to R26: clock gating for power, and release 1.2
+R24 to R27: clock gating for power, and release 1.2
 ===================================================
 
 Release 1.1 drew 19.46 mW in each partition and 89.88 mW for the block on the
@@ -170,11 +170,24 @@ better test was written for them, since the testbench is locked for this work.
      - 29,155 / 13,644
      - 29,613 / 12,516
 
-R26
----
+R26 and R27
+-----------
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout with an
-empty build folder at commit 83c1c49, is recorded in runs/README.rst.
+R26 was the release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+with an empty build folder at commit 83c1c49, 21 minutes::
+
+    SIGNOFF PASS corr_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS funen_corr-eco: 32 passed; not applicable: rebuilt, faults
+    own checks passed
+
+The record check found every figure equal to R25's at both levels, and the goals,
+levels and mutants passed. Its DRC at both levels noted::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+so the release bars leave out what R25 had checked. ``make signoff`` now runs DRC alone
+on each level once more without the release bars when it makes a release (commit
+ecef8fb), and R27 repeated the release run at that commit (see runs/README.rst).
 
 Not checked
 -----------
