@@ -142,6 +142,76 @@ $(CHANNEL)/final/final.gds: $(CHANNEL)/final/final.def flow/common/stream_gds.py
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
 	    2>&1 | tee $(CHANNEL)/logs/gds.log
 
+# DROP COUNT ECO
+# Release 1.3 changes the released partition by an ECO on its routed
+# database. The RTL and the bench are copied into the build folder with the
+# patches of eco/ applied, and the patched RTL is synthesized, since that is
+# the netlist that the ECO's layout must equal. Its design files name the
+# copy.
+ECO_SOURCE := $(BUILD)/eco_source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_SOURCE)/inputs.sum: $(ECO_PATCHES) $(RTL) $(wildcard tb/*) scripts/design_json.py FORCE
+	$(record_sums)
+
+$(ECO_SOURCE)/designs/corr_channel.json: $(ECO_SOURCE)/inputs.sum
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/designs
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
+	sed -i 's#^\(-f \)\?\(rtl\|tb\)/#\1$(ECO_SOURCE)/\2/#' $(ECO_SOURCE)/rtl/*/*.f $(ECO_SOURCE)/tb/bench.f
+	python3 scripts/design_json.py $(ECO_SOURCE)
+
+$(ECO_SOURCE)/designs/funen_corr.json: $(ECO_SOURCE)/designs/corr_channel.json
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/designs/corr_channel.json
+
+CHANNEL_ECO := $(BUILD)/corr_channel_eco
+
+$(CHANNEL_ECO)/%: export DESIGN_NAME := corr_channel
+$(CHANNEL_ECO)/%: export SDC_FILE := $(CHANNEL_SDC)
+$(CHANNEL_ECO)/%: export SHIFT_SDC_FILE := constraints/corr_channel.shift.sdc
+$(CHANNEL_ECO)/%: export RESULTS_DIR := $(CHANNEL_ECO)/layout
+$(CHANNEL_ECO)/%: export REPORTS_DIR := $(CHANNEL_ECO)/reports
+$(CHANNEL_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS)
+$(CHANNEL_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS)
+$(CHANNEL_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS)
+
+$(CHANNEL_ECO)/synth/inputs.sum: $(ECO_SOURCE)/inputs.sum tools/synth.tcl $(CHANNEL_SDC) FORCE
+	$(record_sums)
+
+$(CHANNEL_ECO)/synth/netlist.v: $(CHANNEL_ECO)/synth/inputs.sum $(ECO_SOURCE)/designs/corr_channel.json
+	$(call synthesize,corr_channel,$(ECO_SOURCE)/rtl/chan/chan.f,$(CHANNEL_SDC),$(@D))
+
+# The saturation goes into the released routed partition as new cells in
+# free sites beside the counter, with every released cell in its place.
+$(CHANNEL_ECO)/layout/drop_saturation.sum: flow/corr_channel/drop_saturation.tcl $(FLOW_COMMON) $(CHANNEL_SDC) \
+    constraints/corr_channel.shift.sdc $(CHANNEL)/final/final.def FORCE
+	$(record_sums)
+
+$(CHANNEL_ECO)/final/final.def: $(CHANNEL_ECO)/layout/drop_saturation.sum
+	@mkdir -p $(REPORTS_DIR) $(CHANNEL_ECO)/logs
+	ECO_START=$(CHANNEL)/final/final.odb ECO_DIR=$(@D) \
+	    $(call layout,flow/corr_channel/drop_saturation.tcl,$(CHANNEL_ECO)/logs/drop_saturation.log)
+
+# The ECO's routing gets eight threads, as the partition's own does.
+$(CHANNEL_ECO)/final/final.def: private NUM_CORES := 8
+
+CHANNEL_ECO_VIEWS := $(CHANNEL_ECO)/views/corr_channel.lef $(CORNERS:%=$(CHANNEL_ECO)/views/corr_channel_%.lib)
+
+$(CHANNEL_ECO)/views/corr_channel_%.lib: $(CHANNEL_ECO)/final/final.def flow/corr_channel/views.tcl $(CHANNEL_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(CHANNEL_SDC) > $(@D)/corr_channel.views.sdc
+	$(channel_view_env) $(call layout,flow/corr_channel/views.tcl,$(CHANNEL_ECO)/logs/views_$*.log)
+
+$(CHANNEL_ECO)/views/corr_channel.lef: $(CHANNEL_ECO)/views/corr_channel_slow.lib scripts/abstract_antenna.tcl
+	ABSTRACT_LEF=$(@D)/corr_channel.abstract.lef $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL_ECO)/logs/abstract_antenna.log)
+	cp $(@D)/corr_channel.abstract.lef $@
+
+$(CHANNEL_ECO)/final/final.gds: $(CHANNEL_ECO)/final/final.def flow/common/stream_gds.py
+	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
+	    2>&1 | tee $(CHANNEL_ECO)/logs/gds.log
+
 # TOP
 TOP := $(BUILD)/funen_corr
 TOP_SDC := constraints/funen_corr.func.sdc
@@ -183,14 +253,15 @@ $(TOP)/final/final.def: $(TOP)/layout/final.sum
 
 TOP_VIEWS := $(TOP)/views/funen_corr.lef $(CORNERS:%=$(TOP)/views/funen_corr_%.lib)
 
+# $(call top_view_env,PARTITION_FOLDER)
 top_view_env = VIEW_CORNER=$* VIEW_CAPACITANCE=$(CAPACITANCE_$*) VIEW_DIR=$(@D) VIEW_SDC=$(@D)/funen_corr.views.sdc \
     LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_$*).lib" \
-    ADDITIONAL_LIBS="$(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_$*).lib) $(CHANNEL)/views/corr_channel_$*.lib"
+    ADDITIONAL_LIBS="$(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_$*).lib) $1/views/corr_channel_$*.lib"
 
 $(TOP)/views/funen_corr_%.lib: $(TOP)/final/final.def flow/funen_corr/views.tcl $(TOP_SDC) $(CHANNEL_VIEWS)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(TOP_SDC) > $(@D)/funen_corr.views.sdc
-	$(top_view_env) $(call layout,flow/funen_corr/views.tcl,$(TOP)/logs/views_$*.log)
+	$(call top_view_env,$(CHANNEL)) $(call layout,flow/funen_corr/views.tcl,$(TOP)/logs/views_$*.log)
 
 $(TOP)/views/funen_corr.lef: $(TOP)/views/funen_corr_slow.lib
 
@@ -202,7 +273,9 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/final.gds flow/c
 # LANE WINDOW ECO
 # The released top's routed database gets a delay in each link lane, so
 # that the lanes sit in the middle of their capture window. The result is a
-# level of its own, which sign-off compares with the released top.
+# level of its own, which sign-off compares with the released top. From
+# release 1.3 its four partitions are the partition after its drop count
+# ECO, whose pins and abstract are those of the released partition.
 TOP_ECO := $(BUILD)/funen_corr_eco
 
 $(TOP_ECO)/%: export DESIGN_NAME := funen_corr
@@ -210,12 +283,12 @@ $(TOP_ECO)/%: export SDC_FILE := $(TOP_SDC)
 $(TOP_ECO)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
 $(TOP_ECO)/%: export RESULTS_DIR := $(TOP_ECO)/layout
 $(TOP_ECO)/%: export REPORTS_DIR := $(TOP_ECO)/reports
-$(TOP_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef
-$(TOP_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib
-$(TOP_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS) $(CHANNEL)/views/corr_channel_fast.lib
+$(TOP_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef
+$(TOP_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib
+$(TOP_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS) $(CHANNEL_ECO)/views/corr_channel_fast.lib
 
 $(TOP_ECO)/layout/lane_window.sum: flow/funen_corr/lane_window.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) \
-    $(TOP)/final/final.def FORCE
+    $(TOP)/final/final.def $(CHANNEL_ECO_VIEWS) FORCE
 	$(record_sums)
 
 $(TOP_ECO)/final/final.def: $(TOP_ECO)/layout/lane_window.sum
@@ -225,16 +298,16 @@ $(TOP_ECO)/final/final.def: $(TOP_ECO)/layout/lane_window.sum
 
 TOP_ECO_VIEWS := $(TOP_ECO)/views/funen_corr.lef $(CORNERS:%=$(TOP_ECO)/views/funen_corr_%.lib)
 
-$(TOP_ECO)/views/funen_corr_%.lib: $(TOP_ECO)/final/final.def flow/funen_corr/views.tcl $(TOP_SDC) $(CHANNEL_VIEWS)
+$(TOP_ECO)/views/funen_corr_%.lib: $(TOP_ECO)/final/final.def flow/funen_corr/views.tcl $(TOP_SDC) $(CHANNEL_ECO_VIEWS)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(TOP_SDC) > $(@D)/funen_corr.views.sdc
-	$(top_view_env) $(call layout,flow/funen_corr/views.tcl,$(TOP_ECO)/logs/views_$*.log)
+	$(call top_view_env,$(CHANNEL_ECO)) $(call layout,flow/funen_corr/views.tcl,$(TOP_ECO)/logs/views_$*.log)
 
 $(TOP_ECO)/views/funen_corr.lef: $(TOP_ECO)/views/funen_corr_slow.lib
 
-$(TOP_ECO)/final/final.gds: $(TOP_ECO)/final/final.def $(CHANNEL)/final/final.gds flow/common/stream_gds.py
-	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
-	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP_ECO)/logs/gds.log
+$(TOP_ECO)/final/final.gds: $(TOP_ECO)/final/final.def $(CHANNEL_ECO)/final/final.gds flow/common/stream_gds.py
+	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef \
+	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL_ECO)/final/final.gds --out $@ 2>&1 | tee $(TOP_ECO)/logs/gds.log
 
 # STAGES
 $(BUILD)/%.odb: $(BUILD)/%.sum
@@ -242,13 +315,17 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(call layout,flow/$(subst /layout/,/,$*).tcl,$(dir $(@D))logs/$(notdir $*).log)
 
 # TARGETS
-LEVELS := corr_channel funen_corr funen_corr_eco
+LEVELS := corr_channel corr_channel_eco funen_corr funen_corr_eco
 .PHONY: $(foreach step,synth place route views gds,$(LEVELS:%=$(step)-%)) hand-off
 synth-corr_channel: $(CHANNEL)/synth/netlist.v
 place-corr_channel: $(CHANNEL)/layout/place.odb
 route-corr_channel: $(CHANNEL)/final/final.def
 views-corr_channel: $(CHANNEL_VIEWS)
 gds-corr_channel: $(CHANNEL)/final/final.gds
+synth-corr_channel_eco: $(CHANNEL_ECO)/synth/netlist.v
+route-corr_channel_eco: $(CHANNEL_ECO)/final/final.def
+views-corr_channel_eco: $(CHANNEL_ECO_VIEWS)
+gds-corr_channel_eco: $(CHANNEL_ECO)/final/final.gds
 synth-funen_corr: $(TOP)/synth/netlist.v
 place-funen_corr: $(TOP)/layout/place.odb
 route-funen_corr: $(TOP)/final/final.def
@@ -260,8 +337,8 @@ gds-funen_corr_eco: $(TOP_ECO)/final/final.gds
 
 # HAND-OFF
 # GDS, abstract, netlist, constraints of both modes, and a timing view and
-# parasitics for each corner, of the partition and of the top after its
-# lane window ECO. The constraints are written out from the routed layout at
+# parasitics for each corner, of the partition after its drop count ECO and
+# of the top after its lane window ECO. The constraints are written out from the routed layout at
 # the slow corner, so that each port budget names the flop whose clock it
 # counts from.
 HANDOFF := $(BUILD)/hand-off
@@ -286,11 +363,11 @@ endef
 # the same layouts.
 LANE_REPORT := $(BUILD)/checks/lane_capture.txt
 
-hand-off: gds-corr_channel views-corr_channel gds-funen_corr_eco views-funen_corr_eco
+hand-off: gds-corr_channel_eco views-corr_channel_eco gds-funen_corr_eco views-funen_corr_eco
 	@test -s $(LANE_REPORT) || { echo "no $(LANE_REPORT): make signoff writes it"; exit 1; }
 	rm -rf $(HANDOFF)
-	$(call hand_off_level,corr_channel,$(CHANNEL),$(MEMORY_LIBS))
-	$(call hand_off_level,funen_corr,$(TOP_ECO),$(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib)
+	$(call hand_off_level,corr_channel,$(CHANNEL_ECO),$(MEMORY_LIBS))
+	$(call hand_off_level,funen_corr,$(TOP_ECO),$(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib)
 	cp $(LANE_REPORT) $(HANDOFF)/funen_corr/
 
 # CI
@@ -324,17 +401,19 @@ test-check-floorplan: $(CHANNEL)/layout/place.odb
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: pictures
-pictures: $(CHANNEL)/final/final.gds $(TOP_ECO)/final/final.gds
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
+pictures: $(CHANNEL_ECO)/final/final.gds $(TOP_ECO)/final/final.gds
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL_ECO)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP_ECO)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: function early ci
-function:
+# The patched RTL that the partition's ECO ships is judged too.
+function: eco-source
 	signoff run signoff/funen_corr.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 	signoff run signoff/corr_channel.toml --only lock,design --out $(SIGNOFF_OUT)/ci_design
+	signoff run signoff/corr_channel_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco
 
 # The top is judged on its placed database, because the exceptions on the
 # scan chain's lockup latches match paths only once the chains are stitched.
@@ -346,10 +425,12 @@ early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
 ci: function ci-flow equiv test-check-floorplan early
 
 # FULL SIGN-OFF
-# Both levels are built again from their sources to GDS, the released top
-# through its lane window ECO, and each is judged by the sign-off command
-# with its own output folder, the partition first since the top's check of
-# levels reads its report. The project's own checks then run on the same
+# Release 1.2's partition and top are built again from their sources to
+# GDS, then the partition's drop count ECO and the top's lane window ECO on
+# their routed databases. Each level is judged by the sign-off command with
+# its own output folder: the released partition while the ECOs are built,
+# then the partition's ECO, and the top last, since its check of levels
+# reads the ECO's report. The project's own checks then run on the same
 # layouts. Every step runs, and the target fails at the end if one of them
 # failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS ?=
@@ -357,13 +438,18 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(CHANNEL) $(TOP) $(TOP_ECO) $(HANDOFF) $(BUILD)/checks
-	$(MAKE) --no-print-directory gds-corr_channel views-corr_channel gds-funen_corr_eco views-funen_corr_eco
-	status=0; \
-	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) || status=1; \
+	rm -rf $(CHANNEL) $(CHANNEL_ECO) $(ECO_SOURCE) $(TOP) $(TOP_ECO) $(HANDOFF) $(BUILD)/checks
+	$(MAKE) --no-print-directory gds-corr_channel views-corr_channel
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_OUT)/corr_channel.log 2>&1 & released=$$!; \
+	$(MAKE) --no-print-directory gds-corr_channel_eco views-corr_channel_eco gds-funen_corr_eco views-funen_corr_eco || status=1; \
+	signoff run signoff/corr_channel_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel_eco $(SIGNOFF_ARGS) || status=1; \
+	wait $$released || status=1; \
+	cat $(SIGNOFF_OUT)/corr_channel.log; \
 	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
 	signoff run signoff/funen_corr_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr_eco $(SIGNOFF_ARGS) || status=1; \
-	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel drc-extra-funen_corr_eco || status=1;) \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel_eco drc-extra-funen_corr_eco || status=1;) \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory hand-off || status=1; \
 	exit $$status
@@ -378,17 +464,17 @@ drc-extra: $(TOP_ECO)/final/final.gds
 # A release run of the sign-off command leaves the kit's extra DRC rules out
 # above 10,000 cells, so make signoff then runs DRC alone once more on each
 # level without the release bars, which keeps them.
-.PHONY: drc-extra-corr_channel drc-extra-funen_corr_eco
-drc-extra-corr_channel drc-extra-funen_corr_eco: drc-extra-%:
+.PHONY: drc-extra-corr_channel drc-extra-corr_channel_eco drc-extra-funen_corr_eco
+drc-extra-corr_channel drc-extra-corr_channel_eco drc-extra-funen_corr_eco: drc-extra-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) --only drc --out $(SIGNOFF_OUT)/$*_extra_rules
 
 # The top's supply sources come from its routed straps, and each partition's
 # power from the partition's own sign-off report.
 TOP_POWER := signoff/funen_corr.power.toml
 
-$(TOP_POWER): $(TOP)/final/final.def $(SIGNOFF_OUT)/corr_channel/report.json scripts/power_setup.py
+$(TOP_POWER): $(TOP)/final/final.def $(SIGNOFF_OUT)/corr_channel_eco/report.json scripts/power_setup.py
 	python3 scripts/power_setup.py --def $(TOP)/final/final.def --layer TopMetal2 --nets VDD VSS \
-	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel/report.json --out $@
+	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel_eco/report.json --out $@
 
 # Without the partition's report the set-up must not be written.
 .PHONY: test-power-setup

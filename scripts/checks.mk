@@ -2,8 +2,9 @@ OWN_CHECKS := own-checks
 CHECKS := $(BUILD)/checks
 
 # FINAL LAYOUTS
-# The top is checked as it leaves its lane window ECO.
-CHANNEL_FINAL := $(BUILD)/corr_channel/final
+# The partition is checked as it leaves its drop count ECO, and the top as
+# it leaves its lane window ECO.
+CHANNEL_FINAL := $(BUILD)/corr_channel_eco/final
 TOP_FINAL := $(BUILD)/funen_corr_eco/final
 CHANNEL_NETLIST = $(CHANNEL_FINAL)/final.v
 TOP_NETLIST = $(TOP_FINAL)/final.v
@@ -12,7 +13,7 @@ TOP_DEF = $(TOP_FINAL)/final.def
 
 # The parasitics are those of each level's sign-off run, which extracts every
 # corner with its own RC scaling.
-channel_parasitics = $(SIGNOFF_OUT)/corr_channel/parasitics/$(CELLS_$1).spef
+channel_parasitics = $(SIGNOFF_OUT)/corr_channel_eco/parasitics/$(CELLS_$1).spef
 top_parasitics = $(SIGNOFF_OUT)/funen_corr_eco/parasitics/$(CELLS_$1).spef
 
 # TIMING SESSIONS
@@ -91,7 +92,7 @@ partition-utilization: FORCE
 
 top-channels: FORCE
 	@mkdir -p $(CHECKS)
-	CHECK_DEF=$(TOP_DEF) ADDITIONAL_LEFS="$(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef" \
+	CHECK_DEF=$(TOP_DEF) ADDITIONAL_LEFS="$(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef" \
 	    $(call layout,scripts/utilization.tcl,$(CHECKS)/channels.log)
 
 # SCAN

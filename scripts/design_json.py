@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import json
 import pathlib
+import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MACROS = ["RM_IHPSG13_1P_1024x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
@@ -42,9 +43,12 @@ def common(top, files, clocks, reset, more_resets, bench, sdc, macros):
     }
 
 
-top_files = expand("rtl/top/top.f")
-chan_files = expand("rtl/chan/chan.f")
-bench_files = expand("tb/bench.f")
+# A patched copy of the sources, given as a folder below the project's root,
+# gets design files of its own that name the copy.
+source = sys.argv[1] + "/" if len(sys.argv) > 1 else ""
+top_files = expand(source + "rtl/top/top.f")
+chan_files = expand(source + "rtl/chan/chan.f")
+bench_files = expand(source + "tb/bench.f")
 bench_top = {"top": "funen_corr_tb", "files": bench_files, "inc": [], "data": ["tests/cases"],
              "seconds": 40, "plusargs": RUNS}
 
@@ -77,5 +81,6 @@ chan = common(
     MACROS)
 
 for name, data in (("funen_corr", top), ("corr_channel", chan)):
-    path = ROOT / "designs" / f"{name}.json"
+    path = ROOT / source / "designs" / f"{name}.json"
+    path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(json.dumps(data, indent=2) + "\n")

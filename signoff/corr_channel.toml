@@ -1,4 +1,4 @@
-include = "signoff/corr_channel.limits.toml"
+include = ["signoff/corr_channel.limits.toml", "signoff/corr_channel.common.toml"]
 design = "designs/corr_channel.json"
 patience = 3
 
@@ -10,46 +10,6 @@ build = "build"
 synth = "$build/corr_channel/synth/netlist.v"
 def = "$build/corr_channel/final/final.def"
 gds = "$build/corr_channel/final/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/corr_channel.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/corr_channel.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Inputs reach the pin within 6.0 ns of the clock, outputs leave it within 3.0 ns
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 7.0]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after synthesis"
 
 # GOALS
 # Power on the workload at the typical corner, 15% below release 1.1's 19.46 mW
