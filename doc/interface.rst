@@ -392,7 +392,9 @@ Channel registers
      - ``DROP_COUNT``
      - R/W
      - 0
-     - [15:0] coherent intervals dropped for want of a free buffer (any write clears it)
+     - [15:0] coherent intervals dropped for want of a free buffer (any write clears
+       it, and a drop in the write's cycle counts 1); saturates at 0xFFFF from release
+       1.3, wraps to 0 in releases 1.2 and earlier
    * - 0x010 to 0x013
      - ``PINIT_X1A`` .. ``PINIT_X2B``
      - RW

@@ -413,8 +413,12 @@ Sums saturate at -2^31 and 2^31 - 1.
 The dump queue holds four lag sums. The memory alternates read and write cycles: the
 read data is registered, added in the next cycle and written in the cycle after. It
 retires one lag every two cycles. The first W chip of a coherent interval, which writes
-without adding, leaves its read cycle idle with the memory disabled (see Power). Lag 0 waits in the queue until its estimate has
-been read (at most five cycles), while up to two more lags arrive behind it.
+without adding, leaves its read cycle idle with the memory disabled (see Power). Lag 0
+leaves the queue only once its estimate has been read. The delay line returns the
+estimate one cycle after lag 0 enters the queue, the first cycle in which lag 0 can
+leave it, so lag 0 does not wait. A probe of the workload, ``max_rate`` and
+``delay_step`` runs (1,269 lag-0 dumps in four channels) found the estimate in that cycle every time
+and the queue never above one entry.
 
 A coherent interval is ``COH_LEN`` + 1 W chips, counted in written sweeps.
 
@@ -435,7 +439,9 @@ then handed to the loop and the stream, and summing moves to the next buffer (mo
 4). A buffer is full from its completion until its last beat has been streamed. If
 the buffer being summed is full when the last sweep of a coherent interval starts,
 that interval's power is dropped: ``DROP_COUNT`` counts it, ``STATUS.drop`` is set,
-and the waveform's interval count does not advance. The coherent sums go on
+and the waveform's interval count does not advance. From release 1.3 ``DROP_COUNT``
+saturates at 0xFFFF, so a drop at 0xFFFF leaves it there and still sets
+``STATUS.drop``. Releases 1.2 and earlier wrap to 0. The coherent sums go on
 regardless.
 
 A waveform's slip flag is set if ``smp_slip`` arrived since the previous waveform

@@ -12,20 +12,6 @@ corr_channel,setup_slack_ns,0.750067
 corr_channel,synth_cells,25763
 corr_channel,timed_endpoints,21869
 corr_channel,wire_length_um,1.25935e+06
-funen_corr,bench_channel_msps,40.921
-funen_corr,cell_area_um2,240560
-funen_corr,core_area_um2,6.43198e+06
-funen_corr,die_area_um2,6.47527e+06
-funen_corr,excepted_endpoints,260
-funen_corr,exceptions,12
-funen_corr,hold_slack_ns,0.078394
-funen_corr,max_delays_ns,10
-funen_corr,period_ns,10
-funen_corr,power_mw,89.8639
-funen_corr,setup_slack_ns,1.29654
-funen_corr,synth_cells,10105
-funen_corr,timed_endpoints,11593
-funen_corr,wire_length_um,1.32469e+06
 funen_corr-eco,bench_channel_msps,40.921
 funen_corr-eco,cell_area_um2,249148
 funen_corr-eco,core_area_um2,6.43198e+06
