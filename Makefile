@@ -443,7 +443,8 @@ signoff:
 	status=0; mkdir -p $(SIGNOFF_OUT); \
 	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) \
 	    > $(SIGNOFF_OUT)/corr_channel.log 2>&1 & released=$$!; \
-	$(MAKE) --no-print-directory gds-corr_channel_eco views-corr_channel_eco gds-funen_corr_eco views-funen_corr_eco || status=1; \
+	$(MAKE) --no-print-directory synth-corr_channel_eco gds-corr_channel_eco views-corr_channel_eco gds-funen_corr_eco views-funen_corr_eco \
+	    || status=1; \
 	signoff run signoff/corr_channel_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel_eco $(SIGNOFF_ARGS) || status=1; \
 	wait $$released || status=1; \
 	cat $(SIGNOFF_OUT)/corr_channel.log; \
