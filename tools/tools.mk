@@ -47,6 +47,12 @@ cd "$$(realpath $6)" && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee equiv.log
 endef
 comma := ,
 
+# TESTBENCH RUN
+# $(call bench_run,FILELIST,PLUSARGS,LOG)
+# One run of the top-level testbench on RTL, with the kit's models of the
+# cells and SRAMs that the RTL instantiates, without their timing.
+bench_run = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(NUM_CORES) --top funen_corr_tb -f $1 $2 2>&1 | tee $3
+
 # FOUR-STATE SIMULATION
 # $(call fourstate,TOP,MODELS,FILELIST,BENCH,LOG)
 # Registers start unknown, and the kit's models run without their timing.
