@@ -504,6 +504,30 @@ fourstate:
 	$(call fourstate,fourstate_tb,$(KIT_MODELS),rtl/top/top.f,tb/fourstate_tb.sv,$(FOURSTATE)/fourstate.log)
 	grep -q "FOURSTATE PASS" $(FOURSTATE)/fourstate.log
 
+# DROP COUNT SATURATION
+# The testbench's drop_saturation run, from the ECO's patch, on the patched
+# RTL: channel 0 drops every interval behind a stalled stream until
+# DROP_COUNT reaches 0xFFFF, which must then hold and clear on a write. Its
+# 65,536 drops take about 10 million core cycles, too long for the sign-off
+# command's bench and its netlist runs, so it runs here on RTL alone and the
+# ECO's equivalence proof carries the netlist.
+DROP_TEST := $(BUILD)/checks/drop_saturation
+
+.PHONY: check-drop-saturation test-drop-saturation
+check-drop-saturation: $(ECO_SOURCE)/designs/corr_channel.json
+	@mkdir -p $(DROP_TEST)
+	{ echo "-f $(ECO_SOURCE)/rtl/top/top.f"; printf '%s\n' $(KIT_MODELS); cat $(ECO_SOURCE)/tb/bench.f; } > $(DROP_TEST)/patched.f
+	$(call bench_run,$(DROP_TEST)/patched.f,+test=drop_saturation,$(DROP_TEST)/patched.log)
+	grep -q "^BENCH PASS" $(DROP_TEST)/patched.log
+
+# The released RTL, which wraps, must fail the same run.
+test-drop-saturation: $(ECO_SOURCE)/designs/corr_channel.json
+	@mkdir -p $(DROP_TEST)
+	{ echo "-f rtl/top/top.f"; printf '%s\n' $(KIT_MODELS); cat $(ECO_SOURCE)/tb/bench.f; } > $(DROP_TEST)/released.f
+	if $(call bench_run,$(DROP_TEST)/released.f,+test=drop_saturation,$(DROP_TEST)/released.log); then \
+	    grep -q "^BENCH PASS" $(DROP_TEST)/released.log && { echo "the wrapping count passed"; exit 1; } || true; fi
+	grep "BENCH FAIL DROP_COUNT after drops at FFFF" $(DROP_TEST)/released.log
+
 # A copy of the RTL whose stream valid has no reset must fail the check.
 test-fourstate:
 	rm -rf $(FOURSTATE)/valid_unreset && mkdir -p $(FOURSTATE)/valid_unreset

@@ -603,6 +603,18 @@ bit for bit, checks the valid/ready rule and the 49-word length, and fails on
      - ``OFFSET`` after the doubles, waveforms for each pair at which the step may
        arrive, stream changes only after rising edges of ``scan_clk``
 
+Release 1.3 adds a thirteenth run, ``drop_saturation``, which comes with the ECO's
+patch and runs on the patched RTL alone (``make check-drop-saturation``). Channel 0
+runs alone at the highest ``CODE_STEP`` with ``COH_LEN`` and ``INC_LEN`` at 0, the
+links idle at a pair every two cycles and ``wf_ready`` low from reset, so every W chip
+from the fifth on is dropped. The run reads ``DROP_COUNT`` until it reaches 0xFFFF and
+fails if it ever falls, checks that 20 more W chips leave it at 0xFFFF with
+``STATUS.drop`` set again, writes it, and checks that it reads at most 1 plus one
+count per 140 cycles after the write. Its 65,536 drops take about 10 million core
+cycles (5 minutes in the simulator), so it is not one of the twelve runs that sign-off
+repeats on netlists and mutants. The released RTL, which wraps, fails it
+(``make test-drop-saturation``).
+
 The resets are tested as below. A link reset's first access is the sample on the first
 link edge after it, which the link sends in every run. An entry "not applicable"
 marks a reset that has no part in that transfer.

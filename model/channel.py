@@ -318,6 +318,7 @@ class Channel:
         self.coherent_index = 0 if sweep.last else self.coherent_index + 1
         if sweep.last and pair < self.buffer_free_pair[self.buffer]:
             sweep.dropped = True
+            # Releases 1.2 and earlier wrap DROP_COUNT to zero after 0xFFFF.
             self.drop_count = min(self.drop_count + 1, 0xFFFF)
             self.status_drop = True
         return sweep

@@ -6,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from channel import LAGS, MASK32, Channel, ChannelConfig, TARGET_MAX, TARGET_MIN, join_beats, stream_beats
+from channel import BUFFERS, LAGS, MASK32, Channel, ChannelConfig, TARGET_MAX, TARGET_MIN, join_beats, stream_beats
 from pcode import DEFAULT_PINIT, NEXT_STATE, SHORT_CYCLE, PCodeGenerator, chip_sequence
 from stimulus import Satellite, synthesise
 from top import FIRST_WRITE_FROM_RESET, DelayModel, align, fifo_writes, with_channel
@@ -121,6 +121,18 @@ class ChannelTest(unittest.TestCase):
         self.assertEqual(channel.offset, 105)
         self.assertTrue(channel.locked)
         self.assertLessEqual(max(lines), 1)
+
+    def test_drop_count_saturates(self):
+        # Every buffer stays full, so each one-W-chip interval is dropped.
+        channel = Channel(0, ChannelConfig(delay=8 << 14))
+        channel.start()
+        channel.buffer_free_pair = [1 << 40] * BUFFERS
+        channel.drop_count = 0xFFF0
+        for _ in range(8 + 80 * 22):
+            channel.process(0, 0, 0, 0)
+        self.assertEqual(channel.drop_count, 0xFFFF)
+        self.assertTrue(channel.status_drop)
+        self.assertEqual(channel.waveforms, [])
 
     def test_header_fields(self):
         config = ChannelConfig(power_shift=5)

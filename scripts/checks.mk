@@ -35,7 +35,7 @@ field = $(word $2,$(subst -, ,$1))
 
 # Every check runs, and the target fails at the end if one of them failed.
 OWN_CHECK_TARGETS := check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan fourstate \
-    prove-lag-drain
+    prove-lag-drain check-drop-saturation
 own-checks:
 	@failed=""; for check in $(OWN_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -136,7 +136,8 @@ CASES = $(BUILD)/checks/cases
 .PHONY: test-own-checks test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
     test-check-utilization test-check-scan
 test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
-    test-check-utilization test-check-scan test-fourstate test-abstract-antenna test-power-setup test-prove-lag-drain
+    test-check-utilization test-check-scan test-fourstate test-abstract-antenna test-power-setup test-prove-lag-drain \
+    test-drop-saturation
 
 # A 5 ns core clock fails setup.
 test-check-flat-timing:
