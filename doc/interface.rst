@@ -512,6 +512,13 @@ outcomes, and checks that the outcome changes only once along the sweep.
        write's own cycle is counted is free
      - ``+test=ref_reset``: a write in the second realignment, after which the count
        reads at most 64 and rises again
+   * - write of ``DROP_COUNT`` while intervals are dropped
+     - the count restarts from zero at the write, and a drop in the cycle in which the
+       write clears it counts 1; from release 1.3 a drop at 0xFFFF leaves the count
+       there
+     - ``+test=drop_saturation`` (the ECO's run, on the patched RTL): the count held at
+       0xFFFF over 20 W chips of drops, a write that then reads 1 within 60 cycles, and
+       the count rising again; the drop's cycle against the write's is not aimed at
    * - channel register written while that channel dumps
      - the write is performed as in an idle channel, and neither waits for the other.
        A write of the value held changes nothing. A new value of a setting in use

@@ -813,7 +813,8 @@ range nearest the stated size. The planned size is the measured one at 48 lags:
 The clock gating of release 1.2 (see Power) changed the counts: the partition
 synthesizes to 25,763 cells and places 29,613 (54.7% of its rows), and the top's own
 logic to 8,514 and 12,516 with the lane window ECO, 130,968 placed cells in all (run
-R25). The registers are the same.
+R25). The registers are the same. Release 1.3's drop count ECO (see Drop count ECO)
+adds 23 cells to each partition, 29,636 placed, and 131,060 in all (run R28).
 
 The counts leave out the 16 SRAMs. The placed counts are from run R20 and include the
 tie cells, repair and hold buffers, the clock tree and the top's antenna diodes, but
@@ -1087,3 +1088,25 @@ later functional ECO has room without a new tree or placement. Such an ECO adds 
 level or a mux on a path, about 0.2 ns for an IHP two-input cell with a fanout of two
 to three at the slow corner, and its rerouted nets detour round the standing wires,
 about 0.1 ns more over a few hundred microns. Release 1.2 keeps 0.750 ns in the partition, 0.705 ns at the top and 0.705 ns flat (run R25).
+Release 1.3's ECO put a multiplexer ahead of each of the drop counter's 16 registers,
+on paths with more slack than the worst, and kept all three figures (run R28).
+
+Drop count ECO
+--------------
+
+Release 1.3 makes ``DROP_COUNT`` saturate (see Incoherent sums) by an ECO on release
+1.2's routed partition. The RTL and the testbench stay as released. The RTL line and
+the saturation run are a patch that make applies to a copy, which is synthesized and
+is the design that the ECO's sign-off compares the layout with. The ECO keeps every
+released cell in its place, the pins, the outline and the clock tree, and adds cells
+only in free sites, since release 1.2 has no spare cells:
+
+- four NAND4 and a NOR4 that find the count at 0xFFFF;
+- two NOR2B that hold the count while it is full and no clear is present, each driving
+  eight multiplexers, the cell library's fanout limit;
+- a MUX2 ahead of each register's D pin, which selects the register's own output while
+  the count is held.
+
+The registers stay on the sweep clock gate, whose enable is unchanged. A clear wins
+over the hold, so a drop in the cycle of a clear still counts 1. The router reroutes the
+33 rewired nets and the 23 new ones, and the neighbours' wires that it must move.
