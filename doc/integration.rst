@@ -6,12 +6,16 @@ partition ``corr_channel`` four times. The chip places ``funen_corr`` as one mac
 partition's own views come with it, for flat timing and for LVS of the block's inside.
 Ports, their timing, the resets and the register map are in the interface note.
 
-Every figure below is from run R27 (commit ecef8fb, release 1.2), ``make signoff`` with
-the release bars from a clean checkout. Release 1.2 adds clock gating to both levels for
-power (specification, Power) and keeps the outlines, partition placements and pins of
-release 1.1 (specification, Sizes). The top is delivered as it leaves its lane window
-ECO, which added two delay cells to each link lane of the routed top of release 1.2 and
-changed nothing else (specification, Lane window). Figures that rest on the partition's
+Every figure below is from run R29 (commit 7a7e237, release 1.3), ``make signoff`` with
+the release bars from a clean checkout. Release 1.2 added clock gating to both levels
+for power (specification, Power) and kept the outlines, partition placements and pins
+of release 1.1 (specification, Sizes). Release 1.3 makes ``DROP_COUNT`` saturate at
+0xFFFF (interface note) by an ECO on release 1.2's routed partition, which added 23
+cells beside the counter and kept every released cell, pin and clock buffer, so the
+partition's abstract is release 1.2's and only its netlist, timing views, parasitics
+and GDS are new. The top is delivered as it leaves its lane window ECO, which added two
+delay cells to each link lane of the routed top of release 1.2 and changed nothing
+else (specification, Lane window), with the ECO's partition in its four places. Figures that rest on the partition's
 abstract or timing view instead of its own layout are marked as estimates.
 
 Views
@@ -21,9 +25,10 @@ Views
 level. ``make signoff`` builds both levels again, runs the sign-off command and our own
 checks, and then the hand-off, which takes the lane capture report from those checks
 (``make hand-off`` alone stops if that report is missing). Every view below was made
-by R27, the top's from its database after the lane window ECO.
+by R29, the partition's from its database after the drop count ECO and the top's
+from its database after the lane window ECO.
 
-.. list-table:: Hand-off views (R27)
+.. list-table:: Hand-off views (R29)
    :header-rows: 1
    :widths: 14 30 56
 
@@ -75,7 +80,7 @@ hold the result instead, so they read in any timing tool.
 Outlines
 --------
 
-.. list-table:: Outlines (R27, um)
+.. list-table:: Outlines (R29, um)
    :header-rows: 1
 
    * - Level
@@ -94,7 +99,7 @@ Outlines
 The partitions stand in a 2x2 array, with each copy's pin corner turned towards the
 centre.
 
-.. list-table:: Partitions in the top (R27)
+.. list-table:: Partitions in the top (R29)
    :header-rows: 1
 
    * - Instance
@@ -116,7 +121,7 @@ centre.
 This leaves a vertical channel of 39.84 um and a horizontal one of 39.90 um, a west
 strip of 120.00 um, an east strip of 140.16 um, a north strip of 101.22 um and a south
 strip of 40.32 um. The channels hold 441 buffers and no logic cells, and the partition
-utilization is 54.7% by the specification's measure (our own checks, R27).
+utilization is 54.7% by the specification's measure (our own checks, R29).
 
 Pins
 ----
@@ -127,7 +132,7 @@ in order, from the south end or the west end, with the position of the pin's cen
 um from the south-west corner. Bus bits are not in index order, because the pin placer
 put each pin near its own logic.
 
-.. list-table:: Top pin edges (R27)
+.. list-table:: Top pin edges (R29)
    :header-rows: 1
 
    * - Edge
@@ -234,7 +239,7 @@ every metal layer of the kit, so no chip wiring can pass over it.
 Inside, each partition has 26 TopMetal1 straps of each net, 4 um wide at a pitch of
 50.16 um, which run the height of its core and which the top's TopMetal2 straps cross.
 
-.. list-table:: Static IR drop (R27)
+.. list-table:: Static IR drop (R29)
    :header-rows: 1
 
    * - Level
@@ -260,7 +265,7 @@ on VDD at most, within the 3% of the specification.
 Power at the typical corner (1.20 V, 25 C) comes from the sustained workload run of the
 testbench at 100 MHz:
 
-.. list-table:: Power at the typical corner (R27)
+.. list-table:: Power at the typical corner (R29)
    :header-rows: 1
 
    * - Level
@@ -286,7 +291,7 @@ ns, the top's flops between 2.493 and 2.619 ns, and each partition's SRAMs lead 
 flops by at most 0.189 ns. The lead was 0.090 ns in release 1.1 (run R23). It grew
 because most of a partition's flops now sit behind a clock gate and arrive about 0.1 ns
 later, while the SRAM clock pins are not gated. These figures are from our own check
-on the flat design (R27). The chip's clock tree must balance the block's ``core_clk``
+on the flat design (R29). The chip's clock tree must balance the block's ``core_clk``
 pin against its neighbours with this insertion behind the pin. The timing views carry
 it as the clock pin's minimum and maximum clock tree path.
 
@@ -298,7 +303,7 @@ of its clock, where the block's own aim is 1.2 ns and the specification's window
 its pin at the slow corner, against 1.523 to 1.589 ns in release 1.1 (run R23), so the
 nadir lanes of the rising edge now arrive up to 0.048 ns after their clock.
 
-.. list-table:: Forwarded clocks and lanes (R27)
+.. list-table:: Forwarded clocks and lanes (R29)
    :header-rows: 1
 
    * - Figure
@@ -365,13 +370,13 @@ towards zero, and the aim's figures take the worse corner. Capture slack allows 
 report gives each lane's own figure.
 
 Every clock pin is limited to a slew of 0.15 ns in the constraints of both levels. In
-R27 the worst clock pin is at 0.115 ns in the partition and 0.128 ns in the top, both
+R29 the worst clock pin is at 0.116 ns in the partition and 0.128 ns in the top, both
 at the slow corner.
 
 Timing
 ------
 
-.. list-table:: Least slack (R27, ns)
+.. list-table:: Least slack (R29, ns)
    :header-rows: 1
 
    * - Analysis
@@ -414,7 +419,7 @@ of both levels behind a clock gate, and every gate is also open while its domain
 reset is asserted. Only the shift mode is constrained, so a capture cycle
 (``test_mode`` 1, ``scan_en`` 0) is not timed by the delivered constraints.
 
-.. list-table:: Scan chains (R27)
+.. list-table:: Scan chains (R29)
    :header-rows: 1
 
    * - Ports
@@ -445,7 +450,7 @@ reset is asserted. Only the shift mode is constrained, so a capture cycle
 The 11 chains hold 19,194 flops. Chain 10 passes a lockup latch (``sg13g2_dllrq_1``)
 after its zenith segment (``scan_lockup_0``) and after its nadir segment
 (``scan_lockup_1``). No chain is inverted, and our own shift simulation passed every
-chain in R27. The scan ports are timed in the shift mode with 12.0 ns of input and
+chain in R29. The scan ports are timed in the shift mode with 12.0 ns of input and
 output delay against ``scan_clk``.
 
 Memories
@@ -492,9 +497,9 @@ Left to the chip
 
 - Metal fill and the density rules. Both levels hold filler cells but no metal fill,
   and sign-off did not check density at either level. The kit's deck with its extra
-  rules (862 rules) found no violation at either level in runs R25 and R27, with the
+  rules (862 rules) found no violation at either level in runs R25 to R29, with the
   partitions taken in the top as checked by their own run. The release bars of the
-  sign-off command leave those rules out above 10,000 cells, so in R27 ``make signoff``
+  sign-off command leave those rules out above 10,000 cells, so in R29 ``make signoff``
   ran DRC alone once more on each level with them.
 - Pads, seal ring and the chip's supply grid, with its feed to both ends of every
   TopMetal2 strap.

@@ -304,6 +304,31 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 after detailed routing
      - 0 (sign-off DRC, both, and the extra rules on both)
      - as R25
+   * - R28
+     - 6899d28
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout: release 1.2's
+       database, the partition's drop count ECO (23 cells added, 71 nets rerouted) and
+       the top's lane window ECO on it (released partition PASS, ECO's partition PASS,
+       top PASS); every own check passed
+     - +0.750; top +0.705
+     - 0.000
+     - +0.089; top +0.086
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both, with the extra rules)
+     - 511,722; top 249,148
+   * - R29
+     - 7a7e237
+     - both
+     - release run of 1.3, as R28 with the release bars and DRC alone again on both ECOs
+       with the kit's extra rules (all three PASS); every own check passed, the
+       saturation run among them
+     - as R28 (record check passed)
+     - 0.000
+     - as R28
+     - 0 after detailed routing
+     - 0 (sign-off DRC, all three, and the extra rules on both ECOs)
+     - as R28
 
 Records
 -------
@@ -330,10 +355,13 @@ Records
   the release run of 1.1.
 - R24 to R27: clock gating for power, the held outline and pins, the top's gated
   clock trees, and the release run of 1.2.
-- runs/signoff.csv holds the sign-off figures of R25 for both levels (the top as
+- R28 and R29: the partition's drop count ECO, its saturation test, the mutant
+  survivors of release 1.2, and the release run of 1.3.
+- runs/signoff.csv holds the sign-off figures of R28 for the three configurations that
+  ``make signoff`` judges (``corr_channel``, ``corr_channel-eco`` and
   ``funen_corr-eco``), written by the sign-off command itself (``make signoff
-  SIGNOFF_ARGS=--record``). Its ``funen_corr`` rows are still those of release 1.0's
-  top before the lane window ECO (R20), which ``make signoff`` no longer judges.
+  SIGNOFF_ARGS=--record``). The rows of the top's plain configuration, last judged in
+  release 1.0, were dropped.
 
 The commit column names the RTL that a run built; the routed runs used the flow as
 committed at the end of that work. The top's R1 and R2 stopped in global routing and
