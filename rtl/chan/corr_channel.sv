@@ -1,6 +1,6 @@
 // Correlator channel partition with the direct and reflected paths, lag bank and dump.
 module corr_channel #(
-  parameter int LAGS = 48
+  parameter int LAGS = 64
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

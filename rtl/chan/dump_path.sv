@@ -1,6 +1,6 @@
 // Dump path of a channel, from the lag sums to the waveform stream and the delay-lock loop.
 module dump_path #(
-  parameter int LAGS = 48
+  parameter int LAGS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

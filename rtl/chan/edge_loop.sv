@@ -1,6 +1,6 @@
 // Leading-edge delay-lock loop that reads each complete waveform through port B.
 module edge_loop #(
-  parameter int LAGS = 48
+  parameter int LAGS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Shift line of the reflected code and the lag accumulators in groups of eight.
 module lag_bank #(
-  parameter int LAGS = 48
+  parameter int LAGS = 64
 ) (
   input  logic              clk,
   input  logic              rst_n,

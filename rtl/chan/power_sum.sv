@@ -1,6 +1,6 @@
 // Lag power and read-modify-write of the waveform being summed.
 module power_sum #(
-  parameter int LAGS = 48
+  parameter int LAGS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

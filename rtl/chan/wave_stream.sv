@@ -1,6 +1,6 @@
 // Streamer that sends a complete waveform as a header and its lag words in 16-bit beats.
 module wave_stream #(
-  parameter int LAGS = 48
+  parameter int LAGS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,7 @@
 // Register decoder with the top registers and the configuration bus to the channels.
-module reg_bank (
+module reg_bank #(
+  parameter int LAGS = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -43,7 +45,8 @@ module reg_bank (
   input  logic [31:0] cfg_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h464E_4301;
+  // Block code, the channels' lag count and the revision. Revision 1 held 8'h43 where the lag count is now.
+  localparam logic [31:0] ID_VALUE = {16'h464E, 8'(LAGS), 8'h02};
   localparam logic [8:0]  CHANNEL_DELAY = 9'h008;
   localparam logic [3:0]  READ_WAIT = 4'd11;   // chain sampled 12 cycles after the strobe
 
