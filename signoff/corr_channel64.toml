@@ -1,4 +1,5 @@
-include = ["signoff/corr_channel.limits.toml", "signoff/corr_channel.common.toml"]
+include = ["signoff/corr_channel64.limits.toml", "signoff/corr_channel.common.toml"]
+name = "corr_channel64"
 design = "designs/corr_channel.json"
 patience = 3
 
@@ -12,7 +13,8 @@ def = "$build/corr_channel/final/final.def"
 gds = "$build/corr_channel/final/final.gds"
 
 # GOALS
-# Power on the workload at the typical corner, 15% below release 1.1's 19.46 mW
+# Power on the workload at the typical corner, release 1.2's 9.40 mW
+# scaled by 64/48 lags
 [[goal]]
 figure = "power_mw"
-max = 16.5
+max = 12.5

@@ -1,30 +1,19 @@
-include = ["signoff/funen_corr.limits.toml", "signoff/funen_corr.power.toml", "signoff/funen_corr.$rules.toml"]
-name = "funen_corr-eco"
-design = "$build/eco_source/designs/funen_corr.json"
+include = ["signoff/funen_corr64.limits.toml", "signoff/funen_corr.power.toml", "signoff/funen_corr.$rules.toml"]
+name = "funen_corr64"
+design = "designs/funen_corr.json"
 patience = 4
 
 # The build folder, which make passes as -D build=FOLDER, and the DRC rule
-# set. The design files name the RTL and bench that make copies there with
-# the patches of eco/, which change the partition alone. The kit's extra rules took 628 s on this die in run R22, against about
-# 17 minutes for a whole release run, so they are kept. The release bars leave
-# them out above 10,000 cells, and make signoff then runs DRC alone again.
+# set. The release bars leave the kit's extra rules out above 10,000 cells,
+# and make signoff then runs DRC alone again with them.
 [vars]
 build = "build"
 rules = "extra_rules"
 
 [files]
 synth = "$build/funen_corr/synth/netlist.v"
-def = "$build/funen_corr_eco/final/final.def"
-gds = "$build/funen_corr_eco/final/final.gds"
-
-# LANE WINDOW ECO
-# Two delay cells go into each link lane of the released top. Nothing else
-# may change: the ports and their pins, the outline, every placed cell and
-# partition, and the clock trees. The partitions are the drop count ECO's,
-# with the released partition's abstract.
-[frozen]
-start = "$build/funen_corr/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+def = "$build/funen_corr/final/final.def"
+gds = "$build/funen_corr/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -45,10 +34,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "corr_channel"
-lef = "$build/corr_channel_eco/views/corr_channel.lef"
-gds = "$build/corr_channel_eco/final/final.gds"
-lib = { slow = "$build/corr_channel_eco/views/corr_channel_slow.lib", typical = "$build/corr_channel_eco/views/corr_channel_typ.lib", fast = "$build/corr_channel_eco/views/corr_channel_fast.lib" }
-report = "$build/signoff/corr_channel_eco/report.json"
+lef = "$build/corr_channel/views/corr_channel.lef"
+gds = "$build/corr_channel/final/final.gds"
+lib = { slow = "$build/corr_channel/views/corr_channel_slow.lib", typical = "$build/corr_channel/views/corr_channel_typ.lib", fast = "$build/corr_channel/views/corr_channel_fast.lib" }
+report = "$build/signoff/corr_channel64/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -113,8 +102,8 @@ reason = "lockup latches between the clock segments of the third scan chain"
 # view carries no power.
 
 # GOALS
-# Power of the block on the workload at the typical corner, each partition at its
-# own run's figure, 15% below release 1.1's 89.88 mW
+# Power of the block on the workload at the typical corner, each partition at
+# its own run's figure
 [[goal]]
 figure = "power_mw"
-max = 76.4
+max = 55.0
