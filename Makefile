@@ -142,76 +142,6 @@ $(CHANNEL)/final/final.gds: $(CHANNEL)/final/final.def flow/common/stream_gds.py
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
 	    2>&1 | tee $(CHANNEL)/logs/gds.log
 
-# DROP COUNT ECO
-# Release 1.3 changes the released partition by an ECO on its routed
-# database. The RTL and the bench are copied into the build folder with the
-# patches of eco/ applied, and the patched RTL is synthesized, since that is
-# the netlist that the ECO's layout must equal. Its design files name the
-# copy.
-ECO_SOURCE := $(BUILD)/eco_source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-$(ECO_SOURCE)/inputs.sum: $(ECO_PATCHES) $(RTL) $(wildcard tb/*) scripts/design_json.py FORCE
-	$(record_sums)
-
-$(ECO_SOURCE)/designs/corr_channel.json: $(ECO_SOURCE)/inputs.sum
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/designs
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
-	sed -i 's#^\(-f \)\?\(rtl\|tb\)/#\1$(ECO_SOURCE)/\2/#' $(ECO_SOURCE)/rtl/*/*.f $(ECO_SOURCE)/tb/bench.f
-	python3 scripts/design_json.py $(ECO_SOURCE)
-
-$(ECO_SOURCE)/designs/funen_corr.json: $(ECO_SOURCE)/designs/corr_channel.json
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/designs/corr_channel.json
-
-CHANNEL_ECO := $(BUILD)/corr_channel_eco
-
-$(CHANNEL_ECO)/%: export DESIGN_NAME := corr_channel
-$(CHANNEL_ECO)/%: export SDC_FILE := $(CHANNEL_SDC)
-$(CHANNEL_ECO)/%: export SHIFT_SDC_FILE := constraints/corr_channel.shift.sdc
-$(CHANNEL_ECO)/%: export RESULTS_DIR := $(CHANNEL_ECO)/layout
-$(CHANNEL_ECO)/%: export REPORTS_DIR := $(CHANNEL_ECO)/reports
-$(CHANNEL_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS)
-$(CHANNEL_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS)
-$(CHANNEL_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS)
-
-$(CHANNEL_ECO)/synth/inputs.sum: $(ECO_SOURCE)/inputs.sum tools/synth.tcl $(CHANNEL_SDC) FORCE
-	$(record_sums)
-
-$(CHANNEL_ECO)/synth/netlist.v: $(CHANNEL_ECO)/synth/inputs.sum $(ECO_SOURCE)/designs/corr_channel.json
-	$(call synthesize,corr_channel,$(ECO_SOURCE)/rtl/chan/chan.f,$(CHANNEL_SDC),$(@D))
-
-# The saturation goes into the released routed partition as new cells in
-# free sites beside the counter, with every released cell in its place.
-$(CHANNEL_ECO)/layout/drop_saturation.sum: flow/corr_channel/drop_saturation.tcl $(FLOW_COMMON) $(CHANNEL_SDC) \
-    constraints/corr_channel.shift.sdc $(CHANNEL)/final/final.def FORCE
-	$(record_sums)
-
-$(CHANNEL_ECO)/final/final.def: $(CHANNEL_ECO)/layout/drop_saturation.sum
-	@mkdir -p $(REPORTS_DIR) $(CHANNEL_ECO)/logs
-	ECO_START=$(CHANNEL)/final/final.odb ECO_DIR=$(@D) \
-	    $(call layout,flow/corr_channel/drop_saturation.tcl,$(CHANNEL_ECO)/logs/drop_saturation.log)
-
-# The ECO's routing gets eight threads, as the partition's own does.
-$(CHANNEL_ECO)/final/final.def: private NUM_CORES := 8
-
-CHANNEL_ECO_VIEWS := $(CHANNEL_ECO)/views/corr_channel.lef $(CORNERS:%=$(CHANNEL_ECO)/views/corr_channel_%.lib)
-
-$(CHANNEL_ECO)/views/corr_channel_%.lib: $(CHANNEL_ECO)/final/final.def flow/corr_channel/views.tcl $(CHANNEL_SDC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $(CHANNEL_SDC) > $(@D)/corr_channel.views.sdc
-	$(channel_view_env) $(call layout,flow/corr_channel/views.tcl,$(CHANNEL_ECO)/logs/views_$*.log)
-
-$(CHANNEL_ECO)/views/corr_channel.lef: $(CHANNEL_ECO)/views/corr_channel_slow.lib scripts/abstract_antenna.tcl
-	ABSTRACT_LEF=$(@D)/corr_channel.abstract.lef $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL_ECO)/logs/abstract_antenna.log)
-	cp $(@D)/corr_channel.abstract.lef $@
-
-$(CHANNEL_ECO)/final/final.gds: $(CHANNEL_ECO)/final/final.def flow/common/stream_gds.py
-	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
-	    2>&1 | tee $(CHANNEL_ECO)/logs/gds.log
-
 # TOP
 TOP := $(BUILD)/funen_corr
 TOP_SDC := constraints/funen_corr.func.sdc
@@ -270,75 +200,28 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/final.gds flow/c
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
 	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP)/logs/gds.log
 
-# LANE WINDOW ECO
-# The released top's routed database gets a delay in each link lane, so
-# that the lanes sit in the middle of their capture window. The result is a
-# level of its own, which sign-off compares with the released top. From
-# release 1.3 its four partitions are the partition after its drop count
-# ECO, whose pins and abstract are those of the released partition.
-TOP_ECO := $(BUILD)/funen_corr_eco
-
-$(TOP_ECO)/%: export DESIGN_NAME := funen_corr
-$(TOP_ECO)/%: export SDC_FILE := $(TOP_SDC)
-$(TOP_ECO)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
-$(TOP_ECO)/%: export RESULTS_DIR := $(TOP_ECO)/layout
-$(TOP_ECO)/%: export REPORTS_DIR := $(TOP_ECO)/reports
-$(TOP_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef
-$(TOP_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib
-$(TOP_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS) $(CHANNEL_ECO)/views/corr_channel_fast.lib
-
-$(TOP_ECO)/layout/lane_window.sum: flow/funen_corr/lane_window.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) \
-    $(TOP)/final/final.def $(CHANNEL_ECO_VIEWS) FORCE
-	$(record_sums)
-
-$(TOP_ECO)/final/final.def: $(TOP_ECO)/layout/lane_window.sum
-	@mkdir -p $(REPORTS_DIR) $(TOP_ECO)/logs
-	ECO_START=$(TOP)/final/final.odb ECO_DIR=$(@D) \
-	    $(call layout,flow/funen_corr/lane_window.tcl,$(TOP_ECO)/logs/lane_window.log)
-
-TOP_ECO_VIEWS := $(TOP_ECO)/views/funen_corr.lef $(CORNERS:%=$(TOP_ECO)/views/funen_corr_%.lib)
-
-$(TOP_ECO)/views/funen_corr_%.lib: $(TOP_ECO)/final/final.def flow/funen_corr/views.tcl $(TOP_SDC) $(CHANNEL_ECO_VIEWS)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $(TOP_SDC) > $(@D)/funen_corr.views.sdc
-	$(call top_view_env,$(CHANNEL_ECO)) $(call layout,flow/funen_corr/views.tcl,$(TOP_ECO)/logs/views_$*.log)
-
-$(TOP_ECO)/views/funen_corr.lef: $(TOP_ECO)/views/funen_corr_slow.lib
-
-$(TOP_ECO)/final/final.gds: $(TOP_ECO)/final/final.def $(CHANNEL_ECO)/final/final.gds flow/common/stream_gds.py
-	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef \
-	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL_ECO)/final/final.gds --out $@ 2>&1 | tee $(TOP_ECO)/logs/gds.log
-
 # STAGES
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	@mkdir -p $(REPORTS_DIR) $(dir $(@D))logs
 	$(call layout,flow/$(subst /layout/,/,$*).tcl,$(dir $(@D))logs/$(notdir $*).log)
 
 # TARGETS
-LEVELS := corr_channel corr_channel_eco funen_corr funen_corr_eco
+LEVELS := corr_channel funen_corr
 .PHONY: $(foreach step,synth place route views gds,$(LEVELS:%=$(step)-%)) hand-off
 synth-corr_channel: $(CHANNEL)/synth/netlist.v
 place-corr_channel: $(CHANNEL)/layout/place.odb
 route-corr_channel: $(CHANNEL)/final/final.def
 views-corr_channel: $(CHANNEL_VIEWS)
 gds-corr_channel: $(CHANNEL)/final/final.gds
-synth-corr_channel_eco: $(CHANNEL_ECO)/synth/netlist.v
-route-corr_channel_eco: $(CHANNEL_ECO)/final/final.def
-views-corr_channel_eco: $(CHANNEL_ECO_VIEWS)
-gds-corr_channel_eco: $(CHANNEL_ECO)/final/final.gds
 synth-funen_corr: $(TOP)/synth/netlist.v
 place-funen_corr: $(TOP)/layout/place.odb
 route-funen_corr: $(TOP)/final/final.def
 views-funen_corr: $(TOP_VIEWS)
 gds-funen_corr: $(TOP)/final/final.gds
-route-funen_corr_eco: $(TOP_ECO)/final/final.def
-views-funen_corr_eco: $(TOP_ECO_VIEWS)
-gds-funen_corr_eco: $(TOP_ECO)/final/final.gds
 
 # HAND-OFF
 # GDS, abstract, netlist, constraints of both modes, and a timing view and
-# parasitics for each corner, of the partition after its drop count ECO and
-# of the top after its lane window ECO. The constraints are written out from the routed layout at
+# parasitics for each corner, of both levels. The constraints are written out from the routed layout at
 # the slow corner, so that each port budget names the flop whose clock it
 # counts from.
 HANDOFF := $(BUILD)/hand-off
@@ -363,11 +246,11 @@ endef
 # the same layouts.
 LANE_REPORT := $(BUILD)/checks/lane_capture.txt
 
-hand-off: gds-corr_channel_eco views-corr_channel_eco gds-funen_corr_eco views-funen_corr_eco
+hand-off: gds-corr_channel views-corr_channel gds-funen_corr views-funen_corr
 	@test -s $(LANE_REPORT) || { echo "no $(LANE_REPORT): make signoff writes it"; exit 1; }
 	rm -rf $(HANDOFF)
-	$(call hand_off_level,corr_channel,$(CHANNEL_ECO),$(MEMORY_LIBS))
-	$(call hand_off_level,funen_corr,$(TOP_ECO),$(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib)
+	$(call hand_off_level,corr_channel,$(CHANNEL),$(MEMORY_LIBS))
+	$(call hand_off_level,funen_corr,$(TOP),$(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib)
 	cp $(LANE_REPORT) $(HANDOFF)/funen_corr/
 
 # CI
@@ -401,81 +284,69 @@ test-check-floorplan: $(CHANNEL)/layout/place.odb
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: pictures
-pictures: $(CHANNEL_ECO)/final/final.gds $(TOP_ECO)/final/final.gds
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL_ECO)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP_ECO)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
+pictures: $(CHANNEL)/final/final.gds $(TOP)/final/final.gds
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: function early ci
-# The patched RTL that the partition's ECO ships is judged too.
-function: eco-source
-	signoff run signoff/funen_corr.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
-	signoff run signoff/corr_channel.toml --only lock,design --out $(SIGNOFF_OUT)/ci_design
-	signoff run signoff/corr_channel_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco
+function:
+	signoff run signoff/corr_channel64.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 # The top is judged on its placed database, because the exceptions on the
 # scan chain's lockup latches match paths only once the chains are stitched.
 early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
-	signoff run signoff/corr_channel.toml --early $(CHANNEL)/layout/place.def --out $(SIGNOFF_OUT)/early_corr_channel
-	signoff run signoff/funen_corr.toml --early $(TOP)/layout/place.def --out $(SIGNOFF_OUT)/early_funen_corr
+	signoff run signoff/corr_channel64.toml --early $(CHANNEL)/layout/place.def --out $(SIGNOFF_OUT)/early_corr_channel
+	signoff run signoff/funen_corr64.toml --early $(TOP)/layout/place.def --out $(SIGNOFF_OUT)/early_funen_corr
 
 # What every landing runs, in this order.
 ci: function ci-flow equiv test-check-floorplan early
 
 # FULL SIGN-OFF
-# Release 1.2's partition and top are built again from their sources to
-# GDS, then the partition's drop count ECO and the top's lane window ECO on
-# their routed databases. Each level is judged by the sign-off command with
-# its own output folder: the released partition while the ECOs are built,
-# then the partition's ECO, and the top last, since its check of levels
-# reads the ECO's report. The project's own checks then run on the same
-# layouts. Every step runs, and the target fails at the end if one of them
-# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Both levels are built from their sources to GDS. Each level is judged by
+# the sign-off command with its own output folder: the partition while the
+# top is built, and the top last, since its check of levels reads the
+# partition's report. In a release run the kit's extra DRC rules follow on
+# both levels, which the release bars leave out above 10,000 cells. The
+# project's own checks then run on the same layouts. Every step runs, and the
+# target fails at the end if one of them failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(CHANNEL) $(CHANNEL_ECO) $(ECO_SOURCE) $(TOP) $(TOP_ECO) $(HANDOFF) $(BUILD)/checks
+	rm -rf $(CHANNEL) $(TOP) $(HANDOFF) $(BUILD)/checks
 	$(MAKE) --no-print-directory gds-corr_channel views-corr_channel
 	status=0; mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/corr_channel.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_OUT)/corr_channel.log 2>&1 & released=$$!; \
-	$(MAKE) --no-print-directory synth-corr_channel_eco gds-corr_channel_eco views-corr_channel_eco gds-funen_corr_eco views-funen_corr_eco \
-	    || status=1; \
-	signoff run signoff/corr_channel_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel_eco $(SIGNOFF_ARGS) || status=1; \
-	wait $$released || status=1; \
-	cat $(SIGNOFF_OUT)/corr_channel.log; \
+	signoff run signoff/corr_channel64.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel64 $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_OUT)/corr_channel64.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory gds-funen_corr views-funen_corr || status=1; \
+	wait $$partition || status=1; \
+	cat $(SIGNOFF_OUT)/corr_channel64.log; \
 	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
-	signoff run signoff/funen_corr_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr_eco $(SIGNOFF_ARGS) || status=1; \
-	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel_eco drc-extra-funen_corr_eco || status=1;) \
+	signoff run signoff/funen_corr64.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr64 $(SIGNOFF_ARGS) || status=1; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel64 drc-extra-funen_corr64 || status=1;) \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory hand-off || status=1; \
 	exit $$status
 
-# The kit's extra DRC rules on the top, apart from make signoff, whose top
-# run leaves them out.
-.PHONY: drc-extra
-drc-extra: $(TOP_ECO)/final/final.gds
-	signoff run signoff/funen_corr_eco.toml -D build=$(BUILD) -D rules=extra_rules --only drc \
-	    --out $(SIGNOFF_OUT)/drc_extra
-
 # A release run of the sign-off command leaves the kit's extra DRC rules out
 # above 10,000 cells, so make signoff then runs DRC alone once more on each
 # level without the release bars, which keeps them.
-.PHONY: drc-extra-corr_channel drc-extra-corr_channel_eco drc-extra-funen_corr_eco
-drc-extra-corr_channel drc-extra-corr_channel_eco drc-extra-funen_corr_eco: drc-extra-%:
+.PHONY: drc-extra-corr_channel64 drc-extra-funen_corr64
+drc-extra-corr_channel64 drc-extra-funen_corr64: drc-extra-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) --only drc --out $(SIGNOFF_OUT)/$*_extra_rules
 
 # The top's supply sources come from its routed straps, and each partition's
 # power from the partition's own sign-off report.
 TOP_POWER := signoff/funen_corr.power.toml
 
-$(TOP_POWER): $(TOP)/final/final.def $(SIGNOFF_OUT)/corr_channel_eco/report.json scripts/power_setup.py
+$(TOP_POWER): $(TOP)/final/final.def $(SIGNOFF_OUT)/corr_channel64/report.json scripts/power_setup.py
 	python3 scripts/power_setup.py --def $(TOP)/final/final.def --layer TopMetal2 --nets VDD VSS \
-	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel_eco/report.json --out $@
+	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel64/report.json --out $@
 
 # Without the partition's report the set-up must not be written.
 .PHONY: test-power-setup
@@ -503,30 +374,6 @@ fourstate:
 	@mkdir -p $(FOURSTATE)
 	$(call fourstate,fourstate_tb,$(KIT_MODELS),rtl/top/top.f,tb/fourstate_tb.sv,$(FOURSTATE)/fourstate.log)
 	grep -q "FOURSTATE PASS" $(FOURSTATE)/fourstate.log
-
-# DROP COUNT SATURATION
-# The testbench's drop_saturation run, from the ECO's patch, on the patched
-# RTL: channel 0 drops every interval behind a stalled stream until
-# DROP_COUNT reaches 0xFFFF, which must then hold and clear on a write. Its
-# 65,536 drops take about 10 million core cycles, too long for the sign-off
-# command's bench and its netlist runs, so it runs here on RTL alone and the
-# ECO's equivalence proof carries the netlist.
-DROP_TEST := $(BUILD)/checks/drop_saturation
-
-.PHONY: check-drop-saturation test-drop-saturation
-check-drop-saturation: $(ECO_SOURCE)/designs/corr_channel.json
-	@mkdir -p $(DROP_TEST)
-	{ echo "-f $(ECO_SOURCE)/rtl/top/top.f"; printf '%s\n' $(KIT_MODELS); cat $(ECO_SOURCE)/tb/bench.f; } > $(DROP_TEST)/patched.f
-	$(call bench_run,$(DROP_TEST)/patched.f,+test=drop_saturation,$(DROP_TEST)/patched.log)
-	grep -q "^BENCH PASS" $(DROP_TEST)/patched.log
-
-# The released RTL, which wraps, must fail the same run.
-test-drop-saturation: $(ECO_SOURCE)/designs/corr_channel.json
-	@mkdir -p $(DROP_TEST)
-	{ echo "-f rtl/top/top.f"; printf '%s\n' $(KIT_MODELS); cat $(ECO_SOURCE)/tb/bench.f; } > $(DROP_TEST)/released.f
-	if $(call bench_run,$(DROP_TEST)/released.f,+test=drop_saturation,$(DROP_TEST)/released.log); then \
-	    grep -q "^BENCH PASS" $(DROP_TEST)/released.log && { echo "the wrapping count passed"; exit 1; } || true; fi
-	grep "BENCH FAIL DROP_COUNT after drops at FFFF" $(DROP_TEST)/released.log
 
 # A copy of the RTL whose stream valid has no reset must fail the check.
 test-fourstate:

@@ -2,10 +2,8 @@ OWN_CHECKS := own-checks
 CHECKS := $(BUILD)/checks
 
 # FINAL LAYOUTS
-# The partition is checked as it leaves its drop count ECO, and the top as
-# it leaves its lane window ECO.
-CHANNEL_FINAL := $(BUILD)/corr_channel_eco/final
-TOP_FINAL := $(BUILD)/funen_corr_eco/final
+CHANNEL_FINAL := $(CHANNEL)/final
+TOP_FINAL := $(TOP)/final
 CHANNEL_NETLIST = $(CHANNEL_FINAL)/final.v
 TOP_NETLIST = $(TOP_FINAL)/final.v
 CHANNEL_DEF = $(CHANNEL_FINAL)/final.def
@@ -13,8 +11,8 @@ TOP_DEF = $(TOP_FINAL)/final.def
 
 # The parasitics are those of each level's sign-off run, which extracts every
 # corner with its own RC scaling.
-channel_parasitics = $(SIGNOFF_OUT)/corr_channel_eco/parasitics/$(CELLS_$1).spef
-top_parasitics = $(SIGNOFF_OUT)/funen_corr_eco/parasitics/$(CELLS_$1).spef
+channel_parasitics = $(SIGNOFF_OUT)/corr_channel64/parasitics/$(CELLS_$1).spef
+top_parasitics = $(SIGNOFF_OUT)/funen_corr64/parasitics/$(CELLS_$1).spef
 
 # TIMING SESSIONS
 # $(call timing_session,SCRIPT,DESIGN,MODE,CORNER,LOG)
@@ -92,7 +90,7 @@ partition-utilization: FORCE
 
 top-channels: FORCE
 	@mkdir -p $(CHECKS)
-	CHECK_DEF=$(TOP_DEF) ADDITIONAL_LEFS="$(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef" \
+	CHECK_DEF=$(TOP_DEF) ADDITIONAL_LEFS="$(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef" \
 	    $(call layout,scripts/utilization.tcl,$(CHECKS)/channels.log)
 
 # SCAN

@@ -4,13 +4,12 @@ STAGE ?= final
 .PHONY: power-corr_channel power-funen_corr power-breakdown-corr_channel power-breakdown-funen_corr test-power-breakdown
 
 # STAGE DATABASES
-# The final stages are the released partition after its drop count ECO and
-# the released top after its lane window ECO, which is what sign-off judges. Final stages read the typical parasitics of their
+# Final stages read the typical parasitics of their
 # views, the others estimate their wires from placement.
-power_database_corr_channel = $(if $(filter final,$1),$(CHANNEL_ECO)/final/final.odb,$(CHANNEL)/layout/$1.odb)
-power_database_funen_corr = $(if $(filter final,$1),$(TOP_ECO)/final/final.odb,$(TOP)/layout/$1.odb)
-power_spef_corr_channel = $(if $(filter final,$1),$(CHANNEL_ECO)/views/corr_channel_typ.spef)
-power_spef_funen_corr = $(if $(filter final,$1),$(TOP_ECO)/views/funen_corr_typ.spef)
+power_database_corr_channel = $(if $(filter final,$1),$(CHANNEL)/final/final.odb,$(CHANNEL)/layout/$1.odb)
+power_database_funen_corr = $(if $(filter final,$1),$(TOP)/final/final.odb,$(TOP)/layout/$1.odb)
+power_spef_corr_channel = $(if $(filter final,$1),$(CHANNEL)/views/corr_channel_typ.spef)
+power_spef_funen_corr = $(if $(filter final,$1),$(TOP)/views/funen_corr_typ.spef)
 
 # WORKLOAD SIMULATION
 # The partition's netlist stands in all four places of the top's RTL, and the
@@ -20,7 +19,7 @@ POWER_SCOPE_funen_corr := funen_corr_tb.dut
 POWER_SDC_corr_channel := $(CHANNEL_SDC)
 POWER_SDC_funen_corr := $(TOP_SDC)
 POWER_LIBS_corr_channel = $(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_typ).lib)
-POWER_LIBS_funen_corr = $(POWER_LIBS_corr_channel) $(CHANNEL_ECO)/views/corr_channel_typ.lib
+POWER_LIBS_funen_corr = $(POWER_LIBS_corr_channel) $(CHANNEL)/views/corr_channel_typ.lib
 
 power_rtl_corr_channel = grep -v chan.f rtl/top/top.f; echo rtl/lib/clock_gate.sv
 power_rtl_funen_corr = cat rtl/chan/chan.f

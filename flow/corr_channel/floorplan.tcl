@@ -11,13 +11,13 @@ link_design $::env(DESIGN_NAME)
 read_constraints $::env(SDC_FILE)
 
 # OUTLINE
-# The core was sized at RTL freeze from the synthesized cell area for 54%
-# utilization of the rows left beside the macros and their halos, at an
-# aspect ratio of 1.30. The cells grow by a factor of 1.23 from synthesis to
-# the routed partition (scan flops, repair buffers, clock tree and hold
-# repair). That gave a core of 1307.04 x 1005.48 um, which is held since, as
-# the top's floorplan and the partition's pins follow it. The size that the
-# present netlist would give is printed beside it.
+# The core is sized from the first synthesis at 64 lags for 54% utilization
+# of the rows left beside the macros and their halos, at an aspect ratio of
+# 1.30. The cells grow by a factor of 1.23 from synthesis to the routed
+# partition (scan flops, repair buffers, clock tree and hold repair), as
+# they did at 48 lags. That gave a core of 1380.00 x 1062.18 um, which is
+# held since, as the top's floorplan and the partition's pins follow it. The
+# size that the present netlist would give is printed beside it.
 set growth 1.23
 set utilization 0.54
 set aspect 1.30
@@ -48,8 +48,8 @@ foreach {inst halos_x} [list $coherent 1 $waveforms 1 $delay_north 2 $delay_sout
 set core_area [expr {$cell_area * $growth / $utilization + $macro_area}]
 set sized_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set sized_width [expr {ceil($core_area / $sized_height / $site_width) * $site_width}]
-set core_width 1307.04
-set core_height 1005.48
+set core_width 1380.00
+set core_height 1062.18
 set margin_x [expr {10 * $site_width}]
 set width [expr {$core_width + 2 * $margin_x}]
 set height [expr {$core_height + 2 * $row_height}]
