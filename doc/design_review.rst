@@ -9,7 +9,10 @@ run R10 (a 140 um east strip, top cells kept out of the channels, both edges of 
 on one delay, and the top's IR drop fed at the strap ends) was reviewed in the same way
 and gave F-1 to F-3. The change of the lag count from 64 to 48, with the outlines
 redrawn from it, was reviewed in the same way, from the requirements, the changed
-specification and interface note and the floorplan scripts, and gave S-1 to S-9.
+specification and interface note and the floorplan scripts, and gave S-1 to S-9. The
+derivative of release 2.0, which returns to 64 lags and adds spare cells to both
+levels, was reviewed in the same way from the requirements and the whole plan, and gave
+DV-1 to DV-3.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
@@ -282,3 +285,39 @@ why.
      - East strip 140.16 um and north strip 101.22 um, so the top die is 2933.28 x
        2207.52 um, with a core of 2923.68 x 2199.96 um. The partitions do not move.
      - run record R14 to R16 (R15)
+   * - DV-1
+     - About 48 spare clusters in each partition put about 190 spare scan flops in the
+       block. With their clock pins tied and on no chain, the scan check fails each
+       one as a scan flop on no chain, and full scan is broken. A spare flop taken
+       into use later would also need its clock wired in metal to a nearby leaf,
+       unbalanced.
+     - moderate
+     - Each spare flop's clock pin joins the ungated ``core_clk`` before the tree
+       builder, which balances it, and the flop is stitched into its level's chains
+       with its test enable on ``scan_en``. Only its D and reset are tied.
+     - ``make check-scan`` (the scan shift simulation through every chain, spare flops
+       included) and ``make check-clocks`` (``core_clk`` insertion and skew with the
+       spare flops among the sinks), not yet run
+   * - DV-2
+     - With one W chip per coherent interval, one interval per waveform and a pair
+       every two cycles, a waveform completes every W chip (140 to 160 cycles). The
+       loop reads 64 words for the peak and up to 64 for the search, and the stream
+       reads 65, about 193 port B reads per waveform against 145 at 48 lags, so
+       buffers fill and intervals are dropped while ``wf_ready`` is high.
+     - minor
+     - None in the RTL, since drops are specified and counted. The specification
+       derives the shortest waveform period that streams without a drop.
+     - ``make check-waveform-rate`` with one channel (no drop at the derived shortest
+       period, counted drops below it), not yet run
+   * - DV-3
+     - All four channels complete a waveform every three W chips (480 cycles) at a
+       pair every two cycles. A round of four 130-beat waveforms takes at least 520
+       cycles against 392 at 48 lags, so release 1.3 keeps up and the derivative drops
+       intervals.
+     - minor
+     - The specification states the sustained rate with four channels streaming, and
+       the integration notes give it to the packetizer's designers. A 32-bit partition
+       stream was not taken, because the mission's rate is one of samples, which is
+       met, and the change would move every partition pin.
+     - ``make check-waveform-rate`` with all four channels (no drop at the derived
+       shortest period, counted drops below it), not yet run

@@ -6,9 +6,9 @@ Funen-CORR is the correlator block of a spaceborne GNSS-R altimeter. A zenith
 40.92 Msps over a forwarded-clock link. Four identical channels each track one
 specular point. A channel correlates the reflected signal against a delayed,
 semi-codeless replica of the direct P(Y) code, whose unknown W bits it estimates
-from the direct signal, and sums delay waveforms of 48 lags at quarter-chip spacing
-(a span of 12 chips).
-The waveforms leave on a 32-bit valid/ready stream.
+from the direct signal, and sums delay waveforms of 64 lags at quarter-chip spacing
+(a span of 16 chips). The waveforms leave on a 32-bit valid/ready stream. Release 2.0,
+described here, is the 64-lag derivative of release 1.3, which had 48 lags.
 
 The block is built in IHP SG13G2 and runs at 100 MHz at the slow corner (1.08 V,
 125 C) with 5% OCV. It has two levels: the top ``funen_corr`` and the channel
@@ -130,9 +130,9 @@ offsets come to about -0.2 ns and -0.1 ns. One cell would leave the slow corner 
 -0.8 ns, and three would put the lanes 0.5 ns behind their clocks there. Setup at the
 capture flops loses the same 1.26 ns and keeps about 2.9 ns, and hold gains it.
 
-The cells are added by an ECO on the released top's routed database (the top's lane
-window ECO), which moves no placed cell and leaves the clock trees, pins and outline as
-they are.
+From release 2.0 the cells are placed by the top's own layout stages. Releases 1.1 to
+1.3 added them by an ECO on the released top's routed database, which moved no placed
+cell and left the clock trees, pins and outline as they were.
 
 Sample links
 ------------
@@ -368,8 +368,8 @@ lies in bank *m* mod 2, address (*m* div 2) mod 1024. It spans 4.0 ms.
 Lag bank
 ~~~~~~~~
 
-The reflected code samples enter a 48-stage shift line: tap 0 is the present pair's
-code sample, and tap *j* is tap *j* - 1 of the pair before. Lag *j* (0 to 47) holds
+The reflected code samples enter a 64-stage shift line: tap 0 is the present pair's
+code sample, and tap *j* is tap *j* - 1 of the pair before. Lag *j* (0 to 63) holds
 14-bit two's complement sums of I and Q. For each pair, with tap *j* = (c, f): if f
 is 1, the lag's sums go to the dump, tagged with the lag number, and restart from the
 present term; otherwise the term is added. The terms are ±*I'* and ±*Q'* of the
@@ -378,27 +378,29 @@ pairs cannot wrap them. A W chip is longer only when the target rises by more th
 175 samples within it (each hold adds a pair), and that sweep's sums then wrap
 modulo 2^14 as stated, in the RTL and the model alike.
 
-The bank is built as six groups of eight lags (for another ``LAGS``, the last group
-holds the remainder), each with its own clock gate and its
-own registered copy of the wiped sample and of its eight taps, so that no sample bit
-drives more than 16 accumulators.
+The bank is built as eight groups of eight lags (for another ``LAGS``, the last group
+holds the remainder), each with its own clock gate and its own registered copy of the
+wiped sample and of its eight taps, so that no sample bit drives more than 16
+accumulators. Each bit of the sample broadcast from the top therefore loads eight
+group copies in a partition, where 48 lags loaded six.
 
 Lag count
 ~~~~~~~~~
 
-``LAGS`` is 48, the lowest value that the requirements accept and the one nearest the
-stated size (see Sizes below). The waveforms span 12 chips. The memories below hold
-at most 64 lags (the 64x64 coherent memory has 64 words, and four waveforms of
-``LAGS`` words must fit in 256), so the RTL refuses at elaboration any ``LAGS`` outside
-48 to 64. A W chip is 75 to 80 samples (20 P chips) and at least 70 pairs, more
-than the 48 stages of the lag line, so at most one lag crosses a boundary per pair and the dump must
-retire one lag per pair, or one per 2.44 core cycles on average and one per two
-cycles at the broadcast's highest rate.
+``LAGS`` is 64, the count that was first planned, and the waveforms span 16 chips.
+Releases 1.0 to 1.3 built 48 lags, the accepted value nearest the stated size (see
+Sizes below). The memories below hold at most 64 lags (the 64x64 coherent memory has
+64 words, and four waveforms of ``LAGS`` words must fit in 256), so the RTL refuses at
+elaboration any ``LAGS`` outside 48 to 64, and at 64 lags both memories are used in
+full. A W chip is 75 to 80 samples (20 P chips) and at least 70 pairs, more than the
+64 stages of the lag line, so at most one lag crosses a boundary per pair. The dump
+must then retire one lag per pair, or one per 2.44 core cycles on average and one per
+two cycles at the broadcast's highest rate.
 
 Dump
 ~~~~
 
-A *sweep* is the 48 dumps of one W chip, starting with lag 0. When lag 0 dumps, the
+A *sweep* is the 64 dumps of one W chip, starting with lag 0. When lag 0 dumps, the
 reflected W count *n* (after the step that set the flag) gives the W chip that just
 ended, *m* = *n* - 1 (modulo 2048), and the dump reads the estimate *e* of W chip
 *m* from the delay line. Sweeps are written only from the second lag-0 dump after
@@ -407,8 +409,8 @@ ended, *m* = *n* - 1 (modulo 2048), and the dump reads the estimate *e* of W chi
 For each lag sum (*a*, *b*) of a written sweep, the products *a e* and *b e* (30-bit)
 are shifted right arithmetically by the coherent shift and added into the lag's
 coherent sums (*C_I*, *C_Q*), two 32-bit two's complement words in word *j* of the
-single-port 64x64 memory (words 48 to 63 are not used). The first W chip of each coherent interval writes instead of adding.
-Sums saturate at -2^31 and 2^31 - 1.
+single-port 64x64 memory. The first W chip of each coherent interval writes instead of
+adding. Sums saturate at -2^31 and 2^31 - 1.
 
 The dump queue holds four lag sums. The memory alternates read and write cycles: the
 read data is registered, added in the next cycle and written in the cycle after. It
@@ -417,8 +419,15 @@ without adding, leaves its read cycle idle with the memory disabled (see Power).
 leaves the queue only once its estimate has been read. The delay line returns the
 estimate one cycle after lag 0 enters the queue, the first cycle in which lag 0 can
 leave it, so lag 0 does not wait. A probe of the workload, ``max_rate`` and
-``delay_step`` runs (1,269 lag-0 dumps in four channels) found the estimate in that cycle every time
-and the queue never above one entry.
+``delay_step`` runs at 48 lags (1,269 lag-0 dumps in four channels) found the estimate
+in that cycle every time and the queue never above one entry. The delay-line read,
+from lag 0's W boundary to the estimate at the dump multiplier, stays within its budget
+of five cycles at any lag count.
+
+The sweeps must not overlap in the memory. At the broadcast's highest rate, one pair
+every two cycles, a W chip lasts at least 70 pairs, so lag 0 dumps at most once in 140
+cycles. A sweep holds the port for 64 lags at two cycles each, 128 cycles, which leaves
+12 cycles before the next lag 0. At 48 lags the sweep took 96 cycles.
 
 A coherent interval is ``COH_LEN`` + 1 W chips, counted in written sweeps.
 
@@ -433,16 +442,18 @@ two-port 256x32 memory, by read-modify-write on port A. The first coherent inter
 of a waveform writes *P*. Sums saturate at 2^32 - 1, which sets the waveform's
 saturation flag and ``STATUS.sat``.
 
-The memory holds four waveform buffers, 64 words apart: buffer *b* holds lag *j* at
-address 64 *b* + *j*, and addresses 64 *b* + 48 to 64 *b* + 63 are not used. A waveform is complete after ``INC_LEN`` + 1 coherent intervals. It is
-then handed to the loop and the stream, and summing moves to the next buffer (modulo
-4). A buffer is full from its completion until its last beat has been streamed. If
-the buffer being summed is full when the last sweep of a coherent interval starts,
-that interval's power is dropped: ``DROP_COUNT`` counts it, ``STATUS.drop`` is set,
-and the waveform's interval count does not advance. From release 1.3 ``DROP_COUNT``
-saturates at 0xFFFF, so a drop at 0xFFFF leaves it there and still sets
-``STATUS.drop``. Releases 1.2 and earlier wrap to 0. The coherent sums go on
-regardless.
+The memory holds four waveform buffers of 64 words, which fill it: buffer *b* holds
+lag *j* at address 64 *b* + *j*. A waveform is complete after ``INC_LEN`` + 1
+coherent intervals. It is then handed to the loop and the stream, and summing moves
+to the next buffer (modulo 4). A buffer is full from its completion until its last
+beat has been streamed. If the buffer being summed is full when the last sweep of a
+coherent interval starts, that interval's power is dropped: ``DROP_COUNT`` counts it,
+``STATUS.drop`` is set, and the waveform's interval count does not advance. The
+coherent sums go on regardless.
+
+``DROP_COUNT`` saturates at 0xFFFF in the RTL, so a drop at 0xFFFF leaves it there and
+still sets ``STATUS.drop``. Release 1.3 had the same behaviour from an ECO on release
+1.2's routed partition, and releases 1.2 and earlier wrap to 0.
 
 A waveform's slip flag is set if ``smp_slip`` arrived since the previous waveform
 completed (or the channel started), and its realignment count counts those slips
@@ -526,11 +537,14 @@ Every flop is a scan flop (``sg13g2_sdfrbpq_1``), and every clock gate is
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gate is also open while
 its domain's reset is asserted. The flops reset asynchronously and need no clock for
 it, but a simulation whose reset is low from time zero gives them no reset edge and
-resets them only on a clock edge. Scan is inserted after
-synthesis. A partition has two chains, and the top has two core_clk chains and one
-through its dir_fclk, ref_fclk and reg_clk segments, with a lockup latch
-(``sg13g2_dllrq_1``) between segments. No chain ends on a synchroniser's first stage.
-The RTL declares the scan ports, with ``scan_out`` tied low until insertion.
+resets them only on a clock edge. Scan is inserted after synthesis, and the RTL
+declares the scan ports, with ``scan_out`` tied low until insertion.
+
+A partition's 4,850 registers and 48 spare flops form two chains of about 2,450. The
+top keeps the three chains of release 1.3: two core_clk chains of about 890 flops,
+which also take the top's spare flops, and one of about 390 through its dir_fclk,
+ref_fclk and reg_clk segments, with a lockup latch (``sg13g2_dllrq_1``) between
+segments. No chain ends on a synchroniser's first stage.
 
 Test plan
 ---------
@@ -689,6 +703,11 @@ Memories
      - 1
      - 5.3 ns
 
+At 64 lags every word of the two dump memories is used. The 64x64 holds one word per
+lag, its coherent I and Q sums, and the 256x32 holds four waveforms of 64 lags. At 48
+lags a quarter of each stood unused. The delay line's two banks hold 2048 estimates,
+whatever the lag count.
+
 Each macro sits behind its own wrapper. Read data goes straight into a register,
 because the 1024x16 leaves under 2 ns of the cycle. Bit masks are tied high, A_DLY
 and B_DLY to 1, and the BIST inputs inactive.
@@ -755,25 +774,34 @@ partition outputs are at their pin within 3.0 ns.
 Floorplan
 ---------
 
-The partition is 1316.64 x 1013.04 um, with a core of 1307.04 x 1005.48 um (see Sizes
+The partition is 1389.60 x 1069.74 um, with a core of 1380.00 x 1062.18 um (see Sizes
 below), for a utilization of 54% (standard-cell area over the core less macros and
 halos). Its interface pins lie in a macro-free corner: the east edge up to 300 um from
 the south-east corner, and the last 150 um of the south edge. The macros lie along the
 north and south edges with their pins (all on the bottom edge) facing the logic: the
 64x64 at the north-west corner with one 1024x16 beside it, the 256x32 (flipped) at the
-south-west corner with the other 1024x16 (flipped) beside it, ending about 180 um
+south-west corner with the other 1024x16 (flipped) beside it, ending about 405 um
 short of the pin corner. Halos are 20 um. The lag bank fills the middle, the dump lies
 between the 64x64 and the 256x32 on the west side, and the direct path lies between
 the two delay-line banks on the east side, next to the pins.
 
-The top die is 2933.28 x 2207.52 um (1.33:1). The copies are placed R0 (north-west),
+The macros keep the edges and orientations that they had in release 1.3's smaller
+outline, so the south row now ends further from the pin corner. The pin tables of both
+levels were moved to the new outlines in the same order. Each partition pin keeps its
+distance from the south-east pin corner, and each top pin keeps its distance from the
+middle of its edge.
+
+The top die is 3079.20 x 2320.92 um (1.33:1). The copies are placed R0 (north-west),
 MY (north-east), MX (south-west) and R180 (south-east), so that all interface pins
-meet at the centre of the array. The array leaves 40 um channels, which hold only
-repeaters (buffers, delay cells and the inverters that repair and the clock tree add),
-the tie cells of partition inputs that are held constant, fill and antenna diodes. The strips around it are 120 um west (links, FIFOs, pairer), 100 um north
-(register port, register bank, delay model), 140 um east (stream mux, epoch) and 40 um
-south (clock entry, resets, scan ports). The core_clk trunk runs up the vertical
-channel from the south pin to the centre.
+meet at the centre of the array. The array leaves channels of 39.84 um (vertical) and
+39.90 um (horizontal), which hold only repeaters (buffers, delay cells and the
+inverters that repair and the clock tree add), the tie cells of partition inputs that
+are held constant, fill and antenna diodes. The strips around it are 120 um west
+(links, FIFOs, pairer), 101.22 um north (register port, register bank, delay model),
+140.16 um east (stream mux, epoch) and 40.32 um south (clock entry, resets, scan
+ports). The ``core_clk`` pin stands on the south edge at x = 1529.76 um, the track
+nearest the middle of the vertical channel, and the trunk runs up that channel to the
+centre.
 
 Partitions route Metal1 to Metal5 and have TopMetal1 straps as their supply pins, with
 Metal5 straps over the SRAMs (whose supply pins run upright on Metal4). The top
@@ -781,47 +809,85 @@ routes up to TopMetal1 and runs TopMetal2 straps that join the partitions' TopMe
 pins. The 3% static IR-drop limit is split as 1.5% in each partition and 1.5% in the
 top, on VDD and VSS.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later fix can be made in metal alone. They
+stand in clusters of seven cells, 31.20 um of one row (117.94 um2):
+
+- a two-input NAND (``sg13g2_nand2_1``) and a two-input NOR (``sg13g2_nor2_1``)
+- an AOI (``sg13g2_a21oi_1``), an inverter (``sg13g2_inv_1``) and a buffer
+  (``sg13g2_buf_1``)
+- a two-input mux (``sg13g2_mux2_1``)
+- a scan flop with reset (``sg13g2_sdfrbpq_1``)
+
+The clusters are placed after global placement on a grid of about 150 um over the
+rows. The partition's rows cover 1,082,313 um2 once the macros and their halos are
+cut out, and one cluster per 150 x 150 um gives 48 clusters, or 336 cells and
+5,661 um2. That is 1.1% of the synthesized cells and 1.2% of their area, or 1.0% of
+the 584,000 um2 of cells planned for the routed partition. The outline is sized from the
+synthesized area without them, so they raise the utilization by about half a point,
+to about 54.5%. The top's clusters stand along its strips at the same pitch, and none
+in a channel, where only repeaters may stand. The routed counts of both levels are in
+the run records. Every spare is named ``spare_*``, and the spares count in the placed
+cells and in the utilization.
+
+The gates' inputs are tied to tie cells and their outputs are left open. The gates are
+dont_touch, because repair and buffer removal would otherwise take out cells that
+drive nothing. A spare flop has only its D and its reset tied, the reset
+inactive. Its clock pin is joined to the ungated ``core_clk`` before the tree builder
+runs, which balances it like any other sink, so a flop taken into use later already
+has its clock. It is stitched into its level's ``core_clk`` chains with its test enable
+on ``scan_en``, so it shifts like every other flop. The flops are not dont_touch,
+because the tree builder and the scan stitching must connect them. Each drives the
+next flop of its chain, which keeps it from being removed.
+
 Sizes
 ~~~~~
 
 The first estimate was 18,000 cells per partition and 10,000 in the top's own logic,
-82,000 placed cells in all. The first synthesis, at 64 lags, gave 29,143 cells and 4,850
-registers per partition (run R1), 62% over the estimate. The lag count is the size
-parameter that the requirements name, so it is set to 48, the value in the accepted
-range nearest the stated size. The planned size is the measured one at 48 lags:
+82,000 placed cells in all. The first synthesis, at 64 lags, gave 29,143 cells and
+4,850 registers per partition (run R1), 62% over the estimate. Releases 1.0 to 1.3
+therefore set the lag count, the size parameter that the requirements name, to 48, the
+value in the accepted range nearest the stated size. Release 2.0 returns to 64 lags
+for the 16-chip span. Its partition, with the clock gating of release 1.2, synthesizes
+to 29,607 cells, under the 36,000 (twice the estimate) that the partition's limits
+allow.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Synthesized cells
-     - Registers
-     - Placed cells (routed)
-   * - ``corr_channel``
-     - 25,307
+   * - Figure
+     - Release 1.3 (48 lags)
+     - Release 2.0 (64 lags)
+   * - partition cells, synthesis
+     - 25,745
+     - 29,607
+   * - partition registers
      - 4,258
-     - 29,155
-   * - ``funen_corr``, own logic
-     - 10,105
-     - 2,162
-     - 13,628
-   * - whole block (four partitions and the top)
-     - 111,333
-     - 19,194
-     - 130,248
+     - 4,850
+   * - partition cell area, synthesis, without SRAMs (um2)
+     - 413,819
+     - 475,117
+   * - partition core (um)
+     - 1307.04 x 1005.48
+     - 1380.00 x 1062.18
+   * - partition die (um)
+     - 1316.64 x 1013.04
+     - 1389.60 x 1069.74
+   * - top die (um)
+     - 2933.28 x 2207.52
+     - 3079.20 x 2320.92
 
-The clock gating of release 1.2 (see Power) changed the counts: the partition
-synthesizes to 25,763 cells and places 29,613 (54.7% of its rows), and the top's own
-logic to 8,514 and 12,516 with the lane window ECO, 130,968 placed cells in all (run
-R25). The registers are the same. Release 1.3's drop count ECO (see Drop count ECO)
-adds 23 cells to each partition, 29,636 placed, and 131,060 in all (run R28).
+Release 1.3's partition placed 29,636 cells and the block 131,060, with the top's own
+logic at 12,516 (run R28). The placed counts include the tie cells, repair and hold
+buffers, the clock tree and the top's antenna diodes, but not filler cells or the 16
+SRAMs. At 64 lags the same growth from synthesis (1.15 in cells) plans about 34,100
+placed cells per partition and about 149,000 in the block, with the top's logic as in
+release 1.3, both before the spares.
 
-The counts leave out the 16 SRAMs. The placed counts are from run R20 and include the
-tie cells, repair and hold buffers, the clock tree and the top's antenna diodes, but
-not filler cells. The lane window ECO adds 16 delay cells to the top, which then holds
-13,644 placed cells, 130,264 in all (run R22). The partition's cells split by unit as
-below (each unit synthesized alone with a 10 ns clock, so the sum differs a little
-from the whole).
+At 48 lags the partition's cells split by unit as below (each unit synthesized alone
+with a 10 ns clock, so the sum differs a little from the whole).
 
 .. list-table::
    :header-rows: 1
@@ -856,34 +922,36 @@ the power sums (two 16 x 16 squares) and the loop are arrays of the same gates. 
 flop is a scan flop, which adds area but no cells. Nothing was added or left out to
 reach a size.
 
-The outline follows from the synthesized standard-cell area, 408,405 um2 at 48 lags.
-From synthesis to the routed partition the cells grew by a factor of 1.23 in run R12
-(scan flops, repair buffers, clock tree and hold repair), so about 502,000 um2 is
-planned. At 54% the rows must hold about 930,000 um2. The memories sit on the north
-and south edges, two of them also on the west edge, so only the halos that face the
-logic take rows, and they block 383,496 um2, since a row that a halo touches is cut
-whole. The core is then about 1,313,000 um2, which at 1.30:1 and on the site and row
-grid is 1307.04 x 1005.48 um (266 rows). The core keeps one row and ten sites clear of
-each edge for the pins, so the partition is 1316.64 x 1013.04 um. The floorplan script
-computed these figures from the netlist in the same way up to release 1.1. The outline
-and every pin of both levels have been held since (see Power), and the script prints
-the size that the present netlist would give beside the held one.
+The two lag groups that 64 lags add account for nearly all of the growth. The
+partition gained 3,862 cells and 592 registers over release 1.3, where a third of the
+48-lag bank is 3,747 cells and 603 registers.
 
-The top die is two partitions wide plus a 39.84 um channel, the 120 um west strip and
-the 140.16 um east strip (2933.28 um), and two partitions high plus a 39.90 um channel,
-the 101.22 um north strip and the 40.32 um south strip (2207.52 um). The east and north
-strips are rounded up to whole sites and rows, so that the top's rows fill its core. The channels are
-just under 40 um so that the mirrored copies' pins stay on the routing grid. Both
-outlines lie under the sign-off limits on die area (1,334,000 um2 and 6,476,000 um2, set at these outlines).
+The outline follows from the synthesized standard-cell area, 475,117 um2. From
+synthesis to the routed partition the cell area grew by a factor of 1.23 in run R12 (at
+64 lags, before clock gating) and 1.24 in release 1.3 (511,722 um2 in run R28), for
+scan flops, repair buffers, the clock tree and hold repair. With 1.23 about
+584,000 um2 is planned, and at 54% the rows must hold about 1,082,000 um2. The
+memories sit on the north and south edges, two of them also on the west edge, so only
+the halos that face the logic take rows, and they block 383,496 um2, since a row that
+a halo touches is cut whole. The core is then about 1,465,700 um2, which at 1.30:1 and
+on the site and row grid is 281 rows of 3.78 um by 2,875 sites of 0.48 um, or
+1380.00 x 1062.18 um. The core keeps one row and ten sites clear of each edge for the
+pins, so the partition is 1389.60 x 1069.74 um (1,486,511 um2, against the limit of
+1,540,000 um2). The floorplan script computes these figures from the netlist. It
+holds the outline at them, since the top and both pin tables follow it, and prints the
+size that the present netlist would give beside it.
+
+The top die is two partitions wide plus the 39.84 um channel, the 120 um west strip and
+the 140.16 um east strip (3079.20 um), and two partitions high plus the 39.90 um
+channel, the 101.22 um north strip and the 40.32 um south strip (2320.92 um). That is
+7,146,577 um2, against the limit of 7,400,000 um2. The east and north strips are
+rounded up to whole sites and rows, so that the top's rows fill its core. The channels
+are just under 40 um so that the mirrored copies' pins stay on the routing grid.
 
 The east strip was first 60 um. The stream mux holds 512 buffer flops and a 32-way
 word select, about 60,000 um2 of cells, and in that strip it spread over the whole east
 edge and into the south strip, so that its select tree alone took 4.5 ns. At 140 um nine
 tenths of its cells lie within 620 um of the stream pins (run R10).
-
-Each partition's 4,258 flops form two scan chains of about 2,129. The top's 2,162 flops
-form two core_clk chains of about 890 and one chain of about 390 through its link and
-register-bus domains.
 
 Power
 -----
@@ -896,8 +964,15 @@ parasitics. The top's figure counts each partition at its own run's figure. The 
 SRAMs have Liberty views at all three corners, so no figure here rests on a
 typical-only model.
 
-The goals are at most 16.5 mW for a partition and 76.4 mW for the block, 15% below
-release 1.1, and they stand as goals in the sign-off configurations of both levels.
+At 64 lags the goals are at most 12.5 mW for a partition, release 1.2's 9.40 mW
+scaled by 64/48, and at most 55 mW for the block, four such partitions and release
+1.2's 4.68 mW of top logic (54.7 mW). They stand as goals in the sign-off configurations of both
+levels. The figures of releases 1.1 and 1.2 below were measured at 48 lags.
+
+The 48 spare flops of a partition run on the ungated clock. In release 1.1, where no
+flop was gated, each register clock pin drew 1.34 uW in the router's scale (5.71 mW
+over 4,258 flops), or 2.68 uW as sign-off counts it, and the tree 1.10 uW per sink.
+The spares therefore add about 0.18 mW to a partition, 1.4% of its goal.
 
 Estimate
 ~~~~~~~~
@@ -1087,26 +1162,8 @@ Setup slack stays at least 0.3 ns at the slow corner on both levels and flat, so
 later functional ECO has room without a new tree or placement. Such an ECO adds a gate
 level or a mux on a path, about 0.2 ns for an IHP two-input cell with a fanout of two
 to three at the slow corner, and its rerouted nets detour round the standing wires,
-about 0.1 ns more over a few hundred microns. Release 1.2 keeps 0.750 ns in the partition, 0.705 ns at the top and 0.705 ns flat (run R25).
-Release 1.3's ECO put a multiplexer ahead of each of the drop counter's 16 registers,
-on paths with more slack than the worst, and kept all three figures (run R28).
-
-Drop count ECO
---------------
-
-Release 1.3 makes ``DROP_COUNT`` saturate (see Incoherent sums) by an ECO on release
-1.2's routed partition. The RTL and the testbench stay as released. The RTL line and
-the saturation run are a patch that make applies to a copy, which is synthesized and
-is the design that the ECO's sign-off compares the layout with. The ECO keeps every
-released cell in its place, the pins, the outline and the clock tree, and adds cells
-only in free sites, since release 1.2 has no spare cells:
-
-- four NAND4 and a NOR4 that find the count at 0xFFFF;
-- two NOR2B that hold the count while it is full and no clear is present, each driving
-  eight multiplexers, the cell library's fanout limit;
-- a MUX2 ahead of each register's D pin, which selects the register's own output while
-  the count is held.
-
-The registers stay on the sweep clock gate, whose enable is unchanged. A clear wins
-over the hold, so a drop in the cycle of a clear still counts 1. The router reroutes the
-33 rewired nets and the 23 new ones, and the neighbours' wires that it must move.
+about 0.1 ns more over a few hundred microns. With a spare cluster every 150 um, such
+an ECO finds its cells within about 106 um (half the grid's diagonal) of most points
+of the rows, well inside that allowance. Release 1.3 kept 0.750 ns in the
+partition, 0.705 ns at the top and 0.705 ns flat (runs R25 and R28), its drop count
+ECO included.
