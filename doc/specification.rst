@@ -330,8 +330,8 @@ each pair the channel compares *o* with the target *t* (below):
 
 Doubles are spaced so that a W chip of the reflected code never lasts fewer than 70
 pairs, which keeps the lag bank to one dump per pair. Without the spacing, a target
-that fell by more than 27 samples within one W chip (32 at a ``CODE_STEP`` of 2^30)
-would shorten it below the 48 pairs of the lag line.
+that fell by more than 11 samples within one W chip (16 at a ``CODE_STEP`` of 2^30)
+would shorten it below the 64 pairs of the lag line.
 
 ``locked`` is set in the first pair in which *o* = *t* after the start, and stays set
 until the channel stops. Starting with *o* = 0 and holding is how the reflected
@@ -463,7 +463,7 @@ Delay-lock loop
 ~~~~~~~~~~~~~~~
 
 When a waveform completes and ``dll_enable`` is 1, the loop reads it through port B
-before it is streamed: first the peak *W*\ :sub:`max` over the 48 lags, then the
+before it is streamed: first the peak *W*\ :sub:`max` over the 64 lags, then the
 first lag *k* with 256 *W*\ :sub:`k` > *W*\ :sub:`max` × ``DLL_CFG.frac``. If no lag
 qualifies, nothing changes. Otherwise the error is *err* = *k* - ``DLL_CFG.target``
 (two's complement), and
@@ -475,7 +475,7 @@ qualifies, nothing changes. Otherwise the error is *err* = *k* - ``DLL_CFG.targe
 A leading edge later than the target raises the correction, which delays the
 reflected replica further. The correction moves the target, and with it the
 reflected code NCO and the delay-line read. ``DLL_CFG.target`` must lie within 0 to
-47; with a larger value every error is negative, and the correction runs down to its
+63; with a larger value every error is negative, and the correction runs down to its
 limit. ``DLL_VEL`` goes on integrating while the target is clamped.
 
 The loop and the stream share port B. The loop reads a waveform before the stream
