@@ -362,7 +362,7 @@ Channel registers
      - ``DLL_CFG``
      - RW
      - 0
-     - [7:0] threshold fraction in 1/256 of the peak; [15:8] target lag, 0 to 47
+     - [7:0] threshold fraction in 1/256 of the peak; [15:8] target lag, 0 to 63
    * - 0x00A
      - ``DLL_KP``
      - RW
