@@ -30,12 +30,14 @@ set_propagated_clock [all_clocks]
 # ROUTED REPAIR
 # Long nets along the strips are judged again on extracted wires, with the
 # same 15% in hand for slew and load, and the changed nets are routed anew.
-# Setup keeps 0.5 ns in hand, because sign-off extracts the slow corner about
+# Setup keeps 0.8 ns in hand, because sign-off extracts the slow corner about
 # 11% higher. A scan output path of 4.9 ns of buffered wire met by 0.72 ns here
-# and missed by 0.15 ns at sign-off (run R10d). Hold keeps 0.1 ns, because
+# and missed by 0.15 ns at sign-off (run R10d), and at 64 lags a delay model
+# path met by 0.54 ns here kept only 0.29 ns there, under the 0.3 ns that the
+# specification keeps for ECOs. Hold keeps 0.1 ns, because
 # sign-off's fast corner extracts lower, and a scan input path kept 0.05 ns
 # here and missed by 0.007 ns there (run R17).
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 0.5 \
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 0.8 \
     -design_args {-slew_margin 15 -cap_margin 15} -hold_args {-hold_margin 0.1}
 check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 
