@@ -56,7 +56,7 @@ define record_sums
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-STAGES := floorplan scan_swap pins pdn place_global scan_stitch place cts global_route detailed_route
+STAGES := floorplan scan_swap pins pdn place_global spares scan_stitch place cts global_route detailed_route
 
 # PARTITION
 CHANNEL := $(BUILD)/corr_channel
@@ -84,7 +84,8 @@ $(CHANNEL)/layout/scan_swap.sum: $(CHANNEL)/layout/floorplan.odb
 $(CHANNEL)/layout/pins.sum: $(CHANNEL)/layout/scan_swap.odb
 $(CHANNEL)/layout/pdn.sum: $(CHANNEL)/layout/pins.odb
 $(CHANNEL)/layout/place_global.sum: $(CHANNEL)/layout/pdn.odb
-$(CHANNEL)/layout/scan_stitch.sum: $(CHANNEL)/layout/place_global.odb
+$(CHANNEL)/layout/spares.sum: $(CHANNEL)/layout/place_global.odb
+$(CHANNEL)/layout/scan_stitch.sum: $(CHANNEL)/layout/spares.odb
 $(CHANNEL)/layout/place.sum: $(CHANNEL)/layout/scan_stitch.odb
 $(CHANNEL)/layout/cts.sum: $(CHANNEL)/layout/place.odb
 $(CHANNEL)/layout/global_route.sum: $(CHANNEL)/layout/cts.odb
@@ -170,7 +171,8 @@ $(TOP)/layout/scan_swap.sum: $(TOP)/layout/floorplan.odb
 $(TOP)/layout/pins.sum: $(TOP)/layout/scan_swap.odb
 $(TOP)/layout/pdn.sum: $(TOP)/layout/pins.odb
 $(TOP)/layout/place_global.sum: $(TOP)/layout/pdn.odb
-$(TOP)/layout/scan_stitch.sum: $(TOP)/layout/place_global.odb
+$(TOP)/layout/spares.sum: $(TOP)/layout/place_global.odb
+$(TOP)/layout/scan_stitch.sum: $(TOP)/layout/spares.odb
 $(TOP)/layout/place.sum: $(TOP)/layout/scan_stitch.odb
 $(TOP)/layout/cts.sum: $(TOP)/layout/place.odb $(CHANNEL_VIEWS)
 $(TOP)/layout/global_route.sum: $(TOP)/layout/cts.odb

@@ -145,13 +145,18 @@ test-check-flat-timing:
 	    echo "the short period passed"; exit 1; fi
 	grep "^FAIL setup" $(CASES)/short_period/flat_timing_func-slow.log
 
-# SRAMs clocked from the partition's clock pin run ahead of their flops.
+# SRAMs clocked from the partition's clock pin run ahead of their flops, and
+# spare flops with their clock pin tied are no sinks.
 test-check-clocks:
 	@mkdir -p $(CASES)
 	sed -f tests/cases/corr_channel_srams_at_root.sed $(CHANNEL_NETLIST) > $(CASES)/srams_at_root.v
 	if $(MAKE) check-clocks CHANNEL_NETLIST=$(CASES)/srams_at_root.v CHECKS=$(CASES)/srams_at_root; then \
 	    echo "the SRAMs at the clock root passed"; exit 1; fi
 	grep "^FAIL core_clk sram_lead" $(CASES)/srams_at_root/core_clock.log
+	sed -f tests/cases/corr_channel_spare_clock_tied.sed $(CHANNEL_NETLIST) > $(CASES)/spare_clock_tied.v
+	if $(MAKE) check-clocks CHANNEL_NETLIST=$(CASES)/spare_clock_tied.v CHECKS=$(CASES)/spare_clock_tied; then \
+	    echo "the spare flops off the tree passed"; exit 1; fi
+	grep "^FAIL core_clk spares" $(CASES)/spare_clock_tied/core_clock.log
 
 # A zenith lane with 1 MOhm in each segment of its wire arrives late.
 test-check-lanes:

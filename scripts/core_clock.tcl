@@ -17,6 +17,7 @@ foreach pin [all_registers -fall_clock $clock -edge_triggered -clock_pins] {
 }
 
 set sinks {}
+set spares_reached {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set arrival [get_property $pin arrival_max_rise]
@@ -33,10 +34,22 @@ foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set kind sram
     }
     dict lappend sinks $placement/$kind [list [expr {$arrival - $root}] $name]
+    if {[string match spare_*_flop [get_name [get_cells -of_objects $pin]]]} {
+        dict incr spares_reached $placement
+    }
+}
+
+# SPARE FLOPS
+# Every spare flop must be a sink of the tree like the flops beside it.
+set spares_present {}
+foreach cell [get_cells -hierarchical spare_*_flop] {
+    set placement top
+    regexp {^(u_chan\d)/} [get_full_name $cell] -> placement
+    dict incr spares_present $placement
 }
 
 # TABLE
-puts [format "%-8s %6s %8s %8s %6s %8s %8s" placement flops earliest latest srams earliest latest]
+puts [format "%-8s %6s %6s %8s %8s %6s %8s %8s" placement flops spares earliest latest srams earliest latest]
 set all {}
 set worst_lead {-inf ""}
 foreach placement {top u_chan0 u_chan1 u_chan2 u_chan3} {
@@ -64,7 +77,8 @@ foreach placement {top u_chan0 u_chan1 u_chan2 u_chan3} {
     if {[llength $srams]} {
         set sram_range [list [format %.3f [lindex $srams 0 0]] [format %.3f [lindex $srams end 0]]]
     }
-    puts [format "%-8s %6d %8.3f %8.3f %6d %8s %8s" $placement [llength $flops] \
+    set spares [expr {[dict exists $spares_reached $placement] ? [dict get $spares_reached $placement] : 0}]
+    puts [format "%-8s %6d %6d %8.3f %8.3f %6d %8s %8s" $placement [llength $flops] $spares \
         [lindex $flops 0 0] [lindex $flops end 0] [llength $srams] {*}$sram_range]
 }
 
@@ -85,6 +99,14 @@ foreach {figure value limit where} [list \
     }
     puts [format "%-4s core_clk %s %.3f ns, limit %.1f, at %s" $verdict $figure $value $limit $where]
 }
+set reached [tcl::mathop::+ 0 {*}[dict values $spares_reached]]
+set present [tcl::mathop::+ 0 {*}[dict values $spares_present]]
+set verdict ok
+if {$present == 0 || $reached != $present} {
+    set verdict FAIL
+    incr failed
+}
+puts [format "%-4s core_clk spares %d of %d spare flops are sinks" $verdict $reached $present]
 if {$failed} {
     exit 1
 }

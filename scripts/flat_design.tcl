@@ -51,11 +51,22 @@ read_spef [lindex $parasitics 0]
 foreach partition $partitions {
     read_spef -path [get_full_name $partition] [lindex $parasitics 1]
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-puts -nonewline $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# An output with no net, such as a spare gate's, has no wire to annotate and
+# is left out of the count.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annotation -> listed pins partial]} {
     error "the parasitic annotation report was not read"
 }
+set unannotated 0
+set open 0
+foreach name [split [string trim $pins] \n] {
+    if {[llength [get_nets -quiet -of_objects [get_pins [string trim $name]]]] == 0} {
+        incr open
+    } else {
+        incr unannotated
+    }
+}
+puts "$unannotated unannotated drivers, $partial partially unannotated, $open open outputs left out"
 if {$unannotated > 0} {
     error "$unannotated drivers have no parasitics"
 }

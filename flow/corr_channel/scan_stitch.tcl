@@ -1,6 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
-open_stage place_global
+open_stage spares
 
 # CHAINS
 # The flops split into a west and an east half of equal count, and each half

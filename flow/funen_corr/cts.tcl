@@ -220,9 +220,9 @@ report_cts -out_file $::env(REPORTS_DIR)/cts_links.rpt
 # trees about 0.6 ns later. The delay cell is weak, and with the tree's root
 # as its load its edge reached 0.17 ns, so a buf_4 and a buf_8 follow it.
 # With the buf_8 alone the flops were still 1.201 ns ahead. The buf_4 brings
-# that to 1.14 ns, and the lanes stay within 1.36 ns of their clock, inside
-# the 1.5 ns that the specification allows. Each buffer goes in right behind
-# the delay cell, so the one inserted last drives the other.
+# that to 1.14 ns. The lanes keep up with the later clocks through their own
+# delay cells, which the placement stage inserted. Each buffer goes in right
+# behind the delay cell, so the one inserted last drives the other.
 foreach port {dir_fclk ref_fclk} {
     set mux [dict get $entries $port]
     set net [[$mux findITerm X] getNet]

@@ -1,6 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
-open_stage place_global
+open_stage spares
 
 # CHAINS
 # Chains 0 to 7 pass through the partitions as the RTL wires them. The top's
