@@ -130,9 +130,10 @@ offsets come to about -0.2 ns and -0.1 ns. One cell would leave the slow corner 
 -0.8 ns, and three would put the lanes 0.5 ns behind their clocks there. Setup at the
 capture flops loses the same 1.26 ns and keeps about 2.9 ns, and hold gains it.
 
-From release 2.0 the cells are placed by the top's own layout stages. Releases 1.1 to
-1.3 added them by an ECO on the released top's routed database, which moved no placed
-cell and left the clock trees, pins and outline as they were.
+Releases 1.1 to 1.3 added the cells by an ECO on the routed top. From release 2.0 the
+top's placement stage inserts them, right after the port buffers and ahead of timing
+repair, each pair at the middle of its lane's two capture flops. Legalization, the
+clock tree's hold repair and the router then treat them like any other cell.
 
 Sample links
 ------------
@@ -812,35 +813,36 @@ top, on VDD and VSS.
 Spare cells
 ~~~~~~~~~~~
 
-Both levels carry spare cells, so that a later fix can be made in metal alone. They
-stand in clusters of seven cells, 31.20 um of one row (117.94 um2):
+Both levels carry spare cells, so that a later fix can be made in metal alone. A
+cluster holds seven spares, 31.20 um of one row (117.94 um2), and its own tie cells:
 
 - a two-input NAND (``sg13g2_nand2_1``) and a two-input NOR (``sg13g2_nor2_1``)
 - an AOI (``sg13g2_a21oi_1``), an inverter (``sg13g2_inv_1``) and a buffer
   (``sg13g2_buf_1``)
 - a two-input mux (``sg13g2_mux2_1``)
 - a scan flop with reset (``sg13g2_sdfrbpq_1``)
+- one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, each driving seven pins
 
-The clusters are placed after global placement on a grid of about 150 um over the
-rows. The partition's rows cover 1,082,313 um2 once the macros and their halos are
-cut out, and one cluster per 150 x 150 um gives 48 clusters, or 336 cells and
-5,661 um2. That is 1.1% of the synthesized cells and 1.2% of their area, or 1.0% of
-the 584,000 um2 of cells planned for the routed partition. The outline is sized from the
-synthesized area without them, so they raise the utilization by about half a point,
-to about 54.5%. The top's clusters stand along its strips at the same pitch, and none
-in a channel, where only repeaters may stand. The routed counts of both levels are in
-the run records. Every spare is named ``spare_*``, and the spares count in the placed
-cells and in the utilization.
+The ``spares`` stage places the clusters after global placement, on two rows each, and
+the placement stage legalizes them with the rest. In the partition they stand on a
+150 um grid centred on the core, one at each point with two free rows, so that none
+stands in a macro or its halo. The 1380 x 1062 um core holds 9 x 7 points, of which 45
+keep a cluster, 315 spares or about 1% of the partition's cells. The top's own logic is
+about 12,800 cells, so 1% is 18 clusters. They stand on a ring through the middle of
+the four strips (10,381 um long) at a pitch of 575 um, and none in a channel, where
+only repeaters may stand. The outline is sized from the synthesized area without the
+spares, which raise the partition's utilization by about half a point. Every instance
+of a cluster is named ``spare_*``, as are its tie nets, and the spares count in the
+placed cells and in the utilization.
 
-The gates' inputs are tied to tie cells and their outputs are left open. The gates are
-dont_touch, because repair and buffer removal would otherwise take out cells that
-drive nothing. A spare flop has only its D and its reset tied, the reset
-inactive. Its clock pin is joined to the ungated ``core_clk`` before the tree builder
-runs, which balances it like any other sink, so a flop taken into use later already
-has its clock. It is stitched into its level's ``core_clk`` chains with its test enable
-on ``scan_en``, so it shifts like every other flop. The flops are not dont_touch,
-because the tree builder and the scan stitching must connect them. Each drives the
-next flop of its chain, which keeps it from being removed.
+The gates' inputs are tied and their outputs are left open. The gates are dont_touch,
+because repair and buffer removal would otherwise take out cells that drive nothing.
+A spare flop has only its D and its reset tied, the reset inactive. Its clock pin is
+joined to the ungated ``core_clk`` before the tree builder runs, which balances it like
+any other sink, so a flop taken into use later already has its clock. It is stitched
+into its level's ``core_clk`` chains with its test enable on ``scan_en``, so it shifts
+like every other flop. The flops are not dont_touch, because the tree builder must
+buffer their clock net.
 
 Sizes
 ~~~~~
