@@ -1169,3 +1169,156 @@ an ECO finds its cells within about 106 um (half the grid's diagonal) of most po
 of the rows, well inside that allowance. Release 1.3 kept 0.750 ns in the
 partition, 0.705 ns at the top and 0.705 ns flat (runs R25 and R28), its drop count
 ECO included.
+
+Scan shift power
+~~~~~~~~~~~~~~~~
+
+In scan shift every clock gate is open, so the whole clock tree runs, and every flop
+takes the bit ahead of it in its chain. We estimate this mode on the final layouts of
+both levels (``make power-shift-corr_channel``, ``make power-shift-funen_corr``) as the
+workload estimate is made:
+
+- The routed netlist runs in the testbench of the chain check, with ``test_mode`` and
+  ``scan_en`` high, every reset inactive and the scan clock at 25 MHz (on ``core_clk``
+  at the partition).
+- Each chain shifts its own random pattern for the length of the longest chain plus
+  512 cycles, and every scan output must give its pattern back.
+- The activity is read from the cycle in which the longest chain is full, so the
+  estimate covers the last 512 cycles (20.48 us). A flop then toggles in about half
+  of the cycles (0.48 toggles per cycle on average in the partition).
+- Power is computed by the router at the typical corner with the shift-mode
+  constraints and the typical parasitics, and the registers' clock-pin power is added
+  once more to compare with sign-off (see Estimate). The top counts each partition at
+  the partition's own shift figure.
+
+The SRAMs are black boxes in this simulation. Their clocks, enables and addresses
+switch with the cells that drive them, and their power follows these pins, but their
+read data do not move, so the wires that they drive carry no activity.
+
+The figures below are a trial on release 1.3's layouts (48 lags, run R29), to be
+measured again on the 64-lag layouts.
+
+.. list-table:: Scan shift power, release 1.3's layouts (mW)
+   :header-rows: 1
+
+   * - Level
+     - Shift, router's scale
+     - Shift, sign-off's scale
+     - Workload, sign-off
+   * - partition
+     - 12.59
+     - 14.75
+     - 9.40
+   * - top's own logic
+     - 7.92
+     - 9.02
+     - 4.68
+   * - block (top and four partitions)
+     - 58.29
+     - 68.01
+     - 42.28
+
+.. list-table:: Scan shift power by kind, release 1.3's layouts (mW, router's scale)
+   :header-rows: 1
+
+   * - Kind
+     - Partition
+     - Top's own logic
+   * - clock tree buffers
+     - 2.16
+     - 3.14
+   * - clock gates
+     - 0.07
+     - 0.07
+   * - register clock pins
+     - 2.16
+     - 1.10
+   * - register data
+     - 4.02
+     - 2.06
+   * - combinational logic
+     - 2.75
+     - 1.56
+   * - SRAMs (coherent, waveform, delay line)
+     - 0.64, 0.37, 0.43
+     - none
+   * - total
+     - 12.59
+     - 7.92
+
+The top's table leaves out 0.09 mW on the wires that the partitions drive, which the
+partitions' own figure covers. Shift draws 57% more than the workload in the partition
+and 61% more in the block, because the gates that the workload keeps closed in most
+cycles are all open, and the flops and the logic behind them switch in half of the
+cycles.
+
+The static IR drop of this power is computed by OpenROAD's ``analyze_power_grid`` on
+each level's routed database, with each instance at its shift power on the sign-off's
+scale and each partition at the top at the partition's figure. Each level and rail
+must stay within 1.5% of 1.2 V (18 mV). The sources are as follows:
+
+- The top is fed where the sign-off feeds it, at the ends of the TopMetal2 straps at
+  the west and east edges of the die, each a square of the strap's 6 um width.
+- A partition is fed only where the top's TopMetal2 straps join its TopMetal1 stripes,
+  at each TopVia2 of the routed top a square of the stripe's 4 um width. It is solved
+  once for each of the four placements, whose via rows differ, and the worst is kept.
+  The sign-off feeds a partition over the whole length of every TopMetal1 pin, so this
+  model is the stricter one. The partition's check reads the routed top, and can only
+  run after it.
+
+``make power-shift-LEVEL`` fails where a rail is over the limit, and where the check
+can't run (a missing database, file or list of sources, or a line that it can't read).
+``make test-ir-shift`` shows it failing on the top fed at one strap end for each rail
+(29.0 mV on VDD, 28.6 mV on VSS) and on a sources file without the VSS list.
+
+.. list-table:: Static IR drop in scan shift, release 1.3's layouts
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Shift (mV)
+     - Shift (% of 1.2 V)
+     - Workload, sign-off (mV)
+   * - partition
+     - VDD
+     - 0.13
+     - 0.011
+     - 0.17
+   * - partition
+     - VSS
+     - 0.15
+     - 0.013
+     - 0.15
+   * - top
+     - VDD
+     - 1.68
+     - 0.140
+     - 1.65
+   * - top
+     - VSS
+     - 2.05
+     - 0.171
+     - 0.74
+
+Both levels stay below an eighth of their 1.5%, and the two levels together below
+0.2% of the supply.
+
+Drop count ECO
+--------------
+
+Release 1.3 makes ``DROP_COUNT`` saturate (see Incoherent sums) by an ECO on release
+1.2's routed partition. The RTL and the testbench stay as released. The RTL line and
+the saturation run are a patch that make applies to a copy, which is synthesized and
+is the design that the ECO's sign-off compares the layout with. The ECO keeps every
+released cell in its place, the pins, the outline and the clock tree, and adds cells
+only in free sites, since release 1.2 has no spare cells:
+
+- four NAND4 and a NOR4 that find the count at 0xFFFF;
+- two NOR2B that hold the count while it is full and no clear is present, each driving
+  eight multiplexers, the cell library's fanout limit;
+- a MUX2 ahead of each register's D pin, which selects the register's own output while
+  the count is held.
+
+The registers stay on the sweep clock gate, whose enable is unchanged. A clear wins
+over the hold, so a drop in the cycle of a clear still counts 1. The router reroutes the
+33 rewired nets and the 23 new ones, and the neighbours' wires that it must move.

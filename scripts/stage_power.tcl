@@ -19,7 +19,20 @@ if {$::env(POWER_STAGE) ne "place"} {
 }
 
 # ACTIVITY
-read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+# POWER_BEGIN_NS starts the reading later in the dump, which counts in its
+# own time unit.
+set window {}
+if {[info exists ::env(POWER_BEGIN_NS)]} {
+    set dump [open $::env(POWER_VCD)]
+    set header [read $dump 4096]
+    close $dump
+    if {![regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end} $header -> count unit]} {
+        utl::error FLW 70 "$::env(POWER_VCD) has no timescale in its header"
+    }
+    set steps_per_ns [expr {1.0 / ($count * [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $unit])}]
+    set window [list -begin_time [expr {round($::env(POWER_BEGIN_NS) * $steps_per_ns)}]]
+}
+read_vcd -scope $::env(POWER_SCOPE) {*}$window $::env(POWER_VCD)
 
 # PER INSTANCE TABLE
 proc write_instances {file_name instances} {
