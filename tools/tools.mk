@@ -65,3 +65,11 @@ fourstate = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads 1 --top $1 $2 -f $
 # cells below it, which the power estimate reads by instance and pin.
 workload_dump = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(NUM_CORES) --top funen_corr_tb --top power_dump \
     -DPOWER_SCOPE=$2 -f $1 scripts/power_dump.sv +test=workload +power_vcd=$3 2>&1 | tee $4
+
+# SCAN SHIFT ACTIVITY
+# $(call shift_dump,FILELIST,SCOPE,VCD,LOG)
+# The scan bench shifts its patterns with the cells modelled as for the chain
+# check, and the dump module writes the nets of SCOPE and the pins of the
+# cells below it.
+shift_dump = $(SIM_TOOL) sim --threads $(NUM_CORES) --top scan_bench --top power_dump \
+    -DPOWER_SCOPE=$2 -f $1 scripts/power_dump.sv +power_vcd=$3 2>&1 | tee $4
