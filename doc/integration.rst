@@ -408,6 +408,49 @@ released through its own domain's synchroniser, and a FIFO's writer leaves reset
 after its read side (see the specification, Sample links). The chip must hold each
 reset for its minimum time with its own clock running, as the note states.
 
+Waveform stream
+---------------
+
+The packetizer sees one waveform at a time on ``wf_data``: 65 words, the header first
+with the channel in bits 31:30, and ``wf_last`` on the last word. While a waveform
+streams with ``wf_ready`` high, a word comes every two core cycles, since each
+partition sends 16-bit beats. The channels' waveforms come whole, in turn.
+
+With ``wf_ready`` held high and all four channels streaming, the block sustains a
+waveform from each channel every 636 core cycles (6.36 us), which is 40.9 million words
+a second. That is the worst case, with the four channels completing their waveforms in
+the same cycle. Every channel then keeps up without a drop while its waveform period,
+(``COH_LEN`` + 1) × (``INC_LEN`` + 1) W chips, is at least 636 cycles:
+
+.. list-table:: Shortest waveform setting without a drop
+   :header-rows: 1
+
+   * - Samples
+     - W chip
+     - One channel (255 cycles)
+     - Four channels (636 cycles)
+   * - 40.92 Msps, nominal code rate
+     - 195.5 cycles
+     - 2 W chips
+     - 4 W chips
+   * - a pair every two cycles, highest ``CODE_STEP``
+     - 140 to 150.9 cycles
+     - 2 W chips
+     - 5 W chips
+
+A shorter period, or ``wf_ready`` held low for longer than the four buffers of a
+channel last, drops whole coherent intervals. Each channel counts them in
+``DROP_COUNT`` and sets ``STATUS.drop``, and the waveforms that do leave are complete
+and correct. For example, four channels completing together every three W chips of
+160 cycles (481 cycles) dropped 134 of 438 intervals in each channel, and the block
+then sent a waveform from each channel every 700 cycles. The packetizer should
+therefore size its buffering and ``wf_ready`` for 260 words every 636 cycles, and
+bursts of 65 words at one every two cycles.
+
+These figures come from runs of the testbench on the RTL in the simulator (``make
+check-waveform-rate`` and the specification's test plan). The netlists were not run
+at these rates.
+
 Test
 ----
 

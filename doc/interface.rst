@@ -244,8 +244,9 @@ Top registers
    * - 0x000
      - ``ID``
      - R
-     - 0x464E4301
-     - block identifier
+     - 0x464E4002
+     - [31:16] block code 0x464E; [15:8] lag count, 64 (0x40); [7:0] revision, 2.
+       Releases 1.3 and earlier read 0x464E4301, revision 1 with 0x43 in [15:8]
    * - 0x001
      - ``LINK_CTRL``
      - RW
@@ -393,8 +394,8 @@ Channel registers
      - R/W
      - 0
      - [15:0] coherent intervals dropped for want of a free buffer (any write clears
-       it, and a drop in the write's cycle counts 1); saturates at 0xFFFF from release
-       1.3, wraps to 0 in releases 1.2 and earlier
+       it, and a drop in the write's cycle counts 1); saturates at 0xFFFF, where a
+       drop leaves it and still sets ``STATUS.drop``
    * - 0x010 to 0x013
      - ``PINIT_X1A`` .. ``PINIT_X2B``
      - RW
@@ -432,11 +433,13 @@ cycles), which is the intended override for test.
 Waveform stream
 ---------------
 
-A waveform leaves on ``wf_data`` as 49 words, a header followed by the power of lags 0
-to 47, with ``wf_last`` high on the final word. A word transfers in each cycle in which
+A waveform leaves on ``wf_data`` as 65 words, a header followed by the power of lags 0
+to 63, with ``wf_last`` high on the final word. Inside the block each partition sends
+it as 130 beats of 16 bits, upper half first. A word transfers in each cycle in which
 ``wf_valid`` and ``wf_ready`` are both high. ``wf_valid`` does not fall and the word does
 not change until it has transferred. Waveforms of the four channels are taken whole, in
-turn (round robin), so words of two waveforms never interleave.
+turn (round robin), so words of two waveforms never interleave. The shortest waveform
+period that streams without a drop is derived in the specification (Stream).
 
 .. list-table:: Header word
    :header-rows: 1
@@ -514,11 +517,11 @@ outcomes, and checks that the outcome changes only once along the sweep.
        reads at most 64 and rises again
    * - write of ``DROP_COUNT`` while intervals are dropped
      - the count restarts from zero at the write, and a drop in the cycle in which the
-       write clears it counts 1; from release 1.3 a drop at 0xFFFF leaves the count
-       there
-     - ``+test=drop_saturation`` (the ECO's run, on the patched RTL): the count held at
-       0xFFFF over 20 W chips of drops, a write that then reads 1 within 60 cycles, and
-       the count rising again; the drop's cycle against the write's is not aimed at
+       write clears it counts 1; a drop at 0xFFFF leaves the count there
+     - ``+test=drop_saturation`` (on the RTL, outside the signed-off runs): the count
+       held at 0xFFFF over 20 W chips of drops, a write after which it reads at most 1
+       plus one count per 140 cycles, and the count rising again; the drop's cycle
+       against the write's is not aimed at
    * - channel register written while that channel dumps
      - the write is performed as in an idle channel, and neither waits for the other.
        A write of the value held changes nothing. A new value of a setting in use

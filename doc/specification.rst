@@ -491,8 +491,8 @@ Stream
 ~~~~~~
 
 Complete waveforms are streamed in order of completion: the header word, then the
-words of lags 0 to 47 (49 words), each as two 16-bit beats on ``wf_data``, upper half
-first, with ``wf_last`` on the last (98th) beat. The buffer is free again after its last beat. The
+words of lags 0 to 63 (65 words), each as two 16-bit beats on ``wf_data``, upper half
+first, with ``wf_last`` on the last (130th) beat. The buffer is free again after its last beat. The
 channel field of the header is sent as 0 and filled in by the top.
 
 The partition's ``wf_ready`` is registered on both sides, so the partition may send a
@@ -500,6 +500,99 @@ beat in any cycle in which the ``wf_ready`` it has registered is 1, and the top
 accepts up to four beats after it lowers ``wf_ready``. ``stream_mux`` holds an
 eight-beat FIFO for each partition, and raises ``wf_ready`` while at least five places
 are free. It takes waveforms whole, round robin, and joins beat pairs into words.
+
+A waveform costs the loop, the stream and the top the same time however many W chips
+it sums, so a channel keeps up only while its waveforms are long enough. Below the shortest
+period derived here, the four buffers fill and intervals are dropped with
+``wf_ready`` high (see Incoherent sums). That is the specified behaviour. With
+``wf_ready`` high, the steps of one waveform take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+     - Made of
+   * - loop
+     - 141
+     - one to start, 64 reads of the peak pass, two of read latency, eight to form the
+       threshold, 64 reads of the search and two of read latency. The search reads all
+       64 lags when no lag qualifies, which is the worst case
+   * - partition stream
+     - 134
+     - 130 beats at one a cycle, with one read of port B every two cycles, and four
+       cycles to fetch the header and the first word and to finish
+   * - top's turn
+     - 131
+     - 65 words at one every two cycles as the beats arrive, and one cycle to choose the
+       next channel
+
+We first took the period from port B alone, with the loop's 128 reads and the stream's
+65 words, 193 cycles. The RTL needs more, because a waveform's stream starts only
+after its loop is done and sends one beat a cycle. The derivation below follows what
+the RTL does, and the rate runs (see Test plan) measured the thresholds.
+
+One channel alone:
+
+- The loop and the stream of one waveform take 141 + 134 = 275 cycles in series.
+- The stream of a waveform may run on into the loop of the next one. The stream still
+  sends the three words it holds while the loop reads its peak pass, and it reads again
+  in the ten cycles between the loop's two passes. That hides about 20 cycles, so one
+  channel needs 255 cycles a waveform.
+- With a shorter period the stream's last words fall in the loop's search, which
+  holds port B for another 64 cycles. The stream then ends later each waveform until
+  all four buffers are full.
+
+All four channels:
+
+- The top takes one waveform at a time, so a round of four takes at least
+  4 × 131 = 524 cycles. This is the whole cost while the channels complete their
+  waveforms at different times, because a loop then runs while its own channel waits
+  for its turn.
+- The worst case is four channels that complete their waveforms in the same cycle,
+  as channels with equal codes, waveform lengths and delays do. Their loops run at
+  once, and the four streams follow one another, so the last word leaves
+  141 + 524 = 665 cycles after the completion.
+- With a shorter period the next completion falls in the last channel's turn. That
+  channel's loop then takes port B from its stream, and the turn grows from 131 to
+  about 244 cycles. A round takes 3 × 131 + 244 = 637 cycles, and the measured
+  threshold is 636 cycles.
+
+.. list-table:: Shortest waveform period without a drop
+   :header-rows: 1
+
+   * - Channels streaming
+     - Core cycles
+     - W chips at the highest pair and code rates
+     - Below it
+   * - one
+     - 255
+     - 2 (302 cycles)
+     - 10 drops in 1,513 intervals at 254 cycles, and 29 in 71 at 1 W chip (151
+       cycles)
+   * - four, completing together
+     - 636
+     - 5 (755 cycles)
+     - 4 drops in 1,507 intervals in each channel at 635 cycles, and 8 or 9 in 132 at
+       4 W chips (604 cycles)
+
+At the highest pair rate a W chip lasts 75.3 pairs at the highest ``CODE_STEP``, or
+150.9 cycles with the links at 49.9 MHz, and 70 pairs (140 cycles) while the reflected
+code doubles. Both W-chip counts hold for 140-cycle W chips too. At 40.92 Msps and
+the nominal code rate a W chip is 195.5 cycles, so one channel needs 2 W chips a
+waveform and four channels need 4 (782 cycles).
+
+The four-channel figure is the sustained rate of the block: four waveforms of 65
+words every 636 cycles, or 40.9 million words a second at 100 MHz. Channels whose
+completions are spread do better, because each loop then falls in another channel's
+turn:
+
+- 48 sets of random delays, up to 330 samples apart, kept up without a drop at 4 W
+  chips of the highest code rate (604 cycles), over 200 waveforms each.
+- 32 sets of delays within 11 samples of each other kept up, 16 at 630 cycles and 16
+  at 636. Offsets of 0, 0, 2 and 1 samples, or of 0, 0, 0 and 1, dropped at 630 cycles
+  as equal delays do, so the worst case covers delays within a sample or two.
+- Channels 66 samples apart, about a turn, kept up at 530 cycles.
 
 Configuration bus and read-back
 -------------------------------
@@ -554,7 +647,7 @@ The self-checking testbench drives the top through its ports alone: both links, 
 register port, the epoch strobe and the stream's ``wf_ready``. The reference model
 writes each run's link samples, channel settings and expected waveforms (see the
 note Testbench cases), and the stream monitor compares every waveform of a segment
-bit for bit, checks the valid/ready rule and the 49-word length, and fails on
+bit for bit, checks the valid/ready rule and the 65-word length, and fails on
 ``wf_valid`` dropping or a word changing before it transfers. Each run ends with
 ``BENCH PASS`` or the first failing check.
 
@@ -618,17 +711,80 @@ bit for bit, checks the valid/ready rule and the 49-word length, and fails on
      - ``OFFSET`` after the doubles, waveforms for each pair at which the step may
        arrive, stream changes only after rising edges of ``scan_clk``
 
-Release 1.3 adds a thirteenth run, ``drop_saturation``, which comes with the ECO's
-patch and runs on the patched RTL alone (``make check-drop-saturation``). Channel 0
-runs alone at the highest ``CODE_STEP`` with ``COH_LEN`` and ``INC_LEN`` at 0, the
-links idle at a pair every two cycles and ``wf_ready`` low from reset, so every W chip
-from the fifth on is dropped. The run reads ``DROP_COUNT`` until it reaches 0xFFFF and
-fails if it ever falls, checks that 20 more W chips leave it at 0xFFFF with
-``STATUS.drop`` set again, writes it, and checks that it reads at most 1 plus one
-count per 140 cycles after the write. Its 65,536 drops take about 10 million core
-cycles (5 minutes in the simulator), so it is not one of the twelve runs that sign-off
-repeats on netlists and mutants. The released RTL, which wraps, fails it
-(``make test-drop-saturation``).
+Three more runs of the same testbench stay out of the twelve that sign-off repeats on
+netlists and mutants, since the sign-off command takes twelve runs at most and these
+are long. They run on the RTL alone as our own checks, on idle links that send
+zero samples at a pair every two cycles, and need no case folder.
+
+``drop_saturation`` (``make check-drop-saturation``) runs channel 0 alone at the
+highest ``CODE_STEP`` with ``COH_LEN`` and ``INC_LEN`` at 0 and ``wf_ready`` low from
+reset, so every W chip from the fifth on is dropped. The run reads ``DROP_COUNT``
+until it reaches 0xFFFF and fails if it ever falls. It then checks that 20 more W
+chips leave the count at 0xFFFF with ``STATUS.drop`` set again and ``WF_COUNT`` at 4,
+writes the count, and checks that it reads at most 1 plus one count per 140 cycles
+after the write and rises again. The 65,536 drops take about 10 million core cycles
+(99 ms, five and a half minutes in the simulator). ``make test-drop-saturation``
+applies ``drop_count_wraps.patch`` to a copy of the RTL, which makes the count wrap
+as in releases 1.2 and earlier, and requires the run to fail. The copy reads 0x12
+after the 20 W chips of drops at 0xFFFF.
+
+``rate_single`` and ``rate_four`` measure the waveform rate derived in Stream. One
+channel, or all four with equal delays so that they complete their waveforms in the
+same cycle, sum waveforms of ``rate_chips`` W chips (``COH_LEN`` is ``rate_chips`` - 1
+and ``INC_LEN`` 0) with the loop on and ``wf_ready`` high. The waveforms are zero, so
+the loop's search reads all 64 lags. The W chips are those of the highest
+``CODE_STEP`` unless ``rate_period`` asks for a longer period in core cycles, which
+the run sets through ``CODE_STEP``. ``rate_offset1`` to ``rate_offset3`` add that
+many samples to the delays of channels 1 to 3. Each run waits for ``rate_waveforms``
+waveforms from every channel, whose length the stream monitor checks, prints each
+channel's interval at the pin, and reads ``DROP_COUNT`` and ``STATUS.drop``. Both must
+be clear in every channel, or with ``+rate_drops`` both must be set in every channel.
+``make check-waveform-rate`` runs these eight, in about a minute and a half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Waveform period (cycles)
+     - Waveforms
+     - Outcome
+   * - ``rate_single``, 2 W chips
+     - 301.8
+     - 40
+     - no drop
+   * - ``rate_single``, 1 W chip, ``+rate_drops``
+     - 150.9
+     - 40
+     - 29 of 71 intervals dropped, a waveform every 258.1 cycles at the pin
+   * - ``rate_single``, 1 W chip
+     - 255
+     - 1,500
+     - no drop
+   * - ``rate_single``, 1 W chip, ``+rate_drops``
+     - 250
+     - 400
+     - 12 of 415 intervals dropped
+   * - ``rate_four``, 5 W chips
+     - 754.4
+     - 40
+     - no drop
+   * - ``rate_four``, 4 W chips, ``+rate_drops``
+     - 603.6
+     - 120
+     - 8 or 9 of 132 intervals dropped in each channel
+   * - ``rate_four``, 4 W chips
+     - 636
+     - 800
+     - no drop
+   * - ``rate_four``, 4 W chips, ``+rate_drops``
+     - 630
+     - 500
+     - 13 or 14 of 517 intervals dropped in each channel
+
+The runs near the thresholds are long because the backlog grows by only a few cycles
+a waveform there, and the four buffers hide it for hundreds of waveforms.
+``make test-waveform-rate`` runs ``rate_single`` at 1 W chip without ``+rate_drops``,
+and requires its check of no drop to fail.
 
 The resets are tested as below. A link reset's first access is the sample on the first
 link edge after it, which the link sends in every run. An entry "not applicable"

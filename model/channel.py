@@ -5,7 +5,7 @@ import numpy as np
 
 from pcode import CodeNco, DEFAULT_PINIT, PCodeGenerator
 
-LAGS = 48
+LAGS = 64
 BUFFERS = 4
 DELAY_LINE_WORDS = 2048
 TARGET_MIN = 8

@@ -8,7 +8,7 @@ import numpy as np
 
 from channel import LAGS, Channel, ChannelConfig
 from stimulus import Satellite, filler, full_scale, synthesise
-from top import FIRST_WRITE, FIRST_WRITE_FROM_RESET, edge_time, fifo_writes, align, with_channel
+from top import FIRST_WRITE, FIRST_WRITE_FROM_RESET, edge_time, fifo_writes, align, identifier, with_channel
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -30,6 +30,7 @@ P_REF_PHASE_PS = 3
 P_SEGMENTS = 4
 P_READY_PERCENT = 5
 P_WATCHDOG_US = 6
+P_IDENTIFIER = 7
 P_EVENT = 16
 P_CHANNEL = 64
 P_SEGMENT = 192
@@ -185,6 +186,7 @@ class Case:
         params[P_DIR_PHASE_PS] = round(self.dir_phase * self.period_ps)
         params[P_REF_PHASE_PS] = 0
         params[P_SEGMENTS] = len(self.segments)
+        params[P_IDENTIFIER] = identifier()
         for number, config in enumerate(self.configs):
             registers = config.registers()
             if not self.enabled[number]:
@@ -275,7 +277,7 @@ def max_rate(args):
     case = Case('max_rate', 1030 + pairs_needed, period_ps=MAX_RATE_PERIOD_PS, seed=12)
     case.configs = normal_configs(targets)
 
-    # Satellite B at the highest code rate gives W chips of 75 pairs, in 48 of
+    # Satellite B at the highest code rate gives W chips of 75 pairs, in 64 of
     # which a lag dumps, one every two cycles.
     case.configs[1].code_step = case.configs[3].code_step = CODE_STEP_MAX
     case.params[P_READY_PERCENT] = 80

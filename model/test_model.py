@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from channel import BUFFERS, LAGS, MASK32, Channel, ChannelConfig, TARGET_MAX, TARGET_MIN, join_beats, stream_beats
 from pcode import DEFAULT_PINIT, NEXT_STATE, SHORT_CYCLE, PCodeGenerator, chip_sequence
 from stimulus import Satellite, synthesise
-from top import FIRST_WRITE_FROM_RESET, DelayModel, align, fifo_writes, with_channel
+from top import FIRST_WRITE_FROM_RESET, DelayModel, align, fifo_writes, identifier, with_channel
 
 
 class PCodeTest(unittest.TestCase):
@@ -225,6 +225,13 @@ class TopTest(unittest.TestCase):
         writes = fifo_writes(on, 0.0)
         resumed = next(write for write in writes if write.write_slot == 141)
         self.assertEqual(resumed.sample_slot, 99)
+
+    def test_identifier(self):
+        value = identifier()
+        self.assertEqual(value, 0x464E4002)
+        self.assertEqual(value >> 16, 0x464E)
+        self.assertEqual((value >> 8) & 0xFF, LAGS)
+        self.assertEqual(value & 0xFF, 2)
 
     def test_delay_model(self):
         model = DelayModel()

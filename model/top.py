@@ -1,10 +1,20 @@
 import math
 from dataclasses import dataclass
 
+from channel import LAGS
+
 ALIGN_SKIP = 1024
 OFFSET_LIMIT = 512
 MASK32 = 0xFFFFFFFF
 MASK40 = (1 << 40) - 1
+
+# Releases 1.3 and earlier read 0x464E4301, revision 1 with 0x43 in bits 15:8.
+BLOCK_CODE = 0x464E
+REVISION = 2
+
+
+def identifier(lags=LAGS):
+    return BLOCK_CODE << 16 | (lags & 0xFF) << 8 | REVISION
 
 
 # LINKS

@@ -11,6 +11,7 @@ module funen_corr_tb;
   localparam int P_SEGMENTS = 4;
   localparam int P_READY_PERCENT = 5;
   localparam int P_WATCHDOG_US = 6;
+  localparam int P_IDENTIFIER = 7;
   localparam int P_EVENT = 16;
   localparam int P_CHANNEL = 64;
   localparam int P_SEGMENT = 192;
@@ -18,11 +19,13 @@ module funen_corr_tb;
   localparam int SEGMENT_WORDS = 16;
   localparam logic [31:0] NO_CHECK = 32'hFFFF_FFFF;
   localparam int EXPECT_MAX = 65536;
-  localparam int WORDS = 49;
+  localparam int LAGS = 64;
+  localparam int WORDS = LAGS + 1;        // header and one power word a lag
   localparam int RECORD_WORDS = 4;
   localparam int FINAL_WORDS = 8;
   localparam int HYPOTHESES_MAX = 32;
   localparam int WAVEFORMS_MAX = 128;
+  localparam int RATE_SETTLE = 8;          // waveforms before a rate run measures its interval
 
   localparam logic [1:0] LINKS_STOPPED = 2'd0;
   localparam logic [1:0] LINKS_IDLE = 2'd1;
@@ -61,7 +64,9 @@ module funen_corr_tb;
   localparam logic [8:0] WF_COUNT = 9'h015;
   localparam logic [8:0] EDGE = 9'h016;
 
-  localparam logic [31:0] ID_VALUE = 32'h464E_4301;
+  localparam logic [15:0] ID_BLOCK = 16'h464E;
+  localparam logic [7:0] ID_REVISION = 8'h02;
+  localparam logic [31:0] ID_VALUE = {ID_BLOCK, 8'(LAGS), ID_REVISION};
   localparam logic [31:0] STATUS_ALIGNED = 32'h01;
   localparam logic [31:0] STATUS_SLIP = 32'h02;
   localparam logic [31:0] STATUS_TIMEOUT = 32'h04;
@@ -206,6 +211,8 @@ module funen_corr_tb;
   int          last_word_stalls;
   int          waveforms_checked;
   logic [31:0] header_log [0:3][0:WAVEFORMS_MAX-1];
+  realtime     settled_header [0:3];   // header times for the rate runs
+  realtime     latest_header [0:3];
   int          headers_seen [0:3];
 
   // TEST MODE
@@ -530,6 +537,9 @@ module funen_corr_tb;
 
     channel = int'(words[0][31:30]);
     header_log[channel][headers_seen[channel] % WAVEFORMS_MAX] = words[0];
+    if (headers_seen[channel] == RATE_SETTLE)
+      settled_header[channel] = header_time;
+    latest_header[channel] = header_time;
     headers_seen[channel]++;
     if (segment < 0) begin
       extra[channel]++;
@@ -1544,6 +1554,17 @@ module funen_corr_tb;
     end
   endtask
 
+  task automatic check_identifier();
+    logic [31:0] data;
+    read_register(top_address(ID), data);
+    if (data[31:16] !== ID_BLOCK)
+      fail($sformatf("ID %08h: block code %04h, expected %04h", data, data[31:16], ID_BLOCK));
+    if (data[15:8] !== 8'(LAGS))
+      fail($sformatf("ID %08h: lag count %0d, expected %0d", data, data[15:8], LAGS));
+    if (data[7:0] !== ID_REVISION)
+      fail($sformatf("ID %08h: revision %0d, expected %0d", data, data[7:0], ID_REVISION));
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] first;
@@ -1555,7 +1576,7 @@ module funen_corr_tb;
     power_on();
 
     // RESET VALUES
-    check_register(top_address(ID), ID_VALUE, '1, "ID");
+    check_identifier();
     for (int offset = 1; offset <= 5; offset++)
       check_register(top_address(9'(offset)), 32'h0, '1, "top register reset value");
     for (int offset = 'h10; offset < 'h20; offset++)
@@ -1841,6 +1862,189 @@ module funen_corr_tb;
     core_cycles(10);
   endtask
 
+  // RUNS ON IDLE LINKS
+  // These runs have no case folder. The links send zero samples at the
+  // highest pair rate, so every waveform is zero.
+  localparam int FAST_LINK_PERIOD_PS = 20040;
+  localparam logic [31:0] CODE_STEP_MAX = 32'h4400_0000;
+
+  function automatic logic idle_link_test(input string name);
+    return name == "drop_saturation" || name == "rate_single" || name == "rate_four";
+  endfunction
+
+  task automatic power_on_idle();
+    core_rst_n = 1'b0;
+    dir_rst_n = 1'b0;
+    ref_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    link_mode = LINKS_IDLE;
+    #200;
+    core_rst_n = 1'b1;
+    dir_rst_n = 1'b1;
+    ref_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_cycles(60);
+    write_register(top_address(LINK_CTRL), 32'd1);
+  endtask
+
+  // Each channel gets the code step, the length of its coherent interval and
+  // a delay of 8 samples plus its offset, but is not enabled yet. The channels
+  // start on the same pair, and the offsets move the W chips of their
+  // reflected codes apart.
+  task automatic set_up_idle_channels(input int channels, input logic [31:0] code_step, input int chips,
+                                      input int offsets [0:3]);
+    for (int channel = 0; channel < channels; channel++) begin
+      write_register(channel_address(channel, CODE_STEP), code_step);
+      write_register(channel_address(channel, COH_LEN), 32'(chips - 1));
+      write_register(top_address(DELAY_NEXT + 9'(4 * channel)), 32'(8 + offsets[channel]) << 14);
+      write_register(top_address(COMMIT + 9'(4 * channel)), 32'd1);
+    end
+    pulse_epoch();
+    core_cycles(140);
+  endtask
+
+  // DROP COUNT SATURATION
+  // Channel 0 alone sums one-W-chip waveforms at the highest code rate behind a
+  // stalled stream, so every W chip from the fifth on is dropped. 65,536 drops
+  // take about 100 ms, so this run is kept out of the signed-off set.
+  localparam int DROP_WATCHDOG_US = 150000;
+  localparam int DROP_CYCLES_MIN = 140;     // a W chip lasts at least 70 pairs, two cycles apart
+  localparam int DROP_NEAR_FULL = 16;
+  localparam int DROP_READS_MAX = 4000;
+
+  task automatic run_drop_saturation();
+    logic [31:0] count;
+    logic [31:0] previous;
+    realtime written;
+    int cycles;
+    int reads;
+
+    ready_forced_low = 1'b1;
+    power_on_idle();
+    set_up_idle_channels(1, CODE_STEP_MAX, 1, '{0, 0, 0, 0});
+    write_register(channel_address(0, CTRL), 32'd1);
+
+    // count up to 0xFFFF
+    // Between reads the bench sleeps for fewer cycles than the drops left can take,
+    // and reads back to back over the last few.
+    previous = 32'd0;
+    reads = 0;
+    do begin
+      read_register(channel_address(0, DROP_COUNT), count);
+      if (count < previous)
+        fail($sformatf("DROP_COUNT fell from %04h to %04h without a write", previous, count));
+      if (count > 32'hFFFF)
+        fail($sformatf("DROP_COUNT reads %08h", count));
+      if (count < 32'hFFFF - DROP_NEAR_FULL) begin
+        core_cycles(int'(32'hFFFF - DROP_NEAR_FULL - count) * DROP_CYCLES_MIN);
+      end else begin
+        reads++;
+        if (reads > DROP_READS_MAX)
+          fail($sformatf("DROP_COUNT stopped at %04h", count));
+      end
+      previous = count;
+    end while (count != 32'hFFFF);
+    $display("DROP_COUNT reached FFFF at %0.3f ms", $realtime / 1.0e6);
+
+    // further drops hold it there and set STATUS.drop again
+    write_register(channel_address(0, STATUS), 32'h10);
+    core_cycles(20 * DROP_CYCLES_MIN);
+    check_register(channel_address(0, STATUS), 32'h10, 32'h10, "STATUS.drop after drops at FFFF");
+    check_register(channel_address(0, DROP_COUNT), 32'hFFFF, '1, "DROP_COUNT after drops at FFFF");
+    check_register(channel_address(0, WF_COUNT), 32'd4, '1, "WF_COUNT behind the stalled stream");
+
+    // A write clears the count. A drop in the write's own cycle counts one, and
+    // every later drop is at least a W chip after it.
+    written = $realtime;
+    write_register(channel_address(0, DROP_COUNT), 32'hFFFF);
+    read_register(channel_address(0, DROP_COUNT), count);
+    cycles = int'(($realtime - written) / core_period);
+    if (count > 32'(1 + cycles / DROP_CYCLES_MIN))
+      fail($sformatf("DROP_COUNT reads %0d within %0d cycles of a write", count, cycles));
+    $display("DROP_COUNT reads %0d within %0d cycles of a write", count, cycles);
+    previous = count;
+    core_cycles(20 * DROP_CYCLES_MIN);
+    read_register(channel_address(0, DROP_COUNT), count);
+    if (count <= previous || count > previous + 21)
+      fail($sformatf("DROP_COUNT reads %0d twenty W chips after %0d", count, previous));
+    check_register(channel_address(0, STATUS), 32'h10, 32'h10, "STATUS.drop after the write");
+  endtask
+
+  // WAVEFORM RATE
+  // One channel, or all four, complete a waveform every rate_chips W chips at
+  // the highest pair rate, with the loop on and wf_ready high. The waveforms
+  // are zero, so the loop finds no edge and its search reads all 64 lags, the
+  // most that port B serves for a waveform. The W chips are those of the
+  // highest code rate, or as long as rate_period asks for, in core cycles per
+  // waveform. The channels complete their waveforms together unless
+  // rate_offset1 to rate_offset3 move channels 1 to 3 by that many pairs. A
+  // run passes when no channel drops an interval, or with +rate_drops when
+  // every channel does.
+  localparam int RATE_WATCHDOG_US = 20000;
+
+  task automatic run_rate(input int channels);
+    int chips;
+    int waveforms;
+    int offsets [0:3];
+    real period;
+    logic drops_expected;
+    logic [31:0] code_step;
+    real interval;
+    logic [31:0] dropped [0:3];
+    logic [31:0] status [0:3];
+    logic [31:0] completed;
+
+    if (!$value$plusargs("rate_chips=%d", chips))
+      chips = (channels == 1) ? 2 : 5;
+    if (!$value$plusargs("rate_waveforms=%d", waveforms))
+      waveforms = 40;
+    offsets = '{0, 0, 0, 0};
+    void'($value$plusargs("rate_offset1=%d", offsets[1]));
+    void'($value$plusargs("rate_offset2=%d", offsets[2]));
+    void'($value$plusargs("rate_offset3=%d", offsets[3]));
+    drops_expected = $test$plusargs("rate_drops");
+    if (waveforms <= RATE_SETTLE + 1)
+      fail($sformatf("rate_waveforms %0d is below %0d", waveforms, RATE_SETTLE + 2));
+
+    // A W chip is 20 P chips of 2^32 / CODE_STEP pairs.
+    code_step = CODE_STEP_MAX;
+    if ($value$plusargs("rate_period=%f", period))
+      code_step = 32'(longint'(chips * 20.0 * 4294967296.0 / period * link_period / core_period));
+    if (code_step > CODE_STEP_MAX)
+      fail($sformatf("%0d W chips cannot be as short as %0.1f cycles", chips, period));
+    period = chips * 20.0 * 4294967296.0 / real'(code_step) * link_period / core_period;
+    $display("RATE %0d channel%s, %0d W chip%s a waveform, a waveform every %0.1f cycles",
+             channels, channels == 1 ? "" : "s", chips, chips == 1 ? "" : "s", period);
+
+    power_on_idle();
+    set_up_idle_channels(channels, code_step, chips, offsets);
+    for (int channel = 0; channel < channels; channel++) begin
+      write_register(channel_address(channel, DLL_CFG), 32'h80);
+      write_register(channel_address(channel, CTRL), 32'h3);
+    end
+
+    for (int channel = 0; channel < channels; channel++)
+      wait (headers_seen[channel] >= waveforms);
+
+    // Every channel is reported before the first failure.
+    for (int channel = 0; channel < channels; channel++) begin
+      read_register(channel_address(channel, DROP_COUNT), dropped[channel]);
+      read_register(channel_address(channel, STATUS), status[channel]);
+      read_register(channel_address(channel, WF_COUNT), completed);
+      interval = (latest_header[channel] - settled_header[channel]) / core_period
+                 / (headers_seen[channel] - 1 - RATE_SETTLE);
+      $display("RATE channel %0d: a waveform every %0.1f cycles at the pin, WF_COUNT %0d, DROP_COUNT %0d, STATUS.drop %0d",
+               channel, interval, completed, dropped[channel], status[channel][4]);
+    end
+    for (int channel = 0; channel < channels; channel++) begin
+      if (!drops_expected && (dropped[channel] != 0 || status[channel][4] !== 1'b0))
+        fail($sformatf("channel %0d dropped %0d intervals at a waveform every %0.1f cycles", channel,
+                       dropped[channel], period));
+      if (drops_expected && (dropped[channel] == 0 || status[channel][4] !== 1'b1))
+        fail($sformatf("channel %0d dropped no interval at a waveform every %0.1f cycles", channel, period));
+    end
+  endtask
+
   // MAIN
   initial begin
     core_rst_n = 1'b0;
@@ -1880,8 +2084,18 @@ module funen_corr_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    $readmemh({"tests/cases/", test, "/param.hex"}, param);
-    $readmemh({"tests/cases/", test, "/expect.hex"}, expected);
+    if (idle_link_test(test)) begin
+      param = '{default: 32'd0};
+      param[P_PERIOD_PS] = FAST_LINK_PERIOD_PS;
+      param[P_READY_PERCENT] = 100;
+      param[P_WATCHDOG_US] = (test == "drop_saturation") ? DROP_WATCHDOG_US : RATE_WATCHDOG_US;
+    end else begin
+      $readmemh({"tests/cases/", test, "/param.hex"}, param);
+      $readmemh({"tests/cases/", test, "/expect.hex"}, expected);
+      if (param[P_IDENTIFIER] !== ID_VALUE)
+        fail($sformatf("case %s was written for ID %08h, the bench expects %08h", test, param[P_IDENTIFIER],
+                       ID_VALUE));
+    end
     slots = int'(param[P_SLOTS]);
     period_ps = int'(param[P_PERIOD_PS]);
     dir_phase_ps = int'(param[P_DIR_PHASE_PS]);
@@ -1913,6 +2127,9 @@ module funen_corr_tb;
           "dll": run_dll();
           "registers": run_registers();
           "delay_step": run_delay_step();
+          "drop_saturation": run_drop_saturation();
+          "rate_single": run_rate(1);
+          "rate_four": run_rate(4);
           default: fail($sformatf("unknown test %s", test));
         endcase
         $display("%0d waveforms checked, %0d outside the compared segments", waveforms_checked,

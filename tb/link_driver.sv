@@ -31,7 +31,9 @@ module link_driver #(
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    $readmemh({"tests/cases/", test, "/", LINK, ".hex"}, stimulus);
+    // The drop and rate runs keep their links idle and have no case folder.
+    if (test != "drop_saturation" && test != "rate_single" && test != "rate_four")
+      $readmemh({"tests/cases/", test, "/", LINK, ".hex"}, stimulus);
   end
 
   // SLOT TIMING
