@@ -6,17 +6,14 @@ partition ``corr_channel`` four times. The chip places ``funen_corr`` as one mac
 partition's own views come with it, for flat timing and for LVS of the block's inside.
 Ports, their timing, the resets and the register map are in the interface note.
 
-Every figure below is from run R29 (commit 7a7e237, release 1.3), ``make signoff`` with
-the release bars from a clean checkout. Release 1.2 added clock gating to both levels
-for power (specification, Power) and kept the outlines, partition placements and pins
-of release 1.1 (specification, Sizes). Release 1.3 makes ``DROP_COUNT`` saturate at
-0xFFFF (interface note) by an ECO on release 1.2's routed partition, which added 23
-cells beside the counter and kept every released cell, pin and clock buffer, so the
-partition's abstract is release 1.2's and only its netlist, timing views, parasitics
-and GDS are new. The top is delivered as it leaves its lane window ECO, which added two
-delay cells to each link lane of the routed top of release 1.2 and changed nothing
-else (specification, Lane window), with the ECO's partition in its four places. Figures that rest on the partition's
-abstract or timing view instead of its own layout are marked as estimates.
+Release 2.0 is the 64-lag derivative of release 1.3. Both levels are new layouts, with
+spare cells for later fixes in metal. Every figure below is from run R31, the routed
+64-lag layouts of both levels, with our own checks on them and the sign-off command's
+runs on them. Those runs checked equivalence, crossings, placement, routing, antennas,
+the supply grid, clocks, electrical limits and timing at every corner in both modes.
+They did not run the testbench, coverage, mutants, power, IR drop, DRC or LVS, so R31
+is not signed off and those figures are still to come. Figures that rest on the
+partition's abstract or timing view instead of its own layout are marked as estimates.
 
 Views
 -----
@@ -24,11 +21,12 @@ Views
 ``make hand-off`` writes the views of both levels into build/hand-off/, one folder a
 level. ``make signoff`` builds both levels again, runs the sign-off command and our own
 checks, and then the hand-off, which takes the lane capture report from those checks
-(``make hand-off`` alone stops if that report is missing). Every view below was made
-by R29, the partition's from its database after the drop count ECO and the top's
-from its database after the lane window ECO.
+(``make hand-off`` alone stops if that report is missing). R31's flow wrote the layout,
+abstract, timing views, parasitics and netlists of each level from its routed
+database. The hand-off itself, which adds the written constraints and the lane capture
+report, was not run on R31.
 
-.. list-table:: Hand-off views (R29)
+.. list-table:: Hand-off views
    :header-rows: 1
    :widths: 14 30 56
 
@@ -80,7 +78,7 @@ hold the result instead, so they read in any timing tool.
 Outlines
 --------
 
-.. list-table:: Outlines (R29, um)
+.. list-table:: Outlines (R31, um)
    :header-rows: 1
 
    * - Level
@@ -88,18 +86,18 @@ Outlines
      - Core
      - Core origin
    * - ``funen_corr``
-     - 2933.28 x 2207.52
-     - 2923.68 x 2199.96
+     - 3079.20 x 2320.92
+     - 3069.60 x 2313.36
      - (4.80, 3.78)
    * - ``corr_channel``
-     - 1316.64 x 1013.04
-     - 1307.04 x 1005.48
+     - 1389.60 x 1069.74
+     - 1380.00 x 1062.18
      - (4.80, 3.78)
 
 The partitions stand in a 2x2 array, with each copy's pin corner turned towards the
 centre.
 
-.. list-table:: Partitions in the top (R29)
+.. list-table:: Partitions in the top (R31)
    :header-rows: 1
 
    * - Instance
@@ -107,32 +105,57 @@ centre.
      - Lower-left corner (um)
    * - ``u_chan0``
      - R0
-     - (120.00, 1093.26)
+     - (120.00, 1149.96)
    * - ``u_chan1``
      - MY
-     - (1476.48, 1093.26)
+     - (1549.44, 1149.96)
    * - ``u_chan2``
      - MX
      - (120.00, 40.32)
    * - ``u_chan3``
      - R180
-     - (1476.48, 40.32)
+     - (1549.44, 40.32)
 
-This leaves a vertical channel of 39.84 um and a horizontal one of 39.90 um, a west
-strip of 120.00 um, an east strip of 140.16 um, a north strip of 101.22 um and a south
-strip of 40.32 um. The channels hold 441 buffers and no logic cells, and the partition
-utilization is 54.7% by the specification's measure (our own checks, R29).
+.. list-table:: Strips and channels of the top (R31, um)
+   :header-rows: 1
+
+   * - Space
+     - Width
+     - Holds
+   * - west strip
+     - 120.00
+     - both links, their FIFOs, the pairer
+   * - north strip
+     - 101.22
+     - register port, register bank, delay model
+   * - east strip
+     - 140.16
+     - stream mux, epoch input
+   * - south strip
+     - 40.32
+     - clock entry, resets, scan ports
+   * - vertical channel
+     - 39.84
+     - repeaters only (limit 40)
+   * - horizontal channel
+     - 39.90
+     - repeaters only (limit 40)
+
+The channels hold 440 buffers and no logic cells, and the partition utilization is
+54.6% by the specification's measure (our own checks, R31). The partition places
+34,390 cells and the top 13,189 of its own, with the spares and without filler cells
+and SRAMs (sign-off, R31).
 
 Pins
 ----
 
 Signal pins are 0.2 x 0.72 um shapes that touch the die edge, on Metal3 on the west and
-east edges and on Metal4 on the north and south edges. The tables give each edge's pins
+east edges and on Metal4 on the north and south edges. The lists give each edge's pins
 in order, from the south end or the west end, with the position of the pin's centre in
-um from the south-west corner. Bus bits are not in index order, because the pin placer
-put each pin near its own logic.
+um from the level's south-west corner. Bus bits are not in index order, because the pin
+placer put each pin near its own logic.
 
-.. list-table:: Top pin edges (R29)
+.. list-table:: Top pin edges (R31)
    :header-rows: 1
 
    * - Edge
@@ -143,167 +166,297 @@ put each pin near its own logic.
      - Metal3
      - both links: ``ref_data``, ``dir_data``, ``ref_fclk``, ``ref_rst_n``,
        ``dir_fclk``, ``dir_rst_n``
-     - y 687.12 to 1143.24
+     - y 743.82 to 1199.94
    * - north
      - Metal4
      - register port: ``reg_rst_n``, ``reg_clk``, ``reg_req``, ``reg_ack``,
        ``reg_rdata``, then ``reg_write``, ``reg_addr`` and ``reg_wdata`` mixed
-     - x 762.24 to 2120.64
+     - x 835.20 to 2193.60
    * - east
      - Metal3
      - ``wf_data``, ``wf_last``, ``wf_ready``, ``wf_valid``, and ``epoch`` apart
-     - y 923.16 to 1222.20
+     - y 979.86 to 1278.90
    * - south
      - Metal4
      - ``core_clk``, ``core_rst_n`` and the scan ports
-     - x 1.92 to 1570.56
+     - x 74.88 to 1643.52
 
-West edge (Metal3, y)::
+Top, west edge (Metal3, y)::
 
-     687.12 ref_data[1]      687.96 ref_data[3]      700.56 ref_data[2]      702.24 ref_data[0]
-     909.72 dir_data[1]      910.56 dir_data[2]      911.40 dir_data[0]      924.84 dir_data[3]
-    1103.76 ref_fclk        1118.88 ref_rst_n       1131.48 dir_fclk        1143.24 dir_rst_n
+     743.82 ref_data[1]      744.66 ref_data[3]      757.26 ref_data[2]      758.94 ref_data[0]
+     966.42 dir_data[1]      967.26 dir_data[2]      968.10 dir_data[0]      981.54 dir_data[3]
+    1160.46 ref_fclk        1175.58 ref_rst_n       1188.18 dir_fclk        1199.94 dir_rst_n
 
-North edge (Metal4, x)::
+Top, north edge (Metal4, x)::
 
-     762.24 reg_rst_n        767.04 reg_clk          772.80 reg_req          791.04 reg_ack
-     803.52 reg_rdata[11]    808.32 reg_rdata[5]     816.00 reg_rdata[3]     816.96 reg_rdata[1]
-     817.92 reg_rdata[12]    818.88 reg_rdata[4]     821.76 reg_rdata[2]     831.36 reg_rdata[21]
-     834.24 reg_rdata[26]    835.20 reg_rdata[22]    840.00 reg_rdata[25]    846.72 reg_rdata[27]
-     847.68 reg_rdata[15]    849.60 reg_rdata[10]    854.40 reg_rdata[0]     855.36 reg_rdata[24]
-     861.12 reg_rdata[14]    864.96 reg_rdata[13]    866.88 reg_rdata[31]    869.76 reg_rdata[20]
-     873.60 reg_rdata[29]    876.48 reg_rdata[19]    878.40 reg_rdata[18]    882.24 reg_rdata[8]
-     889.92 reg_rdata[30]    892.80 reg_rdata[6]     893.76 reg_rdata[17]    894.72 reg_rdata[9]
-     895.68 reg_rdata[28]    896.64 reg_rdata[16]    897.60 reg_rdata[23]    898.56 reg_rdata[7]
-     921.60 reg_addr[11]     922.56 reg_addr[4]      923.52 reg_addr[6]      924.48 reg_addr[0]
-     925.44 reg_addr[8]      926.40 reg_wdata[4]     928.32 reg_addr[5]      930.24 reg_addr[7]
-     932.16 reg_wdata[2]     936.96 reg_addr[1]      945.60 reg_addr[9]      946.56 reg_addr[2]
-     947.52 reg_write        948.48 reg_addr[10]     949.44 reg_addr[3]      955.20 reg_wdata[20]
-     972.48 reg_wdata[10]    973.44 reg_wdata[3]     988.80 reg_wdata[11]   1013.76 reg_wdata[1]
-    1171.20 reg_wdata[12]   1187.52 reg_wdata[17]   1260.48 reg_wdata[26]   1301.76 reg_wdata[18]
-    1439.04 reg_wdata[23]   1484.16 reg_wdata[15]   1673.28 reg_wdata[5]    1767.36 reg_wdata[9]
-    1998.72 reg_wdata[24]   2063.04 reg_wdata[8]    2076.48 reg_wdata[22]   2082.24 reg_wdata[31]
-    2088.00 reg_wdata[28]   2091.84 reg_wdata[30]   2092.80 reg_wdata[29]   2099.52 reg_wdata[13]
-    2103.36 reg_wdata[6]    2113.92 reg_wdata[25]   2114.88 reg_wdata[21]   2115.84 reg_wdata[19]
-    2116.80 reg_wdata[16]   2117.76 reg_wdata[0]    2118.72 reg_wdata[14]   2119.68 reg_wdata[27]
-    2120.64 reg_wdata[7]
+     835.20 reg_rst_n        840.00 reg_clk          845.76 reg_req          864.00 reg_ack
+     876.48 reg_rdata[11]    881.28 reg_rdata[5]     888.96 reg_rdata[3]     889.92 reg_rdata[1]
+     890.88 reg_rdata[12]    891.84 reg_rdata[4]     894.72 reg_rdata[2]     904.32 reg_rdata[21]
+     907.20 reg_rdata[26]    908.16 reg_rdata[22]    912.96 reg_rdata[25]    919.68 reg_rdata[27]
+     920.64 reg_rdata[15]    922.56 reg_rdata[10]    927.36 reg_rdata[0]     928.32 reg_rdata[24]
+     934.08 reg_rdata[14]    937.92 reg_rdata[13]    939.84 reg_rdata[31]    942.72 reg_rdata[20]
+     946.56 reg_rdata[29]    949.44 reg_rdata[19]    951.36 reg_rdata[18]    955.20 reg_rdata[8]
+     962.88 reg_rdata[30]    965.76 reg_rdata[6]     966.72 reg_rdata[17]    967.68 reg_rdata[9]
+     968.64 reg_rdata[28]    969.60 reg_rdata[16]    970.56 reg_rdata[23]    971.52 reg_rdata[7]
+     994.56 reg_addr[11]     995.52 reg_addr[4]      996.48 reg_addr[6]      997.44 reg_addr[0]
+     998.40 reg_addr[8]      999.36 reg_wdata[4]    1001.28 reg_addr[5]     1003.20 reg_addr[7]
+    1005.12 reg_wdata[2]    1009.92 reg_addr[1]     1018.56 reg_addr[9]     1019.52 reg_addr[2]
+    1020.48 reg_write       1021.44 reg_addr[10]    1022.40 reg_addr[3]     1028.16 reg_wdata[20]
+    1045.44 reg_wdata[10]   1046.40 reg_wdata[3]    1061.76 reg_wdata[11]   1086.72 reg_wdata[1]
+    1244.16 reg_wdata[12]   1260.48 reg_wdata[17]   1333.44 reg_wdata[26]   1374.72 reg_wdata[18]
+    1512.00 reg_wdata[23]   1557.12 reg_wdata[15]   1746.24 reg_wdata[5]    1840.32 reg_wdata[9]
+    2071.68 reg_wdata[24]   2136.00 reg_wdata[8]    2149.44 reg_wdata[22]   2155.20 reg_wdata[31]
+    2160.96 reg_wdata[28]   2164.80 reg_wdata[30]   2165.76 reg_wdata[29]   2172.48 reg_wdata[13]
+    2176.32 reg_wdata[6]    2186.88 reg_wdata[25]   2187.84 reg_wdata[21]   2188.80 reg_wdata[19]
+    2189.76 reg_wdata[16]   2190.72 reg_wdata[0]    2191.68 reg_wdata[14]   2192.64 reg_wdata[27]
+    2193.60 reg_wdata[7]
 
-East edge (Metal3, y)::
+Top, east edge (Metal3, y)::
 
-     923.16 wf_data[23]      924.00 wf_data[28]      924.84 wf_data[24]      925.68 wf_data[27]
-     926.52 wf_data[12]      927.36 wf_data[17]      928.20 wf_data[8]       929.04 wf_data[25]
-     929.88 wf_data[1]       930.72 wf_data[11]      931.56 wf_data[9]       932.40 wf_data[7]
-     933.24 wf_data[18]      934.08 wf_data[21]      934.92 wf_data[13]      935.76 wf_data[0]
-     936.60 wf_data[2]       937.44 wf_data[29]      938.28 wf_data[16]      939.12 wf_data[10]
-     939.96 wf_data[26]      940.80 wf_data[5]       941.64 wf_data[20]      942.48 wf_data[6]
-     943.32 wf_data[22]      944.16 wf_data[15]      946.68 wf_data[19]      955.08 wf_data[4]
-     956.76 wf_data[14]      957.60 wf_data[3]       972.72 wf_last          973.56 wf_data[31]
-     977.76 wf_data[30]      981.96 wf_ready         982.80 wf_valid        1222.20 epoch
+     979.86 wf_data[23]      980.70 wf_data[28]      981.54 wf_data[24]      982.38 wf_data[27]
+     983.22 wf_data[12]      984.06 wf_data[17]      984.90 wf_data[8]       985.74 wf_data[25]
+     986.58 wf_data[1]       987.42 wf_data[11]      988.26 wf_data[9]       989.10 wf_data[7]
+     989.94 wf_data[18]      990.78 wf_data[21]      991.62 wf_data[13]      992.46 wf_data[0]
+     993.30 wf_data[2]       994.14 wf_data[29]      994.98 wf_data[16]      995.82 wf_data[10]
+     996.66 wf_data[26]      997.50 wf_data[5]       998.34 wf_data[20]      999.18 wf_data[6]
+    1000.02 wf_data[22]     1000.86 wf_data[15]     1003.38 wf_data[19]     1011.78 wf_data[4]
+    1013.46 wf_data[14]     1014.30 wf_data[3]      1029.42 wf_last         1030.26 wf_data[31]
+    1034.46 wf_data[30]     1038.66 wf_ready        1039.50 wf_valid        1278.90 epoch
 
-South edge (Metal4, x)::
+Top, south edge (Metal4, x)::
 
-       1.92 scan_in[10]        2.88 scan_in[8]         3.84 scan_in[9]        94.08 core_rst_n
-     450.24 scan_clk         583.68 test_mode       1433.28 scan_out[4]     1434.24 scan_out[0]
-    1435.20 scan_in[4]      1436.16 scan_in[0]      1437.12 scan_in[1]      1438.08 scan_in[5]
-    1439.04 scan_out[1]     1440.00 scan_out[5]     1456.80 core_clk        1470.72 scan_out[10]
-    1471.68 scan_out[8]     1472.64 scan_out[9]     1473.60 scan_out[6]     1474.56 scan_out[2]
-    1475.52 scan_in[6]      1476.48 scan_in[2]      1477.44 scan_in[3]      1478.40 scan_in[7]
-    1479.36 scan_out[3]     1480.32 scan_out[7]     1570.56 scan_en
+      74.88 scan_in[10]       75.84 scan_in[8]        76.80 scan_in[9]       167.04 core_rst_n
+     523.20 scan_clk         656.64 test_mode       1506.24 scan_out[4]     1507.20 scan_out[0]
+    1508.16 scan_in[4]      1509.12 scan_in[0]      1510.08 scan_in[1]      1511.04 scan_in[5]
+    1512.00 scan_out[1]     1512.96 scan_out[5]     1529.76 core_clk        1543.68 scan_out[10]
+    1544.64 scan_out[8]     1545.60 scan_out[9]     1546.56 scan_out[6]     1547.52 scan_out[2]
+    1548.48 scan_in[6]      1549.44 scan_in[2]      1550.40 scan_in[3]      1551.36 scan_in[7]
+    1552.32 scan_out[3]     1553.28 scan_out[7]     1643.52 scan_en
 
 ``core_clk`` sits below the vertical channel, 9.84 um west of the die's middle, where
 the trunk starts.
 
 The partition has its pins in the south-east corner of its own frame, which the four
-copies turn towards the array's centre. The east edge (Metal3) holds ``scan_in``,
-``core_clk`` (y 6.30), ``scan_en``, ``scan_out``, ``test_mode`` and ``rst_n`` from y
-5.04 to 107.52, and the configuration bus and read-back chain from y 130.20 to 299.88.
-The south edge (Metal4) holds ``epoch``, the sample broadcast and the waveform stream
-from x 1167.36 to 1202.88. The partition's abstract gives every position.
+copies turn towards the array's centre.
+
+.. list-table:: Partition pin edges (R31, in the partition's own frame)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+   * - east
+     - Metal3
+     - ``scan_in``, ``core_clk``, ``scan_en``, ``scan_out``, ``test_mode`` and
+       ``rst_n`` (y 5.04 to 107.52), then the configuration bus and the read-back
+       chain (y 130.20 to 299.88)
+     - y 5.04 to 299.88
+   * - south
+     - Metal4
+     - ``epoch``, the sample broadcast and the waveform stream
+     - x 1240.32 to 1275.84
+
+Partition, east edge (Metal3, y)::
+
+       5.04 scan_in[0]            5.88 scan_in[1]            6.30 core_clk
+      68.04 scan_en             100.80 scan_out[0]         102.48 scan_out[1]
+     106.68 test_mode           107.52 rst_n               130.20 cfg_rdata_out[28]
+     131.04 cfg_rdata_in[28]    141.12 cfg_rdata_in[26]    141.96 cfg_rdata_out[26]
+     149.52 cfg_wdata[25]       152.04 cfg_rdata_in[24]    152.88 cfg_rdata_out[24]
+     157.08 cfg_wdata[26]       165.48 cfg_rdata_out[25]   166.32 cfg_rdata_in[25]
+     167.16 cfg_wdata[24]       175.56 cfg_wdata[23]       177.24 cfg_rdata_out[27]
+     178.08 cfg_rdata_in[27]    185.64 cfg_wdata[27]       186.48 cfg_rdata_in[23]
+     188.16 cfg_rdata_out[23]   194.04 cfg_rdata_out[29]   194.88 cfg_rdata_in[29]
+     195.72 cfg_wdata[28]       201.60 cfg_rdata_in[22]    202.44 cfg_rdata_out[22]
+     205.80 cfg_rdata_in[30]    207.48 cfg_rdata_out[30]   215.04 cfg_rdata_out[21]
+     215.88 cfg_rdata_in[21]    216.72 cfg_addr[5]         217.56 cfg_addr[6]
+     218.40 cfg_wdata[22]       225.96 cfg_addr[7]         226.80 cfg_rdata_in[31]
+     227.64 cfg_rdata_out[31]   231.84 cfg_rdata_out[20]   233.52 cfg_rdata_in[20]
+     238.56 cfg_rdata_in[19]    239.40 cfg_rdata_out[15]   240.24 cfg_rdata_in[15]
+     241.08 cfg_rdata_out[19]   241.92 cfg_wdata[29]       242.76 cfg_write
+     243.60 cfg_wdata[21]       244.44 cfg_wdata[9]        245.28 cfg_rdata_in[18]
+     246.12 cfg_wdata[8]        246.96 cfg_rdata_out[18]   247.80 cfg_wdata[7]
+     248.64 cfg_wdata[6]        249.48 cfg_rdata_out[12]   250.32 cfg_rdata_out[17]
+     251.16 cfg_rdata_in[12]    252.00 cfg_rdata_in[17]    252.84 cfg_wdata[5]
+     253.68 cfg_wdata[4]        254.52 cfg_wdata[30]       255.36 cfg_wdata[3]
+     256.20 cfg_wdata[31]       257.04 cfg_rdata_out[16]   257.88 cfg_wdata[2]
+     258.72 cfg_rdata_in[16]    259.56 cfg_rdata_out[13]   260.40 cfg_rdata_out[10]
+     261.24 cfg_rdata_in[13]    262.08 cfg_wdata[20]       262.92 cfg_wdata[1]
+     263.76 cfg_rdata_in[10]    264.60 cfg_wdata[19]       265.44 cfg_wdata[18]
+     266.28 cfg_rdata_out[0]    267.12 cfg_wdata[17]       267.96 cfg_rdata_in[0]
+     268.80 cfg_wdata[16]       269.64 cfg_wdata[15]       270.48 cfg_wdata[14]
+     271.32 cfg_wdata[13]       272.16 cfg_rdata_out[14]   273.00 cfg_rdata_in[14]
+     273.84 cfg_wdata[12]       274.68 cfg_rdata_out[11]   275.52 cfg_rdata_in[11]
+     276.36 cfg_wdata[11]       277.20 cfg_wdata[10]       278.04 cfg_wdata[0]
+     278.88 cfg_sel             279.72 cfg_read            280.56 cfg_rdata_out[9]
+     281.40 cfg_rdata_out[8]    282.24 cfg_rdata_out[7]    283.08 cfg_rdata_in[2]
+     283.92 cfg_rdata_out[2]    284.76 cfg_rdata_out[6]    285.60 cfg_rdata_out[1]
+     286.44 cfg_rdata_in[1]     287.28 cfg_rdata_out[5]    288.12 cfg_rdata_out[4]
+     288.96 cfg_rdata_out[3]    289.80 cfg_rdata_in[9]     290.64 cfg_rdata_in[8]
+     291.48 cfg_rdata_in[7]     292.32 cfg_rdata_in[6]     293.16 cfg_rdata_in[3]
+     294.00 cfg_rdata_in[5]     294.84 cfg_rdata_in[4]     295.68 cfg_addr[8]
+     296.52 cfg_addr[4]         297.36 cfg_addr[3]         298.20 cfg_addr[2]
+     299.04 cfg_addr[1]         299.88 cfg_addr[0]
+
+Partition, south edge (Metal4, x)::
+
+    1240.32 epoch          1241.28 smp_dir_i[0]   1242.24 smp_ref_i[0]   1243.20 smp_ref_i[1]
+    1244.16 smp_ref_i[2]   1245.12 smp_ref_i[3]   1246.08 smp_dir_q[0]   1247.04 smp_ref_q[0]
+    1248.00 smp_ref_q[1]   1248.96 smp_ref_q[2]   1249.92 smp_ref_q[3]   1250.88 smp_dir_i[1]
+    1251.84 smp_slip       1252.80 smp_valid      1253.76 smp_dir_q[1]   1254.72 wf_data[0]
+    1255.68 wf_data[10]    1256.64 smp_dir_q[2]   1257.60 smp_dir_i[2]   1258.56 smp_dir_q[3]
+    1259.52 smp_dir_i[3]   1260.48 wf_data[11]    1261.44 wf_data[12]    1262.40 wf_data[13]
+    1263.36 wf_data[14]    1264.32 wf_data[15]    1265.28 wf_data[1]     1266.24 wf_data[2]
+    1267.20 wf_data[3]     1268.16 wf_data[4]     1269.12 wf_data[5]     1270.08 wf_data[6]
+    1271.04 wf_data[7]     1272.00 wf_data[8]     1272.96 wf_data[9]     1273.92 wf_last
+    1274.88 wf_ready       1275.84 wf_valid
 
 Power
 -----
 
 The top's supply pins are horizontal TopMetal2 straps, 6 um wide, which run from x
-4.80 to 2928.48 um, 4.80 um inside each side of the die. There are 39 of each net at a
-pitch of 55.42 um, with VDD centred at y = 55.78 + 55.42 k um and VSS at y = 43.78 +
-55.42 k um (k = 0 to 38). Six shorter straps reach neither side: VDD at y 14 and 18 um
-and VSS at y 26 and 30 um in the south strip, and VSS at y 1074 um in the horizontal
-channel. They are joined to the grid through TopMetal1 and need no feed.
+4.80 to 3074.40 um, 4.80 um inside each side of the die. There are 39 of each net at a
+pitch of 58.40 um, with VDD centred at y = 55.78 + 58.40 k um and VSS at y = 43.78 +
+58.40 k um (k = 0 to 38). Two shorter VSS straps, from x 1517.60 to 2976.24 um, lie at
+y 22.00 um in the south strip and at y 1130.00 um in the horizontal channel. They reach
+neither side. They are joined to the grid through TopMetal1 and need no feed.
 
 The chip's grid must join each of the 78 full straps at both its west and its east
-end. The top's IR-drop analysis fed every strap at x 7.8 and 2925.48 um (156 points in
-all), and the abstract blocks TopMetal2 over the whole outline, so the chip's feed must
-land on the strap ends. The block uses TopMetal2 and every layer below it, which is
-every metal layer of the kit, so no chip wiring can pass over it.
+end. The abstract blocks TopMetal2 over the whole outline, so the chip's feed must land
+on the strap ends. The block uses TopMetal2 and every layer below it, which is every
+metal layer of the kit, so no chip wiring can pass over it.
 
-Inside, each partition has 26 TopMetal1 straps of each net, 4 um wide at a pitch of
-50.16 um, which run the height of its core and which the top's TopMetal2 straps cross.
+Inside, each partition has 28 TopMetal1 straps of each net, 4 um wide at a pitch of
+50.16 um (VSS at x = 14.80 + 50.16 k um and VDD at x = 22.80 + 50.16 k um in its own
+frame, k = 0 to 27). They run the height of its core, and the top's TopMetal2 straps
+cross them.
 
-.. list-table:: Static IR drop (R29)
+R31's sign-off runs did not reach the power and IR-drop checks, so the workload power
+and the sign-off's IR drop of the 64-lag layouts are still to be measured against the
+goals of the specification (Power). Our own scan shift estimate ran on the partition
+(specification, Scan shift power), with the partition fed only at the top's TopVia2
+over its straps and solved in each of its four placements:
+
+.. list-table:: Partition in scan shift (R31, our own check)
    :header-rows: 1
 
-   * - Level
-     - VDD
-     - VSS
+   * - Figure
+     - Value
      - Limit
-     - Fed at
-   * - ``funen_corr`` (estimate)
-     - 0.138% (1.65 mV)
-     - 0.062% (0.74 mV)
-     - 1.5%
-     - both ends of every full TopMetal2 strap
-   * - ``corr_channel``
-     - 0.014% (0.17 mV)
-     - 0.013% (0.15 mV)
-     - 1.5%
-     - its TopMetal1 straps
+   * - shift power, router's scale
+     - 14.28 mW
+     -
+   * - shift power, sign-off's scale
+     - 16.76 mW
+     -
+   * - static IR drop, VDD, worst placement
+     - 0.135 mV (0.011%)
+     - 18 mV (1.5%)
+   * - static IR drop, VSS, worst placement
+     - 0.124 mV (0.010%)
+     - 18 mV (1.5%)
 
-The top's figure is an estimate, because sign-off draws each partition's current from
-the power that the partition's own run measured. The two levels' drops add, to 0.15%
-on VDD at most, within the 3% of the specification.
-
-Power at the typical corner (1.20 V, 25 C) comes from the sustained workload run of the
-testbench at 100 MHz:
-
-.. list-table:: Power at the typical corner (R29)
-   :header-rows: 1
-
-   * - Level
-     - Power
-   * - ``corr_channel``, each
-     - 9.40 mW
-   * - ``funen_corr``, whole block (estimate)
-     - 42.28 mW
-
-The block's total takes the four partitions as 37.60 mW from the partition's own run,
-which leaves 4.68 mW for the top's own logic. The clock gates of release 1.2 brought
-both figures to under half of release 1.1's (19.46 and 89.88 mW, run R23). The timing
-views carry no power.
+The top's shift estimate and its IR drop were not run on R31. The timing views carry no
+power.
 
 Clocks
 ------
 
 The core clock tree reaches every flop and SRAM clock pin in all five placements from
-2.253 to 2.619 ns after the ``core_clk`` pin at the slow corner, with 0.365 ns of skew
-(limits 5.1 ns and 0.8 ns). The latest sink is a flop of the top's delay model, and
-the earliest an SRAM of ``u_chan0``. The partitions' flops lie between 2.345 and 2.490
-ns, the top's flops between 2.493 and 2.619 ns, and each partition's SRAMs lead its
-flops by at most 0.189 ns. The lead was 0.090 ns in release 1.1 (run R23). It grew
-because most of a partition's flops now sit behind a clock gate and arrive about 0.1 ns
-later, while the SRAM clock pins are not gated. These figures are from our own check
-on the flat design (R29). The chip's clock tree must balance the block's ``core_clk``
-pin against its neighbours with this insertion behind the pin. The timing views carry
-it as the clock pin's minimum and maximum clock tree path.
+2.197 to 2.487 ns after the ``core_clk`` pin at the slow corner, with 0.289 ns of skew
+(limits 5.1 ns and 0.8 ns). The latest sink is a flop of the stream mux in the top, and
+the earliest a delay-line SRAM of ``u_chan1``. The partitions' flops lie between 2.229
+and 2.338 ns, the top's flops between 2.246 and 2.487 ns, and the SRAM clock pins
+between 2.197 and 2.233 ns. Each partition's SRAMs lead the mean of its flops by at
+most 0.088 ns (limit 0.3 ns). All 198 spare flops are sinks of the tree. These figures
+are from our own check on the flat design (R31).
+
+The chip's clock tree must balance the block's ``core_clk`` pin against its neighbours
+with this insertion behind the pin. The timing views carry each clock pin's insertion
+as its minimum and maximum clock tree path. The table gives them for an ideal edge at
+the pin (the first point of each table). They rise with the transition at the pin, by
+about 0.09 ns at 0.17 ns at the slow corner.
+
+.. list-table:: Clock tree paths in the timing views (R31, ns)
+   :header-rows: 1
+
+   * - View, clock pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``funen_corr``, ``core_clk``
+     - 2.116 to 2.435
+     - 1.335 to 1.585
+     - 0.904 to 1.095
+   * - ``funen_corr``, ``dir_fclk``
+     - 1.287 to 1.399
+     - 0.810 to 0.885
+     - 0.554 to 0.594
+   * - ``funen_corr``, ``ref_fclk``
+     - 1.443 to 1.551
+     - 0.901 to 0.976
+     - 0.607 to 0.648
+   * - ``funen_corr``, ``reg_clk``
+     - 0.642 to 0.764
+     - 0.400 to 0.503
+     - 0.265 to 0.349
+   * - ``corr_channel``, ``core_clk``
+     - 1.311 to 1.485
+     - 0.850 to 0.972
+     - 0.582 to 0.682
+
+The port budgets count from the mean clock arrival at each clock's port registers,
+which sign-off measured on R31 at the slow corner:
+
+.. list-table:: Port registers (R31, sign-off, slow corner)
+   :header-rows: 1
+
+   * - Level, clock
+     - Port registers
+     - Mean arrival (ns)
+     - Farthest from the mean (ns)
+     - Limit (ns)
+   * - ``funen_corr``, ``core_clk``
+     - 73
+     - 2.245
+     - 0.059
+     - 0.5
+   * - ``funen_corr``, ``dir_fclk``
+     - 8
+     - 1.333
+     - 0.066
+     - 0.733
+   * - ``funen_corr``, ``ref_fclk``
+     - 8
+     - 1.480
+     - 0.073
+     - 0.733
+   * - ``funen_corr``, ``reg_clk``
+     - 79
+     - 0.675
+     - 0.049
+     - 0.6
+   * - ``funen_corr``, ``scan_clk`` (shift)
+     - 168
+     - 2.680
+     - 0.639
+     - 1.2
+   * - ``corr_channel``, ``core_clk``
+     - 150
+     - 1.515
+     - 0.044
+     - 0.5
 
 The forwarded clocks are used at the pins as they arrive. Each lane has two delay
-cells after its input buffer, so that its data delay to the capture flops is close to
-its clock's insertion delay at both corners. Every lane and edge lies within 0.196 ns
-of its clock, where the block's own aim is 1.2 ns and the specification's window
-1.5 ns. In release 1.2 ``ref_fclk`` reaches its capture flops 1.380 to 1.457 ns after
-its pin at the slow corner, against 1.523 to 1.589 ns in release 1.1 (run R23), so the
-nadir lanes of the rising edge now arrive up to 0.048 ns after their clock.
+cells after its input buffer, placed by the top's own placement stage, so that its data
+delay to the capture flops is close to its clock's insertion delay at both corners
+(specification, Lane window). Every lane and edge lies within 0.275 ns of its clock,
+where the block's own aim is 1.2 ns and the specification's window 1.5 ns. Every lane
+now arrives ahead of its clock. The nadir lanes lead by the most, because ``ref_fclk``
+reaches its capture flops about 0.16 ns later than ``dir_fclk`` at the slow corner.
 
-.. list-table:: Forwarded clocks and lanes (R29)
+.. list-table:: Forwarded clocks and lanes (R31, our own check)
    :header-rows: 1
 
    * - Figure
@@ -313,91 +466,90 @@ nadir lanes of the rising edge now arrive up to 0.048 ns after their clock.
      - ``ref_fclk``, fast
      - Limit
    * - clock insertion (ns)
-     - 1.595
-     - 1.457
-     - 0.670
-     - 0.626
+     - 1.470
+     - 1.633
+     - 0.628
+     - 0.683
      - 2.7
    * - clock skew (ns)
-     - 0.091
-     - 0.077
-     - 0.029
-     - 0.027
+     - 0.087
+     - 0.094
+     - 0.035
+     - 0.031
      - 0.5
    * - data delay to the capture flop (ns)
-     - 1.398 to 1.423
-     - 1.383 to 1.429
-     - 0.582 to 0.592
-     - 0.579 to 0.594
+     - 1.377 to 1.398
+     - 1.357 to 1.369
+     - 0.578 to 0.585
+     - 0.569 to 0.574
      -
    * - data delay less clock insertion (ns)
-     - -0.196 to -0.090
-     - -0.074 to +0.048
-     - -0.088 to -0.050
-     - -0.047 to -0.006
+     - -0.092 to -0.002
+     - -0.275 to -0.186
+     - -0.049 to -0.014
+     - -0.114 to -0.085
      - within ±1.2 (aim), ±1.5
    * - spread over the eight lane-edges (ns)
-     - 0.106
-     - 0.122
-     - 0.038
-     - 0.041
+     - 0.090
+     - 0.090
+     - 0.035
+     - 0.028
      - 0.5
    * - least setup slack (ns)
-     - 2.864
-     - 2.735
-     - 3.120
-     - 3.080
+     - 2.785
+     - 2.961
+     - 3.087
+     - 3.155
      - 0
    * - least hold slack (ns)
-     - 3.825
-     - 3.947
-     - 3.904
-     - 3.944
+     - 3.929
+     - 3.748
+     - 3.943
+     - 3.879
      - 0
 
-Each lane and edge has its own line in the lane capture report. Release 1.0 had the
-lanes 1.369 to 1.456 ns ahead of their clocks at the slow corner, and 0.591 to 0.623 ns
-at the fast corner (run R21).
+Each lane and edge has its own line in the lane capture report, with the clock's
+arrival at that lane's own capture flop.
 
 The window applies at the block's west pins, so the chip's routes from the pad ring to
 those pins may add skew between a lane and its clock. Counting a lane that arrives
-later than its clock as positive, the chip may add from -1.30 ns to +1.45 ns at the
-slow corner and from -1.41 ns to +1.50 ns at the fast corner before a lane leaves the
-1.5 ns window, and from -1.00 ns to +1.15 ns before it leaves the 1.2 ns aim. Each
+later than its clock as positive, the chip may add from -1.22 ns to +1.50 ns at the
+slow corner and from -1.38 ns to +1.51 ns at the fast corner before a lane leaves the
+1.5 ns window, and from -0.92 ns to +1.20 ns before it leaves the 1.2 ns aim. Each
 figure is the window less the largest offset on that side at that corner, rounded
 towards zero, and the aim's figures take the worse corner. Capture slack allows more
-(2.735 ns later, 3.825 ns earlier), so the window is what binds. The lane capture
-report gives each lane's own figure.
+(2.785 ns later, 3.748 ns earlier), so the window is what binds.
 
 Every clock pin is limited to a slew of 0.15 ns in the constraints of both levels. In
-R29 the worst clock pin is at 0.116 ns in the partition and 0.128 ns in the top, both
-at the slow corner.
+R31 the worst clock pin is at 0.113 ns in the partition and 0.134 ns in the flat
+design, both at the slow corner, and no pin is over in either mode.
 
 Timing
 ------
 
-.. list-table:: Least slack (R29, ns)
+.. list-table:: Least slack (R31, ns)
    :header-rows: 1
 
    * - Analysis
      - Setup, slow
      - Hold, fast
    * - ``corr_channel``, sign-off, func
-     - +0.750
-     - +0.089
+     - +1.287
+     - +0.054
    * - ``funen_corr``, sign-off, func (estimate)
-     - +0.705
-     - +0.086
+     - +0.972
+     - +0.058
    * - flat design, our own check, func
-     - +0.705
-     - +0.086
+     - +0.971
+     - +0.053
    * - flat design, our own check, shift
-     - +3.771
-     - +0.086
+     - +4.181
+     - +0.053
 
 The top's sign-off times each partition through its timing view, so its figures are
 estimates. The flat check reads the partition's netlist in all four places, with the
-sign-off parasitics of both levels.
+sign-off parasitics of both levels. Every setup figure keeps the 0.3 ns that the
+specification holds for later fixes (Setup margin).
 
 Resets
 ------
@@ -457,12 +609,12 @@ Test
 Every flop of the block is a scan flop on one of 11 chains, shifted at 25 MHz on
 ``scan_clk`` (40 ns). In the shift mode ``test_mode`` and ``scan_en`` are 1, every
 clock mux passes ``scan_clk``, every reset synchroniser stays inactive and every clock
-gate stays open. In the func mode both must be held at 0. Release 1.2 puts most flops
-of both levels behind a clock gate, and every gate is also open while its domain's
-reset is asserted. Only the shift mode is constrained, so a capture cycle
-(``test_mode`` 1, ``scan_en`` 0) is not timed by the delivered constraints.
+gate stays open. In the func mode both must be held at 0. Most flops of both levels sit
+behind a clock gate, and every gate is also open while its domain's reset is asserted.
+Only the shift mode is constrained, so a capture cycle (``test_mode`` 1, ``scan_en`` 0)
+is not timed by the delivered constraints.
 
-.. list-table:: Scan chains (R29)
+.. list-table:: Scan chains (R31)
    :header-rows: 1
 
    * - Ports
@@ -470,38 +622,197 @@ reset is asserted. Only the shift mode is constrained, so a capture cycle
      - Flops
    * - ``scan_in[0]`` to ``scan_out[0]``, ``scan_in[1]`` to ``scan_out[1]``
      - ``u_chan0``, its two chains
-     - 2,129 each
+     - 2,448 and 2,447
    * - ``scan_in[2]``, ``scan_in[3]`` to ``scan_out[2]``, ``scan_out[3]``
      - ``u_chan1``
-     - 2,129 each
+     - 2,448 and 2,447
    * - ``scan_in[4]``, ``scan_in[5]`` to ``scan_out[4]``, ``scan_out[5]``
      - ``u_chan2``
-     - 2,129 each
+     - 2,448 and 2,447
    * - ``scan_in[6]``, ``scan_in[7]`` to ``scan_out[6]``, ``scan_out[7]``
      - ``u_chan3``
-     - 2,129 each
+     - 2,448 and 2,447
    * - ``scan_in[8]`` to ``scan_out[8]``
      - the top's core_clk flops, west half
-     - 886
+     - 895
    * - ``scan_in[9]`` to ``scan_out[9]``
      - the top's core_clk flops, east half
-     - 886
+     - 895
    * - ``scan_in[10]`` to ``scan_out[10]``
      - the zenith, nadir and register-bus segments
      - 390
 
-The 11 chains hold 19,194 flops. Chain 10 passes a lockup latch (``sg13g2_dllrq_1``)
-after its zenith segment (``scan_lockup_0``) and after its nadir segment
-(``scan_lockup_1``). No chain is inverted, and our own shift simulation passed every
-chain in R29. The scan ports are timed in the shift mode with 12.0 ns of input and
-output delay against ``scan_clk``.
+The 11 chains hold 21,760 flops. The spare flops are among them: 45 in each
+partition's two chains and 18 in chains 8 and 9. Chain 10 passes a lockup latch
+(``sg13g2_dllrq_1``) after its zenith segment (``scan_lockup_0``) and after its nadir
+segment (``scan_lockup_1``). No chain is inverted, and our own shift simulation passed
+every chain in R31. The scan ports are timed in the shift mode with 12.0 ns of input
+and output delay against ``scan_clk``.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change can be made in metal alone
+(specification, Spare cells). A cluster holds seven spares and two tie cells, all named
+after the cluster (``spare_7_4_nand2``, ``spare_7_4_tielo`` and so on):
+
+.. list-table:: A spare cluster (R31)
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Pins as built
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - ``nand2``, ``nor2``
+     - A and B on the cluster's low net, output open
+   * - ``sg13g2_a21oi_1``
+     - ``aoi21``
+     - A1, A2 and B1 on the low net, output open
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - ``inv``, ``buf``
+     - A on the cluster's high net, output open
+   * - ``sg13g2_mux2_1``
+     - ``mux2``
+     - A0, A1 and S on the high net, output open
+   * - ``sg13g2_sdfrbpq_1``
+     - ``flop``
+     - D and RESET_B on the high net, CLK on core_clk, SCE on ``scan_en``, SCD and Q in
+       a chain
+   * - ``sg13g2_tielo``
+     - ``tielo``
+     - drives the low net (``spare_*_low``), seven pins
+   * - ``sg13g2_tiehi``
+     - ``tiehi``
+     - drives the high net (``spare_*_high``), seven pins
+
+The gates and tie cells are dont_touch. A fix cuts the inputs that it uses from their
+tie net and wires the output. The spare flops are on ``core_clk`` and behind no clock
+gate. In the partition they hang on the ``core_clk`` pin's net, and in the top on the
+output of the core clock mux, both ahead of the tree, which balanced them with the
+other flops. They are also in the scan chains, so a flop taken into use keeps its clock
+and its place in its chain, and the chain lengths above stay as they are. Its D and
+RESET_B must be cut from the high net before they are wired.
+
+The partition holds 45 clusters, on a 150 um grid centred on its core where no macro
+or halo stands. The top holds 18, on a ring through the middle of its four strips at a
+pitch of 575 um, and none in a channel. That is 315 spares and 90 tie cells in the
+partition, and 126 spares and 36 tie cells in the top. The spares are under 1% of each
+level's placed cells. The tables give each cluster's centre as the spares stage placed
+it, in um from the level's south-west corner (each level's spare report, R31).
+Legalization then moved some of a cluster's cells by a few sites or rows, so each
+cluster's centre in the routed layout lies within 6 um of its point.
+
+.. csv-table:: Spare clusters of the partition (R31, in the partition's own frame)
+   :header: "Cluster", "x (um)", "y (um)"
+   :widths: 40 30 30
+
+   ``spare_7_0``, 1144.56, 86.94
+   ``spare_8_0``, 1294.80, 86.94
+   ``spare_0_1``, 94.80, 238.14
+   ``spare_1_1``, 244.56, 238.14
+   ``spare_2_1``, 394.80, 238.14
+   ``spare_3_1``, 544.56, 238.14
+   ``spare_4_1``, 694.80, 238.14
+   ``spare_7_1``, 1144.56, 238.14
+   ``spare_8_1``, 1294.80, 238.14
+   ``spare_0_2``, 94.80, 385.56
+   ``spare_1_2``, 244.56, 385.56
+   ``spare_2_2``, 394.80, 385.56
+   ``spare_3_2``, 544.56, 385.56
+   ``spare_4_2``, 694.80, 385.56
+   ``spare_5_2``, 844.56, 385.56
+   ``spare_6_2``, 994.80, 385.56
+   ``spare_7_2``, 1144.56, 385.56
+   ``spare_8_2``, 1294.80, 385.56
+   ``spare_0_3``, 94.80, 536.76
+   ``spare_1_3``, 244.56, 536.76
+   ``spare_2_3``, 394.80, 536.76
+   ``spare_3_3``, 544.56, 536.76
+   ``spare_4_3``, 694.80, 536.76
+   ``spare_5_3``, 844.56, 536.76
+   ``spare_6_3``, 994.80, 536.76
+   ``spare_7_3``, 1144.56, 536.76
+   ``spare_8_3``, 1294.80, 536.76
+   ``spare_0_4``, 94.80, 687.96
+   ``spare_1_4``, 244.56, 687.96
+   ``spare_2_4``, 394.80, 687.96
+   ``spare_3_4``, 544.56, 687.96
+   ``spare_4_4``, 694.80, 687.96
+   ``spare_5_4``, 844.56, 687.96
+   ``spare_6_4``, 994.80, 687.96
+   ``spare_7_4``, 1144.56, 687.96
+   ``spare_8_4``, 1294.80, 687.96
+   ``spare_0_5``, 94.80, 835.38
+   ``spare_1_5``, 244.56, 835.38
+   ``spare_2_5``, 394.80, 835.38
+   ``spare_3_5``, 544.56, 835.38
+   ``spare_4_5``, 694.80, 835.38
+   ``spare_7_5``, 1144.56, 835.38
+   ``spare_8_5``, 1294.80, 835.38
+   ``spare_7_6``, 1144.56, 986.58
+   ``spare_8_6``, 1294.80, 986.58
+
+The partition's table is in its own frame. In the top, a point (x, y) of it lies at
+(X + x, Y + y) in ``u_chan0`` (R0), (X + 1389.60 - x, Y + y) in ``u_chan1`` (MY),
+(X + x, Y + 1069.74 - y) in ``u_chan2`` (MX) and (X + 1389.60 - x, Y + 1069.74 - y) in
+``u_chan3`` (R180), where (X, Y) is the copy's lower-left corner from the table of
+partitions above. For example, ``spare_0_1`` of ``u_chan3`` is at (2844.24, 871.92).
+
+.. csv-table:: Spare clusters of the top (R31)
+   :header: "Cluster", "x (um)", "y (um)"
+   :widths: 40 30 30
+
+   ``spare_west_0``, 62.16, 328.86
+   ``spare_west_1``, 62.16, 903.42
+   ``spare_west_2``, 62.16, 1477.98
+   ``spare_west_3``, 62.16, 2052.54
+   ``spare_north_4``, 418.80, 2271.78
+   ``spare_north_5``, 993.84, 2271.78
+   ``spare_north_6``, 1568.88, 2271.78
+   ``spare_north_7``, 2143.92, 2271.78
+   ``spare_north_8``, 2718.96, 2271.78
+   ``spare_east_9``, 3006.48, 1984.50
+   ``spare_east_10``, 3006.48, 1406.16
+   ``spare_east_11``, 3006.48, 831.60
+   ``spare_east_12``, 3006.48, 257.04
+   ``spare_south_13``, 2665.20, 22.68
+   ``spare_south_14``, 2090.16, 22.68
+   ``spare_south_15``, 1515.12, 22.68
+   ``spare_south_16``, 940.56, 22.68
+   ``spare_south_17``, 365.52, 22.68
 
 Memories
 --------
 
 Each partition holds two ``RM_IHPSG13_1P_1024x16_c2_bm_bist``, one
 ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and one ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 16 in
-the block. Their wrappers tie the pins that the function does not use:
+the block. At 64 lags every word of the 64x64 and the 256x32 is used.
+
+.. list-table:: SRAMs in the partition (R31, in the partition's own frame)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_dump.u_coherent_memory.u_macro``
+     - 64x64
+     - R0
+     - (4.80, 1001.60)
+   * - ``u_delay_line.g_bank[0].u_sram.u_macro``
+     - 1024x16
+     - R0
+     - (829.44, 729.50)
+   * - ``u_dump.u_wave_memory.u_macro``
+     - 256x32
+     - MX
+     - (4.80, 3.78)
+   * - ``u_delay_line.g_bank[1].u_sram.u_macro``
+     - 1024x16
+     - MX
+     - (747.84, 3.78)
+
+Their wrappers tie the pins that the function does not use:
 
 .. list-table:: Tied SRAM pins
    :header-rows: 1
@@ -535,16 +846,38 @@ The memories are on no scan chain and their BIST inputs are tied off, so the blo
 the chip no memory test access. The memories can be tested only through the block's
 function.
 
+Changes from release 1.3
+------------------------
+
+Port names, directions, widths, clocks and budgets are those of release 1.3. What the
+chip sees differently:
+
+- A waveform is a header and 64 power words, for lags 0 to 63. The partition sends it
+  as 130 beats of 16 bits, with ``wf_last`` on the 130th, and the top as 65 words of 32
+  bits, with ``wf_last`` on the 65th. Release 1.3 sent 49 words.
+- ``ID`` reads 0x464E4002: bits 31:16 are the block code (0x464E), bits 15:8 the lag
+  count (0x40) and bits 7:0 the revision (2). Release 1.3 read 0x464E4301.
+- The partition's abstract is new. Its outline grew from 1316.64 x 1013.04 um to
+  1389.60 x 1069.74 um, and every pin keeps its layer, its order and its distance from
+  the south-east corner, so the east-edge pins keep their y and the south-edge pins
+  moved 72.96 um east.
+- The top's outline grew from 2933.28 x 2207.52 um to 3079.20 x 2320.92 um. Every pin
+  keeps its layer, its order and its distance from the middle of its edge, so the west
+  and east pins moved 56.70 um north and the north and south pins 72.96 um east. The
+  supply straps moved to the new pitch of 58.40 um.
+
+Release 1.3's two ECOs are gone from the main line. The lane delay cells of its lane
+window ECO are now placed by the top's own placement stage, and ``DROP_COUNT``
+saturates at 0xFFFF in the RTL instead of through the drop count ECO. Each level is
+therefore delivered as one layout built from its own RTL.
+
 Left to the chip
 ----------------
 
-- Metal fill and the density rules. Both levels hold filler cells but no metal fill,
-  and sign-off did not check density at either level. The kit's deck with its extra
-  rules (862 rules) found no violation at either level in runs R25 to R29, with the
-  partitions taken in the top as checked by their own run. The release bars of the
-  sign-off command leave those rules out above 10,000 cells, so in R29 ``make signoff``
-  ran DRC alone once more on each level with them.
-- Pads, seal ring and the chip's supply grid, with its feed to both ends of every
+- Metal fill and the density rules. Both levels hold filler cells but no metal fill.
+  R31's sign-off runs did not run DRC or LVS at either level, and density has not been
+  checked at either level.
+- Pads, seal ring and the chip's supply grid, with its feed to both ends of every full
   TopMetal2 strap.
 - The SRAMs' insides. Sign-off DRC and LVS take the kit's SRAMs as black boxes at both
   levels, and the top takes the partitions as black boxes after their own runs.
