@@ -634,8 +634,8 @@ it, but a simulation whose reset is low from time zero gives them no reset edge 
 resets them only on a clock edge. Scan is inserted after synthesis, and the RTL
 declares the scan ports, with ``scan_out`` tied low until insertion.
 
-A partition's 4,850 registers and 48 spare flops form two chains of about 2,450. The
-top keeps the three chains of release 1.3: two core_clk chains of about 890 flops,
+A partition's 4,850 registers and 45 spare flops form two chains of 2,448 and 2,447.
+The top keeps the three chains of release 1.3: two core_clk chains of 895 flops,
 which also take the top's spare flops, and one of about 390 through its dir_fclk,
 ref_fclk and reg_clk segments, with a lockup latch (``sg13g2_dllrq_1``) between
 segments. No chain ends on a synchroniser's first stage.
@@ -1127,10 +1127,10 @@ scaled by 64/48, and at most 55 mW for the block, four such partitions and relea
 1.2's 4.68 mW of top logic (54.7 mW). They stand as goals in the sign-off configurations of both
 levels. The figures of releases 1.1 and 1.2 below were measured at 48 lags.
 
-The 48 spare flops of a partition run on the ungated clock. In release 1.1, where no
+The 45 spare flops of a partition run on the ungated clock. In release 1.1, where no
 flop was gated, each register clock pin drew 1.34 uW in the router's scale (5.71 mW
 over 4,258 flops), or 2.68 uW as sign-off counts it, and the tree 1.10 uW per sink.
-The spares therefore add about 0.18 mW to a partition, 1.4% of its goal.
+The spares therefore add about 0.17 mW to a partition, 1.4% of its goal.
 
 Estimate
 ~~~~~~~~
