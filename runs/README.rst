@@ -330,6 +330,32 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 (sign-off DRC, all three, and the extra rules on both ECOs)
      - as R28
 
+   * - R30
+     - 76c98e0
+     - both
+     - the first 64-lag layouts, routed without spares; sign-off without the
+       testbench's checks (physical checks PASS on both levels)
+     - +1.250; top +0.288 (under the 0.3 ns kept for ECOs)
+     - 0.000
+     - +0.084; top +0.066
+     - partition 3 tracks; top about 3,100 at the array centre, 0 after detailed
+       routing
+     - 0 (router)
+     - 585,028; top 250,623
+   * - R31
+     - ba05c27
+     - both
+     - spares at both levels, the top's lane delay cells in its placement stage, the
+       top's repair keeping 0.8 ns; sign-off without the testbench's checks (PASS on
+       both), every own physical check passed
+     - +1.287; top +0.972
+     - 0.000
+     - +0.054; top +0.058
+     - partition 3 tracks; top about 3,200 at the array centre, 0 after detailed
+       routing
+     - 0 (partition sign-off DRC with the extra rules)
+     - 594,065; top 254,979
+
 Records
 -------
 
@@ -357,11 +383,11 @@ Records
   clock trees, and the release run of 1.2.
 - R28 and R29: the partition's drop count ECO, its saturation test, the mutant
   survivors of release 1.2, and the release run of 1.3.
-- runs/signoff.csv holds the sign-off figures of R28 for the three configurations that
-  ``make signoff`` judges (``corr_channel``, ``corr_channel-eco`` and
-  ``funen_corr-eco``), written by the sign-off command itself (``make signoff
-  SIGNOFF_ARGS=--record``). The rows of the top's plain configuration, last judged in
-  release 1.0, were dropped.
+- R30 and R31: the first 64-lag layouts, the top's setup margin, and the spare cells.
+- runs/signoff.csv holds the sign-off figures of the derivative's two levels,
+  ``corr_channel64`` and ``funen_corr64``, written by the sign-off command itself
+  (``make signoff SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations
+  stay in that release's commit.
 
 The commit column names the RTL that a run built; the routed runs used the flow as
 committed at the end of that work. The top's R1 and R2 stopped in global routing and
