@@ -23,3 +23,37 @@ test-prove-lag-drain:
 	cd $(PICK_PAST_END) && if sby -f -d run tests/formal/lag_drain.sby > run.log 2>&1; then \
 	    echo "the index past the last group passed"; exit 1; fi
 	grep "failed assertion lag_bank.*pick_in_range" $(PICK_PAST_END)/run.log
+
+# PROOFS AT 64 LAGS
+# Each proof runs its prove task by k-induction on smtbmc with z3. Its bad
+# input is a patched copy of the RTL, on which the bad task (bounded, abc bmc3
+# with its trace replayed on z3) must find the named check failing.
+.PHONY: prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count
+.PHONY: test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count
+
+proof_name = $(subst -,_,$*)
+
+prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count: prove-%:
+	@mkdir -p $(PROOFS)
+	sby -f -d $(PROOFS)/$(proof_name) tests/formal/$(proof_name).sby prove 2>&1 | tee $(PROOFS)/$(proof_name).log
+	grep -q "DONE (PASS, rc=0)" $(PROOFS)/$(proof_name).log
+
+# Bad inputs: the patch and the check that must fail
+BAD_lane_dump = lane_dump_unwritten one_group
+BAD_queue_single = queue_single_slow_retire push_at_head
+BAD_lag0_estimate = lag0_estimate_held_only lag0_no_wait
+BAD_edge_count = edge_count_copy_early copy_after_twelve
+
+bad_case = $(word 1,$(BAD_$(proof_name)))
+bad_check = $(word 2,$(BAD_$(proof_name)))
+
+test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count: test-prove-%:
+	rm -rf $(PROOFS)/$(bad_case) && mkdir -p $(PROOFS)/$(bad_case)/scripts $(PROOFS)/$(bad_case)/tests
+	cp -r rtl $(PROOFS)/$(bad_case)/
+	cp scripts/scan_cells.v $(PROOFS)/$(bad_case)/scripts/
+	cp -r tests/formal $(PROOFS)/$(bad_case)/tests/
+	patch -s -p1 -d $(PROOFS)/$(bad_case) < tests/cases/$(bad_case).patch
+	cd $(PROOFS)/$(bad_case) && if sby -f -d run tests/formal/$(proof_name).sby bad > run.log 2>&1; then \
+	    echo "the bad input $(bad_case) passed"; exit 1; fi
+	grep "DONE (FAIL, rc=2)" $(PROOFS)/$(bad_case)/run.log
+	grep "failed assertion .*$(bad_check)" $(PROOFS)/$(bad_case)/run.log
