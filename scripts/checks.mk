@@ -33,7 +33,8 @@ field = $(word $2,$(subst -, ,$1))
 
 # Every check runs, and the target fails at the end if one of them failed.
 OWN_CHECK_TARGETS := check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan fourstate \
-    prove-lag-drain check-drop-saturation check-waveform-rate power-shift-corr_channel power-shift-funen_corr
+    prove-lag-drain prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count \
+    check-drop-saturation check-waveform-rate power-shift-corr_channel power-shift-funen_corr
 own-checks:
 	@failed=""; for check in $(OWN_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -135,7 +136,7 @@ CASES = $(BUILD)/checks/cases
     test-check-utilization test-check-scan
 test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-check-clock-slew \
     test-check-utilization test-check-scan test-fourstate test-abstract-antenna test-power-setup test-prove-lag-drain \
-    test-drop-saturation test-waveform-rate test-ir-shift
+    test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-drop-saturation test-waveform-rate test-ir-shift
 
 # A 5 ns core clock fails setup.
 test-check-flat-timing:

@@ -11,7 +11,11 @@ prove-lag-drain:
 	sby -f -d $(PROOFS)/lag_drain tests/formal/lag_drain.sby 2>&1 | tee $(PROOFS)/lag_drain.log
 	grep -q "DONE (PASS, rc=0)" $(PROOFS)/lag_drain.log
 
-# A copy of the RTL whose index runs one past the found group must fail.
+# A copy of the RTL whose index runs one past the found group must fail. At
+# 64 lags the 3-bit index addresses exactly eight groups, so an index past
+# the end wraps into range and the proof cannot fail there. The copy is
+# therefore built at 48 lags, the least that the RTL accepts, where six
+# groups leave two index values out of range.
 PICK_PAST_END = $(PROOFS)/pick_past_end
 
 test-prove-lag-drain:
@@ -20,6 +24,8 @@ test-prove-lag-drain:
 	cp scripts/scan_cells.v $(PICK_PAST_END)/scripts/
 	cp -r tests/formal $(PICK_PAST_END)/tests/
 	patch -s -p1 -d $(PICK_PAST_END) < tests/cases/lag_drain_pick_past_end.patch
+	sed -i 's/parameter int LAGS = 64/parameter int LAGS = 48/' $(PICK_PAST_END)/rtl/chan/lag_bank.sv
+	grep -q "parameter int LAGS = 48" $(PICK_PAST_END)/rtl/chan/lag_bank.sv
 	cd $(PICK_PAST_END) && if sby -f -d run tests/formal/lag_drain.sby > run.log 2>&1; then \
 	    echo "the index past the last group passed"; exit 1; fi
 	grep "failed assertion lag_bank.*pick_in_range" $(PICK_PAST_END)/run.log
