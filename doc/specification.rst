@@ -1040,9 +1040,12 @@ allow.
 Release 1.3's partition placed 29,636 cells and the block 131,060, with the top's own
 logic at 12,516 (run R28). The placed counts include the tie cells, repair and hold
 buffers, the clock tree and the top's antenna diodes, but not filler cells or the 16
-SRAMs. At 64 lags the same growth from synthesis (1.15 in cells) plans about 34,100
-placed cells per partition and about 149,000 in the block, with the top's logic as in
-release 1.3, both before the spares.
+SRAMs. At 64 lags the same growth from synthesis (1.15 in cells) planned about 34,100
+placed cells per partition before the spares. Release 2.0 placed 34,390 per partition,
+405 of them spares and their tie cells, and 13,189 in the top's own logic, 162 of them
+spares and ties and 16 the lane delay cells, so 150,749 in the block (run R32). The
+partition's cell area came to 594,065 um2, 1.25 times the synthesized area, and its
+utilization by the specification's measure to 54.6%.
 
 At 48 lags the partition's cells split by unit as below (each unit synthesized alone
 with a 10 ns clock, so the sum differs a little from the whole).
