@@ -97,10 +97,11 @@ control draw. The top's draw met its bar with four survivors.
      - ``estimate_valid`` set on a restart
      - One extra write of the held estimate at its held address, as for survivor 4.
    * - partition 7
-     - ``est_held`` set where lag 0 arrives
-     - The held estimate is used only if lag 0 waits at the head of the queue for its
-       estimate. ``make prove-lag0-estimate`` proves that it never waits and that
-       ``est_held`` is never 1.
+     - ``est_held`` inverted in its clear
+     - The flag is then set after each take of an estimate, with the held copy equal
+       to it, and the next lag 0's arrival clears it before lag 0 reaches the head.
+       ``make prove-lag0-estimate`` proves that lag 0 reaches the head one cycle after
+       it arrives, always with its estimate, so the held copy is never taken.
    * - partition 21, 36
      - group 3's OR of earlier lanes' sums (bit 3 of Q, bit 6 of I) stuck at 0
      - That input is nonzero only if two lanes of one group dump on one pair.
@@ -157,7 +158,21 @@ which its named check fails (``make test-prove-…``).
      - 1 s
 
 The 70-pair rule is assumed as the specification states it, not proved from
-``CODE_STEP`` and the double spacing. Survivors 4 and 16 rest on the reasoning in
+``CODE_STEP`` and the double spacing.
+
+A third attempt looked for a legal test of the partition's five survivors in probe
+runs on the sign-off command's own mutated netlist (each mutant chosen in turn), with
+the stream compared against the unmutated RTL's: restarts at every phase of a W chip
+(150 trials, a core reset at its minimum length in every eighth), restarts while a
+delay-line write waited behind a read, and runs at the highest code rate with delays
+of 8 and 160 samples with the loop on and up to 2047 W chips. No survivor changed an
+output. Monitors over all twelve runs found no kept read of a word that survivor 4 or
+16 would rewrite, no lag 0 at the head with ``est_held`` set, and no pair on which two
+lanes of one group dump. Survivors 4 and 16 did change the stream in one probe, where
+``CODE_STEP`` was raised while the channel ran, so that the reflected code reached a
+W boundary in the same pair as the direct code. The interface note allows settings in
+use to change only while a channel is stopped, so that is no legal test. The probes
+were scratch runs and are not part of the testbench. Survivors 4 and 16 rest on the reasoning in
 the table. With 25 of 30 against a bar of 26, the partition's row stands in
 signoff/pending, and the top's check of levels stays open with it.
 
