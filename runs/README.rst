@@ -356,6 +356,32 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 (partition sign-off DRC with the extra rules)
      - 594,065; top 254,979
 
+   * - R32
+     - 57e7bb4
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 46 minutes
+       (partition OPEN on mutants, 25 of 30; top OPEN on levels); every own check
+       passed
+     - +1.287; top +0.972
+     - 0.000
+     - +0.054; top +0.058
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both, with the extra rules)
+     - 594,065; top 254,979
+   * - R33
+     - fe33708
+     - both
+     - release run of 2.0, as R32 with the release bars and DRC alone again on both
+       levels with the kit's extra rules (partition FAIL on mutants, top FAIL on
+       levels, extra-rule DRC PASS on both); every own check passed, the four new
+       proofs among them
+     - as R32 (record check passed)
+     - 0.000
+     - as R32
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both, and the extra rules on both)
+     - as R32
+
 Records
 -------
 
@@ -384,6 +410,8 @@ Records
 - R28 and R29: the partition's drop count ECO, its saturation test, the mutant
   survivors of release 1.2, and the release run of 1.3.
 - R30 and R31: the first 64-lag layouts, the top's setup margin, and the spare cells.
+- R32 and R33: the record and release runs of 2.0, and the mutant survivors with the
+  proofs that they rest on.
 - runs/signoff.csv holds the sign-off figures of the derivative's two levels,
   ``corr_channel64`` and ``funen_corr64``, written by the sign-off command itself
   (``make signoff SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations
