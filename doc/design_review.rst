@@ -40,8 +40,9 @@ why.
        elaboration check.
      - ``max_rate`` (pairs every two cycles, every lag checked), ``delay_step`` (a
        target that falls by 25 samples, with doubles spaced by 16 pairs). The
-       elaboration check on ``LAGS`` is not tested, because only 48 lags are built and
-       nothing elaborates a count outside 48 to 64.
+       elaboration check on ``LAGS`` is not tested, because only one count is built at a
+       time (48 up to release 1.3, 64 from 2.0) and nothing elaborates a count outside
+       48 to 64.
    * - DR-2
      - The zenith link starts 41 samples before the nadir link, or the nadir link
        drops out for 41 samples, and every later pair is 16 samples apart with
@@ -138,8 +139,8 @@ why.
        four waveforms need 288 words of a 256-word memory.
      - serious
      - ``LAGS`` limited to 48..64 with these memories, checked at elaboration.
-     - Not tested. Only 48 lags are built, so the elaboration check never meets a count
-       outside 48 to 64.
+     - Not tested. Only 48 lags (up to release 1.3) or 64 (from 2.0) are built, so the
+       elaboration check never meets a count outside 48 to 64.
    * - R-4
      - A five-cycle gap in one link clock neither times out nor overflows, and every
        later pair is five samples apart with no flag.
@@ -246,7 +247,8 @@ why.
        in whole groups of eight.
      - minor
      - The specification says that the last group holds the remainder.
-     - Not tested. Only 48 lags are built, which fill six whole groups.
+     - Not tested. Only 48 lags (six whole groups) and 64 lags (eight) have been
+       built.
    * - S-5
      - The outline formula counted the halos to the micron, while rows are cut whole,
        so the rows held 925,643 um2 against 930,256 planned, and the routed partition
@@ -297,7 +299,8 @@ why.
        with its test enable on ``scan_en``. Only its D and reset are tied.
      - ``make check-scan`` (the scan shift simulation through every chain, spare flops
        included) and ``make check-clocks`` (``core_clk`` insertion and skew with the
-       spare flops among the sinks), not yet run
+       spare flops among the sinks): in run R33 every chain shifted with its spare
+       flops, and all 198 spare flops were among the sinks
    * - DV-2
      - With one W chip per coherent interval, one interval per waveform and a pair
        every two cycles, a waveform completes every W chip (140 to 160 cycles). The
@@ -307,8 +310,9 @@ why.
      - minor
      - None in the RTL, since drops are specified and counted. The specification
        derives the shortest waveform period that streams without a drop.
-     - ``make check-waveform-rate`` with one channel (no drop at the derived shortest
-       period, counted drops below it), not yet run
+     - ``make check-waveform-rate`` with one channel: in run R33 no drop at 255 cycles
+       a waveform (two W chips at the highest rates), drops counted at 254 cycles and
+       at one W chip
    * - DV-3
      - All four channels complete a waveform every three W chips (480 cycles) at a
        pair every two cycles. A round of four 130-beat waveforms takes at least 520
@@ -319,5 +323,7 @@ why.
        the integration notes give it to the packetizer's designers. A 32-bit partition
        stream was not taken, because the mission's rate is one of samples, which is
        met, and the change would move every partition pin.
-     - ``make check-waveform-rate`` with all four channels (no drop at the derived
-       shortest period, counted drops below it), not yet run
+     - ``make check-waveform-rate`` with all four channels: in run R33 no drop at 636
+       cycles a waveform (five W chips), drops counted at 635 cycles and at four W
+       chips. In the review's case the derivative drops about 31% of intervals, not
+       one in 25, because a stream waits for its loop (specification, Stream)
