@@ -311,7 +311,7 @@ why.
      - None in the RTL, since drops are specified and counted. The specification
        derives the shortest waveform period that streams without a drop.
      - ``make check-waveform-rate`` with one channel: in run R33 no drop at 255 cycles
-       a waveform (two W chips at the highest rates), drops counted at 254 cycles and
+       a waveform (two W chips at the highest rates), drops counted at 250 cycles and
        at one W chip
    * - DV-3
      - All four channels complete a waveform every three W chips (480 cycles) at a
@@ -324,6 +324,6 @@ why.
        stream was not taken, because the mission's rate is one of samples, which is
        met, and the change would move every partition pin.
      - ``make check-waveform-rate`` with all four channels: in run R33 no drop at 636
-       cycles a waveform (five W chips), drops counted at 635 cycles and at four W
+       cycles a waveform (five W chips), drops counted at 630 cycles and at four W
        chips. In the review's case the derivative drops about 31% of intervals, not
        one in 25, because a stream waits for its loop (specification, Stream)
