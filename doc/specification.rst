@@ -1354,10 +1354,11 @@ The SRAMs are black boxes in this simulation. Their clocks, enables and addresse
 switch with the cells that drive them, and their power follows these pins, but their
 read data do not move, so the wires that they drive carry no activity.
 
-The figures below are a trial on release 1.3's layouts (48 lags, run R29), to be
-measured again on the 64-lag layouts.
+The figures below are release 2.0's (runs R32 and R33, the same layouts). The first
+trial, on release 1.3's 48-lag layouts, gave 14.75 mW in the partition and 68.01 mW in
+the block on the sign-off's scale.
 
-.. list-table:: Scan shift power, release 1.3's layouts (mW)
+.. list-table:: Scan shift power, release 2.0 (mW)
    :header-rows: 1
 
    * - Level
@@ -1365,49 +1366,49 @@ measured again on the 64-lag layouts.
      - Shift, sign-off's scale
      - Workload, sign-off
    * - partition
-     - 12.59
-     - 14.75
-     - 9.40
+     - 14.28
+     - 16.76
+     - 12.07
    * - top's own logic
-     - 7.92
-     - 9.02
-     - 4.68
+     - 8.19
+     - 9.30
+     - about 5.0
    * - block (top and four partitions)
-     - 58.29
-     - 68.01
-     - 42.28
+     - 65.31
+     - 76.35
+     - 53.29
 
-.. list-table:: Scan shift power by kind, release 1.3's layouts (mW, router's scale)
+.. list-table:: Scan shift power by kind, release 2.0 (mW, router's scale)
    :header-rows: 1
 
    * - Kind
      - Partition
      - Top's own logic
    * - clock tree buffers
-     - 2.16
-     - 3.14
+     - 2.57
+     - 3.22
    * - clock gates
      - 0.07
      - 0.07
    * - register clock pins
-     - 2.16
-     - 1.10
+     - 2.48
+     - 1.11
    * - register data
-     - 4.02
-     - 2.06
+     - 4.57
+     - 2.10
    * - combinational logic
-     - 2.75
-     - 1.56
+     - 3.19
+     - 1.70
    * - SRAMs (coherent, waveform, delay line)
-     - 0.64, 0.37, 0.43
+     - 0.62, 0.38, 0.40
      - none
    * - total
-     - 12.59
-     - 7.92
+     - 14.28
+     - 8.19
 
-The top's table leaves out 0.09 mW on the wires that the partitions drive, which the
-partitions' own figure covers. Shift draws 57% more than the workload in the partition
-and 61% more in the block, because the gates that the workload keeps closed in most
+The top's table leaves out 0.11 mW on the wires that the partitions drive, which the
+partitions' own figure covers. Shift draws 39% more than the workload in the partition
+and 43% more in the block, because the gates that the workload keeps closed in most
 cycles are all open, and the flops and the logic behind them switch in half of the
 cycles.
 
@@ -1430,54 +1431,29 @@ can't run (a missing database, file or list of sources, or a line that it can't 
 ``make test-ir-shift`` shows it failing on the top fed at one strap end for each rail
 (29.0 mV on VDD, 28.6 mV on VSS) and on a sources file without the VSS list.
 
-.. list-table:: Static IR drop in scan shift, release 1.3's layouts
+.. list-table:: Static IR drop in scan shift, release 2.0
    :header-rows: 1
 
    * - Level
      - Rail
      - Shift (mV)
      - Shift (% of 1.2 V)
-     - Workload, sign-off (mV)
    * - partition
      - VDD
-     - 0.13
+     - 0.135
      - 0.011
-     - 0.17
    * - partition
      - VSS
-     - 0.15
-     - 0.013
-     - 0.15
+     - 0.124
+     - 0.010
    * - top
      - VDD
-     - 1.68
-     - 0.140
-     - 1.65
+     - 1.852
+     - 0.154
    * - top
      - VSS
-     - 2.05
-     - 0.171
-     - 0.74
+     - 2.381
+     - 0.198
 
-Both levels stay below an eighth of their 1.5%, and the two levels together below
-0.2% of the supply.
-
-Drop count ECO
---------------
-
-Release 1.3 makes ``DROP_COUNT`` saturate (see Incoherent sums) by an ECO on release
-1.2's routed partition. The RTL and the testbench stay as released. The RTL line and
-the saturation run are a patch that make applies to a copy, which is synthesized and
-is the design that the ECO's sign-off compares the layout with. The ECO keeps every
-released cell in its place, the pins, the outline and the clock tree, and adds cells
-only in free sites, since release 1.2 has no spare cells:
-
-- four NAND4 and a NOR4 that find the count at 0xFFFF;
-- two NOR2B that hold the count while it is full and no clear is present, each driving
-  eight multiplexers, the cell library's fanout limit;
-- a MUX2 ahead of each register's D pin, which selects the register's own output while
-  the count is held.
-
-The registers stay on the sweep clock gate, whose enable is unchanged. A clear wins
-over the hold, so a drop in the cycle of a clear still counts 1. The router reroutes the
-33 rewired nets and the 23 new ones, and the neighbours' wires that it must move.
+Both levels stay below a seventh of their 1.5%, and the two levels together at about
+0.21% of the supply.
