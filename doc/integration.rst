@@ -7,13 +7,13 @@ partition's own views come with it, for flat timing and for LVS of the block's i
 Ports, their timing, the resets and the register map are in the interface note.
 
 Release 2.0 is the 64-lag derivative of release 1.3. Both levels are new layouts, with
-spare cells for later fixes in metal. Every figure below is from run R31, the routed
-64-lag layouts of both levels, with our own checks on them and the sign-off command's
-runs on them. Those runs checked equivalence, crossings, placement, routing, antennas,
-the supply grid, clocks, electrical limits and timing at every corner in both modes.
-They did not run the testbench, coverage, mutants, power, IR drop, DRC or LVS, so R31
-is not signed off and those figures are still to come. Figures that rest on the
-partition's abstract or timing view instead of its own layout are marked as estimates.
+spare cells for later fixes in metal. Every figure below is from the release run R33,
+whose layouts equal those of runs R31 and R32, with our own checks on them and the
+sign-off command's runs on them. Every check of the sign-off command passed on both
+levels but the partition's mutant score, which stands in the project's pending list
+(see the README), and the top's check of levels, which follows it. Figures that rest
+on the partition's abstract or timing view instead of its own layout are marked as
+estimates.
 
 Views
 -----
@@ -21,10 +21,8 @@ Views
 ``make hand-off`` writes the views of both levels into build/hand-off/, one folder a
 level. ``make signoff`` builds both levels again, runs the sign-off command and our own
 checks, and then the hand-off, which takes the lane capture report from those checks
-(``make hand-off`` alone stops if that report is missing). R31's flow wrote the layout,
-abstract, timing views, parasitics and netlists of each level from its routed
-database. The hand-off itself, which adds the written constraints and the lane capture
-report, was not run on R31.
+(``make hand-off`` alone stops if that report is missing). R33 wrote the hand-off of
+both levels.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -78,7 +76,7 @@ hold the result instead, so they read in any timing tool.
 Outlines
 --------
 
-.. list-table:: Outlines (R31, um)
+.. list-table:: Outlines (R33, um)
    :header-rows: 1
 
    * - Level
@@ -97,7 +95,7 @@ Outlines
 The partitions stand in a 2x2 array, with each copy's pin corner turned towards the
 centre.
 
-.. list-table:: Partitions in the top (R31)
+.. list-table:: Partitions in the top (R33)
    :header-rows: 1
 
    * - Instance
@@ -116,7 +114,7 @@ centre.
      - R180
      - (1549.44, 40.32)
 
-.. list-table:: Strips and channels of the top (R31, um)
+.. list-table:: Strips and channels of the top (R33, um)
    :header-rows: 1
 
    * - Space
@@ -142,9 +140,9 @@ centre.
      - repeaters only (limit 40)
 
 The channels hold 440 buffers and no logic cells, and the partition utilization is
-54.6% by the specification's measure (our own checks, R31). The partition places
+54.6% by the specification's measure (our own checks, R33). The partition places
 34,390 cells and the top 13,189 of its own, with the spares and without filler cells
-and SRAMs (sign-off, R31).
+and SRAMs (sign-off, R33).
 
 Pins
 ----
@@ -155,7 +153,7 @@ in order, from the south end or the west end, with the position of the pin's cen
 um from the level's south-west corner. Bus bits are not in index order, because the pin
 placer put each pin near its own logic.
 
-.. list-table:: Top pin edges (R31)
+.. list-table:: Top pin edges (R33)
    :header-rows: 1
 
    * - Edge
@@ -239,7 +237,7 @@ the trunk starts.
 The partition has its pins in the south-east corner of its own frame, which the four
 copies turn towards the array's centre.
 
-.. list-table:: Partition pin edges (R31, in the partition's own frame)
+.. list-table:: Partition pin edges (R33, in the partition's own frame)
    :header-rows: 1
 
    * - Edge
@@ -332,13 +330,13 @@ Inside, each partition has 28 TopMetal1 straps of each net, 4 um wide at a pitch
 frame, k = 0 to 27). They run the height of its core, and the top's TopMetal2 straps
 cross them.
 
-R31's sign-off runs did not reach the power and IR-drop checks, so the workload power
-and the sign-off's IR drop of the 64-lag layouts are still to be measured against the
-goals of the specification (Power). Our own scan shift estimate ran on the partition
-(specification, Scan shift power), with the partition fed only at the top's TopVia2
-over its straps and solved in each of its four placements:
+On the workload at the typical corner the sign-off measured 12.07 mW in each
+partition and 53.29 mW for the block, each partition counted at its own figure (goals
+12.5 and 55 mW), and its IR checks passed at both levels. Our own scan shift estimate
+(specification, Scan shift power) feeds the partition only at the top's TopVia2 over
+its straps and solves it in each of its four placements:
 
-.. list-table:: Partition in scan shift (R31, our own check)
+.. list-table:: Partition in scan shift (R33, our own check)
    :header-rows: 1
 
    * - Figure
@@ -357,8 +355,9 @@ over its straps and solved in each of its four placements:
      - 0.124 mV (0.010%)
      - 18 mV (1.5%)
 
-The top's shift estimate and its IR drop were not run on R31. The timing views carry no
-power.
+In scan shift the top's own logic draws 9.30 mW and the block 76.35 mW on the
+sign-off's scale, and the top's drop is 1.852 mV on VDD and 2.381 mV on VSS (0.154% and
+0.198%, limit 1.5%). The timing views carry no power.
 
 Clocks
 ------
@@ -370,7 +369,7 @@ the earliest a delay-line SRAM of ``u_chan1``. The partitions' flops lie between
 and 2.338 ns, the top's flops between 2.246 and 2.487 ns, and the SRAM clock pins
 between 2.197 and 2.233 ns. Each partition's SRAMs lead the mean of its flops by at
 most 0.088 ns (limit 0.3 ns). All 198 spare flops are sinks of the tree. These figures
-are from our own check on the flat design (R31).
+are from our own check on the flat design (R33).
 
 The chip's clock tree must balance the block's ``core_clk`` pin against its neighbours
 with this insertion behind the pin. The timing views carry each clock pin's insertion
@@ -378,7 +377,7 @@ as its minimum and maximum clock tree path. The table gives them for an ideal ed
 the pin (the first point of each table). They rise with the transition at the pin, by
 about 0.09 ns at 0.17 ns at the slow corner.
 
-.. list-table:: Clock tree paths in the timing views (R31, ns)
+.. list-table:: Clock tree paths in the timing views (R33, ns)
    :header-rows: 1
 
    * - View, clock pin
@@ -407,9 +406,9 @@ about 0.09 ns at 0.17 ns at the slow corner.
      - 0.582 to 0.682
 
 The port budgets count from the mean clock arrival at each clock's port registers,
-which sign-off measured on R31 at the slow corner:
+which sign-off measured in R33 at the slow corner:
 
-.. list-table:: Port registers (R31, sign-off, slow corner)
+.. list-table:: Port registers (R33, sign-off, slow corner)
    :header-rows: 1
 
    * - Level, clock
@@ -456,7 +455,7 @@ where the block's own aim is 1.2 ns and the specification's window 1.5 ns. Every
 now arrives ahead of its clock. The nadir lanes lead by the most, because ``ref_fclk``
 reaches its capture flops about 0.16 ns later than ``dir_fclk`` at the slow corner.
 
-.. list-table:: Forwarded clocks and lanes (R31, our own check)
+.. list-table:: Forwarded clocks and lanes (R33, our own check)
    :header-rows: 1
 
    * - Figure
@@ -521,13 +520,13 @@ towards zero, and the aim's figures take the worse corner. Capture slack allows 
 (2.785 ns later, 3.748 ns earlier), so the window is what binds.
 
 Every clock pin is limited to a slew of 0.15 ns in the constraints of both levels. In
-R31 the worst clock pin is at 0.113 ns in the partition and 0.134 ns in the flat
+R33 the worst clock pin is at 0.113 ns in the partition and 0.134 ns in the flat
 design, both at the slow corner, and no pin is over in either mode.
 
 Timing
 ------
 
-.. list-table:: Least slack (R31, ns)
+.. list-table:: Least slack (R33, ns)
    :header-rows: 1
 
    * - Analysis
@@ -614,7 +613,7 @@ behind a clock gate, and every gate is also open while its domain's reset is ass
 Only the shift mode is constrained, so a capture cycle (``test_mode`` 1, ``scan_en`` 0)
 is not timed by the delivered constraints.
 
-.. list-table:: Scan chains (R31)
+.. list-table:: Scan chains (R33)
    :header-rows: 1
 
    * - Ports
@@ -646,7 +645,7 @@ The 11 chains hold 21,760 flops. The spare flops are among them: 45 in each
 partition's two chains and 18 in chains 8 and 9. Chain 10 passes a lockup latch
 (``sg13g2_dllrq_1``) after its zenith segment (``scan_lockup_0``) and after its nadir
 segment (``scan_lockup_1``). No chain is inverted, and our own shift simulation passed
-every chain in R31. The scan ports are timed in the shift mode with 12.0 ns of input
+every chain in R33. The scan ports are timed in the shift mode with 12.0 ns of input
 and output delay against ``scan_clk``.
 
 Spare cells
@@ -656,7 +655,7 @@ Both levels carry spare cells, so that a later change can be made in metal alone
 (specification, Spare cells). A cluster holds seven spares and two tie cells, all named
 after the cluster (``spare_7_4_nand2``, ``spare_7_4_tielo`` and so on):
 
-.. list-table:: A spare cluster (R31)
+.. list-table:: A spare cluster (R33)
    :header-rows: 1
 
    * - Cell
@@ -698,11 +697,11 @@ or halo stands. The top holds 18, on a ring through the middle of its four strip
 pitch of 575 um, and none in a channel. That is 315 spares and 90 tie cells in the
 partition, and 126 spares and 36 tie cells in the top. The spares are under 1% of each
 level's placed cells. The tables give each cluster's centre as the spares stage placed
-it, in um from the level's south-west corner (each level's spare report, R31).
+it, in um from the level's south-west corner (each level's spare report, R33).
 Legalization then moved some of a cluster's cells by a few sites or rows, so each
 cluster's centre in the routed layout lies within 6 um of its point.
 
-.. csv-table:: Spare clusters of the partition (R31, in the partition's own frame)
+.. csv-table:: Spare clusters of the partition (R33, in the partition's own frame)
    :header: "Cluster", "x (um)", "y (um)"
    :widths: 40 30 30
 
@@ -758,7 +757,7 @@ The partition's table is in its own frame. In the top, a point (x, y) of it lies
 ``u_chan3`` (R180), where (X, Y) is the copy's lower-left corner from the table of
 partitions above. For example, ``spare_0_1`` of ``u_chan3`` is at (2844.24, 871.92).
 
-.. csv-table:: Spare clusters of the top (R31)
+.. csv-table:: Spare clusters of the top (R33)
    :header: "Cluster", "x (um)", "y (um)"
    :widths: 40 30 30
 
@@ -788,7 +787,7 @@ Each partition holds two ``RM_IHPSG13_1P_1024x16_c2_bm_bist``, one
 ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and one ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 16 in
 the block. At 64 lags every word of the 64x64 and the 256x32 is used.
 
-.. list-table:: SRAMs in the partition (R31, in the partition's own frame)
+.. list-table:: SRAMs in the partition (R33, in the partition's own frame)
    :header-rows: 1
 
    * - Instance
@@ -875,8 +874,8 @@ Left to the chip
 ----------------
 
 - Metal fill and the density rules. Both levels hold filler cells but no metal fill.
-  R31's sign-off runs did not run DRC or LVS at either level, and density has not been
-  checked at either level.
+  DRC, with and without the kit's extra rules, and LVS passed at both levels in R33,
+  but density has not been checked at either level.
 - Pads, seal ring and the chip's supply grid, with its feed to both ends of every full
   TopMetal2 strap.
 - The SRAMs' insides. Sign-off DRC and LVS take the kit's SRAMs as black boxes at both
