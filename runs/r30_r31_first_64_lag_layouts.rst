@@ -105,8 +105,9 @@ input.
 The top's global routing keeps an overflow of about 3,200 tracks, most of it where the
 four partitions' pin corners meet at the array's centre (R29 kept about 1,900 there).
 Detailed routing ended with no violation, and the sign-off command's routing check
-passed. DRC with the kit's extra rules and LVS passed on the partition (876 s); the
-top's DRC was stopped when R31's database was replaced, and runs in the record run.
+passed. DRC with the kit's extra rules and LVS passed on the partition (876 s). The
+top's DRC on R31 was stopped after 40 minutes to free the cores for the record run
+R32, which ran it on the same layout and passed.
 
 The partition's scan shift estimate gave 14.28 mW in the router's scale and a static
 drop of 0.135 mV on VDD and 0.124 mV on VSS, fed only at the top's vias onto its grid.
