@@ -326,18 +326,20 @@ Channel registers
      - ``CARR_DIR``
      - RW
      - 0
-     - [31:0] direct carrier NCO step per sample
+     - [31:0] direct carrier NCO step per sample; may be written while the channel runs
    * - 0x003
      - ``CARR_REF``
      - RW
      - 0
-     - [31:0] reflected carrier NCO step per sample
+     - [31:0] reflected carrier NCO step per sample; may be written while the channel
+       runs
    * - 0x004
      - ``CODE_STEP``
      - RW
      - 0x40000000
      - [31:0] code NCO step per sample (2^30 is four samples per P chip), at most
-       2^30 + 2^26
+       2^30 + 2^26; may be written while the channel runs, within the change that the
+       specification allows (Rate aiding)
    * - 0x005
      - ``COH_LEN``
      - RW

@@ -366,6 +366,80 @@ is 1. The estimate is the sum, saturated to 16 bits.
 The delay line holds 2048 estimates in two single-port 1024x16 memories: W chip *m*
 lies in bank *m* mod 2, address (*m* div 2) mod 1024. It spans 4.0 ms.
 
+The estimate of W chip *n* is written two cycles after the direct pair that carries
+*n*'s closing flag, or three if a read of the same bank takes that cycle. The read of
+*n* starts two cycles after the reflected pair that carries the same flag. Pairs are
+at least two cycles apart, so the read finds the estimate whenever the reflected flag
+pair comes at least one pair after the direct one, which is true while the replica's
+delay is at least one sample. The smallest target of 8 samples leaves 7 in hand.
+
+Rate aiding
+~~~~~~~~~~~
+
+The generators do not build the X1 epoch, so the processor restarts each channel at
+least once per X1 epoch (at most 1.5 s). In low Earth orbit the line of sight
+accelerates at up to about 9 m/s², and with the rates set for the middle of an epoch
+the direct code drifts up to about a tenth of a chip from the replica and the carrier
+up to about 35 Hz. The processor therefore steers the rates between restarts, and
+``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` may be written while the channel runs,
+typically once per epoch strobe. Every other setting still changes only while the
+channel is stopped, and ``DELAY`` keeps its epoch commit. Tracking through an X1
+epoch without a restart is not built, since it needs the epoch holds in both
+generators.
+
+A new value takes effect whole, from one pair, which we call the landing pair. At the
+partition's ports a write is the cycle in which ``cfg_sel``, ``cfg_write`` and the
+register's ``cfg_addr`` are high. Every pair whose ``smp_valid`` is high in a later
+cycle uses the new value for every advance that it makes, in both code NCOs and both
+carrier NCOs. A pair in the write's cycle or before it uses the old value. The landing
+pair is the first pair after the write's cycle. A carrier NCO adds its step after the
+pair's wipe-off, so a new carrier step first changes the wipe-off of the pair after
+the landing pair.
+
+A double makes its second advance in the cycle after its pair. A pair whose
+``smp_valid`` is high in the cycle of a ``CODE_STEP`` write therefore does not double.
+Where a double is due on it, the pair advances once, as when *o* = *t*, and the double
+is made at the next pair on which one is due. Both advances of a double then use one
+value. This holds for every write to ``CODE_STEP``, one of the value held included.
+Release 2.0 doubled such a pair with its first advance on the old step and its second
+on the new one.
+
+The register port issues a channel write on the configuration bus and acknowledges it
+from the same cycle. The partition sees the write one cycle later, in cycle *d*, and
+``reg_ack`` rises at the third ``reg_clk`` edge after the end of cycle *d*: two for
+the synchroniser and one for the acknowledge register. Cycle *d* therefore begins 5
+to 7 core cycles before the ``reg_clk`` edge at which ``reg_ack`` rises, or up to 9
+if the synchroniser's first stage resolves late. While the links deliver pairs, they
+are at most 3 cycles apart, and the landing pair's ``smp_valid`` is high 2 to 8 core
+cycles before that edge. The processor cannot see the landing pair, but it knows the
+write has landed once ``reg_ack`` has risen, as long as the links run. A delay-model
+write in the slot delays a processor write by one cycle, and its acknowledge with it
+to the same or the next ``reg_clk`` edge, so the window holds.
+
+Both code NCOs take a new ``CODE_STEP`` on the same pair. A replica that followed the
+reflected signal exactly would take it *o* pairs later, so the replica's delay moves
+away from the offset. With *s* the present step and *s*\ :sub:`k` the step in force
+on pair *k*, the replica's delay error is the sum of (*s*\ :sub:`k` - *s*) / *s* over
+the pairs since the restart on which the reflected code held, less the same sum over
+the pairs on which it doubled. For a channel that takes its delay once after the
+restart, that is *o* times the relative change of the step since the restart. Within
+one X1 epoch the step changes by at most 4.5 × 10^-8 of itself, which at the largest
+delay (163,760 samples) is 0.007 samples. We leave this error to the loop and the
+delay model.
+
+The error also bounds the change of ``CODE_STEP``. The delay line's read stays after
+the write of its estimate while the replica's delay is at least one sample, so at the
+smallest target the error may not reach -7 samples. With *N* pairs of holds and
+doubles since the restart, and every step since then within a fraction δ of the
+present step, the error is at most *N* δ, and the processor must keep *N* δ below 7.
+A channel that sat at the smallest delay from its restart has *N* = 8 and may raise
+its step up to 8 times the restart value, which covers every legal ``CODE_STEP``
+from a restart value of 2^27 + 2^23 upward. A channel that took a delay of *D*
+samples after its restart may change its step by less than 7 / *D* of itself:
+4.3 × 10^-5 at the largest delay, 100 times an epoch's change, and 2^22 at a step of
+2^30 up to 1,792 samples. A larger change needs a restart. ``CODE_STEP`` stays at
+most 2^30 + 2^26 in every case.
+
 Lag bank
 ~~~~~~~~
 
