@@ -738,9 +738,11 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
    * - ``max_rate``
      - links at 49.9 MHz (a pair every two cycles), 80% ready, the highest
        ``CODE_STEP`` on two channels, a delay-line read on every write of its bank;
-       every setting in use rewritten with its value and the loop gains with new
-       values while the channels dump
-     - waveforms, final registers, loop gains read back
+       every setting in use rewritten with its value and the loop gains with new values
+       while the channels dump, then a new ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` in
+       every channel
+     - waveforms for the landing pair of each running write, final registers, loop gains
+       read back
    * - ``late_link``
      - zenith 41 slots late, then each link 800 samples late after a stop
      - ``ALIGN_OFFSET`` and its limits, timeout, realignment, waveforms
@@ -771,8 +773,9 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
      - ``STATUS.clamped``, ``OFFSET`` while holding, waveforms
    * - ``dll``
      - loop on in all four channels, 70% ready, every last word held a cycle, epoch
-       strobes
-     - loop registers per waveform, headers, waveforms
+       strobes, two ``CODE_STEP`` writes per channel at W boundaries, dumps and plain pairs
+     - loop registers per waveform, headers, waveforms for the landing pair of each
+       running write
    * - ``registers``
      - every register, the delay model, epoch sweeps over ``COMMIT``, ``DELAY_NEXT``
        and ``RATE_NEXT`` writes, channel accesses over the model's slot, a stalled
@@ -780,10 +783,27 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
      - reset values, writable bits, unmapped addresses, write-one-to-clear bits,
        ``DELAY`` override, commit rule, drop, drift and slip
    * - ``delay_step``
-     - a 25-sample step of channel 3's target at the highest ``CODE_STEP``, the last
-       waveforms streamed in test mode on ``scan_clk``
+     - a 25-sample step of channel 3's target at the highest ``CODE_STEP``, a new
+       ``CODE_STEP`` in the cycle of a pair on which a double is due, the last waveforms
+       streamed in test mode on ``scan_clk``
      - ``OFFSET`` after the doubles, waveforms for each pair at which the step may
-       arrive, stream changes only after rising edges of ``scan_clk``
+       arrive and for the write's landing, stream changes only after rising edges of
+       ``scan_clk``
+
+Running writes of ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` are aimed at core cycles of
+a pair timeline that a run with a probe on the partitions' ports measured, since the
+simulation is deterministic at the testbench's periods. The testbench finds each write's
+cycle at the partitions from the request edge and the edge at which ``reg_ack`` rises,
+takes the landing pair and whether a pair came in the write's cycle from the timeline, and
+compares the waveforms computed for that outcome. It fails an outcome with no expected
+waveforms, a write that misses the meeting it was aimed at, and a landing pair that lies
+outside 2 to 8 core cycles before the ``reg_clk`` edge at which ``reg_ack`` rises. The
+testbench cannot watch the partition ports itself, because the sign-off's bench must not
+reach inside the design, so ``make check-rate-writes`` runs the three runs with the probe
+and compares every outcome with the ports. On the simulator every landing pair lies 2 to
+4 cycles before that edge, and every write's cycle starts 5.8 cycles before it, or 6.8
+when it meets the delay model's slot. ``make test-case-aim`` requires the case generator
+to refuse a write whose neighbours one pair earlier and later give the same waveforms.
 
 Three more runs of the same testbench stay out of the twelve that sign-off repeats on
 netlists and mutants, since the sign-off command takes twelve runs at most and these

@@ -1,5 +1,5 @@
-from collections import deque
-from dataclasses import dataclass
+from collections import Counter, deque
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -75,6 +75,38 @@ class ChannelConfig:
         }
 
 
+# Registers that a running channel takes, and their settings
+RUNNING_REGISTERS = {0x002: 'carrier_direct', 0x003: 'carrier_reflected', 0x004: 'code_step'}
+CODE_STEP_ADDRESS = 0x004
+
+# Meetings of a running write with the pair in its own cycle, and after it
+MEET_PAIR = 1
+MEET_DIRECT = 2
+MEET_REFLECTED = 4
+MEET_DUMP = 8
+MEET_DOUBLE = 16
+MEET_BANK = 32
+MEETINGS = ((MEET_PAIR, 'pair'), (MEET_DIRECT, 'direct W boundary'), (MEET_REFLECTED, 'reflected W boundary'),
+            (MEET_DUMP, 'dump'), (MEET_DOUBLE, 'double'), (MEET_BANK, 'delay-line bank'))
+
+
+def meeting_names(kinds):
+    return ', '.join(name for bit, name in MEETINGS if kinds & bit) or 'no pair'
+
+
+# A register write that reaches a running channel. Pair is the landing pair,
+# the first pair after the write's cycle, and with_pair says whether pair - 1
+# came in that cycle. Split stands for release 2.0's fault, in which that pair
+# still doubles and makes its second advance with the new CODE_STEP.
+@dataclass(frozen=True)
+class RunningWrite:
+    pair: int
+    address: int
+    value: int
+    with_pair: bool = False
+    split: bool = False
+
+
 @dataclass
 class Waveform:
     words: list
@@ -101,9 +133,15 @@ class Boundary:
 
 class Channel:
 
-    def __init__(self, number, config, stream_delay=0):
+    def __init__(self, number, config, stream_delay=0, writes=(), trace=False):
         self.number = number
         self.config = config
+        self.writes = {}
+        for write in writes:
+            self.writes.setdefault(write.pair, []).append(write)
+        self.trace = trace
+        self.events = Counter()
+        self.accumulators = {}
         self.delay = config.delay
         self.stream_delay = stream_delay
         self.enabled = False
@@ -156,6 +194,8 @@ class Channel:
         self.dll_vel = 0
         self.pairs = 0
         self.waveforms = []
+        self.no_double_pair = None
+        self.slewed_steps = Counter()
 
     def stop(self):
         self.enabled = False
@@ -170,6 +210,27 @@ class Channel:
         return (int(self.locked) | (int(clamped) << 1) | (int(self.status_sat) << 2)
                 | (int(self.status_slip) << 3) | (int(self.status_drop) << 4))
 
+    # Replica delay error in samples: the reflected code held or doubled on
+    # those pairs with the step then in force, so each is off by its step's
+    # share of the present one.
+    def replica_delay_error(self):
+        step = self.config.code_step
+        return sum(count * (taken - step) / step for taken, count in self.slewed_steps.items())
+
+    def take_writes(self, pair):
+        for write in self.writes.get(pair, ()):
+            name = RUNNING_REGISTERS[write.address]
+            self.config = replace(self.config, **{name: write.value & MASK32})
+            if write.address == CODE_STEP_ADDRESS:
+                self.direct_nco.step = write.value & MASK32
+                self.reflected_nco.step = write.value & MASK32
+        self.second_step = self.reflected_nco.step
+        for write in self.writes.get(pair + 1, ()):
+            if write.address == CODE_STEP_ADDRESS and write.with_pair and write.split:
+                self.second_step = write.value & MASK32
+            elif write.address == CODE_STEP_ADDRESS and write.with_pair:
+                self.no_double_pair = pair
+
     def final_registers(self):
         return [self.wf_count, self.status(), self.offset & 0x3FFFF, self.dll_corr & MASK32,
                 self.dll_vel & MASK32, self.edge, self.drop_count, 0]
@@ -179,9 +240,12 @@ class Channel:
     def process(self, dir_i, dir_q, ref_i, ref_q, slip=False, epoch=False):
         if not self.enabled:
             return
-        config = self.config
         pair = self.pairs
         self.pairs += 1
+        if self.trace:
+            self.accumulators[pair] = (self.direct_nco.accumulator, self.reflected_nco.accumulator)
+        self.take_writes(pair)
+        config = self.config
 
         if epoch:
             self.epochs += 1
@@ -203,6 +267,8 @@ class Channel:
         generator = self.direct
         chip = generator.chip()
         flag = generator.flag
+        direct_flag = flag
+        direct_ended = (generator.w_count - 1) % DELAY_LINE_WORDS
         generator.flag = 0
         term = -direct_wiped if chip else direct_wiped
         if flag:
@@ -219,17 +285,26 @@ class Channel:
         target, _ = self.target()
         chip = generator.chip()
         w_count = generator.w_count
-        doubling = self.offset > target and self.double_wait == 0
+        due = self.offset > target and self.double_wait == 0
+        # A pair in the cycle of a CODE_STEP write makes no double, and the
+        # double waits for the next pair.
+        doubling = due and pair != self.no_double_pair
         if self.offset < target:
             flag = 0
             self.offset += 1
+            self.slewed_steps[self.reflected_nco.step] += 1
         elif doubling:
             flag = generator.flag
             generator.flag = 0
-            for _ in range(2):
-                if self.reflected_nco.advance():
-                    generator.step()
+            if self.reflected_nco.advance():
+                generator.step()
+            step = self.reflected_nco.step
+            self.reflected_nco.step = self.second_step
+            if self.reflected_nco.advance():
+                generator.step()
+            self.reflected_nco.step = step
             self.offset -= 1
+            self.slewed_steps[self.reflected_nco.step] -= 1
         else:
             flag = generator.flag
             generator.flag = 0
@@ -241,6 +316,15 @@ class Channel:
             self.double_wait = DOUBLE_SPACING - 1
         elif self.double_wait:
             self.double_wait -= 1
+
+        if self.trace:
+            kinds = MEET_PAIR
+            kinds |= MEET_DIRECT if direct_flag else 0
+            kinds |= MEET_REFLECTED if flag else 0
+            kinds |= MEET_DOUBLE if due else 0
+            if direct_flag and flag and direct_ended % 2 == (w_count - 1) % 2:
+                kinds |= MEET_BANK
+            self.events[pair] |= kinds
 
         # LAG BANK
         self.tap_signs[1:] = self.tap_signs[:-1]
@@ -270,6 +354,8 @@ class Channel:
         sweep = boundary.sweep
         if sweep is None:
             return
+        if self.trace and lag > 0:
+            self.events[pair] |= MEET_DUMP
 
         # COHERENT SUMS
         shift = config.coherent_shift

@@ -6,7 +6,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from channel import BUFFERS, LAGS, MASK32, Channel, ChannelConfig, TARGET_MAX, TARGET_MIN, join_beats, stream_beats
+from channel import (BUFFERS, LAGS, MASK32, MEET_BANK, MEET_DIRECT, MEET_DOUBLE, MEET_REFLECTED, Channel,
+                     ChannelConfig, RunningWrite, TARGET_MAX, TARGET_MIN, join_beats, stream_beats)
 from pcode import DEFAULT_PINIT, NEXT_STATE, SHORT_CYCLE, PCodeGenerator, chip_sequence
 from stimulus import Satellite, synthesise
 from top import FIRST_WRITE_FROM_RESET, DelayModel, align, fifo_writes, identifier, with_channel
@@ -121,6 +122,87 @@ class ChannelTest(unittest.TestCase):
         self.assertEqual(channel.offset, 105)
         self.assertTrue(channel.locked)
         self.assertLessEqual(max(lines), 1)
+
+    # RUNNING WRITES
+
+    def stepped_channel(self, writes, pairs, step_pair=400, seed=9):
+        rng = np.random.default_rng(seed)
+        channel = Channel(0, ChannelConfig(delay=130 << 14), writes=writes, trace=True)
+        channel.start()
+        states = []
+        for pair in range(pairs):
+            if pair == step_pair:
+                channel.delay = 105 << 14
+            states.append((channel.offset, channel.reflected_nco.accumulator, channel.direct_nco.accumulator))
+            channel.process(*(int(value) for value in rng.integers(-8, 8, size=4)))
+        states.append((channel.offset, channel.reflected_nco.accumulator, channel.direct_nco.accumulator))
+        return channel, states
+
+    def test_code_step_write_on_a_double_is_not_split(self):
+        old = 0x40000000
+        new = old - (1 << 22)
+        double = 400 + 3 * 16
+        channel, states = self.stepped_channel([RunningWrite(double + 1, 0x004, new, with_pair=True)], double + 40)
+
+        # The pair in the write's cycle advances once with the old step and keeps its offset.
+        self.assertTrue(channel.events[double] & MEET_DOUBLE)
+        offset, reflected, direct = states[double]
+        self.assertEqual(states[double + 1], (offset, (reflected + old) & MASK32, (direct + old) & MASK32))
+
+        # The landing pair makes the double with the new step twice.
+        self.assertEqual(states[double + 2][0], offset - 1)
+        self.assertEqual(states[double + 2][1], (reflected + old + 2 * new) & MASK32)
+        self.assertEqual(states[double + 2][2], (direct + old + new) & MASK32)
+
+        # Without a pair in the write's cycle the due pair doubles on the old step.
+        channel, states = self.stepped_channel([RunningWrite(double + 1, 0x004, new)], double + 40)
+        self.assertEqual(states[double + 1][:2], (offset - 1, (reflected + 2 * old) & MASK32))
+
+    def test_carrier_write_shows_from_the_pair_after_landing(self):
+        rng = np.random.default_rng(4)
+        samples = [tuple(int(value) for value in rng.integers(-8, 8, size=4)) for _ in range(300)]
+        landing = 200
+        sums = []
+        for writes in ((), [RunningWrite(landing, 0x003, 0x80000000)]):
+            channel = Channel(0, ChannelConfig(delay=8 << 14), writes=writes)
+            channel.start()
+            trace = []
+            for values in samples:
+                channel.process(*values)
+                trace.append((channel.sum_i.copy(), channel.sum_q.copy(), channel.carrier_reflected))
+            sums.append(trace)
+        plain, written = sums
+        for pair in range(landing + 1):
+            self.assertTrue(all((a == b).all() for a, b in zip(plain[pair][:2], written[pair][:2])))
+        self.assertNotEqual(plain[landing][2], written[landing][2])
+        self.assertFalse((plain[landing + 1][0] == written[landing + 1][0]).all()
+                         and (plain[landing + 1][1] == written[landing + 1][1]).all())
+
+    def test_replica_delay_error(self):
+        old = 0x40000000
+        new = old + (1 << 22)
+        channel, _ = self.stepped_channel([RunningWrite(900, 0x004, new)], 1000)
+
+        # 130 holds and 25 doubles, all on the old step
+        held, doubled = 130, 25
+        error = (held - doubled) * (old - new) / new
+        self.assertAlmostEqual(channel.replica_delay_error(), error)
+        delta = abs(old - new) / new
+        self.assertLessEqual(abs(channel.replica_delay_error()), (held + doubled) * delta)
+        self.assertLess((held + doubled) * delta, 7)
+
+    def test_write_meetings_traced(self):
+        channel = Channel(0, ChannelConfig(delay=160 << 14), trace=True)
+        channel.start()
+        rng = np.random.default_rng(3)
+        for _ in range(800):
+            channel.process(*(int(value) for value in rng.integers(-8, 8, size=4)))
+        direct = [pair for pair, kinds in channel.events.items() if kinds & MEET_DIRECT]
+        reflected = [pair for pair, kinds in channel.events.items() if kinds & MEET_REFLECTED]
+        banks = [pair for pair, kinds in channel.events.items() if kinds & MEET_BANK]
+        self.assertEqual(direct[:3], [0, 80, 160])
+        self.assertEqual(reflected[:2], [160, 240])
+        self.assertEqual(banks[:2], [160, 240])
 
     def test_drop_count_saturates(self):
         # Every buffer stays full, so each one-W-chip interval is dropped.

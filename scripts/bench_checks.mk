@@ -7,7 +7,8 @@ BENCH_CHECKS := $(BUILD)/checks/bench
 # $(call bench_files,RTL_FOLDER,LIST)
 bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/bench.f; } > $2
 
-.PHONY: check-drop-saturation test-drop-saturation check-waveform-rate test-waveform-rate
+.PHONY: check-drop-saturation test-drop-saturation check-waveform-rate test-waveform-rate \
+    check-rate-writes rate-write-timelines test-case-aim
 
 # DROP COUNT SATURATION
 # Channel 0 drops every interval behind a stalled stream until DROP_COUNT
@@ -70,3 +71,34 @@ test-waveform-rate: $(RATE_TEST)/rtl.f
 	if $(call bench_run,$<,+test=rate_single +rate_chips=1,$(RATE_TEST)/no_drop_below.log) \
 	    && grep -q "^BENCH PASS" $(RATE_TEST)/no_drop_below.log; then echo "the drops passed"; exit 1; fi
 	grep "BENCH FAIL channel 0 dropped" $(RATE_TEST)/no_drop_below.log
+
+# RUNNING WRITES
+# The partition probe watches the partitions' ports in max_rate, dll and
+# delay_step, and every running write must land where the bench says it did.
+# It also gives the window of landing pairs before reg_ack.
+RATE_WRITE_TEST := $(BENCH_CHECKS)/rate_writes
+RATE_WRITE_RUNS := max_rate dll delay_step
+
+check-rate-writes: $(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log)
+	python3 scripts/rate_writes.py $^ | tee $(RATE_WRITE_TEST)/outcomes.txt
+
+$(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log): $(RATE_WRITE_TEST)/%.log: FORCE
+	@mkdir -p $(@D)
+	$(call bench_files,rtl,$(RATE_WRITE_TEST)/rtl.f)
+	$(call bench_probe_run,$(RATE_WRITE_TEST)/rtl.f,+test=$*,$@)
+	grep -q "^BENCH PASS" $@
+
+# The pair timelines that the case generator aims with come from the same
+# runs. The links do not wait for the register port, so the timelines hold
+# whatever the running writes are.
+rate-write-timelines: $(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log)
+	python3 model/gen_cases.py $(foreach run,$(RATE_WRITE_RUNS),--timeline $(run) $(RATE_WRITE_TEST)/$(run).log)
+
+# A rewrite of CARR_DIR with its own value moves nothing, so the generator
+# must refuse it when it may not aim the write again.
+test-case-aim:
+	rm -rf $(BENCH_CHECKS)/case_aim && mkdir -p $(BENCH_CHECKS)/case_aim
+	if python3 model/gen_cases.py max_rate --unmoved-write --out $(BENCH_CHECKS)/case_aim \
+	    > $(BENCH_CHECKS)/case_aim/gen.log 2>&1; then echo "the unmoved write passed"; exit 1; fi
+	grep "moving the write one pair earlier or later leaves the expected waveforms unchanged" \
+	    $(BENCH_CHECKS)/case_aim/gen.log

@@ -34,7 +34,7 @@ field = $(word $2,$(subst -, ,$1))
 # Every check runs, and the target fails at the end if one of them failed.
 OWN_CHECK_TARGETS := check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan fourstate \
     prove-lag-drain prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count \
-    check-drop-saturation check-waveform-rate power-shift-corr_channel power-shift-funen_corr
+    check-drop-saturation check-waveform-rate check-rate-writes test-case-aim power-shift-corr_channel power-shift-funen_corr
 own-checks:
 	@failed=""; for check in $(OWN_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -26,6 +26,10 @@ module funen_corr_tb;
   localparam int HYPOTHESES_MAX = 32;
   localparam int WAVEFORMS_MAX = 128;
   localparam int RATE_SETTLE = 8;          // waveforms before a rate run measures its interval
+  localparam int WRITE_HEADER = 8;
+  localparam int WRITE_WORDS = 32;
+  localparam int WRITES_MAX = 24;
+  localparam int EXCERPT = 12;
 
   localparam logic [1:0] LINKS_STOPPED = 2'd0;
   localparam logic [1:0] LINKS_IDLE = 2'd1;
@@ -148,6 +152,7 @@ module funen_corr_tb;
   string       test;
   logic [31:0] param [0:255];
   logic [31:0] expected [0:EXPECT_MAX-1];
+  logic [31:0] writes [0:WRITE_HEADER+WRITE_WORDS*WRITES_MAX-1];
   realtime     core_period;
   realtime     link_period;
 
@@ -214,6 +219,17 @@ module funen_corr_tb;
   realtime     settled_header [0:3];   // header times for the rate runs
   realtime     latest_header [0:3];
   int          headers_seen [0:3];
+
+  // RUNNING WRITES
+  longint      core_count;           // core_clk edges from time zero
+  longint      ack_count;            // core_clk edges when reg_ack last rose
+  int          combo [0:3];          // outcome combination of each channel's writes
+  int          radix [0:3];
+  int          outcome [0:WRITES_MAX-1];
+
+  initial core_count = 0;
+  always @(posedge core_clk) core_count++;
+  always @(posedge reg_ack) ack_count = core_count;
 
   // TEST MODE
   logic        core_clock_on = 1'b1;
@@ -462,6 +478,8 @@ module funen_corr_tb;
     for (int channel = 0; channel < 4; channel++) begin
       received[channel] = 0;
       extra[channel] = 0;
+      combo[channel] = 0;
+      radix[channel] = 1;
     end
   endtask
 
@@ -487,25 +505,30 @@ module funen_corr_tb;
   endtask
 
   // EXPECTED DATA
-  function automatic int channel_block(input int number, input int channel);
-    int size;
-    int base;
-    size = 0;
-    base = 0;
-    for (int other = 0; other < 4; other++) begin
-      if (other == channel)
-        base = size;
-      size += segment_param(number, 2 + other) * (WORDS + RECORD_WORDS) + FINAL_WORDS;
-    end
-    return segment_param(number, 1) + base;
+  // Per segment and hypothesis, each channel has one block for each
+  // combination of the outcomes of its running writes.
+  function automatic int combinations(input int number, input int channel);
+    return segment_param(number, 10 + channel) == 0 ? 1 : int'(segment_param(number, 10 + channel));
+  endfunction
+
+  function automatic int block_size(input int number, input int channel);
+    return segment_param(number, 2 + channel) * (WORDS + RECORD_WORDS) + FINAL_WORDS;
   endfunction
 
   function automatic int hypothesis_stride(input int number);
     int size;
     size = 0;
     for (int other = 0; other < 4; other++)
-      size += segment_param(number, 2 + other) * (WORDS + RECORD_WORDS) + FINAL_WORDS;
+      size += combinations(number, other) * block_size(number, other);
     return size;
+  endfunction
+
+  function automatic int channel_block(input int number, input int hypothesis, input int channel);
+    int base;
+    base = segment_param(number, 1) + hypothesis * hypothesis_stride(number);
+    for (int other = 0; other < channel; other++)
+      base += combinations(number, other) * block_size(number, other);
+    return base + combo[channel] * block_size(number, channel);
   endfunction
 
   function automatic int first_set(input logic [31:0] mask);
@@ -516,8 +539,7 @@ module funen_corr_tb;
   endfunction
 
   function automatic int record_base(input int number, input int hypothesis, input int channel);
-    return channel_block(number, channel) + hypothesis * hypothesis_stride(number)
-           + segment_param(number, 2 + channel) * WORDS;
+    return channel_block(number, hypothesis, channel) + segment_param(number, 2 + channel) * WORDS;
   endfunction
 
   function automatic int final_base(input int number, input int hypothesis, input int channel);
@@ -560,7 +582,7 @@ module funen_corr_tb;
     for (int hypothesis = 0; hypothesis < hypotheses; hypothesis++) begin
       if (!alive[hypothesis])
         continue;
-      base = channel_block(segment, channel) + hypothesis * hypothesis_stride(segment) + index * WORDS;
+      base = channel_block(segment, hypothesis, channel) + index * WORDS;
       for (int word = 0; word < WORDS; word++) begin
         if (words[word] !== expected[base + word]) begin
           survivors[hypothesis] = 1'b0;
@@ -572,9 +594,9 @@ module funen_corr_tb;
     end
 
     if (survivors == 0) begin
-      base = channel_block(segment, channel) + last_hypothesis * hypothesis_stride(segment) + index * WORDS;
-      fail($sformatf("segment %0d channel %0d waveform %0d word %0d (hypothesis %0d of %0d): expected %08h, got %08h",
-                     segment, channel, index, last_word, last_hypothesis, hypotheses,
+      base = channel_block(segment, last_hypothesis, channel) + index * WORDS;
+      fail($sformatf("segment %0d channel %0d waveform %0d word %0d (hypothesis %0d of %0d, outcomes %0d): expected %08h, got %08h",
+                     segment, channel, index, last_word, last_hypothesis, hypotheses, combo[channel],
                      expected[base + last_word], words[last_word]));
     end
     if (hypotheses > 1 && survivors != alive && $countones(survivors) == 1)
@@ -747,6 +769,150 @@ module funen_corr_tb;
       fail($sformatf("channel rate %0.3f Msps is below 40.9", lowest));
   endtask
 
+  // RUNNING WRITES
+  // Each write is raised after the reg_clk edge that the case names, counted
+  // in core_clk edges, and the cycle in which the partitions see it follows
+  // from the request edge and the edge at which reg_ack rises. The pair
+  // timeline that the case holds gives the landing pair and whether a pair
+  // came in the write's own cycle. The bench then takes the expected
+  // waveforms written for that outcome, and fails an outcome that the case
+  // has no expectation for.
+  function automatic logic [31:0] write_word(input int write, input int index);
+    return writes[WRITE_HEADER + WRITE_WORDS * write + index];
+  endfunction
+
+  function automatic string register_name(input logic [31:0] address);
+    case (address)
+      32'h002: return "CARR_DIR";
+      32'h003: return "CARR_REF";
+      32'h004: return "CODE_STEP";
+      default: return $sformatf("register %03h", address);
+    endcase
+  endfunction
+
+  function automatic string meeting_names(input logic [31:0] kinds);
+    string names;
+    string labels [0:5];
+    labels = '{"pair", "direct W boundary", "reflected W boundary", "dump", "double", "delay-line bank"};
+    names = "";
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      if (kinds[bit_index])
+        names = {names, names == "" ? "" : ", ", labels[bit_index]};
+    return names == "" ? "no pair" : names;
+  endfunction
+
+  task automatic load_writes();
+    writes = '{default: 32'd0};
+    $readmemh({"tests/cases/", test, "/writes.hex"}, writes);
+    if (writes[0] > WRITES_MAX)
+      fail($sformatf("the case has %0d running writes, the bench holds %0d", writes[0], WRITES_MAX));
+  endtask
+
+  task automatic timed_writes();
+    for (int write = 0; write < int'(writes[0]); write++)
+      timed_write(write);
+  endtask
+
+  task automatic timed_write(input int write);
+    int channel;
+    longint issue;
+    longint request;
+    longint after;
+    longint cycle;
+    longint landing_cycle;
+    int first;
+    int length;
+    int landing;
+    logic with_pair;
+    logic matters;
+    int found;
+    int window;
+    logic [31:0] kinds;
+    logic [31:0] aimed;
+    string relation;
+    channel = int'(write_word(write, 0));
+    issue = longint'(write_word(write, 3));
+    aimed = write_word(write, 4);
+
+    // request at the planned edge
+    @(posedge reg_clk);
+    while (core_count < issue)
+      @(posedge reg_clk);
+    if (core_count != issue)
+      fail($sformatf("running write %0d is late: core_clk edge %0d, planned %0d", write, core_count, issue));
+    #1;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = channel_address(channel, 9'(write_word(write, 1)));
+    reg_wdata = write_word(write, 2);
+    @(posedge reg_clk);
+    request = core_count;
+    ack_count = -1;
+    while (reg_ack !== 1'b1)
+      @(posedge reg_clk);
+    #1 reg_req = 1'b0;
+    while (reg_ack !== 1'b0)
+      @(posedge reg_clk);
+
+    // write cycle and landing pair
+    after = ack_count - request;
+    if (after == longint'(writes[1]))
+      cycle = request + longint'(writes[2]);
+    else if (after == longint'(writes[3]))
+      cycle = request + longint'(writes[4]);
+    else
+      fail($sformatf("running write %0d: reg_ack rose %0d core cycles after the request, which no outcome covers",
+                     write, after));
+    first = int'(write_word(write, 6));
+    length = int'(write_word(write, 7));
+    landing = -1;
+    for (int index = 0; index < length && landing < 0; index++) begin
+      if (longint'(write_word(write, 8 + index)) > cycle) begin
+        if (index == 0)
+          fail($sformatf("running write %0d in cycle %0d comes before its pair timeline", write, cycle));
+        landing = first + index;
+        landing_cycle = longint'(write_word(write, 8 + index));
+        with_pair = longint'(write_word(write, 7 + index)) == cycle;
+      end
+    end
+    if (landing < 0)
+      fail($sformatf("running write %0d in cycle %0d comes after its pair timeline", write, cycle));
+
+    // outcome
+    matters = write_word(write, 19) != 0;
+    found = -1;
+    for (int index = 0; index < int'(write_word(write, 5)); index++)
+      if (int'(write_word(write, 20 + 3 * index)) == landing
+          && (!matters || write_word(write, 21 + 3 * index) == 32'(with_pair)))
+        found = index;
+    if (found < 0)
+      fail($sformatf("running write %0d to channel %0d %s: landing pair %0d%s has no expected outcome", write,
+                     channel, register_name(write_word(write, 1)), landing,
+                     with_pair ? " with a pair in the write's cycle" : ""));
+    kinds = write_word(write, 22 + 3 * found);
+    window = int'(ack_count - landing_cycle) + 1;
+    relation = with_pair ? "a pair" : "no pair";
+    $display("WRITE %0d channel %0d %s = %08h in cycle %0d: landing pair %0d in cycle %0d, %s in the write's cycle, meeting %s, reg_ack %0d cycles after the landing pair",
+             write, channel, register_name(write_word(write, 1)), write_word(write, 2), cycle, landing, landing_cycle,
+             relation, matters ? meeting_names(kinds) : "not aimed", window);
+    if (window < int'(writes[6]) || window > int'(writes[7]))
+      fail($sformatf("running write %0d: reg_ack rose %0d cycles after the landing pair, outside %0d to %0d", write,
+                     window, writes[6], writes[7]));
+    if ((kinds & aimed) != aimed)
+      fail($sformatf("running write %0d was aimed at %s and reached %s", write, meeting_names(aimed),
+                     meeting_names(kinds)));
+    outcome[write] = found;
+    combo[channel] += found * radix[channel];
+    radix[channel] *= int'(write_word(write, 5));
+  endtask
+
+  // The meetings of a case with several hypotheses hold for the one named.
+  task automatic check_write_hypothesis();
+    if (writes[0] != 0 && !alive[writes[5]])
+      fail($sformatf("the running writes' meetings were planned for hypothesis %0d, which the waveforms ruled out",
+                     writes[5]));
+  endtask
+
   // RUNS
   task automatic run_plain();
     power_on();
@@ -766,8 +932,10 @@ module funen_corr_tb;
 
   // While every channel dumps, the settings it uses are written with the values
   // they hold, and the loop gains, which it does not use, with new values. The
-  // waveforms must not change, and the gains must read back.
+  // waveforms must not change, and the gains must read back. Then each channel
+  // takes a new CODE_STEP, CARR_DIR and CARR_REF at the cycles the case plans.
   task automatic run_max_rate();
+    load_writes();
     power_on();
     bring_up(0, 0);
     check_alignment(STATUS_ALIGNED, 0);
@@ -778,6 +946,7 @@ module funen_corr_tb;
       write_register(channel_address(channel, DLL_KP), 32'(16'h7F00 + channel));
       write_register(channel_address(channel, DLL_KI), 32'(16'h8100 + channel));
     end
+    timed_writes();
     wait_segment(0);
     final_checks(0);
 
@@ -1032,6 +1201,7 @@ module funen_corr_tb;
     channel = int'(event_param(0));
     count = int'(event_param(1));
     last_word_waits = 1'b1;
+    load_writes();
     power_on();
     bring_up(0, 0);
     fork
@@ -1040,6 +1210,7 @@ module funen_corr_tb;
         pulse_epoch();
       end
     join_none
+    timed_writes();
     wait (received[channel] >= count);
     read_register(channel_address(channel, DLL_CORR), data);
     base = record_base(0, 0, channel) + RECORD_WORDS * (count - 1);
@@ -1771,6 +1942,7 @@ module funen_corr_tb;
   // which it arrives to the model's hypotheses.
   task automatic run_delay_step();
     logic [31:0] delay;
+    load_writes();
     power_on();
     bring_up(0, 0);
     check_alignment(STATUS_ALIGNED, 0);
@@ -1784,6 +1956,7 @@ module funen_corr_tb;
     write_register(channel_address(3, DELAY), delay);
     check_register(top_address(COMMIT + 9'hC), 32'h0, '1, "COMMIT 3 after the epoch");
     check_register(top_address(DELAY_NOW + 9'hC), delay, '1, "DELAY_NOW 3 after the epoch");
+    timed_writes();
 
     // One double per 16 pairs brings the offset down to the new target.
     wait_slot(int'(event_param(0)) + 16 * 32, "end of the doubles");
@@ -1797,6 +1970,7 @@ module funen_corr_tb;
     check_final_registers(0);
     drain_in_test_mode();
     check_received(0);
+    check_write_hypothesis();
   endtask
 
   // The held waveforms leave with every clock replaced by scan_clk. Each stream

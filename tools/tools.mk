@@ -53,6 +53,11 @@ comma := ,
 # cells and SRAMs that the RTL instantiates, without their timing.
 bench_run = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(NUM_CORES) --top funen_corr_tb -f $1 $2 2>&1 | tee $3
 
+# $(call bench_probe_run,FILELIST,PLUSARGS,LOG)
+# The same run with the partition probe as a second top.
+bench_probe_run = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(NUM_CORES) --top funen_corr_tb \
+    --top partition_probe -f $1 tb/partition_probe.sv $2 2>&1 | tee $3
+
 # FOUR-STATE SIMULATION
 # $(call fourstate,TOP,MODELS,FILELIST,BENCH,LOG)
 # Registers start unknown, and the kit's models run without their timing.
