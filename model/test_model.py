@@ -310,10 +310,10 @@ class TopTest(unittest.TestCase):
 
     def test_identifier(self):
         value = identifier()
-        self.assertEqual(value, 0x464E4002)
+        self.assertEqual(value, 0x464E4003)
         self.assertEqual(value >> 16, 0x464E)
         self.assertEqual((value >> 8) & 0xFF, LAGS)
-        self.assertEqual(value & 0xFF, 2)
+        self.assertEqual(value & 0xFF, 3)
 
     def test_delay_model(self):
         model = DelayModel()

@@ -10,7 +10,7 @@ MASK40 = (1 << 40) - 1
 
 # Releases 1.3 and earlier read 0x464E4301, revision 1 with 0x43 in bits 15:8.
 BLOCK_CODE = 0x464E
-REVISION = 2
+REVISION = 3
 
 
 def identifier(lags=LAGS):

@@ -69,7 +69,7 @@ module funen_corr_tb;
   localparam logic [8:0] EDGE = 9'h016;
 
   localparam logic [15:0] ID_BLOCK = 16'h464E;
-  localparam logic [7:0] ID_REVISION = 8'h02;
+  localparam logic [7:0] ID_REVISION = 8'h03;
   localparam logic [31:0] ID_VALUE = {ID_BLOCK, 8'(LAGS), ID_REVISION};
   localparam logic [31:0] STATUS_ALIGNED = 32'h01;
   localparam logic [31:0] STATUS_SLIP = 32'h02;
