@@ -526,12 +526,52 @@ outcomes, and checks that the outcome changes only once along the sweep.
        against the write's is not aimed at
    * - channel register written while that channel dumps
      - the write is performed as in an idle channel, and neither waits for the other.
-       A write of the value held changes nothing. A new value of a setting in use
-       reaches the sums from a pair that is not fixed, so such settings are changed
-       while the channel is stopped
+       A write of the value held changes nothing, except that a write of ``CODE_STEP``
+       stops a double on a pair in its cycle (below). A new value of a setting in use
+       other than ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` reaches the sums from a
+       pair that is not fixed, so such settings are changed while the channel is
+       stopped
      - ``+test=max_rate``: every setting in use rewritten with its own value, and the
        unused loop gains with new values, while all four channels dump one lag every
        two cycles; waveforms compared and the gains read back
+   * - running write of ``CODE_STEP``, ``CARR_DIR`` or ``CARR_REF`` in the cycle of a
+       pair
+     - the pair uses the old value and the next pair, the landing pair, the new one
+       for every advance (specification, Rate aiding)
+     - ``+test=max_rate`` (``CODE_STEP`` of channels 0 and 3, then ``CARR_DIR`` and
+       ``CARR_REF`` of every channel) and ``+test=dll`` (channels 0 and 2), each on a
+       pair with no boundary, dump or double; waveforms of the measured landing pair
+       compared, and ``make check-rate-writes`` compares the landing with the
+       partition's ports
+   * - running write of ``CODE_STEP`` in the cycle of a direct W boundary
+     - the boundary and the estimate of the W chip that ends are not changed; the
+       landing pair takes the new step
+     - ``+test=dll``: channel 1's first write, waveforms compared
+   * - running write of ``CODE_STEP`` in the cycle of a reflected W boundary
+     - the boundary and its delay-line read are not changed; the landing pair takes
+       the new step in both NCOs
+     - ``+test=dll``: channel 3's first and channel 1's second write, waveforms
+       compared
+   * - running write of ``CODE_STEP`` in the cycle of a dump
+     - the dump goes ahead unchanged, since it works on sums already taken; the
+       landing pair takes the new step
+     - ``+test=max_rate`` (channels 1 and 2) and ``+test=dll`` (channels 0, 2 and 3),
+       waveforms compared
+   * - running write of ``CODE_STEP`` in the cycle of a pair on which a double is due,
+       whose second advance would fall in the first cycle of the new value
+     - the pair does not double; it advances once on the old step, and the double is
+       made at the next pair on which one is due, with both advances on the new step.
+       Release 2.0 doubled the pair on the old and then the new step
+     - ``+test=delay_step``: channel 3's write while it doubles after its target step,
+       waveforms compared with those of the double one pair later, which differ from
+       those of a split double; release 2.0's RTL fails this run
+   * - direct-path write and reflected-path read of one delay-line bank in one pair,
+       after a running change of ``CODE_STEP``
+     - as without the change: the read goes first and the write one cycle later, and
+       the estimate is written before its read while the change stays within the
+       specification's bound (Rate aiding)
+     - ``+test=max_rate``: channel 0 at two W chips of delay after its new
+       ``CODE_STEP``, waveforms compared
    * - ``wf_ready`` low in the cycle of the last word of a waveform
      - the last word and ``wf_last`` are held until a cycle with ``wf_ready`` high, and
        the next waveform's header follows it
