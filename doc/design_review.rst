@@ -12,7 +12,9 @@ redrawn from it, was reviewed in the same way, from the requirements, the change
 specification and interface note and the floorplan scripts, and gave S-1 to S-9. The
 derivative of release 2.0, which returns to 64 lags and adds spare cells to both
 levels, was reviewed in the same way from the requirements and the whole plan, and gave
-DV-1 to DV-3.
+DV-1 to DV-3. Rate aiding on a running channel (release 2.1) was reviewed in the same
+way from the requirements, the whole plan and the released specification, and gave
+RA-1 to RA-5.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
@@ -327,3 +329,54 @@ why.
        cycles a waveform (five W chips), drops counted at 630 cycles and at four W
        chips. In the review's case the derivative drops about 31% of intervals, not
        one in 25, because a stream waits for its loop (specification, Stream)
+   * - RA-1
+     - A channel runs to its next X1 epoch, at most 1.5 s away. The generators do not
+       build the X1 epoch, so the processor must restart the channel there, which
+       clears the loop. The plan's figures for tracking a whole pass described an
+       operation that the channel cannot perform.
+     - serious
+     - Rate aiding works between restarts. The specification (Rate aiding) states the
+       replica's delay error, 0.007 samples at the largest delay within one X1 epoch,
+       and the bound on the change of ``CODE_STEP`` since the restart that keeps the
+       delay line's read after its write. Tracking through an X1 epoch is not built.
+     - The specification's derivation. The cases keep the bound's product *N* δ below
+       4 samples (at most 3.84, in ``max_rate``'s channel 0)
+   * - RA-2
+     - A ``CODE_STEP`` write lands in the cycle of a pair on which the reflected code
+       doubles. The first advance takes the old step and the second, a cycle later,
+       the new one, so the reflected NCO mixes two values and the direct NCO does not.
+     - serious
+     - A pair in the cycle in which ``CODE_STEP`` loads does not double, and the double
+       is made at the next pair on which one is due. The RTL change is a patch on
+       release 2.0 that a metal-only ECO builds with two spare gates.
+     - ``delay_step``: on release 2.0's RTL the run fails at channel 3's third
+       waveform, after the write split the double; with the patch it passes
+   * - RA-3
+     - In a run in which the loop moves the target by whole samples, the pair from
+       which the target takes a new correction is not fixed, and expected waveforms
+       written before the run cannot match bit for bit.
+     - moderate
+     - Waveforms are compared bit for bit only where the loop does not move the
+       target, as ``dll`` is generated.
+     - ``dll`` with its eight running ``CODE_STEP`` writes
+   * - RA-4
+     - A ``CODE_STEP`` write of one epoch's share of a pass (about 1,200 LSB) changes a
+       carry on its landing pair with a chance of about 3 x 10^-7, so an RTL that took
+       the write a pair late would pass.
+     - serious
+     - The landing cases change the step by 2^22 or more, aimed so that the old and
+       new steps carry differently on the landing pair. The case generator requires
+       that moving each write one pair earlier or later changes the expected
+       waveforms, and aims it again where it does not. For the double the carry rule
+       is replaced by the requirement that a split double changes the waveforms,
+       because no double within reach at the highest step met it.
+     - ``max_rate``, ``dll`` and ``delay_step`` (21 writes), ``make test-case-aim``
+       (the generator refuses an unmoved write), ``make check-rate-writes`` (every
+       landing compared with the partition's ports)
+   * - RA-5
+     - The testbench already has the twelve runs that the sign-off takes, and a run at
+       the largest delay needs about 400,000 cycles of holds before it tracks.
+     - moderate
+     - The running writes go into ``max_rate``, ``dll`` and ``delay_step``, so the
+       mutant check runs them, and no long run is added.
+     - The sign-off's bench, gate simulation and mutant checks on the twelve runs
