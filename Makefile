@@ -124,15 +124,6 @@ $(CHANNEL)/views/corr_channel.lef: $(CHANNEL)/views/corr_channel_slow.lib script
 	ABSTRACT_LEF=$(@D)/corr_channel.abstract.lef $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL)/logs/abstract_antenna.log)
 	cp $(@D)/corr_channel.abstract.lef $@
 
-# A copy of the abstract with one pin's gate area made tiny must fail.
-.PHONY: test-abstract-antenna
-test-abstract-antenna: $(CHANNEL)/views/corr_channel.lef
-	sed -f tests/cases/corr_channel_tiny_gate.sed $< > $(CHANNEL)/views/tiny_gate.lef
-	cmp -s $< $(CHANNEL)/views/tiny_gate.lef && { echo "case changed nothing"; exit 1; } || true
-	if RESULTS_DIR=$(CHANNEL)/layout ABSTRACT_LEF=$(CHANNEL)/views/tiny_gate.lef $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL)/logs/tiny_gate.log); then \
-	    echo "the tiny gate area passed"; exit 1; fi
-	grep "^FAIL cfg_sel gate" $(CHANNEL)/logs/tiny_gate.log
-
 # GDS
 # The routed DEF is streamed with the kit's cell and SRAM layouts.
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
@@ -142,6 +133,88 @@ stream_gds = $(KLAYOUT_PYTHON) flow/common/stream_gds.py --map $(PLATFORM_DIR)/s
 $(CHANNEL)/final/final.gds: $(CHANNEL)/final/final.def flow/common/stream_gds.py
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
 	    2>&1 | tee $(CHANNEL)/logs/gds.log
+
+# ECO SOURCES
+# Release 2.1 changes release 2.0's routed layouts by ECOs, and the RTL and
+# bench in rtl/ and tb/ stay as released. They are copied into the build
+# folder with the patches of eco/ applied, and the copy gets design files of
+# its own, which the ECO levels' sign-off reads.
+ECO_SOURCE := $(BUILD)/eco_source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_SOURCE)/inputs.sum: $(ECO_PATCHES) $(RTL) $(wildcard tb/*) scripts/design_json.py FORCE
+	$(record_sums)
+
+$(ECO_SOURCE)/designs/corr_channel.json: $(ECO_SOURCE)/inputs.sum
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/designs
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
+	sed -i 's#^\(-f \)\?\(rtl\|tb\)/#\1$(ECO_SOURCE)/\2/#' $(ECO_SOURCE)/rtl/*/*.f $(ECO_SOURCE)/tb/bench.f
+	python3 scripts/design_json.py $(ECO_SOURCE)
+
+$(ECO_SOURCE)/designs/funen_corr.json: $(ECO_SOURCE)/designs/corr_channel.json
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/designs/corr_channel.json
+
+# RATE WRITE ECO
+# A pair accepted in the cycle in which CODE_STEP loads no longer doubles.
+# The patched partition is synthesized, because that netlist is what the
+# ECO's layout must equal, and the change goes into release 2.0's routed
+# partition with two of its spare gates and new wiring alone.
+CHANNEL_ECO := $(BUILD)/corr_channel_eco
+
+$(CHANNEL_ECO)/%: export DESIGN_NAME := corr_channel
+$(CHANNEL_ECO)/%: export SDC_FILE := $(CHANNEL_SDC)
+$(CHANNEL_ECO)/%: export SHIFT_SDC_FILE := constraints/corr_channel.shift.sdc
+$(CHANNEL_ECO)/%: export RESULTS_DIR := $(CHANNEL_ECO)/layout
+$(CHANNEL_ECO)/%: export REPORTS_DIR := $(CHANNEL_ECO)/reports
+$(CHANNEL_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS)
+$(CHANNEL_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS)
+$(CHANNEL_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS)
+
+$(CHANNEL_ECO)/synth/inputs.sum: $(ECO_SOURCE)/inputs.sum tools/synth.tcl $(CHANNEL_SDC) FORCE
+	$(record_sums)
+
+$(CHANNEL_ECO)/synth/netlist.v: $(CHANNEL_ECO)/synth/inputs.sum $(ECO_SOURCE)/designs/corr_channel.json
+	$(call synthesize,corr_channel,$(ECO_SOURCE)/rtl/chan/chan.f,$(CHANNEL_SDC),$(@D))
+
+$(CHANNEL_ECO)/layout/rate_write.sum: flow/corr_channel/rate_write.tcl $(FLOW_COMMON) $(CHANNEL_SDC) \
+    constraints/corr_channel.shift.sdc $(CHANNEL)/final/final.def FORCE
+	$(record_sums)
+
+$(CHANNEL_ECO)/final/final.def: $(CHANNEL_ECO)/layout/rate_write.sum
+	@mkdir -p $(REPORTS_DIR) $(CHANNEL_ECO)/logs
+	ECO_START=$(CHANNEL)/final/final.odb ECO_DIR=$(@D) \
+	    $(call layout,flow/corr_channel/rate_write.tcl,$(CHANNEL_ECO)/logs/rate_write.log)
+
+# The ECO's routing gets eight threads, as the partition's own does.
+$(CHANNEL_ECO)/final/final.def: private NUM_CORES := 8
+
+CHANNEL_ECO_VIEWS := $(CHANNEL_ECO)/views/corr_channel.lef $(CORNERS:%=$(CHANNEL_ECO)/views/corr_channel_%.lib)
+
+$(CHANNEL_ECO)/views/corr_channel_%.lib: $(CHANNEL_ECO)/final/final.def flow/corr_channel/views.tcl $(CHANNEL_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(CHANNEL_SDC) > $(@D)/corr_channel.views.sdc
+	$(channel_view_env) $(call layout,flow/corr_channel/views.tcl,$(CHANNEL_ECO)/logs/views_$*.log)
+
+$(CHANNEL_ECO)/views/corr_channel.lef: $(CHANNEL_ECO)/views/corr_channel_slow.lib scripts/abstract_antenna.tcl
+	ABSTRACT_LEF=$(@D)/corr_channel.abstract.lef $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL_ECO)/logs/abstract_antenna.log)
+	cp $(@D)/corr_channel.abstract.lef $@
+
+# A copy of the ECO's abstract with one pin's gate area made tiny must fail.
+.PHONY: test-abstract-antenna
+test-abstract-antenna: $(CHANNEL_ECO)/views/corr_channel.lef
+	sed -f tests/cases/corr_channel_tiny_gate.sed $< > $(CHANNEL_ECO)/views/tiny_gate.lef
+	cmp -s $< $(CHANNEL_ECO)/views/tiny_gate.lef && { echo "case changed nothing"; exit 1; } || true
+	if RESULTS_DIR=$(CHANNEL_ECO)/layout ABSTRACT_LEF=$(CHANNEL_ECO)/views/tiny_gate.lef \
+	    $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL_ECO)/logs/tiny_gate.log); then \
+	    echo "the tiny gate area passed"; exit 1; fi
+	grep "^FAIL cfg_sel gate" $(CHANNEL_ECO)/logs/tiny_gate.log
+
+$(CHANNEL_ECO)/final/final.gds: $(CHANNEL_ECO)/final/final.def flow/common/stream_gds.py
+	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
+	    2>&1 | tee $(CHANNEL_ECO)/logs/gds.log
 
 # TOP
 TOP := $(BUILD)/funen_corr
@@ -202,30 +275,83 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/final.gds flow/c
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
 	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP)/logs/gds.log
 
+# TOP AFTER THE ECOS
+# Release 2.1's top is release 2.0's routed top with the ECO's partition in
+# its four places, whose pins and abstract are those of release 2.0. While
+# TOP_ECO_SCRIPT is empty the top's own layout is taken over unchanged. A
+# metal-only ECO of the top is a script named there, which opens the routed
+# top from ECO_START and writes the level's final database to ECO_DIR, as
+# the partition's ECO does.
+TOP_ECO := $(BUILD)/funen_corr_eco
+TOP_ECO_SCRIPT :=
+
+$(TOP_ECO)/%: export DESIGN_NAME := funen_corr
+$(TOP_ECO)/%: export SDC_FILE := $(TOP_SDC)
+$(TOP_ECO)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
+$(TOP_ECO)/%: export RESULTS_DIR := $(TOP_ECO)/layout
+$(TOP_ECO)/%: export REPORTS_DIR := $(TOP_ECO)/reports
+$(TOP_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef
+$(TOP_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib
+$(TOP_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS) $(CHANNEL_ECO)/views/corr_channel_fast.lib
+
+$(TOP_ECO)/layout/eco.sum: $(TOP_ECO_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP)/final/final.def \
+    $(CHANNEL_ECO_VIEWS) FORCE
+	$(record_sums)
+
+$(TOP_ECO)/final/final.def: $(TOP_ECO)/layout/eco.sum
+	@mkdir -p $(@D) $(REPORTS_DIR) $(TOP_ECO)/logs
+ifeq ($(TOP_ECO_SCRIPT),)
+	cp $(TOP)/final/final.odb $(TOP)/final/final.v $(TOP)/final/final_pg.v $(@D)/
+	cp $(TOP)/final/final.def $@
+else
+	ECO_START=$(TOP)/final/final.odb ECO_DIR=$(@D) \
+	    $(call layout,$(TOP_ECO_SCRIPT),$(TOP_ECO)/logs/$(basename $(notdir $(TOP_ECO_SCRIPT))).log)
+endif
+
+TOP_ECO_VIEWS := $(TOP_ECO)/views/funen_corr.lef $(CORNERS:%=$(TOP_ECO)/views/funen_corr_%.lib)
+
+$(TOP_ECO)/views/funen_corr_%.lib: $(TOP_ECO)/final/final.def flow/funen_corr/views.tcl $(TOP_SDC) $(CHANNEL_ECO_VIEWS)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $(@D)/funen_corr.views.sdc
+	$(call top_view_env,$(CHANNEL_ECO)) $(call layout,flow/funen_corr/views.tcl,$(TOP_ECO)/logs/views_$*.log)
+
+$(TOP_ECO)/views/funen_corr.lef: $(TOP_ECO)/views/funen_corr_slow.lib
+
+$(TOP_ECO)/final/final.gds: $(TOP_ECO)/final/final.def $(CHANNEL_ECO)/final/final.gds flow/common/stream_gds.py
+	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef \
+	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL_ECO)/final/final.gds --out $@ 2>&1 | tee $(TOP_ECO)/logs/gds.log
+
 # STAGES
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	@mkdir -p $(REPORTS_DIR) $(dir $(@D))logs
 	$(call layout,flow/$(subst /layout/,/,$*).tcl,$(dir $(@D))logs/$(notdir $*).log)
 
 # TARGETS
-LEVELS := corr_channel funen_corr
+LEVELS := corr_channel corr_channel_eco funen_corr funen_corr_eco
 .PHONY: $(foreach step,synth place route views gds,$(LEVELS:%=$(step)-%)) hand-off
 synth-corr_channel: $(CHANNEL)/synth/netlist.v
 place-corr_channel: $(CHANNEL)/layout/place.odb
 route-corr_channel: $(CHANNEL)/final/final.def
 views-corr_channel: $(CHANNEL_VIEWS)
 gds-corr_channel: $(CHANNEL)/final/final.gds
+synth-corr_channel_eco: $(CHANNEL_ECO)/synth/netlist.v
+route-corr_channel_eco: $(CHANNEL_ECO)/final/final.def
+views-corr_channel_eco: $(CHANNEL_ECO_VIEWS)
+gds-corr_channel_eco: $(CHANNEL_ECO)/final/final.gds
 synth-funen_corr: $(TOP)/synth/netlist.v
 place-funen_corr: $(TOP)/layout/place.odb
 route-funen_corr: $(TOP)/final/final.def
 views-funen_corr: $(TOP_VIEWS)
 gds-funen_corr: $(TOP)/final/final.gds
+route-funen_corr_eco: $(TOP_ECO)/final/final.def
+views-funen_corr_eco: $(TOP_ECO_VIEWS)
+gds-funen_corr_eco: $(TOP_ECO)/final/final.gds
 
 # HAND-OFF
 # GDS, abstract, netlist, constraints of both modes, and a timing view and
-# parasitics for each corner, of both levels. The constraints are written out from the routed layout at
-# the slow corner, so that each port budget names the flop whose clock it
-# counts from.
+# parasitics for each corner, of both levels after their ECOs. The
+# constraints are written out from the routed layout at the slow corner, so
+# that each port budget names the flop whose clock it counts from.
 HANDOFF := $(BUILD)/hand-off
 
 # $(call hand_off_sdc,DESIGN,FOLDER,MODE,LIBS)
@@ -248,11 +374,11 @@ endef
 # the same layouts.
 LANE_REPORT := $(BUILD)/checks/lane_capture.txt
 
-hand-off: gds-corr_channel views-corr_channel gds-funen_corr views-funen_corr
+hand-off: gds-corr_channel_eco views-corr_channel_eco gds-funen_corr_eco views-funen_corr_eco
 	@test -s $(LANE_REPORT) || { echo "no $(LANE_REPORT): make signoff writes it"; exit 1; }
 	rm -rf $(HANDOFF)
-	$(call hand_off_level,corr_channel,$(CHANNEL),$(MEMORY_LIBS))
-	$(call hand_off_level,funen_corr,$(TOP),$(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib)
+	$(call hand_off_level,corr_channel,$(CHANNEL_ECO),$(MEMORY_LIBS))
+	$(call hand_off_level,funen_corr,$(TOP_ECO),$(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib)
 	cp $(LANE_REPORT) $(HANDOFF)/funen_corr/
 
 # CI
@@ -286,16 +412,17 @@ test-check-floorplan: $(CHANNEL)/layout/place.odb
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: pictures
-pictures: $(CHANNEL)/final/final.gds $(TOP)/final/final.gds
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
+pictures: $(CHANNEL_ECO)/final/final.gds $(TOP_ECO)/final/final.gds
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL_ECO)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP_ECO)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: function early ci
-function:
-	signoff run signoff/corr_channel64.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
+# The partition is judged as release 2.1 ships it, from the patched copy.
+function: eco-source
+	signoff run signoff/corr_channel64_eco.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 # The top is judged on its placed database, because the exceptions on the
 # scan chain's lockup latches match paths only once the chains are stitched.
@@ -307,30 +434,32 @@ early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
 ci: function ci-flow equiv test-check-floorplan early
 
 # FULL SIGN-OFF
-# Both levels are built from their sources to GDS. Each level is judged by
-# the sign-off command with its own output folder: the partition while the
-# top is built, and the top last, since its check of levels reads the
-# partition's report. In a release run the kit's extra DRC rules follow on
-# both levels, which the release bars leave out above 10,000 cells. The
-# project's own checks then run on the same layouts. Every step runs, and the
-# target fails at the end if one of them failed. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# Release 2.0's partition and top are built from their sources to their
+# routed databases, and release 2.1's ECOs then run on them to GDS. The ECO
+# levels alone are judged, each by the sign-off command with its own output
+# folder: the partition while the top and its ECO are built, and the top
+# last, since its check of levels reads the partition's report. In a release
+# run the kit's extra DRC rules follow on both levels, which the release bars
+# leave out above 10,000 cells. The project's own checks then run on the same
+# layouts. Every step runs, and the target fails at the end if one of them
+# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(CHANNEL) $(TOP) $(HANDOFF) $(BUILD)/checks
-	$(MAKE) --no-print-directory gds-corr_channel views-corr_channel
+	rm -rf $(CHANNEL) $(CHANNEL_ECO) $(ECO_SOURCE) $(TOP) $(TOP_ECO) $(HANDOFF) $(BUILD)/checks
+	$(MAKE) --no-print-directory route-corr_channel views-corr_channel eco-source synth-corr_channel_eco \
+	    gds-corr_channel_eco views-corr_channel_eco
 	status=0; mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/corr_channel64.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel64 $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_OUT)/corr_channel64.log 2>&1 & partition=$$!; \
-	$(MAKE) --no-print-directory gds-funen_corr views-funen_corr || status=1; \
+	signoff run signoff/corr_channel64_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel64_eco $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_OUT)/corr_channel64_eco.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory gds-funen_corr_eco views-funen_corr_eco || status=1; \
 	wait $$partition || status=1; \
-	cat $(SIGNOFF_OUT)/corr_channel64.log; \
+	cat $(SIGNOFF_OUT)/corr_channel64_eco.log; \
 	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
-	signoff run signoff/funen_corr64.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr64 $(SIGNOFF_ARGS) || status=1; \
-	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel64 drc-extra-funen_corr64 || status=1;) \
+	signoff run signoff/funen_corr64_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr64_eco $(SIGNOFF_ARGS) || status=1; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel64_eco drc-extra-funen_corr64_eco || status=1;) \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory hand-off || status=1; \
 	exit $$status
@@ -338,21 +467,21 @@ signoff:
 # A release run of the sign-off command leaves the kit's extra DRC rules out
 # above 10,000 cells, so make signoff then runs DRC alone once more on each
 # level without the release bars, which keeps them.
-.PHONY: drc-extra-corr_channel64 drc-extra-funen_corr64
-drc-extra-corr_channel64 drc-extra-funen_corr64: drc-extra-%:
+.PHONY: drc-extra-corr_channel64_eco drc-extra-funen_corr64_eco
+drc-extra-corr_channel64_eco drc-extra-funen_corr64_eco: drc-extra-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) --only drc --out $(SIGNOFF_OUT)/$*_extra_rules
 
 # The top's supply sources come from its routed straps, and each partition's
 # power from the partition's own sign-off report.
 TOP_POWER := signoff/funen_corr.power.toml
 
-$(TOP_POWER): $(TOP)/final/final.def $(SIGNOFF_OUT)/corr_channel64/report.json scripts/power_setup.py
-	python3 scripts/power_setup.py --def $(TOP)/final/final.def --layer TopMetal2 --nets VDD VSS \
-	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel64/report.json --out $@
+$(TOP_POWER): $(TOP_ECO)/final/final.def $(SIGNOFF_OUT)/corr_channel64_eco/report.json scripts/power_setup.py
+	python3 scripts/power_setup.py --def $(TOP_ECO)/final/final.def --layer TopMetal2 --nets VDD VSS \
+	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel64_eco/report.json --out $@
 
 # Without the partition's report the set-up must not be written.
 .PHONY: test-power-setup
-test-power-setup: $(TOP)/final/final.def
+test-power-setup: $(TOP_ECO)/final/final.def
 	if python3 scripts/power_setup.py --def $< --layer TopMetal2 --nets VDD VSS \
 	    --partition corr_channel $(BUILD)/no_such_report.json --out $(BUILD)/power_setup_test.toml \
 	    > $(BUILD)/power_setup_test.log 2>&1; then echo "the missing report passed"; exit 1; fi
