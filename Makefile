@@ -275,15 +275,15 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/final.gds flow/c
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
 	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP)/logs/gds.log
 
-# TOP AFTER THE ECOS
+# ID REVISION ECO
 # Release 2.1's top is release 2.0's routed top with the ECO's partition in
-# its four places, whose pins and abstract are those of release 2.0. While
-# TOP_ECO_SCRIPT is empty the top's own layout is taken over unchanged. A
-# metal-only ECO of the top is a script named there, which opens the routed
-# top from ECO_START and writes the level's final database to ECO_DIR, as
-# the partition's ECO does.
+# its four places, whose pins and abstract are those of release 2.0, and one
+# spare MUX2 of its own that sets bit 0 of the ID word. The script named in
+# TOP_ECO_SCRIPT opens the routed top from ECO_START and writes the level's
+# final database to ECO_DIR, as the partition's ECO does. With no script the
+# top's layout is taken over unchanged.
 TOP_ECO := $(BUILD)/funen_corr_eco
-TOP_ECO_SCRIPT :=
+TOP_ECO_SCRIPT := flow/funen_corr/id_revision.tcl
 
 $(TOP_ECO)/%: export DESIGN_NAME := funen_corr
 $(TOP_ECO)/%: export SDC_FILE := $(TOP_SDC)
@@ -293,6 +293,13 @@ $(TOP_ECO)/%: export REPORTS_DIR := $(TOP_ECO)/reports
 $(TOP_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef
 $(TOP_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib
 $(TOP_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS) $(CHANNEL_ECO)/views/corr_channel_fast.lib
+
+# The patched top is synthesized for the same reason as the partition.
+$(TOP_ECO)/synth/inputs.sum: $(ECO_SOURCE)/inputs.sum tools/synth.tcl $(TOP_SDC) $(CHANNEL_ECO_VIEWS) FORCE
+	$(record_sums)
+
+$(TOP_ECO)/synth/netlist.v: $(TOP_ECO)/synth/inputs.sum $(ECO_SOURCE)/designs/funen_corr.json
+	$(call synthesize,funen_corr,$(ECO_SOURCE)/rtl/top/top.f,$(TOP_SDC),$(@D),corr_channel)
 
 $(TOP_ECO)/layout/eco.sum: $(TOP_ECO_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP)/final/final.def \
     $(CHANNEL_ECO_VIEWS) FORCE
@@ -343,6 +350,7 @@ place-funen_corr: $(TOP)/layout/place.odb
 route-funen_corr: $(TOP)/final/final.def
 views-funen_corr: $(TOP_VIEWS)
 gds-funen_corr: $(TOP)/final/final.gds
+synth-funen_corr_eco: $(TOP_ECO)/synth/netlist.v
 route-funen_corr_eco: $(TOP_ECO)/final/final.def
 views-funen_corr_eco: $(TOP_ECO_VIEWS)
 gds-funen_corr_eco: $(TOP_ECO)/final/final.gds
@@ -454,7 +462,7 @@ signoff:
 	status=0; mkdir -p $(SIGNOFF_OUT); \
 	signoff run signoff/corr_channel64_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel64_eco $(SIGNOFF_ARGS) \
 	    > $(SIGNOFF_OUT)/corr_channel64_eco.log 2>&1 & partition=$$!; \
-	$(MAKE) --no-print-directory gds-funen_corr_eco views-funen_corr_eco || status=1; \
+	$(MAKE) --no-print-directory gds-funen_corr_eco views-funen_corr_eco synth-funen_corr_eco || status=1; \
 	wait $$partition || status=1; \
 	cat $(SIGNOFF_OUT)/corr_channel64_eco.log; \
 	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
@@ -502,9 +510,9 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
     $(MEMORIES:%=$(SRAM_DIR)/verilog/%.v)
 
 .PHONY: fourstate test-fourstate
-fourstate:
+fourstate: eco-source
 	@mkdir -p $(FOURSTATE)
-	$(call fourstate,fourstate_tb,$(KIT_MODELS),rtl/top/top.f,tb/fourstate_tb.sv,$(FOURSTATE)/fourstate.log)
+	$(call fourstate,fourstate_tb,$(KIT_MODELS),$(ECO_SOURCE)/rtl/top/top.f,tb/fourstate_tb.sv,$(FOURSTATE)/fourstate.log)
 	grep -q "FOURSTATE PASS" $(FOURSTATE)/fourstate.log
 
 # A copy of the RTL whose stream valid has no reset must fail the check.

@@ -1,14 +1,16 @@
 # BENCH CHECKS
 # Testbench runs on the RTL that are too long for the sign-off command's
 # bench, which repeats every run on netlists and mutants. Each runs with the
-# kit's models of the cells and SRAMs that the RTL instantiates.
+# kit's models of the cells and SRAMs that the RTL instantiates, on the RTL
+# as release 2.1 ships it: rtl/ with the patches of eco/.
 BENCH_CHECKS := $(BUILD)/checks/bench
+SHIPPED_RTL = $(ECO_SOURCE)/rtl
 
 # $(call bench_files,RTL_FOLDER,LIST)
 bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/bench.f; } > $2
 
 .PHONY: check-drop-saturation test-drop-saturation check-waveform-rate test-waveform-rate \
-    check-rate-writes rate-write-timelines test-case-aim
+    check-rate-writes test-rate-writes rate-write-timelines test-case-aim
 
 # DROP COUNT SATURATION
 # Channel 0 drops every interval behind a stalled stream until DROP_COUNT
@@ -16,9 +18,9 @@ bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/benc
 # take about 10 million core cycles.
 DROP_TEST := $(BENCH_CHECKS)/drop_saturation
 
-check-drop-saturation:
+check-drop-saturation: eco-source
 	@mkdir -p $(DROP_TEST)
-	$(call bench_files,rtl,$(DROP_TEST)/rtl.f)
+	$(call bench_files,$(SHIPPED_RTL),$(DROP_TEST)/rtl.f)
 	$(call bench_run,$(DROP_TEST)/rtl.f,+test=drop_saturation,$(DROP_TEST)/rtl.log)
 	grep -q "^BENCH PASS" $(DROP_TEST)/rtl.log
 
@@ -26,7 +28,7 @@ check-drop-saturation:
 test-drop-saturation:
 	rm -rf $(DROP_TEST)/wraps && mkdir -p $(DROP_TEST)/wraps
 	cp -r rtl $(DROP_TEST)/wraps/
-	patch -s -p1 -d $(DROP_TEST)/wraps < tests/cases/drop_count_wraps.patch
+	for patch in $(ECO_PATCHES) tests/cases/drop_count_wraps.patch; do patch -s -p1 -d $(DROP_TEST)/wraps < $$patch; done
 	sed -i 's#^\(-f \)\?rtl/#\1$(DROP_TEST)/wraps/rtl/#' $(DROP_TEST)/wraps/rtl/*/*.f
 	$(call bench_files,$(DROP_TEST)/wraps/rtl,$(DROP_TEST)/wraps.f)
 	if $(call bench_run,$(DROP_TEST)/wraps.f,+test=drop_saturation,$(DROP_TEST)/wraps.log) \
@@ -62,9 +64,9 @@ $(RATE_RUNS:%=rate-%): rate-%: $(RATE_TEST)/rtl.f
 	$(call bench_run,$<,$(RATE_$*),$(RATE_TEST)/$*.log)
 	grep -q "^BENCH PASS" $(RATE_TEST)/$*.log
 
-$(RATE_TEST)/rtl.f: FORCE
+$(RATE_TEST)/rtl.f: eco-source FORCE
 	@mkdir -p $(@D)
-	$(call bench_files,rtl,$@)
+	$(call bench_files,$(SHIPPED_RTL),$@)
 
 # One W chip per waveform must fail the run that expects no drop.
 test-waveform-rate: $(RATE_TEST)/rtl.f
@@ -82,11 +84,19 @@ RATE_WRITE_RUNS := max_rate dll delay_step
 check-rate-writes: $(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log)
 	python3 scripts/rate_writes.py $^ | tee $(RATE_WRITE_TEST)/outcomes.txt
 
-$(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log): $(RATE_WRITE_TEST)/%.log: FORCE
+$(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log): $(RATE_WRITE_TEST)/%.log: eco-source FORCE
 	@mkdir -p $(@D)
-	$(call bench_files,rtl,$(RATE_WRITE_TEST)/rtl.f)
-	$(call bench_probe_run,$(RATE_WRITE_TEST)/rtl.f,+test=$*,$@)
+	$(call bench_files,$(SHIPPED_RTL),$(RATE_WRITE_TEST)/$*.f)
+	$(call bench_probe_run,$(RATE_WRITE_TEST)/$*.f,+test=$*,$@)
 	grep -q "^BENCH PASS" $@
+
+# A log whose first running write claims the pair after its true landing
+# must fail the comparison.
+test-rate-writes: $(RATE_WRITE_TEST)/dll.log
+	awk '!moved && /^WRITE / { $$13 = $$13 + 1; moved = 1 } { print }' $< > $(RATE_WRITE_TEST)/moved.log
+	if python3 scripts/rate_writes.py $(RATE_WRITE_TEST)/moved.log > $(RATE_WRITE_TEST)/moved.txt 2>&1; then \
+	    echo "the moved landing passed"; exit 1; fi
+	grep "the bench DIFFERS" $(RATE_WRITE_TEST)/moved.txt
 
 # The pair timelines that the case generator aims with come from the same
 # runs. The links do not wait for the register port, so the timelines hold
