@@ -602,6 +602,22 @@ These figures come from runs of the testbench on the RTL in the simulator (``mak
 check-waveform-rate`` and the specification's test plan). The netlists were not run
 at these rates.
 
+Rate aiding
+-----------
+
+From release 2.1 the processor may write ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF``
+while a channel runs, for example once per epoch strobe, to steer the code and carrier
+rates between restarts (specification, Rate aiding). A write takes effect whole from
+one pair, which comes 2 to 8 core cycles before ``reg_ack`` rises while the links
+deliver samples, so the processor may take the new rate as in force once the
+acknowledge has returned. The change of ``CODE_STEP`` since the channel's last restart
+is bounded. A channel that took a delay of *D* samples after its restart may change its
+step by less than 7 / *D* of itself, which is 4.3 × 10^-5 at the largest delay and 100
+times the change within one X1 epoch. A larger change needs a restart, and
+``CODE_STEP`` stays at most 2^30 + 2^26. Every other setting still changes only while
+the channel is stopped. Release 2.0 must not be driven this way, since there a
+``CODE_STEP`` write in the cycle of a doubling pair splits the double over two steps.
+
 Test
 ----
 
@@ -691,6 +707,25 @@ output of the core clock mux, both ahead of the tree, which balanced them with t
 other flops. They are also in the scan chains, so a flop taken into use keeps its clock
 and its place in its chain, and the chain lengths above stay as they are. Its D and
 RESET_B must be cut from the high net before they are wired.
+
+Release 2.1 uses three spares, and the rest stay free for later fixes:
+
+.. list-table:: Spares in use (release 2.1)
+   :header-rows: 1
+
+   * - Level
+     - Spare
+     - Use
+   * - partition
+     - ``spare_8_3_nand2``
+     - NAND of the reflected code's double and the inverted ``CODE_STEP`` write
+       strobe
+   * - partition
+     - ``spare_8_3_inv``
+     - the new double, to the four gates that the old one drove
+   * - top
+     - ``spare_north_5_mux2``
+     - bit 0 of the ID word, high on an access of ``ID``
 
 The partition holds 45 clusters, on a 150 um grid centred on its core where no macro
 or halo stands. The top holds 18, on a ring through the middle of its four strips at a
@@ -844,6 +879,17 @@ Their wrappers tie the pins that the function does not use:
 The memories are on no scan chain and their BIST inputs are tied off, so the block gives
 the chip no memory test access. The memories can be tested only through the block's
 function.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 keeps release 2.0's pins, outlines and abstracts, and its
+layouts differ only in the nets of the two ECOs (see Spare cells). What the chip sees
+differently:
+
+- ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` may be written while a channel runs (see
+  Rate aiding), and a pair in the cycle of a ``CODE_STEP`` write no longer doubles.
+- ``ID`` reads 0x464E4003, revision 3.
 
 Changes from release 1.3
 ------------------------

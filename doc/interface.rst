@@ -244,9 +244,10 @@ Top registers
    * - 0x000
      - ``ID``
      - R
-     - 0x464E4002
-     - [31:16] block code 0x464E; [15:8] lag count, 64 (0x40); [7:0] revision, 2.
-       Releases 1.3 and earlier read 0x464E4301, revision 1 with 0x43 in [15:8]
+     - 0x464E4003
+     - [31:16] block code 0x464E; [15:8] lag count, 64 (0x40); [7:0] revision, 3.
+       Release 2.0 reads 0x464E4002, and releases 1.3 and earlier 0x464E4301,
+       revision 1 with 0x43 in [15:8]
    * - 0x001
      - ``LINK_CTRL``
      - RW

@@ -1094,6 +1094,17 @@ into its level's ``core_clk`` chains with its test enable on ``scan_en``, so it 
 like every other flop. The flops are not dont_touch, because the tree builder must
 buffer their clock net.
 
+Release 2.1 is made by two metal-only ECOs on release 2.0's routed layouts, with the
+patches of eco/ applied to a copy of the RTL. In the partition the NAND2 and inverter
+of ``spare_8_3`` (29 um from the doubling gate) gate the reflected code's double with
+the inverted ``CODE_STEP`` write strobe (Rate aiding). Synthesis had also built the
+double a second time for bit 0 of the spacing count, and that gate's comparator input
+is moved to the NAND2's output, which is the same term on every pair that counts. In
+the top the MUX2 of ``spare_north_5`` (71 um from the read data register) sets bit 0
+of the ID word on an access of ``ID``, so ``ID`` reads revision 3. Both changes move,
+add, remove and resize no cell, and both netlists are proved equivalent to the patched
+RTL by the sign-off command.
+
 Sizes
 ~~~~~
 
