@@ -1,5 +1,11 @@
 PROOFS = $(BUILD)/proofs
 
+# Each proof runs in a tree of its own that holds the RTL as release 2.1
+# ships it: rtl/ with the patches of eco/.
+# $(call proof_tree,FOLDER)
+proof_tree = rm -rf $1 && mkdir -p $1/scripts $1/tests && cp -r rtl $1/ && cp scripts/scan_cells.v $1/scripts/ \
+    && cp -r tests/formal $1/tests/ && for patch in $(ECO_PATCHES); do patch -s -p1 -d $1 < $$patch; done
+
 .PHONY: prove-lag-drain test-prove-lag-drain
 
 # LAG BANK DRAIN
@@ -7,9 +13,9 @@ PROOFS = $(BUILD)/proofs
 # cannot bound, so the proof shows that the index stays below GROUPS in every
 # state of the lag bank.
 prove-lag-drain:
-	@mkdir -p $(PROOFS)
-	sby -f -d $(PROOFS)/lag_drain tests/formal/lag_drain.sby 2>&1 | tee $(PROOFS)/lag_drain.log
-	grep -q "DONE (PASS, rc=0)" $(PROOFS)/lag_drain.log
+	$(call proof_tree,$(PROOFS)/lag_drain)
+	cd $(PROOFS)/lag_drain && sby -f -d run tests/formal/lag_drain.sby 2>&1 | tee run.log
+	grep -q "DONE (PASS, rc=0)" $(PROOFS)/lag_drain/run.log
 
 # A copy of the RTL whose index runs one past the found group must fail. At
 # 64 lags the 3-bit index addresses exactly eight groups, so an index past
@@ -19,10 +25,7 @@ prove-lag-drain:
 PICK_PAST_END = $(PROOFS)/pick_past_end
 
 test-prove-lag-drain:
-	rm -rf $(PICK_PAST_END) && mkdir -p $(PICK_PAST_END)/scripts $(PICK_PAST_END)/tests
-	cp -r rtl $(PICK_PAST_END)/
-	cp scripts/scan_cells.v $(PICK_PAST_END)/scripts/
-	cp -r tests/formal $(PICK_PAST_END)/tests/
+	$(call proof_tree,$(PICK_PAST_END))
 	patch -s -p1 -d $(PICK_PAST_END) < tests/cases/lag_drain_pick_past_end.patch
 	sed -i 's/parameter int LAGS = 64/parameter int LAGS = 48/' $(PICK_PAST_END)/rtl/chan/lag_bank.sv
 	grep -q "parameter int LAGS = 48" $(PICK_PAST_END)/rtl/chan/lag_bank.sv
@@ -40,9 +43,9 @@ test-prove-lag-drain:
 proof_name = $(subst -,_,$*)
 
 prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count: prove-%:
-	@mkdir -p $(PROOFS)
-	sby -f -d $(PROOFS)/$(proof_name) tests/formal/$(proof_name).sby prove 2>&1 | tee $(PROOFS)/$(proof_name).log
-	grep -q "DONE (PASS, rc=0)" $(PROOFS)/$(proof_name).log
+	$(call proof_tree,$(PROOFS)/$(proof_name))
+	cd $(PROOFS)/$(proof_name) && sby -f -d run tests/formal/$(proof_name).sby prove 2>&1 | tee run.log
+	grep -q "DONE (PASS, rc=0)" $(PROOFS)/$(proof_name)/run.log
 
 # Bad inputs: the patch and the check that must fail
 BAD_lane_dump = lane_dump_unwritten one_group
@@ -54,10 +57,7 @@ bad_case = $(word 1,$(BAD_$(proof_name)))
 bad_check = $(word 2,$(BAD_$(proof_name)))
 
 test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count: test-prove-%:
-	rm -rf $(PROOFS)/$(bad_case) && mkdir -p $(PROOFS)/$(bad_case)/scripts $(PROOFS)/$(bad_case)/tests
-	cp -r rtl $(PROOFS)/$(bad_case)/
-	cp scripts/scan_cells.v $(PROOFS)/$(bad_case)/scripts/
-	cp -r tests/formal $(PROOFS)/$(bad_case)/tests/
+	$(call proof_tree,$(PROOFS)/$(bad_case))
 	patch -s -p1 -d $(PROOFS)/$(bad_case) < tests/cases/$(bad_case).patch
 	cd $(PROOFS)/$(bad_case) && if sby -f -d run tests/formal/$(proof_name).sby bad > run.log 2>&1; then \
 	    echo "the bad input $(bad_case) passed"; exit 1; fi

@@ -5,6 +5,7 @@ module dump_cone #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               smp_valid,
+  input  logic               step_write,      // any CODE_STEP write timing
   input  logic               ctrl_write,
   input  logic               ctrl_enable,
   input  logic [31:0]        delay,
@@ -61,6 +62,7 @@ module dump_cone #(
     .restart      (restart),
     .enable       (enable),
     .sample_valid (accept),
+    .step_write   (step_write),
     .delay        (delay),
     .dll_corr     (dll_corr),
     .gen_chip     (gen_chip),
