@@ -185,8 +185,9 @@ foreach gate $step_write_gates {
 }
 
 # SPARE CLUSTER
-# The cluster nearest the doubling gate and its loads, whose NAND2 and
-# inverter are both still tied and open.
+# The NAND2 and inverter of spare_8_3, the cluster beside the doubling gate
+# and its four loads. Both must still be tied and open.
+set cluster spare_8_3
 set sum_x 0
 set sum_y 0
 set doubling_cells [concat $doubling_gate [lmap iterm $doubling_loads {$iterm getInst}]]
@@ -210,22 +211,15 @@ proc unused {inst output} {
     return 1
 }
 
-set cluster {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(spare_\d+_\d+)_nand2$} [$inst getName] -> name]} continue
-    set inverter [$block findInst ${name}_inv]
-    if {$inverter eq "NULL" || ![unused $inst Y] || ![unused $inverter Y]} continue
-    set reach [expr {max([distance $inst $centre_x $centre_y], [distance $inverter $centre_x $centre_y])}]
-    if {$cluster eq {} || $reach < $cluster_reach} {
-        set cluster $name
-        set cluster_reach $reach
-    }
-}
-if {$cluster eq {}} {
-    utl::error FLW 97 "no spare cluster has a free NAND2 and inverter"
-}
 set nand [$block findInst ${cluster}_nand2]
 set inverter [$block findInst ${cluster}_inv]
+if {$nand eq "NULL" || $inverter eq "NULL"} {
+    utl::error FLW 97 "$cluster has no NAND2 or no inverter"
+}
+if {![unused $nand Y] || ![unused $inverter Y]} {
+    utl::error FLW 103 "the NAND2 or inverter of $cluster is in use"
+}
+set cluster_reach [expr {max([distance $nand $centre_x $centre_y], [distance $inverter $centre_x $centre_y])}]
 utl::info FLW 98 [format "spare cluster %s, %.1f um from the doubling logic" $cluster [microns $cluster_reach]]
 
 # Of the equal NAND2s the one nearest the spare NAND2 gives the shortest wire.

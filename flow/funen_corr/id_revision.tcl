@@ -133,22 +133,18 @@ if {[llength [$next getITerms]] != 2} {
 }
 
 # SPARE
-# The cluster's MUX2 nearest bit 0's register and the select's driver.
-# With A0 on the cluster's tie-high net it gives S ? next : 1.
+# The MUX2 of spare_north_5, the cluster between bit 0's register and the
+# select's driver. With A0 on the cluster's tie-high net it gives S ? next : 1.
+set mux [$block findInst spare_north_5_mux2]
+if {$mux eq "NULL"} {
+    utl::error FLW 104 "no spare_north_5_mux2"
+}
 lassign [$flop getLocation] flop_x flop_y
 lassign [[[$select getFirstOutput] getInst] getLocation] select_x select_y
+lassign [$mux getLocation] spare_x spare_y
 set x [expr {($flop_x + $select_x) / 2}]
 set y [expr {($flop_y + $select_y) / 2}]
-set mux ""
-foreach inst [$block getInsts] {
-    if {![string match spare_*_mux2 [$inst getName]]} continue
-    lassign [$inst getLocation] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$mux eq "" || $distance < $nearest} {
-        set mux $inst
-        set nearest $distance
-    }
-}
+set nearest [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
 set cluster [string range [$mux getName] 0 end-5]
 set tie [$block findNet ${cluster}_high]
 foreach pin {A0 A1 S} {
