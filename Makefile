@@ -11,7 +11,10 @@ export NUM_CORES := 4
 
 # KIT
 # Layout and sign-off share the flow platform's copy of the kit's technology
-# and cell views. The SRAMs come from the kit itself.
+# and cell views. The SRAMs come from the kit itself. Where the shell does not
+# name the flow scripts and kits, their installed places are taken.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MEMORIES := RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
