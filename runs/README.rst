@@ -381,6 +381,30 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 after detailed routing
      - 0 (sign-off DRC, both, and the extra rules on both)
      - as R32
+   * - R34
+     - ae8b6c0
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout: release 2.0's
+       layouts, the rate write and ID revision ECOs to GDS, and the ECO levels judged
+       (partition OPEN on mutants, 25 of 30; top OPEN on levels); frozen check 0 cells
+       added, removed, moved or resized, 9 and 4 nets rerouted; every own check passed
+     - +1.287; top +0.972
+     - 0.000
+     - +0.054; top +0.058
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both)
+     - 594,065; top 254,979
+   * - R35
+     - 63f564b
+     - both
+     - release run of 2.1, as R34 with the release bars and DRC alone again on both
+       levels with the kit's extra rules (partition FAIL on mutants, top FAIL on levels, extra-rule DRC PASS on both); every own check passed
+     - as R34 (record check passed)
+     - 0.000
+     - as R34
+     - 0 after detailed routing
+     - 0 (sign-off DRC, both, and the extra rules on both)
+     - as R34
 
 Records
 -------
@@ -412,9 +436,12 @@ Records
 - R30 and R31: the first 64-lag layouts, the top's setup margin, and the spare cells.
 - R32 and R33: the record and release runs of 2.0, and the mutant survivors with the
   proofs that they rest on.
-- runs/signoff.csv holds the sign-off figures of the derivative's two levels,
-  ``corr_channel64`` and ``funen_corr64``, written by the sign-off command itself
-  (``make signoff SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations
+- R34 and R35: the running writes on release 2.0's RTL, the rate write and ID
+  revision ECOs on the spare cells, and the record and release runs of 2.1.
+- runs/signoff.csv holds the sign-off figures of release 2.0's levels,
+  ``corr_channel64`` and ``funen_corr64``, and of release 2.1's,
+  ``corr_channel64-eco`` and ``funen_corr64-eco``, written by the sign-off command
+  itself (``make signoff SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations
   stay in that release's commit.
 
 The commit column names the RTL that a run built; the routed runs used the flow as
