@@ -6,14 +6,16 @@ partition ``corr_channel`` four times. The chip places ``funen_corr`` as one mac
 partition's own views come with it, for flat timing and for LVS of the block's inside.
 Ports, their timing, the resets and the register map are in the interface note.
 
-Release 2.0 is the 64-lag derivative of release 1.3. Both levels are new layouts, with
-spare cells for later fixes in metal. Every figure below is from the release run R33,
-whose layouts equal those of runs R31 and R32, with our own checks on them and the
-sign-off command's runs on them. Every check of the sign-off command passed on both
-levels but the partition's mutant score, which stands in the project's pending list
-(see the README), and the top's check of levels, which follows it. Figures that rest
-on the partition's abstract or timing view instead of its own layout are marked as
-estimates.
+Release 2.1 is release 2.0's 64-lag layouts with two metal-only ECOs, which let the
+processor write the code and carrier rates of a running channel and set ``ID``'s
+revision to 3 (see Rate aiding and Changes from release 2.0). The ECOs changed 13 nets
+and no cell, and every figure of release 2.0's layouts came out the same in the record
+run R34 and the release run R35. The figures below are from release 2.0's release run
+R33 where the tables name it, and equal R34's. Every check of the sign-off command
+passed on both levels but the partition's mutant score, which stands in the project's
+pending list (see the README), and the top's check of levels, which follows it.
+Figures that rest on the partition's abstract or timing view instead of its own
+layout are marked as estimates.
 
 Views
 -----
@@ -21,8 +23,8 @@ Views
 ``make hand-off`` writes the views of both levels into build/hand-off/, one folder a
 level. ``make signoff`` builds both levels again, runs the sign-off command and our own
 checks, and then the hand-off, which takes the lane capture report from those checks
-(``make hand-off`` alone stops if that report is missing). R33 wrote the hand-off of
-both levels.
+(``make hand-off`` alone stops if that report is missing). R35 wrote the hand-off of
+both levels, after the ECOs.
 
 .. list-table:: Hand-off views
    :header-rows: 1

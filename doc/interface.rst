@@ -5,7 +5,8 @@ This note gives everything that can be seen at the ports of ``funen_corr`` and o
 channel partition ``corr_channel``: pins, timing references, the register map, the
 waveform stream, and what happens when two requests meet on one address or resource.
 The behaviour behind the registers is in the specification (sections are cited by
-title).
+title). The note describes release 2.1, whose ``ID`` reads revision 3, and says where
+earlier releases differ.
 
 Top-level ports
 ---------------

@@ -1459,7 +1459,8 @@ The SRAMs are black boxes in this simulation. Their clocks, enables and addresse
 switch with the cells that drive them, and their power follows these pins, but their
 read data do not move, so the wires that they drive carry no activity.
 
-The figures below are release 2.0's (runs R32 and R33, the same layouts). The first
+The figures below are release 2.0's (runs R32 and R33, the same layouts), and release
+2.1's ECO layouts gave the same (run R34). The first
 trial, on release 1.3's 48-lag layouts, gave 14.75 mW in the partition and 68.01 mW in
 the block on the sign-off's scale.
 
