@@ -515,8 +515,8 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 .PHONY: fourstate test-fourstate
 fourstate: eco-source
 	@mkdir -p $(FOURSTATE)
-	$(call fourstate,fourstate_tb,$(KIT_MODELS),$(ECO_SOURCE)/rtl/top/top.f,tb/fourstate_tb.sv,$(FOURSTATE)/fourstate.log)
-	grep -q "FOURSTATE PASS" $(FOURSTATE)/fourstate.log
+	$(call fourstate,fourstate_tb,$(KIT_MODELS),$(ECO_SOURCE)/rtl/top/top.f,tb/fourstate_tb.sv +period_ns=$(PERIOD_NS),$(FOURSTATE)/fourstate_$(PERIOD_PS)ps.log)
+	grep -q "FOURSTATE PASS" $(FOURSTATE)/fourstate_$(PERIOD_PS)ps.log
 
 # A copy of the RTL whose stream valid has no reset must fail the check.
 test-fourstate:

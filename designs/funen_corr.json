@@ -93,7 +93,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/core_10000ps"
     ],
     "seconds": 40,
     "plusargs": [

@@ -2,26 +2,107 @@
 # Testbench runs on the RTL that are too long for the sign-off command's
 # bench, which repeats every run on netlists and mutants. Each runs with the
 # kit's models of the cells and SRAMs that the RTL instantiates, on the RTL
-# as release 2.1 ships it: rtl/ with the patches of eco/.
+# as release 2.1 ships it: rtl/ with the patches of eco/. PERIOD_NS sets the
+# core_clk period, and each period has a folder of its own.
+PERIOD_NS ?= 10
+PERIOD_PS = $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
 BENCH_CHECKS := $(BUILD)/checks/bench
+PERIOD_CHECKS = $(BENCH_CHECKS)/core_$(PERIOD_PS)ps
 SHIPPED_RTL = $(ECO_SOURCE)/rtl
 
 # $(call bench_files,RTL_FOLDER,LIST)
 bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/bench.f; } > $2
 
 .PHONY: check-drop-saturation test-drop-saturation check-waveform-rate test-waveform-rate \
-    check-rate-writes test-rate-writes rate-write-timelines test-case-aim
+    check-rate-writes test-rate-writes timelines test-case-aim cases bench-runs bench-periods test-bench-periods
+
+# CASES
+# The cases of every core period that a level uses, and of 9 ns between
+# them. The running writes are aimed with pair timelines that probe runs
+# measured at each period. timelines measures them again at PERIOD_NS: it
+# writes the three cases without their running writes into a folder of its
+# own, runs them with the probe and writes their timelines into tests/cases.
+CASE_PERIODS_PS := 10000 9000 8000
+TIMELINE_RUNS := max_rate dll delay_step
+
+cases:
+	for period in $(CASE_PERIODS_PS); do python3 model/gen_cases.py --period-ps $$period || exit 1; done
+
+TIMELINE_TEST = $(PERIOD_CHECKS)/timelines
+
+timelines: eco-source
+	rm -rf $(TIMELINE_TEST) && mkdir -p $(TIMELINE_TEST)
+	python3 model/gen_cases.py --period-ps $(PERIOD_PS) --without-writes --out $(TIMELINE_TEST) $(TIMELINE_RUNS)
+	$(call bench_files,$(SHIPPED_RTL),$(TIMELINE_TEST)/rtl.f)
+	for run in $(TIMELINE_RUNS); do \
+	    $(call bench_probe_run,$(TIMELINE_TEST)/rtl.f,+test=$$run +period_ns=$(PERIOD_NS) +case_root=$(TIMELINE_TEST),$(TIMELINE_TEST)/$$run.log) \
+	        > /dev/null; grep -q "^BENCH PASS" $(TIMELINE_TEST)/$$run.log || exit 1; done
+	python3 model/gen_cases.py --period-ps $(PERIOD_PS) $(foreach run,$(TIMELINE_RUNS),--timeline $(run) $(TIMELINE_TEST)/$(run).log)
+
+# TWELVE RUNS
+# The sign-off command runs the twelve at the levels' own period. These are
+# the same runs at PERIOD_NS, on the RTL alone. The simulator starts every
+# register unknown here, where sign-off starts random_start from random values.
+BENCH_RUNS := workload max_rate late_link outage ref_reset saturate resets random_start delay_clamp dll \
+    registers delay_step
+
+bench-runs: $(BENCH_RUNS:%=bench-run-%)
+	grep -h "^FIGURE channel_msps\|^PAIR SPACING\|^slot sweep" $(PERIOD_CHECKS)/runs/*.log
+	@echo "the twelve runs passed at $(PERIOD_NS) ns"
+
+.PHONY: $(BENCH_RUNS:%=bench-run-%)
+$(BENCH_RUNS:%=bench-run-%): bench-run-%: $(PERIOD_CHECKS)/rtl.f
+	@mkdir -p $(PERIOD_CHECKS)/runs
+	$(call bench_run,$<,+test=$* +period_ns=$(PERIOD_NS),$(PERIOD_CHECKS)/runs/$*.log) > /dev/null
+	grep -q "^BENCH PASS" $(PERIOD_CHECKS)/runs/$*.log
+
+$(PERIOD_CHECKS)/rtl.f: eco-source FORCE
+	@mkdir -p $(@D)
+	$(call bench_files,$(SHIPPED_RTL),$@)
+
+# Every bench run at each period the bench is shown at
+bench-periods:
+	for period in 10 9 8; do \
+	    $(MAKE) --no-print-directory PERIOD_NS=$$period bench-runs check-waveform-rate check-rate-writes \
+	        check-drop-saturation fourstate || exit 1; done
+
+# BAD INPUTS OF THE PERIOD CHECKS
+# Each run must fail with the bench's message for its fault: links of 2.5
+# and 3 core periods, which bring pairs three cycles apart; a slot sweep of
+# one pass; a case written for another core period; and running writes
+# whose reg_ack must come within 3 cycles of the write.
+BAD_INPUTS = $(PERIOD_CHECKS)/bad_inputs
+OTHER_PERIOD_PS = $(if $(filter 10000,$(PERIOD_PS)),8000,10000)
+
+# $(call must_fail,PLUSARGS,NAME,MESSAGE)
+define must_fail
+if $(call bench_run,$(PERIOD_CHECKS)/rtl.f,$1 +period_ns=$(PERIOD_NS),$(BAD_INPUTS)/$2.log) > /dev/null \
+    && grep -q "^BENCH PASS" $(BAD_INPUTS)/$2.log; then echo "$2 passed"; exit 1; fi
+grep "BENCH FAIL $3" $(BAD_INPUTS)/$2.log
+endef
+
+test-bench-periods: $(PERIOD_CHECKS)/rtl.f
+	rm -rf $(BAD_INPUTS) && mkdir -p $(BAD_INPUTS)/other/core_$(PERIOD_PS)ps $(BAD_INPUTS)/narrow/core_$(PERIOD_PS)ps
+	$(call must_fail,+test=rate_single +rate_chips=2 +fast_link_cycles=2.5,slow_link_2.5,pair spacing)
+	$(call must_fail,+test=rate_single +rate_chips=2 +fast_link_cycles=3,slow_link_3,pair spacing)
+	$(call must_fail,+test=registers +slot_passes=1,one_slot_pass,the slot sweep met)
+	cp -r tests/cases/core_$(OTHER_PERIOD_PS)ps/workload $(BAD_INPUTS)/other/core_$(PERIOD_PS)ps/
+	$(call must_fail,+test=workload +case_root=$(BAD_INPUTS)/other,other_period,case workload was written for a core period)
+	cp -r tests/cases/core_$(PERIOD_PS)ps/dll $(BAD_INPUTS)/narrow/core_$(PERIOD_PS)ps/
+	awk '!/^\/\// { word++ } word == 6 || word == 7 { $$0 = (word == 6 ? "00000000" : "00000003") } { print }' \
+	    tests/cases/core_$(PERIOD_PS)ps/dll/writes.hex > $(BAD_INPUTS)/narrow/core_$(PERIOD_PS)ps/dll/writes.hex
+	$(call must_fail,+test=dll +case_root=$(BAD_INPUTS)/narrow,narrow_ack,running write 0: reg_ack rose)
 
 # DROP COUNT SATURATION
 # Channel 0 drops every interval behind a stalled stream until DROP_COUNT
 # reaches 0xFFFF, which must then hold and clear on a write. The 65,536 drops
 # take about 10 million core cycles.
-DROP_TEST := $(BENCH_CHECKS)/drop_saturation
+DROP_TEST = $(PERIOD_CHECKS)/drop_saturation
 
 check-drop-saturation: eco-source
 	@mkdir -p $(DROP_TEST)
 	$(call bench_files,$(SHIPPED_RTL),$(DROP_TEST)/rtl.f)
-	$(call bench_run,$(DROP_TEST)/rtl.f,+test=drop_saturation,$(DROP_TEST)/rtl.log)
+	$(call bench_run,$(DROP_TEST)/rtl.f,+test=drop_saturation +period_ns=$(PERIOD_NS),$(DROP_TEST)/rtl.log)
 	grep -q "^BENCH PASS" $(DROP_TEST)/rtl.log
 
 # A copy of the RTL whose count wraps at 0xFFFF must fail the same run.
@@ -31,7 +112,7 @@ test-drop-saturation:
 	for patch in $(ECO_PATCHES) tests/cases/drop_count_wraps.patch; do patch -s -p1 -d $(DROP_TEST)/wraps < $$patch; done
 	sed -i 's#^\(-f \)\?rtl/#\1$(DROP_TEST)/wraps/rtl/#' $(DROP_TEST)/wraps/rtl/*/*.f
 	$(call bench_files,$(DROP_TEST)/wraps/rtl,$(DROP_TEST)/wraps.f)
-	if $(call bench_run,$(DROP_TEST)/wraps.f,+test=drop_saturation,$(DROP_TEST)/wraps.log) \
+	if $(call bench_run,$(DROP_TEST)/wraps.f,+test=drop_saturation +period_ns=$(PERIOD_NS),$(DROP_TEST)/wraps.log) \
 	    && grep -q "^BENCH PASS" $(DROP_TEST)/wraps.log; then echo "the wrapping count passed"; exit 1; fi
 	grep "BENCH FAIL DROP_COUNT after drops at FFFF" $(DROP_TEST)/wraps.log
 
@@ -43,7 +124,7 @@ test-drop-saturation:
 # step below it, where every channel must count drops. The runs near the
 # threshold are long, so that a backlog that grows by a cycle a waveform
 # reaches the four buffers.
-RATE_TEST := $(BENCH_CHECKS)/waveform_rate
+RATE_TEST = $(PERIOD_CHECKS)/waveform_rate
 
 RATE_single_chips := +test=rate_single +rate_chips=2
 RATE_single_chips_below := +test=rate_single +rate_chips=1 +rate_drops
@@ -61,7 +142,7 @@ check-waveform-rate: $(RATE_RUNS:%=rate-%)
 
 .PHONY: $(RATE_RUNS:%=rate-%)
 $(RATE_RUNS:%=rate-%): rate-%: $(RATE_TEST)/rtl.f
-	$(call bench_run,$<,$(RATE_$*),$(RATE_TEST)/$*.log)
+	$(call bench_run,$<,$(RATE_$*) +period_ns=$(PERIOD_NS),$(RATE_TEST)/$*.log)
 	grep -q "^BENCH PASS" $(RATE_TEST)/$*.log
 
 $(RATE_TEST)/rtl.f: eco-source FORCE
@@ -70,45 +151,42 @@ $(RATE_TEST)/rtl.f: eco-source FORCE
 
 # One W chip per waveform must fail the run that expects no drop.
 test-waveform-rate: $(RATE_TEST)/rtl.f
-	if $(call bench_run,$<,+test=rate_single +rate_chips=1,$(RATE_TEST)/no_drop_below.log) \
+	if $(call bench_run,$<,+test=rate_single +rate_chips=1 +period_ns=$(PERIOD_NS),$(RATE_TEST)/no_drop_below.log) \
 	    && grep -q "^BENCH PASS" $(RATE_TEST)/no_drop_below.log; then echo "the drops passed"; exit 1; fi
 	grep "BENCH FAIL channel 0 dropped" $(RATE_TEST)/no_drop_below.log
 
 # RUNNING WRITES
 # The partition probe watches the partitions' ports in max_rate, dll and
-# delay_step, and every running write must land where the bench says it did.
-# It also gives the window of landing pairs before reg_ack.
-RATE_WRITE_TEST := $(BENCH_CHECKS)/rate_writes
-RATE_WRITE_RUNS := max_rate dll delay_step
+# delay_step, and every running write must land where the bench says it did,
+# inside the window that the case gives for the period.
+RATE_WRITE_TEST = $(PERIOD_CHECKS)/rate_writes
+RATE_WRITE_CASES = tests/cases/core_$(PERIOD_PS)ps
 
-check-rate-writes: $(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log)
-	python3 scripts/rate_writes.py $^ | tee $(RATE_WRITE_TEST)/outcomes.txt
+check-rate-writes: $(TIMELINE_RUNS:%=rate-write-%)
+	python3 scripts/rate_writes.py --cases $(RATE_WRITE_CASES) $(TIMELINE_RUNS:%=$(RATE_WRITE_TEST)/%.log) \
+	    | tee $(RATE_WRITE_TEST)/outcomes.txt
 
-$(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log): $(RATE_WRITE_TEST)/%.log: eco-source FORCE
-	@mkdir -p $(@D)
+.PHONY: $(TIMELINE_RUNS:%=rate-write-%)
+$(TIMELINE_RUNS:%=rate-write-%): rate-write-%: eco-source
+	@mkdir -p $(RATE_WRITE_TEST)
 	$(call bench_files,$(SHIPPED_RTL),$(RATE_WRITE_TEST)/$*.f)
-	$(call bench_probe_run,$(RATE_WRITE_TEST)/$*.f,+test=$*,$@)
-	grep -q "^BENCH PASS" $@
+	$(call bench_probe_run,$(RATE_WRITE_TEST)/$*.f,+test=$* +period_ns=$(PERIOD_NS),$(RATE_WRITE_TEST)/$*.log) > /dev/null
+	grep -q "^BENCH PASS" $(RATE_WRITE_TEST)/$*.log
 
 # A log whose first running write claims the pair after its true landing
 # must fail the comparison.
-test-rate-writes: $(RATE_WRITE_TEST)/dll.log
-	awk '!moved && /^WRITE / { $$13 = $$13 + 1; moved = 1 } { print }' $< > $(RATE_WRITE_TEST)/moved.log
-	if python3 scripts/rate_writes.py $(RATE_WRITE_TEST)/moved.log > $(RATE_WRITE_TEST)/moved.txt 2>&1; then \
-	    echo "the moved landing passed"; exit 1; fi
+test-rate-writes: rate-write-dll
+	mkdir -p $(RATE_WRITE_TEST)/moved
+	awk '!moved && /^WRITE / { $$13 = $$13 + 1; moved = 1 } { print }' $(RATE_WRITE_TEST)/dll.log > $(RATE_WRITE_TEST)/moved/dll.log
+	if python3 scripts/rate_writes.py --cases $(RATE_WRITE_CASES) $(RATE_WRITE_TEST)/moved/dll.log \
+	    > $(RATE_WRITE_TEST)/moved.txt 2>&1; then echo "the moved landing passed"; exit 1; fi
 	grep "the bench DIFFERS" $(RATE_WRITE_TEST)/moved.txt
-
-# The pair timelines that the case generator aims with come from the same
-# runs. The links do not wait for the register port, so the timelines hold
-# whatever the running writes are.
-rate-write-timelines: $(RATE_WRITE_RUNS:%=$(RATE_WRITE_TEST)/%.log)
-	python3 model/gen_cases.py $(foreach run,$(RATE_WRITE_RUNS),--timeline $(run) $(RATE_WRITE_TEST)/$(run).log)
 
 # A rewrite of CARR_DIR with its own value moves nothing, so the generator
 # must refuse it when it may not aim the write again.
 test-case-aim:
-	rm -rf $(BENCH_CHECKS)/case_aim && mkdir -p $(BENCH_CHECKS)/case_aim
-	if python3 model/gen_cases.py max_rate --unmoved-write --out $(BENCH_CHECKS)/case_aim \
-	    > $(BENCH_CHECKS)/case_aim/gen.log 2>&1; then echo "the unmoved write passed"; exit 1; fi
+	rm -rf $(PERIOD_CHECKS)/case_aim && mkdir -p $(PERIOD_CHECKS)/case_aim
+	if python3 model/gen_cases.py max_rate --period-ps $(PERIOD_PS) --unmoved-write --out $(PERIOD_CHECKS)/case_aim \
+	    > $(PERIOD_CHECKS)/case_aim/gen.log 2>&1; then echo "the unmoved write passed"; exit 1; fi
 	grep "moving the write one pair earlier or later leaves the expected waveforms unchanged" \
-	    $(BENCH_CHECKS)/case_aim/gen.log
+	    $(PERIOD_CHECKS)/case_aim/gen.log

@@ -49,12 +49,15 @@ source = sys.argv[1] + "/" if len(sys.argv) > 1 else ""
 top_files = expand(source + "rtl/top/top.f")
 chan_files = expand(source + "rtl/chan/chan.f")
 bench_files = expand(source + "tb/bench.f")
-bench_top = {"top": "funen_corr_tb", "files": bench_files, "inc": [], "data": ["tests/cases"],
+# The bench reads the cases written for the core period of the level.
+CORE_PERIOD_NS = 10.0
+cases = f"tests/cases/core_{round(CORE_PERIOD_NS * 1000)}ps"
+bench_top = {"top": "funen_corr_tb", "files": bench_files, "inc": [], "data": [cases],
              "seconds": 40, "plusargs": RUNS}
 
 top = common(
     "funen_corr", top_files,
-    [{"port": "core_clk", "period_ns": 10.0, "target_ns": 10.0},
+    [{"port": "core_clk", "period_ns": CORE_PERIOD_NS, "target_ns": CORE_PERIOD_NS},
      {"port": "dir_fclk", "period_ns": 24.4379, "target_ns": 24.4379},
      {"port": "ref_fclk", "period_ns": 24.4379, "target_ns": 24.4379},
      {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0},
@@ -73,7 +76,7 @@ chan_bench["files"] = rest + bench_files
 chan_bench["instance"] = "dut.u_chan0"
 chan = common(
     "corr_channel", chan_files,
-    [{"port": "core_clk", "period_ns": 10.0, "target_ns": 10.0}],
+    [{"port": "core_clk", "period_ns": CORE_PERIOD_NS, "target_ns": CORE_PERIOD_NS}],
     {"port": "rst_n", "active": "low", "sync": False},
     [],
     chan_bench,

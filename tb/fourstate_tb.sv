@@ -57,7 +57,14 @@ module fourstate_tb;
   );
 
   // CLOCKS
-  always #5.0 core_clk = ~core_clk;
+  real core_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 10.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
   always #10.0 reg_clk = ~reg_clk;
 
   initial begin

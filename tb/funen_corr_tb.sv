@@ -12,6 +12,7 @@ module funen_corr_tb;
   localparam int P_READY_PERCENT = 5;
   localparam int P_WATCHDOG_US = 6;
   localparam int P_IDENTIFIER = 7;
+  localparam int P_CORE_PERIOD_PS = 8;
   localparam int P_EVENT = 16;
   localparam int P_CHANNEL = 64;
   localparam int P_SEGMENT = 192;
@@ -26,10 +27,12 @@ module funen_corr_tb;
   localparam int HYPOTHESES_MAX = 32;
   localparam int WAVEFORMS_MAX = 128;
   localparam int RATE_SETTLE = 8;          // waveforms before a rate run measures its interval
-  localparam int WRITE_HEADER = 8;
+  localparam int WRITE_HEADER = 12;
   localparam int WRITE_WORDS = 32;
   localparam int WRITES_MAX = 24;
   localparam int EXCERPT = 12;
+  localparam int SLOT_PERIOD = 32;          // delay model's slot on the configuration bus
+  localparam realtime REG_PERIOD = 20.0;
 
   localparam logic [1:0] LINKS_STOPPED = 2'd0;
   localparam logic [1:0] LINKS_IDLE = 2'd1;
@@ -150,6 +153,8 @@ module funen_corr_tb;
 
   // CASE DATA
   string       test;
+  string       case_folder;
+  int          core_period_ps;
   logic [31:0] param [0:255];
   logic [31:0] expected [0:EXPECT_MAX-1];
   logic [31:0] writes [0:WRITE_HEADER+WRITE_WORDS*WRITES_MAX-1];
@@ -223,6 +228,7 @@ module funen_corr_tb;
   // RUNNING WRITES
   longint      core_count;           // core_clk edges from time zero
   longint      ack_count;            // core_clk edges when reg_ack last rose
+  longint      capture_count;        // core_clk edges at the reg_clk edge that captured the last request
   int          combo [0:3];          // outcome combination of each channel's writes
   int          radix [0:3];
   int          outcome [0:WRITES_MAX-1];
@@ -307,6 +313,8 @@ module funen_corr_tb;
     do begin
       @(posedge reg_clk);
       cycles++;
+      if (cycles == 2)
+        capture_count = core_count;
       if (cycles > 2000)
         fail($sformatf("no acknowledge for address %03h", address));
     end while (reg_ack !== 1'b1);
@@ -771,12 +779,12 @@ module funen_corr_tb;
 
   // RUNNING WRITES
   // Each write is raised after the reg_clk edge that the case names, counted
-  // in core_clk edges, and the cycle in which the partitions see it follows
-  // from the request edge and the edge at which reg_ack rises. The pair
-  // timeline that the case holds gives the landing pair and whether a pair
-  // came in the write's own cycle. The bench then takes the expected
-  // waveforms written for that outcome, and fails an outcome that the case
-  // has no expectation for.
+  // in core_clk edges. The port captures it two reg_clk edges later, and the
+  // partitions see it a fixed number of core cycles after that edge, one
+  // more where it meets the delay model's slot. The pair timeline that the
+  // case holds gives the landing pair and whether a pair came in the write's
+  // own cycle. The bench then takes the expected waveforms written for that
+  // outcome, and fails an outcome that the case has no expectation for.
   function automatic logic [31:0] write_word(input int write, input int index);
     return writes[WRITE_HEADER + WRITE_WORDS * write + index];
   endfunction
@@ -803,12 +811,17 @@ module funen_corr_tb;
 
   task automatic load_writes();
     writes = '{default: 32'd0};
-    $readmemh({"tests/cases/", test, "/writes.hex"}, writes);
+    $readmemh({case_folder, "writes.hex"}, writes);
     if (writes[0] > WRITES_MAX)
       fail($sformatf("the case has %0d running writes, the bench holds %0d", writes[0], WRITES_MAX));
+    if (writes[9] != 32'(core_period_ps))
+      fail($sformatf("the running writes were aimed at a core period of %0d ps", writes[9]));
   endtask
 
+  // The probe run that measures a case's pair timeline also records where
+  // the bench's own accesses end.
   task automatic timed_writes();
+    $display("BENCH running writes from core_clk edge %0d", core_count);
     for (int write = 0; write < int'(writes[0]); write++)
       timed_write(write);
   endtask
@@ -816,7 +829,6 @@ module funen_corr_tb;
   task automatic timed_write(input int write);
     int channel;
     longint issue;
-    longint request;
     longint after;
     longint cycle;
     longint landing_cycle;
@@ -846,7 +858,10 @@ module funen_corr_tb;
     reg_addr = channel_address(channel, 9'(write_word(write, 1)));
     reg_wdata = write_word(write, 2);
     @(posedge reg_clk);
-    request = core_count;
+    @(posedge reg_clk);
+    cycle = core_count + longint'(writes[2]);
+    if (cycle % longint'(writes[3]) == longint'(writes[4]))
+      cycle++;
     ack_count = -1;
     while (reg_ack !== 1'b1)
       @(posedge reg_clk);
@@ -855,14 +870,10 @@ module funen_corr_tb;
       @(posedge reg_clk);
 
     // write cycle and landing pair
-    after = ack_count - request;
-    if (after == longint'(writes[1]))
-      cycle = request + longint'(writes[2]);
-    else if (after == longint'(writes[3]))
-      cycle = request + longint'(writes[4]);
-    else
-      fail($sformatf("running write %0d: reg_ack rose %0d core cycles after the request, which no outcome covers",
-                     write, after));
+    after = ack_count - cycle;
+    if (after < longint'(writes[5]) || after > longint'(writes[6]))
+      fail($sformatf("running write %0d: reg_ack rose %0d core cycles after the write's cycle %0d, outside %0d to %0d",
+                     write, after, cycle, writes[5], writes[6]));
     first = int'(write_word(write, 6));
     length = int'(write_word(write, 7));
     landing = -1;
@@ -895,9 +906,9 @@ module funen_corr_tb;
     $display("WRITE %0d channel %0d %s = %08h in cycle %0d: landing pair %0d in cycle %0d, %s in the write's cycle, meeting %s, reg_ack %0d cycles after the landing pair",
              write, channel, register_name(write_word(write, 1)), write_word(write, 2), cycle, landing, landing_cycle,
              relation, matters ? meeting_names(kinds) : "not aimed", window);
-    if (window < int'(writes[6]) || window > int'(writes[7]))
+    if (window < int'(writes[7]) || window > int'(writes[8]))
       fail($sformatf("running write %0d: reg_ack rose %0d cycles after the landing pair, outside %0d to %0d", write,
-                     window, writes[6], writes[7]));
+                     window, writes[7], writes[8]));
     if ((kinds & aimed) != aimed)
       fail($sformatf("running write %0d was aimed at %s and reached %s", write, meeting_names(aimed),
                      meeting_names(kinds)));
@@ -908,9 +919,9 @@ module funen_corr_tb;
 
   // The meetings of a case with several hypotheses hold for the one named.
   task automatic check_write_hypothesis();
-    if (writes[0] != 0 && !alive[writes[5]])
+    if (writes[0] != 0 && !alive[writes[1]])
       fail($sformatf("the running writes' meetings were planned for hypothesis %0d, which the waveforms ruled out",
-                     writes[5]));
+                     writes[1]));
   endtask
 
   // RUNS
@@ -1541,7 +1552,7 @@ module funen_corr_tb;
 
   // A processor write of DELAY holds until the delay model writes the channel again,
   // within 128 cycles, and the model's value then stays. The writes are spread over
-  // the model's period.
+  // the model's period, a quarter of it apart.
   task automatic check_delay_override();
     logic [31:0] data;
     logic overwritten;
@@ -1549,7 +1560,7 @@ module funen_corr_tb;
     realtime written;
     seen = 0;
     for (int trial = 0; trial < 4; trial++) begin
-      repeat (16 * trial) @(posedge reg_clk);
+      repeat (int'(32 * trial * core_period / REG_PERIOD)) @(posedge reg_clk);
       write_register(channel_address(2, DELAY), 32'h1357_9BDF);
       written = $realtime;
       overwritten = 1'b0;
@@ -1575,9 +1586,11 @@ module funen_corr_tb;
 
   // EPOCH AGAINST A WRITE
   // The cycle that performs a write cannot be seen at the ports, so the epoch is
-  // raised 0 to EPOCH_SWEEP - 1 core cycles after the request, which spans the
-  // write. Every trial must give one of the two stated outcomes, the first trial
-  // the early one and the last the late one, and the outcome changes only once.
+  // raised 0 to EPOCH_SWEEP - 1 core cycles after the reg_clk edge that captures
+  // the request, which spans the write. Every trial must give one of the two
+  // stated outcomes, the first trial the early one and the last the late one,
+  // and the outcome changes only once. Counting from the capture edge keeps
+  // the trials in order at a core period that is no divisor of reg_clk's.
   localparam int EPOCH_SWEEP = 24;
   localparam logic [31:0] RATE_STEP = 32'h0040_0000;   // one sample per update
 
@@ -1590,6 +1603,7 @@ module funen_corr_tb;
         bus_request(1'b1, top_address(offset), value, ignored);
       end
       begin
+        repeat (2) @(posedge reg_clk);
         core_cycles(cycles);
         #1 epoch = 1'b1;
         core_cycles(2);
@@ -1603,14 +1617,14 @@ module funen_corr_tb;
     if (late && first_late < 0)
       first_late = cycles;
     if (!late && first_late >= 0)
-      fail($sformatf("%s: epoch %0d cycles after the request gives the early outcome, %0d gave the late one",
+      fail($sformatf("%s: epoch %0d cycles after the capture gives the early outcome, %0d gave the late one",
                      what, cycles, first_late));
     if (cycles == 0 && late)
       fail($sformatf("%s: the epoch sweep starts after the write", what));
     if (cycles == EPOCH_SWEEP - 1) begin
       if (!late)
         fail($sformatf("%s: the epoch sweep ends before the write", what));
-      $display("%s: the late outcome from an epoch %0d core cycles after the request", what, first_late);
+      $display("%s: the late outcome from an epoch %0d core cycles after the capture", what, first_late);
     end
   endtask
 
@@ -1709,20 +1723,43 @@ module funen_corr_tb;
 
   // The delay model owns the configuration bus in one cycle of every 32. After a
   // core reset the delay model's period starts afresh, and a channel write and
-  // read follow 0 to 15 reg_clk cycles later. The second pass releases the reset
-  // one core cycle later against reg_clk, so that the two passes start the
-  // accesses in every cycle of the period.
-  task automatic sweep_configuration_slot(input int pass);
+  // read follow a number of reg_clk cycles later. The trials of a pass span a
+  // slot period, and each pass releases the reset one core period later
+  // against reg_clk. The bench counts the cycles of the period in which the
+  // writes were captured, and adds passes until every cycle has been met,
+  // up to slot_passes.
+  localparam int SLOT_PASSES_MAX = 8;
+
+  task automatic sweep_configuration_slot();
     logic [31:0] value;
-    for (int trial = 0; trial < 16; trial++) begin
-      value = 32'h0000_5A00 + 32'(16 * pass + trial);
-      @(posedge reg_clk);
-      #(1.0 + 10.0 * pass);
-      core_reset(100.0);
-      repeat (trial) @(posedge reg_clk);
-      write_register(channel_address(trial % 4, DLL_KP), value);
-      check_register(channel_address(trial % 4, DLL_KP), value, '1, "DLL_KP against the delay model's slot");
+    longint released;
+    logic [SLOT_PERIOD-1:0] met;
+    int passes;
+    int passes_max;
+    int trials;
+    if (!$value$plusargs("slot_passes=%d", passes_max))
+      passes_max = SLOT_PASSES_MAX;
+    trials = int'($ceil(SLOT_PERIOD * core_period / REG_PERIOD));
+    met = '0;
+    passes = 0;
+    for (int pass = 0; pass < passes_max && met != '1; pass++) begin
+      passes++;
+      for (int trial = 0; trial < trials; trial++) begin
+        value = 32'h0000_5A00 + 32'(16 * pass + trial);
+        @(posedge reg_clk);
+        #(1.0 + core_period * pass);
+        core_reset(100.0);
+        released = core_count;
+        repeat (trial) @(posedge reg_clk);
+        write_register(channel_address(trial % 4, DLL_KP), value);
+        met[(capture_count - released) % SLOT_PERIOD] = 1'b1;
+        check_register(channel_address(trial % 4, DLL_KP), value, '1, "DLL_KP against the delay model's slot");
+      end
     end
+    $display("slot sweep: %0d passes of %0d trials met %0d of %0d cycles of the slot period", passes, trials,
+             $countones(met), SLOT_PERIOD);
+    if (met != '1)
+      fail($sformatf("the slot sweep met %0d of %0d cycles of the slot period", $countones(met), SLOT_PERIOD));
   endtask
 
   task automatic check_identifier();
@@ -1873,8 +1910,7 @@ module funen_corr_tb;
     sweep_epoch_commit();
     sweep_epoch_delay();
     sweep_epoch_rate();
-    for (int pass = 0; pass < 2; pass++)
-      sweep_configuration_slot(pass);
+    sweep_configuration_slot();
     core_reset(100.0);
 
     // TRAFFIC
@@ -1885,9 +1921,10 @@ module funen_corr_tb;
     write_register(top_address(LOST_COUNT), 32'h1);
     check_register(top_address(LOST_COUNT), 32'h0, '1, "LOST_COUNT after a write");
 
-    // Four full buffers behind a stalled stream drop the next interval.
+    // Four full buffers behind a stalled stream drop the next interval. The
+    // links set the pace, so the stall lasts 30 us.
     ready_forced_low = 1'b1;
-    core_cycles(3000);
+    core_cycles(int'(30000.0 / core_period));
     ready_forced_low = 1'b0;
     check_register(channel_address(0, STATUS), 32'h10, 32'h10, "channel STATUS.drop");
     read_register(channel_address(0, DROP_COUNT), data);
@@ -2038,13 +2075,58 @@ module funen_corr_tb;
 
   // RUNS ON IDLE LINKS
   // These runs have no case folder. The links send zero samples at the
-  // highest pair rate, so every waveform is zero.
-  localparam int FAST_LINK_PERIOD_PS = 20040;
+  // highest pair rate, so every waveform is zero. A link period of 2.004
+  // core periods brings a pair every two cycles, and every 250th pair one
+  // cycle later.
+  localparam real FAST_LINK_CYCLES = 2.004;
   localparam logic [31:0] CODE_STEP_MAX = 32'h4400_0000;
 
   function automatic logic idle_link_test(input string name);
     return name == "drop_saturation" || name == "rate_single" || name == "rate_four";
   endfunction
+
+  // PAIR SPACING
+  // The runs at the highest pair rate must bring a pair every two core
+  // cycles. The bench counts the core_clk edges between the rising edges of
+  // the nadir clock, each of which sends one sample of a pair, and requires
+  // the closest spacing to be two cycles and 99% of the spacings to be two.
+  localparam real TWO_CYCLE_SHARE_MIN = 99.0;
+
+  longint      link_edge_count;      // core_clk edges at the last nadir clock edge
+  longint      spacings [1:8];       // spacings of 1 to 7 cycles, then longer ones
+
+  function automatic logic highest_rate_test(input string name);
+    return name == "max_rate" || idle_link_test(name);
+  endfunction
+
+  initial begin
+    link_edge_count = -1;
+    spacings = '{default: 0};
+  end
+
+  always @(posedge ref_fclk) begin
+    if (core_rst_n === 1'b1 && link_edge_count >= 0)
+      spacings[(core_count - link_edge_count) < 8 ? int'(core_count - link_edge_count) : 8]++;
+    link_edge_count = (core_rst_n === 1'b1 && core_count > 0) ? core_count : -1;
+  end
+
+  task automatic check_pair_spacing();
+    longint total;
+    int closest;
+    real share;
+    total = 0;
+    closest = 0;
+    for (int spacing = 8; spacing >= 1; spacing--) begin
+      total += spacings[spacing];
+      if (spacings[spacing] != 0)
+        closest = spacing;
+    end
+    share = (total == 0) ? 0.0 : 100.0 * spacings[2] / total;
+    $display("PAIR SPACING closest %0d core cycles, %0.2f%% of %0d spacings at two cycles", closest, share, total);
+    if (closest != 2 || share < TWO_CYCLE_SHARE_MIN)
+      fail($sformatf("pair spacing: closest %0d core cycles and %0.2f%% at two, expected 2 and at least %0.0f%%",
+                     closest, share, TWO_CYCLE_SHARE_MIN));
+  endtask
 
   task automatic power_on_idle();
     core_rst_n = 1'b0;
@@ -2220,6 +2302,10 @@ module funen_corr_tb;
   endtask
 
   // MAIN
+  real period;
+  real fast_link_cycles;
+  string case_root;
+
   initial begin
     core_rst_n = 1'b0;
     dir_rst_n = 1'b0;
@@ -2258,17 +2344,30 @@ module funen_corr_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 10.0;
+    core_period_ps = int'(period * 1000.0);
+    if (!$value$plusargs("case_root=%s", case_root))
+      case_root = "tests/cases";
+    case_folder = $sformatf("%s/core_%0dps/%s/", case_root, core_period_ps, test);
     if (idle_link_test(test)) begin
+      if (!$value$plusargs("fast_link_cycles=%f", fast_link_cycles))
+        fast_link_cycles = FAST_LINK_CYCLES;
       param = '{default: 32'd0};
-      param[P_PERIOD_PS] = FAST_LINK_PERIOD_PS;
+      param[P_PERIOD_PS] = 32'(int'(fast_link_cycles * core_period_ps));
       param[P_READY_PERCENT] = 100;
       param[P_WATCHDOG_US] = (test == "drop_saturation") ? DROP_WATCHDOG_US : RATE_WATCHDOG_US;
     end else begin
-      $readmemh({"tests/cases/", test, "/param.hex"}, param);
-      $readmemh({"tests/cases/", test, "/expect.hex"}, expected);
+      $readmemh({case_folder, "param.hex"}, param);
+      $readmemh({case_folder, "expect.hex"}, expected);
+      u_dir_link.load(case_folder);
+      u_ref_link.load(case_folder);
       if (param[P_IDENTIFIER] !== ID_VALUE)
         fail($sformatf("case %s was written for ID %08h, the bench expects %08h", test, param[P_IDENTIFIER],
                        ID_VALUE));
+      if (param[P_CORE_PERIOD_PS] != 32'(core_period_ps))
+        fail($sformatf("case %s was written for a core period of %0d ps, the bench runs at %0d ps", test,
+                       param[P_CORE_PERIOD_PS], core_period_ps));
     end
     slots = int'(param[P_SLOTS]);
     period_ps = int'(param[P_PERIOD_PS]);
@@ -2308,6 +2407,8 @@ module funen_corr_tb;
         endcase
         $display("%0d waveforms checked, %0d outside the compared segments", waveforms_checked,
                  extra[0] + extra[1] + extra[2] + extra[3]);
+        if (highest_rate_test(test))
+          check_pair_spacing();
         if (ready_percent < 100 || last_word_waits) begin
           $display("%0d cycles with a last word waiting for wf_ready", last_word_stalls);
           if (last_word_stalls == 0)

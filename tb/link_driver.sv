@@ -20,7 +20,6 @@ module link_driver #(
   localparam int SLOTS_MAX = 32768;
 
   logic [11:0] stimulus [0:SLOTS_MAX-1];
-  string test;
   int passed;
   int origin_slot;
   realtime origin;
@@ -28,13 +27,10 @@ module link_driver #(
   realtime slot_start;
   logic [11:0] word;
 
-  initial begin
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    // The drop and rate runs keep their links idle and have no case folder.
-    if (test != "drop_saturation" && test != "rate_single" && test != "rate_four")
-      $readmemh({"tests/cases/", test, "/", LINK, ".hex"}, stimulus);
-  end
+  // The bench loads the stimulus from the case folder of its run.
+  task automatic load(input string folder);
+    $readmemh({folder, LINK, ".hex"}, stimulus);
+  endtask
 
   // SLOT TIMING
   // Data changes a quarter period before and after each rising edge, midway

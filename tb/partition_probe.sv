@@ -38,22 +38,32 @@ module partition_probe;
                 funen_corr_tb.dut.u_chan3.cfg_addr, funen_corr_tb.dut.u_chan3.cfg_wdata);
   end
 
-  // Register port, at the reg_clk edges that sample it
+  // Register port, at the reg_clk edges that sample it. reg_ack seen high
+  // first at an edge rose at the edge before.
   logic request_seen = 1'b0;
   logic ack_seen = 1'b0;
+  longint edge_cycle = 0;
 
   always @(posedge funen_corr_tb.reg_clk) begin
     if (funen_corr_tb.reg_req === 1'b1 && !request_seen)
       $display("PROBE request %03h %0d", funen_corr_tb.reg_addr, cycle);
     if (funen_corr_tb.reg_ack === 1'b1 && !ack_seen)
-      $display("PROBE ack %0d", cycle);
+      $display("PROBE ack %0d", edge_cycle);
     request_seen = funen_corr_tb.reg_req === 1'b1;
     ack_seen = funen_corr_tb.reg_ack === 1'b1;
+    edge_cycle = cycle;
   end
 
-  // The delay model's writes of DELAY show its slot.
+  // The delay model's writes of DELAY show its slot, and channel 3's new
+  // values the pair at which a new DELAY arrives.
+  logic [31:0] channel3_delay = 32'd0;
+
   task automatic probe_write(input int channel, input logic select, input logic write, input logic [8:0] address,
                              input logic [31:0] data);
+    if (select === 1'b1 && write === 1'b1 && address == 9'h008 && channel == 3 && data !== channel3_delay) begin
+      channel3_delay = data;
+      $display("PROBE delay 3 %08h %0d", data, cycle);
+    end
     if (select === 1'b1 && write === 1'b1 && address == 9'h008 && channel == 0)
       $display("PROBE slot %0d", cycle);
     else if (select === 1'b1 && write === 1'b1 && address != 9'h008)
