@@ -441,8 +441,14 @@ early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
 	signoff run signoff/corr_channel64.toml --early $(CHANNEL)/layout/place.def --out $(SIGNOFF_OUT)/early_corr_channel
 	signoff run signoff/funen_corr64.toml --early $(TOP)/layout/place.def --out $(SIGNOFF_OUT)/early_funen_corr
 
-# What every landing runs, in this order.
-ci: function ci-flow equiv test-check-floorplan early
+# What every landing runs, in this order. The bench also runs at 8 ns, in the
+# sign-off command and on the RTL with its bad inputs, and the cases must be
+# as the generator writes them.
+ci: function ci-bench-8ns check-cases ci-flow equiv test-check-floorplan early
+
+.PHONY: ci-bench-8ns
+ci-bench-8ns:
+	$(MAKE) --no-print-directory PERIOD_NS=8 bench-signoff-period bench-runs test-bench-periods
 
 # FULL SIGN-OFF
 # Release 2.0's partition and top are built from their sources to their

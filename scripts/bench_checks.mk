@@ -14,7 +14,8 @@ SHIPPED_RTL = $(ECO_SOURCE)/rtl
 bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/bench.f; } > $2
 
 .PHONY: check-drop-saturation test-drop-saturation check-waveform-rate test-waveform-rate \
-    check-rate-writes test-rate-writes timelines test-case-aim cases bench-runs bench-periods test-bench-periods
+    check-rate-writes test-rate-writes timelines test-case-aim cases check-cases test-check-cases bench-runs \
+    bench-periods test-bench-periods bench-signoff-period
 
 # CASES
 # The cases of every core period that a level uses, and of 9 ns between
@@ -27,6 +28,26 @@ TIMELINE_RUNS := max_rate dll delay_step
 
 cases:
 	for period in $(CASE_PERIODS_PS); do python3 model/gen_cases.py --period-ps $$period || exit 1; done
+
+# The committed cases must be what the generator writes from the committed
+# timelines. A copy with one word changed must fail the comparison.
+CASE_CHECK = $(BENCH_CHECKS)/cases
+CHECKED_CASES ?= tests/cases
+
+check-cases:
+	rm -rf $(CASE_CHECK)/written && mkdir -p $(CASE_CHECK)/written
+	for period in $(CASE_PERIODS_PS); do \
+	    python3 model/gen_cases.py --period-ps $$period --out $(CASE_CHECK)/written > /dev/null || exit 1; \
+	    diff -r -q -x timeline.txt $(CHECKED_CASES)/core_$${period}ps $(CASE_CHECK)/written/core_$${period}ps || exit 1; done
+	@echo "the cases of $(CASE_PERIODS_PS) ps are as the generator writes them"
+
+test-check-cases:
+	rm -rf $(CASE_CHECK)/spoiled && mkdir -p $(CASE_CHECK)/spoiled
+	cp -r $(CASE_PERIODS_PS:%=tests/cases/core_%ps) $(CASE_CHECK)/spoiled/
+	sed -i '20s/^\(.\)/f/' $(CASE_CHECK)/spoiled/core_8000ps/max_rate/writes.hex
+	if $(MAKE) --no-print-directory check-cases CHECKED_CASES=$(CASE_CHECK)/spoiled > $(CASE_CHECK)/spoiled.log 2>&1; then \
+	    echo "the spoiled case passed"; exit 1; fi
+	grep "core_8000ps/max_rate/writes.hex.* differ" $(CASE_CHECK)/spoiled.log
 
 TIMELINE_TEST = $(PERIOD_CHECKS)/timelines
 
@@ -60,11 +81,24 @@ $(PERIOD_CHECKS)/rtl.f: eco-source FORCE
 	@mkdir -p $(@D)
 	$(call bench_files,$(SHIPPED_RTL),$@)
 
+# The sign-off command's bench, in its own simulator, on a copy of the
+# partition's design file whose core_clk period is PERIOD_NS and whose bench
+# reads that period's cases. Its report is a partial one of release 2.1's
+# partition at another period, and signs nothing off.
+SIGNOFF_BENCH = $(PERIOD_CHECKS)/signoff
+
+bench-signoff-period: eco-source
+	rm -rf $(SIGNOFF_BENCH) && mkdir -p $(SIGNOFF_BENCH)/eco_source/designs
+	python3 scripts/design_json.py $(ECO_SOURCE) --period-ns $(PERIOD_NS) --out $(SIGNOFF_BENCH)/eco_source/designs
+	signoff run signoff/corr_channel64_eco.toml -D build=$(SIGNOFF_BENCH) --only design,bench --out $(SIGNOFF_BENCH)/report \
+	    | tee $(SIGNOFF_BENCH)/signoff.log
+	grep -q "^PASS  bench" $(SIGNOFF_BENCH)/signoff.log
+
 # Every bench run at each period the bench is shown at
 bench-periods:
 	for period in 10 9 8; do \
-	    $(MAKE) --no-print-directory PERIOD_NS=$$period bench-runs check-waveform-rate check-rate-writes \
-	        check-drop-saturation fourstate || exit 1; done
+	    $(MAKE) --no-print-directory PERIOD_NS=$$period bench-runs bench-signoff-period check-waveform-rate \
+	        check-rate-writes check-drop-saturation fourstate || exit 1; done
 
 # BAD INPUTS OF THE PERIOD CHECKS
 # Each run must fail with the bench's message for its fault: links of 2.5

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import pathlib
-import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MACROS = ["RM_IHPSG13_1P_1024x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
@@ -44,13 +44,18 @@ def common(top, files, clocks, reset, more_resets, bench, sdc, macros):
 
 
 # A patched copy of the sources, given as a folder below the project's root,
-# gets design files of its own that name the copy.
-source = sys.argv[1] + "/" if len(sys.argv) > 1 else ""
+# gets design files of its own that name the copy. The bench reads the cases
+# written for the core period of the level.
+parser = argparse.ArgumentParser(description="Write the design files of the partition and the top.")
+parser.add_argument("source", nargs="?", default="", help="folder of a patched copy of rtl/ and tb/")
+parser.add_argument("--period-ns", type=float, default=10.0, help="core_clk period")
+parser.add_argument("--out", help="folder for the design files (default: SOURCE/designs)")
+args = parser.parse_args()
+source = args.source + "/" if args.source else ""
+CORE_PERIOD_NS = args.period_ns
 top_files = expand(source + "rtl/top/top.f")
 chan_files = expand(source + "rtl/chan/chan.f")
 bench_files = expand(source + "tb/bench.f")
-# The bench reads the cases written for the core period of the level.
-CORE_PERIOD_NS = 10.0
 cases = f"tests/cases/core_{round(CORE_PERIOD_NS * 1000)}ps"
 bench_top = {"top": "funen_corr_tb", "files": bench_files, "inc": [], "data": [cases],
              "seconds": 40, "plusargs": RUNS}
@@ -84,6 +89,6 @@ chan = common(
     MACROS)
 
 for name, data in (("funen_corr", top), ("corr_channel", chan)):
-    path = ROOT / source / "designs" / f"{name}.json"
+    path = pathlib.Path(args.out) / f"{name}.json" if args.out else ROOT / source / "designs" / f"{name}.json"
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(json.dumps(data, indent=2) + "\n")
