@@ -14,7 +14,11 @@ derivative of release 2.0, which returns to 64 lags and adds spare cells to both
 levels, was reviewed in the same way from the requirements and the whole plan, and gave
 DV-1 to DV-3. Rate aiding on a running channel (release 2.1) was reviewed in the same
 way from the requirements, the whole plan and the released specification, and gave
-RA-1 to RA-5.
+RA-1 to RA-5. The speed grade at 125 MHz (release 3.0) was reviewed in the same way from
+the requirements, the whole plan, the released specification, RTL, constraints and
+testbench and the macros' Liberty, and gave SG-1 to SG-7. Two of them, SG-3 and SG-4, are
+the testbench's and were closed before the speed grade itself, so they alone stand here
+so far.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
@@ -380,3 +384,33 @@ why.
      - The running writes go into ``max_rate``, ``dll`` and ``delay_step``, so the
        mutant check runs them, and no long run is added.
      - The sign-off's bench, gate simulation and mutant checks on the twelve runs
+   * - SG-3
+     - At 8 ns the ``reg_clk`` edges fall alternately 1.3 and 5.3 ns after a core edge.
+       The testbench found a running write's cycle from the core cycles between the
+       request and ``reg_ack``, whose outcomes assumed two core cycles per ``reg_clk``
+       cycle, so a write was placed a cycle off or had no outcome. The sweep of the
+       delay model's slot stepped by 10 ns and left slot phases without an access.
+     - moderate
+     - The testbench takes the core period from ``+period_ns`` and reads cases
+       generated for that period. It finds the write's cycle from the ``core_clk``
+       edge count at the capture edge, which holds at any period, and
+       ``make check-rate-writes`` compares every write with the partition's ports
+       (the bench itself must not reach inside the design). The slot sweep steps by a
+       core period and counts the phases it meets. The other times that stood for
+       core cycles were found and taken from the period, the late link of
+       ``late_link`` among them.
+     - All twelve runs, ``make check-rate-writes`` (21 writes at each period, all at
+       the ports where the bench put them), the slot sweep (32 of 32 phases) and
+       ``make test-bench-periods``, at 10, 9 and 8 ns on release 2.1's RTL, all
+       passing (the run record of the testbench at 10, 9 and 8 ns)
+   * - SG-4
+     - The highest-rate runs drove the links at 20.04 ns, two core cycles only at
+       10 ns, so at 8 ns a W chip at the largest step lasted about 189 cycles and the
+       dump's worst case was never run.
+     - moderate
+     - The fast links run at 2.004 core periods at any period, and the testbench fails
+       a highest-rate run unless its closest pair spacing is two cycles and 99% of the
+       spacings are two.
+     - ``max_rate``, ``make check-waveform-rate`` and ``make check-drop-saturation`` at
+       10, 9 and 8 ns, each printing a closest spacing of two cycles;
+       ``make test-bench-periods`` (links of 2.5 and 3 core periods fail)

@@ -411,7 +411,9 @@ the synchroniser and one for the acknowledge register. Cycle *d* therefore begin
 to 7 core cycles before the ``reg_clk`` edge at which ``reg_ack`` rises, or up to 9
 if the synchroniser's first stage resolves late. While the links deliver pairs, they
 are at most 3 cycles apart, and the landing pair's ``smp_valid`` is high 2 to 8 core
-cycles before that edge. The processor cannot see the landing pair, but it knows the
+cycles before that edge. At another core period *P* the same reasoning gives
+floor(40 ns / *P*) - ceil(24.44 ns / *P*) + 1 to floor(80 ns / *P*) core cycles, which is
+2 to 8 at 9 ns and 2 to 10 at 8 ns. The processor cannot see the landing pair, but it knows the
 write has landed once ``reg_ack`` has risen, as long as the links run. A delay-model
 write in the slot delays a processor write by one cycle, and its acknowledge with it
 to the same or the next ``reg_clk`` edge, so the window holds.
@@ -736,7 +738,8 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
      - waveforms, final channel registers, ``LOST_COUNT``, the sustained rate
        (``FIGURE channel_msps``)
    * - ``max_rate``
-     - links at 49.9 MHz (a pair every two cycles), 80% ready, the highest
+     - links at 2.004 core periods, 49.9 MHz at 10 ns (a pair every two cycles, the
+       spacing checked), 80% ready, the highest
        ``CODE_STEP`` on two channels, a delay-line read on every write of its bank;
        every setting in use rewritten with its value and the loop gains with new values
        while the channels dump, then a new ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` in
@@ -790,20 +793,31 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
        arrive and for the write's landing, stream changes only after rising edges of
        ``scan_clk``
 
+The testbench serves any core period. It takes the period from ``+period_ns`` and reads
+the cases generated for that period, and every time in it that stands for core cycles is
+taken from the period. The links of the highest-rate runs run at 2.004 core periods, and
+the testbench fails those runs unless the closest pair spacing is two cycles. Its sweep
+of the delay model's slot counts the slot phases that it meets and fails unless it meets
+all 32.
+
 Running writes of ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` are aimed at core cycles of
-a pair timeline that a run with a probe on the partitions' ports measured, since the
-simulation is deterministic at the testbench's periods. The testbench finds each write's
-cycle at the partitions from the request edge and the edge at which ``reg_ack`` rises,
-takes the landing pair and whether a pair came in the write's cycle from the timeline, and
-compares the waveforms computed for that outcome. It fails an outcome with no expected
-waveforms, a write that misses the meeting it was aimed at, and a landing pair that lies
-outside 2 to 8 core cycles before the ``reg_clk`` edge at which ``reg_ack`` rises. The
-testbench cannot watch the partition ports itself, because the sign-off's bench must not
-reach inside the design, so ``make check-rate-writes`` runs the three runs with the probe
-and compares every outcome with the ports. On the simulator every landing pair lies 2 to
-4 cycles before that edge, and every write's cycle starts 5.8 cycles before it, or 6.8
-when it meets the delay model's slot. ``make test-case-aim`` requires the case generator
-to refuse a write whose neighbours one pair earlier and later give the same waveforms.
+a pair timeline that a run with a probe on the partitions' ports measured at the case's
+period, since the simulation is deterministic at a fixed period. The register port
+captures a request at the second ``reg_clk`` edge at which ``reg_req`` is high, and the
+partitions see the write 6 core cycles after that edge, or 7 when it meets the delay
+model's slot. The testbench counts ``core_clk`` edges at the capture edge and so finds
+each write's cycle at the partitions at any period. It takes the landing pair and whether
+a pair came in the write's cycle from the timeline, and compares the waveforms computed
+for that outcome. It fails an outcome with no expected waveforms, a write that misses the
+meeting it was aimed at, a ``reg_ack`` that rises outside the core cycles that the two
+clocks allow after the write, and a landing pair that lies outside the landing window
+before the ``reg_clk`` edge at which ``reg_ack`` rises (2 to 8 core cycles at 10 ns, 2 to
+10 at 8 ns, derived under Rate aiding). The testbench cannot watch the partition ports
+itself, because the sign-off's bench must not reach inside the design, so
+``make check-rate-writes`` runs the three runs with the probe and compares every outcome
+with the ports. At 10 ns every landing pair lies 2 to 4 cycles before that edge, at 9 ns
+3 to 4 and at 8 ns 4 to 6. ``make test-case-aim`` requires the case generator to refuse a
+write whose neighbours one pair earlier and later give the same waveforms.
 
 Three more runs of the same testbench stay out of the twelve that sign-off repeats on
 netlists and mutants, since the sign-off command takes twelve runs at most and these

@@ -438,6 +438,9 @@ Records
   proofs that they rest on.
 - R34 and R35: the running writes on release 2.0's RTL, the rate write and ID
   revision ECOs on the spare cells, and the record and release runs of 2.1.
+- Testbench at 10, 9 and 8 ns (bench_periods.rst): the bench and cases at any core
+  period, every run at the three periods on release 2.1's RTL, and each time in the
+  bench and the generator that stood for core cycles. No layout was built.
 - runs/signoff.csv holds the sign-off figures of release 2.0's levels,
   ``corr_channel64`` and ``funen_corr64``, and of release 2.1's,
   ``corr_channel64-eco`` and ``funen_corr64-eco``, written by the sign-off command
