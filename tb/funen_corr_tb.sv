@@ -1590,7 +1590,7 @@ module funen_corr_tb;
   // the request, which spans the write. Every trial must give one of the two
   // stated outcomes, the first trial the early one and the last the late one,
   // and the outcome changes only once. Counting from the capture edge keeps
-  // the trials in order at a core period that is no divisor of reg_clk's.
+  // the trials in order at a core period that does not divide reg_clk's.
   localparam int EPOCH_SWEEP = 24;
   localparam logic [31:0] RATE_STEP = 32'h0040_0000;   // one sample per update
 
