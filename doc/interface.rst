@@ -486,9 +486,9 @@ outcomes, and checks that the outcome changes only once along the sweep.
      - Shown by
    * - processor access and a delay-model write on the configuration bus in one cycle
      - the delay-model write goes first, the processor access one cycle later
-     - ``+test=registers``: a channel write and read-back 0 to 15 reg_clk cycles after
-       core resets released at both core_clk phases, which starts them in every cycle
-       of the slot period
+     - ``+test=registers``: a channel write and read-back a number of reg_clk cycles
+       after core resets released at successive core_clk phases, until the writes have
+       been captured in every cycle of the slot period, which the testbench counts
    * - processor write and delay-model write to a channel's ``DELAY``
      - the later write holds; the delay model writes again within 128 cycles
      - ``+test=registers``: ``DELAY`` written at four points of the 128-cycle period
