@@ -35,6 +35,7 @@ module chan_regs (
   output logic [11:0]        start_x2b,
   output logic [5:0]         prn,
   output logic               drop_count_clear,
+  output logic               code_step_write,  // CODE_STEP loads at the end of this cycle
 
   // Status
   input  logic               locked,
@@ -95,7 +96,8 @@ module chan_regs (
   logic        settings_clk;
   logic        read_clk;
 
-  assign write_strobe = cfg_sel && cfg_write;
+  assign write_strobe    = cfg_sel && cfg_write;
+  assign code_step_write = write_strobe && cfg_addr == ADDR_CODE_STEP;
 
   // RESTART
   always_ff @(posedge clk or negedge rst_n) begin

@@ -139,6 +139,7 @@ module corr_channel #(
   logic [11:0] start_x2b;
   logic [5:0]  prn;
   logic        drop_count_clear;
+  logic        code_step_write;
   logic        locked;
   logic        clamped;
   logic [17:0] offset;
@@ -183,6 +184,7 @@ module corr_channel #(
     .start_x2b        (start_x2b),
     .prn              (prn),
     .drop_count_clear (drop_count_clear),
+    .code_step_write  (code_step_write),
     .locked           (locked),
     .clamped          (clamped),
     .offset           (offset),
@@ -343,6 +345,7 @@ module corr_channel #(
     .restart       (restart),
     .enable        (enable),
     .sample_valid  (accept),
+    .step_write    (code_step_write),
     .delay         (delay),
     .dll_corr      (dll_corr),
     .gen_chip      (ref_gen_chip),

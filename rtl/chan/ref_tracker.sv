@@ -6,6 +6,7 @@ module ref_tracker (
   input  logic               restart,
   input  logic               enable,
   input  logic               sample_valid,    // pair taken this cycle
+  input  logic               step_write,      // CODE_STEP changes after this cycle
   input  logic [31:0]        delay,           // Q18.14 samples
   input  logic signed [31:0] dll_corr,        // Q16.16 samples
   input  logic               gen_chip,        // reflected generator before this pair's steps
@@ -73,9 +74,11 @@ module ref_tracker (
   // twice, the second time in the cycle after the pair. Doubles are spaced by
   // 16 pairs so that a W chip never shrinks below the lag count, which would
   // dump two lags on one pair.
+  // A pair in the cycle in which CODE_STEP loads does not double, because its
+  // second advance would take the new step. The double waits for the next pair.
   assign behind       = offset < target;
   assign ahead        = offset > target;
-  assign doubling     = sample_valid && ahead && double_wait == 4'd0;
+  assign doubling     = sample_valid && ahead && double_wait == 4'd0 && !step_write;
   assign code_take    = sample_valid && !behind;
   assign code_advance = code_take || second_advance;
 
