@@ -23,7 +23,7 @@ module delay_line (
   logic [1:0]        bank_write;
   logic [9:0]        bank_address [2];
   logic [15:0]       bank_dout [2];
-  logic [15:0]       bank_data [2];
+  logic [1:0]        bank_settling;   // read last cycle, output not yet captured
   logic              data_valid;
   logic              data_keep;
   logic              data_bank;
@@ -33,12 +33,14 @@ module delay_line (
   logic              data_clk;
 
   // ARBITRATION
-  // A read goes first and a write to the same bank waits one cycle. One cycle is
-  // enough because reads come once per W chip.
+  // A read goes first. Its bank then takes no access in the next cycle either,
+  // because the read output is captured at the second edge after the read (a
+  // two-cycle path). A write to that bank waits up to two cycles, which is
+  // enough because reads and writes each come once per W chip.
   assign write_bank    = write_wchip[0];
   assign read_bank     = read_wchip[0];
   assign write_pending = write_valid || write_waiting;
-  assign write_go      = write_pending && !(read_valid && read_bank == write_bank);
+  assign write_go      = write_pending && !bank_read[write_bank] && !bank_settling[write_bank];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,11 +52,20 @@ module delay_line (
     end
   end
 
+  // Not cleared by a restart, so that no write meets a read's output either way
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_settling <= '0;
+    end else begin
+      bank_settling <= bank_read;
+    end
+  end
+
   // READ DATA CLOCK
   clock_gate u_data_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (data_valid || select_valid),
+    .enable      (select_valid),
     .test_enable (scan_en),
     .gclk        (data_clk)
   );
@@ -74,17 +85,6 @@ module delay_line (
       .write_data (write_data),
       .read_data  (bank_dout[b])
     );
-
-    // Read data arrives late in the cycle, so it goes straight into a flop
-    // without an enable. Its gated clock also runs in the select cycle, whose
-    // load nothing reads.
-    always_ff @(posedge data_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_data[b] <= '0;
-      end else begin
-        bank_data[b] <= bank_dout[b];
-      end
-    end
   end
 
   // READ PIPELINE
@@ -120,11 +120,14 @@ module delay_line (
     end
   end
 
+  // The read output is captured two edges after the read, with the bank
+  // selected in front of the one register. The constraints carry this as a
+  // multicycle path, which rests on the bank taking no access in between.
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_value <= '0;
     end else if (!restart && select_valid) begin
-      est_value <= select_bank ? bank_data[1] : bank_data[0];
+      est_value <= select_bank ? bank_dout[1] : bank_dout[0];
     end
   end
 
