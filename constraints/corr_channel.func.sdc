@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
-set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
+create_clock -name core_clk -period 8.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.24 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # Every clock pin, ports and tree cells included, is held to 0.15 ns. The
@@ -22,12 +22,12 @@ set_timing_derate -late 1.05
 
 # BOUNDARY
 # Both sides of every partition port are registered. The top delivers an input
-# at the pin 6.0 ns after the mean clock arrival, and takes an output that is
-# at the pin 3.0 ns after it, which leaves the top 7.0 ns of the period.
+# at the pin 4.8 ns after the mean clock arrival, and takes an output that is
+# at the pin 2.4 ns after it, which leaves the top 5.6 ns of the period.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set inputs [get_ports {rst_n smp_* epoch cfg_sel cfg_write cfg_read cfg_addr* cfg_wdata* cfg_rdata_in* wf_ready scan_in*}]
-set_input_delay {*}$core -max 6.0 $inputs
+set_input_delay {*}$core -max 4.8 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
-set_output_delay {*}$core -max 7.0 [all_outputs]
+set_output_delay {*}$core -max 5.6 [all_outputs]
 set_output_delay {*}$core -min 0.0 [all_outputs]

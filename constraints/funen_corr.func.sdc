@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
-set_clock_uncertainty -setup 0.30 [get_clocks core_clk]
+create_clock -name core_clk -period 8.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.24 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 create_clock -name dir_fclk -period 24.4379 [get_ports dir_fclk]
@@ -82,7 +82,7 @@ set_output_delay {*}$bus -min 0.0 [get_ports "scan_out\[10\]"]
 # Resets assert asynchronously and release through each domain's synchroniser,
 # so the path from the pin is bounded in length and has no hold check.
 set resets [get_ports {core_rst_n dir_rst_n ref_rst_n reg_rst_n}]
-set_max_delay 10.0 -ignore_clock_latency -from $resets
+set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CROSSINGS
@@ -91,8 +91,8 @@ set_false_path -hold -from $resets
 # handshake qualifies, so each is bounded to one core period and has no hold
 # check.
 foreach other {dir_fclk ref_fclk reg_clk} {
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $other] -to [get_clocks core_clk]
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $other]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $other] -to [get_clocks core_clk]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $other]
     set_false_path -hold -from [get_clocks $other] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other]
 }
@@ -101,6 +101,6 @@ foreach other {dir_fclk ref_fclk reg_clk} {
 # nadir to the register bus segment through lockup latches. Those paths carry
 # only scan data, and are bounded as the other crossings are.
 foreach {from to} {dir_fclk ref_fclk ref_fclk reg_clk} {
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
