@@ -31,8 +31,10 @@ module delay_model (
   logic [3:0][31:0]  rate;          // 2^-22 samples per update
 
   logic [1:0]        channel;
-  logic [39:0]       channel_delay;
-  logic [31:0]       channel_rate;
+  logic [1:0]        next_channel;
+  logic              operand_clock;
+  logic [39:0]       operand_delay; // next channel's delay as its update finds it
+  logic [31:0]       operand_rate;
   logic [3:0][31:0]  delay_now;     // Q18.14 samples
   logic              update;
   logic [41:0]       sum;
@@ -52,10 +54,36 @@ module delay_model (
   assign channel = cycle[6:5];
   assign update  = (cycle[4:0] == 5'd0);
 
+  // OPERANDS
+  // The next channel's delay and rate are taken in the cycle before its update,
+  // which keeps the channel select out of the adder's path. An epoch commit in
+  // that cycle is passed on, so the update sees what the channel's own
+  // registers hold by then.
+  assign next_channel = channel + 2'd1;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (cycle[4:0] == 5'd31),
+    .test_enable (scan_en),
+    .gclk        (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_delay <= '0;
+      operand_rate  <= '0;
+    end else if (epoch && commit[next_channel]) begin
+      operand_delay <= {delay_next[next_channel], 8'd0};
+      operand_rate  <= rate_next[next_channel];
+    end else begin
+      operand_delay <= delay[next_channel];
+      operand_rate  <= rate[next_channel];
+    end
+  end
+
   // INTERPOLATION
-  assign channel_delay = delay[channel];
-  assign channel_rate  = rate[channel];
-  assign sum           = {2'b00, channel_delay} + {{10{channel_rate[31]}}, channel_rate};
+  assign sum = {2'b00, operand_delay} + {{10{operand_rate[31]}}, operand_rate};
 
   always_comb begin
     if (sum[41]) begin
