@@ -30,9 +30,10 @@ report_clock_latency -clock core_clk -digits 3
 
 # REPAIR
 # Hold is repaired with 0.1 ns in hand, since the SRAM inputs need about
-# that much more at sign-off than the placement estimate shows.
+# that much more at sign-off than the placement estimate shows. Setup gets
+# the margin of the global route's repair.
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 0.6
 repair_timing -hold -hold_margin 0.1
 
 # LEGALIZE

@@ -15,11 +15,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 # REPAIR
-# Timing on the routes, with hold again at 0.1 ns in hand.
+# Timing on the routes, with hold again at 0.1 ns in hand. Setup is repaired
+# to 0.6 ns, because this estimate read 0.17 ns better than sign-off on the
+# first routed layout at 8 ns, and sign-off must keep 0.3 ns for a later ECO.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 0.6
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
