@@ -137,87 +137,15 @@ $(CHANNEL)/final/final.gds: $(CHANNEL)/final/final.def flow/common/stream_gds.py
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
 	    2>&1 | tee $(CHANNEL)/logs/gds.log
 
-# ECO SOURCES
-# Release 2.1 changes release 2.0's routed layouts by ECOs, and the RTL and
-# bench in rtl/ and tb/ stay as released. They are copied into the build
-# folder with the patches of eco/ applied, and the copy gets design files of
-# its own, which the ECO levels' sign-off reads.
-ECO_SOURCE := $(BUILD)/eco_source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-$(ECO_SOURCE)/inputs.sum: $(ECO_PATCHES) $(RTL) $(wildcard tb/*) scripts/design_json.py FORCE
-	$(record_sums)
-
-$(ECO_SOURCE)/designs/corr_channel.json: $(ECO_SOURCE)/inputs.sum
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/designs
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 --batch --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
-	sed -i 's#^\(-f \)\?\(rtl\|tb\)/#\1$(ECO_SOURCE)/\2/#' $(ECO_SOURCE)/rtl/*/*.f $(ECO_SOURCE)/tb/bench.f
-	python3 scripts/design_json.py $(ECO_SOURCE)
-
-$(ECO_SOURCE)/designs/funen_corr.json: $(ECO_SOURCE)/designs/corr_channel.json
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/designs/corr_channel.json
-
-# RATE WRITE ECO
-# A pair accepted in the cycle in which CODE_STEP loads no longer doubles.
-# The patched partition is synthesized, because that netlist is what the
-# ECO's layout must equal, and the change goes into release 2.0's routed
-# partition with two of its spare gates and new wiring alone.
-CHANNEL_ECO := $(BUILD)/corr_channel_eco
-
-$(CHANNEL_ECO)/%: export DESIGN_NAME := corr_channel
-$(CHANNEL_ECO)/%: export SDC_FILE := $(CHANNEL_SDC)
-$(CHANNEL_ECO)/%: export SHIFT_SDC_FILE := constraints/corr_channel.shift.sdc
-$(CHANNEL_ECO)/%: export RESULTS_DIR := $(CHANNEL_ECO)/layout
-$(CHANNEL_ECO)/%: export REPORTS_DIR := $(CHANNEL_ECO)/reports
-$(CHANNEL_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS)
-$(CHANNEL_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS)
-$(CHANNEL_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS)
-
-$(CHANNEL_ECO)/synth/inputs.sum: $(ECO_SOURCE)/inputs.sum tools/synth.tcl $(CHANNEL_SDC) FORCE
-	$(record_sums)
-
-$(CHANNEL_ECO)/synth/netlist.v: $(CHANNEL_ECO)/synth/inputs.sum $(ECO_SOURCE)/designs/corr_channel.json
-	$(call synthesize,corr_channel,$(ECO_SOURCE)/rtl/chan/chan.f,$(CHANNEL_SDC),$(@D))
-
-$(CHANNEL_ECO)/layout/rate_write.sum: flow/corr_channel/rate_write.tcl $(FLOW_COMMON) $(CHANNEL_SDC) \
-    constraints/corr_channel.shift.sdc $(CHANNEL)/final/final.def FORCE
-	$(record_sums)
-
-$(CHANNEL_ECO)/final/final.def: $(CHANNEL_ECO)/layout/rate_write.sum
-	@mkdir -p $(REPORTS_DIR) $(CHANNEL_ECO)/logs
-	ECO_START=$(CHANNEL)/final/final.odb ECO_DIR=$(@D) \
-	    $(call layout,flow/corr_channel/rate_write.tcl,$(CHANNEL_ECO)/logs/rate_write.log)
-
-# The ECO's routing gets eight threads, as the partition's own does.
-$(CHANNEL_ECO)/final/final.def: private NUM_CORES := 8
-
-CHANNEL_ECO_VIEWS := $(CHANNEL_ECO)/views/corr_channel.lef $(CORNERS:%=$(CHANNEL_ECO)/views/corr_channel_%.lib)
-
-$(CHANNEL_ECO)/views/corr_channel_%.lib: $(CHANNEL_ECO)/final/final.def flow/corr_channel/views.tcl $(CHANNEL_SDC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $(CHANNEL_SDC) > $(@D)/corr_channel.views.sdc
-	$(channel_view_env) $(call layout,flow/corr_channel/views.tcl,$(CHANNEL_ECO)/logs/views_$*.log)
-
-$(CHANNEL_ECO)/views/corr_channel.lef: $(CHANNEL_ECO)/views/corr_channel_slow.lib scripts/abstract_antenna.tcl
-	ABSTRACT_LEF=$(@D)/corr_channel.abstract.lef $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL_ECO)/logs/abstract_antenna.log)
-	cp $(@D)/corr_channel.abstract.lef $@
-
-# A copy of the ECO's abstract with one pin's gate area made tiny must fail.
+# A copy of the abstract with one pin's gate area made tiny must fail.
 .PHONY: test-abstract-antenna
-test-abstract-antenna: $(CHANNEL_ECO)/views/corr_channel.lef
-	sed -f tests/cases/corr_channel_tiny_gate.sed $< > $(CHANNEL_ECO)/views/tiny_gate.lef
-	cmp -s $< $(CHANNEL_ECO)/views/tiny_gate.lef && { echo "case changed nothing"; exit 1; } || true
-	if RESULTS_DIR=$(CHANNEL_ECO)/layout ABSTRACT_LEF=$(CHANNEL_ECO)/views/tiny_gate.lef \
-	    $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL_ECO)/logs/tiny_gate.log); then \
+test-abstract-antenna: $(CHANNEL)/views/corr_channel.lef
+	sed -f tests/cases/corr_channel_tiny_gate.sed $< > $(CHANNEL)/views/tiny_gate.lef
+	cmp -s $< $(CHANNEL)/views/tiny_gate.lef && { echo "case changed nothing"; exit 1; } || true
+	if RESULTS_DIR=$(CHANNEL)/layout ABSTRACT_LEF=$(CHANNEL)/views/tiny_gate.lef \
+	    $(call layout,scripts/abstract_antenna.tcl,$(CHANNEL)/logs/tiny_gate.log); then \
 	    echo "the tiny gate area passed"; exit 1; fi
-	grep "^FAIL cfg_sel gate" $(CHANNEL_ECO)/logs/tiny_gate.log
-
-$(CHANNEL_ECO)/final/final.gds: $(CHANNEL_ECO)/final/final.def flow/common/stream_gds.py
-	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) --gds $(CELL_GDS) $(MEMORY_GDS) --out $@ \
-	    2>&1 | tee $(CHANNEL_ECO)/logs/gds.log
+	grep "^FAIL cfg_sel gate" $(CHANNEL)/logs/tiny_gate.log
 
 # TOP
 TOP := $(BUILD)/funen_corr
@@ -278,89 +206,28 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/final.gds flow/c
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
 	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP)/logs/gds.log
 
-# ID REVISION ECO
-# Release 2.1's top is release 2.0's routed top with the ECO's partition in
-# its four places, whose pins and abstract are those of release 2.0, and one
-# spare MUX2 of its own that sets bit 0 of the ID word. The script named in
-# TOP_ECO_SCRIPT opens the routed top from ECO_START and writes the level's
-# final database to ECO_DIR, as the partition's ECO does. With no script the
-# top's layout is taken over unchanged.
-TOP_ECO := $(BUILD)/funen_corr_eco
-TOP_ECO_SCRIPT := flow/funen_corr/id_revision.tcl
-
-$(TOP_ECO)/%: export DESIGN_NAME := funen_corr
-$(TOP_ECO)/%: export SDC_FILE := $(TOP_SDC)
-$(TOP_ECO)/%: export SHIFT_SDC_FILE := $(TOP_SHIFT_SDC)
-$(TOP_ECO)/%: export RESULTS_DIR := $(TOP_ECO)/layout
-$(TOP_ECO)/%: export REPORTS_DIR := $(TOP_ECO)/reports
-$(TOP_ECO)/%: export ADDITIONAL_LEFS := $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef
-$(TOP_ECO)/%: export ADDITIONAL_LIBS := $(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib
-$(TOP_ECO)/%: export FAST_ADDITIONAL_LIBS := $(MEMORY_FAST_LIBS) $(CHANNEL_ECO)/views/corr_channel_fast.lib
-
-# The patched top is synthesized for the same reason as the partition.
-$(TOP_ECO)/synth/inputs.sum: $(ECO_SOURCE)/inputs.sum tools/synth.tcl $(TOP_SDC) $(CHANNEL_ECO_VIEWS) FORCE
-	$(record_sums)
-
-$(TOP_ECO)/synth/netlist.v: $(TOP_ECO)/synth/inputs.sum $(ECO_SOURCE)/designs/funen_corr.json
-	$(call synthesize,funen_corr,$(ECO_SOURCE)/rtl/top/top.f,$(TOP_SDC),$(@D),corr_channel)
-
-$(TOP_ECO)/layout/eco.sum: $(TOP_ECO_SCRIPT) $(FLOW_COMMON) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP)/final/final.def \
-    $(CHANNEL_ECO_VIEWS) FORCE
-	$(record_sums)
-
-$(TOP_ECO)/final/final.def: $(TOP_ECO)/layout/eco.sum
-	@mkdir -p $(@D) $(REPORTS_DIR) $(TOP_ECO)/logs
-ifeq ($(TOP_ECO_SCRIPT),)
-	cp $(TOP)/final/final.odb $(TOP)/final/final.v $(TOP)/final/final_pg.v $(@D)/
-	cp $(TOP)/final/final.def $@
-else
-	ECO_START=$(TOP)/final/final.odb ECO_DIR=$(@D) \
-	    $(call layout,$(TOP_ECO_SCRIPT),$(TOP_ECO)/logs/$(basename $(notdir $(TOP_ECO_SCRIPT))).log)
-endif
-
-TOP_ECO_VIEWS := $(TOP_ECO)/views/funen_corr.lef $(CORNERS:%=$(TOP_ECO)/views/funen_corr_%.lib)
-
-$(TOP_ECO)/views/funen_corr_%.lib: $(TOP_ECO)/final/final.def flow/funen_corr/views.tcl $(TOP_SDC) $(CHANNEL_ECO_VIEWS)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $(TOP_SDC) > $(@D)/funen_corr.views.sdc
-	$(call top_view_env,$(CHANNEL_ECO)) $(call layout,flow/funen_corr/views.tcl,$(TOP_ECO)/logs/views_$*.log)
-
-$(TOP_ECO)/views/funen_corr.lef: $(TOP_ECO)/views/funen_corr_slow.lib
-
-$(TOP_ECO)/final/final.gds: $(TOP_ECO)/final/final.def $(CHANNEL_ECO)/final/final.gds flow/common/stream_gds.py
-	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef \
-	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL_ECO)/final/final.gds --out $@ 2>&1 | tee $(TOP_ECO)/logs/gds.log
-
 # STAGES
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	@mkdir -p $(REPORTS_DIR) $(dir $(@D))logs
 	$(call layout,flow/$(subst /layout/,/,$*).tcl,$(dir $(@D))logs/$(notdir $*).log)
 
 # TARGETS
-LEVELS := corr_channel corr_channel_eco funen_corr funen_corr_eco
+LEVELS := corr_channel funen_corr
 .PHONY: $(foreach step,synth place route views gds,$(LEVELS:%=$(step)-%)) hand-off
 synth-corr_channel: $(CHANNEL)/synth/netlist.v
 place-corr_channel: $(CHANNEL)/layout/place.odb
 route-corr_channel: $(CHANNEL)/final/final.def
 views-corr_channel: $(CHANNEL_VIEWS)
 gds-corr_channel: $(CHANNEL)/final/final.gds
-synth-corr_channel_eco: $(CHANNEL_ECO)/synth/netlist.v
-route-corr_channel_eco: $(CHANNEL_ECO)/final/final.def
-views-corr_channel_eco: $(CHANNEL_ECO_VIEWS)
-gds-corr_channel_eco: $(CHANNEL_ECO)/final/final.gds
 synth-funen_corr: $(TOP)/synth/netlist.v
 place-funen_corr: $(TOP)/layout/place.odb
 route-funen_corr: $(TOP)/final/final.def
 views-funen_corr: $(TOP_VIEWS)
 gds-funen_corr: $(TOP)/final/final.gds
-synth-funen_corr_eco: $(TOP_ECO)/synth/netlist.v
-route-funen_corr_eco: $(TOP_ECO)/final/final.def
-views-funen_corr_eco: $(TOP_ECO_VIEWS)
-gds-funen_corr_eco: $(TOP_ECO)/final/final.gds
 
 # HAND-OFF
 # GDS, abstract, netlist, constraints of both modes, and a timing view and
-# parasitics for each corner, of both levels after their ECOs. The
+# parasitics for each corner, of both levels. The
 # constraints are written out from the routed layout at the slow corner, so
 # that each port budget names the flop whose clock it counts from.
 HANDOFF := $(BUILD)/hand-off
@@ -385,11 +252,11 @@ endef
 # the same layouts.
 LANE_REPORT := $(BUILD)/checks/lane_capture.txt
 
-hand-off: gds-corr_channel_eco views-corr_channel_eco gds-funen_corr_eco views-funen_corr_eco
+hand-off: gds-corr_channel views-corr_channel gds-funen_corr views-funen_corr
 	@test -s $(LANE_REPORT) || { echo "no $(LANE_REPORT): make signoff writes it"; exit 1; }
 	rm -rf $(HANDOFF)
-	$(call hand_off_level,corr_channel,$(CHANNEL_ECO),$(MEMORY_LIBS))
-	$(call hand_off_level,funen_corr,$(TOP_ECO),$(MEMORY_LIBS) $(CHANNEL_ECO)/views/corr_channel_slow.lib)
+	$(call hand_off_level,corr_channel,$(CHANNEL),$(MEMORY_LIBS))
+	$(call hand_off_level,funen_corr,$(TOP),$(MEMORY_LIBS) $(CHANNEL)/views/corr_channel_slow.lib)
 	cp $(LANE_REPORT) $(HANDOFF)/funen_corr/
 
 # CI
@@ -423,60 +290,56 @@ test-check-floorplan: $(CHANNEL)/layout/place.odb
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: pictures
-pictures: $(CHANNEL_ECO)/final/final.gds $(TOP_ECO)/final/final.gds
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL_ECO)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP_ECO)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
+pictures: $(CHANNEL)/final/final.gds $(TOP)/final/final.gds
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(CHANNEL)/final/final.gds doc/images/corr_channel_routed.png --layers $(KIT_LAYERS)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP)/final/final.gds doc/images/funen_corr_routed.png --layers $(KIT_LAYERS)
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: function early ci
-# The partition is judged as release 2.1 ships it, from the patched copy.
-function: eco-source
-	signoff run signoff/corr_channel64_eco.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
+function:
+	signoff run signoff/corr_channel125.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 # The top is judged on its placed database, because the exceptions on the
 # scan chain's lockup latches match paths only once the chains are stitched.
 early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
-	signoff run signoff/corr_channel64.toml --early $(CHANNEL)/layout/place.def --out $(SIGNOFF_OUT)/early_corr_channel
-	signoff run signoff/funen_corr64.toml --early $(TOP)/layout/place.def --out $(SIGNOFF_OUT)/early_funen_corr
+	signoff run signoff/corr_channel125.toml --early $(CHANNEL)/layout/place.def --out $(SIGNOFF_OUT)/early_corr_channel
+	signoff run signoff/funen_corr125.toml --early $(TOP)/layout/place.def --out $(SIGNOFF_OUT)/early_funen_corr
 
-# What every landing runs, in this order. The bench also runs at 8 ns, in the
-# sign-off command and on the RTL with its bad inputs, and the cases must be
-# as the generator writes them.
+# What every landing runs, in this order. The bench also runs at 8 ns on the
+# RTL with its bad inputs, and the cases must be as the generator writes them.
 ci: function ci-bench-8ns check-cases ci-flow equiv test-check-floorplan early
 
 .PHONY: ci-bench-8ns
 ci-bench-8ns:
-	$(MAKE) --no-print-directory PERIOD_NS=8 bench-signoff-period bench-runs test-bench-periods
+	$(MAKE) --no-print-directory PERIOD_NS=8 bench-runs test-bench-periods
 
 # FULL SIGN-OFF
-# Release 2.0's partition and top are built from their sources to their
-# routed databases, and release 2.1's ECOs then run on them to GDS. The ECO
-# levels alone are judged, each by the sign-off command with its own output
-# folder: the partition while the top and its ECO are built, and the top
-# last, since its check of levels reads the partition's report. In a release
-# run the kit's extra DRC rules follow on both levels, which the release bars
-# leave out above 10,000 cells. The project's own checks then run on the same
-# layouts. Every step runs, and the target fails at the end if one of them
-# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Both levels are built from their sources to GDS. The partition is judged
+# by the sign-off command while the top is built, and the top last, since
+# its check of levels reads the partition's report. Each run has its own
+# output folder. In a release run the kit's extra DRC rules follow on both
+# levels, which the release bars leave out above 10,000 cells. The project's
+# own checks then run on the same layouts. Every step runs, and the target
+# fails at the end if one of them failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(CHANNEL) $(CHANNEL_ECO) $(ECO_SOURCE) $(TOP) $(TOP_ECO) $(HANDOFF) $(BUILD)/checks
-	$(MAKE) --no-print-directory route-corr_channel views-corr_channel eco-source synth-corr_channel_eco \
-	    gds-corr_channel_eco views-corr_channel_eco
+	rm -rf $(CHANNEL) $(TOP) $(HANDOFF) $(BUILD)/checks
+	$(MAKE) --no-print-directory route-corr_channel views-corr_channel gds-corr_channel
 	status=0; mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/corr_channel64_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel64_eco $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_OUT)/corr_channel64_eco.log 2>&1 & partition=$$!; \
-	$(MAKE) --no-print-directory gds-funen_corr_eco views-funen_corr_eco synth-funen_corr_eco || status=1; \
+	signoff run signoff/corr_channel125.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/corr_channel125 $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_OUT)/corr_channel125.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory gds-funen_corr views-funen_corr || status=1; \
 	wait $$partition || status=1; \
-	cat $(SIGNOFF_OUT)/corr_channel64_eco.log; \
+	cat $(SIGNOFF_OUT)/corr_channel125.log; \
 	$(MAKE) --no-print-directory $(TOP_POWER) || status=1; \
-	signoff run signoff/funen_corr64_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr64_eco $(SIGNOFF_ARGS) || status=1; \
-	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel64_eco drc-extra-funen_corr64_eco || status=1;) \
+	signoff run signoff/funen_corr125.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/funen_corr125 $(SIGNOFF_ARGS) || status=1; \
+	$(if $(findstring --release,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory -j 2 drc-extra-corr_channel125 drc-extra-funen_corr125 || status=1;) \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory hand-off || status=1; \
 	exit $$status
@@ -484,21 +347,21 @@ signoff:
 # A release run of the sign-off command leaves the kit's extra DRC rules out
 # above 10,000 cells, so make signoff then runs DRC alone once more on each
 # level without the release bars, which keeps them.
-.PHONY: drc-extra-corr_channel64_eco drc-extra-funen_corr64_eco
-drc-extra-corr_channel64_eco drc-extra-funen_corr64_eco: drc-extra-%:
+.PHONY: drc-extra-corr_channel125 drc-extra-funen_corr125
+drc-extra-corr_channel125 drc-extra-funen_corr125: drc-extra-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) --only drc --out $(SIGNOFF_OUT)/$*_extra_rules
 
 # The top's supply sources come from its routed straps, and each partition's
 # power from the partition's own sign-off report.
 TOP_POWER := signoff/funen_corr.power.toml
 
-$(TOP_POWER): $(TOP_ECO)/final/final.def $(SIGNOFF_OUT)/corr_channel64_eco/report.json scripts/power_setup.py
-	python3 scripts/power_setup.py --def $(TOP_ECO)/final/final.def --layer TopMetal2 --nets VDD VSS \
-	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel64_eco/report.json --out $@
+$(TOP_POWER): $(TOP)/final/final.def $(SIGNOFF_OUT)/corr_channel125/report.json scripts/power_setup.py
+	python3 scripts/power_setup.py --def $(TOP)/final/final.def --layer TopMetal2 --nets VDD VSS \
+	    --partition corr_channel $(SIGNOFF_OUT)/corr_channel125/report.json --out $@
 
 # Without the partition's report the set-up must not be written.
 .PHONY: test-power-setup
-test-power-setup: $(TOP_ECO)/final/final.def
+test-power-setup: $(TOP)/final/final.def
 	if python3 scripts/power_setup.py --def $< --layer TopMetal2 --nets VDD VSS \
 	    --partition corr_channel $(BUILD)/no_such_report.json --out $(BUILD)/power_setup_test.toml \
 	    > $(BUILD)/power_setup_test.log 2>&1; then echo "the missing report passed"; exit 1; fi
@@ -519,9 +382,9 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
     $(MEMORIES:%=$(SRAM_DIR)/verilog/%.v)
 
 .PHONY: fourstate test-fourstate
-fourstate: eco-source
+fourstate:
 	@mkdir -p $(FOURSTATE)
-	$(call fourstate,fourstate_tb,$(KIT_MODELS),$(ECO_SOURCE)/rtl/top/top.f,tb/fourstate_tb.sv +period_ns=$(PERIOD_NS),$(FOURSTATE)/fourstate_$(PERIOD_PS)ps.log)
+	$(call fourstate,fourstate_tb,$(KIT_MODELS),rtl/top/top.f,tb/fourstate_tb.sv +period_ns=$(PERIOD_NS),$(FOURSTATE)/fourstate_$(PERIOD_PS)ps.log)
 	grep -q "FOURSTATE PASS" $(FOURSTATE)/fourstate_$(PERIOD_PS)ps.log
 
 # A copy of the RTL whose stream valid has no reset must fail the check.

@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {
@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/core_10000ps"
+      "tests/cases/core_8000ps"
     ],
     "seconds": 40,
     "plusargs": [

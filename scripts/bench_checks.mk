@@ -1,14 +1,13 @@
 # BENCH CHECKS
 # Testbench runs on the RTL that are too long for the sign-off command's
 # bench, which repeats every run on netlists and mutants. Each runs with the
-# kit's models of the cells and SRAMs that the RTL instantiates, on the RTL
-# as release 2.1 ships it: rtl/ with the patches of eco/. PERIOD_NS sets the
-# core_clk period, and each period has a folder of its own.
-PERIOD_NS ?= 10
+# kit's models of the cells and SRAMs that the RTL instantiates. PERIOD_NS
+# sets the core_clk period, and each period has a folder of its own.
+PERIOD_NS ?= 8
 PERIOD_PS = $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
 BENCH_CHECKS := $(BUILD)/checks/bench
 PERIOD_CHECKS = $(BENCH_CHECKS)/core_$(PERIOD_PS)ps
-SHIPPED_RTL = $(ECO_SOURCE)/rtl
+SHIPPED_RTL = rtl
 
 # $(call bench_files,RTL_FOLDER,LIST)
 bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/bench.f; } > $2
@@ -51,7 +50,7 @@ test-check-cases:
 
 TIMELINE_TEST = $(PERIOD_CHECKS)/timelines
 
-timelines: eco-source
+timelines:
 	rm -rf $(TIMELINE_TEST) && mkdir -p $(TIMELINE_TEST)
 	python3 model/gen_cases.py --period-ps $(PERIOD_PS) --without-writes --out $(TIMELINE_TEST) $(TIMELINE_RUNS)
 	$(call bench_files,$(SHIPPED_RTL),$(TIMELINE_TEST)/rtl.f)
@@ -77,20 +76,20 @@ $(BENCH_RUNS:%=bench-run-%): bench-run-%: $(PERIOD_CHECKS)/rtl.f
 	$(call bench_run,$<,+test=$* +period_ns=$(PERIOD_NS),$(PERIOD_CHECKS)/runs/$*.log) > /dev/null
 	grep -q "^BENCH PASS" $(PERIOD_CHECKS)/runs/$*.log
 
-$(PERIOD_CHECKS)/rtl.f: eco-source FORCE
+$(PERIOD_CHECKS)/rtl.f: FORCE
 	@mkdir -p $(@D)
 	$(call bench_files,$(SHIPPED_RTL),$@)
 
 # The sign-off command's bench, in its own simulator, on a copy of the
 # partition's design file whose core_clk period is PERIOD_NS and whose bench
-# reads that period's cases. Its report is a partial one of release 2.1's
-# partition at another period, and signs nothing off.
+# reads that period's cases. Its report is a partial one of the partition at
+# another period, and signs nothing off.
 SIGNOFF_BENCH = $(PERIOD_CHECKS)/signoff
 
-bench-signoff-period: eco-source
-	rm -rf $(SIGNOFF_BENCH) && mkdir -p $(SIGNOFF_BENCH)/eco_source/designs
-	python3 scripts/design_json.py $(ECO_SOURCE) --period-ns $(PERIOD_NS) --out $(SIGNOFF_BENCH)/eco_source/designs
-	signoff run signoff/corr_channel64_eco.toml -D build=$(SIGNOFF_BENCH) --only design,bench --out $(SIGNOFF_BENCH)/report \
+bench-signoff-period:
+	rm -rf $(SIGNOFF_BENCH) && mkdir -p $(SIGNOFF_BENCH)/designs
+	python3 scripts/design_json.py --period-ns $(PERIOD_NS) --out $(SIGNOFF_BENCH)/designs
+	signoff run signoff/corr_channel125.toml -D designs=$(SIGNOFF_BENCH)/designs --only design,bench --out $(SIGNOFF_BENCH)/report \
 	    | tee $(SIGNOFF_BENCH)/signoff.log
 	grep -q "^PASS  bench" $(SIGNOFF_BENCH)/signoff.log
 
@@ -133,7 +132,7 @@ test-bench-periods: $(PERIOD_CHECKS)/rtl.f
 # take about 10 million core cycles.
 DROP_TEST = $(PERIOD_CHECKS)/drop_saturation
 
-check-drop-saturation: eco-source
+check-drop-saturation:
 	@mkdir -p $(DROP_TEST)
 	$(call bench_files,$(SHIPPED_RTL),$(DROP_TEST)/rtl.f)
 	$(call bench_run,$(DROP_TEST)/rtl.f,+test=drop_saturation +period_ns=$(PERIOD_NS),$(DROP_TEST)/rtl.log)
@@ -143,7 +142,7 @@ check-drop-saturation: eco-source
 test-drop-saturation:
 	rm -rf $(DROP_TEST)/wraps && mkdir -p $(DROP_TEST)/wraps
 	cp -r rtl $(DROP_TEST)/wraps/
-	for patch in $(ECO_PATCHES) tests/cases/drop_count_wraps.patch; do patch -s -p1 -d $(DROP_TEST)/wraps < $$patch; done
+	patch -s -p1 -d $(DROP_TEST)/wraps < tests/cases/drop_count_wraps.patch
 	sed -i 's#^\(-f \)\?rtl/#\1$(DROP_TEST)/wraps/rtl/#' $(DROP_TEST)/wraps/rtl/*/*.f
 	$(call bench_files,$(DROP_TEST)/wraps/rtl,$(DROP_TEST)/wraps.f)
 	if $(call bench_run,$(DROP_TEST)/wraps.f,+test=drop_saturation +period_ns=$(PERIOD_NS),$(DROP_TEST)/wraps.log) \
@@ -179,7 +178,7 @@ $(RATE_RUNS:%=rate-%): rate-%: $(RATE_TEST)/rtl.f
 	$(call bench_run,$<,$(RATE_$*) +period_ns=$(PERIOD_NS),$(RATE_TEST)/$*.log)
 	grep -q "^BENCH PASS" $(RATE_TEST)/$*.log
 
-$(RATE_TEST)/rtl.f: eco-source FORCE
+$(RATE_TEST)/rtl.f: FORCE
 	@mkdir -p $(@D)
 	$(call bench_files,$(SHIPPED_RTL),$@)
 
@@ -201,7 +200,7 @@ check-rate-writes: $(TIMELINE_RUNS:%=rate-write-%)
 	    | tee $(RATE_WRITE_TEST)/outcomes.txt
 
 .PHONY: $(TIMELINE_RUNS:%=rate-write-%)
-$(TIMELINE_RUNS:%=rate-write-%): rate-write-%: eco-source
+$(TIMELINE_RUNS:%=rate-write-%): rate-write-%:
 	@mkdir -p $(RATE_WRITE_TEST)
 	$(call bench_files,$(SHIPPED_RTL),$(RATE_WRITE_TEST)/$*.f)
 	$(call bench_probe_run,$(RATE_WRITE_TEST)/$*.f,+test=$* +period_ns=$(PERIOD_NS),$(RATE_WRITE_TEST)/$*.log) > /dev/null

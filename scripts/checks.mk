@@ -2,9 +2,8 @@ OWN_CHECKS := own-checks
 CHECKS := $(BUILD)/checks
 
 # FINAL LAYOUTS
-# Release 2.1's layouts, after the ECOs on release 2.0's
-CHANNEL_FINAL := $(CHANNEL_ECO)/final
-TOP_FINAL := $(TOP_ECO)/final
+CHANNEL_FINAL := $(CHANNEL)/final
+TOP_FINAL := $(TOP)/final
 CHANNEL_NETLIST = $(CHANNEL_FINAL)/final.v
 TOP_NETLIST = $(TOP_FINAL)/final.v
 CHANNEL_DEF = $(CHANNEL_FINAL)/final.def
@@ -12,8 +11,8 @@ TOP_DEF = $(TOP_FINAL)/final.def
 
 # The parasitics are those of each level's sign-off run, which extracts every
 # corner with its own RC scaling.
-channel_parasitics = $(SIGNOFF_OUT)/corr_channel64_eco/parasitics/$(CELLS_$1).spef
-top_parasitics = $(SIGNOFF_OUT)/funen_corr64_eco/parasitics/$(CELLS_$1).spef
+channel_parasitics = $(SIGNOFF_OUT)/corr_channel125/parasitics/$(CELLS_$1).spef
+top_parasitics = $(SIGNOFF_OUT)/funen_corr125/parasitics/$(CELLS_$1).spef
 
 # TIMING SESSIONS
 # $(call timing_session,SCRIPT,DESIGN,MODE,CORNER,LOG)
@@ -92,7 +91,7 @@ partition-utilization: FORCE
 
 top-channels: FORCE
 	@mkdir -p $(CHECKS)
-	CHECK_DEF=$(TOP_DEF) ADDITIONAL_LEFS="$(MEMORY_LEFS) $(CHANNEL_ECO)/views/corr_channel.lef" \
+	CHECK_DEF=$(TOP_DEF) ADDITIONAL_LEFS="$(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef" \
 	    $(call layout,scripts/utilization.tcl,$(CHECKS)/channels.log)
 
 # SCAN

@@ -48,7 +48,7 @@ def common(top, files, clocks, reset, more_resets, bench, sdc, macros):
 # written for the core period of the level.
 parser = argparse.ArgumentParser(description="Write the design files of the partition and the top.")
 parser.add_argument("source", nargs="?", default="", help="folder of a patched copy of rtl/ and tb/")
-parser.add_argument("--period-ns", type=float, default=10.0, help="core_clk period")
+parser.add_argument("--period-ns", type=float, default=8.0, help="core_clk period")
 parser.add_argument("--out", help="folder for the design files (default: SOURCE/designs)")
 args = parser.parse_args()
 source = args.source + "/" if args.source else ""

@@ -4,27 +4,25 @@ STAGE ?= final
 .PHONY: power-corr_channel power-funen_corr power-breakdown-corr_channel power-breakdown-funen_corr test-power-breakdown
 
 # STAGE DATABASES
-# Final stages are release 2.1's layouts after the ECOs, and read the
-# typical parasitics of their views. The others estimate their wires from
-# release 2.0's placement.
-power_database_corr_channel = $(if $(filter final,$1),$(CHANNEL_ECO)/final/final.odb,$(CHANNEL)/layout/$1.odb)
-power_database_funen_corr = $(if $(filter final,$1),$(TOP_ECO)/final/final.odb,$(TOP)/layout/$1.odb)
-power_spef_corr_channel = $(if $(filter final,$1),$(CHANNEL_ECO)/views/corr_channel_typ.spef)
-power_spef_funen_corr = $(if $(filter final,$1),$(TOP_ECO)/views/funen_corr_typ.spef)
+# Final stages read the typical parasitics of their views. The others
+# estimate their wires from the placement.
+power_database_corr_channel = $(if $(filter final,$1),$(CHANNEL)/final/final.odb,$(CHANNEL)/layout/$1.odb)
+power_database_funen_corr = $(if $(filter final,$1),$(TOP)/final/final.odb,$(TOP)/layout/$1.odb)
+power_spef_corr_channel = $(if $(filter final,$1),$(CHANNEL)/views/corr_channel_typ.spef)
+power_spef_funen_corr = $(if $(filter final,$1),$(TOP)/views/funen_corr_typ.spef)
 
 # WORKLOAD SIMULATION
 # The partition's netlist stands in all four places of the top's RTL, and the
-# first channel is dumped. The top's netlist runs with the partition's RTL,
-# patched as the ECO's layout is at the final stage.
+# first channel is dumped. The top's netlist runs with the partition's RTL.
 POWER_SCOPE_corr_channel := funen_corr_tb.dut.u_chan0
 POWER_SCOPE_funen_corr := funen_corr_tb.dut
 POWER_SDC_corr_channel := $(CHANNEL_SDC)
 POWER_SDC_funen_corr := $(TOP_SDC)
 POWER_LIBS_corr_channel = $(MEMORIES:%=$(SRAM_DIR)/lib/%_$(MEMORY_typ).lib)
-POWER_LIBS_funen_corr = $(POWER_LIBS_corr_channel) $(if $(filter final,$(STAGE)),$(CHANNEL_ECO),$(CHANNEL))/views/corr_channel_typ.lib
+POWER_LIBS_funen_corr = $(POWER_LIBS_corr_channel) $(CHANNEL)/views/corr_channel_typ.lib
 
 power_rtl_corr_channel = grep -v chan.f rtl/top/top.f; echo rtl/lib/clock_gate.sv
-power_rtl_funen_corr = cat $(if $(filter final,$2),$(ECO_SOURCE)/rtl/chan/chan.f,rtl/chan/chan.f)
+power_rtl_funen_corr = cat rtl/chan/chan.f
 
 # $(call power_estimate,LEVEL,STAGE,FOLDER)
 define power_estimate
@@ -42,7 +40,7 @@ POWER_DATABASE=$(call power_database_$1,$2) POWER_SPEF="$(call power_spef_$1,$2)
     $(call layout,scripts/stage_power.tcl,$3/power.log)
 endef
 
-power-corr_channel power-funen_corr: power-%: $(if $(filter final,$(STAGE)),$(ECO_SOURCE)/designs/corr_channel.json) FORCE
+power-corr_channel power-funen_corr: power-%: FORCE
 	$(call power_estimate,$*,$(STAGE),$(POWER)/$*/$(STAGE))
 
 # BREAKDOWN
@@ -84,18 +82,18 @@ test-power-breakdown:
 
 SHIFT_WINDOW ?= 512
 SCAN_CYCLE_NS := 40
-SHIFT_DATABASE_corr_channel = $(CHANNEL_ECO)/final/final.odb
-SHIFT_DATABASE_funen_corr = $(TOP_ECO)/final/final.odb
-SHIFT_SPEF_corr_channel = $(CHANNEL_ECO)/views/corr_channel_typ.spef
-SHIFT_SPEF_funen_corr = $(TOP_ECO)/views/funen_corr_typ.spef
+SHIFT_DATABASE_corr_channel = $(CHANNEL)/final/final.odb
+SHIFT_DATABASE_funen_corr = $(TOP)/final/final.odb
+SHIFT_SPEF_corr_channel = $(CHANNEL)/views/corr_channel_typ.spef
+SHIFT_SPEF_funen_corr = $(TOP)/views/funen_corr_typ.spef
 SHIFT_SDC_corr_channel := constraints/corr_channel.shift.sdc
 SHIFT_SDC_funen_corr := $(TOP_SHIFT_SDC)
 SHIFT_LIBS_corr_channel = $(POWER_LIBS_corr_channel)
-SHIFT_LIBS_funen_corr = $(POWER_LIBS_corr_channel) $(CHANNEL_ECO)/views/corr_channel_typ.lib
+SHIFT_LIBS_funen_corr = $(POWER_LIBS_corr_channel) $(CHANNEL)/views/corr_channel_typ.lib
 
 # The top's chains run through the routed partition's netlist.
 SHIFT_NETLISTS_corr_channel = $(POWER)/corr_channel/shift/netlist.v
-SHIFT_NETLISTS_funen_corr = $(POWER)/funen_corr/shift/netlist.v $(CHANNEL_ECO)/final/final.v
+SHIFT_NETLISTS_funen_corr = $(POWER)/funen_corr/shift/netlist.v $(CHANNEL)/final/final.v
 
 # $(call shift_power,LEVEL,FOLDER)
 define shift_power
@@ -134,8 +132,8 @@ endef
 # TopMetal1 pin, so this is the harder case.
 IR_LIMIT_PCT ?= 1.5
 IR_SUPPLY_V := 1.2
-IR_SOURCES_funen_corr = --sources $(TOP_POWER) --def $(TOP_ECO)/final/final.def
-IR_SOURCES_corr_channel = --top-def $(TOP_ECO)/final/final.def --def $(CHANNEL_ECO)/final/final.def
+IR_SOURCES_funen_corr = --sources $(TOP_POWER) --def $(TOP)/final/final.def
+IR_SOURCES_corr_channel = --top-def $(TOP)/final/final.def --def $(CHANNEL)/final/final.def
 IR_PARTITION_funen_corr = --partition corr_channel $(POWER)/corr_channel/shift/instances.tsv \
     $(POWER)/corr_channel/shift/registers_clock_only.tsv
 

@@ -1,10 +1,9 @@
 PROOFS = $(BUILD)/proofs
 
-# Each proof runs in a tree of its own that holds the RTL as release 2.1
-# ships it: rtl/ with the patches of eco/.
+# Each proof runs in a tree of its own with a copy of the RTL.
 # $(call proof_tree,FOLDER)
 proof_tree = rm -rf $1 && mkdir -p $1/scripts $1/tests && cp -r rtl $1/ && cp scripts/scan_cells.v $1/scripts/ \
-    && cp -r tests/formal $1/tests/ && for patch in $(ECO_PATCHES); do patch -s -p1 -d $1 < $$patch; done
+    && cp -r tests/formal $1/tests/
 
 .PHONY: prove-lag-drain test-prove-lag-drain
 

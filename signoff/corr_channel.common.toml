@@ -15,12 +15,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Inputs reach the pin within 6.0 ns of the clock, outputs leave it within 3.0 ns
+# Inputs reach the pin within 4.8 ns of the clock, outputs leave it within 2.4 ns
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 5.6]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
