@@ -63,3 +63,20 @@ test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove
 	    echo "the bad input $(bad_case) passed"; exit 1; fi
 	grep "DONE (FAIL, rc=2)" $(PROOFS)/$(bad_case)/run.log
 	grep "failed assertion .*$(bad_check)" $(PROOFS)/$(bad_case)/run.log
+
+# DELAY-LINE READ
+# The constraints give the 1024x16 read data two cycles to the estimate
+# register, which is safe only if the bank takes no access in between. This
+# proof runs on delay_line alone, with the macro read as a black box from the
+# kit's model.
+DELAY_READ_MACRO = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
+
+# $(call delay_read_tree,FOLDER)
+delay_read_tree = $(call proof_tree,$1) && mkdir -p $1/macros && cp $(DELAY_READ_MACRO) $1/macros/
+
+.PHONY: prove-delay-read
+
+prove-delay-read:
+	$(call delay_read_tree,$(PROOFS)/delay_read)
+	cd $(PROOFS)/delay_read && sby -f -d run tests/formal/delay_read.sby prove 2>&1 | tee run.log
+	grep -q "DONE (PASS, rc=0)" $(PROOFS)/delay_read/run.log
