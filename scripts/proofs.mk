@@ -68,15 +68,35 @@ test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove
 # The constraints give the 1024x16 read data two cycles to the estimate
 # register, which is safe only if the bank takes no access in between. This
 # proof runs on delay_line alone, with the macro read as a black box from the
-# kit's model.
+# kit's model, and its bad inputs are three patches of that one file.
 DELAY_READ_MACRO = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
 
 # $(call delay_read_tree,FOLDER)
 delay_read_tree = $(call proof_tree,$1) && mkdir -p $1/macros && cp $(DELAY_READ_MACRO) $1/macros/
 
-.PHONY: prove-delay-read
+.PHONY: prove-delay-read test-prove-delay-read
 
 prove-delay-read:
 	$(call delay_read_tree,$(PROOFS)/delay_read)
 	cd $(PROOFS)/delay_read && sby -f -d run tests/formal/delay_read.sby prove 2>&1 | tee run.log
 	grep -q "DONE (PASS, rc=0)" $(PROOFS)/delay_read/run.log
+
+# Bad inputs: the patch and the check that must fail
+BAD_delay_read_settling = delay_read_write_in_settling settle_no_write
+BAD_delay_read_early = delay_read_capture_early capture_hold
+BAD_delay_read_bank = delay_read_capture_other_bank capture_value
+
+DELAY_READ_BAD = settling early bank
+
+delay_read_case = $(word 1,$(BAD_delay_read_$*))
+delay_read_check = $(word 2,$(BAD_delay_read_$*))
+
+test-prove-delay-read: $(DELAY_READ_BAD:%=test-prove-delay-read-%)
+
+test-prove-delay-read-%: FORCE
+	$(call delay_read_tree,$(PROOFS)/$(delay_read_case))
+	patch -s -p1 -d $(PROOFS)/$(delay_read_case) < tests/cases/$(delay_read_case).patch
+	cd $(PROOFS)/$(delay_read_case) && if sby -f -d run tests/formal/delay_read.sby bad > run.log 2>&1; then \
+	    echo "the bad input $(delay_read_case) passed"; exit 1; fi
+	grep "DONE (FAIL, rc=2)" $(PROOFS)/$(delay_read_case)/run.log
+	grep "failed assertion .*$(delay_read_check)" $(PROOFS)/$(delay_read_case)/run.log
