@@ -100,3 +100,18 @@ test-prove-delay-read-%: FORCE
 	    echo "the bad input $(delay_read_case) passed"; exit 1; fi
 	grep "DONE (FAIL, rc=2)" $(PROOFS)/$(delay_read_case)/run.log
 	grep "failed assertion .*$(delay_read_check)" $(PROOFS)/$(delay_read_case)/run.log
+
+# The read spacing that this proof assumes is proved on the tracker within
+# the lag-0 proof, and must fail there on a tracker whose reads can follow
+# each other.
+READ_SPACING_CASE = $(PROOFS)/lag0_read_spacing_boundary_held
+
+.PHONY: test-prove-lag0-read-spacing
+
+test-prove-lag0-read-spacing:
+	$(call proof_tree,$(READ_SPACING_CASE))
+	patch -s -p1 -d $(READ_SPACING_CASE) < tests/cases/lag0_read_spacing_boundary_held.patch
+	cd $(READ_SPACING_CASE) && if sby -f -d run tests/formal/lag0_estimate.sby bad > run.log 2>&1; then \
+	    echo "the reads that follow each other passed"; exit 1; fi
+	grep "DONE (FAIL, rc=2)" $(READ_SPACING_CASE)/run.log
+	grep "failed assertion .*reads_apart" $(READ_SPACING_CASE)/run.log

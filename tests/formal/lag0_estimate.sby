@@ -21,8 +21,8 @@ bad: abc bmc3
 [script]
 read_verilog -formal clock_toggle.v
 read_verilog -sv -lib sram_1024x16.sv
-prove: read_slang -j 1 --top dump_cone clock_gate.sv scan_cells.v ref_tracker.sv delay_line.sv lag_group.sv lag_bank.sv dump_queue.sv coherent_sum.sv channel_inputs.sv lag_line.sv dump_pipeline.sv dump_cone.sv lag0_estimate.sv
-bad: read_slang -j 1 -D STEADY_PAIRS --top dump_cone clock_gate.sv scan_cells.v ref_tracker.sv delay_line.sv lag_group.sv lag_bank.sv dump_queue.sv coherent_sum.sv channel_inputs.sv lag_line.sv dump_pipeline.sv dump_cone.sv lag0_estimate.sv
+prove: read_slang -j 1 --top dump_cone clock_gate.sv scan_cells.v ref_tracker.sv delay_line.sv lag_group.sv lag_bank.sv dump_queue.sv coherent_sum.sv channel_inputs.sv lag_line.sv dump_pipeline.sv dump_cone.sv read_spacing.sv lag0_estimate.sv
+bad: read_slang -j 1 -D STEADY_PAIRS --top dump_cone clock_gate.sv scan_cells.v ref_tracker.sv delay_line.sv lag_group.sv lag_bank.sv dump_queue.sv coherent_sum.sv channel_inputs.sv lag_line.sv dump_pipeline.sv dump_cone.sv read_spacing.sv lag0_estimate.sv
 prep -top dump_cone
 cutpoint -blackbox
 flatten
@@ -44,4 +44,5 @@ tests/formal/channel_inputs.sv
 tests/formal/lag_line.sv
 tests/formal/dump_pipeline.sv
 tests/formal/dump_cone.sv
+tests/formal/read_spacing.sv
 tests/formal/lag0_estimate.sv

@@ -1,4 +1,4 @@
-// Lag 0 meets its estimate at the head of the queue, bound into coherent_sum for its proof.
+// Lag 0 meets its estimate at the head of the queue, bound into coherent_sum for its proof with the read spacing.
 module lag0_estimate_check (
   input logic rst_n,
   input logic clear,
@@ -31,4 +31,15 @@ bind coherent_sum lag0_estimate_check u_lag0_check (
   .est_held   (est_held),
   .pop        (pop),
   .take_held  (take_held)
+);
+
+// Reads of one bank come at least three cycles apart. The delay-line read
+// proof assumes this, and here it is proved on the tracker's own reads.
+bind delay_line read_spacing_rule #(
+  .PROVE (1'b1)
+) u_read_spacing (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .read_valid (read_valid),
+  .read_bank  (read_wchip[0])
 );
