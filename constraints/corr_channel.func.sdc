@@ -31,3 +31,12 @@ set_input_delay {*}$core -max 4.8 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
 set_output_delay {*}$core -max 5.6 [all_outputs]
 set_output_delay {*}$core -min 0.0 [all_outputs]
+
+# DELAY LINE READ
+# The 1024x16's read output is taken by the estimate register at the second
+# edge after the read, and its bank takes no access in the cycle between, as
+# make prove-delay-read shows. Its paths therefore get two cycles for setup,
+# and hold stays at the read's own edge.
+set read_banks [get_cells -filter "ref_name == RM_IHPSG13_1P_1024x16_c2_bm_bist" *]
+set_multicycle_path 2 -setup -from $read_banks
+set_multicycle_path 1 -hold -from $read_banks
