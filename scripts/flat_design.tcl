@@ -80,3 +80,18 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# DELAY LINE READ
+# The top's constraints see each partition as a block, so the partition's
+# two-cycle read of its 1024x16s (make prove-delay-read) is set again under
+# each partition instance. The partition's own constraints set it in func.
+if {$mode eq "func"} {
+    foreach partition $partitions {
+        set read_banks [get_cells -filter "ref_name == RM_IHPSG13_1P_1024x16_c2_bm_bist" [get_full_name $partition]/*]
+        if {[llength $read_banks] != 2} {
+            error "expected two 1024x16s in [get_full_name $partition], found [llength $read_banks]"
+        }
+        set_multicycle_path 2 -setup -from $read_banks
+        set_multicycle_path 1 -hold -from $read_banks
+    }
+}
