@@ -7,12 +7,20 @@ Funen-CORR is the correlator block of a spaceborne GNSS-R altimeter. A zenith
 specular point. A channel correlates the reflected signal against a delayed,
 semi-codeless replica of the direct P(Y) code, whose unknown W bits it estimates
 from the direct signal, and sums delay waveforms of 64 lags at quarter-chip spacing
-(a span of 16 chips). The waveforms leave on a 32-bit valid/ready stream. Release 2.0,
-described here, is the 64-lag derivative of release 1.3, which had 48 lags.
+(a span of 16 chips). The waveforms leave on a 32-bit valid/ready stream.
 
-The block is built in IHP SG13G2 and runs at 100 MHz at the slow corner (1.08 V,
-125 C) with 5% OCV. It has two levels: the top ``funen_corr`` and the channel
+The block is built in IHP SG13G2 and runs at 125 MHz (8 ns) at the slow corner
+(1.08 V, 125 C) with 5% OCV. It has two levels: the top ``funen_corr`` and the channel
 partition ``corr_channel``, placed four times (``u_chan0`` to ``u_chan3``).
+
+Release 3.0, described here, is release 2.1's function (64 lags, rate aiding and its
+fix of the split double, ``ID`` 0x464E4003) closed at a 125 MHz core clock in new
+layouts, signed off as the levels ``corr_channel125`` and ``funen_corr125``. Release
+2.1 ran the same function at 100 MHz on release 2.0's layouts, and release 2.0 was the
+64-lag derivative of release 1.3, which had 48 lags. The links, the register port,
+scan shift, the corners, the pins and the port names are those of release 2.1. A
+figure counted in core cycles is the same at either clock, and its time is given at
+both.
 
 Ports, registers and the stream format are in the interface note. This document
 gives the behaviour behind them, exactly enough to build the reference model from.
@@ -42,8 +50,8 @@ Clocks
      - Reaches
    * - ``core_clk``
      - chip clock pin, middle of the south edge
-     - 10.000 ns
-     - 0.300 / 0.050 ns
+     - 8.000 ns (10.000 ns in release 2.1)
+     - 0.240 / 0.050 ns
      - top core logic, all four partitions, 16 SRAMs
    * - ``dir_fclk``
      - zenith link, west
@@ -79,7 +87,8 @@ Clock targets at the slow corner, measured on the flat design by our own scripts
   and skew over all those sinks in all five placements at most 0.8 ns. We budget
   1.6 ns for the top trunk to the partition pins and 2.5 ns inside a partition, which
   leaves 1.0 ns. SRAM clock pins may arrive up to 0.3 ns ahead of their partition's
-  flops, inside the skew budget.
+  flops, inside the skew budget. Both limits stand at 125 MHz, since the block
+  balances with its neighbours on the same chip clock pin.
 - ``dir_fclk`` and ``ref_fclk`` insertion at most 2.7 ns and skew at most 0.5 ns.
   For every lane and edge the data delay from the pin to its capture flop lies within
   1.5 ns of the clock's insertion delay, the spread over the eight lane-edges of one
@@ -104,6 +113,43 @@ The DDR window follows from the pins: data is valid 4.0 ns either side of each e
 so at the pins the setup margin is 4.0 ns and the hold margin 4.0 ns. With the clock
 and data delays matched within 1.5 ns and 0.734 ns of setup uncertainty, 1.77 ns of
 setup and 2.45 ns of hold remain for flop setup, hold and on-chip variation.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup is timed at the slow corner with 5% OCV (derates of 0.95 early and 1.05 late)
+and the uncertainties above, and hold at the slow and fast corners. Release 3.0's
+budgets differ from release 2.1's where they follow the core period:
+
+- ``core_clk`` has a period of 8.000 ns, with 0.240 ns of setup uncertainty (3% of
+  the period) and 0.050 ns of hold uncertainty.
+- Every crossing between ``core_clk`` and the link and bus clocks, and every path from
+  a reset pin, is bounded by ``set_max_delay`` of one core period, 8 ns (10 ns in
+  release 2.1), and has no hold check.
+- Partition ports keep their shares of the period. An input from the top is at the
+  partition pin within 4.8 ns of the mean clock arrival at the port registers, and an
+  output is at its pin within 2.4 ns, so the partition's constraints carry an input
+  delay of 4.8 ns and an output delay of 5.6 ns. At 10 ns these were 6.0 and 3.0 ns
+  (output delay 7.0 ns). The longest route of the 4.8 ns is the sample broadcast, about
+  1.4 mm from the pairer in the west strip to the pins at the array's centre, which
+  takes about 1.8 ns.
+- The east ports keep their budgets in ns, because the packetizer and the timing unit
+  are unchanged: an output delay of 4.5 ns on ``wf_data``, ``wf_valid`` and ``wf_last``
+  and an input delay of 5.0 ns on ``wf_ready`` and ``epoch``. After 0.24 ns of
+  uncertainty the block keeps 8 - 4.5 - 0.24 = 3.26 ns for its outputs and
+  8 - 5.0 - 0.24 = 2.76 ns for its inputs, against 5.2 and 4.7 ns at 10 ns.
+- The outputs and ``epoch`` are registered next to the east edge. ``wf_ready`` is not
+  registered, because a word moves in the cycle in which ``wf_valid`` and
+  ``wf_ready`` are both high. A registered copy would still read 1 in the cycle after
+  the packetizer lowers it, and the word of that cycle would be lost. The output slice
+  of ``stream_mux`` that ``wf_ready`` enables therefore sits in the east strip, and its
+  fanout tree must fit in the 2.76 ns less the flops' setup.
+- The links, the register port (input delay 8.0 ns and output delay 9.0 ns against
+  ``reg_clk``) and the scan ports keep their budgets, which are set outside the block.
+
+The 1024x16 delay-line macro cannot be read in one cycle at 8 ns, so its read data is
+timed as a two-cycle path (see W-chip integrator and delay line). It is the block's
+only multicycle path.
 
 Lane window
 ~~~~~~~~~~~
@@ -194,22 +240,27 @@ count. It has three states.
   zenith entry 1023 + *d*, counted from 0 at the first entry written after the flush.
   Next: Pair, with ``aligned`` set. The first pair is therefore nadir entry 1024 with
   zenith entry 1024 + *d*, whatever the cycle timing. 1024 entries take 25 us, which
-  is longer than the window (about 840 samples) for any start offset up to 180
-  samples. If an entry beyond those was already discarded when the window ends (a
-  later start offset), the pairer flushes again and counts a timeout.
+  is longer than the window (838 samples at 100 MHz, 670 at 125 MHz) for any start
+  offset up to about 180 samples at 100 MHz and 350 at 125 MHz. If an entry beyond
+  those was already discarded when the window ends (a later start offset), the pairer
+  flushes again and counts a timeout.
 - **Pair.** When both FIFOs hold an entry and no pair was sent in the cycle before, it
   reads one entry of each and sends the pair to the four partitions with
   ``smp_valid``. It goes on summing *D* in windows of 2048 cycles. At the end of each
   window, if \|*S* - 2048 *d*\| > 1024 + 64, it sets ``drift`` and flushes.
 
 Averaging the difference over 2048 cycles measures the links' offset to a fraction of
-a sample, because the 100 MHz samples of the two 40.92 MHz counts fall at phases that
-sweep the sample period evenly. A decision made from whole core cycles alone can be
-one sample off. The 64 counts of guard (1/32 sample) keep measurement noise from
-flushing a link whose offset lies near a half sample, so pairs stay within 17/32 of a
-sample of each other after drift. A link that has written nothing for 64 core cycles
-while ``start`` is 1 has timed out (sticky ``timeout``), and the pairer flushes and
-waits in Align until both links write again.
+a sample, because the core clock samples the two 40.92 MHz counts at phases that
+sweep the sample period evenly, at 100 and 125 MHz alike. A decision made from whole
+core cycles alone can be one sample off. The 64 counts of guard (1/32 sample) keep
+measurement noise from flushing a link whose offset lies near a half sample, so pairs
+stay within 17/32 of a sample of each other after drift.
+
+A link that has written nothing for 64 core cycles while ``start`` is 1 has timed out
+(sticky ``timeout``), and the pairer flushes and waits in Align until both links
+write again. The 64 cycles are 512 ns at 125 MHz and 640 ns at 100 MHz, 21 and 26
+sample periods. A running link writes every 24.44 ns, at most 4 core cycles apart at
+125 MHz, so it never times out.
 
 Zenith entry *i* + *d* is paired with nadir entry *i*, counted from the flush. That
 pairs samples that arrived within half a sample of each other, whichever link
@@ -343,9 +394,10 @@ Delay target
 
 The target is *t* = floor((4 ``DELAY`` + ``DLL_CORR`` + 2^15) / 2^16), the modeled
 delay (Q18.14) plus the loop correction (Q16.16), rounded to whole samples, clamped
-to [8, 163760]. 163760 samples are 2047 W chips of 80 samples, and 8 samples (about 20
-core cycles) cover the estimate's write and read latency. ``clamped`` is high while
-the clamp acts. The target uses the values present when the pair is processed.
+to [8, 163760]. 163760 samples are 2047 W chips of 80 samples, and 8 samples (about 24
+core cycles at 125 MHz, 20 at 100 MHz and 16 at the broadcast's highest rate) cover
+the estimate's write and read latency. ``clamped`` is high while the clamp acts. The
+target uses the values present when the pair is processed.
 
 The clamp does not follow the code rate. At a faster code a W chip is shorter (75.3
 samples at the highest ``CODE_STEP``), and the delay line's 2048 estimates then span
@@ -366,12 +418,61 @@ is 1. The estimate is the sum, saturated to 16 bits.
 The delay line holds 2048 estimates in two single-port 1024x16 memories: W chip *m*
 lies in bank *m* mod 2, address (*m* div 2) mod 1024. It spans 4.0 ms.
 
-The estimate of W chip *n* is written two cycles after the direct pair that carries
-*n*'s closing flag, or three if a read of the same bank takes that cycle. The read of
-*n* starts two cycles after the reflected pair that carries the same flag. Pairs are
-at least two cycles apart, so the read finds the estimate whenever the reflected flag
-pair comes at least one pair after the direct one, which is true while the replica's
-delay is at least one sample. The smallest target of 8 samples leaves 7 in hand.
+The read of an estimate follows lag 0's W boundary. Take the reflected pair that
+carries that boundary, which the channel takes in cycle *P* (its ``smp_valid`` is at
+the partition's ports in *P* - 1):
+
+- *P* + 1: the boundary, registered with the code sample, loads the read strobe and
+  the read address (the reflected W count less one).
+- *P* + 2: the read is issued, and the macro takes it at the edge that ends *P* + 2.
+- *P* + 3: the macro's output settles. Nothing captures it at the end of *P* + 3, and
+  the bank takes no access in this cycle.
+- *P* + 4: the bank select passes the read bank's output to the estimate register
+  (``est_value``), which loads it at the end of *P* + 4, the second edge after the
+  read.
+- *P* + 5: the dump multiplier takes the estimate. This is the first cycle in which
+  lag 0 can reach the head of the dump queue, so lag 0 does not wait, and no cycle is
+  left in hand.
+
+The read thus stays within its budget of five cycles from the W boundary to the
+multiplier, 40 ns at 125 MHz (50 ns at 100 MHz). Release 2.1 registered the read
+data at the end of *P* + 3 and selected the bank in *P* + 4, which fails at 8 ns. The
+macro's clock-to-Q at the slow corner is 7.12 to 7.42 ns, and with 5% OCV, 0.24 ns of
+uncertainty and about 0.3 ns of flop setup a one-cycle read misses by 0.01 to 0.07
+ns. Release 3.0 therefore drops the read-data register and puts the bank select in
+front of the one capture register, which gives the macro two cycles and keeps the
+estimate's cycle.
+
+The capture at the second edge holds only while the bank's output does not change at
+the edge between, so a bank takes no access in the cycle after its read. A read
+always goes first. A write waits while its bank is read, and for one cycle after
+(``bank_settling``), so a write waits up to two cycles: a write in the read's own
+cycle goes two cycles later, and one in the cycle after the read goes one cycle
+later. Two cycles are enough, because reads come once per reflected W chip and
+writes once per direct W chip, each at least 70 pairs (140 cycles) apart, so a
+waiting write meets one read at most and is done long before the next estimate
+arrives. A restart does not clear ``bank_settling``, so no write meets a read's
+output across a restart either.
+
+The estimate of W chip *n* is written two cycles after the channel takes the direct
+pair that carries *n*'s closing flag, three if the same bank was read in the cycle
+before, or four if it is read in that cycle. The read of *n* is issued two cycles
+after the channel takes the reflected pair that carries the same flag. A write is
+delayed only by the read of another W chip, and the next read comes at least 140
+cycles later. Pairs are at least two cycles apart, so the read finds the estimate
+whenever the reflected flag pair comes at least one pair after the direct one, which
+is true while the replica's delay is at least one sample. The smallest target of 8
+samples leaves 7 in hand.
+
+The constraints time the 1024x16's read data alone as a multicycle path of 2 cycles
+for setup and 1 for hold, from each bank's clock through its read data to
+``est_value``. The bank select, the estimate register's clock gate and every write
+keep one cycle. The exception rests on a proof that no access falls on a bank in the
+cycle after its read (``make prove-delay-read``), and ``make test-prove-delay-read``
+requires the proof to fail on a bad input. The exception stands in the partition's
+constraints, in the flat timing check's constraints under each ``u_chan`` instance
+(the top's own constraints see the partition through its timing view, where it would
+match nothing) and in the hand-off constraints.
 
 Rate aiding
 ~~~~~~~~~~~
@@ -407,16 +508,19 @@ on the new one.
 The register port issues a channel write on the configuration bus and acknowledges it
 from the same cycle. The partition sees the write one cycle later, in cycle *d*, and
 ``reg_ack`` rises at the third ``reg_clk`` edge after the end of cycle *d*: two for
-the synchroniser and one for the acknowledge register. Cycle *d* therefore begins 5
-to 7 core cycles before the ``reg_clk`` edge at which ``reg_ack`` rises, or up to 9
-if the synchroniser's first stage resolves late. While the links deliver pairs, they
-are at most 3 cycles apart, and the landing pair's ``smp_valid`` is high 2 to 8 core
-cycles before that edge. At another core period *P* the same reasoning gives
-floor(40 ns / *P*) - ceil(24.44 ns / *P*) + 1 to floor(80 ns / *P*) core cycles, which is
-2 to 8 at 9 ns and 2 to 10 at 8 ns. The processor cannot see the landing pair, but it knows the
-write has landed once ``reg_ack`` has risen, as long as the links run. A delay-model
-write in the slot delays a processor write by one cycle, and its acknowledge with it
-to the same or the next ``reg_clk`` edge, so the window holds.
+the synchroniser and one for the acknowledge register. With a core period *P*, cycle
+*d* therefore begins more than 40 ns + *P* and at most 60 ns + *P* before the
+``reg_clk`` edge at which ``reg_ack`` rises, or 20 ns more if the synchroniser's first
+stage resolves late. That is 6 to 8.5 core cycles at 125 MHz (up to 11 late) and 5 to
+7 at 100 MHz (up to 9). While the links deliver pairs, they are at most
+ceil(24.44 ns / *P*) cycles apart, 4 at 125 MHz and 3 at 100 MHz, so the landing
+pair's ``smp_valid`` is high floor(40 ns / *P*) - ceil(24.44 ns / *P*) + 1 to
+floor(80 ns / *P*) core cycles before that edge. That is 2 to 10 cycles (16 to 80 ns)
+at 125 MHz, 2 to 8 (20 to 80 ns) at 100 MHz and 2 to 8 at 9 ns. The processor cannot
+see the landing pair, but it knows the write has landed once ``reg_ack`` has risen,
+as long as the links run. A delay-model write in the slot delays a processor write by
+one cycle, and its acknowledge with it to the same or the next ``reg_clk`` edge, so
+the window holds.
 
 Both code NCOs take a new ``CODE_STEP`` on the same pair. A replica that followed the
 reflected signal exactly would take it *o* pairs later, so the replica's delay moves
@@ -471,8 +575,8 @@ Sizes below). The memories below hold at most 64 lags (the 64x64 coherent memory
 elaboration any ``LAGS`` outside 48 to 64, and at 64 lags both memories are used in
 full. A W chip is 75 to 80 samples (20 P chips) and at least 70 pairs, more than the
 64 stages of the lag line, so at most one lag crosses a boundary per pair. The dump
-must then retire one lag per pair, or one per 2.44 core cycles on average and one per
-two cycles at the broadcast's highest rate.
+must then retire one lag per pair, or one per 3.05 core cycles on average at 125 MHz
+(2.44 at 100 MHz) and one per two cycles at the broadcast's highest rate.
 
 Dump
 ~~~~
@@ -494,8 +598,10 @@ read data is registered, added in the next cycle and written in the cycle after.
 retires one lag every two cycles. The first W chip of a coherent interval, which writes
 without adding, leaves its read cycle idle with the memory disabled (see Power). Lag 0
 leaves the queue only once its estimate has been read. The delay line returns the
-estimate one cycle after lag 0 enters the queue, the first cycle in which lag 0 can
-leave it, so lag 0 does not wait. A probe of the workload, ``max_rate`` and
+estimate one cycle after lag 0 enters the queue (*P* + 5 under W-chip integrator and
+delay line), the first cycle in which lag 0 can leave it, so lag 0 does not wait. The
+two-cycle read of release 3.0 keeps that cycle, and the lag-0 proof (``make
+prove-lag0-estimate``) holds on its RTL. A probe of the workload, ``max_rate`` and
 ``delay_step`` runs at 48 lags (1,269 lag-0 dumps in four channels) found the estimate
 in that cycle every time and the queue never above one entry. The delay-line read,
 from lag 0's W boundary to the estimate at the dump multiplier, stays within its budget
@@ -558,10 +664,11 @@ limit. ``DLL_VEL`` goes on integrating while the target is clamped.
 The loop and the stream share port B. The loop reads a waveform before the stream
 does, and where both want the port in one cycle the loop takes it and the stream
 waits a cycle. The loop writes ``DLL_CORR``, ``DLL_VEL`` and ``EDGE`` when its search
-ends, within about 100 core cycles after the waveform completes. The pair from which the
-target uses the new correction is therefore not fixed here, and a verifier compares
-the registers per waveform, as the testbench does, and not the pair at which the
-correction takes effect.
+ends. An idle loop starts in the cycle after the waveform completes and writes them
+90 + *k* core cycles later for an edge at lag *k*, at most 153 cycles (1.22 us at
+125 MHz, 1.53 us at 100 MHz). The pair from which the target uses the new correction
+is therefore not fixed here, and a verifier compares the registers per waveform, as
+the testbench does, and not the pair at which the correction takes effect.
 
 Stream
 ~~~~~~
@@ -639,29 +746,36 @@ All four channels:
 
    * - Channels streaming
      - Core cycles
+     - At 125 MHz, 100 MHz
      - W chips at the highest pair and code rates
      - Below it
    * - one
      - 255
+     - 2.04 us, 2.55 us
      - 2 (302 cycles)
      - 10 drops in 1,513 intervals at 254 cycles, and 29 in 71 at 1 W chip (151
        cycles)
    * - four, completing together
      - 636
+     - 5.09 us, 6.36 us
      - 5 (755 cycles)
      - 4 drops in 1,507 intervals in each channel at 635 cycles, and 8 or 9 in 132 at
        4 W chips (604 cycles)
 
-At the highest pair rate a W chip lasts 75.3 pairs at the highest ``CODE_STEP``, or
-150.9 cycles with the links at 49.9 MHz, and 70 pairs (140 cycles) while the reflected
-code doubles. Both W-chip counts hold for 140-cycle W chips too. At 40.92 Msps and
-the nominal code rate a W chip is 195.5 cycles, so one channel needs 2 W chips a
-waveform and four channels need 4 (782 cycles).
+The thresholds are set by port B, the stream and the top's turns, which run in core
+cycles whatever the pair rate, so they hold in cycles at either clock. At the highest
+pair rate a W chip lasts 75.3 pairs at the highest ``CODE_STEP``, or 150.9 cycles
+with the links at 2.004 core periods (62.4 MHz at 125 MHz, 49.9 MHz at 100 MHz), and
+70 pairs (140 cycles) while the reflected code doubles. Both W-chip counts hold for
+140-cycle W chips too. At 40.92 Msps and the nominal code rate a W chip is 244.4
+cycles at 125 MHz and 195.5 at 100 MHz. One channel then needs 2 W chips a waveform
+at either clock, and four channels need 3 (733 cycles) at 125 MHz and 4 (782 cycles)
+at 100 MHz.
 
 The four-channel figure is the sustained rate of the block: four waveforms of 65
-words every 636 cycles, or 40.9 million words a second at 100 MHz. Channels whose
-completions are spread do better, because each loop then falls in another channel's
-turn:
+words every 636 cycles, or 51.1 million words a second at 125 MHz and 40.9 million
+at 100 MHz. Channels whose completions are spread do better, because each loop then
+falls in another channel's turn:
 
 - 48 sets of random delays, up to 330 samples apart, kept up without a drop at 4 W
   chips of the highest code rate (604 cycles), over 200 waveforms each.
@@ -679,20 +793,29 @@ read with its ``cfg_sel`` loads its held read data; on a read without it, it cle
 the held data. ``cfg_rdata_out`` is the register of (registered ``cfg_rdata_in`` OR
 held read data). The chain runs u_chan0, u_chan1, u_chan2, u_chan3 to the top, whose
 input ``cfg_rdata_in`` of u_chan0 is 0. The top samples the end of the chain 12
-cycles after the read strobe, which covers the ten register stages of the chain.
+cycles after the read strobe (96 ns at 125 MHz, 120 ns at 100 MHz). That covers the
+ten register stages from the top's ``cfg_read`` register to u_chan3's
+``cfg_rdata_out`` and the top's own register at the end of the chain, with one cycle
+to spare.
 
 Delay model
 -----------
 
 For each channel the delay model holds ``DELAY_NEXT``, ``RATE_NEXT`` and ``COMMIT``
 (written by the processor) and a running delay *D* (unsigned Q18.22, 40 bits) and
-rate *R*. Every 128 core cycles it adds *R* (sign-extended) to *D*, saturating at 0
-and 2^40 - 1. At each epoch strobe (the first cycle of ``epoch`` high, after its
-input register), a channel whose ``COMMIT`` is set takes *D* = ``DELAY_NEXT`` × 2^8
-and *R* = ``RATE_NEXT``, and ``COMMIT`` is cleared. Otherwise the channel continues
-from its present *D*. Channel *k* is written *D*\ [39:8] on the configuration bus at
-cycle 32 *k* + 1 of each 128-cycle period, which is at least once per W chip (195
-cycles).
+rate *R*. Every 128 core cycles (1.024 us at 125 MHz, 1.28 us at 100 MHz) it adds
+*R* (sign-extended) to *D*, saturating at 0 and 2^40 - 1. At each epoch strobe (the
+first cycle of ``epoch`` high, after its input register), a channel whose ``COMMIT``
+is set takes *D* = ``DELAY_NEXT`` × 2^8 and *R* = ``RATE_NEXT``, and ``COMMIT`` is
+cleared. Otherwise the channel continues from its present *D*. Channel *k* is
+written *D*\ [39:8] on the configuration bus at cycle 32 *k* + 1 of each 128-cycle
+period, which is at least once per W chip (244 cycles at 40.92 Msps and 125 MHz, 195
+at 100 MHz, and at least 140 at the broadcast's highest rate).
+
+*R* counts 2^-22 samples per update at either clock, so its LSB is the core frequency
+times 2^-29 samples per second: 0.2328 samples/s at 125 MHz against 0.1863 at
+100 MHz. A ``RATE_NEXT`` written for release 2.1 moves the delay 25% faster in release
+3.0, and the processor must scale it by 0.8.
 
 Resets and test
 ---------------
@@ -700,8 +823,10 @@ Resets and test
 Each domain has one reset synchroniser, which asserts at once and releases after two
 cycles of its clock. In test mode every synchroniser's output is held inactive. The
 top registers the core reset twice more for the partitions (the partition reset
-pipeline), so the partitions leave reset two cycles after the top's core logic.
-Minimum lengths and the effect of each reset alone are in the interface note.
+pipeline), so a partition's ``rst_n`` rises two cycles after the top's core logic
+leaves reset. The partition registers it once more, and its logic leaves reset three
+cycles after the top's (24 ns at 125 MHz, 30 ns at 100 MHz). Minimum lengths and the
+effect of each reset alone are in the interface note.
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1``), and every clock gate is
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gate is also open while
@@ -710,11 +835,12 @@ it, but a simulation whose reset is low from time zero gives them no reset edge 
 resets them only on a clock edge. Scan is inserted after synthesis, and the RTL
 declares the scan ports, with ``scan_out`` tied low until insertion.
 
-A partition's 4,850 registers and 45 spare flops form two chains of 2,448 and 2,447.
-The top keeps the three chains of release 1.3: two core_clk chains of 895 flops,
-which also take the top's spare flops, and one of about 390 through its dir_fclk,
-ref_fclk and reg_clk segments, with a lockup latch (``sg13g2_dllrq_1``) between
-segments. No chain ends on a synchroniser's first stage.
+In release 2.0's layouts a partition's 4,850 registers and 45 spare flops form two
+chains of 2,448 and 2,447. Release 3.0's delay line has 30 flops fewer (the 32 of the
+read-data register gone, two settling flags added). The top keeps the three chains
+of release 1.3: two core_clk chains of 895 flops, which also take the top's spare
+flops, and one of about 390 through its dir_fclk, ref_fclk and reg_clk segments, with
+a lockup latch (``sg13g2_dllrq_1``) between segments. No chain ends on a synchroniser's first stage.
 
 Test plan
 ---------
@@ -738,8 +864,8 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
      - waveforms, final channel registers, ``LOST_COUNT``, the sustained rate
        (``FIGURE channel_msps``)
    * - ``max_rate``
-     - links at 2.004 core periods, 49.9 MHz at 10 ns (a pair every two cycles, the
-       spacing checked), 80% ready, the highest
+     - links at 2.004 core periods, 62.4 MHz at 8 ns and 49.9 MHz at 10 ns (a pair
+       every two cycles, the spacing checked), 80% ready, the highest
        ``CODE_STEP`` on two channels, a delay-line read on every write of its bank;
        every setting in use rewritten with its value and the loop gains with new values
        while the channels dump, then a new ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` in
@@ -831,9 +957,10 @@ until it reaches 0xFFFF and fails if it ever falls. It then checks that 20 more 
 chips leave the count at 0xFFFF with ``STATUS.drop`` set again and ``WF_COUNT`` at 4,
 writes the count, and checks that it reads at most 1 plus one count per 140 cycles
 after the write and rises again. The 65,536 drops take about 10 million core cycles
-(99 ms, five and a half minutes in the simulator). ``make test-drop-saturation``
-applies ``drop_count_wraps.patch`` to a copy of the RTL, which makes the count wrap
-as in releases 1.2 and earlier, and requires the run to fail. The copy reads 0x12
+(79 ms at 8 ns, 99 ms at 10 ns, five and a half minutes in the simulator).
+``make test-drop-saturation`` applies ``drop_count_wraps.patch`` to a copy of the RTL,
+which makes the count wrap as in releases 1.2 and earlier, and requires the run to
+fail. The copy reads 0x12
 after the 20 W chips of drops at 0xFFFF.
 
 ``rate_single`` and ``rate_four`` measure the waveform rate derived in Stream. One
@@ -958,24 +1085,27 @@ Memories
    * - delay line
      - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
      - 2
-     - 7.1 to 7.3 ns
+     - 7.12 to 7.42 ns
    * - coherent sums
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 1
-     - 5.2 ns
+     - 5.15 to 5.31 ns
    * - waveforms
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 1
-     - 5.3 ns
+     - 5.26 to 5.42 ns
 
 At 64 lags every word of the two dump memories is used. The 64x64 holds one word per
 lag, its coherent I and Q sums, and the 256x32 holds four waveforms of 64 lags. At 48
 lags a quarter of each stood unused. The delay line's two banks hold 2048 estimates,
 whatever the lag count.
 
-Each macro sits behind its own wrapper. Read data goes straight into a register,
-because the 1024x16 leaves under 2 ns of the cycle. Bit masks are tied high, A_DLY
-and B_DLY to 1, and the BIST inputs inactive.
+Each macro sits behind its own wrapper. The read data of the 64x64 and the 256x32
+goes straight into a register, because they leave about 1.8 ns of the 8 ns cycle
+after clock-to-Q. The 1024x16 cannot be read in one cycle at 8 ns, so its two banks'
+outputs pass the bank select into a register two cycles after the read (W-chip
+integrator and delay line). Bit masks are tied high, A_DLY and B_DLY to 1, and the
+BIST inputs inactive.
 
 Partition ports
 ---------------
@@ -1033,11 +1163,18 @@ Partition ports
      -
 
 Every partition port is registered on both sides of the boundary. Top-to-partition
-paths arrive at the partition pin within 6.0 ns of the mean clock arrival, and
-partition outputs are at their pin within 3.0 ns.
+paths arrive at the partition pin within 4.8 ns of the mean clock arrival, and
+partition outputs are at their pin within 2.4 ns (6.0 and 3.0 ns at 100 MHz). Both
+are the same shares of the period as before (see Timing budgets).
 
 Floorplan
 ---------
+
+Release 3.0 is laid out again at 8 ns in the floorplan below, with release 2.0's
+outlines, 2x2 array, pin corners and pin tables. The figures in this section and in
+Sizes are those of release 2.0's layouts, which release 2.1 kept. The new layouts
+must keep the partition's die under 1,540,000 um2 and the top's under 7,400,000 um2,
+the partition's utilization near 54% and the channels at most 40 um wide.
 
 The partition is 1389.60 x 1069.74 um, with a core of 1380.00 x 1062.18 um (see Sizes
 below), for a utilization of 54% (standard-cell area over the core less macros and
@@ -1108,16 +1245,17 @@ into its level's ``core_clk`` chains with its test enable on ``scan_en``, so it 
 like every other flop. The flops are not dont_touch, because the tree builder must
 buffer their clock net.
 
-Release 2.1 is made by two metal-only ECOs on release 2.0's routed layouts, with the
-patches of eco/ applied to a copy of the RTL. In the partition the NAND2 and inverter
-of ``spare_8_3`` (29 um from the doubling gate) gate the reflected code's double with
-the inverted ``CODE_STEP`` write strobe (Rate aiding). Synthesis had also built the
-double a second time for bit 0 of the spacing count, and that gate's comparator input
-is moved to the NAND2's output, which is the same term on every pair that counts. In
-the top the MUX2 of ``spare_north_5`` (71 um from the read data register) sets bit 0
-of the ID word on an access of ``ID``, so ``ID`` reads revision 3. Both changes move,
-add, remove and resize no cell, and both netlists are proved equivalent to the patched
-RTL by the sign-off command.
+Release 2.1 was made by two metal-only ECOs on release 2.0's routed layouts. In the
+partition the NAND2 and inverter of ``spare_8_3`` (29 um from the doubling gate) gate
+the reflected code's double with the inverted ``CODE_STEP`` write strobe (Rate
+aiding). Synthesis had also built the double a second time for bit 0 of the spacing
+count, and that gate's comparator input was moved to the NAND2's output, which is the
+same term on every pair that counts. In the top the MUX2 of ``spare_north_5`` (71 um
+from the read data register) sets bit 0 of the ID word on an access of ``ID``, so
+``ID`` reads revision 3. Both changes moved, added, removed and resized no cell, and
+both netlists were proved equivalent to the patched RTL by the sign-off command.
+Release 3.0's RTL holds both changes, so its layouts are built from it and leave
+every spare free.
 
 Sizes
 ~~~~~
@@ -1237,22 +1375,56 @@ Power
 -----
 
 Power is judged by the sign-off command on the testbench's workload run
-(``+test=workload``, about 124 us with ``core_clk`` at 10 ns). The activity is that of
-the final netlist simulated without delays, so glitch power is not counted, and power
-is computed at the typical corner (1.20 V, 25 C) with that corner's extracted
-parasitics. The top's figure counts each partition at its own run's figure. The kit's
-SRAMs have Liberty views at all three corners, so no figure here rests on a
+(``+test=workload``, about 124 us of link samples at either core period). The activity
+is that of the final netlist simulated without delays, so glitch power is not counted,
+and power is computed at the typical corner (1.20 V, 25 C) with that corner's
+extracted parasitics. The top's figure counts each partition at its own run's figure.
+The kit's SRAMs have Liberty views at all three corners, so no figure here rests on a
 typical-only model.
 
-At 64 lags the goals are at most 12.5 mW for a partition, release 1.2's 9.40 mW
-scaled by 64/48, and at most 55 mW for the block, four such partitions and release
-1.2's 4.68 mW of top logic (54.7 mW). They stand as goals in the sign-off configurations of both
-levels. The figures of releases 1.1 and 1.2 below were measured at 48 lags.
+Releases 2.0 and 2.1 had goals at 100 MHz of at most 12.5 mW for a partition, release
+1.2's 9.40 mW scaled by 64/48, and at most 55 mW for the block, four such partitions
+and release 1.2's 4.68 mW of top logic (54.7 mW). Release 2.0 measured 12.07 and
+53.29 mW. Release 3.0's goals at 125 MHz are 14.0 and 62.0 mW, derived below. The
+goals stand in the sign-off configurations of both levels. The figures of releases 1.1
+and 1.2 below were measured at 48 lags.
 
 The 45 spare flops of a partition run on the ungated clock. In release 1.1, where no
 flop was gated, each register clock pin drew 1.34 uW in the router's scale (5.71 mW
 over 4,258 flops), or 2.68 uW as sign-off counts it, and the tree 1.10 uW per sink.
-The spares therefore add about 0.17 mW to a partition, 1.4% of its goal.
+The spares therefore add about 0.17 mW to a partition at 100 MHz and 0.21 mW at
+125 MHz, 1.5% of its goal.
+
+At 125 MHz
+~~~~~~~~~~
+
+The workload's pair rate is set by the links, so a gated register loads as often at
+125 MHz as at 100 MHz. Only the power that follows the clock grows by 25%: the clock
+tree, the clock gates and the registers whose clock runs in every cycle. Release 1.2's
+breakdown (tables under Release 1.1) gives its share, with the clock pins doubled to
+sign-off's scale:
+
+- Partition: the clock network draws 2.34 + 0.13 = 2.47 mW. Its 250 ungated registers
+  draw 250 × 1.34 uW = 0.34 mW at their clock pins, 0.67 mW on sign-off's scale. That
+  is 3.14 of 9.40 mW, a third.
+- Top's own logic: the clock network draws 2.05 + 0.10 = 2.15 mW, and its 664 ungated
+  registers about 0.89 mW, 1.78 mW on sign-off's scale. That is 3.93 of 4.68 mW, 84%.
+
+With the same shares, release 2.0's layouts would draw at 125 MHz:
+
+- a partition, 12.07 × (1 + 0.25 × 0.334) = 13.1 mW
+- the top's own logic, (53.29 - 4 × 12.07) × (1 + 0.25 × 0.84) = 5.01 × 1.21 =
+  6.1 mW
+- the block, 4 × 13.08 + 6.06 = 58.4 mW
+
+The goals of 14.0 and 62.0 mW leave 6 to 7% for the new layouts' trees and repair.
+They are not set higher because a lost clock gate must fail them. If the gates of the
+channel settings, the bus address and data, the read-back register and the delay
+line's read data (381 registers in release 2.0) were lost, each of those registers
+would draw 2.68 uW at its clock pin and 1.10 uW of tree at 100 MHz, 4.7 uW at
+125 MHz, and the partition would reach about 14.9 mW. A goal of 15.0 mW would pass it.
+
+Release 3.0 measured @@POWER_MEASURED@@ on the workload at 125 MHz.
 
 Estimate
 ~~~~~~~~
@@ -1447,6 +1619,16 @@ an ECO finds its cells within about 106 um (half the grid's diagonal) of most po
 of the rows, well inside that allowance. Release 1.3 kept 0.750 ns in the
 partition, 0.705 ns at the top and 0.705 ns flat (runs R25 and R28), its drop count
 ECO included.
+
+Release 2.0 kept 1.287 ns in the partition and 0.972 ns at the top at 10 ns (run
+R33). At 8 ns the same paths lose 2.0 ns of period and 0.06 ns to the larger
+uncertainty, so they would end at -0.653 ns and -0.968 ns. To keep 0.3 ns they must
+gain 0.95 ns in the partition and 1.27 ns at the top, on both levels and in the flat
+check. The flow's own extraction read about 11% optimistic against sign-off in
+release 2.0's first layouts, so the flow repairs setup to a margin of
+@@MARGIN_PARTITION@@ ns in the partition and @@MARGIN_TOP@@ ns at the top. Long paths
+found at the first synthesis and placement at 8 ns are fixed in the RTL, with a
+register where a latency is free and restructured logic where it is not.
 
 Scan shift power
 ~~~~~~~~~~~~~~~~
