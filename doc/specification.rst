@@ -446,18 +446,19 @@ estimate's cycle.
 The capture at the second edge holds only while the bank's output does not change at
 the edge between, so a bank takes no access in the cycle after its read. A read
 always goes first. A write waits while its bank is read, and for one cycle after
-(``bank_settling``), so a write waits up to two cycles: a write in the read's own
-cycle goes two cycles later, and one in the cycle after the read goes one cycle
-later. Two cycles are enough, because reads come once per reflected W chip and
-writes once per direct W chip, each at least 70 pairs (140 cycles) apart, so a
-waiting write meets one read at most and is done long before the next estimate
+(``bank_settling``), so a write waits up to two cycles, and a write in the read's own
+cycle goes two cycles later. A write cannot fall in the cycle after a read, because
+both come two cycles after a pair and pairs are at least two cycles apart, but the
+RTL holds it there too. Two cycles are enough, because reads come once per reflected
+W chip and writes once per direct W chip, each at least 70 pairs (140 cycles) apart,
+so a waiting write meets one read at most and is done long before the next estimate
 arrives. A restart does not clear ``bank_settling``, so no write meets a read's
 output across a restart either.
 
 The estimate of W chip *n* is written two cycles after the channel takes the direct
-pair that carries *n*'s closing flag, three if the same bank was read in the cycle
-before, or four if it is read in that cycle. The read of *n* is issued two cycles
-after the channel takes the reflected pair that carries the same flag. A write is
+pair that carries *n*'s closing flag, or four if the same bank is read in that
+cycle. The read of *n* is issued two cycles after the channel takes the reflected pair
+that carries the same flag. A write is
 delayed only by the read of another W chip, and the next read comes at least 140
 cycles later. Pairs are at least two cycles apart, so the read finds the estimate
 whenever the reflected flag pair comes at least one pair after the direct one, which
