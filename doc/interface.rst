@@ -5,8 +5,9 @@ This note gives everything that can be seen at the ports of ``funen_corr`` and o
 channel partition ``corr_channel``: pins, timing references, the register map, the
 waveform stream, and what happens when two requests meet on one address or resource.
 The behaviour behind the registers is in the specification (sections are cited by
-title). The note describes release 2.1, whose ``ID`` reads revision 3, and says where
-earlier releases differ.
+title). The note describes release 3.0, which runs ``core_clk`` at 125 MHz, and says
+where earlier releases differ. Release 2.1 has the same ports, registers and behaviour
+at 100 MHz, and both read ``ID`` revision 3.
 
 Top-level ports
 ---------------
@@ -98,7 +99,7 @@ Top-level ports
      - in
      - 1, 1
      - own, async
-     - core clock, 100 MHz; core reset, active low
+     - core clock, 125 MHz (100 MHz in release 2.1); core reset, active low
    * - ``scan_clk``, ``scan_en``, ``test_mode``
      - in
      - 1, 1, 1
@@ -164,6 +165,13 @@ Pin timing
 
 Every input is driven by an ``sg13g2_buf_4`` and every output drives 20 fF.
 
+The budgets are those of release 2.1, since the parties at the other end are
+unchanged. At 125 MHz the block keeps, after 0.24 ns of clock uncertainty, 3.26 ns of
+the 8 ns period for the stream outputs and 2.76 ns for ``wf_ready`` and ``epoch``.
+``wf_ready`` enters the block's logic unregistered, because a word moves in the cycle
+in which ``wf_valid`` and ``wf_ready`` are both high. ``epoch`` is registered next to
+its pin.
+
 Resets
 ------
 
@@ -191,6 +199,22 @@ synchroniser. Minimum lengths:
      - 4 cycles of ``reg_clk`` (80 ns), with ``reg_clk`` running
      - the register port's reg_clk handshake state and ``reg_ack``
 
+The lengths are those of release 2.1 and are checked at 125 MHz against every clock
+whose logic each reset clears:
+
+- ``core_rst_n`` holds 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
+  ``reg_clk`` edges, since it also clears the register port's acknowledge
+  synchroniser in the ``reg_clk`` domain. It clears the writers through the read
+  side, which holds them until it has left reset, so it needs no link clock edge.
+- ``dir_rst_n`` and ``ref_rst_n`` hold 4 edges of their link clock and 12 ``core_clk``
+  edges in 97.8 ns (9 at 100 MHz) for the read side's synchroniser.
+- ``reg_rst_n`` clears logic in ``reg_clk`` alone, and the core clock does not change
+  its length.
+
+Every reset asserts asynchronously and clears its flops without a clock. The edges
+matter where a simulation starts in reset, since its flops are then cleared only on a
+clock edge (specification, Resets and test).
+
 A reset of one domain alone has these effects:
 
 - ``core_rst_n`` alone: all registers return to their reset values, the channels stop,
@@ -217,7 +241,29 @@ rises. It then lowers ``reg_req``, and the port lowers ``reg_ack`` in the next c
 after a write. A new request may be raised once ``reg_ack`` is low.
 
 The request is synchronised into core_clk, performed there, and acknowledged back.
-An access takes about 25 core cycles for the top and 40 for a channel register. While
+The port captures a request at the second ``reg_clk`` edge at which ``reg_req`` is
+high, and ``reg_ack`` rises a whole number of ``reg_clk`` cycles later:
+
+.. list-table:: From the capture edge to ``reg_ack``, in ``reg_clk`` cycles
+   :header-rows: 1
+
+   * - Access
+     - 125 MHz core
+     - 100 MHz core
+   * - top register, or an unmapped target
+     - 4 (80 ns)
+     - 5 (100 ns)
+   * - channel write
+     - 5 (100 ns)
+     - 5 (100 ns), or 6 when it meets the delay model's slot
+   * - channel read
+     - 9 or 10 (180 or 200 ns), 10 when it meets the slot
+     - 11 (220 ns), or 12 when it meets the slot
+
+Which figure applies follows from the phase of the two clocks, and a synchroniser
+whose first stage resolves late can add one ``reg_clk`` cycle. A channel read waits
+12 core cycles for the read-back chain (specification, Configuration bus and
+read-back), which is why it takes longer at either clock. While
 ``core_rst_n`` is low no request is accepted: ``reg_ack`` stays low and the request is
 performed after the reset ends. If ``core_rst_n`` falls after a write was performed but
 before its acknowledge crossed back, the write is performed a second time after the
@@ -247,8 +293,8 @@ Top registers
      - R
      - 0x464E4003
      - [31:16] block code 0x464E; [15:8] lag count, 64 (0x40); [7:0] revision, 3.
-       Release 2.0 reads 0x464E4002, and releases 1.3 and earlier 0x464E4301,
-       revision 1 with 0x43 in [15:8]
+       Release 2.1 reads the same value, release 2.0 0x464E4002, and releases 1.3
+       and earlier 0x464E4301, revision 1 with 0x43 in [15:8]
    * - 0x001
      - ``LINK_CTRL``
      - RW
@@ -288,7 +334,7 @@ Top registers
      - RW
      - 0
      - [31:0] delay rate for the next epoch, two's complement, in 2^-22 samples per
-       update (128 core cycles)
+       update of 128 core cycles (1.024 us at 125 MHz, 1.28 us at 100 MHz)
    * - 0x012 + 4k
      - ``COMMIT`` k
      - RW
@@ -429,10 +475,11 @@ Configuration bus
 
 Inside the block the top drives one configuration bus to all four partitions. It carries
 the processor's channel accesses and the delay model's writes of ``DELAY``. The delay
-model has a fixed slot every 32 core cycles. A processor access that meets the slot
-waits one cycle. The two never write the same register, except that a processor write
-to a channel's ``DELAY`` lasts only until the delay model's next write (at most 128
-cycles), which is the intended override for test.
+model has a fixed slot every 32 core cycles (256 ns at 125 MHz, 320 ns at 100 MHz). A
+processor access that meets the slot waits one cycle. The two never write the same
+register, except that a processor write to a channel's ``DELAY`` lasts only until the
+delay model's next write (at most 128 cycles, 1.024 us at 125 MHz), which is the
+intended override for test.
 
 Waveform stream
 ---------------
@@ -569,7 +616,7 @@ outcomes, and checks that the outcome changes only once along the sweep.
        those of a split double; release 2.0's RTL fails this run
    * - direct-path write and reflected-path read of one delay-line bank in one pair,
        after a running change of ``CODE_STEP``
-     - as without the change: the read goes first and the write one cycle later, and
+     - as without the change: the read goes first and the write two cycles later, and
        the estimate is written before its read while the change stays within the
        specification's bound (Rate aiding)
      - ``+test=max_rate``: channel 0 at two W chips of delay after its new
@@ -583,8 +630,10 @@ outcomes, and checks that the outcome changes only once along the sweep.
      - the map has no such access: only the loop and the stream read the buffers
      - ``+test=registers``: unmapped channel addresses read 0
    * - direct-path write and reflected-path read of one delay-line bank in one cycle
-     - the read goes first, the write one cycle later; the estimate is written before
-       any read of it because the delay is at least 8 samples
+     - the read goes first, and the write two cycles later, since the bank takes no
+       access in the cycle after a read (release 2.1 wrote one cycle later); the
+       estimate is written before any read of it because the delay is at least 8
+       samples
      - ``+test=max_rate``: channel 0 at two W chips of delay, waveforms compared
    * - waveform port A (sums) and port B (loop, stream) on one buffer
      - cannot happen: port A works on the buffer being summed, port B only on complete
