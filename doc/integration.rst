@@ -6,13 +6,19 @@ partition ``corr_channel`` four times. The chip places ``funen_corr`` as one mac
 partition's own views come with it, for flat timing and for LVS of the block's inside.
 Ports, their timing, the resets and the register map are in the interface note.
 
-Release 2.1 is release 2.0's 64-lag layouts with two metal-only ECOs, which let the
-processor write the code and carrier rates of a running channel and set ``ID``'s
-revision to 3 (see Rate aiding and Changes from release 2.0). The ECOs changed 13 nets
-and no cell, and every figure of release 2.0's layouts came out the same in the record
-run R34 and the release run R35. The figures below are from release 2.0's release run
-R33 where the tables name it, and equal R34's. Every check of the sign-off command
-passed on both levels but the partition's mutant score, which stands in the project's
+Release 3.0 is release 2.1's function closed at a ``core_clk`` of 125 MHz (8 ns), in
+new layouts built from RTL that holds release 2.1's two changes (rate aiding on a
+running channel and ``ID`` revision 3). Pins, port names, outline limits and every
+budget set outside the block are those of release 2.1. What the chip and its software
+see differently is listed under Changes from release 2.1.
+
+Release 2.1 ran at 100 MHz on release 2.0's 64-lag layouts with two metal-only ECOs,
+which changed 13 nets and no cell, so every figure of release 2.0's layouts came out
+the same in the record run R34 and the release run R35. The layout figures below
+(outlines, pins, spares, clock trees, slack, power and scan chains) are release 2.0's
+from run R33 where the tables name it, and equal R34's. Release 3.0's layouts replace
+them when they are signed off. Every check of the sign-off command passed on both
+levels of release 2.1 but the partition's mutant score, which stands in the project's
 pending list (see the README), and the top's check of levels, which follows it.
 Figures that rest on the partition's abstract or timing view instead of its own
 layout are marked as estimates.
@@ -74,6 +80,15 @@ The SRAMs' fast view is at -55 C. The timing views cover the func mode only.
 The committed constraints take their port budgets from the mean clock arrival at the
 port registers through a procedure of the sign-off installation. The delivered files
 hold the result instead, so they read in any timing tool.
+
+From release 3.0 the partition's func constraints carry one multicycle path, 2 cycles
+for setup and 1 for hold, on the read data of its two delay-line SRAMs
+(``u_delay_line.g_bank[0].u_sram.u_macro`` and ``g_bank[1]``) to the estimate register
+(specification, W-chip integrator and delay line), and so does its hand-off
+``corr_channel.func.sdc``. A flat analysis of the block with the partitions' netlists
+must apply it under each ``u_chan`` instance, because the top's own constraints see
+the partitions as timing views and carry no exception inside them. Timed as one cycle,
+the read fails by up to 0.07 ns at 8 ns in every partition.
 
 Outlines
 --------
@@ -333,10 +348,14 @@ frame, k = 0 to 27). They run the height of its core, and the top's TopMetal2 st
 cross them.
 
 On the workload at the typical corner the sign-off measured 12.07 mW in each
-partition and 53.29 mW for the block, each partition counted at its own figure (goals
-12.5 and 55 mW), and its IR checks passed at both levels. Our own scan shift estimate
-(specification, Scan shift power) feeds the partition only at the top's TopVia2 over
-its straps and solves it in each of its four placements:
+partition and 53.29 mW for the block at 100 MHz, each partition counted at its own
+figure (goals 12.5 and 55 mW), and its IR checks passed at both levels. At 125 MHz
+only the power that follows the clock grows, and the same layouts would draw about
+13.1 mW a partition and 58.4 mW for the block. Release 3.0's goals are 14.0 and
+62.0 mW (specification, Power).
+
+Our own scan shift estimate (specification, Scan shift power) feeds the partition only
+at the top's TopVia2 over its straps and solves it in each of its four placements:
 
 .. list-table:: Partition in scan shift (R33, our own check)
    :header-rows: 1
@@ -550,7 +569,9 @@ Timing
 The top's sign-off times each partition through its timing view, so its figures are
 estimates. The flat check reads the partition's netlist in all four places, with the
 sign-off parasitics of both levels. Every setup figure keeps the 0.3 ns that the
-specification holds for later fixes (Setup margin).
+specification holds for later fixes (Setup margin). The figures are at 10 ns. At 8 ns
+the same paths would end at -0.653 ns in the partition and -0.968 ns at the top, and
+release 3.0's layouts are built to keep the 0.3 ns at 8 ns on both levels and flat.
 
 Resets
 ------
@@ -566,14 +587,16 @@ Waveform stream
 
 The packetizer sees one waveform at a time on ``wf_data``: 65 words, the header first
 with the channel in bits 31:30, and ``wf_last`` on the last word. While a waveform
-streams with ``wf_ready`` high, a word comes every two core cycles, since each
-partition sends 16-bit beats. The channels' waveforms come whole, in turn.
+streams with ``wf_ready`` high, a word comes every two core cycles (16 ns at 125 MHz,
+20 ns at 100 MHz), since each partition sends 16-bit beats. The channels' waveforms
+come whole, in turn.
 
 With ``wf_ready`` held high and all four channels streaming, the block sustains a
-waveform from each channel every 636 core cycles (6.36 us), which is 40.9 million words
-a second. That is the worst case, with the four channels completing their waveforms in
-the same cycle. Every channel then keeps up without a drop while its waveform period,
-(``COH_LEN`` + 1) × (``INC_LEN`` + 1) W chips, is at least 636 cycles:
+waveform from each channel every 636 core cycles, 5.09 us at 125 MHz and 6.36 us at
+100 MHz, which is 51.1 and 40.9 million words a second. That is the worst case, with
+the four channels completing their waveforms in the same cycle. Every channel then
+keeps up without a drop while its waveform period, (``COH_LEN`` + 1) ×
+(``INC_LEN`` + 1) W chips, is at least 636 cycles:
 
 .. list-table:: Shortest waveform setting without a drop
    :header-rows: 1
@@ -582,7 +605,11 @@ the same cycle. Every channel then keeps up without a drop while its waveform pe
      - W chip
      - One channel (255 cycles)
      - Four channels (636 cycles)
-   * - 40.92 Msps, nominal code rate
+   * - 40.92 Msps, nominal code rate, 125 MHz core
+     - 244.4 cycles
+     - 2 W chips
+     - 3 W chips
+   * - 40.92 Msps, nominal code rate, 100 MHz core
      - 195.5 cycles
      - 2 W chips
      - 4 W chips
@@ -597,12 +624,40 @@ channel last, drops whole coherent intervals. Each channel counts them in
 and correct. For example, four channels completing together every three W chips of
 160 cycles (481 cycles) dropped 134 of 438 intervals in each channel, and the block
 then sent a waveform from each channel every 700 cycles. The packetizer should
-therefore size its buffering and ``wf_ready`` for 260 words every 636 cycles, and
-bursts of 65 words at one every two cycles.
+therefore size its buffering and ``wf_ready`` for 260 words every 636 cycles (5.09 us
+at 125 MHz), and bursts of 65 words at one every two cycles.
 
 These figures come from runs of the testbench on the RTL in the simulator (``make
-check-waveform-rate`` and the specification's test plan). The netlists were not run
-at these rates.
+check-waveform-rate`` and the specification's test plan), which gave the same cycles
+at core periods of 10, 9 and 8 ns. The netlists were not run at these rates.
+
+Delay model
+-----------
+
+The processor gives each channel a delay in ``DELAY_NEXT`` (Q18.14 samples) and a
+delay rate in ``RATE_NEXT``, which the next epoch strobe takes when ``COMMIT`` is set
+(interface note, Top registers). ``RATE_NEXT`` counts 2^-22 samples per update, and the
+delay model updates every 128 core cycles, so the scale of the rate follows the core
+clock:
+
+.. list-table:: Scale of ``RATE_NEXT``
+   :header-rows: 1
+
+   * - Core clock
+     - Update
+     - One LSB
+   * - 125 MHz (release 3.0)
+     - 1.024 us
+     - 0.23283 samples/s
+   * - 100 MHz (release 2.1)
+     - 1.28 us
+     - 0.18626 samples/s
+
+Software therefore sets ``RATE_NEXT`` to the rate in samples per second times
+2^29 / *f*, rounded, where *f* is the core clock in Hz. A value computed for release 2.1
+moves the delay 25% too fast in release 3.0. ``ID`` reads the same in both releases,
+so software must take the core clock from the chip, not from ``ID``. ``DELAY_NEXT``
+and the running delay keep their scale.
 
 Rate aiding
 -----------
@@ -610,15 +665,16 @@ Rate aiding
 From release 2.1 the processor may write ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF``
 while a channel runs, for example once per epoch strobe, to steer the code and carrier
 rates between restarts (specification, Rate aiding). A write takes effect whole from
-one pair, which comes 2 to 8 core cycles before ``reg_ack`` rises while the links
-deliver samples, so the processor may take the new rate as in force once the
-acknowledge has returned. The change of ``CODE_STEP`` since the channel's last restart
-is bounded. A channel that took a delay of *D* samples after its restart may change its
-step by less than 7 / *D* of itself, which is 4.3 × 10^-5 at the largest delay and 100
-times the change within one X1 epoch. A larger change needs a restart, and
-``CODE_STEP`` stays at most 2^30 + 2^26. Every other setting still changes only while
-the channel is stopped. Release 2.0 must not be driven this way, since there a
-``CODE_STEP`` write in the cycle of a doubling pair splits the double over two steps.
+one pair, which comes 2 to 10 core cycles (16 to 80 ns) before ``reg_ack`` rises at
+125 MHz, and 2 to 8 (20 to 80 ns) at 100 MHz, while the links deliver samples, so the
+processor may take the new rate as in force once the acknowledge has returned. The
+change of ``CODE_STEP`` since the channel's last restart is bounded. A channel that
+took a delay of *D* samples after its restart may change its step by less than 7 / *D*
+of itself, which is 4.3 × 10^-5 at the largest delay and 100 times the change within
+one X1 epoch. A larger change needs a restart, and ``CODE_STEP`` stays at most 2^30 +
+2^26. Every other setting still changes only while the channel is stopped. Release 2.0
+must not be driven this way, since there a ``CODE_STEP`` write in the cycle of a
+doubling pair splits the double over two steps.
 
 Test
 ----
@@ -710,7 +766,9 @@ other flops. They are also in the scan chains, so a flop taken into use keeps it
 and its place in its chain, and the chain lengths above stay as they are. Its D and
 RESET_B must be cut from the high net before they are wired.
 
-Release 2.1 uses three spares, and the rest stay free for later fixes:
+Release 2.1 used three spares on release 2.0's layouts, and the rest stayed free for
+later fixes. Release 3.0 builds the same changes from its RTL and leaves every spare
+free.
 
 .. list-table:: Spares in use (release 2.1)
    :header-rows: 1
@@ -881,6 +939,29 @@ Their wrappers tie the pins that the function does not use:
 The memories are on no scan chain and their BIST inputs are tied off, so the block gives
 the chip no memory test access. The memories can be tested only through the block's
 function.
+
+Changes from release 2.1
+------------------------
+
+Release 3.0 keeps release 2.1's function, registers, pins and port names, and the
+budgets of every port in ns. What the chip and its software see differently:
+
+- ``core_clk`` runs at 125 MHz (8 ns), with the same insertion and skew limits behind
+  the pin (5.1 and 0.8 ns).
+- ``RATE_NEXT`` keeps its units of 2^-22 samples per update, but an update takes
+  1.024 us, so one LSB is 0.23283 samples/s (see Delay model).
+- Register accesses take 4 ``reg_clk`` cycles from the capture edge to ``reg_ack``
+  for the top and 5 for a channel write, and a channel read 9 or 10 (interface note,
+  Register port).
+- A running write lands 2 to 10 core cycles before ``reg_ack`` rises (see Rate
+  aiding).
+- The sustained waveform rate is 51.1 million words a second with all four channels
+  streaming (see Waveform stream).
+- The partition's constraints carry a multicycle path on the delay line's read data,
+  which a flat analysis must apply under each ``u_chan`` instance (see Views).
+- The power goals are 14.0 mW a partition and 62.0 mW for the block.
+- The layouts are new, with release 2.1's pins and outline limits, and their figures
+  replace the R33 figures above once they are signed off.
 
 Changes from release 2.0
 ------------------------
