@@ -202,12 +202,12 @@ synchroniser. Minimum lengths:
 The lengths are those of release 2.1 and are checked at 125 MHz against every clock
 whose logic each reset clears:
 
-- ``core_rst_n`` holds 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
+- ``core_rst_n`` holds at least 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
   ``reg_clk`` edges, since it also clears the register port's acknowledge
   synchroniser in the ``reg_clk`` domain. It clears the writers through the read
   side, which holds them until it has left reset, so it needs no link clock edge.
-- ``dir_rst_n`` and ``ref_rst_n`` hold 4 edges of their link clock and 12 ``core_clk``
-  edges in 97.8 ns (9 at 100 MHz) for the read side's synchroniser.
+- ``dir_rst_n`` and ``ref_rst_n`` hold at least 4 edges of their link clock and 12
+  ``core_clk`` edges in 97.8 ns (9 at 100 MHz) for the read side's synchroniser.
 - ``reg_rst_n`` clears logic in ``reg_clk`` alone, and the core clock does not change
   its length.
 
@@ -260,11 +260,12 @@ high, and ``reg_ack`` rises a whole number of ``reg_clk`` cycles later:
      - 9 or 10 (180 or 200 ns), 10 when it meets the slot
      - 11 (220 ns), or 12 when it meets the slot
 
-Which figure applies follows from the phase of the two clocks, and a synchroniser
+Which figure applies follows from the phase of the two clocks, and each synchroniser
 whose first stage resolves late can add one ``reg_clk`` cycle. A channel read waits
 12 core cycles for the read-back chain (specification, Configuration bus and
-read-back), which is why it takes longer at either clock. While
-``core_rst_n`` is low no request is accepted: ``reg_ack`` stays low and the request is
+read-back), which is why it takes longer at either clock.
+
+While ``core_rst_n`` is low no request is accepted: ``reg_ack`` stays low and the request is
 performed after the reset ends. If ``core_rst_n`` falls after a write was performed but
 before its acknowledge crossed back, the write is performed a second time after the
 reset, which repeats the same value. ``COMMIT`` and the write-one-to-clear bits are

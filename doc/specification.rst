@@ -1171,8 +1171,8 @@ are the same shares of the period as before (see Timing budgets).
 Floorplan
 ---------
 
-Release 3.0 is laid out again at 8 ns in the floorplan below, with release 2.0's
-outlines, 2x2 array, pin corners and pin tables. The figures in this section and in
+Release 3.0 is laid out again at 8 ns in the floorplan below, with release 2.0's 2x2
+array, pin corners and pin tables. The figures in this section and in
 Sizes are those of release 2.0's layouts, which release 2.1 kept. The new layouts
 must keep the partition's die under 1,540,000 um2 and the top's under 7,400,000 um2,
 the partition's utilization near 54% and the channels at most 40 um wide.
