@@ -88,7 +88,7 @@ for setup and 1 for hold, on the read data of its two delay-line SRAMs
 ``corr_channel.func.sdc``. A flat analysis of the block with the partitions' netlists
 must apply it under each ``u_chan`` instance, because the top's own constraints see
 the partitions as timing views and carry no exception inside them. Timed as one cycle,
-the read fails by up to 0.07 ns at 8 ns in every partition.
+the read fails at 8 ns in every partition.
 
 Outlines
 --------

@@ -437,9 +437,9 @@ the partition's ports in *P* - 1):
 The read thus stays within its budget of five cycles from the W boundary to the
 multiplier, 40 ns at 125 MHz (50 ns at 100 MHz). Release 2.1 registered the read
 data at the end of *P* + 3 and selected the bank in *P* + 4, which fails at 8 ns. The
-macro's clock-to-Q at the slow corner is 7.12 to 7.42 ns, and with 5% OCV, 0.24 ns of
-uncertainty and about 0.3 ns of flop setup a one-cycle read misses by 0.01 to 0.07
-ns. Release 3.0 therefore drops the read-data register and puts the bank select in
+macro's clock-to-Q at the slow corner is 7.12 to 7.42 ns. With the 5% derate on it,
+0.24 ns of uncertainty and about 0.3 ns of flop setup, a one-cycle read needs 8.02 to
+8.33 ns. Release 3.0 therefore drops the read-data register and puts the bank select in
 front of the one capture register, which gives the macro two cycles and keeps the
 estimate's cycle.
 
