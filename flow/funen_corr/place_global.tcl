@@ -89,8 +89,29 @@ foreach inst [$block getInsts] {
     } else {
         set strip [nearest_strip [expr {min(max($pin_x, $left), $right)}] [expr {min(max($pin_y, $bottom), $top)}]]
     }
+    if {[string match "u_stream_mux.*" [$inst getName]]} {
+        set strip east
+    }
     lappend moves $inst $strip
 }
+
+# STREAM REGISTERS
+# The stream mux's registers go to the east strip, next to the east ports,
+# whose 2.76 ns leave little for wf_ready's enable tree, and so that the upper
+# partitions' words run east along the horizontal channel. Left where the
+# placer put them, the registers that take those words stood in the north
+# strip, and their 34 nets ran up the vertical channel beside the register
+# bus, where global routing overflowed.
+set stream_moves 0
+foreach inst [$block getInsts] {
+    if {![string match "u_stream_mux.*" [$inst getName]]} continue
+    lassign [centre_of [$inst getBBox]] x y
+    if {$x >= $right || [inside_array $x $y]} continue
+    set box [$inst getBBox]
+    $inst setLocation $right [expr {min(max([$box yMin], $bottom), $top - [$box dy])}]
+    incr stream_moves
+}
+utl::info FLW 23 "stream mux registers moved to the east strip: $stream_moves"
 
 # All cells are chosen before any moves, so that each sees the placer's result.
 set moved [dict create west 0 east 0 south 0 north 0]
