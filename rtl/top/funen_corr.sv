@@ -382,7 +382,9 @@ module funen_corr (
   );
 
   // CHANNEL PARTITIONS
-  // The read-back chain runs from u_chan0 to u_chan3 and ends at the register bank
+  // The read-back chain runs u_chan2, u_chan3, u_chan1, u_chan0 and ends at the
+  // register bank in the north strip. In that order it crosses the middle of the
+  // array once, where the configuration bus also has to pass.
   corr_channel u_chan0 (
     .core_clk      (core_clock),
     .rst_n         (chan_reset_n[0]),
@@ -398,8 +400,8 @@ module funen_corr (
     .cfg_read      (cfg_read),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
-    .cfg_rdata_in  (32'd0),
-    .cfg_rdata_out (chain[0]),
+    .cfg_rdata_in  (chain[2]),
+    .cfg_rdata_out (chain[3]),
     .wf_data       (chan_wf_data[0]),
     .wf_valid      (chan_wf_valid[0]),
     .wf_last       (chan_wf_last[0]),
@@ -425,8 +427,8 @@ module funen_corr (
     .cfg_read      (cfg_read),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
-    .cfg_rdata_in  (chain[0]),
-    .cfg_rdata_out (chain[1]),
+    .cfg_rdata_in  (chain[1]),
+    .cfg_rdata_out (chain[2]),
     .wf_data       (chan_wf_data[1]),
     .wf_valid      (chan_wf_valid[1]),
     .wf_last       (chan_wf_last[1]),
@@ -452,8 +454,8 @@ module funen_corr (
     .cfg_read      (cfg_read),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
-    .cfg_rdata_in  (chain[1]),
-    .cfg_rdata_out (chain[2]),
+    .cfg_rdata_in  (32'd0),
+    .cfg_rdata_out (chain[0]),
     .wf_data       (chan_wf_data[2]),
     .wf_valid      (chan_wf_valid[2]),
     .wf_last       (chan_wf_last[2]),
@@ -479,8 +481,8 @@ module funen_corr (
     .cfg_read      (cfg_read),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
-    .cfg_rdata_in  (chain[2]),
-    .cfg_rdata_out (chain[3]),
+    .cfg_rdata_in  (chain[0]),
+    .cfg_rdata_out (chain[1]),
     .wf_data       (chan_wf_data[3]),
     .wf_valid      (chan_wf_valid[3]),
     .wf_last       (chan_wf_last[3]),
