@@ -37,6 +37,9 @@ module delay_model (
   logic [31:0]       operand_rate;
   logic [3:0][31:0]  delay_now;     // Q18.14 samples
   logic              update;
+  logic [20:0]       sum_low;
+  logic [21:0]       sum_high;
+  logic [21:0]       sum_high_carry;
   logic [41:0]       sum;
   logic [39:0]       saturated;
 
@@ -83,7 +86,12 @@ module delay_model (
   end
 
   // INTERPOLATION
-  assign sum = {2'b00, operand_delay} + {{10{operand_rate[31]}}, operand_rate};
+  // The upper half is added both ways while the lower half's carry settles,
+  // which halves the adder's depth.
+  assign sum_low        = {1'b0, operand_delay[19:0]} + {1'b0, operand_rate[19:0]};
+  assign sum_high       = {2'b00, operand_delay[39:20]} + {{10{operand_rate[31]}}, operand_rate[31:20]};
+  assign sum_high_carry = {2'b00, operand_delay[39:20]} + {{10{operand_rate[31]}}, operand_rate[31:20]} + 22'd1;
+  assign sum            = {sum_low[20] ? sum_high_carry : sum_high, sum_low[19:0]};
 
   always_comb begin
     if (sum[41]) begin
