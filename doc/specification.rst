@@ -792,12 +792,15 @@ The top drives ``cfg_sel`` (one per partition), ``cfg_write``, ``cfg_read``,
 ``cfg_addr`` and ``cfg_wdata`` from registers. A partition registers them, and on a
 read with its ``cfg_sel`` loads its held read data; on a read without it, it clears
 the held data. ``cfg_rdata_out`` is the register of (registered ``cfg_rdata_in`` OR
-held read data). The chain runs u_chan0, u_chan1, u_chan2, u_chan3 to the top, whose
-input ``cfg_rdata_in`` of u_chan0 is 0. The top samples the end of the chain 12
-cycles after the read strobe (96 ns at 125 MHz, 120 ns at 100 MHz). That covers the
-ten register stages from the top's ``cfg_read`` register to u_chan3's
+held read data). From release 3.0 the chain runs u_chan2, u_chan3, u_chan1, u_chan0
+to the register bank in the north strip, so that it crosses the middle of the array
+once (releases 2.1 and earlier ran u_chan0 to u_chan3, which crossed it twice). The
+``cfg_rdata_in`` of u_chan2 is 0. The top samples the end of the chain 12 cycles
+after the read strobe (96 ns at 125 MHz, 120 ns at 100 MHz). That covers the ten
+register stages from the top's ``cfg_read`` register to the last partition's
 ``cfg_rdata_out`` and the top's own register at the end of the chain, with one cycle
-to spare.
+to spare. Every partition clears or loads its held data on the same strobe, so the
+order changes no word and no cycle of a read.
 
 Delay model
 -----------
@@ -812,6 +815,14 @@ cleared. Otherwise the channel continues from its present *D*. Channel *k* is
 written *D*\ [39:8] on the configuration bus at cycle 32 *k* + 1 of each 128-cycle
 period, which is at least once per W chip (244 cycles at 40.92 Msps and 125 MHz, 195
 at 100 MHz, and at least 140 at the broadcast's highest rate).
+
+Channel *k* is updated in cycle 32 *k* of the period. From release 3.0 the update's
+operands are registered in the cycle before it, from the channel's *D* and *R*, or
+from ``DELAY_NEXT`` and ``RATE_NEXT`` when an epoch commits the channel in that cycle,
+so the update adds exactly what the channel's registers hold. The adder adds its upper
+20 bits both with and without the lower half's carry. Both changes keep the 4:1
+channel select and half of the carry chain out of the one-cycle path, which met by
+only 0.035 ns at the first placement at 8 ns. No update changes its cycle or value.
 
 *R* counts 2^-22 samples per update at either clock, so its LSB is the core frequency
 times 2^-29 samples per second: 0.2328 samples/s at 125 MHz against 0.1863 at
@@ -1626,10 +1637,22 @@ R33). At 8 ns the same paths lose 2.0 ns of period and 0.06 ns to the larger
 uncertainty, so they would end at -0.653 ns and -0.968 ns. To keep 0.3 ns they must
 gain 0.95 ns in the partition and 1.27 ns at the top, on both levels and in the flat
 check. The flow's own extraction read about 11% optimistic against sign-off in
-release 2.0's first layouts, so the flow repairs setup to a margin of
-@@MARGIN_PARTITION@@ ns in the partition and @@MARGIN_TOP@@ ns at the top. Long paths
-found at the first synthesis and placement at 8 ns are fixed in the RTL, with a
-register where a latency is free and restructured logic where it is not.
+release 2.0's first layouts, so the flow repairs setup to a margin of 0.8 ns on the
+routed layout at both levels, and to 0.6 ns in the partition after the tree and at
+global route (0.8 ns at the top). Sign-off extracts the slow corner with 12% more
+capacitance than the flow's estimate, and on the first routed partition at 8 ns a weak
+gate on a 230 um net met by 0.53 ns in the flow and by 0.30 ns at sign-off, so 0.8 ns
+in the flow leaves the 0.3 ns with room. Long paths found at the first synthesis and
+placement at 8 ns were fixed in the RTL:
+
+- the 1024x16's read (-0.335 ns at placement), by the two-cycle read above;
+- the delay model's update (+0.035 ns at placement, +0.27 ns routed in the flow), by
+  registering its operands in the free cycle before the update and by adding the
+  upper half of the sum both ways (Delay model).
+
+The next paths at the first placement (the code generator's step into its chip count
+at +0.73 ns, the coherent and power sums at +0.74 and +0.77 ns) met with room and were
+left as they are.
 
 Scan shift power
 ~~~~~~~~~~~~~~~~
