@@ -58,6 +58,7 @@ view = lay.LayoutView()
 view.set_config("grid-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.show_layout(layout, False)
+view.clear_layers()
 for layer, colour, name in [(outline, "#000000", "die"), (blocks, "#9db4d0", "partitions")] + \
         [(shown[index], level[2], f"{level[0]} or more over") for index, level in enumerate(levels)]:
     properties = lay.LayerPropertiesNode()
@@ -65,6 +66,7 @@ for layer, colour, name in [(outline, "#000000", "die"), (blocks, "#9db4d0", "pa
     properties.fill_color = int(colour[1:], 16)
     properties.frame_color = int(colour[1:], 16)
     properties.dither_pattern = 1 if layer == outline else 0
+    properties.width = 2 if layer == outline else 1
     properties.name = name
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
