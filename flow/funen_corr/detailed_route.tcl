@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 # sign-off's fast corner extracts lower, and a scan input path kept 0.05 ns
 # here and missed by 0.007 ns there (run R17).
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 0.8 \
-    -design_args {-slew_margin 15 -cap_margin 15} -hold_args {-hold_margin 0.1}
+    -design_args {-slew_margin 15 -cap_margin 15 -max_wire_length 500} -hold_args {-hold_margin 0.1}
 check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 
 save_stage detailed_route

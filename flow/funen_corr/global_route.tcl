@@ -54,13 +54,14 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 # REPAIR
 # Slew and load keep 15% in hand, because sign-off extracts the slow corner
 # with the rules' upper resistance and capacitance, about 11% over the
-# nominal values that the flow estimates with. Wires along the strips are
-# cut at 800 um, since a small buffer that drove 1.3 mm of the east strip
-# missed the slew limit at sign-off while the flow's estimate met it. Setup
-# keeps the same 0.8 ns in hand as the routed repair.
+# nominal values that the flow estimates with. Wires are cut at 500 um,
+# since a small buffer that drove 1.3 mm of the east strip missed the slew
+# limit at sign-off while the flow's estimate met it, and at 8 ns one that
+# drove 770 um of the vertical channel did too (2.70 ns against 2.507 ns, run
+# R36). Setup keeps the same 0.8 ns in hand as the routed repair.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 800
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 500
 repair_timing -setup -skip_pin_swap -setup_margin 0.8
 repair_timing -hold -hold_margin 0.1
 
