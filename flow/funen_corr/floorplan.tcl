@@ -76,11 +76,14 @@ create_blockage -soft -region [list $middle_x $south [expr {$middle_x + $channel
 create_blockage -soft -region [list $west $middle_y [expr {$width - $east}] [expr {$middle_y + $channel_y}]]
 
 # Legalization slid cells from the strips a micron into the channel mouths,
-# since the rows run on. The first 5 um of each mouth is closed.
+# since the rows run on. The first 5 um of each mouth is closed. The stream
+# mux's registers crowd the east mouth, and a clock gate slid 13.4 um into it
+# after the tree (run R37), so the first 25 um of that mouth is closed.
 set mouth 5.0
+set east_mouth 25.0
 create_blockage -region [list $middle_x $south [expr {$middle_x + $channel_x}] [expr {$south + $mouth}]]
 create_blockage -region [list $middle_x [expr {$height - $north - $mouth}] [expr {$middle_x + $channel_x}] [expr {$height - $north}]]
 create_blockage -region [list $west $middle_y [expr {$west + $mouth}] [expr {$middle_y + $channel_y}]]
-create_blockage -region [list [expr {$width - $east - $mouth}] $middle_y [expr {$width - $east}] [expr {$middle_y + $channel_y}]]
+create_blockage -region [list [expr {$width - $east - $east_mouth}] $middle_y [expr {$width - $east}] [expr {$middle_y + $channel_y}]]
 
 save_stage floorplan
