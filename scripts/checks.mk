@@ -144,6 +144,7 @@ test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-
 test-check-flat-timing:
 	@mkdir -p $(CASES)
 	sed -f tests/cases/funen_corr_short_period.sed constraints/funen_corr.func.sdc > $(CASES)/short_period.sdc
+	cmp -s constraints/funen_corr.func.sdc $(CASES)/short_period.sdc && { echo "case changed nothing"; exit 1; } || true
 	if CHECK_SDC=$(CASES)/short_period.sdc $(MAKE) flat-timing-func-slow CHECKS=$(CASES)/short_period; then \
 	    echo "the short period passed"; exit 1; fi
 	grep "^FAIL setup" $(CASES)/short_period/flat_timing_func-slow.log

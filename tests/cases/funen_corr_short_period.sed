@@ -1,1 +1,1 @@
-s/^create_clock -name core_clk -period 10.0 /create_clock -name core_clk -period 5.0 /
+s/^create_clock -name core_clk -period [0-9.]* /create_clock -name core_clk -period 5.0 /
