@@ -93,7 +93,7 @@ the read fails at 8 ns in every partition.
 Outlines
 --------
 
-.. list-table:: Outlines (R33, um)
+.. list-table:: Outlines (R38, um)
    :header-rows: 1
 
    * - Level
@@ -109,10 +109,11 @@ Outlines
      - 1380.00 x 1062.18
      - (4.80, 3.78)
 
-The partitions stand in a 2x2 array, with each copy's pin corner turned towards the
-centre.
+Both outlines are unchanged from release 2.1. The partitions stand in a 2x2 array,
+with each copy's pin corner turned towards the centre, in the places that they held in
+release 2.1.
 
-.. list-table:: Partitions in the top (R33)
+.. list-table:: Partitions in the top (R38)
    :header-rows: 1
 
    * - Instance
@@ -131,7 +132,12 @@ centre.
      - R180
      - (1549.44, 40.32)
 
-.. list-table:: Strips and channels of the top (R33, um)
+The read-back chain runs from ``u_chan2`` through ``u_chan3``, ``u_chan1`` and
+``u_chan0`` to the register bank, so it crosses the middle of the array once. Each
+partition still adds its word on an OR chain of the same depth, so a read returns the
+same word in the same cycle as in release 2.1.
+
+.. list-table:: Strips and channels of the top (R38, um)
    :header-rows: 1
 
    * - Space
@@ -145,7 +151,7 @@ centre.
      - register port, register bank, delay model
    * - east strip
      - 140.16
-     - stream mux, epoch input
+     - stream mux with all its registers, epoch input
    * - south strip
      - 40.32
      - clock entry, resets, scan ports
@@ -156,10 +162,13 @@ centre.
      - 39.90
      - repeaters only (limit 40)
 
-The channels hold 440 buffers and no logic cells, and the partition utilization is
-54.6% by the specification's measure (our own checks, R33). The partition places
-34,390 cells and the top 13,189 of its own, with the spares and without filler cells
-and SRAMs (sign-off, R33).
+The strips and channels keep release 2.1's widths. The first 25 um of the horizontal
+channel's east mouth is closed to cells, because the stream mux's registers crowd the
+east strip there, and the other three mouths are closed for their first 5 um. The
+channels hold 621 buffers and no logic cells, and the partition utilization is 54.7%
+by the specification's measure (our own checks, R38). The partition places 34,853
+cells and the top 13,757 of its own, with the spares and without filler cells and
+SRAMs (sign-off, R38).
 
 Pins
 ----
@@ -168,9 +177,10 @@ Signal pins are 0.2 x 0.72 um shapes that touch the die edge, on Metal3 on the w
 east edges and on Metal4 on the north and south edges. The lists give each edge's pins
 in order, from the south end or the west end, with the position of the pin's centre in
 um from the level's south-west corner. Bus bits are not in index order, because the pin
-placer put each pin near its own logic.
+placer put each pin near its own logic. Every pin of both levels, with its layer,
+shape and place, is unchanged from release 2.1 (R38's routed layouts against R34's).
 
-.. list-table:: Top pin edges (R33)
+.. list-table:: Top pin edges (R38)
    :header-rows: 1
 
    * - Edge
@@ -254,7 +264,7 @@ the trunk starts.
 The partition has its pins in the south-east corner of its own frame, which the four
 copies turn towards the array's centre.
 
-.. list-table:: Partition pin edges (R33, in the partition's own frame)
+.. list-table:: Partition pin edges (R38, in the partition's own frame)
    :header-rows: 1
 
    * - Edge
@@ -729,7 +739,7 @@ Both levels carry spare cells, so that a later change can be made in metal alone
 (specification, Spare cells). A cluster holds seven spares and two tie cells, all named
 after the cluster (``spare_7_4_nand2``, ``spare_7_4_tielo`` and so on):
 
-.. list-table:: A spare cluster (R33)
+.. list-table:: A spare cluster (R38)
    :header-rows: 1
 
    * - Cell
@@ -792,11 +802,12 @@ or halo stands. The top holds 18, on a ring through the middle of its four strip
 pitch of 575 um, and none in a channel. That is 315 spares and 90 tie cells in the
 partition, and 126 spares and 36 tie cells in the top. The spares are under 1% of each
 level's placed cells. The tables give each cluster's centre as the spares stage placed
-it, in um from the level's south-west corner (each level's spare report, R33).
-Legalization then moved some of a cluster's cells by a few sites or rows, so each
-cluster's centre in the routed layout lies within 6 um of its point.
+it, in um from the level's south-west corner (each level's spare report, R38), and
+every cluster stands where it stood in release 2.1. Legalization then moved some of a
+cluster's cells by a few sites or rows, so each cluster's centre in the routed layout
+lies within 6 um of its point.
 
-.. csv-table:: Spare clusters of the partition (R33, in the partition's own frame)
+.. csv-table:: Spare clusters of the partition (R38, in the partition's own frame)
    :header: "Cluster", "x (um)", "y (um)"
    :widths: 40 30 30
 
@@ -852,7 +863,7 @@ The partition's table is in its own frame. In the top, a point (x, y) of it lies
 ``u_chan3`` (R180), where (X, Y) is the copy's lower-left corner from the table of
 partitions above. For example, ``spare_0_1`` of ``u_chan3`` is at (2844.24, 871.92).
 
-.. csv-table:: Spare clusters of the top (R33)
+.. csv-table:: Spare clusters of the top (R38)
    :header: "Cluster", "x (um)", "y (um)"
    :widths: 40 30 30
 
@@ -880,9 +891,10 @@ Memories
 
 Each partition holds two ``RM_IHPSG13_1P_1024x16_c2_bm_bist``, one
 ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and one ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 16 in
-the block. At 64 lags every word of the 64x64 and the 256x32 is used.
+the block. At 64 lags every word of the 64x64 and the 256x32 is used. The SRAMs keep
+the places and orientations that they had in release 2.1.
 
-.. list-table:: SRAMs in the partition (R33, in the partition's own frame)
+.. list-table:: SRAMs in the partition (R38, in the partition's own frame)
    :header-rows: 1
 
    * - Instance
