@@ -340,12 +340,13 @@ Partition, south edge (Metal4, x)::
 Power
 -----
 
-The top's supply pins are horizontal TopMetal2 straps, 6 um wide, which run from x
-4.80 to 3074.40 um, 4.80 um inside each side of the die. There are 39 of each net at a
-pitch of 58.40 um, with VDD centred at y = 55.78 + 58.40 k um and VSS at y = 43.78 +
-58.40 k um (k = 0 to 38). Two shorter VSS straps, from x 1517.60 to 2976.24 um, lie at
-y 22.00 um in the south strip and at y 1130.00 um in the horizontal channel. They reach
-neither side. They are joined to the grid through TopMetal1 and need no feed.
+The supply straps of both levels are unchanged from release 2.1. The top's supply pins
+are horizontal TopMetal2 straps, 6 um wide, which run from x 4.80 to 3074.40 um,
+4.80 um inside each side of the die. There are 39 of each net at a pitch of 58.40 um,
+with VDD centred at y = 55.78 + 58.40 k um and VSS at y = 43.78 + 58.40 k um (k = 0 to
+38). Two shorter VSS straps, from x 1517.60 to 2976.24 um, lie at y 22.00 um in the
+south strip and at y 1130.00 um in the horizontal channel. They reach neither side.
+They are joined to the grid through TopMetal1 and need no feed.
 
 The chip's grid must join each of the 78 full straps at both its west and its east
 end. The abstract blocks TopMetal2 over the whole outline, so the chip's feed must land
@@ -357,50 +358,50 @@ Inside, each partition has 28 TopMetal1 straps of each net, 4 um wide at a pitch
 frame, k = 0 to 27). They run the height of its core, and the top's TopMetal2 straps
 cross them.
 
-On the workload at the typical corner the sign-off measured 12.07 mW in each
-partition and 53.29 mW for the block at 100 MHz, each partition counted at its own
-figure (goals 12.5 and 55 mW), and its IR checks passed at both levels. At 125 MHz
-only the power that follows the clock grows, and the same layouts would draw about
-13.1 mW a partition and 58.4 mW for the block. Release 3.0's goals are 14.0 and
-62.0 mW (specification, Power).
+On the workload at the typical corner and 125 MHz the sign-off measured 12.92 mW in
+each partition and 57.55 mW for the block, each partition counted at its own figure
+(goals 14.0 and 62.0 mW, specification, Power). Release 2.1's layouts drew 12.07 and
+53.29 mW at 100 MHz. The sign-off's static IR check passed at both levels, with at
+most 0.246 mV (0.02%) in the partition and 1.22 mV (0.10%) in the top's own grid,
+against 1.5% at each level.
 
 Our own scan shift estimate (specification, Scan shift power) feeds the partition only
 at the top's TopVia2 over its straps and solves it in each of its four placements:
 
-.. list-table:: Partition in scan shift (R33, our own check)
+.. list-table:: Partition in scan shift (R38, our own check)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - shift power, router's scale
-     - 14.28 mW
+     - 14.03 mW
      -
    * - shift power, sign-off's scale
-     - 16.76 mW
+     - 16.49 mW
      -
    * - static IR drop, VDD, worst placement
-     - 0.135 mV (0.011%)
+     - 0.141 mV (0.012%)
      - 18 mV (1.5%)
    * - static IR drop, VSS, worst placement
-     - 0.124 mV (0.010%)
+     - 0.143 mV (0.012%)
      - 18 mV (1.5%)
 
-In scan shift the top's own logic draws 9.30 mW and the block 76.35 mW on the
-sign-off's scale, and the top's drop is 1.852 mV on VDD and 2.381 mV on VSS (0.154% and
-0.198%, limit 1.5%). The timing views carry no power.
+In scan shift the top's own logic draws 9.73 mW and the block 75.69 mW on the
+sign-off's scale, and the top's drop is 1.821 mV on VDD and 2.443 mV on VSS (0.152% and
+0.204%, limit 1.5%). The timing views carry no power.
 
 Clocks
 ------
 
 The core clock tree reaches every flop and SRAM clock pin in all five placements from
-2.197 to 2.487 ns after the ``core_clk`` pin at the slow corner, with 0.289 ns of skew
-(limits 5.1 ns and 0.8 ns). The latest sink is a flop of the stream mux in the top, and
-the earliest a delay-line SRAM of ``u_chan1``. The partitions' flops lie between 2.229
-and 2.338 ns, the top's flops between 2.246 and 2.487 ns, and the SRAM clock pins
-between 2.197 and 2.233 ns. Each partition's SRAMs lead the mean of its flops by at
-most 0.088 ns (limit 0.3 ns). All 198 spare flops are sinks of the tree. These figures
-are from our own check on the flat design (R33).
+2.214 to 2.659 ns after the ``core_clk`` pin at the slow corner, with 0.445 ns of skew
+(limits 5.1 ns and 0.8 ns). The latest sink is a spare flop in the top's south strip
+(``spare_south_16_flop``), and the earliest a delay-line SRAM of ``u_chan0``. The
+partitions' flops lie between 2.264 and 2.424 ns, the top's flops between 2.306 and
+2.659 ns, and the SRAM clock pins between 2.214 and 2.300 ns. Each partition's SRAMs
+lead the mean of its flops by at most 0.132 ns (limit 0.3 ns). All 198 spare flops are
+sinks of the tree. These figures are from our own check on the flat design (R38).
 
 The chip's clock tree must balance the block's ``core_clk`` pin against its neighbours
 with this insertion behind the pin. The timing views carry each clock pin's insertion
@@ -408,7 +409,7 @@ as its minimum and maximum clock tree path. The table gives them for an ideal ed
 the pin (the first point of each table). They rise with the transition at the pin, by
 about 0.09 ns at 0.17 ns at the slow corner.
 
-.. list-table:: Clock tree paths in the timing views (R33, ns)
+.. list-table:: Clock tree paths in the timing views (R38, ns)
    :header-rows: 1
 
    * - View, clock pin
@@ -416,30 +417,30 @@ about 0.09 ns at 0.17 ns at the slow corner.
      - Typical
      - Fast
    * - ``funen_corr``, ``core_clk``
-     - 2.116 to 2.435
-     - 1.335 to 1.585
-     - 0.904 to 1.095
+     - 2.128 to 2.571
+     - 1.348 to 1.651
+     - 0.911 to 1.145
    * - ``funen_corr``, ``dir_fclk``
-     - 1.287 to 1.399
-     - 0.810 to 0.885
-     - 0.554 to 0.594
+     - 1.411 to 1.498
+     - 0.888 to 0.949
+     - 0.603 to 0.638
    * - ``funen_corr``, ``ref_fclk``
-     - 1.443 to 1.551
-     - 0.901 to 0.976
-     - 0.607 to 0.648
+     - 1.463 to 1.545
+     - 0.923 to 0.983
+     - 0.629 to 0.664
    * - ``funen_corr``, ``reg_clk``
-     - 0.642 to 0.764
-     - 0.400 to 0.503
-     - 0.265 to 0.349
+     - 0.636 to 0.742
+     - 0.405 to 0.472
+     - 0.274 to 0.320
    * - ``corr_channel``, ``core_clk``
-     - 1.311 to 1.485
-     - 0.850 to 0.972
-     - 0.582 to 0.682
+     - 1.315 to 1.537
+     - 0.857 to 0.979
+     - 0.590 to 0.670
 
 The port budgets count from the mean clock arrival at each clock's port registers,
-which sign-off measured in R33 at the slow corner:
+which sign-off measured in R38 at the slow corner:
 
-.. list-table:: Port registers (R33, sign-off, slow corner)
+.. list-table:: Port registers (R38, sign-off, slow corner)
    :header-rows: 1
 
    * - Level, clock
@@ -449,44 +450,44 @@ which sign-off measured in R33 at the slow corner:
      - Limit (ns)
    * - ``funen_corr``, ``core_clk``
      - 73
-     - 2.245
-     - 0.059
+     - 2.348
+     - 0.064
      - 0.5
    * - ``funen_corr``, ``dir_fclk``
      - 8
-     - 1.333
-     - 0.066
+     - 1.439
+     - 0.057
      - 0.733
    * - ``funen_corr``, ``ref_fclk``
      - 8
-     - 1.480
-     - 0.073
+     - 1.488
+     - 0.056
      - 0.733
    * - ``funen_corr``, ``reg_clk``
      - 79
-     - 0.675
-     - 0.049
+     - 0.668
+     - 0.037
      - 0.6
    * - ``funen_corr``, ``scan_clk`` (shift)
      - 168
-     - 2.680
-     - 0.639
+     - 2.988
+     - 0.513
      - 1.2
    * - ``corr_channel``, ``core_clk``
      - 150
-     - 1.515
-     - 0.044
+     - 1.563
+     - 0.041
      - 0.5
 
 The forwarded clocks are used at the pins as they arrive. Each lane has two delay
 cells after its input buffer, placed by the top's own placement stage, so that its data
 delay to the capture flops is close to its clock's insertion delay at both corners
-(specification, Lane window). Every lane and edge lies within 0.275 ns of its clock,
+(specification, Lane window). Every lane and edge lies within 0.248 ns of its clock,
 where the block's own aim is 1.2 ns and the specification's window 1.5 ns. Every lane
-now arrives ahead of its clock. The nadir lanes lead by the most, because ``ref_fclk``
-reaches its capture flops about 0.16 ns later than ``dir_fclk`` at the slow corner.
+arrives ahead of its clock. The nadir lanes lead by the most, because ``ref_fclk``
+reaches its capture flops about 0.05 ns later than ``dir_fclk`` at the slow corner.
 
-.. list-table:: Forwarded clocks and lanes (R33, our own check)
+.. list-table:: Forwarded clocks and lanes (R38, our own check)
    :header-rows: 1
 
    * - Figure
@@ -496,46 +497,46 @@ reaches its capture flops about 0.16 ns later than ``dir_fclk`` at the slow corn
      - ``ref_fclk``, fast
      - Limit
    * - clock insertion (ns)
-     - 1.470
-     - 1.633
-     - 0.628
-     - 0.683
+     - 1.573
+     - 1.624
+     - 0.675
+     - 0.700
      - 2.7
    * - clock skew (ns)
-     - 0.087
-     - 0.094
-     - 0.035
-     - 0.031
+     - 0.071
+     - 0.073
+     - 0.033
+     - 0.034
      - 0.5
    * - data delay to the capture flop (ns)
-     - 1.377 to 1.398
-     - 1.357 to 1.369
-     - 0.578 to 0.585
-     - 0.569 to 0.574
+     - 1.365 to 1.389
+     - 1.375 to 1.397
+     - 0.572 to 0.581
+     - 0.577 to 0.585
      -
    * - data delay less clock insertion (ns)
-     - -0.092 to -0.002
-     - -0.275 to -0.186
-     - -0.049 to -0.014
-     - -0.114 to -0.085
+     - -0.208 to -0.117
+     - -0.248 to -0.175
+     - -0.103 to -0.066
+     - -0.122 to -0.090
      - within ±1.2 (aim), ±1.5
    * - spread over the eight lane-edges (ns)
-     - 0.090
-     - 0.090
-     - 0.035
-     - 0.028
+     - 0.091
+     - 0.073
+     - 0.037
+     - 0.032
      - 0.5
    * - least setup slack (ns)
-     - 2.785
-     - 2.961
-     - 3.087
-     - 3.155
+     - 2.888
+     - 2.934
+     - 3.135
+     - 3.154
      - 0
    * - least hold slack (ns)
-     - 3.929
-     - 3.748
-     - 3.943
-     - 3.879
+     - 3.818
+     - 3.776
+     - 3.890
+     - 3.871
      - 0
 
 Each lane and edge has its own line in the lane capture report, with the clock's
@@ -543,45 +544,46 @@ arrival at that lane's own capture flop.
 
 The window applies at the block's west pins, so the chip's routes from the pad ring to
 those pins may add skew between a lane and its clock. Counting a lane that arrives
-later than its clock as positive, the chip may add from -1.22 ns to +1.50 ns at the
-slow corner and from -1.38 ns to +1.51 ns at the fast corner before a lane leaves the
-1.5 ns window, and from -0.92 ns to +1.20 ns before it leaves the 1.2 ns aim. Each
+later than its clock as positive, the chip may add from -1.25 ns to +1.61 ns at the
+slow corner and from -1.37 ns to +1.56 ns at the fast corner before a lane leaves the
+1.5 ns window, and from -0.95 ns to +1.26 ns before it leaves the 1.2 ns aim. Each
 figure is the window less the largest offset on that side at that corner, rounded
 towards zero, and the aim's figures take the worse corner. Capture slack allows more
-(2.785 ns later, 3.748 ns earlier), so the window is what binds.
+(2.888 ns later, 3.776 ns earlier), so the window is what binds.
 
 Every clock pin is limited to a slew of 0.15 ns in the constraints of both levels. In
-R33 the worst clock pin is at 0.113 ns in the partition and 0.134 ns in the flat
+R38 the worst clock pin is at 0.118 ns in the partition and 0.140 ns in the flat
 design, both at the slow corner, and no pin is over in either mode.
 
 Timing
 ------
 
-.. list-table:: Least slack (R33, ns)
+.. list-table:: Least slack (R38, ns)
    :header-rows: 1
 
    * - Analysis
      - Setup, slow
      - Hold, fast
    * - ``corr_channel``, sign-off, func
-     - +1.287
-     - +0.054
+     - +0.687
+     - +0.092
    * - ``funen_corr``, sign-off, func (estimate)
-     - +0.972
-     - +0.058
+     - +0.782
+     - +0.093
    * - flat design, our own check, func
-     - +0.971
-     - +0.053
+     - +0.687
+     - +0.088
    * - flat design, our own check, shift
-     - +4.181
-     - +0.053
+     - +4.317
+     - +0.088
 
 The top's sign-off times each partition through its timing view, so its figures are
 estimates. The flat check reads the partition's netlist in all four places, with the
-sign-off parasitics of both levels. Every setup figure keeps the 0.3 ns that the
-specification holds for later fixes (Setup margin). The figures are at 10 ns. At 8 ns
-the same paths would end at -0.653 ns in the partition and -0.968 ns at the top, and
-release 3.0's layouts are built to keep the 0.3 ns at 8 ns on both levels and flat.
+sign-off parasitics of both levels, and applies the delay line's two-cycle read under
+each ``u_chan`` instance (see Views). The figures are at 8 ns, and every setup figure
+keeps the 0.3 ns that the specification holds for later fixes (Setup margin).
+Release 2.1's layouts kept +1.287 ns in the partition and +0.972 ns at the top, at
+10 ns.
 
 Resets
 ------
@@ -697,7 +699,7 @@ behind a clock gate, and every gate is also open while its domain's reset is ass
 Only the shift mode is constrained, so a capture cycle (``test_mode`` 1, ``scan_en`` 0)
 is not timed by the delivered constraints.
 
-.. list-table:: Scan chains (R33)
+.. list-table:: Scan chains (R38)
    :header-rows: 1
 
    * - Ports
@@ -705,32 +707,32 @@ is not timed by the delivered constraints.
      - Flops
    * - ``scan_in[0]`` to ``scan_out[0]``, ``scan_in[1]`` to ``scan_out[1]``
      - ``u_chan0``, its two chains
-     - 2,448 and 2,447
+     - 2,433 and 2,432
    * - ``scan_in[2]``, ``scan_in[3]`` to ``scan_out[2]``, ``scan_out[3]``
      - ``u_chan1``
-     - 2,448 and 2,447
+     - 2,433 and 2,432
    * - ``scan_in[4]``, ``scan_in[5]`` to ``scan_out[4]``, ``scan_out[5]``
      - ``u_chan2``
-     - 2,448 and 2,447
+     - 2,433 and 2,432
    * - ``scan_in[6]``, ``scan_in[7]`` to ``scan_out[6]``, ``scan_out[7]``
      - ``u_chan3``
-     - 2,448 and 2,447
+     - 2,433 and 2,432
    * - ``scan_in[8]`` to ``scan_out[8]``
      - the top's core_clk flops, west half
-     - 895
+     - 931
    * - ``scan_in[9]`` to ``scan_out[9]``
      - the top's core_clk flops, east half
-     - 895
+     - 931
    * - ``scan_in[10]`` to ``scan_out[10]``
      - the zenith, nadir and register-bus segments
      - 390
 
-The 11 chains hold 21,760 flops. The spare flops are among them: 45 in each
-partition's two chains and 18 in chains 8 and 9. Chain 10 passes a lockup latch
-(``sg13g2_dllrq_1``) after its zenith segment (``scan_lockup_0``) and after its nadir
-segment (``scan_lockup_1``). No chain is inverted, and our own shift simulation passed
-every chain in R33. The scan ports are timed in the shift mode with 12.0 ns of input
-and output delay against ``scan_clk``.
+The 11 chains hold 21,712 flops. The spare flops are among them: 45 in each
+partition's two chains (20 and 25) and 18 in chains 8 and 9 (10 and 8). Chain 10
+passes a lockup latch (``sg13g2_dllrq_1``) after its zenith segment
+(``scan_lockup_0``) and after its nadir segment (``scan_lockup_1``). No chain is
+inverted, and our own shift simulation passed every chain in R38. The scan ports are
+timed in the shift mode with 12.0 ns of input and output delay against ``scan_clk``.
 
 Spare cells
 -----------
