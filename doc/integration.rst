@@ -12,15 +12,14 @@ running channel and ``ID`` revision 3). Pins, port names, outline limits and eve
 budget set outside the block are those of release 2.1. What the chip and its software
 see differently is listed under Changes from release 2.1.
 
-Release 2.1 ran at 100 MHz on release 2.0's 64-lag layouts with two metal-only ECOs,
-which changed 13 nets and no cell, so every figure of release 2.0's layouts came out
-the same in the record run R34 and the release run R35. The layout figures below
-(outlines, pins, spares, clock trees, slack, power and scan chains) are release 2.0's
-from run R33 where the tables name it, and equal R34's. Release 3.0's layouts replace
-them when they are signed off. Every check of the sign-off command passed on both
-levels of release 2.1 but the partition's mutant score, which stands in the project's
+Release 2.1 ran at 100 MHz on release 2.0's 64-lag layouts with two metal-only ECOs
+(runs R33 to R35). Release 3.0's layouts are new, and the layout figures below
+(cells, spares, clock trees, slack, power and scan chains) are theirs, from the record
+run R38. The outlines, the partitions' places in the top, the pins and the supply
+straps are unchanged from release 2.1. In R38 every check of the sign-off command
+passed on both levels but the partition's mutant score, which stands in the project's
 pending list (see the README), and the top's check of levels, which follows it.
-Figures that rest on the partition's abstract or timing view instead of its own
+Our own checks passed on the same layouts. Figures that rest on the partition's abstract or timing view instead of its own
 layout are marked as estimates.
 
 Views
@@ -29,8 +28,8 @@ Views
 ``make hand-off`` writes the views of both levels into build/hand-off/, one folder a
 level. ``make signoff`` builds both levels again, runs the sign-off command and our own
 checks, and then the hand-off, which takes the lane capture report from those checks
-(``make hand-off`` alone stops if that report is missing). R35 wrote the hand-off of
-both levels, after the ECOs.
+(``make hand-off`` alone stops if that report is missing). R38 wrote the hand-off of
+both levels.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -85,7 +84,8 @@ From release 3.0 the partition's func constraints carry one multicycle path, 2 c
 for setup and 1 for hold, on the read data of its two delay-line SRAMs
 (``u_delay_line.g_bank[0].u_sram.u_macro`` and ``g_bank[1]``) to the estimate register
 (specification, W-chip integrator and delay line), and so does its hand-off
-``corr_channel.func.sdc``. A flat analysis of the block with the partitions' netlists
+``corr_channel.func.sdc``, with a comment above each line that names its proof (``make
+prove-delay-read``). A flat analysis of the block with the partitions' netlists
 must apply it under each ``u_chan`` instance, because the top's own constraints see
 the partitions as timing views and carry no exception inside them. Timed as one cycle,
 the read fails at 8 ns in every partition.
@@ -974,8 +974,8 @@ budgets of every port in ns. What the chip and its software see differently:
 - The partition's constraints carry a multicycle path on the delay line's read data,
   which a flat analysis must apply under each ``u_chan`` instance (see Views).
 - The power goals are 14.0 mW a partition and 62.0 mW for the block.
-- The layouts are new, with release 2.1's pins and outline limits, and their figures
-  replace the R33 figures above once they are signed off.
+- The layouts are new, with release 2.1's outlines, pins and supply straps, and the
+  figures above are theirs (R38).
 
 Changes from release 2.0
 ------------------------
@@ -1017,8 +1017,8 @@ Left to the chip
 ----------------
 
 - Metal fill and the density rules. Both levels hold filler cells but no metal fill.
-  DRC, with and without the kit's extra rules, and LVS passed at both levels in R33,
-  but density has not been checked at either level.
+  DRC, with the kit's extra rules, and LVS passed at both levels in R38, but density
+  has not been checked at either level.
 - Pads, seal ring and the chip's supply grid, with its feed to both ends of every full
   TopMetal2 strap.
 - The SRAMs' insides. Sign-off DRC and LVS take the kit's SRAMs as black boxes at both
