@@ -16,9 +16,8 @@ DV-1 to DV-3. Rate aiding on a running channel (release 2.1) was reviewed in the
 way from the requirements, the whole plan and the released specification, and gave
 RA-1 to RA-5. The speed grade at 125 MHz (release 3.0) was reviewed in the same way from
 the requirements, the whole plan, the released specification, RTL, constraints and
-testbench and the macros' Liberty, and gave SG-1 to SG-7. Two of them, SG-3 and SG-4, are
-the testbench's and were closed before the speed grade itself, so they alone stand here
-so far.
+testbench and the macros' Liberty, and gave SG-1 to SG-7. SG-3 and SG-4 are the
+testbench's and were closed before the testbench was held for the speed grade.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
@@ -384,6 +383,39 @@ why.
      - The running writes go into ``max_rate``, ``dll`` and ``delay_step``, so the
        mutant check runs them, and no long run is added.
      - The sign-off's bench, gate simulation and mutant checks on the twelve runs
+   * - SG-1
+     - The 1024x16's clock-to-Q at the slow corner is 7.12 to 7.42 ns, so a one-cycle
+       read into the read-data register fails at 8 ns. A second read cycle would put
+       the estimate at the multiplier in the sixth cycle after the W boundary, so lag 0
+       would wait and the five-cycle read would fail.
+     - high
+     - The bank select moves in front of the one estimate register, which takes the
+       read bank's output at the second edge after the read, and the read-data stage
+       goes. The estimate still reaches the multiplier in the fifth cycle. The bank
+       takes no access in the cycle between, and a write to it waits up to two cycles
+       (``bank_settling``). Only after the proof passed did the partition's constraints
+       take a multicycle of 2 (setup) and 1 (hold) from the 1024x16s. At the first
+       placement at 8 ns the one-cycle read missed by 0.335 ns.
+     - ``make prove-delay-read`` (no access and no write in the settling cycle, the
+       capture's value and timing, every write in place within two cycles) and
+       ``make prove-lag0-estimate`` (lag 0 never waits, and reads of one bank at least
+       three cycles apart, which the first proof assumes) pass by k-induction, and their
+       bad inputs (``make test-prove-delay-read``, ``make test-prove-lag0-read-spacing``,
+       ``make test-prove-lag0-estimate``) fail on the named assertions. All twelve
+       runs pass at 8 ns. The sign-off's exceptions check passes with the multicycle
+       over 32 endpoints, and the partition keeps +0.687 ns of setup (run R38).
+   * - SG-2
+     - ``wf_ready`` cannot be registered, because a word moves in the cycle in which
+       ``wf_valid`` and ``wf_ready`` are both high, so its enable tree has the east
+       input's 2.76 ns less setup.
+     - moderate
+     - ``wf_ready`` stays unregistered. The stream mux's registers are moved to the
+       east strip after global placement, so the output slice and its enable tree sit
+       beside the east ports. Before that move the upper partitions' word registers
+       stood in the north strip.
+     - ``max_rate`` (80% ready) passes at 8 ns; the top's sign-off setup and port
+       budgets; in R38 the top's worst setup path is ``wf_ready`` into the stream's
+       skid register, +0.782 ns at the slow corner
    * - SG-3
      - At 8 ns the ``reg_clk`` edges fall alternately 1.3 and 5.3 ns after a core edge.
        The testbench found a running write's cycle from the core cycles between the
@@ -414,3 +446,39 @@ why.
      - ``max_rate``, ``make check-waveform-rate`` and ``make check-drop-saturation`` at
        10, 9 and 8 ns, each printing a closest spacing of two cycles;
        ``make test-bench-periods`` (links of 2.5 and 3 core periods fail)
+   * - SG-5
+     - From 10 to 8 ns the paths that kept 1.287 ns (partition) and 0.972 ns (top) would
+       end at -0.653 and -0.968 ns, and the flow's estimate read about 11% optimistic
+       against sign-off.
+     - moderate
+     - Setup at least 0.3 ns at the slow corner is a goal of both sign-off
+       configurations. The flow repairs to 0.6 ns in the partition after the tree and
+       at global route, and to 0.8 ns on both routed layouts with the nets judged
+       again on extracted wires. The long paths at the first placement were fixed in
+       the RTL: the delay line's read (SG-1) and the delay model's update, whose
+       operands are now registered in the free cycle before it and whose adder adds
+       its upper half both ways.
+     - The sign-off's slack and goals checks on both levels and the flat timing check
+       (R38: setup +0.687 ns in the partition, +0.782 ns at the top and +0.687 ns
+       flat; hold +0.092, +0.093 and +0.088 ns at the fast corner)
+   * - SG-6
+     - The flat timing check times the top with the top's constraints, which see each
+       partition as a block, so a multicycle inside the partition reaches neither it
+       nor the top's constraints.
+     - moderate
+     - The multicycle is in the partition's constraints, is set again under each
+       ``u_chan`` instance by the flat check (which fails unless it finds two 1024x16s
+       in each), and is written into the hand-off constraints with a comment that
+       names its proof.
+     - ``make check-flat-timing`` (R38: func setup +0.687 ns and hold +0.088 ns,
+       shift setup +4.317 ns), whose bad input with a 5 ns clock fails; the hand-off SDC of
+       ``corr_channel``
+   * - SG-7
+     - The pair rate is set by the links, so only the power that follows the clock
+       grows by 25%, about 13.1 mW a partition and 58 mW for the block. Goals of 15.0
+       and 66.0 mW would pass a partition whose settings, bus, read-back and delay-line
+       gates were lost (about 14.9 mW).
+     - moderate
+     - The goals are 14.0 and 62.0 mW, derived in the specification (Power).
+     - The sign-off's power goals at both levels (R38: 12.92 and 57.55 mW on the
+       workload at 125 MHz)
