@@ -405,6 +405,55 @@ clocks and placement parasitics. A record follows for each run that decided some
      - 0 after detailed routing
      - 0 (sign-off DRC, both, and the extra rules on both)
      - as R34
+   * - R36
+     - b6aae04
+     - both
+     - ``make signoff`` in the working folder, the first whole run at 8 ns
+       (partition FAIL on mutants and the record file of 2.1; top FAIL on electrical,
+       a 770 um net at 2.70 ns of slew, and levels); its own checks not counted, since
+       make rebuilt the top under them
+     - +0.687; top +0.564
+     - 0.000
+     - +0.092; top +0.075
+     - 1,473 tracks over the adjusted capacity (top), all with free tracks
+     - 0 (sign-off DRC, both)
+     - 594,292; top 265,824
+   * - R37
+     - da9ed19
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 49 minutes
+       (partition OPEN on mutants; top OPEN on levels); own checks passed but the
+       channel check (a clock gate 13.4 um inside the east mouth)
+     - +0.687; top +0.804
+     - 0.000
+     - +0.092; top +0.041
+     - 347 tracks (top), all with free tracks
+     - 0 (sign-off DRC, both)
+     - 594,292; top 267,800
+   * - R38
+     - c26b051
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 47 minutes
+       (partition OPEN on mutants, 25 of 30; top OPEN on levels); every own check
+       passed
+     - +0.687; top +0.782
+     - 0.000
+     - +0.092; top +0.093
+     - 415 tracks (top), 135 of them in the middle of the array, all with free tracks
+     - 0 (sign-off DRC, both)
+     - 594,292; top 268,949
+   * - R39
+     - a80683e
+     - both
+     - release run of 3.0, as R38 with the release bars and DRC alone again on both
+       levels with the kit's extra rules, 44 minutes (partition FAIL on mutants, top
+       FAIL on levels, extra-rule DRC PASS on both); every own check passed
+     - as R38 (record check passed)
+     - 0.000
+     - as R38
+     - as R38
+     - 0 (sign-off DRC, both, and the extra rules on both)
+     - as R38
 
 Records
 -------
@@ -438,14 +487,18 @@ Records
   proofs that they rest on.
 - R34 and R35: the running writes on release 2.0's RTL, the rate write and ID
   revision ECOs on the spare cells, and the record and release runs of 2.1.
+- R36 to R39 (r36_r39_speed_grade.rst): the speed grade at 125 MHz, the long paths of the
+  first placement at 8 ns and their fixes in the RTL and the flow, the overflow at the
+  pin corners found and cut, and the record and release runs of 3.0.
 - Testbench at 10, 9 and 8 ns (bench_periods.rst): the bench and cases at any core
   period, every run at the three periods on release 2.1's RTL, and each time in the
   bench and the generator that stood for core cycles. No layout was built.
 - runs/signoff.csv holds the sign-off figures of release 2.0's levels,
-  ``corr_channel64`` and ``funen_corr64``, and of release 2.1's,
-  ``corr_channel64-eco`` and ``funen_corr64-eco``, written by the sign-off command
-  itself (``make signoff SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations
-  stay in that release's commit.
+  ``corr_channel64`` and ``funen_corr64``, of release 2.1's, ``corr_channel64-eco`` and
+  ``funen_corr64-eco``, and of release 3.0's, ``corr_channel125`` and
+  ``funen_corr125`` (R38), written by the sign-off command itself (``make signoff
+  SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations stay in that
+  release's commit.
 
 The commit column names the RTL that a run built; the routed runs used the flow as
 committed at the end of that work. The top's R1 and R2 stopped in global routing and
