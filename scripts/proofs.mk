@@ -36,12 +36,12 @@ test-prove-lag-drain:
 # Each proof runs its prove task by k-induction on smtbmc with z3. Its bad
 # input is a patched copy of the RTL, on which the bad task (bounded, abc bmc3
 # with its trace replayed on z3) must find the named check failing.
-.PHONY: prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count
-.PHONY: test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count
+.PHONY: prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum
+.PHONY: test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-sum
 
 proof_name = $(subst -,_,$*)
 
-prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count: prove-%:
+prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum: prove-%:
 	$(call proof_tree,$(PROOFS)/$(proof_name))
 	cd $(PROOFS)/$(proof_name) && sby -f -d run tests/formal/$(proof_name).sby prove 2>&1 | tee run.log
 	grep -q "DONE (PASS, rc=0)" $(PROOFS)/$(proof_name)/run.log
@@ -51,11 +51,12 @@ BAD_lane_dump = lane_dump_unwritten one_group
 BAD_queue_single = queue_single_slow_retire push_at_head
 BAD_lag0_estimate = lag0_estimate_held_only lag0_no_wait
 BAD_edge_count = edge_count_copy_early copy_after_twelve
+BAD_delay_sum = delay_sum_no_carry_in plain_sum
 
 bad_case = $(word 1,$(BAD_$(proof_name)))
 bad_check = $(word 2,$(BAD_$(proof_name)))
 
-test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count: test-prove-%:
+test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-sum: test-prove-%:
 	$(call proof_tree,$(PROOFS)/$(bad_case))
 	patch -s -p1 -d $(PROOFS)/$(bad_case) < tests/cases/$(bad_case).patch
 	cd $(PROOFS)/$(bad_case) && if sby -f -d run tests/formal/$(proof_name).sby bad > run.log 2>&1; then \
