@@ -59,8 +59,9 @@ passed on (1b50e99). That took the placement to +0.518 ns. After the strip moves
 the same path fell to +0.20 ns routed in the flow, and its adder now adds the upper half
 both ways while the lower half's carry settles (1aa423e), which gave +0.883 ns. The
 split adder was shown equal to the plain sum by a SAT proof over all operands (``sat
--prove`` in Yosys, a one-off check that is not part of the project), and the same
-check failed on a copy without the carry-in.
+-prove`` in Yosys, a one-off check), and the same check failed on a copy without the
+carry-in. After R39 the same property became ``make prove-delay-sum``, which passes by
+k-induction and fails on a patched copy without the carry-in.
 
 Overflow at the pin corners
 ---------------------------
@@ -260,8 +261,8 @@ from the sign-off command, the rest from our own checks.
      - 21,760 flops on 11 chains; 277 cycles
      - 21,712 flops on 11 chains; 288 cycles
 
-Not run or not checked: the delay model's split adder was proved equal to the plain sum
-only by the one-off SAT check above; the delay-line proof assumes the writes' spacing
+Not run or not checked: ``make prove-delay-sum`` came after R39 and was run on its own,
+not in a whole run; the delay-line proof assumes the writes' spacing
 and hold rather than proving them; metal fill and density were not checked; glitch
 power is not counted.
 
