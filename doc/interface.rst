@@ -622,6 +622,14 @@ outcomes, and checks that the outcome changes only once along the sweep.
        specification's bound (Rate aiding)
      - ``+test=max_rate``: channel 0 at two W chips of delay after its new
        ``CODE_STEP``, waveforms compared
+   * - reflected-path read of a W chip's estimate in the pair whose direct-path write
+       stores it, or before that pair, past the ``CODE_STEP`` bound (specification, Rate
+       aiding)
+     - the read goes first and returns the word as it was: the estimate of the W chip
+       2048 earlier in this run, or the value that the runs before the restart left, or
+       an unknown value if no run has written the word since power-up; the write
+       follows, two cycles after a read in its own cycle. Software must keep the bound
+     - not shown yet
    * - ``wf_ready`` low in the cycle of the last word of a waveform
      - the last word and ``wf_last`` are held until a cycle with ``wf_ready`` high, and
        the next waveform's header follows it

@@ -458,12 +458,32 @@ output across a restart either.
 The estimate of W chip *n* is written two cycles after the channel takes the direct
 pair that carries *n*'s closing flag, or four if the same bank is read in that
 cycle. The read of *n* is issued two cycles after the channel takes the reflected pair
-that carries the same flag. A write is
-delayed only by the read of another W chip, and the next read comes at least 140
-cycles later. Pairs are at least two cycles apart, so the read finds the estimate
-whenever the reflected flag pair comes at least one pair after the direct one, which
-is true while the replica's delay is at least one sample. The smallest target of 8
-samples leaves 7 in hand.
+that carries the same flag. The next read comes at least 140 cycles after a read, so a
+write is delayed by one read at most. Pairs are at least two cycles apart, so the read
+finds the estimate whenever the reflected flag pair comes at least one pair after the
+direct one, which is true while the replica's delay is at least one sample. The
+smallest target of 8 samples leaves 7 in hand.
+
+The line is never cleared. A restart and a core reset leave its words as they are, and
+a word that nothing has written since power-up holds an unknown value. A run's first
+pair closes W chip 2047 with the cleared sum, so every run first writes 0 to word 2047.
+A kept read of W chip *n* returns what word *n* mod 2048 holds when the read is
+issued:
+
+- The reflected flag pair comes at least one pair after the direct one: the read
+  returns this run's estimate of *n*. Within the Rate aiding bound this is always so.
+- Both flags come in one pair: the read and the write meet in one cycle. The read goes
+  first and returns the word as it was, and the write follows two cycles later.
+- The reflected flag pair comes first, because doubles took the reflected code past
+  the direct one: the read returns the word as it was, and the write follows later.
+
+The word as it was is the last estimate written to it: W chip *n* - 2048 of this run
+if the run has written it, otherwise the value that the runs before the restart left,
+or an unknown value if no run has written the word since power-up. A restart clears a
+write that still waits for its bank. That cannot happen through the register port,
+because a restart needs a stop by an earlier ``CTRL`` write, and the port delivers
+channel writes more than five cycles apart, while the last pair's write is done
+within four cycles of the pair.
 
 The constraints time the 1024x16's read data alone as a multicycle path of 2 cycles
 for setup and 1 for hold, from each bank's clock through its read data to
@@ -546,6 +566,17 @@ samples after its restart may change its step by less than 7 / *D* of itself:
 4.3 × 10^-5 at the largest delay, 100 times an epoch's change, and 2^22 at a step of
 2^30 up to 1,792 samples. A larger change needs a restart. ``CODE_STEP`` stays at
 most 2^30 + 2^26 in every case.
+
+The processor must keep this bound. Past it, the replica's delay falls below one
+sample, and the reflected code closes a W chip in the same pair as the direct code,
+or before it once doubles take it past the direct code. The kept reads of those W
+chips return the words as they were (W-chip integrator and delay line): estimates of
+W chips 2048 earlier in a long run, or of the runs before the restart. The sweeps that
+open on such a read scale their lags by the estimate of another W chip, whose W bit
+is unrelated, so they add to the coherent sums without the reflection's correlation.
+The channel flags nothing. Each sweep's reads are
+still exact, and the reference model follows the line's words through them. Once the
+replica's delay is again at least one sample, each read finds its own estimate again.
 
 Lag bank
 ~~~~~~~~
