@@ -627,7 +627,7 @@ outcomes, and checks that the outcome changes only once along the sweep.
        aiding)
      - the read goes first and returns the word as it was: the estimate of the W chip
        2048 earlier in this run, or the value that the runs before the restart left, or
-       an unknown value if no run has written the word since power-up; the write
+       an unknown value if no run has written the word since the last core reset; the write
        follows, two cycles after a read in its own cycle. Software must keep the bound
      - not shown yet
    * - ``wf_ready`` low in the cycle of the last word of a waveform

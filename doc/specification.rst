@@ -464,8 +464,9 @@ finds the estimate whenever the reflected flag pair comes at least one pair afte
 direct one, which is true while the replica's delay is at least one sample. The
 smallest target of 8 samples leaves 7 in hand.
 
-The line is never cleared. A restart and a core reset leave its words as they are, and
-a word that nothing has written since power-up holds an unknown value. A run's first
+The line is never cleared. A restart leaves its words as they are. The macros have no
+reset, so a core reset leaves them too, but a word that nothing has written since the
+last core reset is treated as unknown, since it may come from before a power-up. A run's first
 pair closes W chip 2047 with the cleared sum, so every run first writes 0 to word 2047.
 A kept read of W chip *n* returns what word *n* mod 2048 holds when the read is
 issued:
@@ -479,7 +480,7 @@ issued:
 
 The word as it was is the last estimate written to it: W chip *n* - 2048 of this run
 if the run has written it, otherwise the value that the runs before the restart left,
-or an unknown value if no run has written the word since power-up. A restart clears a
+or an unknown value if no run has written the word since the last core reset. A restart clears a
 write that still waits for its bank. That cannot happen through the register port,
 because a restart needs a stop by an earlier ``CTRL`` write, and the port delivers
 channel writes more than five cycles apart, while the last pair's write is done
