@@ -36,12 +36,12 @@ test-prove-lag-drain:
 # Each proof runs its prove task by k-induction on smtbmc with z3. Its bad
 # input is a patched copy of the RTL, on which the bad task (bounded, abc bmc3
 # with its trace replayed on z3) must find the named check failing.
-.PHONY: prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum
+.PHONY: prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum prove-write-spacing
 .PHONY: test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-sum
 
 proof_name = $(subst -,_,$*)
 
-prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum: prove-%:
+prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum prove-write-spacing: prove-%:
 	$(call proof_tree,$(PROOFS)/$(proof_name))
 	cd $(PROOFS)/$(proof_name) && sby -f -d run tests/formal/$(proof_name).sby prove 2>&1 | tee run.log
 	grep -q "DONE (PASS, rc=0)" $(PROOFS)/$(proof_name)/run.log
@@ -115,3 +115,26 @@ test-prove-lag0-read-spacing:
 	    echo "the reads that follow each other passed"; exit 1; fi
 	grep "DONE (FAIL, rc=2)" $(READ_SPACING_CASE)/run.log
 	grep "failed assertion .*reads_apart" $(READ_SPACING_CASE)/run.log
+
+# INTEGRATOR WRITES
+# The write rule that the delay-line read proof assumes is proved on the
+# integrator as the direct code path drives it, with restarts. One bad input
+# loads the W chip late, the other keeps the boundary flag over pairs.
+BAD_write_spacing_late = write_spacing_wchip_late write_held
+BAD_write_spacing_kept = write_spacing_flag_kept writes_apart
+
+write_spacing_case = $(word 1,$(BAD_write_spacing_$*))
+write_spacing_check = $(word 2,$(BAD_write_spacing_$*))
+
+.PHONY: test-prove-write-spacing
+
+test-prove-write-spacing: test-prove-write-spacing-late test-prove-write-spacing-kept
+
+test-prove-write-spacing-%: FORCE
+	$(call proof_tree,$(PROOFS)/$(write_spacing_case))
+	patch -s -p1 -d $(PROOFS)/$(write_spacing_case) < tests/cases/$(write_spacing_case).patch
+	cd $(PROOFS)/$(write_spacing_case) && if sby -f -d run tests/formal/write_spacing.sby bad > run.log 2>&1; then \
+	    echo "the bad input $(write_spacing_case) passed"; exit 1; fi
+	grep "DONE (FAIL, rc=2)" $(PROOFS)/$(write_spacing_case)/run.log
+	grep "failed assertion .*$(write_spacing_check)" $(PROOFS)/$(write_spacing_case)/run.log
+

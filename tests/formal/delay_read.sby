@@ -20,7 +20,7 @@ bad: abc bmc3
 [script]
 read_verilog -formal clock_toggle.v
 read_verilog -lib -DFUNCTIONAL RM_IHPSG13_1P_1024x16_c2_bm_bist.v
-read_slang -j 1 --top delay_line clock_gate.sv scan_cells.v sram_1024x16.sv delay_line.sv read_spacing.sv delay_read.sv
+read_slang -j 1 --top delay_line clock_gate.sv scan_cells.v sram_1024x16.sv delay_line.sv read_spacing.sv write_rule.sv delay_read.sv
 prep -top delay_line
 cutpoint -blackbox
 flatten
@@ -34,4 +34,5 @@ rtl/chan/delay_line.sv
 macros/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
 tests/formal/clock_toggle.v
 tests/formal/read_spacing.sv
+tests/formal/write_rule.sv
 tests/formal/delay_read.sv

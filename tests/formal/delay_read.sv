@@ -127,23 +127,21 @@ module delay_read_check (
     .read_bank  (read_wchip[0])
   );
 
+  // Writes come at least three cycles apart, and the W chip and estimate are
+  // held for the two cycles after each, the longest that a write can wait.
+  // make prove-write-spacing proves this rule on the integrator as the direct
+  // code path drives it, restarts included.
+  write_spacing_rule u_write_spacing (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write_valid (write_valid),
+    .write_wchip (write_wchip),
+    .write_data  (write_data)
+  );
+
   always_comb begin
     if (!started) begin
       reset_first: assume (!rst_n);
-    end
-
-    if (rst_n) begin
-      // The integrator writes two cycles after a direct pair that closes a W
-      // chip, and a W chip is at least 75 pairs of two cycles or more. A
-      // restart needs the channel stopped by an earlier CTRL write, and no pair
-      // is taken while it is stopped, so writes stay apart across it too.
-      writes_apart: assume (!write_valid || write_since == '0);
-
-      // The integrator loads the W chip and estimate only with write_valid.
-      // Two cycles is the longest that a write can wait.
-      if (write_since != '0) begin
-        write_held: assume (write_wchip == given_wchip && write_data == given_data);
-      end
     end
   end
 
