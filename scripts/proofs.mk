@@ -138,3 +138,31 @@ test-prove-write-spacing-%: FORCE
 	grep "DONE (FAIL, rc=2)" $(PROOFS)/$(write_spacing_case)/run.log
 	grep "failed assertion .*$(write_spacing_check)" $(PROOFS)/$(write_spacing_case)/run.log
 
+# HELD ESTIMATE
+# The delay-line word at the integrator's held W chip holds the held estimate
+# whenever no write is pending, so an extra write of that pair changes
+# nothing. The proof reads the same macro model as the delay-line read proof.
+# A write dropped by the line shows only once a run has written a second W
+# chip, about 100 steps into the bounded task.
+.PHONY: prove-held-estimate test-prove-held-estimate
+
+prove-held-estimate:
+	$(call delay_read_tree,$(PROOFS)/held_estimate)
+	cd $(PROOFS)/held_estimate && sby -f -d run tests/formal/held_estimate.sby prove 2>&1 | tee run.log
+	grep -q "DONE (PASS, rc=0)" $(PROOFS)/held_estimate/run.log
+
+BAD_held_estimate_cleared = held_estimate_wchip_cleared held_in_line
+BAD_held_estimate_dropped = held_estimate_write_dropped held_in_line
+
+held_estimate_case = $(word 1,$(BAD_held_estimate_$*))
+held_estimate_check = $(word 2,$(BAD_held_estimate_$*))
+
+test-prove-held-estimate: test-prove-held-estimate-cleared test-prove-held-estimate-dropped
+
+test-prove-held-estimate-%: FORCE
+	$(call delay_read_tree,$(PROOFS)/$(held_estimate_case))
+	patch -s -p1 -d $(PROOFS)/$(held_estimate_case) < tests/cases/$(held_estimate_case).patch
+	cd $(PROOFS)/$(held_estimate_case) && if sby -f -d run tests/formal/held_estimate.sby bad > run.log 2>&1; then \
+	    echo "the bad input $(held_estimate_case) passed"; exit 1; fi
+	grep "DONE (FAIL, rc=2)" $(PROOFS)/$(held_estimate_case)/run.log
+	grep "failed assertion .*$(held_estimate_check)" $(PROOFS)/$(held_estimate_case)/run.log
