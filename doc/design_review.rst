@@ -397,11 +397,14 @@ why.
        take a multicycle of 2 (setup) and 1 (hold) from the 1024x16s. At the first
        placement at 8 ns the one-cycle read missed by 0.335 ns.
      - ``make prove-delay-read`` (no access and no write in the settling cycle, the
-       capture's value and timing, every write in place within two cycles) and
+       capture's value and timing, every write in place within two cycles),
        ``make prove-lag0-estimate`` (lag 0 never waits, and reads of one bank at least
-       three cycles apart, which the first proof assumes) pass by k-induction, and their
-       bad inputs (``make test-prove-delay-read``, ``make test-prove-lag0-read-spacing``,
-       ``make test-prove-lag0-estimate``) fail on the named assertions. All twelve
+       three cycles apart, which the first proof assumes) and ``make
+       prove-write-spacing`` (the integrator's writes three cycles apart and held, which
+       the first proof also assumes) pass by k-induction, and their bad inputs (``make
+       test-prove-delay-read``, ``make test-prove-lag0-read-spacing``, ``make
+       test-prove-lag0-estimate``, ``make test-prove-write-spacing``) fail on the named
+       assertions. All twelve
        runs pass at 8 ns. The sign-off's exceptions check passes with the multicycle
        over 32 endpoints, and the partition keeps +0.687 ns of setup (run R38).
    * - SG-2

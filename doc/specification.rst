@@ -495,6 +495,28 @@ constraints, in the flat timing check's constraints under each ``u_chan`` instan
 (the top's own constraints see the partition through its timing view, where it would
 match nothing) and in the hand-off constraints.
 
+The read proof assumes that writes come at least three cycles apart and that the W
+chip and estimate stay as they are for the two cycles after each write.
+``make prove-write-spacing`` proves this rule on the integrator as the direct code NCO
+and P-code generator drive it behind the pair accept, across restarts and core resets.
+It assumes only that pairs are at least two cycles apart and that two ``CTRL`` writes
+never fall in adjacent cycles.
+
+``make prove-held-estimate`` runs the direct path and the delay line together, with one
+shadow word in place of the macros. It proves that from the first write after a core
+reset, the word at the integrator's held W chip holds the held estimate in every cycle
+in which no write is pending (no ``write_valid`` and no waiting write). A further write
+of the held W chip and estimate therefore changes nothing, except for word 0 before the
+first write since reset, whose value is unknown. The proof assumes that reads of one bank
+come at least three cycles apart, which the lag-0 proof shows on the tracker, and that a
+restart comes at least five cycles after the last pair taken, which the register port's
+spacing of channel writes gives. Four cycles are enough for the proof,
+while with three a restart can clear a waiting write and the bounded run finds the word
+stale.
+
+``make test-prove-write-spacing`` and ``make test-prove-held-estimate`` require both
+proofs to fail on bad inputs.
+
 Rate aiding
 ~~~~~~~~~~~
 
