@@ -128,12 +128,41 @@ class Sweep:
 class Boundary:
     pair: int
     w_count: int
+    chip: int
     sweep: object = None
+
+
+# Kinds of kept read, by where the direct path's write of the same W chip stands
+READ_OWN = 'own'
+READ_MEETS = 'meets'
+READ_OVERTAKES = 'overtakes'
+
+# Where the word that a kept read returns came from
+WORD_THIS_RUN = 'this run'
+WORD_BEFORE_RESTART = 'before the restart'
+WORD_UNKNOWN = 'unknown'
+
+
+# A read whose estimate reaches the sums. Chips count W chips from the run's
+# start without wrapping, the first write being chip -1 (word 2047).
+@dataclass
+class KeptRead:
+    pair: int
+    chip: int
+    kind: str
+    source: str
+    value: object
+
+
+def unknown_line():
+    return [None] * DELAY_LINE_WORDS
 
 
 class Channel:
 
-    def __init__(self, number, config, stream_delay=0, writes=(), trace=False):
+    # The delay line's words are those that the channel's earlier runs left
+    # (line), where None marks a word that the model cannot know.
+    def __init__(self, number, config, stream_delay=0, writes=(), trace=False, line=None):
         self.number = number
         self.config = config
         self.writes = {}
@@ -145,7 +174,8 @@ class Channel:
         self.delay = config.delay
         self.stream_delay = stream_delay
         self.enabled = False
-        self.estimates = [0] * DELAY_LINE_WORDS
+        self.line = list(line) if line is not None else unknown_line()
+        self.kept_reads = []
         self.dll_corr = 0
         self.dll_vel = 0
         self.edge = 0
@@ -176,6 +206,11 @@ class Channel:
         self.locked = False
         self.tap_signs = np.ones(LAGS, dtype=np.int64)
         self.boundaries = deque()
+        self.direct_chip = -1
+        self.reflected_chip = -1
+        self.run_words = set()
+        self.run_estimates = {}
+        self.line_write = None
         self.sum_i = np.zeros(LAGS, dtype=np.int64)
         self.sum_q = np.zeros(LAGS, dtype=np.int64)
         self.lag0_since_lock = 0
@@ -272,8 +307,8 @@ class Channel:
         generator.flag = 0
         term = -direct_wiped if chip else direct_wiped
         if flag:
-            ended = (generator.w_count - 1) % DELAY_LINE_WORDS
-            self.estimates[ended] = saturate(self.integrator, 16)
+            self.line_write = (self.direct_chip, saturate(self.integrator, 16))
+            self.direct_chip += 1
             self.integrator = term
         else:
             self.integrator += term
@@ -330,7 +365,8 @@ class Channel:
         self.tap_signs[1:] = self.tap_signs[:-1]
         self.tap_signs[0] = -1 if chip else 1
         if flag:
-            self.boundaries.appendleft(Boundary(pair, w_count))
+            self.boundaries.appendleft(Boundary(pair, w_count, self.reflected_chip))
+            self.reflected_chip += 1
 
         dumps = []
         for boundary in self.boundaries:
@@ -347,10 +383,19 @@ class Channel:
         for lag, sum_i, sum_q, boundary in reversed(dumps):
             self.dump(pair, lag, sum_i, sum_q, boundary)
 
+        # DELAY-LINE WRITE
+        # A read of the same word in this pair has gone first.
+        if self.line_write:
+            chip, estimate = self.line_write
+            self.line[chip % DELAY_LINE_WORDS] = estimate
+            self.run_words.add(chip % DELAY_LINE_WORDS)
+            self.run_estimates[chip] = estimate
+            self.line_write = None
+
     def dump(self, pair, lag, sum_i, sum_q, boundary):
         config = self.config
         if lag == 0:
-            boundary.sweep = self.open_sweep(pair, boundary.w_count)
+            boundary.sweep = self.open_sweep(pair, boundary.w_count, boundary.chip)
         sweep = boundary.sweep
         if sweep is None:
             return
@@ -391,14 +436,14 @@ class Channel:
             if self.interval_index == config.incoherent_length + 1:
                 self.complete(pair)
 
-    def open_sweep(self, pair, w_count):
+    def open_sweep(self, pair, w_count, chip):
         config = self.config
         if self.locked:
             self.lag0_since_lock += 1
         if not self.locked or self.lag0_since_lock <= DISCARDED_SWEEPS:
             return None
 
-        estimate = self.estimates[(w_count - 1) % DELAY_LINE_WORDS]
+        estimate = self.read_line(pair, w_count, chip)
         sweep = Sweep(estimate, self.coherent_index == 0,
                       self.coherent_index == config.coherent_length)
         self.coherent_index = 0 if sweep.last else self.coherent_index + 1
@@ -408,6 +453,28 @@ class Channel:
             self.drop_count = min(self.drop_count + 1, 0xFFFF)
             self.status_drop = True
         return sweep
+
+    def read_line(self, pair, w_count, chip):
+        word = (w_count - 1) % DELAY_LINE_WORDS
+        if word != chip % DELAY_LINE_WORDS:
+            raise AssertionError(f'channel {self.number}: reflected W count {w_count} is not chip {chip}')
+        value = self.line[word]
+        if self.line_write and self.line_write[0] == chip:
+            kind = READ_MEETS
+        elif chip < self.direct_chip:
+            kind = READ_OWN
+        else:
+            kind = READ_OVERTAKES
+        if value is None:
+            source = WORD_UNKNOWN
+        elif word in self.run_words:
+            source = WORD_THIS_RUN
+        else:
+            source = WORD_BEFORE_RESTART
+        if kind == READ_OWN and value != self.run_estimates.get(chip):
+            raise AssertionError(f'channel {self.number}: chip {chip} read at pair {pair} was overwritten')
+        self.kept_reads.append(KeptRead(pair, chip, kind, source, value))
+        return 0 if value is None else value
 
     # WAVEFORM
 

@@ -10,7 +10,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from channel import (CODE_STEP_ADDRESS, LAGS, MEET_BANK, MEET_DIRECT, MEET_DOUBLE, MEET_DUMP, MEET_PAIR,
-                     MEET_REFLECTED, Channel, ChannelConfig, RunningWrite, meeting_names)
+                     MEET_REFLECTED, WORD_UNKNOWN, Channel, ChannelConfig, RunningWrite, meeting_names, unknown_line)
 from stimulus import Satellite, filler, full_scale, synthesise
 from top import (ALIGN_SKIP, FIRST_WRITE, FIRST_WRITE_FROM_RESET, OFFSET_LIMIT, align, edge_time, fifo_writes,
                  identifier, with_channel)
@@ -109,6 +109,13 @@ class Case:
         self.segments = []
         self.write_words = []
         self.timed = []
+        self.lines = [unknown_line() for _ in range(4)]
+
+    # The delay line keeps its words over restarts and core resets. The model
+    # forgets them at a core reset all the same, so that no case rests on a
+    # word from before one.
+    def core_reset(self):
+        self.lines = [unknown_line() for _ in range(4)]
 
     def event(self, index, value):
         self.params[P_EVENT + index] = value & 0xFFFFFFFF
@@ -138,7 +145,7 @@ class Case:
     # Delays maps a pair index to {channel number: DELAY}, taken before that pair.
     def run(self, pairs, slips=(), epochs=(), channels=None, delays=None):
         if channels is None:
-            channels = [Channel(number, config) for number, config in enumerate(self.configs)]
+            channels = [Channel(number, config, line=self.lines[number]) for number, config in enumerate(self.configs)]
             for number, channel in enumerate(channels):
                 if self.enabled[number]:
                     channel.start()
@@ -157,7 +164,7 @@ class Case:
     # One channel alone over the pairs, with its running writes
     def channel_runner(self, pairs, number, epochs=(), delays=None):
         def run_channel(writes, trace):
-            channel = Channel(number, self.configs[number], writes=writes, trace=trace)
+            channel = Channel(number, self.configs[number], writes=writes, trace=trace, line=self.lines[number])
             channel.start()
             return self.run(pairs, epochs=epochs, channels=[channel], delays=delays)[0]
         return run_channel
@@ -183,8 +190,30 @@ class Case:
                     sys.exit(f'{self.name}: hypotheses differ in their outcomes on channel {number}')
                 if any(len(run.waveforms) < counts[number] for run in channels[number]):
                     sys.exit(f'{self.name}: a hypothesis completes fewer waveforms on channel {number}')
+        for channels in hypotheses:
+            for runs in channels:
+                for run in runs:
+                    unknown = [read for read in run.kept_reads if read.source == WORD_UNKNOWN]
+                    if unknown:
+                        sys.exit(f'{self.name}: channel {run.number} keeps the read of W chip {unknown[0].chip} at pair '
+                                 f'{unknown[0].pair}, whose word no run has written')
         self.segments.append((hypotheses, counts, check_final, first_slot, offset, lost))
+        self.keep_lines(hypotheses, limit is None)
         return counts
+
+    # The words that every hypothesis and outcome leaves alike stay known. A
+    # segment with a limit goes on past its last modelled pair until the
+    # bench restarts the channels, so the model cannot follow its words.
+    def keep_lines(self, hypotheses, ended):
+        for number in range(4):
+            runs = [run for channels in hypotheses for run in channels[number]]
+            line = unknown_line()
+            if ended:
+                for word in range(len(line)):
+                    values = {run.line[word] for run in runs}
+                    if len(values) == 1:
+                        line[word] = values.pop()
+            self.lines[number] = line
 
     # FILES
 
@@ -804,6 +833,7 @@ def outage(args):
         sys.exit('outage: the nadir write pointer is zero at the core reset')
 
     # segment 1, after the core reset
+    case.core_reset()
     case.barrier[restart] = True
     zenith, nadir = case.writes(restart, in_reset=('ref',))
     offset, pairs = align(zenith, nadir, restart)
@@ -859,6 +889,7 @@ def ref_reset(args):
         case.segment(runs, limit=limit, first_slot=candidates[nominal][0][1])
 
     # segment 3, after the core reset
+    case.core_reset()
     zenith, nadir, pairs = fresh(case, barrier, slots - barrier - 1030, delays)
     channels = case.run(pairs)
     case.segment([channels], check_final=True, first_slot=pairs[0][1],
@@ -923,6 +954,7 @@ def resets(args):
     channels = case.run(pairs)
     case.segment([channels], limit=len(pairs), first_slot=pairs[0][1])
 
+    case.core_reset()
     zenith, nadir, pairs = fresh(case, barrier, slots - barrier - 1030, delays)
     channels = case.run(pairs)
     case.segment([channels], check_final=True, first_slot=pairs[0][1],
@@ -1069,6 +1101,7 @@ def registers(args):
     case.stop(case.dir_on, gap, gap + 5)
 
     # The bench resets the core while both links wait at slot 0.
+    case.core_reset()
     case.barrier[0] = True
     zenith, nadir = case.writes(0, in_reset=('dir', 'ref'))
     _, pairs = align(zenith, nadir, 0, end=edge_time(1025 + first, 0.0))
