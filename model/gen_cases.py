@@ -372,6 +372,7 @@ WRITE_HEADER = 12
 EXCERPT = 12
 OUTCOMES_MAX = 4
 DELAY_ERROR_BOUND = 4
+SPECIFIED_ERROR_BOUND = 7
 
 # Aiming windows, which the running writes also keep after the bench's own
 # accesses. max_rate's links run at a fixed number of core periods, so its
@@ -517,12 +518,12 @@ class TimedWrite:
 # Steps of a landing case: at least 2^22 from the present step, at most the
 # highest, and a replica delay error bound below 4 of the 7 samples that the
 # smallest target leaves, for the slewed pairs since the restart.
-def step_values(present, origin, slewed):
+def step_values(present, origin, slewed, bound=DELAY_ERROR_BOUND):
     values = []
     for size in range(0, 33):
         for value in (origin - size * (1 << 21), origin + size * (1 << 21)):
             if (abs(value - present) >= 1 << 22 and value <= CODE_STEP_MAX and value not in values
-                    and slewed * abs(value - origin) / value < DELAY_ERROR_BOUND):
+                    and slewed * abs(value - origin) / value < bound):
                 values.append(value)
     return values
 
@@ -599,11 +600,15 @@ def aim_write(case, timeline, run_channel, number, address, values, aimed, cycle
 
 
 # A CODE_STEP write is aimed where the old and new steps carry differently on
-# the landing pair. Where no pair of the window allows that, a later carry
+# the landing pair. Where no pair of the window allows that, the steps out to
+# the specification's bound are tried (wider), and failing those a later carry
 # must still show a move by one pair.
-def aim_step_write(*arguments, **options):
-    write = aim_write(*arguments, **options, required=False)
-    return write if write else aim_write(*arguments, **options, own_carry=False)
+def aim_step_write(case, timeline, run_channel, number, address, values, *arguments, wider=(), **options):
+    write = aim_write(case, timeline, run_channel, number, address, values, *arguments, **options, required=False)
+    if not write and wider:
+        write = aim_write(case, timeline, run_channel, number, address, wider, *arguments, **options, required=False)
+    return write or aim_write(case, timeline, run_channel, number, address, values, *arguments, **options,
+                              own_carry=False)
 
 
 def banks_after(run_channel, prior, landing):
@@ -733,7 +738,9 @@ def max_rate(args):
         run_channel = case.channel_runner(pairs, number)
         config = case.configs[number]
         values = step_values(config.code_step, config.code_step, targets[number])
-        write = aim_step_write(case, timeline, run_channel, number, 0x004, values, aims[number], (start, end), taken)
+        wider = step_values(config.code_step, config.code_step, targets[number], SPECIFIED_ERROR_BOUND)
+        write = aim_step_write(case, timeline, run_channel, number, 0x004, values, aims[number], (start, end), taken,
+                               wider=wider)
         writes[number].append(write)
         taken.append(write.cycle)
     for number in range(4):
