@@ -162,7 +162,9 @@ class Channel:
 
     # The delay line's words are those that the channel's earlier runs left
     # (line), where None marks a word that the model cannot know.
-    def __init__(self, number, config, stream_delay=0, writes=(), trace=False, line=None):
+    # write_first stands for a faulty channel in which a write goes before a
+    # read of the same word in its pair.
+    def __init__(self, number, config, stream_delay=0, writes=(), trace=False, line=None, write_first=False):
         self.number = number
         self.config = config
         self.writes = {}
@@ -175,6 +177,7 @@ class Channel:
         self.stream_delay = stream_delay
         self.enabled = False
         self.line = list(line) if line is not None else unknown_line()
+        self.write_first = write_first
         self.kept_reads = []
         self.dll_corr = 0
         self.dll_vel = 0
@@ -232,8 +235,14 @@ class Channel:
         self.no_double_pair = None
         self.slewed_steps = Counter()
 
+    # A restart keeps EDGE, DROP_COUNT and the sticky status bits of the run before.
+    def carry(self, previous):
+        for name in ('edge', 'drop_count', 'status_sat', 'status_slip', 'status_drop'):
+            setattr(self, name, getattr(previous, name))
+
     def stop(self):
         self.enabled = False
+        self.locked = False
 
     def target(self):
         raw = (4 * self.delay + self.dll_corr + (1 << 15)) >> 16
@@ -310,6 +319,8 @@ class Channel:
             self.line_write = (self.direct_chip, saturate(self.integrator, 16))
             self.direct_chip += 1
             self.integrator = term
+            if self.write_first:
+                self.write_line()
         else:
             self.integrator += term
         if self.direct_nco.advance():
@@ -385,6 +396,9 @@ class Channel:
 
         # DELAY-LINE WRITE
         # A read of the same word in this pair has gone first.
+        self.write_line()
+
+    def write_line(self):
         if self.line_write:
             chip, estimate = self.line_write
             self.line[chip % DELAY_LINE_WORDS] = estimate

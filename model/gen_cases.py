@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import copy
 import itertools
 import math
 import os
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
 from channel import (CODE_STEP_ADDRESS, LAGS, MEET_BANK, MEET_DIRECT, MEET_DOUBLE, MEET_DUMP, MEET_PAIR,
-                     MEET_REFLECTED, WORD_UNKNOWN, Channel, ChannelConfig, RunningWrite, meeting_names, unknown_line)
+                     MEET_REFLECTED, READ_MEETS, READ_OVERTAKES, READ_OWN, WORD_BEFORE_RESTART, WORD_UNKNOWN, Channel,
+                     ChannelConfig, RunningWrite, meeting_names, unknown_line)
 from stimulus import Satellite, filler, full_scale, synthesise
 from top import (ALIGN_SKIP, FIRST_WRITE, FIRST_WRITE_FROM_RESET, OFFSET_LIMIT, align, edge_time, fifo_writes,
                  identifier, with_channel)
@@ -162,12 +164,29 @@ class Case:
         return channels
 
     # One channel alone over the pairs, with its running writes
-    def channel_runner(self, pairs, number, epochs=(), delays=None):
+    # A restart keeps some registers of the channel's run before (previous).
+    def channel_runner(self, pairs, number, epochs=(), delays=None, config=None, slips=(), previous=None,
+                       write_first=False):
         def run_channel(writes, trace):
-            channel = Channel(number, self.configs[number], writes=writes, trace=trace, line=self.lines[number])
+            channel = Channel(number, config or self.configs[number], writes=writes, trace=trace,
+                              line=self.lines[number], write_first=write_first)
+            if previous:
+                channel.carry(previous)
             channel.start()
-            return self.run(pairs, epochs=epochs, channels=[channel], delays=delays)[0]
+            return self.run(pairs, slips=slips, epochs=epochs, channels=[channel], delays=delays)[0]
         return run_channel
+
+    # More slots, which draw their filler after every sample placed so far
+    def extend(self, slots):
+        added = slots - self.slots
+        dir_i, dir_q = filler(added, self.rng)
+        ref_i, ref_q = filler(added, self.rng)
+        self.dir_i, self.dir_q = np.concatenate((self.dir_i, dir_i)), np.concatenate((self.dir_q, dir_q))
+        self.ref_i, self.ref_q = np.concatenate((self.ref_i, ref_i)), np.concatenate((self.ref_q, ref_q))
+        self.dir_on = np.concatenate((self.dir_on, np.ones(added, dtype=bool)))
+        self.ref_on = np.concatenate((self.ref_on, np.ones(added, dtype=bool)))
+        self.barrier = np.concatenate((self.barrier, np.zeros(added, dtype=bool)))
+        self.slots = slots
 
     # The bench reads ALIGN_OFFSET once the segment is aligned, and LOST_COUNT with
     # the final registers. A hypothesis gives each channel one run, or one for
@@ -387,17 +406,29 @@ DELAY_STEP_WRITES_NS = (174000, 184000)
 DLL_READ_AFTER_NS = 2000
 
 
+# A timeline holds one part for each release of the links, and the pairs of
+# each part count from that release.
 class Timeline:
 
-    def __init__(self, folder, name, clocks):
+    def __init__(self, folder, name, clocks, part=0):
         path = os.path.join(folder, name, TIMELINE)
         if not os.path.exists(path):
             sys.exit(f'{name}: no pair timeline in {path}; write it from a probe run (--timeline)')
         with open(path) as handle:
             rows = [line.split() for line in handle if not line.startswith('//')]
-        fields = {row[0]: row[1:] for row in rows if row[0] in ('period', 'slot', 'free', 'arrival', 'first')}
+        fields = {row[0]: row[1:] for row in rows if row[0] in ('period', 'slot')}
         if int(fields['period'][0]) != clocks.period:
             sys.exit(f'{path}: measured at {fields["period"][0]} ps, the case is for {clocks.period} ps')
+        parts = [[]]
+        for row in rows:
+            if row[0] == 'release':
+                parts.append([])
+            elif row[0] not in ('period', 'slot'):
+                parts[-1].append(row)
+        if part >= len(parts):
+            sys.exit(f'{path}: no timeline after release {part + 1}')
+        rows = parts[part]
+        fields.update({row[0]: row[1:] for row in rows if row[0] in ('free', 'arrival', 'first')})
         self.clocks = clocks
         self.slot_period, self.slot_phase = int(fields['slot'][0]), int(fields['slot'][1])
         self.free = int(fields['free'][0])
@@ -456,46 +487,49 @@ def landing_window(clocks):
 
 
 def write_timeline(folder, name, log, period_ps):
-    pairs = []
+    parts = []
     slots = []
-    free = None
-    arrival = None
-    delays = []
     for line in open(log):
         words = line.split()
-        if line.startswith('PROBE pair'):
-            pairs.append(int(words[3]))
+        if line.startswith('PROBE release'):
+            parts.append(dict(pairs=[], delays=[], free=None))
+        elif line.startswith('PROBE pair'):
+            parts[-1]['pairs'].append(int(words[3]))
         elif line.startswith('PROBE slot'):
             slots.append(int(words[2]))
-        elif line.startswith('PROBE delay 3'):
-            delays.append(int(words[4]))
-        elif line.startswith('BENCH running writes from core_clk edge'):
-            free = int(words[6])
+        elif line.startswith('PROBE delay 3') and parts:
+            parts[-1]['delays'].append(int(words[4]))
+        elif line.startswith('BENCH running writes from core_clk edge') and parts:
+            parts[-1]['free'] = int(words[6])
         elif line.startswith('core_clk period'):
             if round(float(words[2]) * 1000) != period_ps:
                 sys.exit(f'{log}: a run at {words[2]} ns, the cases are for {period_ps} ps')
     phases = {slot % SLOT_PERIOD for slot in slots}
-    if len(phases) != 1 or not pairs or free is None:
-        sys.exit(f'{log}: no pairs, no start of the running writes, or delay-model slots at {sorted(phases)} '
-                 f'modulo {SLOT_PERIOD}')
-    # The first new DELAY of channel 3 after the first one, as a pair taken before
-    if name == 'delay_step':
-        if len(delays) < 2:
-            sys.exit(f'{log}: channel 3 takes no new DELAY')
-        arrival = bisect.bisect_right(pairs, delays[1])
-    gaps = ''.join(str(after - before) for before, after in zip(pairs, pairs[1:]))
-    if any(after - before > 9 for before, after in zip(pairs, pairs[1:])):
-        sys.exit(f'{log}: pairs more than 9 cycles apart')
+    if len(phases) != 1 or not parts or any(not part['pairs'] or part['free'] is None for part in parts):
+        sys.exit(f'{log}: a release without pairs or without the start of its running writes, or delay-model slots '
+                 f'at {sorted(phases)} modulo {SLOT_PERIOD}')
+    # The first new DELAY of channel 3 after the one that it started with, as a pair taken before
+    for part in parts:
+        part['arrival'] = bisect.bisect_right(part['pairs'], part['delays'][1]) if len(part['delays']) > 1 else None
+    if name == 'delay_step' and parts[0]['arrival'] is None:
+        sys.exit(f'{log}: channel 3 takes no new DELAY')
+    lines = [f'period {period_ps}\n', f'slot {SLOT_PERIOD} {phases.pop()}\n']
+    for index, part in enumerate(parts):
+        pairs = part['pairs']
+        if any(after - before > 9 for before, after in zip(pairs, pairs[1:])):
+            sys.exit(f'{log}: pairs more than 9 cycles apart')
+        gaps = ''.join(str(after - before) for before, after in zip(pairs, pairs[1:]))
+        if index:
+            lines.append(f'release {index + 1}\n')
+        lines.append(f'free {part["free"]}\n')
+        if part['arrival'] is not None:
+            lines.append(f'arrival {part["arrival"]}\n')
+        lines.append(f'first {pairs[0]}\n')
+        lines += [gaps[start:start + 100] + '\n' for start in range(0, len(gaps), 100)]
     os.makedirs(os.path.join(folder, name), exist_ok=True)
     with open(os.path.join(folder, name, TIMELINE), 'w') as handle:
         handle.write('// measured by a run of tb/partition_probe.sv, written by model/gen_cases.py\n')
-        handle.write(f'period {period_ps}\n')
-        handle.write(f'slot {SLOT_PERIOD} {phases.pop()}\n')
-        handle.write(f'free {free}\n')
-        if arrival is not None:
-            handle.write(f'arrival {arrival}\n')
-        handle.write(f'first {pairs[0]}\n')
-        handle.writelines(gaps[index:index + 100] + '\n' for index in range(0, len(gaps), 100))
+        handle.writelines(lines)
 
 
 @dataclass
@@ -541,7 +575,7 @@ def channel_words(channel):
 # channel's waveforms. run_channel(writes, trace) runs the channel over the
 # segment with those writes.
 def aim_write(case, timeline, run_channel, number, address, values, aimed, cycles, taken, prior=(), reaim=True,
-              required=True, own_carry=True):
+              required=True, own_carry=True, accept=None):
     base = run_channel([write.landing() for write in prior], True)
     plain = aimed & ~MEET_BANK
     first, last = cycles
@@ -589,6 +623,8 @@ def aim_write(case, timeline, run_channel, number, address, values, aimed, cycle
             low = max(0, pair - EXCERPT // 2)
             write = TimedWrite(number, address, value, issue, cycle, aimed, outcomes, low,
                                timeline.cycles[low:low + EXCERPT])
+            if accept and not accept(write):
+                continue
             print(f'{case.name}: channel {number} register {address:03x} = {value:08x} in cycle {cycle}, '
                   f'landing pair {pair + 1}, meeting {meeting_names(outcomes[0][2])}'
                   f'{"" if own_carry or address != CODE_STEP_ADDRESS else ", no carry of its own on the landing pair"}')
@@ -644,7 +680,12 @@ def outcome_runs(run_channel, writes):
     return runs
 
 
-def write_table(case, timeline, writes, nominal=0):
+# Writes after the restart of a second segment (restarted) come last, with
+# their pairs counted from its release.
+def write_table(case, timeline, writes, nominal=0, restarted=()):
+    if restarted and min(write.issue for write in restarted) <= max(write.issue for write in writes):
+        sys.exit(f'{case.name}: a running write before the restart comes after one that follows it')
+    writes = list(writes) + list(restarted)
     words = [0] * WRITE_HEADER
     words[0] = len(writes)
     words[1] = nominal
@@ -654,6 +695,7 @@ def write_table(case, timeline, writes, nominal=0):
     words[5:7] = ack_range(timeline.clocks)
     words[7:9] = landing_window(timeline.clocks)
     words[9] = timeline.clocks.period
+    words[10] = len(restarted)
     for write in sorted(writes, key=lambda write: write.issue):
         record = [0] * WRITE_WORDS
         record[0] = write.channel
@@ -723,7 +765,9 @@ def max_rate(args):
     zenith, nadir, pairs = fresh(case, 0, pairs_needed, (184, 67))
     if args.without_writes:
         no_writes(case, args.clocks)
-        case.segment([case.run(pairs)], check_final=True, first_slot=pairs[0][1], lost=lost_count(zenith, nadir, pairs))
+        runs = [[channel] for channel in case.run(pairs)]
+        case.segment([runs], check_final=True, first_slot=pairs[0][1], lost=lost_count(zenith, nadir, pairs))
+        line_segment(args, case, runs)
         return case
 
     # New steps and carriers in every channel once the settings have been
@@ -755,11 +799,133 @@ def max_rate(args):
         run_channel = case.channel_runner(pairs, 0)
         write = aim_write(case, timeline, run_channel, 0, 0x002, [0x01234567], 0, (start, end), taken,
                           prior=writes[0][:1], reaim=False)
-    write_table(case, timeline, [write for channel in writes for write in channel])
 
     runs = [outcome_runs(case.channel_runner(pairs, number), writes[number]) for number in range(4)]
     case.segment([runs], check_final=True, first_slot=pairs[0][1], lost=lost_count(zenith, nadir, pairs))
+    raised = line_segment(args, case, runs)
+    write_table(case, timeline, [write for channel in writes for write in channel], restarted=raised)
     return case
+
+
+# DELAY-LINE READS PAST THE BOUND
+# Once max_rate's first segment has ended, channel 3 restarts alone on the
+# words that it left in its delay line, at a slow step and a target of 16
+# samples. A raise of the step to 2^30 leaves the replica half a sample behind
+# the direct code, so the reflected W boundaries fall on the pairs of the
+# direct ones and each read meets its write. The target then falls to 8, and
+# eight doubles take the reflected code 7.5 samples past the direct one, so
+# that each read comes before its write.
+LINE_CHANNEL = 3
+LINE_STEP = 1 << 25
+LINE_RAISED_STEP = 1 << 30
+LINE_TARGETS = (16, 8)
+LINE_RAISE_PAIRS = (114, 126)      # landing pairs, the samples following a raise at the middle
+LINE_STEP_PAIR = 380               # the epoch follows this pair's nadir sample
+LINE_REFLECTION = 20               # samples
+LINE_PAIRS = 840
+LINE_HYPOTHESES = 16
+
+
+def line_segment(args, case, before):
+    number = LINE_CHANNEL
+    previous = before[number][0]
+    for other in range(4):
+        if any(run.final_registers() != before[other][0].final_registers() for run in before[other]):
+            sys.exit(f'{case.name}: channel {other} ends its first segment with registers that its outcomes differ in')
+    if any((run.edge, run.drop_count) != (previous.edge, previous.drop_count) for run in before[number]):
+        sys.exit(f'{case.name}: channel {number} ends its first segment with EDGE or DROP_COUNT that its outcomes '
+                 f'differ in')
+
+    # The other channels stay stopped with the registers of their first segment.
+    stopped = []
+    for runs in before:
+        channel = copy.copy(runs[0])
+        channel.stop()
+        channel.waveforms = []
+        channel.kept_reads = []
+        stopped.append([channel])
+
+    barrier = case.slots
+    case.extend(barrier + 1030 + LINE_PAIRS)
+    case.barrier[barrier] = True
+    # The writers are not reset, so their first writes after the stop carry the
+    # samples sent before it.
+    zenith, nadir = case.writes(0)
+    _, pairs = align(zenith, nadir, barrier)
+    # The carriers stay as the first segment's running writes left them.
+    config = replace(previous.config, code_step=LINE_STEP, delay=LINE_TARGETS[0] << 14)
+    steps = {sum(LINE_RAISE_PAIRS) // 2: LINE_RAISED_STEP}
+    satellite = Satellite(config, LINE_REFLECTION, 3.2, 2.4, phase_direct=-0.25, phase_reflected=0.35, steps=steps)
+    case.place(pairs, synthesise([satellite], len(pairs), case.rng, 0.8, 1.2))
+
+    # The first pair after the links stopped carries a slip. The new DELAY
+    # reaches the channel up to 128 cycles after the epoch, and the hypotheses
+    # start four pairs before the pair that the probe run measured.
+    epoch_pair = LINE_STEP_PAIR + 2
+    first = epoch_pair
+
+    def runner(arrival, write_first=False):
+        return case.channel_runner(pairs, number, epochs=[epoch_pair],
+                                   delays={arrival: {number: LINE_TARGETS[1] << 14}}, config=config, slips=[0],
+                                   previous=previous, write_first=write_first)
+
+    raised = []
+    if not args.without_writes:
+        timeline = Timeline(args.timelines, case.name, args.clocks, part=1)
+        if timeline.arrival is None or not epoch_pair < timeline.arrival <= epoch_pair + 64:
+            sys.exit(f'{case.name}: channel {number} takes the new DELAY at pair {timeline.arrival} after the restart, '
+                     f'not within 128 cycles of the epoch')
+        first = timeline.arrival - 4
+        window = tuple(timeline.cycles[pair - 1] for pair in LINE_RAISE_PAIRS)
+
+        def accept(write):
+            return all(line_reads_shown(run) for run in outcome_runs(runner(timeline.arrival), [write]))
+
+        raised = [aim_write(case, timeline, runner(timeline.arrival), number, CODE_STEP_ADDRESS, [LINE_RAISED_STEP],
+                            0, window, [], accept=accept)]
+
+    hypotheses = []
+    for arrival in range(first, first + LINE_HYPOTHESES):
+        runs = outcome_runs(runner(arrival), raised)
+        faulty = outcome_runs(runner(arrival, write_first=True), raised)
+        for run, other in zip(runs, faulty):
+            if raised and not line_reads_shown(run):
+                sys.exit(f'{case.name}: channel {number} with the new DELAY at pair {arrival}: no kept read meets or '
+                         f'overtakes the write of its W chip on a word from before the restart')
+            if raised and channel_words(other) == channel_words(run):
+                sys.exit(f'{case.name}: channel {number} with the new DELAY at pair {arrival}: a write that went '
+                         f'before its read would leave the waveforms unchanged')
+        hypotheses.append(stopped[:number] + [runs] + stopped[number + 1:])
+    completions = [waveform.pair for waveform in hypotheses[0][number][0].waveforms]
+    if completions and min(abs(pair - epoch_pair) for pair in completions) <= 40:
+        sys.exit(f'{case.name}: a waveform completes next to the epoch after the restart')
+    case.segment(hypotheses, check_final=True, first_slot=pairs[0][1])
+    if raised:
+        reads = hypotheses[0][number][0].kept_reads
+        print(f'{case.name}: channel {number} after the restart reads W chips '
+              + ', '.join(f'{read.chip} ({read.kind})' for read in reads))
+
+    case.event(0, LINE_STEP)
+    case.event(1, LINE_TARGETS[0] << 14)
+    case.event(2, LINE_TARGETS[1] << 14)
+    case.event(3, pairs[LINE_STEP_PAIR][1] + 1)
+    case.event(4, number)
+    return raised
+
+
+# Kept reads that meet and that overtake the write of their W chip, each on a
+# word that the run before the restart left and that differs from this run's
+# own estimate of the chip
+def line_reads_shown(channel):
+    shown = set()
+    for read in channel.kept_reads:
+        if read.kind == READ_OWN:
+            continue
+        if read.source != WORD_BEFORE_RESTART:
+            return False
+        if read.chip in channel.run_estimates and read.value != channel.run_estimates[read.chip]:
+            shown.add(read.kind)
+    return shown == {READ_MEETS, READ_OVERTAKES}
 
 
 def late_link(args):

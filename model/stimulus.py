@@ -13,9 +13,11 @@ class Satellite:
     amplitude_reflected: float
     phase_direct: float = 0.0
     phase_reflected: float = 0.0
+    steps: dict = None
 
 
-def code_signs(config, count, rng):
+# steps maps a pair to the CODE_STEP that the code takes from that pair on.
+def code_signs(config, count, rng, steps=None):
     # Direct code times W bits, pair by pair, as the channel's own direct
     # generator and NCO see them from its start.
     generator = PCodeGenerator(config.pinit, config.prn)
@@ -23,6 +25,8 @@ def code_signs(config, count, rng):
     chips = np.zeros(count, dtype=np.int8)
     w_index = np.zeros(count, dtype=np.int64)
     for pair in range(count):
+        if steps and pair in steps:
+            nco.step = steps[pair]
         chips[pair] = generator.chip()
         w_index[pair] = generator.w_count
         if nco.advance():
@@ -48,7 +52,7 @@ def synthesise(satellites, count, rng, noise_direct, noise_reflected):
     reflected = np.zeros(count, dtype=complex)
     for satellite in satellites:
         config = satellite.config
-        signs = code_signs(config, count, rng)
+        signs = code_signs(config, count, rng, satellite.steps)
         direct += satellite.amplitude_direct * signs * carrier(config.carrier_direct, count, satellite.phase_direct)
 
         delayed = rng.choice((-1, 1), size=count)

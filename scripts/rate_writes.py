@@ -26,14 +26,16 @@ def main():
     for log in args.logs:
         run = os.path.basename(log).removesuffix('.log')
         low, high = landing_window(args.cases, run)
-        pairs = []
+        releases = []
         writes = {}
         rises = []
         reported = []
         for line in open(log):
             words = line.split()
-            if line.startswith('PROBE pair'):
-                pairs.append(int(words[3]))
+            if line.startswith('PROBE release'):
+                releases.append((int(words[3]), []))
+            elif line.startswith('PROBE pair'):
+                releases[-1][1].append(int(words[3]))
             elif line.startswith('PROBE write'):
                 writes.setdefault((int(words[2]), int(words[3], 16), int(words[4], 16)), []).append(int(words[5]))
             elif line.startswith('PROBE ack'):
@@ -50,7 +52,7 @@ def main():
             print(f'{log}: no running write reported')
             failed += 1
 
-        gaps = [after - before for before, after in zip(pairs, pairs[1:])]
+        gaps = [after - before for _, pairs in releases for before, after in zip(pairs, pairs[1:])]
         if gaps:
             print(f'{log}: closest pair spacing at the partition ports {min(gaps)} core cycles, '
                   f'{100.0 * gaps.count(2) / len(gaps):.2f}% of {len(gaps)} at two')
@@ -62,6 +64,8 @@ def main():
                 failed += 1
                 continue
             port = seen[0]
+            # Pairs count from the release of the links before the write.
+            pairs = [pairs for start, pairs in releases if start <= port][-1]
             pair = bisect.bisect_right(pairs, port)
             pair_with = pair > 0 and pairs[pair - 1] == port
             rise = rises[bisect.bisect_right(rises, port)]

@@ -819,10 +819,15 @@ module funen_corr_tb;
   endtask
 
   // The probe run that measures a case's pair timeline also records where
-  // the bench's own accesses end.
-  task automatic timed_writes();
+  // the bench's own accesses end. The last writes[10] writes follow a restart
+  // in the case's second segment.
+  task automatic timed_writes(input logic restarted);
+    int first;
+    int last;
+    first = restarted ? int'(writes[0] - writes[10]) : 0;
+    last = restarted ? int'(writes[0]) : int'(writes[0] - writes[10]);
     $display("BENCH running writes from core_clk edge %0d", core_count);
-    for (int write = 0; write < int'(writes[0]); write++)
+    for (int write = first; write < last; write++)
       timed_write(write);
   endtask
 
@@ -957,7 +962,7 @@ module funen_corr_tb;
       write_register(channel_address(channel, DLL_KP), 32'(16'h7F00 + channel));
       write_register(channel_address(channel, DLL_KI), 32'(16'h8100 + channel));
     end
-    timed_writes();
+    timed_writes(1'b0);
     wait_segment(0);
     final_checks(0);
 
@@ -965,6 +970,52 @@ module funen_corr_tb;
       check_register(channel_address(channel, DLL_KP), 32'(16'h7F00 + channel), '1, "DLL_KP written while the channel dumps");
       check_register(channel_address(channel, DLL_KI), 32'(16'h8100 + channel), '1, "DLL_KI written while the channel dumps");
     end
+    run_line_reads();
+  endtask
+
+  // DELAY-LINE READS PAST THE BOUND
+  // One channel restarts alone at a slow CODE_STEP, on the delay-line words
+  // that its first segment left. A running write raises the step beyond the
+  // specification's bound, so its reads meet their writes, and a new DELAY
+  // through the epoch then lowers its target, so its doubles take the reads
+  // past their writes.
+  localparam realtime LINE_RELEASE_WAIT = 24000.0;
+
+  realtime parked_time;
+
+  always @(posedge ref_parked) parked_time = $realtime;
+
+  task automatic run_line_reads();
+    int channel;
+    channel = int'(event_param(4));
+    wait (dir_parked && ref_parked);
+    segment = -1;
+    for (int other = 0; other < 4; other++)
+      write_register(channel_address(other, CTRL), 32'd0);
+    write_register(channel_address(channel, CODE_STEP), event_param(0));
+    write_register(top_address(DELAY_NEXT + 9'(4 * channel)), event_param(1));
+    write_register(top_address(COMMIT + 9'(4 * channel)), 32'd1);
+
+    // The links start again a fixed time after they stopped, so the pairs come
+    // in the cycles that the probe run measured, however late the first
+    // segment's last waveform was.
+    if ($realtime > parked_time + LINE_RELEASE_WAIT)
+      fail("the accesses before the restart end after the links' planned release");
+    #(parked_time + LINE_RELEASE_WAIT - $realtime);
+    releases = releases + 1;
+    pulse_epoch();
+    core_cycles(140);
+    write_register(top_address(DELAY_NEXT + 9'(4 * channel)), event_param(2));
+    write_register(top_address(COMMIT + 9'(4 * channel)), 32'd1);
+    write_register(channel_address(channel, CTRL), channel_param(channel, 0));
+    begin_segment(1);
+    require_before(segment_param(1, 7) - 8, "channel restart");
+
+    timed_writes(1'b1);
+    wait_slot_exactly(int'(event_param(3)), "delay step after the restart");
+    pulse_epoch();
+    wait_segment(1);
+    final_checks(1);
   endtask
 
   task automatic run_workload();
@@ -1221,7 +1272,7 @@ module funen_corr_tb;
         pulse_epoch();
       end
     join_none
-    timed_writes();
+    timed_writes(1'b0);
     wait (received[channel] >= count);
     read_register(channel_address(channel, DLL_CORR), data);
     base = record_base(0, 0, channel) + RECORD_WORDS * (count - 1);
@@ -1993,7 +2044,7 @@ module funen_corr_tb;
     write_register(channel_address(3, DELAY), delay);
     check_register(top_address(COMMIT + 9'hC), 32'h0, '1, "COMMIT 3 after the epoch");
     check_register(top_address(DELAY_NOW + 9'hC), delay, '1, "DELAY_NOW 3 after the epoch");
-    timed_writes();
+    timed_writes(1'b0);
 
     // One double per 16 pairs brings the offset down to the new target.
     wait_slot(int'(event_param(0)) + 16 * 32, "end of the doubles");
