@@ -14,7 +14,7 @@ bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/benc
 
 .PHONY: check-drop-saturation test-drop-saturation check-waveform-rate test-waveform-rate \
     check-rate-writes test-rate-writes timelines test-case-aim cases check-cases test-check-cases bench-runs \
-    bench-periods test-bench-periods bench-signoff-period
+    bench-periods test-bench-periods bench-signoff-period test-line-reads
 
 # CASES
 # The cases of every core period that a level uses, and of 9 ns between
@@ -125,6 +125,22 @@ test-bench-periods: $(PERIOD_CHECKS)/rtl.f
 	awk '!/^\/\// { word++ } word == 6 || word == 7 { $$0 = (word == 6 ? "00000000" : "00000003") } { print }' \
 	    tests/cases/core_$(PERIOD_PS)ps/dll/writes.hex > $(BAD_INPUTS)/narrow/core_$(PERIOD_PS)ps/dll/writes.hex
 	$(call must_fail,+test=dll +case_root=$(BAD_INPUTS)/narrow,narrow_ack,running write 0: reg_ack rose)
+
+# DELAY-LINE READS
+# A copy of the RTL whose delay-line write goes before a read of the same
+# word in one cycle must fail max_rate's second segment, where channel 3's
+# reads meet their writes.
+LINE_TEST = $(PERIOD_CHECKS)/line_reads
+
+test-line-reads:
+	rm -rf $(LINE_TEST) && mkdir -p $(LINE_TEST)/write_first
+	cp -r rtl $(LINE_TEST)/write_first/
+	patch -s -p1 -d $(LINE_TEST)/write_first < tests/cases/delay_line_write_first.patch
+	sed -i 's#^\(-f \)\?rtl/#\1$(LINE_TEST)/write_first/rtl/#' $(LINE_TEST)/write_first/rtl/*/*.f
+	$(call bench_files,$(LINE_TEST)/write_first/rtl,$(LINE_TEST)/write_first.f)
+	if $(call bench_run,$(LINE_TEST)/write_first.f,+test=max_rate +period_ns=$(PERIOD_NS),$(LINE_TEST)/write_first.log) \
+	    > /dev/null && grep -q "^BENCH PASS" $(LINE_TEST)/write_first.log; then echo "the write-first delay line passed"; exit 1; fi
+	grep "BENCH FAIL segment 1 channel 3 waveform 0" $(LINE_TEST)/write_first.log
 
 # DROP COUNT SATURATION
 # Channel 0 drops every interval behind a stalled stream until DROP_COUNT

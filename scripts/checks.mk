@@ -138,7 +138,7 @@ test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-
     test-check-utilization test-check-scan test-fourstate test-abstract-antenna test-power-setup test-prove-lag-drain \
     test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-read \
     test-prove-lag0-read-spacing test-prove-delay-sum test-drop-saturation test-waveform-rate \
-    test-rate-writes test-case-aim test-ir-shift test-bench-periods test-check-cases
+    test-rate-writes test-case-aim test-ir-shift test-bench-periods test-check-cases test-line-reads
 
 # A 5 ns core clock fails setup.
 test-check-flat-timing:
