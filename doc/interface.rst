@@ -629,7 +629,12 @@ outcomes, and checks that the outcome changes only once along the sweep.
        2048 earlier in this run, or the value that the runs before the restart left, or
        an unknown value if no run has written the word since power-up; the write
        follows, two cycles after a read in its own cycle. Software must keep the bound
-     - not shown yet
+     - ``+test=max_rate``, second segment: channel 3 restarted at a ``CODE_STEP`` of
+       2^25 and 16 samples, raised to 2^30 while running (reads meet their writes),
+       then its ``DELAY`` lowered to 8 samples at an epoch (reads overtake their
+       writes); every kept read returns a word of the first segment, waveforms
+       compared. A copy of the RTL in which the write goes first fails
+       (``make test-line-reads``)
    * - ``wf_ready`` low in the cycle of the last word of a waveform
      - the last word and ``wf_last`` are held until a cycle with ``wf_ready`` high, and
        the next waveform's header follows it

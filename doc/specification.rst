@@ -912,9 +912,13 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
        ``CODE_STEP`` on two channels, a delay-line read on every write of its bank;
        every setting in use rewritten with its value and the loop gains with new values
        while the channels dump, then a new ``CODE_STEP``, ``CARR_DIR`` and ``CARR_REF`` in
-       every channel
+       every channel; after a stop of the links, channel 3 alone restarted at a
+       ``CODE_STEP`` of 2^25 and 16 samples, raised to 2^30 while it runs and then
+       lowered to 8 samples by an epoch
      - waveforms for the landing pair of each running write, final registers, loop gains
-       read back
+       read back; after the restart, waveforms for each pair at which the new ``DELAY``
+       may arrive, whose kept reads first meet and then overtake their writes and
+       return the words of the first segment
    * - ``late_link``
      - zenith 41 slots late, then each link 800 samples late after a stop
      - ``ALIGN_OFFSET`` and its limits, timeout, realignment, waveforms

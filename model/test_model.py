@@ -6,8 +6,9 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from channel import (BUFFERS, LAGS, MASK32, MEET_BANK, MEET_DIRECT, MEET_DOUBLE, MEET_REFLECTED, Channel,
-                     ChannelConfig, RunningWrite, TARGET_MAX, TARGET_MIN, join_beats, stream_beats)
+from channel import (BUFFERS, LAGS, MASK32, MEET_BANK, MEET_DIRECT, MEET_DOUBLE, MEET_REFLECTED, READ_MEETS, READ_OWN,
+                     WORD_UNKNOWN, Channel, ChannelConfig, RunningWrite, TARGET_MAX, TARGET_MIN, join_beats,
+                     stream_beats)
 from pcode import DEFAULT_PINIT, NEXT_STATE, SHORT_CYCLE, PCodeGenerator, chip_sequence
 from stimulus import Satellite, synthesise
 from top import FIRST_WRITE_FROM_RESET, DelayModel, align, fifo_writes, identifier, with_channel
@@ -122,6 +123,34 @@ class ChannelTest(unittest.TestCase):
         self.assertEqual(channel.offset, 105)
         self.assertTrue(channel.locked)
         self.assertLessEqual(max(lines), 1)
+
+    # DELAY LINE
+
+    def line_channel(self, line, write_first=False, pairs=900):
+        # Restart at 2^25 and 16 samples, raise to 2^30 on pair 120: the replica
+        # is half a sample behind and every reflected W boundary meets its write.
+        rng = np.random.default_rng(5)
+        config = ChannelConfig(code_step=1 << 25, delay=16 << 14)
+        channel = Channel(0, config, writes=[RunningWrite(120, 0x004, 1 << 30)], line=line, write_first=write_first)
+        channel.start()
+        for _ in range(pairs):
+            channel.process(*(int(value) for value in rng.integers(-8, 8, size=4)))
+        return channel
+
+    def test_meeting_read_returns_the_word_as_it_was(self):
+        line = list(range(100, 100 + 2048))
+        channel = self.line_channel(line)
+        reads = channel.kept_reads
+        self.assertTrue(reads)
+        self.assertEqual({read.kind for read in reads}, {READ_MEETS})
+        self.assertEqual([read.value for read in reads], [line[read.chip] for read in reads])
+        self.assertEqual(channel.line[2047], 0)
+        faulty = self.line_channel(line, write_first=True)
+        self.assertEqual([read.kind for read in faulty.kept_reads], [READ_OWN] * len(reads))
+
+    def test_unknown_words(self):
+        channel = self.line_channel(None)
+        self.assertEqual({read.source for read in channel.kept_reads}, {WORD_UNKNOWN})
 
     # RUNNING WRITES
 
