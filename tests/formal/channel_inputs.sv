@@ -106,11 +106,13 @@ module w_chip_rule (
     end
   end
 
-  // Specification, Code NCOs and Lag count: a W chip of the reflected code
-  // lasts at least 70 pairs. The first boundary of a run is free.
+  // Specification, Code NCOs: a W chip of the reflected code lasts at least 69
+  // pairs, which make prove-w-chip-pairs proves on the tracker. The first
+  // boundary of a run is free. The oldest bit of recent is kept for the lag
+  // line checks.
   always_comb begin
     if (sample_valid && sample_boundary) begin
-      w_chip_pairs: assume (recent == '0);
+      w_chip_pairs: assume (recent[67:0] == '0);
     end
   end
 

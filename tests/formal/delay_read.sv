@@ -116,7 +116,7 @@ module delay_read_check (
   end
 
   // ENVIRONMENT
-  // The tracker reads once per reflected W chip of at least 70 pairs, and
+  // The tracker reads once per reflected W chip of at least 69 pairs, and
   // pairs are at least two cycles apart. The lag-0 proof proves this rule on
   // the tracker. scan_en stays free, because it only opens the clock gate of
   // est_value, whose load keeps its own enable.
