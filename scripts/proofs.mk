@@ -36,12 +36,13 @@ test-prove-lag-drain:
 # Each proof runs its prove task by k-induction on smtbmc with z3. Its bad
 # input is a patched copy of the RTL, on which the bad task (bounded, abc bmc3
 # with its trace replayed on z3) must find the named check failing.
-.PHONY: prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum
-.PHONY: test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-sum
+.PHONY: prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum prove-w-chip-pairs
+.PHONY: test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-sum \
+    test-prove-w-chip-pairs
 
 proof_name = $(subst -,_,$*)
 
-prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum: prove-%:
+prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-sum prove-w-chip-pairs: prove-%:
 	$(call proof_tree,$(PROOFS)/$(proof_name))
 	cd $(PROOFS)/$(proof_name) && sby -f -d run tests/formal/$(proof_name).sby prove 2>&1 | tee run.log
 	grep -q "DONE (PASS, rc=0)" $(PROOFS)/$(proof_name)/run.log
@@ -52,11 +53,13 @@ BAD_queue_single = queue_single_slow_retire push_at_head
 BAD_lag0_estimate = lag0_estimate_held_only lag0_no_wait
 BAD_edge_count = edge_count_copy_early copy_after_twelve
 BAD_delay_sum = delay_sum_no_carry_in plain_sum
+BAD_w_chip_pairs = w_chip_double_spacing_eight reflected_pairs
 
 bad_case = $(word 1,$(BAD_$(proof_name)))
 bad_check = $(word 2,$(BAD_$(proof_name)))
 
-test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-sum: test-prove-%:
+test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-sum \
+    test-prove-w-chip-pairs: test-prove-%:
 	$(call proof_tree,$(PROOFS)/$(bad_case))
 	patch -s -p1 -d $(PROOFS)/$(bad_case) < tests/cases/$(bad_case).patch
 	cd $(PROOFS)/$(bad_case) && if sby -f -d run tests/formal/$(proof_name).sby bad > run.log 2>&1; then \
@@ -115,3 +118,18 @@ test-prove-lag0-read-spacing:
 	    echo "the reads that follow each other passed"; exit 1; fi
 	grep "DONE (FAIL, rc=2)" $(READ_SPACING_CASE)/run.log
 	grep "failed assertion .*reads_apart" $(READ_SPACING_CASE)/run.log
+
+# W CHIPS OF 70 PAIRS
+# The reflected code can present two boundaries 69 pairs apart, which the
+# W-chip proof's bad task finds on the unchanged RTL once the bound is raised
+# to 70. The search takes long, so it stays out of the own checks.
+SEVENTY_CASE = $(PROOFS)/w_chip_seventy
+
+.PHONY: trace-w-chip-seventy
+
+trace-w-chip-seventy:
+	$(call proof_tree,$(SEVENTY_CASE))
+	cd $(SEVENTY_CASE) && if sby -f -d run tests/formal/w_chip_pairs.sby seventy > run.log 2>&1; then \
+	    echo "no boundaries 69 pairs apart were found"; exit 1; fi
+	grep "DONE (FAIL, rc=2)" $(SEVENTY_CASE)/run.log
+	grep "failed assertion .*reflected_pairs" $(SEVENTY_CASE)/run.log

@@ -10,23 +10,26 @@ bad: mode bmc
 bad: depth 400
 bad: aigsmt z3
 seventy: mode bmc
-seventy: depth 700
+seventy: depth 780
 seventy: aigsmt z3
 multiclock on
-prove: timeout 900
+prove: timeout 300
 bad: timeout 900
-seventy: timeout 1800
+seventy: timeout 900
 
+# The guided failure of the seventy task comes at about step 746. A check of
+# every step before it takes longer than the timeout, so the search begins
+# checking some six pairs earlier.
 [engines]
 prove: smtbmc z3
 bad: abc bmc3
-seventy: abc bmc3
+seventy: abc bmc3 -S 720
 
 [script]
 read_verilog -formal clock_toggle.v
 prove: read_slang -j 1 --top code_cone clock_gate.sv scan_cells.v code_nco.sv pcode_gen.sv ref_tracker.sv w_chip_pairs.sv
 bad: read_slang -j 1 -D STEADY_PAIRS --top code_cone clock_gate.sv scan_cells.v code_nco.sv pcode_gen.sv ref_tracker.sv w_chip_pairs.sv
-seventy: read_slang -j 1 -D STEADY_PAIRS -G REFLECTED_PAIRS=70 --top code_cone clock_gate.sv scan_cells.v code_nco.sv pcode_gen.sv ref_tracker.sv w_chip_pairs.sv
+seventy: read_slang -j 1 -D STEADY_PAIRS -G REFLECTED_PAIRS=70 -G CLOSE_BY_DOUBLE=1 --top code_cone clock_gate.sv scan_cells.v code_nco.sv pcode_gen.sv ref_tracker.sv w_chip_pairs.sv
 prep -top code_cone
 
 [files]

@@ -1,7 +1,8 @@
 // Both code paths of one channel, with the least length of their W chips in pairs.
 module code_cone #(
   parameter int DIRECT_PAIRS    = 75,
-  parameter int REFLECTED_PAIRS = 69
+  parameter int REFLECTED_PAIRS = 69,
+  parameter bit CLOSE_BY_DOUBLE = 1'b0   // guide of the bounded searches
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -55,16 +56,65 @@ module code_cone #(
   end
 
 `ifdef STEADY_PAIRS
-  // Bounded searches only: a pair every second cycle at the largest step, no
-  // reset or disable after the start, and a target at either end of its range.
+  // Bounded searches only: one restart after the reset, a pair every second
+  // cycle at the largest step, and a target at either end of its range, so
+  // that each pair holds or aims below the offset.
+  logic restarted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restarted <= 1'b0;
+    end else if (restart) begin
+      restarted <= 1'b1;
+    end
+  end
+
   always_comb begin
     if (started) begin
       steady_reset: assume (rst_n);
     end
+    steady_restart: assume (restart == (rst_n && !restarted));
     steady_pairs: assume (smp_valid != pair_valid);
     steady_enable: assume (enable);
     steady_step: assume (code_step == STEP_MAX && !step_write);
     steady_target: assume (dll_corr == '0 && (delay == '0 || delay == '1));
+  end
+
+  // A search free to choose each pair had not reached a failure after 15
+  // minutes, so the target follows a guide. After a restart it holds for 20
+  // pairs, and every later pair aims below the offset. With CLOSE_BY_DOUBLE,
+  // the first time that the next advance closes a W chip, it holds until a
+  // double is allowed, so that the double's first advance closes the W chip,
+  // and then holds for 15 pairs.
+  logic [4:0] guide_holds;
+  logic       guide_closed;
+  logic       closing;
+  logic       hold;
+
+  assign closing = u_ref_pcode.chip_in_w == 5'd19 && {1'b0, u_ref_code.phase} + {1'b0, code_step} >= 33'h1_0000_0000;
+  assign hold    = guide_holds != '0 || (closing && !guide_closed && u_tracker.double_wait != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guide_holds  <= 5'd20;
+      guide_closed <= !CLOSE_BY_DOUBLE;
+    end else if (restart) begin
+      guide_holds  <= 5'd20;
+      guide_closed <= !CLOSE_BY_DOUBLE;
+    end else if (accept) begin
+      if (guide_holds != '0) begin
+        guide_holds <= guide_holds - 5'd1;
+      end else if (closing && !guide_closed && u_tracker.double_wait == '0) begin
+        guide_holds  <= 5'd15;
+        guide_closed <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (accept) begin
+      guide: assume (hold ? u_tracker.target > u_tracker.offset : u_tracker.target == 18'd8);
+    end
   end
 `endif
 
