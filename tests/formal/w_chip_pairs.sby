@@ -15,15 +15,12 @@ seventy: aigsmt z3
 multiclock on
 prove: timeout 300
 bad: timeout 900
-seventy: timeout 900
+seventy: timeout 3600
 
-# The guided failure of the seventy task comes at about step 746. A check of
-# every step before it takes longer than the timeout, so the search begins
-# checking some six pairs earlier.
 [engines]
 prove: smtbmc z3
 bad: abc bmc3
-seventy: abc bmc3 -S 720
+seventy: abc bmc3
 
 [script]
 read_verilog -formal clock_toggle.v
