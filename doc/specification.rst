@@ -363,8 +363,9 @@ Code NCOs
 Each path has a 32-bit code NCO that adds ``CODE_STEP`` for each pair it advances. A
 carry out of bit 31 steps the generator once. ``CODE_STEP`` must be at most
 2^30 + 2^26, a P chip of at least 3.76 samples. A W chip then lasts at least 75
-samples, and at least 70 pairs while the reflected code doubles once every 16 pairs,
-so no two lags of one group can dump on one pair. Slower codes are allowed.
+samples, and at least 69 pairs while the reflected code doubles at most once every 16
+pairs (see W-chip length below), so no two lags of one group can dump on one pair.
+Slower codes are allowed.
 
 **Direct path**, for each pair: the code sample is (chip, flag), where flag is the
 boundary flag, which is then cleared. Then the NCO advances once.
@@ -380,7 +381,7 @@ each pair the channel compares *o* with the target *t* (below):
   step twice. *o* becomes *o* - 1.
 - otherwise the path advances as the direct path does.
 
-Doubles are spaced so that a W chip of the reflected code never lasts fewer than 70
+Doubles are spaced so that a W chip of the reflected code never lasts fewer than 69
 pairs, which keeps the lag bank to one dump per pair. Without the spacing, a target
 that fell by more than 11 samples within one W chip (16 at a ``CODE_STEP`` of 2^30)
 would shorten it below the 64 pairs of the lag line.
@@ -388,6 +389,33 @@ would shorten it below the 64 pairs of the lag line.
 ``locked`` is set in the first pair in which *o* = *t* after the start, and stays set
 until the channel stops. Starting with *o* = 0 and holding is how the reflected
 generator takes the direct generator's state and waits for the initial delay.
+
+**W-chip length.** ``make prove-w-chip-pairs`` proves on the RTL of both code NCOs,
+both generators and the tracker, wired as in the partition, that after the first
+boundary of a run the direct code's boundaries come at least 75 pairs apart and the
+reflected code's at least 69, at the tracker and at its registered boundary output
+alike. It assumes a reset first, pairs at least two cycles apart and ``CODE_STEP`` at
+most 2^30 + 2^26 in every cycle. ``CODE_STEP`` may change in any cycle, and the
+target, restarts and ``enable`` are free.
+
+The 70 pairs that the spacing was first meant to give cannot be proved, because the
+RTL can present two boundaries 69 pairs apart. The boundary flag is set by the advance
+that closes a W chip, but the W chip is presented only on the next pair that takes the
+flag. Suppose the first advance of a double closes a W chip. Its second advance then
+counts for the next W chip, before the pair that presents it. If the next 15 pairs
+hold, they keep the flag and run ``double_wait`` down to 0, so the pair that presents
+the flag can double as well. The 69 pairs from there can then make 74 advances, with
+doubles on the 1st, 17th, 33rd, 49th and 65th, which with the one before are 75. At a
+``CODE_STEP`` of 2^30 + 2^26 a W chip is 75.3 advances, so 75 close it whenever the
+advance that closed the W chip before left at least 5/17 of a step in the phase.
+``make trace-w-chip-seventy`` leads a bounded search on the unchanged RTL through these
+steps at the largest ``CODE_STEP``, and the boundaries come 69 pairs apart 185 pairs
+after the restart. 69 pairs is therefore exact.
+
+The figures that were derived from 70 pairs keep a margin at 69 pairs (138 cycles at
+the broadcast's highest rate). The lag line has 64 stages, a sweep holds the coherent
+memory for 128 cycles, two delay-line reads need 3 cycles, and the waveform thresholds
+need 255 cycles in two W chips and 636 in five, against 276 and 690.
 
 Delay target
 ~~~~~~~~~~~~
@@ -605,7 +633,7 @@ Releases 1.0 to 1.3 built 48 lags, the accepted value nearest the stated size (s
 Sizes below). The memories below hold at most 64 lags (the 64x64 coherent memory has
 64 words, and four waveforms of ``LAGS`` words must fit in 256), so the RTL refuses at
 elaboration any ``LAGS`` outside 48 to 64, and at 64 lags both memories are used in
-full. A W chip is 75 to 80 samples (20 P chips) and at least 70 pairs, more than the
+full. A W chip is 75 to 80 samples (20 P chips) and at least 69 pairs, more than the
 64 stages of the lag line, so at most one lag crosses a boundary per pair. The dump
 must then retire one lag per pair, or one per 3.05 core cycles on average at 125 MHz
 (2.44 at 100 MHz) and one per two cycles at the broadcast's highest rate.
