@@ -51,7 +51,12 @@ module code_cone #(
     if (!started) begin
       reset_first: assume (!rst_n);
     end
+
+    // Specification, Sample broadcast
     pair_spacing: assume (!(smp_valid && pair_valid));
+
+    // Specification, Code NCOs and Rate aiding: CODE_STEP may change in any
+    // cycle but never exceeds 2^30 + 2^26.
     step_bound: assume (code_step <= STEP_MAX);
   end
 
