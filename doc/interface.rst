@@ -572,7 +572,7 @@ outcomes, and checks that the outcome changes only once along the sweep.
        write clears it counts 1; a drop at 0xFFFF leaves the count there
      - ``+test=drop_saturation`` (on the RTL, outside the signed-off runs): the count
        held at 0xFFFF over 20 W chips of drops, a write after which it reads at most 1
-       plus one count per 140 cycles, and the count rising again; the drop's cycle
+       plus one count per 138 cycles, and the count rising again; the drop's cycle
        against the write's is not aimed at
    * - channel register written while that channel dumps
      - the write is performed as in an idle channel, and neither waits for the other.

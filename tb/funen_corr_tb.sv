@@ -2215,7 +2215,7 @@ module funen_corr_tb;
   // stalled stream, so every W chip from the fifth on is dropped. 65,536 drops
   // take about 100 ms, so this run is kept out of the signed-off set.
   localparam int DROP_WATCHDOG_US = 150000;
-  localparam int DROP_CYCLES_MIN = 140;     // a W chip lasts at least 70 pairs, two cycles apart
+  localparam int DROP_CYCLES_MIN = 138;     // a W chip lasts at least 69 pairs, two cycles apart
   localparam int DROP_NEAR_FULL = 16;
   localparam int DROP_READS_MAX = 4000;
 
