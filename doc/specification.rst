@@ -478,7 +478,7 @@ always goes first. A write waits while its bank is read, and for one cycle after
 cycle goes two cycles later. A write cannot fall in the cycle after a read, because
 both come two cycles after a pair and pairs are at least two cycles apart, but the
 RTL holds it there too. Two cycles are enough, because reads come once per reflected
-W chip and writes once per direct W chip, each at least 70 pairs (140 cycles) apart,
+W chip and writes once per direct W chip, each at least 69 pairs (138 cycles) apart,
 so a waiting write meets one read at most and is done long before the next estimate
 arrives. A restart does not clear ``bank_settling``, so no write meets a read's
 output across a restart either.
@@ -486,7 +486,7 @@ output across a restart either.
 The estimate of W chip *n* is written two cycles after the channel takes the direct
 pair that carries *n*'s closing flag, or four if the same bank is read in that
 cycle. The read of *n* is issued two cycles after the channel takes the reflected pair
-that carries the same flag. The next read comes at least 140 cycles after a read, so a
+that carries the same flag. The next read comes at least 138 cycles after a read, so a
 write is delayed by one read at most. Pairs are at least two cycles apart, so the read
 finds the estimate whenever the reflected flag pair comes at least one pair after the
 direct one, which is true while the replica's delay is at least one sample. The
@@ -508,8 +508,8 @@ issued:
 
 The word as it was is the last estimate written to it: W chip *n* - 2048 of this run
 if the run has written it, otherwise the value that the runs before the restart left,
-or an unknown value if no run has written the word since the last core reset. A restart clears a
-write that still waits for its bank. That cannot happen through the register port,
+or an unknown value if no run has written the word since the last core reset. A
+restart clears a write that still waits for its bank. That cannot happen through the register port,
 because a restart needs a stop by an earlier ``CTRL`` write, and the port delivers
 channel writes more than five cycles apart, while the last pair's write is done
 within four cycles of the pair.
@@ -691,9 +691,9 @@ from lag 0's W boundary to the estimate at the dump multiplier, stays within its
 of five cycles at any lag count.
 
 The sweeps must not overlap in the memory. At the broadcast's highest rate, one pair
-every two cycles, a W chip lasts at least 70 pairs, so lag 0 dumps at most once in 140
+every two cycles, a W chip lasts at least 69 pairs, so lag 0 dumps at most once in 138
 cycles. A sweep holds the port for 64 lags at two cycles each, 128 cycles, which leaves
-12 cycles before the next lag 0. At 48 lags the sweep took 96 cycles.
+10 cycles before the next lag 0. At 48 lags the sweep took 96 cycles.
 
 A coherent interval is ``COH_LEN`` + 1 W chips, counted in written sweeps.
 
@@ -849,8 +849,8 @@ The thresholds are set by port B, the stream and the top's turns, which run in c
 cycles whatever the pair rate, so they hold in cycles at either clock. At the highest
 pair rate a W chip lasts 75.3 pairs at the highest ``CODE_STEP``, or 150.9 cycles
 with the links at 2.004 core periods (62.4 MHz at 125 MHz, 49.9 MHz at 100 MHz), and
-70 pairs (140 cycles) while the reflected code doubles. Both W-chip counts hold for
-140-cycle W chips too. At 40.92 Msps and the nominal code rate a W chip is 244.4
+69 pairs (138 cycles) while the reflected code doubles. Both W-chip counts hold for
+138-cycle W chips too. At 40.92 Msps and the nominal code rate a W chip is 244.4
 cycles at 125 MHz and 195.5 at 100 MHz. One channel then needs 2 W chips a waveform
 at either clock, and four channels need 3 (733 cycles) at 125 MHz and 4 (782 cycles)
 at 100 MHz.
@@ -1053,7 +1053,7 @@ highest ``CODE_STEP`` with ``COH_LEN`` and ``INC_LEN`` at 0 and ``wf_ready`` low
 reset, so every W chip from the fifth on is dropped. The run reads ``DROP_COUNT``
 until it reaches 0xFFFF and fails if it ever falls. It then checks that 20 more W
 chips leave the count at 0xFFFF with ``STATUS.drop`` set again and ``WF_COUNT`` at 4,
-writes the count, and checks that it reads at most 1 plus one count per 140 cycles
+writes the count, and checks that it reads at most 1 plus one count per 138 cycles
 after the write and rises again. The 65,536 drops take about 10 million core cycles
 (79 ms at 8 ns, 99 ms at 10 ns, five and a half minutes in the simulator).
 ``make test-drop-saturation`` applies ``drop_count_wraps.patch`` to a copy of the RTL,
