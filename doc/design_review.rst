@@ -18,6 +18,8 @@ RA-1 to RA-5. The speed grade at 125 MHz (release 3.0) was reviewed in the same 
 the requirements, the whole plan, the released specification, RTL, constraints and
 testbench and the macros' Liberty, and gave SG-1 to SG-7. SG-3 and SG-4 are the
 testbench's and were closed before the testbench was held for the speed grade.
+Release 3.1 changes no architecture. Its proof of the W-chip length found one more
+fault in the plan, listed as P-1.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
@@ -485,3 +487,16 @@ why.
      - The goals are 14.0 and 62.0 mW, derived in the specification (Power).
      - The sign-off's power goals at both levels (R38: 12.92 and 57.55 mW on the
        workload at 125 MHz)
+   * - P-1
+     - Found by the W-chip proof: a double whose first advance closes a W chip, 15 holds
+       that keep the flag and run the double spacing down, and a second double on the
+       pair that presents the flag give a reflected W chip of 69 pairs at the highest
+       ``CODE_STEP``, where the plan and S-1 said 70.
+     - minor
+     - The specification gives 69 pairs (138 cycles), and every figure derived from 70
+       keeps a margin at 69: the 64-stage lag line, the sweep's 128 cycles, the
+       delay-line reads' 3 cycles and the waveform thresholds. The dump proofs assume
+       69, and the drop-count run counts from 138 cycles.
+     - ``make prove-w-chip-pairs`` (69 pairs proved, a tracker with doubles 8 pairs
+       apart fails); ``make trace-w-chip-seventy`` (two boundaries 69 pairs apart on
+       the unchanged RTL)
