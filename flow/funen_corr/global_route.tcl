@@ -144,8 +144,10 @@ foreach port [get_ports {dir_data* ref_data*}] {
     utl::info FLW 25 "$name: [[$second getInst] getName] joins [[$first getInst] getName] on [[lindex $first_chain 0] getName]"
 }
 
+# The repaired route's report goes to a file of its own, so that the first
+# route's report stays as the congestion map's source.
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 10
