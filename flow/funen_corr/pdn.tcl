@@ -22,7 +22,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 50.16 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 6.0 -pitch $pitch -offset 40.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# RAIL VIAS
+# The stack from each rail up to a TopMetal1 strap is two cuts wide, not the
+# strap's full 4 um. Full-width stacks on every other row closed about 9 um
+# of Metal2 to Metal5 under each strap: a fifth of the vertical channel,
+# whose two straps then left 95 tracks for the 98 nets that must pass the
+# lower partitions' pins, and the same share of the east strip beside the
+# stream mux (run R40). A rail carries a few microamperes to each stack.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # PARTITION GRID
