@@ -7,13 +7,10 @@ set block [ord::get_db_block]
 # only the channels and the layers above the partitions are free, and one
 # branch from the centre to the north strip was routed over 1.3 mm of
 # Metal3 to Metal5 and reached 0.34 ns at two clock buffers, where 0.15 ns is
-# the limit (run R19). The routed repair leaves clock nets alone, so a clock
-# net with a pin over 0.135 ns gets a repeater here, halfway between its
-# driver and the pins that are over. The flow's extraction gave 0.340 ns where
-# sign-off gave 0.343 ns, so a tenth of the limit is enough in hand. Only pins
-# at least 300 um from their driver count, because a short net that is slow
-# drives too much load, and a repeater smaller than its driver made such a
-# net slower (0.12 to 0.22 ns in a trial before run R20).
+# the limit (run R19). The routed repair leaves clock nets alone, so every
+# clock net with a pin over 0.135 ns is mended here. The flow's extraction
+# gave 0.340 ns where sign-off gave 0.343 ns, so a tenth of the limit is
+# enough in hand.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set aim 0.135
 set reach 300
@@ -24,7 +21,7 @@ proc distance {inst other} {
     return [microns [expr {abs($x - $other_x) + abs($y - $other_y)}]]
 }
 
-proc clock_pins_over {aim reach} {
+proc clock_pins_over {aim} {
     set block [ord::get_db_block]
     set over {}
     foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0 && direction == input" *] {
@@ -37,23 +34,34 @@ proc clock_pins_over {aim reach} {
         }
         set name [get_full_name $pin]
         set net [[$block findITerm $name] getNet]
-        set length [distance [[$net getFirstOutput] getInst] [[$block findITerm $name] getInst]]
-        utl::info FLW 40 [format "clock pin %s at %.3f ns, %.0f um from its driver" $name $slew $length]
-        if {$length >= $reach} {
-            dict lappend over [$net getName] $name
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::warn FLW 45 [format "clock pin %s at %.3f ns is driven by a port" $name $slew]
+            continue
         }
+        set length [distance [$driver getInst] [[$block findITerm $name] getInst]]
+        utl::info FLW 40 [format "clock pin %s at %.3f ns, %.0f um from its driver" $name $slew $length]
+        dict lappend over [$net getName] $name
     }
     return $over
 }
 
-set nets [clock_pins_over $aim $reach]
+# The next larger cell of the same kind, or nothing where the driver is
+# already the largest
+proc larger_master {name} {
+    if {![regexp {^(.+)_(\d+)$} $name -> family size]} {
+        return ""
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger > $size && [[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
+            return ${family}_$larger
+        }
+    }
+    return ""
+}
 
-# REPEATERS
-global_route -start_incremental
-set index 0
-dict for {name pins} $nets {
-    set net [$block findNet $name]
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+proc centre_of_pins {pins} {
+    set block [ord::get_db_block]
     set sum_x 0
     set sum_y 0
     foreach pin $pins {
@@ -61,35 +69,93 @@ dict for {name pins} $nets {
         incr sum_x $x
         incr sum_y $y
     }
-    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2}]
-    odb::dbWire_destroy [$net getWire]
-    set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [microns $x] [microns $y]] \
-        -buffer_name clock_repeater_$index -net_name clock_repeater_net_$index]
-    set_dont_touch $repeater
-    incr index
+    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
-utl::info FLW 41 "$index clock repeaters"
 
-# LEGALIZE
-# Fill makes way for the repeaters and is laid again around them.
-remove_fillers
-detailed_placement
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+# REPAIR
+# A long net gets a buf_8 halfway between its driver and the pins that are
+# over. On a short net the wire is not the fault but the load, and a repeater
+# smaller than the driver made such a net slower (0.12 to 0.22 ns in a trial
+# before run R20). Its driver is upsized where a larger cell of its kind
+# exists. A driver that is already the largest keeps the other pins, and the
+# pins that are over get a buffer of the driver's strength at their centre,
+# which takes their load and their wire off the driver.
+proc repair_clock_nets {nets reach} {
+    global repeaters
+    set block [ord::get_db_block]
+    dict for {name pins} $nets {
+        set net [$block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set far {}
+        foreach pin $pins {
+            if {[distance $driver [[$block findITerm $pin] getInst]] >= $reach} {
+                lappend far $pin
+            }
+        }
+        set master [[$driver getMaster] getName]
+        set larger [larger_master $master]
+        odb::dbWire_destroy [$net getWire]
+        if {[llength $far]} {
+            lassign [$driver getLocation] driver_x driver_y
+            lassign [centre_of_pins $far] x y
+            set location [list [microns [expr {($driver_x + $x) / 2}]] [microns [expr {($driver_y + $y) / 2}]]]
+            set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location $location \
+                -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters]
+            utl::info FLW 46 "$name: buf_8 halfway to [llength $far] pins at least $reach um away"
+        } elseif {$larger ne ""} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                    odb::dbWire_destroy [[$iterm getNet] getWire]
+                }
+            }
+            replace_cell [$driver getName] $larger
+            set_dont_touch [$driver getName]
+            utl::info FLW 47 "$name: driver [$driver getName] from $master to $larger"
+            continue
+        } else {
+            regexp {_(\d+)$} $master -> size
+            set cell sg13g2_buf_[expr {max($size, 8)}]
+            lassign [centre_of_pins $pins] x y
+            set repeater [insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns $x] [microns $y]] \
+                -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters]
+            utl::info FLW 48 "$name: $cell at the centre of [llength $pins] pins, beside the $master that drives it"
+        }
+        set_dont_touch $repeater
+        incr repeaters
+    }
+}
+
+# ROUNDS
+# A larger driver or a repeater loads the net above it, so the pins are
+# measured again on the routed layout after each round.
+set repeaters 0
+set rounds 0
+set nets [clock_pins_over $aim]
+while {[dict size $nets] > 0 && $rounds < 3} {
+    global_route -start_incremental
+    repair_clock_nets $nets $reach
+
+    # Fill makes way for the new and larger cells and is laid again around them.
+    remove_fillers
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+
+    global_route -end_incremental
+    set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+        -droute_end_iter 64 -verbose 1
+
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    incr rounds
+    set nets [clock_pins_over $aim]
+}
 check_supplies {}
-
-# ROUTE
-global_route -end_incremental
-set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
-    -droute_end_iter 64 -verbose 1
+utl::info FLW 41 "$repeaters clock repeaters in $rounds rounds"
+utl::info FLW 42 "[dict size $nets] clock nets over the aim after the repairs"
 
 # CHECK
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-set left [clock_pins_over $aim $reach]
-utl::info FLW 42 "[dict size $left] long clock nets over the aim after the repeaters"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
