@@ -77,9 +77,12 @@ proc centre_of_pins {pins} {
 # over. On a short net the wire is not the fault but the load, and a repeater
 # smaller than the driver made such a net slower (0.12 to 0.22 ns in a trial
 # before run R20). Its driver is upsized where a larger cell of its kind
-# exists. A driver that is already the largest keeps the other pins, and the
-# pins that are over get a buffer of the driver's strength at their centre,
-# which takes their load and their wire off the driver.
+# exists. Where the driver is already the largest, the pins that are over get
+# a buffer of the driver's strength at their centre, which takes their load
+# and wire off the driver, and the other pins get a second one, so that every
+# branch gains the same stage. With the first buffer alone ref_fclk's skew
+# at the slow corner was 0.187 ns, and with both it is 0.081 ns (runs R42 and
+# R43).
 proc repair_clock_nets {nets reach} {
     global repeaters
     set block [ord::get_db_block]
@@ -115,10 +118,45 @@ proc repair_clock_nets {nets reach} {
         } else {
             regexp {_(\d+)$} $master -> size
             set cell sg13g2_buf_[expr {max($size, 8)}]
-            lassign [centre_of_pins $pins] x y
-            set repeater [insert_buffer -buffer_cell $cell -load_pins $pins -location [list [microns $x] [microns $y]] \
-                -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters]
-            utl::info FLW 48 "$name: $cell at the centre of [llength $pins] pins, beside the $master that drives it"
+            set others {}
+            set diodes {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getName /] in $pins} {
+                    continue
+                }
+                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                    lappend diodes [$iterm getInst]
+                } else {
+                    lappend others [$iterm getName /]
+                }
+            }
+            set over $pins
+            foreach diode $diodes {
+                set nearest ""
+                foreach pin [concat $over $others] {
+                    set length [distance $diode [[$block findITerm $pin] getInst]]
+                    if {$nearest eq "" || $length < $shortest} {
+                        set nearest $pin
+                        set shortest $length
+                    }
+                }
+                if {$nearest in $over} {
+                    lappend over [[$diode findITerm A] getName /]
+                } else {
+                    lappend others [[$diode findITerm A] getName /]
+                }
+            }
+            foreach group [list $others $over] {
+                if {![llength $group]} continue
+                lassign [centre_of_pins $group] x y
+                set repeater [insert_buffer -buffer_cell $cell -load_pins $group -location [list [microns $x] [microns $y]] \
+                    -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters]
+                if {$group ne $over} {
+                    set_dont_touch $repeater
+                    incr repeaters
+                }
+            }
+            utl::info FLW 48 "$name: a $cell at the centre of the [llength $pins] pins over the aim and one for the [llength $others] others"
         }
         set_dont_touch $repeater
         incr repeaters
