@@ -72,6 +72,22 @@ proc centre_of_pins {pins} {
     list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
 
+# Two groups of pins, split across the longer side of their bounding box
+proc halves {pins} {
+    set block [ord::get_db_block]
+    set points {}
+    foreach pin $pins {
+        lappend points [concat [list $pin] [[[$block findITerm $pin] getInst] getLocation]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set middle [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+}
+
 # REPAIR
 # A long net gets a buf_8 halfway between its driver and the pins that are
 # over. On a short net the wire is not the fault but the load, and a repeater
@@ -82,7 +98,8 @@ proc centre_of_pins {pins} {
 # and wire off the driver, and the other pins get a second one, so that every
 # branch gains the same stage. With the first buffer alone ref_fclk's skew
 # at the slow corner was 0.187 ns, and with both it is 0.081 ns (runs R42 and
-# R43).
+# R43). Where every pin is over, the pins are split in two halves by place,
+# since one buffer for all of them only added a stage that was as slow.
 proc repair_clock_nets {nets reach} {
     global repeaters
     set block [ord::get_db_block]
@@ -97,6 +114,23 @@ proc repair_clock_nets {nets reach} {
         }
         set master [[$driver getMaster] getName]
         set larger [larger_master $master]
+        set others {}
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getName /] in $pins} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes [$iterm getInst]
+            } else {
+                lappend others [$iterm getName /]
+            }
+        }
+        if {![llength $far] && $larger eq ""
+            && ([string match clock_repeater_* [$driver getName]] || [llength $pins] + [llength $others] < 2)} {
+            utl::warn FLW 49 "$name: a split would not lighten its driver, left as it is"
+            continue
+        }
         odb::dbWire_destroy [$net getWire]
         if {[llength $far]} {
             lassign [$driver getLocation] driver_x driver_y
@@ -118,19 +152,10 @@ proc repair_clock_nets {nets reach} {
         } else {
             regexp {_(\d+)$} $master -> size
             set cell sg13g2_buf_[expr {max($size, 8)}]
-            set others {}
-            set diodes {}
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal] || [$iterm getName /] in $pins} {
-                    continue
-                }
-                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                    lappend diodes [$iterm getInst]
-                } else {
-                    lappend others [$iterm getName /]
-                }
-            }
             set over $pins
+            if {![llength $others]} {
+                lassign [halves $pins] over others
+            }
             foreach diode $diodes {
                 set nearest ""
                 foreach pin [concat $over $others] {
@@ -147,7 +172,6 @@ proc repair_clock_nets {nets reach} {
                 }
             }
             foreach group [list $others $over] {
-                if {![llength $group]} continue
                 lassign [centre_of_pins $group] x y
                 set repeater [insert_buffer -buffer_cell $cell -load_pins $group -location [list [microns $x] [microns $y]] \
                     -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters]
@@ -156,7 +180,7 @@ proc repair_clock_nets {nets reach} {
                     incr repeaters
                 }
             }
-            utl::info FLW 48 "$name: a $cell at the centre of the [llength $pins] pins over the aim and one for the [llength $others] others"
+            utl::info FLW 48 "$name: a $cell for each of [llength $over] and [llength $others] pins"
         }
         set_dont_touch $repeater
         incr repeaters
