@@ -29,7 +29,8 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 6.0 -pitch $pitch
 # of Metal2 to Metal5 under each strap: a fifth of the vertical channel,
 # whose two straps then left 95 tracks for the 98 nets that must pass the
 # lower partitions' pins, and the same share of the east strip beside the
-# stream mux (run R40). A rail carries a few microamperes to each stack.
+# stream mux (run R40). The top's static drop rose from 0.102% (run R38) to
+# 0.189% (run R42), against its share of 1.5%.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
