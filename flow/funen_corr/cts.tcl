@@ -131,6 +131,13 @@ foreach mux [dict values $entries] {
 # later, which moved the zenith lanes past their 1.5 ns window. The link
 # trees are short, so they are built on their own at the limit. The modes
 # read below restore the limit for the repairs.
+#
+# Only the upper half of each tree's levels gets the double-spacing rule.
+# Left to the builder, every level above the registers had it (707 nets), and
+# 30 of the 285 nets that cross the north strip beside the vertical channel's
+# mouth were such clock nets, each taking about two tracks. The strip was
+# 46 tracks over at global route there (run R41), and with half of the
+# levels nothing was over (run R44).
 proc entry_nets {ports} {
     global entries
     set names {}
@@ -169,7 +176,7 @@ utl::info FLW 43 "$index clock gates with a driver"
 # have a buffer at least every 40 rows.
 estimate_parasitics -placement
 set_max_transition -clock_path 0.12 [all_clocks]
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -distance_between_buffers 152 -clk_nets $gated_nets
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr half -distance_between_buffers 152 -clk_nets $gated_nets
 report_cts -out_file $::env(REPORTS_DIR)/cts_gated.rpt
 
 # The builder left a few gates' registers on their driver alone (17 in the
@@ -206,11 +213,11 @@ foreach name $gated_nets {
     }
 }
 utl::info FLW 44 "$leaf leaves split from gates' drivers"
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -clk_nets [entry_nets {core_clk reg_clk}]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr half -clk_nets [entry_nets {core_clk reg_clk}]
 report_cts -out_file $::env(REPORTS_DIR)/cts_core.rpt
 
 set_max_transition -clock_path 0.15 [all_clocks]
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -clk_nets [entry_nets {dir_fclk ref_fclk}]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr half -clk_nets [entry_nets {dir_fclk ref_fclk}]
 report_cts -out_file $::env(REPORTS_DIR)/cts_links.rpt
 
 # LINK CLOCK DELAY

@@ -48,7 +48,12 @@ set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # GLOBAL ROUTE
-# The route stops with an error on any overflow that is left.
+# The route stops with an error on any overflow that is left. The router
+# writes no report when nothing is over, so both reports are emptied first,
+# and an old one can't pass for this route's.
+foreach report {congestion.rpt congestion_repair.rpt} {
+    close [open $::env(REPORTS_DIR)/$report w]
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 # REPAIR
