@@ -72,6 +72,18 @@ proc centre_of_pins {pins} {
     list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
 
+# A buffer as strong as the driver, and at least a buf_8
+proc repeater_master {driver} {
+    regexp {_(\d+)$} $driver -> size
+    return sg13g2_buf_[expr {max($size, 8)}]
+}
+
+proc unroute {net} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 # Two groups of pins, split across the longer side of their bounding box
 proc halves {pins} {
     set block [ord::get_db_block]
@@ -89,17 +101,22 @@ proc halves {pins} {
 }
 
 # REPAIR
-# A long net gets a buf_8 halfway between its driver and the pins that are
-# over. On a short net the wire is not the fault but the load, and a repeater
-# smaller than the driver made such a net slower (0.12 to 0.22 ns in a trial
-# before run R20). Its driver is upsized where a larger cell of its kind
-# exists. Where the driver is already the largest, the pins that are over get
-# a buffer of the driver's strength at their centre, which takes their load
-# and wire off the driver, and the other pins get a second one, so that every
-# branch gains the same stage. With the first buffer alone ref_fclk's skew
-# at the slow corner was 0.187 ns, and with both it is 0.081 ns (runs R42 and
-# R43). Where every pin is over, the pins are split in two halves by place,
-# since one buffer for all of them only added a stage that was as slow.
+# A long net gets a buffer halfway between its driver and the pins that are
+# over, as strong as the driver and at least a buf_8. In a trial with an aim
+# of 0.11 ns, a buf_8 after a buf_16 took four clock pins below it from 0.13
+# to 0.19 ns.
+#
+# On a short net the fault is the load, not the wire, and a repeater smaller
+# than its driver made such a net slower (0.12 to 0.22 ns in a trial before
+# run R20). Its driver is upsized where a larger cell of its kind exists.
+# Where the driver is already the largest, the pins that are over get a
+# buffer of the driver's strength at their centre, and the other pins a
+# second one, so that every branch gains the same stage. With the first
+# buffer alone ref_fclk's skew at the slow corner was 0.187 ns, and with both
+# it is 0.081 ns (runs R42 and R43). Where every pin is over, they are split
+# in two halves by place, since one buffer for all of them only added a stage
+# that was as slow. A net that has a repeater already is mended at its driver
+# alone.
 proc repair_clock_nets {nets reach} {
     global repeaters
     set block [ord::get_db_block]
@@ -126,32 +143,41 @@ proc repair_clock_nets {nets reach} {
                 lappend others [$iterm getName /]
             }
         }
+        set repeated [string match clock_repeater_* [$driver getName]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clock_repeater_* [[$iterm getInst] getName]]} {
+                set repeated 1
+            }
+        }
+        if {$repeated && [llength $far]} {
+            set far {}
+        }
         if {![llength $far] && $larger eq ""
-            && ([string match clock_repeater_* [$driver getName]] || [llength $pins] + [llength $others] < 2)} {
-            utl::warn FLW 49 "$name: a split would not lighten its driver, left as it is"
+            && ($repeated || [llength $pins] + [llength $others] < 2)} {
+            utl::warn FLW 49 "$name: neither a larger driver nor a split would help, left as it is"
             continue
         }
-        odb::dbWire_destroy [$net getWire]
+        unroute $net
         if {[llength $far]} {
             lassign [$driver getLocation] driver_x driver_y
             lassign [centre_of_pins $far] x y
             set location [list [microns [expr {($driver_x + $x) / 2}]] [microns [expr {($driver_y + $y) / 2}]]]
-            set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location $location \
+            set repeater [insert_buffer -buffer_cell [repeater_master $master] -net $name -location $location \
                 -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters]
-            utl::info FLW 46 "$name: buf_8 halfway to [llength $far] pins at least $reach um away"
+            utl::info FLW 46 "$name: [repeater_master $master] halfway to [llength $far] pins at least $reach um away"
         } elseif {$larger ne ""} {
             foreach iterm [$driver getITerms] {
                 if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-                    odb::dbWire_destroy [[$iterm getNet] getWire]
+                    unroute [$iterm getNet]
                 }
             }
+            unset_dont_touch [$driver getName]
             replace_cell [$driver getName] $larger
             set_dont_touch [$driver getName]
             utl::info FLW 47 "$name: driver [$driver getName] from $master to $larger"
             continue
         } else {
-            regexp {_(\d+)$} $master -> size
-            set cell sg13g2_buf_[expr {max($size, 8)}]
+            set cell [repeater_master $master]
             set over $pins
             if {![llength $others]} {
                 lassign [halves $pins] over others
