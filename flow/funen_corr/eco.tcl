@@ -131,22 +131,24 @@ proc repair_clock_nets {nets reach} {
         }
         set master [[$driver getMaster] getName]
         set larger [larger_master $master]
+        set repeated [string match clock_repeater_* [$driver getName]]
         set others {}
         set diodes {}
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getName /] in $pins} {
+            if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                lappend diodes [$iterm getInst]
+            set inst [$iterm getInst]
+            if {[string match clock_repeater_* [$inst getName]]} {
+                set repeated 1
+            }
+            if {[$iterm getName /] in $pins} {
+                continue
+            }
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes $inst
             } else {
                 lappend others [$iterm getName /]
-            }
-        }
-        set repeated [string match clock_repeater_* [$driver getName]]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match clock_repeater_* [[$iterm getInst] getName]]} {
-                set repeated 1
             }
         }
         if {$repeated && [llength $far]} {
