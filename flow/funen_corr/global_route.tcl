@@ -48,7 +48,12 @@ set_global_routing_layer_adjustment Metal2-Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # GLOBAL ROUTE
-# The route stops with an error on any overflow that is left.
+# The route stops with an error on any overflow that is left. The router
+# writes no report when nothing is over, so both reports are emptied first,
+# and an old one can't pass for this route's.
+foreach report {congestion.rpt congestion_repair.rpt} {
+    close [open $::env(REPORTS_DIR)/$report w]
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 # REPAIR
@@ -144,8 +149,10 @@ foreach port [get_ports {dir_data* ref_data*}] {
     utl::info FLW 25 "$name: [[$second getInst] getName] joins [[$first getInst] getName] on [[lindex $first_chain 0] getName]"
 }
 
+# The repaired route's report goes to a file of its own, so that the first
+# route's report stays as the congestion map's source.
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 10
