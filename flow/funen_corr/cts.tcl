@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/funen_corr/channels.tcl
 read_corners
 read_db $::env(RESULTS_DIR)/place.odb
 set_extraction_rules_file $::env(RCX_RULES)
@@ -109,6 +110,7 @@ foreach inst [lreverse $tree] {
     }
 }
 detailed_placement
+keep_channels_clear
 
 # The tree builder and the repairs would otherwise move the muxes back.
 foreach mux [dict values $entries] {
@@ -260,6 +262,7 @@ repair_timing -hold -hold_margin 0.1
 
 # LEGALIZE
 detailed_placement
+keep_channels_clear
 optimize_mirroring
 check_placement -verbose
 global_connect

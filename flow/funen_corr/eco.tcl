@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/funen_corr/channels.tcl
 open_clocked_modes detailed_route
 set block [ord::get_db_block]
 
@@ -215,6 +216,23 @@ proc repair_clock_nets {nets reach} {
     }
 }
 
+# CHANNELS
+# The routed repair legalizes its own changes, which can slide logic into a
+# channel as well.
+if {[llength [channel_logic]] > 0} {
+    global_route -start_incremental
+    remove_fillers
+    keep_channels_clear
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    global_route -end_incremental
+    set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+        -droute_end_iter 64 -verbose 1
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
+
 # ROUNDS
 # A larger driver or a repeater loads the net above it, so the pins are
 # measured again on the routed layout after each round.
@@ -228,6 +246,7 @@ while {[dict size $nets] > 0 && $rounds < 3} {
     # Fill makes way for the new and larger cells and is laid again around them.
     remove_fillers
     detailed_placement
+    keep_channels_clear
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement

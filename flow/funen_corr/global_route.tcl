@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/funen_corr/channels.tcl
 open_clocked_modes cts
 
 # PARTITION ANTENNAS
@@ -37,6 +38,7 @@ foreach partition [instances_of corr_channel] {
 utl::info FLW 21 "$diodes diodes at partition pins and at the gates they drive"
 global_connect
 detailed_placement
+keep_channels_clear
 check_placement
 
 # CAPACITY
@@ -152,6 +154,7 @@ foreach port [get_ports {dir_data* ref_data*}] {
 # The repaired route's report goes to a file of its own, so that the first
 # route's report stays as the congestion map's source.
 detailed_placement
+keep_channels_clear
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 # ANTENNAS

@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/funen_corr/channels.tcl
 open_stage scan_stitch
 
 # REPAIR
@@ -61,6 +62,7 @@ repair_timing -setup -skip_pin_swap
 
 # LEGALIZE
 detailed_placement
+keep_channels_clear
 optimize_mirroring
 check_placement -verbose
 check_endpoints
