@@ -109,6 +109,13 @@ limit follows from the tree plan at the slow corner:
   over that for detours and for the upper extraction corner. The trees are built to
   0.12 ns, and the SRAMs' own limit (0.595 ns) lies far above.
 
+The tree builder judges its wires as straight lines, so the top's routed clock stage
+measures every clock pin on the extracted layout and mends each net with a pin over
+0.135 ns, in up to three rounds. A long net gets a repeater halfway, as strong as its
+driver. A short net's driver is upsized, or, where it is already the largest, its pins
+are split between two buffers of the driver's strength, so that every branch gains the
+same stage and the tree stays balanced.
+
 The DDR window follows from the pins: data is valid 4.0 ns either side of each edge,
 so at the pins the setup margin is 4.0 ns and the hold margin 4.0 ns. With the clock
 and data delays matched within 1.5 ns and 0.734 ns of setup uncertainty, 1.77 ns of
@@ -1269,7 +1276,7 @@ Floorplan
 ---------
 
 Release 3.0 is laid out again at 8 ns in the floorplan below, with release 2.0's 2x2
-array, pin corners and pin tables. The figures in this section and in
+array, pin corners and pin tables. Release 3.1 keeps it. The figures in this section and in
 Sizes are those of release 2.0's layouts, which release 2.1 kept. The new layouts
 must keep the partition's die under 1,540,000 um2 and the top's under 7,400,000 um2,
 the partition's utilization near 54% and the channels at most 40 um wide.
@@ -1308,6 +1315,21 @@ Metal5 straps over the SRAMs (whose supply pins run upright on Metal4). The top
 routes up to TopMetal1 and runs TopMetal2 straps that join the partitions' TopMetal1
 pins. The 3% static IR-drop limit is split as 1.5% in each partition and 1.5% in the
 top, on VDD and VSS.
+
+In the top's strips and channels, TopMetal1 straps 4 um wide feed the Metal1 rails.
+The via stacks from the rails up to them are two cuts wide, because stacks of the
+strap's full width closed about a fifth of Metal2 and Metal4 in the vertical channel,
+which must carry 98 nets past the lower partitions' pins, and at the east ports. The
+narrow stacks raise the top's worst static drop from about 0.10% to 0.18%, at clock
+buffers in the vertical channel, well within its 1.5%. The top's clock trees route
+their upper levels with double spacing and their leaf levels without, since 30 of the
+285 nets that cross the north strip beside the vertical channel's mouth were clock nets
+at double spacing.
+
+Legalization after the tree and the repairs can slide a logic cell from a crowded strip
+into a channel. From placement to the routed clock stage, the top's flow moves such a
+cell back to the strip at the nearer end of its channel and legalizes the strips again
+with the channels closed.
 
 Spare cells
 ~~~~~~~~~~~
