@@ -454,6 +454,86 @@ clocks and placement parasitics. A record follows for each run that decided some
      - as R38
      - 0 (sign-off DRC, both, and the extra rules on both)
      - as R38
+   * - R40
+     - abb7063
+     - top
+     - release 3.0's top rebuilt as it was, to the routed layout (working folder)
+     - +0.763 (flow)
+     - 0.000
+     - +0.088 (flow)
+     - first route 338 tracks on 297 gcell edges, 415 after the repair
+     - 0 (router)
+     - not recorded
+   * - R41
+     - 3210322
+     - top
+     - rail via stacks two cuts wide, to the routed layout and the sign-off command's
+       timing, layout and IR checks
+     - +0.818 (flow), +0.780 (sign-off)
+     - 0.000
+     - +0.077 (flow), +0.076 (sign-off)
+     - first route 55 tracks on 51 edges, 70 after the repair
+     - 0 (router)
+     - not recorded
+   * - R42, R43
+     - fb0520b, 08b25c1
+     - top
+     - the routed clock stage on short nets, one and then two buffers of the driver's
+       strength; R41's layout before that stage
+     - as R41
+     - 0.000
+     - as R41
+     - as R41
+     - 0 (router)
+     - not recorded
+   * - R44
+     - 0ab3504
+     - top
+     - clock trees with the double-spacing rule on their upper half; the sign-off
+       command's timing, layout, power and IR checks
+     - +0.875 (flow), +0.825 (sign-off)
+     - 0.000
+     - +0.081 (flow), +0.070 (sign-off)
+     - none on either route
+     - 0 (router)
+     - 267,406
+   * - R45
+     - eadf75c
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 41 minutes
+       (partition OPEN on mutants; top OPEN on levels, with R44's layout); the channel
+       check failed on an OR gate that the tree's legalization slid into the horizontal
+       channel, every other own check passed
+     - +0.687; top +0.825
+     - 0.000
+     - +0.092; top +0.070
+     - none (top)
+     - 0 (sign-off DRC, both)
+     - 594,292; top 267,406
+   * - R46
+     - ebb44e8
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 37 minutes
+       (partition OPEN on mutants, 25 of 30; top OPEN on levels); every own check
+       passed
+     - +0.687; top +0.805
+     - 0.000
+     - +0.092; top +0.066
+     - first route 1 track on one edge (top), 3 after the repair, with free tracks
+     - 0 (sign-off DRC, both)
+     - 594,292; top 268,025
+   * - R47
+     - d602f39
+     - both
+     - release run of 3.1, as R46 with the release bars and DRC alone again on both
+       levels with the kit's extra rules, 40 minutes (partition FAIL on mutants, top FAIL on levels, extra-rule DRC PASS on
+       both); every own check passed
+     - as R46 (record check passed)
+     - 0.000
+     - as R46
+     - as R46
+     - 0 (sign-off DRC, both, and the extra rules on both)
+     - as R46
 
 Records
 -------
@@ -490,13 +570,18 @@ Records
 - R36 to R39 (r36_r39_speed_grade.rst): the speed grade at 125 MHz, the long paths of the
   first placement at 8 ns and their fixes in the RTL and the flow, the overflow at the
   pin corners found and cut, and the record and release runs of 3.0.
+- R40 to R47 (r40_r47_release_3_1.rst): the delay line's reads that meet or overtake
+  their writes, the proofs of the input rules and the 69-pair W chip, the top's
+  overflow found at its causes and removed, short clock nets, logic kept out of the
+  channels, and the record and release runs of 3.1.
 - Testbench at 10, 9 and 8 ns (bench_periods.rst): the bench and cases at any core
   period, every run at the three periods on release 2.1's RTL, and each time in the
   bench and the generator that stood for core cycles. No layout was built.
 - runs/signoff.csv holds the sign-off figures of release 2.0's levels,
   ``corr_channel64`` and ``funen_corr64``, of release 2.1's, ``corr_channel64-eco`` and
-  ``funen_corr64-eco``, and of release 3.0's, ``corr_channel125`` and
-  ``funen_corr125`` (R38), written by the sign-off command itself (``make signoff
+  ``funen_corr64-eco``, and of release 3.1's, ``corr_channel125`` and
+  ``funen_corr125`` (R46; release 3.0's R38 rows stay in its commit), written by the
+  sign-off command itself (``make signoff
   SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations stay in that
   release's commit.
 
