@@ -134,19 +134,19 @@ IR_LIMIT_PCT ?= 1.5
 IR_SUPPLY_V := 1.2
 IR_SOURCES_funen_corr = --sources $(TOP_POWER) --def $(TOP)/final/final.def
 IR_SOURCES_corr_channel = --top-def $(TOP)/final/final.def --def $(CHANNEL)/final/final.def
-IR_PARTITION_funen_corr = --partition corr_channel $(POWER)/corr_channel/shift/instances.tsv \
-    $(POWER)/corr_channel/shift/registers_clock_only.tsv
+ir_partition_funen_corr = --partition corr_channel $1/instances.tsv $1/registers_clock_only.tsv
 
-# $(call ir_drop,LEVEL,POWER_FOLDER,IR_FOLDER,SOURCE_ARGUMENTS)
+# $(call ir_drop,LEVEL,POWER_FOLDER,IR_FOLDER,SOURCE_ARGUMENTS,PARTITION_POWER_FOLDER,CURRENTS)
+# CURRENTS, when not empty, has the analysis also write each run's currents.
 define ir_drop
 rm -rf $3 && mkdir -p $3
-python3 scripts/shift_ir.py setup --design $1 --database $(SHIFT_DATABASE_$1) --instances $2/instances.tsv \
-    --clock-only $2/registers_clock_only.tsv $(IR_PARTITION_$1) $4 --nets VDD VSS --supply VDD --volts $(IR_SUPPLY_V) \
-    --out $3 | tee $3/setup.log
-IR_DATABASE=$(SHIFT_DATABASE_$1) IR_DIR=$3 LIB_FILES=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_typ).lib \
-    ADDITIONAL_LIBS="$(SHIFT_LIBS_$1)" $(call layout,scripts/shift_ir.tcl,$3/grid.log) \
+python3 scripts/grid_ir.py setup --design $1 --database $(SHIFT_DATABASE_$1) --instances $2/instances.tsv \
+    --clock-only $2/registers_clock_only.tsv $(call ir_partition_$1,$5) $4 --nets VDD VSS --supply VDD \
+    --volts $(IR_SUPPLY_V) --out $3 | tee $3/setup.log
+IR_DATABASE=$(SHIFT_DATABASE_$1) IR_DIR=$3 IR_CURRENTS=$6 LIB_FILES=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELLS_typ).lib \
+    ADDITIONAL_LIBS="$(SHIFT_LIBS_$1)" $(call layout,scripts/grid_ir.tcl,$3/grid.log) \
     || { echo "FAIL the grid analysis did not finish, see $3/grid.log"; exit 1; }
-python3 scripts/shift_ir.py judge --dir $3 --volts $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) | tee $3/judge.log
+python3 scripts/grid_ir.py judge --dir $3 --volts $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) | tee $3/judge.log
 endef
 
 power-shift-corr_channel power-shift-funen_corr: power-shift-%: $(SCAN_MODELS)/cells.v FORCE
@@ -156,7 +156,7 @@ power-shift-corr_channel power-shift-funen_corr: power-shift-%: $(SCAN_MODELS)/c
 IR_FOLDER ?= ir
 
 ir-shift-corr_channel ir-shift-funen_corr: ir-shift-%: FORCE
-	$(call ir_drop,$*,$(POWER)/$*/shift,$(POWER)/$*/shift/$(IR_FOLDER),$(IR_SOURCES_$*))
+	$(call ir_drop,$*,$(POWER)/$*/shift,$(POWER)/$*/shift/$(IR_FOLDER),$(IR_SOURCES_$*),$(POWER)/corr_channel/shift)
 
 # The top's sources with every strap end but the first of each net taken
 # away must fail its limit, and a sources file without the VSS list must not

@@ -195,12 +195,12 @@ def setup(arguments):
             power[instance] = (name, each)
         block = own + len(copies) * each
         block_router = own_router + len(copies) * each_router
-        print(f"SHIFT POWER {arguments.design} own {own * 1e3:.3f} ({own_router * 1e3:.3f}), "
+        print(f"POWER {arguments.design} own {own * 1e3:.3f} ({own_router * 1e3:.3f}), "
               f"{len(copies)} x {name} {each * 1e3:.3f} ({each_router * 1e3:.3f}), "
               f"block {block * 1e3:.3f} ({block_router * 1e3:.3f}) mW")
     else:
         total = sum(watts for _, watts in power.values())
-        print(f"SHIFT POWER {arguments.design} {total * 1e3:.3f} ({sum(router.values()) * 1e3:.3f}) mW")
+        print(f"POWER {arguments.design} {total * 1e3:.3f} ({sum(router.values()) * 1e3:.3f}) mW")
 
     if arguments.sources:
         sources = top_sources(arguments.sources, arguments.defn, arguments.nets)

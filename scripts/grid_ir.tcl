@@ -29,12 +29,17 @@ if {[llength $missing] > 0} {
 
 # GRID
 # Each run feeds one net at the sources of its file. The sources carry the
-# supply's voltage, so the drop is read against it.
+# supply's voltage, so the drop is read against it. With IR_CURRENTS set,
+# each run also writes the current of every wire piece and via.
 set runs [open $::env(IR_DIR)/runs.txt]
 while {[gets $runs line] >= 0} {
     lassign $line net volts stem
+    set currents {}
+    if {[info exists ::env(IR_CURRENTS)] && $::env(IR_CURRENTS) ne ""} {
+        set currents [list -enable_em -em_outfile $::env(IR_DIR)/$stem.current.csv]
+    }
     set_pdnsim_net_voltage -net $net -voltage $volts
-    analyze_power_grid -net $net -vsrc $::env(IR_DIR)/$stem.vsrc \
+    analyze_power_grid -net $net -vsrc $::env(IR_DIR)/$stem.vsrc {*}$currents \
         -voltage_file $::env(IR_DIR)/$stem.voltage.csv -error_file $::env(IR_DIR)/$stem.errors.txt
 }
 close $runs
