@@ -1,0 +1,1 @@
+s/TopMetal2 6000 \(+ SHAPE STRIPE ( 4800 931780 ) ( 3074400 931780 )\)/TopMetal2 10 \1/

@@ -1,0 +1,1 @@
+/^LAYER Metal1$/,/^END Metal1$/{/DCCURRENTDENSITY/d}
