@@ -12,11 +12,12 @@
 GRID_POWER ?= glitch
 GRID_MACRO_LEFS_corr_channel = $(MEMORY_LEFS)
 GRID_MACRO_LEFS_funen_corr = $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef
+GRID_OVER_funen_corr = --over corr_channel
 GRID_DEF_corr_channel = $(CHANNEL)/final/final.def
 GRID_DEF_funen_corr = $(TOP)/final/final.def
 
 # $(call grid_current,LEVEL,IR_FOLDER,TECHNOLOGY_LEF,LAYOUT_DEF,CURRENTS_FOLDER)
-grid_current = python3 scripts/grid_current.py --lef $3 --def $4 --macro-lef $(GRID_MACRO_LEFS_$1) \
+grid_current = python3 scripts/grid_current.py --lef $3 --def $4 --macro-lef $(GRID_MACRO_LEFS_$1) $(GRID_OVER_$1) \
     $$(awk '{print "--run", $$1, $$3, "$5/" $$3 ".current.csv"}' $2/runs.txt)
 
 grid-corr_channel grid-funen_corr: grid-%: FORCE

@@ -461,7 +461,8 @@ def judge_run(label, rows, wires, placed, outlines, vias, layers, kinds, limits,
             missing[layer] += 1
             continue
         ratio = milliamps / size / limit
-        region = next((box[4] for box in near(outlines, *place) if inside(box, *place)), "")
+        region = next((box[4] for box in near(outlines, *place)
+                       if box[0] < place[0] < box[2] and box[1] < place[1] < box[3]), "")
         key = (layer, region)
         if key not in worst or ratio > worst[key][0]:
             worst[key] = (ratio, label, milliamps, size, unit, place, limit, shape)
@@ -477,6 +478,7 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--def", dest="defn", required=True, help="routed layout of the level")
     parser.add_argument("--macro-lef", nargs="*", default=[], help="LEFs of the macros whose supply pins the grid joins")
+    parser.add_argument("--over", nargs="*", default=[], help="macros whose outlines get worst pieces of their own")
     parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NET", "LABEL", "CURRENTS"))
     arguments = parser.parse_args()
 
@@ -504,6 +506,7 @@ def main():
                 pins, outlines = macro_pins(text, scale, macros, special[net])
                 for layer, rects in pins.items():
                     wires[layer].extend(rects)
+                outlines = [box for box in outlines if box[4] in arguments.over]
                 geometry[net] = (wires, placed, bucketed(outlines, lambda box: box[:4]))
             wires, placed, outlines = geometry[net]
             rows = read_currents(path)
@@ -515,8 +518,8 @@ def main():
 
     failed = 0
     # The worst piece of each layer, first over the whole level and then over
-    # each kind of macro, which the piece counts to when its place lies inside
-    # the macro's outline
+    # each macro of --over, which the piece counts to when its place lies
+    # inside the macro's outline
     for net, by_key in worst.items():
         for layer in [name for name in layers if any(key[0] == name for key in by_key)]:
             overall = max((value for key, value in by_key.items() if key[0] == layer), key=lambda value: value[0])
