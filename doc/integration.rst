@@ -10,7 +10,8 @@ Release 3.0 is release 2.1's function closed at a ``core_clk`` of 125 MHz (8 ns)
 new layouts built from RTL that holds release 2.1's two changes (rate aiding on a
 running channel and ``ID`` revision 3). Pins, port names, outline limits and every
 budget set outside the block are those of release 2.1. What the chip and its software
-see differently is listed under Changes from release 2.1.
+see differently is listed under Changes from release 2.1. Release 3.1 keeps release
+3.0's RTL and ports (see Changes from release 3.0).
 
 Release 2.1 ran at 100 MHz on release 2.0's 64-lag layouts with two metal-only ECOs
 (runs R33 to R35). Release 3.0's layouts are new, and the layout figures below
@@ -680,13 +681,15 @@ rates between restarts (specification, Rate aiding). A write takes effect whole 
 one pair, which comes 2 to 10 core cycles (16 to 80 ns) before ``reg_ack`` rises at
 125 MHz, and 2 to 8 (20 to 80 ns) at 100 MHz, while the links deliver samples, so the
 processor may take the new rate as in force once the acknowledge has returned. The
-change of ``CODE_STEP`` since the channel's last restart is bounded. A channel that
-took a delay of *D* samples after its restart may change its step by less than 7 / *D*
-of itself, which is 4.3 × 10^-5 at the largest delay and 100 times the change within
-one X1 epoch. A larger change needs a restart, and ``CODE_STEP`` stays at most 2^30 +
-2^26. Every other setting still changes only while the channel is stopped. Release 2.0
-must not be driven this way, since there a ``CODE_STEP`` write in the cycle of a
-doubling pair splits the double over two steps.
+change of ``CODE_STEP`` since the channel's last restart is bounded. The product *N* δ
+must stay below 7 samples, where *N* is the number of holds and doubles since the
+restart and δ the largest relative difference of a step since then from the present
+one. A channel that took a delay of *D* samples after its restart may change its step
+by less than 7 / *D* of itself, which is 4.3 × 10^-5 at the largest delay and 100
+times the change within one X1 epoch. A larger change needs a restart, and
+``CODE_STEP`` stays at most 2^30 + 2^26. Every other setting still changes only while
+the channel is stopped. Release 2.0 must not be driven this way, since there a
+``CODE_STEP`` write in the cycle of a doubling pair splits the double over two steps.
 
 Test
 ----
@@ -954,6 +957,22 @@ The memories are on no scan chain and their BIST inputs are tied off, so the blo
 the chip no memory test access. The memories can be tested only through the block's
 function.
 
+Changes from release 3.0
+------------------------
+
+Release 3.1 changes nothing at the ports against release 3.0. Pins, port names,
+outlines, registers and every budget are the same. Its specification states two things
+that software should know:
+
+- Where software breaks the ``CODE_STEP`` bound (see Rate aiding), kept reads of the
+  delay line take stale words, and those sweeps lose the reflection's correlation. The
+  channel flags nothing until the replica's delay is again at least one sample.
+- The reflected code's W chips can be 69 pairs long at the highest ``CODE_STEP``, one
+  less than the earlier specification said. This changes no figure that software uses.
+
+The layout figures in these notes are release 3.0's (R38). Release 3.1's top layout
+differs, and its figures are in the README and the run record of R40 to R47.
+
 Changes from release 2.1
 ------------------------
 
@@ -962,8 +981,12 @@ budgets of every port in ns. What the chip and its software see differently:
 
 - ``core_clk`` runs at 125 MHz (8 ns), with the same insertion and skew limits behind
   the pin (5.1 and 0.8 ns).
-- ``RATE_NEXT`` keeps its units of 2^-22 samples per update, but an update takes
-  1.024 us, so one LSB is 0.23283 samples/s (see Delay model).
+- ``RATE_NEXT`` keeps its units of 2^-22 samples per update, but an update of 128
+  core cycles takes 1.024 us instead of 1.28 us, so one LSB is 0.23283 samples/s (see
+  Delay model). A rate written for release 2.1 moves the delay 25% faster, and
+  software must scale it by 0.8.
+- The pairer's alignment window of 2048 core cycles reaches 670 samples instead of 838
+  (specification, Pairing and alignment).
 - Register accesses take 4 ``reg_clk`` cycles from the capture edge to ``reg_ack``
   for the top and 5 for a channel write, and a channel read 9 or 10 (interface note,
   Register port).
