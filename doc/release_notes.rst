@@ -178,10 +178,10 @@ Weaknesses and items not checked or not tested
   stacks and more hold margin left overflow and added 640 hold buffers, and was not
   kept.
 - The top's first global route leaves 1 track over on one gcell edge of the north strip
-  beside the vertical channel's mouth, and 3 after the repair, each with free tracks.
-  The router reads that area at 100% of what detailed routing can fill. Detailed
-  routing ends clean. R44 had none, before the flow kept logic out of the channels and
-  the strips were legalized again.
+  beside the vertical channel's mouth, and 3 on three edges after the repair, each with
+  free tracks. The router reads that area at 100% of what detailed routing can fill.
+  Detailed routing ends clean. R44 had none, before the flow kept logic out of the
+  channels and the strips were legalized again.
 - The held estimate proof assumes that a restart comes at least five cycles after the
   last pair, which rests on the register port's spacing of channel writes. The channel
   does not check it.
