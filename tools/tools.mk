@@ -78,3 +78,33 @@ workload_dump = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(NUM_CORES) -
 # cells below it.
 shift_dump = $(SIM_TOOL) sim --threads $(NUM_CORES) --top scan_bench --top power_dump \
     -DPOWER_SCOPE=$2 -f $1 scripts/power_dump.sv +power_vcd=$3 2>&1 | tee $4
+
+# TIMED WORKLOAD ACTIVITY
+# $(call timed_dump,FILELIST,SCOPE,VCD,LOG,SDF_FILES)
+# The workload at PERIOD_NS with the kit's cell and SRAM models timed by their
+# specify blocks, and each SCOPE=FILE of SDF_FILES annotated with its typical
+# values. Timing checks are off, so a violation only shows as a wrong result.
+# The top's wires out of a partition pin start at a port, and act only with
+# -sdf_port_wires.
+timed_dump = $(SIM_TOOL) sim --threads $(NUM_CORES) --top funen_corr_tb --top power_dump \
+    -DPOWER_SCOPE=$2 -f $1 scripts/power_dump.sv +test=workload +period_ns=$(PERIOD_NS) +power_vcd=$3 \
+    $(foreach file,$5,-sdf typ:$(file)) -sdf_mtm typ -sdf_port_wires -notimingchecks 2>&1 | tee $4
+
+# $(call timed_probe,FILELIST,LOG,SDF_FILES)
+# The same netlists annotated and run for one tick, which prints the
+# annotation summaries in seconds.
+timed_probe = $(SIM_TOOL) sim --threads $(NUM_CORES) --top funen_corr_tb -f $1 +test=workload +period_ns=$(PERIOD_NS) \
+    $(foreach file,$3,-sdf typ:$(file)) -sdf_mtm typ -sdf_port_wires -notimingchecks -timeout 1 > $2 2>&1
+
+# $(call sdf_applied,LOG,COUNT)
+# The simulator prints one summary for each SDF file that it annotates. Each
+# of the COUNT summaries must find every cell of its file in the netlist and
+# apply every IOPATH.
+sdf_applied = test "$$(grep -c '^\[sdf\]' $1)" = "$2" || { echo "FAIL $1 has $$(grep -c '^\[sdf\]' $1) SDF summaries, not $2"; exit 1; }; \
+    if grep '^\[sdf\]' $1 | grep -v -E 'cells ([1-9][0-9]*)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\)'; then \
+    echo "FAIL the delays of an SDF file were not all applied, see $1"; exit 1; fi
+
+# $(call period_dump,FILELIST,SCOPE,VCD,LOG)
+# The zero-delay workload dump at PERIOD_NS, the reference for the timed one.
+period_dump = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify --threads $(NUM_CORES) --top funen_corr_tb --top power_dump \
+    -DPOWER_SCOPE=$2 -f $1 scripts/power_dump.sv +test=workload +period_ns=$(PERIOD_NS) +power_vcd=$3 2>&1 | tee $4
