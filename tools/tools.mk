@@ -92,9 +92,10 @@ timed_dump = $(SIM_TOOL) sim --threads $(NUM_CORES) --top funen_corr_tb --top po
 
 # $(call timed_probe,FILELIST,LOG,SDF_FILES)
 # The same netlists annotated and run for one tick, which prints the
-# annotation summaries in seconds.
+# annotation summaries in seconds. The simulator exits with 1 at its time-out,
+# so only the summaries that it wrote are judged.
 timed_probe = $(SIM_TOOL) sim --threads $(NUM_CORES) --top funen_corr_tb -f $1 +test=workload +period_ns=$(PERIOD_NS) \
-    $(foreach file,$3,-sdf typ:$(file)) -sdf_mtm typ -sdf_port_wires -notimingchecks -timeout 1 > $2 2>&1
+    $(foreach file,$3,-sdf typ:$(file)) -sdf_mtm typ -sdf_port_wires -notimingchecks -timeout 1 > $2 2>&1 || true
 
 # $(call sdf_applied,LOG,COUNT)
 # The simulator prints one summary for each SDF file that it annotates. Each
