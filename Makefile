@@ -371,6 +371,7 @@ test-power-setup: $(TOP)/final/final.def
 include scripts/checks.mk
 include scripts/proofs.mk
 include scripts/power.mk
+include scripts/glitch.mk
 include scripts/bench_checks.mk
 
 # FOUR-STATE CHECK

@@ -1,0 +1,1 @@
+s/(INSTANCE \([^)]\)/(INSTANCE renamed_\1/
