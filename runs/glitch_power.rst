@@ -150,6 +150,41 @@ Glitches add 1.589 mW, 13.1% of the partition's power with delays. By kind and b
      - 0.002
      - 0.1
 
+Sign-off's own table (``power/instances.tsv`` of R47, split by
+``make power-breakdown-corr_channel STAGE=final POWER_TABLE=...``) gives each unit on
+sign-off's scale. With each unit's glitches added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Sign-off (mW)
+     - Sign-off with glitches (mW)
+   * - lag bank
+     - 5.269
+     - 6.136
+   * - dump path, SRAMs included
+     - 2.557
+     - 2.905
+   * - reflected path
+     - 0.626
+     - 0.803
+   * - direct path
+     - 0.535
+     - 0.730
+   * - delay line, SRAMs included
+     - 0.060
+     - 0.060
+   * - channel registers
+     - 0.419
+     - 0.419
+   * - clock network
+     - 3.454
+     - 3.456
+   * - total
+     - 12.918
+     - 14.507
+
 The lag bank causes more than half of the glitch power, then the dump path and the
 direct and reflected paths. The registers' clock pins and outputs switch as without
 delays, so their 0.77 mW is drawn on their D pins, which follow the glitches of the
