@@ -1,5 +1,5 @@
 Glitch power of release 3.1's layouts (draft for release 3.2)
-============================================================
+=============================================================
 
 Sign-off computes power from a zero-delay simulation of the final netlist, so it
 counts no glitches. We ran the workload once more with the delays of the routed
