@@ -372,6 +372,7 @@ include scripts/checks.mk
 include scripts/proofs.mk
 include scripts/power.mk
 include scripts/grid.mk
+include scripts/glitch.mk
 include scripts/bench_checks.mk
 
 # FOUR-STATE CHECK
