@@ -72,16 +72,18 @@ module lag_group #(
     end
   end
 
+  // Taps and sums load on the same edge as the sample copy, so every input
+  // of a lane's adder changes once a pair and its sum bits settle once. A sum
+  // then holds the pairs before the one in its tap, which is what a dump reads.
   clock_gate u_clock_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (group_strobe || group_restart),
+    .enable      (strobe || group_restart),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
 
   // SHIFT LINE
-  // Each lane works on the value entering its tap, which is its tap for this pair.
   always_comb begin
     lane_chip[0]     = tap_chip_in;
     lane_boundary[0] = tap_boundary_in;
@@ -93,7 +95,7 @@ module lag_group #(
     end
   end
 
-  assign lane_dump = lane_boundary & lane_written;
+  assign lane_dump = tap_boundary & tap_written;
 
   // Restart clears only the written flags. Sums and taps left from before can
   // reach no written sweep, because every lane passes a boundary first.
@@ -122,18 +124,18 @@ module lag_group #(
     logic signed [6:0]  flipped_i;
     logic signed [6:0]  flipped_q;
 
-    assign base_i    = lane_boundary[k] ? 14'sd0 : sum_i[k];
-    assign base_q    = lane_boundary[k] ? 14'sd0 : sum_q[k];
-    assign flipped_i = copy_i ^ {7{lane_chip[k]}};
-    assign flipped_q = copy_q ^ {7{lane_chip[k]}};
+    assign base_i    = tap_boundary[k] ? 14'sd0 : sum_i[k];
+    assign base_q    = tap_boundary[k] ? 14'sd0 : sum_q[k];
+    assign flipped_i = copy_i ^ {7{tap_chip[k]}};
+    assign flipped_q = copy_q ^ {7{tap_chip[k]}};
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         sum_i[k] <= '0;
         sum_q[k] <= '0;
       end else begin
-        sum_i[k] <= base_i + 14'(flipped_i) + 14'(lane_chip[k]);
-        sum_q[k] <= base_q + 14'(flipped_q) + 14'(lane_chip[k]);
+        sum_i[k] <= base_i + 14'(flipped_i) + 14'(tap_chip[k]);
+        sum_q[k] <= base_q + 14'(flipped_q) + 14'(tap_chip[k]);
       end
     end
   end
