@@ -15,8 +15,9 @@ module lag_line_check #(
   logic            pending;
   logic [LAGS-1:0] untracked;   // written taps with no boundary at their place in the history
 
-  // A pair is pending from its accept until the groups shift it in.
-  assign pending = strobe || group_strobe[0];
+  // A pair is pending from its accept until the groups shift it in, on the
+  // edge that ends its strobe.
+  assign pending = strobe;
 
   always_comb begin
     for (int t = 0; t < LAGS; t++) begin
