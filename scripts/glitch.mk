@@ -62,16 +62,23 @@ for folder in $2 $(POWER)/$1/zero_delay; do \
         $(call layout,scripts/stage_power.tcl,$$folder/power.log) > /dev/null || exit 1; done
 
 python3 scripts/glitch_check.py --design $1 --timed $2 --zero $(POWER)/$1/zero_delay \
-    --liberty $(POWER_LIBERTY_$1) | tee $2/glitch.rst
+    --liberty $(POWER_LIBERTY_$1) $(GLITCH_GOAL_$1) | tee $2/glitch.rst
 $(call power_breakdown,$1,$2,$2/instances.tsv,$2/power.rpt) > $2/breakdown.rst
 endef
+
+# The level's figure with glitches is held to its power goal: sign-off's
+# figure, its own glitches and, at the top, four times the partition's.
+GLITCH_GOAL_corr_channel = --signoff $(SIGNOFF_OUT)/corr_channel125/report.json --limits signoff/corr_channel125.limits.toml
+GLITCH_GOAL_funen_corr = --signoff $(SIGNOFF_OUT)/funen_corr125/report.json --limits signoff/funen_corr125.limits.toml \
+    --partition $(POWER)/corr_channel/glitch/glitch_mw.txt 4
 
 glitch-power-corr_channel glitch-power-funen_corr: glitch-power-%: glitch-inputs
 	$(call glitch_estimate,$*,$(POWER)/$*/glitch)
 
 # A partition SDF whose instance names all carry a prefix that the netlist
 # does not have must fail before the whole run, and so must a table with
-# delays that equals the zero-delay one.
+# delays that equals the zero-delay one, and the partition's figure against a
+# goal lowered to 10 mW.
 GLITCH_CASES = $(POWER)/glitch_cases
 
 test-glitch-power: glitch-inputs
@@ -86,3 +93,9 @@ test-glitch-power: glitch-inputs
 	    --zero $(POWER)/corr_channel/glitch --liberty $(POWER_LIBERTY_corr_channel) > $(GLITCH_CASES)/equal.log; then \
 	    echo "the equal tables passed"; exit 1; fi
 	grep "^FAIL only 0.0% of the cells changed" $(GLITCH_CASES)/equal.log
+	sed -f tests/cases/corr_channel_power_goal_low.sed signoff/corr_channel125.limits.toml > $(GLITCH_CASES)/goal_low.toml
+	if python3 scripts/glitch_check.py --design corr_channel --timed $(POWER)/corr_channel/glitch \
+	    --zero $(POWER)/corr_channel/zero_delay --liberty $(POWER_LIBERTY_corr_channel) \
+	    --signoff $(SIGNOFF_OUT)/corr_channel125/report.json --limits $(GLITCH_CASES)/goal_low.toml > $(GLITCH_CASES)/goal_low.log; then \
+	    echo "the lowered goal passed"; exit 1; fi
+	grep "^FAIL corr_channel power with glitches .* is over its goal of 10.0 mW" $(GLITCH_CASES)/goal_low.log

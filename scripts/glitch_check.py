@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import sys
+import tomllib
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -36,6 +38,10 @@ def main():
     parser.add_argument("--zero", required=True, help="folder of the zero-delay estimate of the same window")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--min-changed-pct", type=float, default=10.0)
+    parser.add_argument("--signoff", help="the level's sign-off report, whose power the glitches are added to")
+    parser.add_argument("--partition", nargs=2, metavar=("SUMMARY", "COUNT"),
+                        help="the partition's glitch summary and its number of places")
+    parser.add_argument("--limits", help="the level's limits, whose power goal the figure is held to")
     arguments = parser.parse_args()
 
     try:
@@ -113,6 +119,42 @@ def main():
     print(f"GLITCH {arguments.design} zero delay {(zero_total + clock_pins) * 1e3:.3f} mW, with delays "
           f"{(timed_total + clock_pins) * 1e3:.3f} mW, glitches {(timed_total - zero_total) * 1e3:.3f} mW "
           f"(sign-off scale)")
+
+    # AGAINST THE GOAL
+    # The level's figure with glitches is sign-off's figure with the glitches
+    # of its own logic added, and at the top those of each partition too.
+    glitches_mw = (timed_total - zero_total) * 1e3
+    with open(os.path.join(arguments.timed, "glitch_mw.txt"), "w") as summary:
+        summary.write(f"{glitches_mw:.6f}\n")
+    if arguments.signoff is None:
+        return
+    try:
+        with open(arguments.signoff) as report:
+            signoff_mw = json.load(report)["figures"]["power_mw"]
+    except (OSError, ValueError, KeyError):
+        fail(f"no power figure in {arguments.signoff}")
+    partition_mw = 0.0
+    if arguments.partition:
+        try:
+            with open(arguments.partition[0]) as summary:
+                partition_mw = float(summary.read()) * int(arguments.partition[1])
+        except (OSError, ValueError):
+            fail(f"no partition glitch summary in {arguments.partition[0]}")
+    figure_mw = signoff_mw + glitches_mw + partition_mw
+    print(f"POWER {arguments.design} with glitches {figure_mw:.3f} mW: sign-off {signoff_mw:.3f} mW, own glitches "
+          f"{glitches_mw:.3f} mW, partitions' glitches {partition_mw:.3f} mW")
+    if arguments.limits is None:
+        return
+    try:
+        with open(arguments.limits, "rb") as limits:
+            goals = [goal for goal in tomllib.load(limits).get("goal", []) if goal.get("figure") == "power_mw"]
+        goal_mw = float(goals[0]["max"])
+    except (OSError, tomllib.TOMLDecodeError, IndexError, KeyError, ValueError):
+        fail(f"no power goal in {arguments.limits}")
+    if figure_mw > goal_mw:
+        fail(f"{arguments.design} power with glitches {figure_mw:.3f} mW is over its goal of {goal_mw} mW")
+    print(f"PASS {arguments.design} power with glitches {figure_mw:.3f} mW, goal {goal_mw} mW, "
+          f"margin {goal_mw - figure_mw:.3f} mW")
 
 
 if __name__ == "__main__":

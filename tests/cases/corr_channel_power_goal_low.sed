@@ -1,0 +1,1 @@
+/figure = "power_mw"/{n;s/^max = .*/max = 10.0/}
