@@ -199,8 +199,10 @@ module coherent_sum (
   // MULTIPLY
   // I is multiplied in the pop cycle and Q in the next. Each 14x16 product is
   // split at bit 8 of the estimate, and joined and shifted one cycle later.
-  assign factor          = stage1_valid ? hold_q : head_i;
-  assign factor_estimate = stage1_valid ? hold_estimate : estimate;
+  // The Q operands stay on the multipliers until a lag waits at the head, so
+  // they take no new operands that no stage captures.
+  assign factor          = (stage1_valid || !head_valid) ? hold_q : head_i;
+  assign factor_estimate = (stage1_valid || !head_valid) ? hold_estimate : estimate;
   assign product         = {partial_high, 8'd0} + {{7{partial_low[22]}}, partial_low};
   assign shifted         = product >>> coh_shift;
 
