@@ -239,11 +239,26 @@ module chan_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The chain's word changes only around a read, so the output register
+  // loads only when it changes.
+  logic [31:0] rdata_next;
+  logic        rdata_clk;
+
+  assign rdata_next = cfg_rdata_in | held_rdata;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (rdata_next != cfg_rdata_out),
+    .test_enable (scan_en),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata_out <= '0;
     end else begin
-      cfg_rdata_out <= cfg_rdata_in | held_rdata;
+      cfg_rdata_out <= rdata_next;
     end
   end
 

@@ -77,7 +77,6 @@ module corr_channel #(
       cfg_sel_q      <= 1'b0;
       cfg_write_q    <= 1'b0;
       cfg_read_q     <= 1'b0;
-      cfg_rdata_in_q <= '0;
       wf_ready_q     <= 1'b0;
     end else begin
       pair_valid     <= smp_valid;
@@ -90,8 +89,27 @@ module corr_channel #(
       cfg_sel_q      <= cfg_sel;
       cfg_write_q    <= cfg_write;
       cfg_read_q     <= cfg_read;
-      cfg_rdata_in_q <= cfg_rdata_in;
       wf_ready_q     <= wf_ready;
+    end
+  end
+
+  // The read-back chain holds its last word between reads, so its register
+  // loads only when the word changes.
+  logic rdata_in_clk;
+
+  clock_gate u_rdata_in_gate (
+    .clk         (core_clk),
+    .reset_n     (reset_n),
+    .enable      (cfg_rdata_in != cfg_rdata_in_q),
+    .test_enable (scan_en),
+    .gclk        (rdata_in_clk)
+  );
+
+  always_ff @(posedge rdata_in_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      cfg_rdata_in_q <= '0;
+    end else begin
+      cfg_rdata_in_q <= cfg_rdata_in;
     end
   end
 
