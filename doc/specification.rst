@@ -655,6 +655,16 @@ wiped sample and of its eight taps, so that no sample bit drives more than 16
 accumulators. Each bit of the sample broadcast from the top therefore loads eight
 group copies in a partition, where 48 lags loaded six.
 
+A group loads its sample copy, its taps and its sums on one edge, the one that ends
+the pair's strobe. Each lane's adder reads its own tap, so all of its inputs change
+once a pair and its sum bits settle once. A lane's sums then hold the pairs before
+the one in its tap, and the group's dump, one cycle later, takes the sums of the lane
+whose tap holds a written boundary. These are the sums that a dump takes in the
+description above, in the same cycle as in release 3.1, where the taps and sums
+loaded one edge after the copy and each adder settled twice a pair. We made the
+change for power: with the routed delays the adders and the sums' flip-flop inputs
+were the partition's largest source of glitches (see Power).
+
 Lag count
 ~~~~~~~~~
 
@@ -686,7 +696,10 @@ adding. Sums saturate at -2^31 and 2^31 - 1.
 The dump queue holds four lag sums. The memory alternates read and write cycles: the
 read data is registered, added in the next cycle and written in the cycle after. It
 retires one lag every two cycles. The first W chip of a coherent interval, which writes
-without adding, leaves its read cycle idle with the memory disabled (see Power). Lag 0
+without adding, leaves its read cycle idle with the memory disabled (see Power). The
+two multipliers take *a e* in the cycle in which a lag leaves the queue and *b e* in
+the next. Between lags they keep the operands of *b e* until a lag waits at the
+queue's head, so that they take no operands that no stage captures. Lag 0
 leaves the queue only once its estimate has been read. The delay line returns the
 estimate one cycle after lag 0 enters the queue (*P* + 5 under W-chip integrator and
 delay line), the first cycle in which lag 0 can leave it, so lag 0 does not wait. The
@@ -889,7 +902,11 @@ after the read strobe (96 ns at 125 MHz, 120 ns at 100 MHz). That covers the ten
 register stages from the top's ``cfg_read`` register to the last partition's
 ``cfg_rdata_out`` and the top's own register at the end of the chain, with one cycle
 to spare. Every partition clears or loads its held data on the same strobe, so the
-order changes no word and no cycle of a read.
+order changes no word and no cycle of a read. The chain's word changes only around a
+read, so a partition's two chain registers (the registered ``cfg_rdata_in`` and
+``cfg_rdata_out``) sit behind clock gates that open only in the cycles in which the
+word at their input differs from the one they hold. Their values are those of
+registers that load in every cycle.
 
 Delay model
 -----------
