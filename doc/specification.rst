@@ -697,8 +697,8 @@ The dump queue holds four lag sums. The memory alternates read and write cycles:
 read data is registered, added in the next cycle and written in the cycle after. It
 retires one lag every two cycles. The first W chip of a coherent interval, which writes
 without adding, leaves its read cycle idle with the memory disabled (see Power). The
-two multipliers take *a e* in the cycle in which a lag leaves the queue and *b e* in
-the next. Between lags they keep the operands of *b e* until a lag waits at the
+multiplier takes *a e* in the cycle in which a lag leaves the queue and *b e* in
+the next. Between lags it keeps the operands of *b e* until a lag waits at the
 queue's head, so that they take no operands that no stage captures. Lag 0
 leaves the queue only once its estimate has been read. The delay line returns the
 estimate one cycle after lag 0 enters the queue (*P* + 5 under W-chip integrator and
