@@ -19,7 +19,16 @@ the requirements, the whole plan, the released specification, RTL, constraints a
 testbench and the macros' Liberty, and gave SG-1 to SG-7. SG-3 and SG-4 are the
 testbench's and were closed before the testbench was held for the speed grade.
 Release 3.1 changes no architecture. Its proof of the W-chip length found one more
-fault in the plan, listed as P-1.
+fault in the plan, listed as P-1. Release 3.2 moves the lag groups' taps and sums to
+the edge that loads the sample copy, to cut the power that glitches draw. That change
+was reviewed in the same way, from the requirements, the specification and the RTL
+before and after it, and gave GP-1. The review found no fault in the RTL. Old and new
+lag banks gave the same dumps in the same cycles in 3.2 million cycles of simulation
+side by side (518,323 dumps, 8,168 restarts, 189 core resets) and in bounded proofs of
+27 and 40 cycles at 8 and 16 lags. No unbounded proof was reached. Release 3.2's other
+two power changes (the coherent multiplier's operands between lags and the read-back
+chain's clock gates) keep every captured value by construction and were not reviewed
+apart.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
@@ -500,3 +509,10 @@ why.
      - ``make prove-w-chip-pairs`` (69 pairs proved, a tracker with doubles 8 pairs
        apart fails); ``make trace-w-chip-seventy`` (two boundaries 69 pairs apart on
        the unchanged RTL)
+   * - GP-1
+     - The bad input of the lane dump proof replaced a line that the lag groups' new
+       load edge removed, so ``make test-prove-lane-dump`` stopped at its patch and
+       never ran the proof.
+     - minor
+     - The patch now removes the written flag from the tap registers' dump select.
+     - ``make test-prove-lane-dump`` (the lane proof fails on it at step 84)
