@@ -201,10 +201,11 @@ $(TOP)/views/funen_corr_%.lib: $(TOP)/final/final.def flow/funen_corr/views.tcl 
 
 $(TOP)/views/funen_corr.lef: $(TOP)/views/funen_corr_slow.lib
 
-# The partitions come in whole from their own GDS, after the kit's cells.
-$(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/final.gds flow/common/stream_gds.py
+# The partitions come in whole from their own filled GDS, after the kit's
+# cells, so that the top's density windows over them count their fill.
+$(TOP)/final/final.gds: $(TOP)/final/final.def $(CHANNEL)/final/filled.gds flow/common/stream_gds.py
 	$(stream_gds) --def $< --lef $(TECH_LEF) $(SC_LEF) $(MEMORY_LEFS) $(CHANNEL)/views/corr_channel.lef \
-	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/final.gds --out $@ 2>&1 | tee $(TOP)/logs/gds.log
+	    --gds $(CELL_GDS) $(MEMORY_GDS) $(CHANNEL)/final/filled.gds --out $@ 2>&1 | tee $(TOP)/logs/gds.log
 
 # STAGES
 $(BUILD)/%.odb: $(BUILD)/%.sum
@@ -218,15 +219,15 @@ synth-corr_channel: $(CHANNEL)/synth/netlist.v
 place-corr_channel: $(CHANNEL)/layout/place.odb
 route-corr_channel: $(CHANNEL)/final/final.def
 views-corr_channel: $(CHANNEL_VIEWS)
-gds-corr_channel: $(CHANNEL)/final/final.gds
+gds-corr_channel: $(CHANNEL)/final/filled.gds
 synth-funen_corr: $(TOP)/synth/netlist.v
 place-funen_corr: $(TOP)/layout/place.odb
 route-funen_corr: $(TOP)/final/final.def
 views-funen_corr: $(TOP_VIEWS)
-gds-funen_corr: $(TOP)/final/final.gds
+gds-funen_corr: $(TOP)/final/filled.gds
 
 # HAND-OFF
-# GDS, abstract, netlist, constraints of both modes, and a timing view and
+# Filled GDS, abstract, netlist, constraints of both modes, and a timing view and
 # parasitics for each corner, of both levels. The
 # constraints are written out from the routed layout at the slow corner, so
 # that each port budget names the flop whose clock it counts from.
@@ -240,7 +241,7 @@ hand_off_sdc = HANDOFF_DESIGN=$1 HANDOFF_MODE=$3 HANDOFF_DATABASE=$2/final/final
 # $(call hand_off_level,DESIGN,FOLDER,LIBS)
 define hand_off_level
 mkdir -p $(HANDOFF)/$1
-cp $2/final/final.gds $(HANDOFF)/$1/$1.gds
+cp $2/final/filled.gds $(HANDOFF)/$1/$1.gds
 cp $2/views/$1.lef $2/views/$1.v $(HANDOFF)/$1/
 cp $2/final/final_pg.v $(HANDOFF)/$1/$1_pg.v
 cp $(CORNERS:%=$2/views/$1_%.lib) $(CORNERS:%=$2/views/$1_%.spef) $(HANDOFF)/$1/
@@ -372,6 +373,7 @@ include scripts/checks.mk
 include scripts/proofs.mk
 include scripts/power.mk
 include scripts/bench_checks.mk
+include scripts/fill.mk
 
 # FOUR-STATE CHECK
 FOURSTATE := $(BUILD)/fourstate
