@@ -12,7 +12,11 @@ designs = "designs"
 [files]
 synth = "$build/corr_channel/synth/netlist.v"
 def = "$build/corr_channel/final/final.def"
-gds = "$build/corr_channel/final/final.gds"
+gds = "$build/corr_channel/final/filled.gds"
+
+# The kit's density rules, on the filled GDS
+[decks]
+density = true
 
 # GOALS
 # The margin that the specification keeps for a later ECO. The power goal of

@@ -13,7 +13,11 @@ rules = "extra_rules"
 [files]
 synth = "$build/funen_corr/synth/netlist.v"
 def = "$build/funen_corr/final/final.def"
-gds = "$build/funen_corr/final/final.gds"
+gds = "$build/funen_corr/final/filled.gds"
+
+# The kit's density rules, on the filled GDS
+[decks]
+density = true
 
 [[mode]]
 name = "func"
@@ -35,7 +39,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "corr_channel"
 lef = "$build/corr_channel/views/corr_channel.lef"
-gds = "$build/corr_channel/final/final.gds"
+gds = "$build/corr_channel/final/filled.gds"
 lib = { slow = "$build/corr_channel/views/corr_channel_slow.lib", typical = "$build/corr_channel/views/corr_channel_typ.lib", fast = "$build/corr_channel/views/corr_channel_fast.lib" }
 report = "$build/signoff/corr_channel125/report.json"
 
