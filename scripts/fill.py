@@ -17,8 +17,9 @@ Rule = collections.namedtuple("Rule", "layer boxes space keep edge")
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
 
-# A row leaves 2.5 um of Metal1 between the spacings to its two rails.
-SMALL_BOXES = [(5.0, 5.0), (5.0, 2.5), (2.5, 5.0), (2.5, 2.5), (1.0, 5.0), (5.0, 1.0), (1.0, 2.5), (2.5, 1.0), (1.0, 1.0)]
+# A row leaves 2.5 um of Metal1 between the spacings to its two rails, and
+# boxes of 2.45 um still fit there once they are moved onto the grid.
+SMALL_BOXES = [(5.0, 5.0), (5.0, 2.45), (2.45, 5.0), (2.45, 2.45), (1.0, 5.0), (5.0, 1.0), (1.0, 2.45), (2.45, 1.0), (1.0, 1.0)]
 TOP_BOXES = [(10.0, 10.0), (10.0, 7.0), (7.0, 10.0), (7.0, 7.0), (10.0, 5.0), (5.0, 10.0), (5.0, 5.0)]
 
 
@@ -54,6 +55,7 @@ RULES = {
 }
 FILL_DATATYPE = 22
 OUTLINE = (189, 4)
+GRID = 0.005
 
 # Each pass fills tiles of this size, shifted from pass to pass, so that a
 # box can take the origin that suits the wires around it. Without tiles the
@@ -145,7 +147,10 @@ def fill_layer(name):
         area -= outlines
         near = area.sized(units(2 * rule.edge))
 
+    # Boxes land where their tile puts them and are then moved onto the
+    # drawing grid, so each keeps one grid step more than its rule.
     half = units(rule.space / 2)
+    grid = units(GRID)
     skipped = {cell for cell, _ in blocks}
     blocked = db.Region()
     for number, datatype, distance in rule.keep:
@@ -164,11 +169,15 @@ def fill_layer(name):
         shape = db.Box(0, 0, units(width), units(height))
         pattern.shapes(layout.layer(rule.layer, FILL_DATATYPE)).insert(shape)
         holder = layout.create_cell(f"{top.name}_fill_{name}_{step}_placed")
-        footprint = shape.enlarged(half)
+        footprint = shape.enlarged(half + grid)
         holder.fill_region(free & tiles, pattern.cell_index(), footprint, None, None, db.Vector(0, 0), None)
 
         # The fill comes back as arrays of the pattern, so each member is read.
-        placed = [shape.transformed(member) for instance in holder.each_inst() for member in instance.cell_inst.each_cplx_trans()]
+        placed = []
+        for instance in holder.each_inst():
+            for member in instance.cell_inst.each_cplx_trans():
+                box = shape.transformed(member)
+                placed.append(box.moved(round(box.left / grid) * grid - box.left, round(box.bottom / grid) * grid - box.bottom))
         free -= db.Region(placed).sized(units(rule.space) - half)
         boxes += [(box.left, box.bottom, box.right, box.top) for box in placed]
     return name, boxes, time.time() - start
