@@ -14,9 +14,13 @@ synth = "$build/corr_channel/synth/netlist.v"
 def = "$build/corr_channel/final/final.def"
 gds = "$build/corr_channel/final/filled.gds"
 
-# The kit's density rules, on the filled GDS
+# DENSITY
+# The kit's density rules are judged on the top's filled GDS, which holds
+# every partition with its fill. A partition alone fails the global minimum
+# of TopMetal1 (16%) and TopMetal2 (0%, rule 25%), because those layers over
+# it carry the top's straps and take the top's fill, and the top meets both.
 [decks]
-density = true
+density = false
 
 # GOALS
 # The margin that the specification keeps for a later ECO. The power goal of
