@@ -41,8 +41,13 @@ both levels.
      - Made from
    * - layout
      - ``NAME.gds``
-     - the routed DEF, streamed with the kit's standard-cell and SRAM layouts. The top
-       takes each partition whole from the partition's own GDS.
+     - the routed DEF, streamed with the kit's standard-cell and SRAM layouts, then
+       filled with Activ and metal by the kit's fill rules. The partition fills Activ
+       and Metal1 to Metal5 in its own top cell and leaves TopMetal1 and TopMetal2,
+       which carry the top's straps over it. The top takes each partition whole from
+       the partition's filled GDS and fills every layer in its strips and channels.
+       The kit's density rules hold on the top with its partitions. The parasitics and
+       timing views do not see the fill (release notes, Release 3.2).
    * - abstract
      - ``NAME.lef``
      - the routed database. The partition's pin antenna areas are checked against its

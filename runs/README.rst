@@ -534,6 +534,56 @@ clocks and placement parasitics. A record follows for each run that decided some
      - as R46
      - 0 (sign-off DRC, both, and the extra rules on both)
      - as R46
+   * - R48
+     - 3f482dc
+     - both
+     - routed, trial: the lag groups' taps and sums on the sample copy's edge; workload with the routed delays 14.19 mW a partition
+     - +0.816; top +0.719 (flow)
+     - 0.000
+     - +0.099; top +0.101 (flow)
+     - not read
+     - not run
+     - 590,340; top 274,286 (flow)
+   * - R49
+     - 0f67e8b and a trial patch (not kept)
+     - both
+     - routed, trial: R48 and a negated sample copy in each lag group; 14.99 mW a partition with delays
+     - +0.830; top +0.708 (flow)
+     - 0.000
+     - +0.101; top +0.039 (flow)
+     - not read
+     - not run
+     - 611,632; top 271,331 (flow)
+   * - R50
+     - e60ae43
+     - both
+     - routed, trial: R48 and the coherent multiplier's held operands; 14.24 mW a partition with delays
+     - +0.808; top +0.820 (flow)
+     - 0.000
+     - +0.089; top -0.027 (flow; R50 was not judged at sign-off)
+     - not read
+     - not run
+     - 593,779; top 270,689 (flow)
+   * - R51
+     - f356dd3
+     - both
+     - routed, trial: R50 and the read-back chain's clock gates; 13.79 mW a partition and 6.49 mW of top logic with delays, kept
+     - +0.664; top +0.793 (flow)
+     - 0.000
+     - +0.065; top +0.101 (flow)
+     - not read
+     - not run
+     - 595,018; top 270,710 (flow)
+   * - R52
+     - e60ae43 and a trial patch (not kept)
+     - both
+     - routed, trial: R50 and a partition clock tree built to 0.135 ns of slew; 13.91 mW a partition with delays
+     - +0.800; top +0.862 (flow)
+     - 0.000
+     - +0.091; top +0.091 (flow)
+     - not read
+     - not run
+     - 590,498; top 272,967 (flow)
 
 Records
 -------

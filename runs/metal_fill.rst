@@ -181,19 +181,20 @@ The partition fails TM1.c (16.0%) and TM2.c (0%) on its own, and will at every r
 density on. Both are global rules of the whole chip. Over each partition the top draws
 TopMetal1 straps between the partition's pins and its TopMetal2 supply straps, so the
 partition cannot fill those layers without meeting the top's straps. Over the whole
-top, with the partitions in it, both rules pass. The two rows stand in the pending
-list.
+top, with the partitions in it, both rules pass.
 
-This has a cost at the top: sign-off takes a partition as a proven black box only from a
+This had a cost at the top: sign-off takes a partition as a proven black box only from a
 report whose DRC and LVS passed on the same GDS file. With density on, the partition's
-DRC is at best open, so the top's LVS can no longer take the partition as proven, and its
-DRC would check inside all four copies. Until that is settled, the top's checks here
-used a partition run with density off on the same filled GDS as the proven report. That
-run and the top's used copies of the two configurations outside the repository, which
-differ from the committed ones only in the partition's density switch and in the top's
-``report`` path for the partition. We
-propose to judge density at the top alone, where the partitions' fill is counted, and
-to leave it off in the partition's configuration.
+DRC could at best be open, so the top's LVS could no longer take the partition as
+proven, and its DRC would check inside all four copies. The checks above therefore
+used a partition run with density off on the same filled GDS as the proven report,
+from copies of the two configurations outside the repository that differed from the
+committed ones only in the partition's density switch and the top's ``report`` path.
+
+We judge density at the top alone, where every partition is counted with its fill,
+and leave it off in the partition's configuration, whose comment gives the reason. The
+two pending rows were taken out again. The record and release runs of release 3.2 run
+the committed configurations, density on at the top and off at the partition.
 
 Timing
 ------
