@@ -35,7 +35,7 @@ field = $(word $2,$(subst -, ,$1))
 OWN_CHECK_TARGETS := check-flat-timing check-clocks check-lanes check-clock-slew check-utilization check-scan fourstate \
     prove-lag-drain prove-lane-dump prove-queue-single prove-lag0-estimate prove-edge-count prove-delay-read \
     prove-write-spacing prove-held-estimate prove-delay-sum prove-w-chip-pairs check-drop-saturation check-waveform-rate check-rate-writes power-shift-corr_channel power-shift-funen_corr \
-    glitch-power-corr_channel glitch-power-funen_corr grid-corr_channel grid-funen_corr
+    glitch-power-corr_channel glitch-power-funen_corr grid-corr_channel grid-funen_corr fill-timing
 own-checks:
 	@failed=""; for check in $(OWN_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -141,7 +141,7 @@ test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-
     test-prove-lag0-read-spacing test-prove-write-spacing test-prove-held-estimate test-prove-delay-sum \
     test-prove-w-chip-pairs test-drop-saturation test-waveform-rate \
     test-rate-writes test-case-aim test-ir-shift test-bench-periods test-check-cases test-line-reads \
-    test-glitch-power test-grid-current
+    test-glitch-power test-grid-current test-fill-timing
 
 # A 5 ns core clock fails setup.
 test-check-flat-timing:
