@@ -1,18 +1,18 @@
 name,figure,value
 corr_channel125,bench_channel_msps,40.919
-corr_channel125,cell_area_um2,594292
+corr_channel125,cell_area_um2,595018
 corr_channel125,core_area_um2,1.46581e+06
 corr_channel125,die_area_um2,1.48651e+06
 corr_channel125,excepted_endpoints,32
 corr_channel125,exceptions,6
-corr_channel125,hold_slack_ns,0.091606
+corr_channel125,hold_slack_ns,0.083104
 corr_channel125,multicycles,3
 corr_channel125,period_ns,8
-corr_channel125,power_mw,12.9182
-corr_channel125,setup_slack_ns,0.687448
-corr_channel125,synth_cells,29713
-corr_channel125,timed_endpoints,24781
-corr_channel125,wire_length_um,1.50968e+06
+corr_channel125,power_mw,11.7423
+corr_channel125,setup_slack_ns,0.714449
+corr_channel125,synth_cells,29921
+corr_channel125,timed_endpoints,24800
+corr_channel125,wire_length_um,1.50106e+06
 corr_channel64,bench_channel_msps,40.921
 corr_channel64,cell_area_um2,594065
 corr_channel64,core_area_um2,1.46581e+06
@@ -40,19 +40,19 @@ corr_channel64-eco,synth_cells,29512
 corr_channel64-eco,timed_endpoints,24931
 corr_channel64-eco,wire_length_um,1.47693e+06
 funen_corr125,bench_channel_msps,40.919
-funen_corr125,cell_area_um2,268025
+funen_corr125,cell_area_um2,270710
 funen_corr125,core_area_um2,7.10109e+06
 funen_corr125,die_area_um2,7.14658e+06
 funen_corr125,excepted_endpoints,260
 funen_corr125,exceptions,12
-funen_corr125,hold_slack_ns,0.066079
+funen_corr125,hold_slack_ns,0.094627
 funen_corr125,max_delays_ns,8
 funen_corr125,period_ns,8
-funen_corr125,power_mw,57.4289
-funen_corr125,setup_slack_ns,0.804545
-funen_corr125,synth_cells,8818
+funen_corr125,power_mw,53.0759
+funen_corr125,setup_slack_ns,0.744869
+funen_corr125,synth_cells,8805
 funen_corr125,timed_endpoints,12107
-funen_corr125,wire_length_um,1.19371e+06
+funen_corr125,wire_length_um,1.19009e+06
 funen_corr64,bench_channel_msps,40.921
 funen_corr64,cell_area_um2,254979
 funen_corr64,core_area_um2,7.10109e+06
