@@ -1513,9 +1513,10 @@ Power
 
 Power is judged by the sign-off command on the testbench's workload run
 (``+test=workload``, about 124 us of link samples at either core period). The activity
-is that of the final netlist simulated without delays, so glitch power is not counted,
-and power is computed at the typical corner (1.20 V, 25 C) with that corner's
-extracted parasitics. The top's figure counts each partition at its own run's figure.
+is that of the final netlist simulated without delays, so glitch power is not counted
+there, and power is computed at the typical corner (1.20 V, 25 C) with that corner's
+extracted parasitics. From release 3.2 each level is also held to its goal with its
+glitches, which our own run with the routed delays adds (With glitches below). The top's figure counts each partition at its own run's figure.
 The kit's SRAMs have Liberty views at all three corners, so no figure here rests on a
 typical-only model.
 
@@ -1581,6 +1582,62 @@ once more to compare with sign-off. On release 1.1 the estimate was then 3.5% ab
 sign-off for the partition and 1.6% above for the top's own logic.
 ``make power-breakdown-LEVEL`` splits an estimate by kind, by unit, by clock gate and
 by SRAM enable.
+
+With glitches
+~~~~~~~~~~~~~
+
+``make glitch-power-corr_channel`` and ``make glitch-power-funen_corr`` run the
+workload (the whole ``+test=workload`` run, 15,369 cycles of ``core_clk`` at 8 ns) on
+the routed block: the top's netlist with the partition's netlist in all four places,
+every cell and SRAM timed from an SDF of its level's routed layout at the typical
+corner, with the typical parasitics and without the OCV derates. Timing checks are off
+in this run, and the testbench must still pass. The dump of one level goes through the
+power analysis of our estimate, and a zero-delay run of the same netlists at the same
+period is the reference. The run fails where the simulator does not find a cell of an
+SDF or apply one of its delays, and where under a tenth of the cells draw another power
+than without delays. A level's figure with glitches is the sign-off's figure with the
+glitches of its own logic added, and at the top those of the four partitions too. It
+must meet the level's goal.
+
+The glitches lie in the arithmetic. In release 3.1's layouts they added 1.59 mW to a
+partition (12.9%), more than half of it in the lag bank's adders and on the D inputs of
+their flip-flops, and took the partition to 14.5 mW and the block to about 63.8 mW.
+Release 3.2 removed three causes (Lag bank, Dump, Configuration bus and read-back): each
+lag adder now settles once a pair instead of twice, the coherent multiplier no longer
+takes operands that no stage captures, and the read-back chain's registers load only
+on a change of word. The figures of release 3.2 (run R53):
+
+.. list-table:: Power on the workload at 125 MHz (mW)
+   :header-rows: 1
+
+   * - Level
+     - Sign-off, without glitches
+     - Glitches of its own logic
+     - With glitches
+     - Goal
+   * - partition
+     - 11.74
+     - 1.84 (15.9% of its power with delays)
+     - 13.58
+     - 14.0
+   * - top's own logic
+     - 6.11
+     - 0.17 (3.2%)
+     - 6.28
+     -
+   * - block
+     - 53.08
+     - 0.17 and 4 x 1.84
+     - 60.59
+     - 62.0
+
+In the partition the glitches are 1.08 mW in the lag bank (23.7% of its power with
+delays), 0.37 mW in the dump path (16.0%), 0.23 mW in the direct path (34.0%) and
+0.17 mW in the reflected path (28.5%). By kind, 1.01 mW is drawn by logic and 0.84 mW
+on the flip-flops' data inputs. The clock network and the SRAMs draw what they draw
+without delays. The simulator passes no pulse shorter than a cell's delay, so the
+figures are those of the usual gate-level method, and they rest on one workload at the
+typical corner.
 
 Release 1.1
 ~~~~~~~~~~~

@@ -103,3 +103,29 @@ The clock network's own power moved by up to 0.37 mW from one layout to the next
 mW in R48, 3.53 in R50 and 3.72 in R49) without a change to the tree's settings, so the
 figures of one change are read by unit, not from the totals alone. Layouts repeat
 exactly at the pinned thread count, so the record run gives R51's layout again.
+
+Mutants
+-------
+
+The sign-off command draws its mutants from the RTL, so the three changes drew a new
+set. On the final RTL (``make function`` at 7c3de67, and the record run) the
+partition catches 26 of 30 against a bar of 26, and its mutant check passes for the
+first time since release 1.3. The testbench is release 3.1's, unchanged. The score rose
+because of the new draw, not because of a better test:
+
+.. code-block:: text
+
+   note: survivor 3 (all): rtl/chan/delay_line.sv:45: u_delay_line.write_waiting stuck at 1
+   note: survivor 7 (all): rtl/chan/coherent_sum.sv:144: u_dump.u_coherent.est_held inverted in 'est_held <= 1'b0;'
+   note: survivor 14 (all): rtl/chan/corr_channel.sv:103: cfg_rdata_in_q[8] inverted in 'cfg_rdata_in != cfg_rdata_in_q'
+   note: survivor 16 (all): rtl/chan/w_integrator.sv:77: bit 0 of a constant inverted in 'estimate_valid <= 1'b0;'
+
+Survivors 3, 7 and 16 are release 3.1's 4, 7 and 16 under new numbers, and rest on the
+same proofs (``make prove-held-estimate``, ``make prove-lag0-estimate``). The old
+survivors 21 and 36, group 3's lane OR, were not drawn this time. Survivor 14 is new.
+It sits in the read-back chain's new clock gate, whose enable compares the chain's word
+with the one the register holds. With bit 8 of the held word inverted in the compare,
+the gate stays shut when a new word differs from the old one in bit 8 alone, and the
+register keeps a stale bit. No run of the testbench reads two words in a row that
+differ only there. A test that does would catch it, but the testbench is held for this
+release, so the survivor stands as a weakness.
