@@ -7,8 +7,9 @@ checks on the same layouts, and writes the hand-off. The release's figures come 
 record run (``make signoff SIGNOFF_ARGS=--record``), which renews runs/signoff.csv. The
 release run is ``make signoff SIGNOFF_ARGS=--release``, which applies the release bars,
 checks every figure against the record and runs DRC alone once more on each level with
-the kit's extra rules. Under the release bars an item that stands open in
-signoff/pending fails its level.
+the kit's extra rules. Under the release bars an item that stands open fails its
+level. Open items stood in signoff/pending up to release 3.1, and from release 3.2 in
+tb/pending, the one list that the sign-off command then reads.
 
 What the chip and its software see differently in each release is in the Integration
 notes (Changes from release 3.0 and the sections after it). Each run is described in

@@ -129,3 +129,181 @@ the gate stays shut when a new word differs from the old one in bit 8 alone, and
 register keeps a stale bit. No run of the testbench reads two words in a row that
 differ only there. A test that does would catch it, but the testbench is held for this
 release, so the survivor stands as a weakness.
+
+Supply grids
+------------
+
+``make grid-corr_channel`` and ``make grid-funen_corr`` run the grid analysis of both
+levels at the power with glitches, each partition at the top drawing its own table's
+power, and hold every wire piece and via of VDD and VSS to the technology LEF's
+``DCCURRENTDENSITY AVERAGE`` of its layer. The method and the first figures, on
+release 3.1's layouts, are in the record of the supply grids' current. Every piece of
+both grids stays under a twentieth of its limit, so no strap was widened. The worst
+ratios in R53:
+
+.. code-block:: text
+
+   PASS VSS Metal1 ratio 0.0478 in VSS_u_chan0 at (1018.000, 336.420) um on wire: 0.0210 mA over 0.44 um, limit 1 mA/um
+   PASS VSS Metal1 ratio 0.0555 in VSS_top at (290.680, 2226.420) um on wire: 0.0244 mA over 0.44 um, limit 1 mA/um
+   PASS VSS Via1 ratio 0.0513 in VSS_top at (3024.400, 1190.700) um on via: 0.0411 mA over 2 cuts, limit 0.4 mA/cut
+   PASS VSS TopMetal2 over corr_channel ratio 0.0071 in VSS_top at (124.960, 2204.580) um on wire: 0.6806 mA over 6 um, limit 16 mA/um
+
+The static drop at the power with glitches is 0.385 mV (0.032%) in the partition and
+2.986 mV (0.249%) at the top, against 18 mV (1.5%) for each level. The kit's current
+limits are given for an average DC current at 105 C over 11 years (SG13G2 Process
+Specification, section 2.15). The block is signed off at 125 C, where the lifetime they
+give is shorter. Signal and clock nets are not held to a current limit.
+
+Metal fill
+----------
+
+``scripts/fill.py`` fills each level's streamed GDS by the kit's fill rules, in tiles
+found by query: the partition fills Activ and Metal1 to Metal5 in its own top cell, and
+the top fills every layer in its strips and channels and takes each partition whole
+with its fill. The sign-off reads the filled GDS of both levels, and the hand-off copies
+it. The record of the metal fill gives the densities, the first check's off-grid fill
+and the timing with fill loaded.
+
+The kit's density rules run at the top, where every window over a partition counts the
+partition's fill, and pass there. A partition alone breaks only the global minimums of
+TopMetal1 (16.0%) and TopMetal2 (0%), whose shapes over it are the top's straps and
+fill, so its configuration leaves density to the top and says why.
+
+The sign-off's extraction reads the routed DEF and does not see the fill. Loaded as
+floating shapes into a copy of the routed DEF, the fill takes the partition's setup
+slack from 0.655 to 0.417 ns and the top's from 0.726 to 0.714 ns at the slow corner,
+still above the 0.3 ns kept for an ECO. Taken as grounded, which overstates it, the
+partition comes to 0.211 ns. Hold moves by 0.01 ns or less. Most of the change is on
+Metal2 and Metal3, where the fill stands at the rule's minimum spacing from the wires,
+and the rule's density minimum leaves no room to keep it further away.
+
+Runs
+----
+
+- R48 to R52 (the trial layouts above): each both levels routed from a clean stage
+  folder with the flow as committed, and the workload run with delays on the
+  partition.
+- R53 (66337db, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 57
+  minutes): both levels SIGNOFF PASS, every own check passed, hand-off written.
+
+  .. code-block:: text
+
+     SIGNOFF PASS corr_channel125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+     SIGNOFF PASS funen_corr125: 30 passed; not applicable: frozen, rebuilt, faults, record
+     PASS corr_channel power with glitches 13.577 mW, goal 14.0 mW, margin 0.423 mW
+     PASS funen_corr power with glitches 60.588 mW, goal 62.0 mW, margin 1.412 mW
+     own checks passed
+
+Worst paths of R53 at the sign-off (func):
+
+.. code-block:: text
+
+   corr_channel125 setup +0.714  cfg_rdata_in[2] to u_rdata_in_gate.u_gate/GATE
+   corr_channel125 hold  +0.083  u_dump.u_loop.issue_index[1] to u_dump.u_wave_memory.u_macro/B_ADDR[1]
+   funen_corr125   setup +0.745  wf_ready to u_stream_mux.wf_data[30]/D
+   funen_corr125   hold  +0.095  spare_north_6_flop/Q to u_delay_model.delay_next[92]/SCD
+
+The partition's worst setup path is now the read-back chain's new gate, whose enable
+compares the input port's word with the held one. It keeps 0.41 ns over the goal.
+
+Before and after
+----------------
+
+Release 3.1 (R46) against release 3.2 (R53). Sign-off figures come from the sign-off
+command, the rest from our own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - R46
+     - R53
+   * - Setup, slow corner (partition, top, flat func, flat shift)
+     - 0, and 0.3 ns kept
+     - +0.687, +0.805, +0.687, +4.342 ns
+     - +0.714, +0.745, +0.750, +4.188 ns
+   * - Hold, fast corner (partition, top, flat func)
+     - 0
+     - +0.092, +0.066, +0.067 ns
+     - +0.083, +0.095, +0.083 ns
+   * - core_clk insertion, skew, SRAM lead (five placements)
+     - 5.1, 0.8 ns
+     - 2.506, 0.301, 0.132 ns
+     - 2.565, 0.321, 0.121 ns
+   * - Forwarded clocks, insertion and skew (slow)
+     - 2.7, 0.5 ns
+     - 1.578 and 1.641, 0.070 and 0.102 ns
+     - 1.574 and 1.551, 0.071 and 0.048 ns
+   * - Lanes, largest offset (slow, fast), spread, least setup and hold slack
+     - 1.5 ns (aim 1.2), 0.5 ns, at least 0
+     - 0.246, 0.126; 0.099; 2.904, 3.771 ns
+     - 0.224, 0.104; 0.084; 2.890, 3.799 ns
+   * - Clock-pin slew (partition, top)
+     - 0.15 ns
+     - 0.118, 0.136 ns
+     - 0.119, 0.133 ns
+   * - Partition utilization, channels
+     - 54%, 40 um, buffers only
+     - 54.7%; 39.84 and 39.90 um, 603 buffers
+     - 54.7%; 39.84 and 39.90 um, 587 buffers
+   * - Placed cells (partition, top), spares
+     - about 1% spares
+     - 34,853 and 13,617; 315 (0.90%), 126 (0.93%)
+     - 34,844 and 13,887; 315 (0.90%), 126 (0.91%)
+   * - Power on the workload, sign-off (partition, block)
+     - 14.0 and 62.0 mW
+     - 12.92, 57.43 mW
+     - 11.74, 53.08 mW
+   * - Power with glitches (partition, block)
+     - 14.0 and 62.0 mW
+     - about 14.5 and 63.8 mW (measured on R47's build, same layouts)
+     - 13.58, 60.59 mW
+   * - Static IR drop, workload at sign-off (partition, top)
+     - 1.5% each
+     - 0.021%, 0.184%
+     - 0.019%, 0.189%
+   * - Static IR drop at the power with glitches (partition, top)
+     - 1.5% each
+     - not measured
+     - 0.032%, 0.249%
+   * - Worst DC current ratio of the grids (partition, top)
+     - 1
+     - not measured (0.046 and 0.039 on R47's build without glitches)
+     - 0.048, 0.056
+   * - Scan shift power (partition, top's own, block) and IR (partition, top)
+     - reported; 1.5%
+     - 16.49, 9.58, 75.54 mW; 0.012%, 0.232%
+     - 16.53, 9.76, 75.88 mW; 0.015%, 0.239%
+   * - Top global-route overflow, first route and after the repair
+     - none
+     - 1 and 3 tracks
+     - 3 and 3 tracks
+   * - Metal fill, density
+     - the kit's rules
+     - no fill, not checked
+     - both levels filled, density passes at the top
+   * - Channel rate, running writes' landings
+     - 40.9 Msps; 2 to 10 cycles before ``reg_ack``
+     - 40.919 Msps; 22 writes, 4 to 6 cycles
+     - the same
+   * - Mutants (partition, top)
+     - 85%
+     - 25 and 26 of 30
+     - 26 and 26 of 30, a new draw in the partition
+   * - Scan chains, four-state start-up
+     - every chain shifts; known outputs
+     - 11 chains, 21,712 flops; 288 cycles
+     - 11 chains, 21,724 flops; 288 cycles
+
+Eleven figures are worse than R46's, each within its limit: the top's setup and the
+flat shift setup, the partition's hold, ``core_clk``'s insertion and skew,
+``dir_fclk``'s skew (by 1 ps), the lanes' least setup slack, the partition's clock-pin
+slew (by 1 ps), the top's static drop at sign-off, the scan shift power and drop, and
+the top's first global route (3 tracks on three edges of the north strip beside the
+vertical channel's mouth, where R46 left 1). The partition is a new layout, from the
+RTL changes, with new timing views, and the top is built round it, so the trees and
+repairs of both levels fall differently. The top's worst setup path is ``wf_ready`` to
+the stream mux, as before. In scan shift every clock gate is open, so the read-back
+chain's two new gates in each partition add their clock branches there. We did not
+chase these figures further in this release.
