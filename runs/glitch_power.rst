@@ -1,5 +1,5 @@
-Glitch power of release 3.1's layouts (draft for release 3.2)
-=============================================================
+Glitch power of release 3.1's layouts
+=====================================
 
 Sign-off computes power from a zero-delay simulation of the final netlist, so it
 counts no glitches. We ran the workload once more with the delays of the routed
@@ -225,3 +225,10 @@ Not done
   an estimate of the usual gate-level kind.
 - ``make power-LEVEL`` runs the testbench at its default period of 10 ns, not at the
   release's 8 ns. The two zero-delay estimates differ by 0.07 mW in the partition.
+
+Outcome
+-------
+
+Release 3.2 removed three causes of this power in the RTL and holds each level's
+figure with glitches to its goal in the own checks. The record of R48 to R54 gives the
+changes and the figures: 13.58 mW a partition and 60.59 mW for the block in R53.

@@ -1,5 +1,5 @@
-Supply grid current and static drop for release 3.2 (draft)
-===========================================================
+Supply grid current and static drop on release 3.1's layouts
+============================================================
 
 These figures are from the routed layouts of release run R47 (commit d602f39), whose
 layouts equal those of R46 (ebb44e8). No layout was changed for them.
@@ -71,8 +71,8 @@ the partition's rail stacks and carry at most 0.0013 mA.
 Results
 -------
 
-The tables with glitches (``build/power/LEVEL/glitch``) did not exist when this draft
-was written, so ``make grid-corr_channel`` and ``make grid-funen_corr`` at their default
+The tables with glitches (``build/power/LEVEL/glitch``) did not exist when this check
+was first run, so ``make grid-corr_channel`` and ``make grid-funen_corr`` at their default
 have not been run. The figures below come from two tables of the same layouts:
 
 - ``final``, the zero-delay workload estimate (``make power-LEVEL STAGE=final``): 12.876 mW
@@ -214,3 +214,10 @@ Open
 - The sign-off command's own current files (``ir/NET.current.csv``) come from OpenROAD's
   analysis, which splits vias and wires differently and feeds a partition over its
   whole pins. They are not read by the check.
+
+Outcome
+-------
+
+At the power with glitches, on release 3.2's layouts (R53), the worst ratios are 0.048
+in the partition and 0.056 at the top, and the static drop is 0.032% and 0.249%. The
+record of R48 to R54 gives them.
