@@ -624,13 +624,24 @@ Records
   their writes, the proofs of the input rules and the 69-pair W chip, the top's
   overflow found at its causes and removed, short clock nets, logic kept out of the
   channels, and the record and release runs of 3.1.
+- Glitch power of release 3.1's layouts (glitch_power.rst): the workload with the
+  routed delays on R47's build, the partition over its goal, and the units that cause
+  it.
+- Supply grid current (grid_current.rst): every segment and via of both grids held to
+  the kit's DC current density, first on R47's build.
+- Metal fill (metal_fill.rst): the fill of both levels, the densities, the checks, why
+  the partition's density is judged at the top, and the timing with the fill loaded.
+- R48 to R54 (r48_r54_release_3_2.rst): the three causes of glitch power removed in the
+  RTL, the two trials not kept, the mutants' new draw, the grids and the fill, and the
+  record and release runs of 3.2.
 - Testbench at 10, 9 and 8 ns (bench_periods.rst): the bench and cases at any core
   period, every run at the three periods on release 2.1's RTL, and each time in the
   bench and the generator that stood for core cycles. No layout was built.
 - runs/signoff.csv holds the sign-off figures of release 2.0's levels,
   ``corr_channel64`` and ``funen_corr64``, of release 2.1's, ``corr_channel64-eco`` and
-  ``funen_corr64-eco``, and of release 3.1's, ``corr_channel125`` and
-  ``funen_corr125`` (R46; release 3.0's R38 rows stay in its commit), written by the
+  ``funen_corr64-eco``, and of release 3.2's, ``corr_channel125`` and
+  ``funen_corr125`` (R53; the R46 rows of release 3.1 and the R38 rows of release 3.0
+  stay in their commits), written by the
   sign-off command itself (``make signoff
   SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations stay in that
   release's commit.
