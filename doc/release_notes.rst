@@ -15,6 +15,90 @@ What the chip and its software see differently in each release is in the Integra
 notes (Changes from release 3.0 and the sections after it). Each run is described in
 its run record.
 
+Release 3.2
+-----------
+
+Release 3.2 is commit fcbb49c at 125 MHz. It is release 3.1's function (64 lags,
+rate aiding, ``ID`` 0x464E4003), outlines, pins and port names at a ``core_clk`` period
+of 8 ns, at both levels ``corr_channel125`` and ``funen_corr125``. Its figures come from
+the record run R53 at commit 66337db, whose design the release commit builds unchanged.
+The testbench is release 3.1's.
+
+Changes
+~~~~~~~
+
+- **Power with glitches.** The workload now also runs on the routed block with the
+  routed delays of both levels (specification, Power, With glitches). On release 3.1's
+  layouts the partition drew 14.5 mW with its glitches, over its goal of 14.0 mW. Three
+  RTL changes remove causes of glitch power, and each keeps what the dumps and the
+  read-back chain carry in every cycle:
+
+  - the lag groups load taps and sums on the sample copy's edge, so each lane's adder
+    settles once a pair instead of twice (specification, Lag bank)
+  - the coherent multiplier keeps its Q operands between lags, so it takes no operands
+    that no stage captures (specification, Dump)
+  - the read-back chain's two registers in each partition load only when the chain's
+    word changes (specification, Configuration bus and read-back)
+
+  With glitches the partition draws 13.58 mW and the block 60.59 mW. Both levels are
+  held to their goals by an own check.
+- **Supply grids.** Every segment and via of VDD and VSS at both levels is held to the
+  kit's DC current density at the power with glitches, and the static drop is judged
+  at that power. The worst ratio is 0.056, so no strap changed.
+- **Metal fill.** Both levels' GDS carry Activ and metal fill by the kit's fill rules,
+  from the project's own script. The sign-off reads the filled GDS and runs the kit's
+  density rules at the top, and the hand-off carries it.
+- **Mutants.** The RTL changes redrew the sign-off's mutants, and the partition now
+  catches 26 of 30, at the bar. No test changed (run record of R48 to R54).
+- **Open items** stand in tb/pending, the one list that the sign-off command reads; it
+  is empty at this release.
+- **Documents.** The specification's lag bank, dump, read-back and power sections, the
+  design review with GP-1, the integration notes' hand-off views, this document and a
+  short README.
+
+Release run
+~~~~~~~~~~~
+
+RELEASE_RUN_TEXT
+
+Closed
+~~~~~~
+
+Release 3.2 closes what release 3.1 left open in its sign-off: both levels pass the
+sign-off command. It also closes three weaknesses that release 3.1 listed: power
+without glitches, a supply grid never held to a current density, and no metal fill or
+density check. Every item that release 3.1 closed stays closed. The project's own
+checks grow by the power with glitches of both levels, the grids' drop and current
+density, and the timing with fill, each seen to fail on a bad input.
+
+Weaknesses and items not checked or not tested
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Eleven figures are worse than release 3.1's, each within its limit: the top's setup
+  and the flat shift setup, the partition's hold, ``core_clk``'s insertion and skew,
+  ``dir_fclk``'s skew, the lanes' least setup slack, the partition's clock-pin slew,
+  the top's static drop, the scan shift power and drop, and the top's first global
+  route, which now leaves 3 tracks on three edges of the north strip (the run record
+  gives each figure and the cause).
+- The partition's mutant score is at the bar, and only because of the new draw. The
+  survivor in the read-back chain's gate (14) shows that no run reads two words in a
+  row that differ only in bit 8. The testbench is held, so no test was added.
+- The glitch figures rest on one workload at the typical corner, and on the gate-level
+  simulator's filtering of pulses shorter than a cell's delay. The partition keeps
+  0.42 mW of its goal.
+- The fill is not seen by the sign-off's extraction. Loaded as floating shapes it
+  costs the partition 0.24 ns of setup (0.417 ns left); taken as grounded, which
+  overstates it, 0.44 ns (0.211 ns left, under the 0.3 ns kept for an ECO). The top is
+  timed with fill only with the partitions as their timing views, which have no fill.
+- The fill's densities have thin margins: TopMetal2 at the top 0.66 points over its
+  minimum, Metal2 in the partition 1.1 points.
+- The kit's current limits are stated for 105 C and 11 years. The block is signed off
+  at 125 C. Signal and clock nets are not held to a current limit.
+- The partition's density is judged at the top only. Alone it breaks the global
+  TopMetal1 and TopMetal2 minimums, whose shapes over it are the top's.
+- Every weakness that release 3.1 listed below stands, but glitch power and metal fill
+  and density.
+
 Release 3.1
 -----------
 
