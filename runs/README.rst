@@ -584,6 +584,18 @@ clocks and placement parasitics. A record follows for each run that decided some
      - not read
      - not run
      - 590,498; top 272,967 (flow)
+   * - R53
+     - 66337db
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 57 minutes (SIGNOFF
+       PASS on both levels); every own check passed, glitch power, grids and hand-off
+       among them
+     - +0.714; top +0.745
+     - 0.000
+     - +0.083; top +0.095
+     - first route 3 tracks on three edges (top), 3 after the repair, with free tracks
+     - 0 (sign-off DRC with the extra rules, both; density at the top)
+     - 595,018; top 270,710
 
 Records
 -------

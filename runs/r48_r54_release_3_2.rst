@@ -206,6 +206,66 @@ Worst paths of R53 at the sign-off (func):
 The partition's worst setup path is now the read-back chain's new gate, whose enable
 compares the input port's word with the held one. It keeps 0.41 ns over the goal.
 
+Power with glitches in R53
+--------------------------
+
+The own check's tables (``make glitch-power-corr_channel`` and ``make
+glitch-power-funen_corr`` in R53), on the router's scale, with each register's clock
+pin counted once. Sign-off's scale adds the registers' clock pins once more: 2.247 mW
+in the partition and 1.186 mW in the top's own logic. The window is the whole
+``+test=workload`` run at 8 ns (15,369 cycles of ``core_clk``), the one that sign-off's
+power reads. Sign-off's own split of its figures, without glitches: the partition's
+11.74 mW is 3.35 mW of clock, 5.73 of sequential and 2.04 of combinational cells and
+0.62 of SRAMs; the top's 53.08 mW is 3.05, 2.50 and 0.56 mW of its own cells and
+46.97 mW of the four partitions.
+
+Partition:
+
+.. code-block:: text
+
+
+   Kind                 Zero delay (mW)  With delays (mW)  Glitches (mW)  Glitch share (%)
+   clock network        3.365            3.360             -0.004         -0.1
+   registers            3.673            4.513             0.840          18.6
+   combinational logic  2.049            3.057             1.007          33.0
+   SRAMs                0.621            0.613             -0.008         -1.2
+   total                9.708            11.543            1.835          15.9
+
+
+   Unit               Zero delay (mW)  With delays (mW)  Glitches (mW)  Glitch share (%)
+   lag bank           3.458            4.533             1.075          23.7
+   dump path          1.946            2.316             0.370          16.0
+   reflected path     0.420            0.586             0.167          28.5
+   direct path        0.441            0.668             0.227          34.0
+   delay line         0.029            0.029             0.000          0.2
+   channel registers  0.050            0.050             0.000          0.4
+   clock network      3.365            3.360             -0.004         -0.1
+   total              9.708            11.543            1.835          15.9
+
+Top's own logic:
+
+.. code-block:: text
+
+
+   Kind                 Zero delay (mW)  With delays (mW)  Glitches (mW)  Glitch share (%)
+   clock network        3.088            3.088             -0.001         -0.0
+   registers            1.483            1.555             0.073          4.7
+   combinational logic  0.561            0.662             0.100          15.2
+   partitions           0.003            0.003             0.000          0.4
+   total                5.135            5.307             0.172          3.2
+
+
+   Unit                       Zero delay (mW)  With delays (mW)  Glitches (mW)  Glitch share (%)
+   link receivers and FIFOs   0.556            0.595             0.038          6.4
+   register port and bank     0.254            0.260             0.007          2.6
+   delay model                0.092            0.093             0.001          1.2
+   stream mux                 0.398            0.408             0.010          2.3
+   pairer                     0.688            0.806             0.117          14.6
+   resets and port registers  0.056            0.056             -0.000         -0.0
+   clock network              3.088            3.088             -0.001         -0.0
+   partitions                 0.003            0.003             0.000          0.4
+   total                      5.135            5.307             0.172          3.2
+
 Before and after
 ----------------
 
