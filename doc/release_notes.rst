@@ -59,7 +59,27 @@ Changes
 Release run
 ~~~~~~~~~~~
 
-RELEASE_RUN_TEXT
+Run R54 built both levels from a clean checkout at fcbb49c with an empty build folder
+and ran ``make signoff SIGNOFF_ARGS=--release``: both levels from the RTL to filled
+GDS, the sign-off command with its release bars on ``corr_channel125`` and
+``funen_corr125``, DRC alone again on both levels with the kit's extra rules, the
+project's checks and the hand-off. It took 67 minutes on 15 cores. The verdicts as
+printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_channel125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS funen_corr125: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed on both levels against R53, and DRC alone with the kit's extra
+rules passed on both. Every project check passed, and ``make signoff`` ended without an
+error. The record run R53 (66337db, 57 minutes) had given the same verdicts without the
+release bars, and ``make -k test-own-checks`` on its build saw every own check fail on
+its bad input (25 minutes). The project's CI (``.ci/run`` on a clean clone with an
+empty home folder) passed at 7e6de69 in 8 minutes, with the partition's mutants and
+coverage.
+
+Release 3.1 stays buildable from d602f39.
 
 Closed
 ~~~~~~

@@ -596,6 +596,18 @@ clocks and placement parasitics. A record follows for each run that decided some
      - first route 3 tracks on three edges (top), 3 after the repair, with free tracks
      - 0 (sign-off DRC with the extra rules, both; density at the top)
      - 595,018; top 270,710
+   * - R54
+     - fcbb49c
+     - both
+     - release run of 3.2, as R53 with the release bars and DRC alone again on both
+       levels with the kit's extra rules, 67 minutes (SIGNOFF PASS on both levels,
+       extra-rule DRC PASS on both); every own check passed
+     - as R53 (record check passed)
+     - 0.000
+     - as R53
+     - as R53
+     - 0 (sign-off DRC, both, and the extra rules on both)
+     - as R53
 
 Records
 -------

@@ -194,6 +194,22 @@ Runs
      PASS funen_corr power with glitches 60.588 mW, goal 62.0 mW, margin 1.412 mW
      own checks passed
 
+- R54 (fcbb49c, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, 67
+  minutes): the same layouts, both levels SIGNOFF PASS under the release bars with the
+  record check against R53, DRC alone with the kit's extra rules passed on both, every
+  own check passed (the timing with fill among them, with R53's figures), hand-off
+  written.
+
+  .. code-block:: text
+
+     SIGNOFF PASS corr_channel125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     SIGNOFF PASS funen_corr125: 31 passed; not applicable: frozen, rebuilt, faults
+     PASS  record       16 of 16 items passed, 0 s
+
+- ``make -k test-own-checks`` on R53's build (at fcbb49c, 25 minutes) saw every own
+  check fail on its bad input, the glitch power, grid current and fill timing checks
+  among them.
+
 Worst paths of R53 at the sign-off (func):
 
 .. code-block:: text
