@@ -50,8 +50,8 @@ Changes
   density rules at the top, and the hand-off carries it.
 - **Mutants.** The RTL changes redrew the sign-off's mutants, and the partition now
   catches 26 of 30, at the bar. No test changed (run record of R48 to R54).
-- **Open items** stand in tb/pending, the one list that the sign-off command reads; it
-  is empty at this release.
+- **Open items** stand in tb/pending, the one list that the sign-off command reads. No
+  row stands there at this release.
 - **Documents.** The specification's lag bank, dump, read-back and power sections, the
   design review with GP-1, the integration notes' hand-off views, this document and a
   short README.
