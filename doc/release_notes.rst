@@ -76,8 +76,8 @@ rules passed on both. Every project check passed, and ``make signoff`` ended wit
 error. The record run R53 (66337db, 57 minutes) had given the same verdicts without the
 release bars, and ``make -k test-own-checks`` on its build saw every own check fail on
 its bad input (25 minutes). The project's CI (``.ci/run`` on a clean clone with an
-empty home folder) passed at 7e6de69 in 8 minutes, with the partition's mutants and
-coverage.
+empty home folder) passed at 7e6de69 in 8 minutes and at 184fac2, whose later commits
+change only documents, in 6 minutes, with the partition's mutants and coverage.
 
 Release 3.1 stays buildable from d602f39.
 
