@@ -50,29 +50,32 @@ stage = "layout"
 reason = "scan flops, lockup latches and chains are inserted after synthesis"
 
 # CROSSINGS
+# The core reset asserts at once, since other domains see the core's flops
+# only through two-flop synchronisers or as held data that the reset leaves
+# alone. The link and bus resets are sampled at the clock edges of the logic
+# that they reset, so that logic enters reset only at an edge.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "dir_rst_n", "ref_rst_n", "reg_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each released by its own domain's synchroniser"
+reason = "the core reset asserts at once into core_clk logic that other domains see only through synchronisers or as held data, and its synchroniser releases it"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dir_rx.write_gray", "u_ref_rx.write_gray", "u_reg_bank.link_start", "u_reg_port.core_done", "u_reg_port.core_idle", "u_reg_port.request"]
-reason = "Gray write pointers, the link start level and the register handshake flags, each into a two-flop synchroniser"
+from = ["dir_rst_n", "ref_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "link and bus resets, each sampled by two flops at the clock edges of the logic that it resets"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.second_stage"]
-to = ["u_reg_port.u_done_sync.first_stage", "u_reg_port.u_done_sync.q"]
-modes = ["func"]
-reason = "the core reset clears the register port's done synchroniser at once, and releases it while the core's done flag that it samples is low"
+scheme = "synchroniser"
+from = ["u_dir_rx.write_gray", "u_ref_rx.write_gray", "u_reg_bank.link_start", "u_reg_port.core_done", "u_reg_port.core_idle", "u_reg_port.request", "u_core_reset.second_stage"]
+reason = "Gray write pointers, the link start level, the register handshake flags and the core's reset state, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_dir_fifo.ready", "u_ref_fifo.ready"]
 modes = ["func"]
-reason = "a FIFO read side's ready resets its writer at once and is released by the link's reset synchroniser"
+reason = "a FIFO read side's ready falls in its reset and resets the writer at once, while the read side, the only logic that samples the writer, stays in reset. The link's synchroniser releases the writer"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,7 +93,7 @@ reason = "held request, loaded before the request flag and taken after its synch
 scheme = "qualified"
 from = ["u_reg_port.core_rdata"]
 to = ["u_reg_port.reg_rdata"]
-reason = "held read data, loaded before the done flag and taken after its synchroniser"
+reason = "held read data, loaded before the done flag, kept through a core reset and taken after the done flag's synchroniser"
 
 [[allow]]
 what = "latch"
