@@ -14,8 +14,8 @@ from channel import (CODE_STEP_ADDRESS, LAGS, MEET_BANK, MEET_DIRECT, MEET_DOUBL
                      MEET_REFLECTED, READ_MEETS, READ_OVERTAKES, READ_OWN, WORD_BEFORE_RESTART, WORD_UNKNOWN, Channel,
                      ChannelConfig, RunningWrite, meeting_names, unknown_line)
 from stimulus import Satellite, filler, full_scale, synthesise
-from top import (ALIGN_SKIP, FIRST_WRITE, FIRST_WRITE_FROM_RESET, OFFSET_LIMIT, align, edge_time, fifo_writes,
-                 identifier, with_channel)
+from top import (ALIGN_SKIP, FIRST_WRITE, FIRST_WRITE_FROM_RESET, OFFSET_LIMIT, WINDOW_CYCLES, CoreClock, align,
+                 alignment_window, edge_time, fifo_writes, identifier, rounded_offset, with_channel)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -928,6 +928,18 @@ def line_reads_shown(channel):
     return shown == {READ_MEETS, READ_OVERTAKES}
 
 
+# A zenith lead of 513 to 523 rounds beyond the offset limit, although the
+# pairer has discarded no entry past it when the window ends.
+ZENITH_LEAD = 518
+LEAD_RANGE = (513, 523)
+LEAD_START_WAIT = 8
+
+
+# The bench's slot count once a time has passed
+def slot_after(time):
+    return math.ceil(time) + 2
+
+
 def late_link(args):
     late = 41
     pairs_needed = pairs_for(2)
@@ -963,6 +975,21 @@ def late_link(args):
         low, high = offset_range(zenith, nadir, slot)
         case.event(2 + 2 * index, low)
         case.event(3 + 2 * index, high)
+
+    # After a third stop the nadir link starts ZENITH_LEAD samples late.
+    third = second + beyond + 2800
+    case.extend(third + ZENITH_LEAD + 2800)
+    case.stop(case.ref_on, third, third + ZENITH_LEAD)
+    case.barrier[third] = True
+    zenith, nadir = case.writes(0)
+    first_zenith = next(write for write in zenith if write.write_slot >= third)
+    first_nadir = next(write for write in nadir if write.write_slot >= third)
+    lead = math.floor(first_nadir.time - first_zenith.time + 0.5)
+    if not LEAD_RANGE[0] <= lead <= LEAD_RANGE[1]:
+        sys.exit(f'late_link: the nadir link starts {lead} samples late')
+    low, high = offset_range(zenith, nadir, third + ZENITH_LEAD + 900)
+    case.event(6, low)
+    case.event(7, high)
     return case
 
 
@@ -1021,6 +1048,88 @@ def outage(args):
     case.event(2, 1)
     case.event(3, length)
     case.event(4, core_reset)
+    return case
+
+
+# ZENITH LINK AHEAD BEYOND THE LIMIT
+# The timeout flush starts the zenith count while the nadir clock is stopped,
+# and the outage is as long as leaves the zenith count about 518 ahead once
+# both links write. The pairer flushes again at the end of that window and
+# realigns with both links running.
+def zenith_lead(args):
+    core = CoreClock(args.clocks.period, PERIOD_PS)
+    before = pairs_for(1, margin=150)
+    after = pairs_for(3, target=0)
+    stop = 1025 + before
+    window_slots = math.ceil((WINDOW_CYCLES + 1) * core.period)
+    slots = stop + ZENITH_LEAD + 100 + 2 * window_slots + 1030 + after + 40
+    case = Case('zenith_lead', slots, seed=16)
+    case.configs = normal_configs()
+    case.barrier[0] = True
+
+    # The outage whose window rounds nearest to the lead, and then furthest from
+    # a half sample
+    candidates = []
+    for length in range(ZENITH_LEAD, ZENITH_LEAD + 60):
+        nadir_on = case.ref_on.copy()
+        nadir_on[stop:stop + length] = False
+        nadir = fifo_writes(nadir_on, 0.0)
+        zenith = fifo_writes(case.dir_on, case.dir_phase)
+        timeout = core.timeout_flush([write for write in nadir if write.write_slot < stop][-1])
+        try:
+            start, total = alignment_window(zenith, nadir, timeout, core)
+            second_flush = core.flush_origin(start + WINDOW_CYCLES + 1)
+            second_start, second_total = alignment_window(zenith, nadir, second_flush, core)
+        except ValueError:
+            continue
+        lead = rounded_offset(total)
+        candidates.append((abs(lead - ZENITH_LEAD), abs(total / WINDOW_CYCLES - lead), length, timeout, start, total))
+    _, fraction, length, timeout, start, total = min(candidates)
+    lead = rounded_offset(total)
+    if fraction > 0.4 or not LEAD_RANGE[0] <= lead <= LEAD_RANGE[1]:
+        sys.exit(f'zenith_lead: no outage leaves a lead near {ZENITH_LEAD}')
+    case.stop(case.ref_on, stop, stop + length)
+    zenith, nadir = case.writes(0)
+
+    # segment 0, across the outage and both realignments
+    _, first = align(zenith, nadir, 0, end=edge_time(stop - 1, 0.0) + 0.5)
+    second_flush = core.flush_origin(start + WINDOW_CYCLES + 1)
+    second_start, second_total = alignment_window(zenith, nadir, second_flush, core)
+    offset, second = align(zenith, nadir, timeout, core=core)
+    if offset != rounded_offset(second_total) or len(second) < after:
+        sys.exit('zenith_lead: the realignment after the second flush is not the one modelled')
+    pairs = first + second
+    case.place(pairs, case.signal(len(pairs), (54, 69)))
+    channels = case.run(pairs, slips=[len(first)])
+    for channel in channels:
+        for waveform in channel.waveforms:
+            if abs(waveform.pair - len(first)) < GUARD_PAIRS:
+                sys.exit('zenith_lead: a waveform completes next to the slip')
+    case.segment([channels], check_final=True, first_slot=pairs[0][1], lost=lost_count(zenith, nadir, pairs))
+
+    # Every entry written before the second flush is paired or discarded, and
+    # the realignment discards 1024 nadir and 1024 + d zenith entries.
+    written = sum(1 for writes in (zenith, nadir) for write in writes if write.time <= second_flush)
+    lost = written - 2 * len(first) + 2 * ALIGN_SKIP + offset
+
+    # The check of the limit comes late in the second window, where a pairer
+    # that kept the limited offset would already pair.
+    limit_end = core.flush_origin(second_start + WINDOW_CYCLES)
+
+    # The bench releases the links on a core_clk edge, from which the model
+    # counts the core cycles.
+    case.event(0, LEAD_START_WAIT)
+    case.event(1, slot_after(timeout + 40 * core.period))
+    # slip, timeout, overflow
+    case.event(2, 0x0E)
+    case.event(3, slot_after(second_flush + 0.75 * (limit_end - second_flush)))
+    case.event(4, total)
+    case.event(5, lead)
+    case.event(6, offset)
+    case.event(7, lost)
+    case.event(8, second_total)
+    print(f'zenith_lead: outage of {length} slots, S / 2048 = {total / WINDOW_CYCLES:.3f} ({lead}), '
+          f'then {second_total / WINDOW_CYCLES:.3f} ({offset}), LOST_COUNT {lost} once aligned again')
     return case
 
 
@@ -1369,6 +1478,7 @@ RUNS = {
     'max_rate': max_rate,
     'late_link': late_link,
     'outage': outage,
+    'zenith_lead': zenith_lead,
     'ref_reset': ref_reset,
     'saturate': saturate,
     'resets': resets,

@@ -11,7 +11,8 @@ from channel import (BUFFERS, LAGS, MASK32, MEET_BANK, MEET_DIRECT, MEET_DOUBLE,
                      stream_beats)
 from pcode import DEFAULT_PINIT, NEXT_STATE, SHORT_CYCLE, PCodeGenerator, chip_sequence
 from stimulus import Satellite, synthesise
-from top import FIRST_WRITE_FROM_RESET, DelayModel, align, fifo_writes, identifier, with_channel
+from top import (ALIGN_SKIP, FIRST_WRITE_FROM_RESET, OFFSET_LIMIT, WINDOW_CYCLES, CoreClock, DelayModel, align,
+                 alignment_window, fifo_writes, identifier, rounded_offset, with_channel)
 
 
 class PCodeTest(unittest.TestCase):
@@ -329,6 +330,48 @@ class TopTest(unittest.TestCase):
         offset, pairs = align(zenith, nadir, 0)
         self.assertEqual(offset, 2)
         self.assertEqual(pairs[0], (1027, 1027))
+
+    # The timeout flush of a nadir outage starts the zenith count, which leads
+    # from there by the outage less the timeout.
+    def outage_writes(self, length, core):
+        zenith_on = np.ones(5000, dtype=bool)
+        nadir_on = zenith_on.copy()
+        nadir_on[1616:1616 + length] = False
+        zenith = fifo_writes(zenith_on, 0.3)
+        nadir = fifo_writes(nadir_on, 0.0)
+        timeout = core.timeout_flush([write for write in nadir if write.write_slot < 1616][-1])
+        return zenith, nadir, timeout
+
+    def test_zenith_lead_within_limit(self):
+        core = CoreClock(10000, 24438)
+        zenith, nadir, timeout = self.outage_writes(520, core)
+        _, total = alignment_window(zenith, nadir, timeout, core)
+        offset, pairs = align(zenith, nadir, timeout, core=core)
+        self.assertEqual(offset, rounded_offset(total))
+        self.assertEqual(offset, 494)
+        self.assertTrue(all(zenith_slot == nadir_slot for zenith_slot, nadir_slot in pairs))
+
+    # No pair is made with the limited offset. The pairer flushes again when the
+    # window ends and pairs from entry 1024 after that flush, in time.
+    def test_zenith_lead_beyond_limit(self):
+        core = CoreClock(10000, 24438)
+        zenith, nadir, timeout = self.outage_writes(544, core)
+        start, total = alignment_window(zenith, nadir, timeout, core)
+        self.assertEqual(rounded_offset(total), 518)
+        offset, pairs = align(zenith, nadir, timeout, core=core)
+        second = core.flush_origin(start + WINDOW_CYCLES + 1)
+        counted = [write for write in nadir if write.time > second]
+        self.assertLessEqual(abs(offset), 1)
+        self.assertEqual(pairs[0][1], counted[ALIGN_SKIP].sample_slot)
+        self.assertTrue(all(zenith_slot == nadir_slot for zenith_slot, nadir_slot in pairs))
+        with self.assertRaises(ValueError):
+            align(zenith, nadir, timeout)
+
+    def test_offset_limit(self):
+        self.assertEqual(rounded_offset(WINDOW_CYCLES * OFFSET_LIMIT + 1023), OFFSET_LIMIT)
+        self.assertEqual(rounded_offset(WINDOW_CYCLES * OFFSET_LIMIT + 1024), OFFSET_LIMIT + 1)
+        self.assertEqual(rounded_offset(-WINDOW_CYCLES * OFFSET_LIMIT - 1024), -OFFSET_LIMIT)
+        self.assertEqual(rounded_offset(-WINDOW_CYCLES * OFFSET_LIMIT - 1025), -OFFSET_LIMIT - 1)
 
     def test_stopped_clock_writes_last_sample(self):
         on = np.ones(200, dtype=bool)

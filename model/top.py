@@ -1,3 +1,4 @@
+import bisect
 import math
 from dataclasses import dataclass
 
@@ -50,12 +51,92 @@ def fifo_writes(on, phase, from_slot=0, first_edge=FIRST_WRITE):
     return writes
 
 
+# PAIRER TIMING
+# Core edges count from 0 at the release of the links, which the bench makes on
+# a core_clk edge. A write reaches the pairer's count through the two-flop
+# pointer synchroniser: the first core edge after the write, then one more, and
+# the count takes it at the end of the cycle after that.
+SYNC_EDGES = 2
+WINDOW_CYCLES = 2048
+TIMEOUT_CYCLES = 64
+EDGE_MARGIN = 0.01
+
+
+class CoreClock:
+
+    def __init__(self, core_period_ps, link_period_ps):
+        self.period = core_period_ps / link_period_ps
+
+    def arrival(self, time):
+        return math.floor(time / self.period) + 1 + SYNC_EDGES
+
+    def near_edge(self, time):
+        fraction = time / self.period % 1.0
+        return min(fraction, 1.0 - fraction) * self.period < EDGE_MARGIN
+
+    # A flush in a cycle keeps the writes that arrive in that cycle or later,
+    # which are those after this time.
+    def flush_origin(self, cycle):
+        return (cycle - 1 - SYNC_EDGES) * self.period
+
+    def flush_cycle(self, origin):
+        cycle = round(origin / self.period) + 1 + SYNC_EDGES
+        if abs(self.flush_origin(cycle) - origin) > 1e-9:
+            raise ValueError(f'origin {origin} is not the time of a flush')
+        return cycle
+
+    # The flush that follows a link's last write by the timeout
+    def timeout_flush(self, last_write):
+        return self.flush_origin(self.arrival(last_write.time) + TIMEOUT_CYCLES + 1)
+
+
+# The window starts in the first cycle in which both counts are non-zero, and
+# the cycle after its last takes the offset. Writes next to a core edge, whose
+# cycle the model cannot tell, must not decide where the counts begin.
+def alignment_window(zenith, nadir, origin, core):
+    flush = core.flush_cycle(origin)
+    arrivals = []
+    for writes in (zenith, nadir):
+        counted = [write for write in writes if write.time > origin]
+        before = [write for write in writes if write.time <= origin]
+        for write in counted[:1] + before[-1:]:
+            if core.near_edge(write.time):
+                raise ValueError(f'a write at {write.time:.3f} lies next to a core edge')
+        arrivals.append([core.arrival(write.time) for write in counted])
+    start = max(flush, arrivals[0][0], arrivals[1][0]) + 1
+    total = 0
+    for cycle in range(start, start + WINDOW_CYCLES):
+        total += bisect.bisect_left(arrivals[0], cycle) - bisect.bisect_left(arrivals[1], cycle)
+    return start, total
+
+
+def rounded_offset(total):
+    return (total + WINDOW_CYCLES // 2) // WINDOW_CYCLES
+
+
 # Times are in link periods: the flush at origin, no entry written from end on.
-def align(zenith, nadir, origin, end=math.inf):
-    zenith = [write for write in zenith if write.time > origin]
-    nadir = [write for write in nadir if write.time > origin]
-    offset = math.floor(nadir[0].time - zenith[0].time + 0.5)
-    offset = max(-OFFSET_LIMIT, min(OFFSET_LIMIT, offset))
+# Without the core clock the offset is the time between the first writes after
+# the flush, which the window measures to well within a sample. With it (core)
+# the window is summed cycle by cycle, and an offset beyond the limit flushes
+# again in the cycle that takes it, without a pair, and the pairer realigns
+# from there.
+def align(zenith, nadir, origin, end=math.inf, core=None):
+    counted = [[write for write in writes if write.time > origin] for writes in (zenith, nadir)]
+    if core is None:
+        offset = math.floor(counted[1][0].time - counted[0][0].time + 0.5)
+    else:
+        start, total = alignment_window(zenith, nadir, origin, core)
+        offset = rounded_offset(total)
+        if abs(offset) > OFFSET_LIMIT:
+            return align(zenith, nadir, core.flush_origin(start + WINDOW_CYCLES + 1), end, core)
+
+        # The flush that follows entries discarded past the first pair is not timed here.
+        firsts = (counted[0][ALIGN_SKIP + offset], counted[1][ALIGN_SKIP])
+        if any(core.arrival(write.time) <= start + WINDOW_CYCLES for write in firsts):
+            raise ValueError('the window ends after the first pair was written')
+    if abs(offset) > OFFSET_LIMIT:
+        raise ValueError(f'offset {offset} lies beyond the limit, and the second flush needs the core clock')
+    zenith, nadir = counted
 
     pairs = []
     index = 0
