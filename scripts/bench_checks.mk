@@ -59,16 +59,18 @@ timelines:
 	        > /dev/null; grep -q "^BENCH PASS" $(TIMELINE_TEST)/$$run.log || exit 1; done
 	python3 model/gen_cases.py --period-ps $(PERIOD_PS) $(foreach run,$(TIMELINE_RUNS),--timeline $(run) $(TIMELINE_TEST)/$(run).log)
 
-# TWELVE RUNS
-# The sign-off command runs the twelve at the levels' own period. These are
-# the same runs at PERIOD_NS, on the RTL alone. The simulator starts every
-# register unknown here, where sign-off starts random_start from random values.
-BENCH_RUNS := workload max_rate late_link outage ref_reset saturate resets random_start delay_clamp dll \
+# BENCH RUNS
+# The sign-off command runs the twelve of the design files at the levels' own
+# period. These are the same runs at PERIOD_NS, on the RTL alone, and
+# zenith_lead, which the command cannot take as a thirteenth. The simulator
+# starts every register unknown here, where sign-off starts random_start from
+# random values.
+BENCH_RUNS := workload max_rate late_link outage zenith_lead ref_reset saturate resets random_start delay_clamp dll \
     registers delay_step
 
 bench-runs: $(BENCH_RUNS:%=bench-run-%)
 	grep -h "^FIGURE channel_msps\|^PAIR SPACING\|^slot sweep" $(PERIOD_CHECKS)/runs/*.log
-	@echo "the twelve runs passed at $(PERIOD_NS) ns"
+	@echo "the bench runs passed at $(PERIOD_NS) ns"
 
 .PHONY: $(BENCH_RUNS:%=bench-run-%)
 $(BENCH_RUNS:%=bench-run-%): bench-run-%: $(PERIOD_CHECKS)/rtl.f

@@ -1033,11 +1033,13 @@ module funen_corr_tb;
     segment = -1;
     check_offset_limit(-512, int'(event_param(2)), int'(event_param(3)), "with the zenith link late");
     check_offset_limit(512, int'(event_param(4)), int'(event_param(5)), "with the nadir link late");
+    check_offset_limit(512, int'(event_param(6)), int'(event_param(7)), "with the nadir link just beyond the limit");
   endtask
 
   // After a stop one link starts again 800 samples after the other. The pairer
   // takes the offset limit, finds that it has already discarded entries beyond
-  // it, and flushes again with a timeout.
+  // it, and flushes again with a timeout. A nadir link 518 samples late has had
+  // nothing discarded past the limit, and the pairer must flush all the same.
   task automatic check_offset_limit(input int limit, input int low, input int high, input string what);
     logic [31:0] data;
     logic [31:0] previous;
@@ -1109,6 +1111,76 @@ module funen_corr_tb;
     check_alignment(STATUS_ALIGNED, 1);
     wait_segment(1);
     final_checks(1);
+  endtask
+
+  // The window sum must round to the offset and lie within 1/32 sample of the
+  // model's sum.
+  task automatic check_window_sum(input int expected, input int rounded, input string what);
+    logic [31:0] data;
+    logic signed [27:0] sum;
+    read_register(top_address(ALIGN_SUM), data);
+    sum = data[27:0];
+    if (((int'(sum) + 1024) >>> 11) != rounded || int'(sum) - expected > 64 || expected - int'(sum) > 64)
+      fail($sformatf("ALIGN_SUM %0d %s, the model sums %0d, rounded %0d", sum, what, expected, rounded));
+    $display("ALIGN_SUM %0d %s (S / 2048 = %0.3f), the model sums %0d", sum, what, real'(sum) / 2048.0, expected);
+  endtask
+
+  // The nadir clock stops while the channels track, and the timeout flush starts
+  // the zenith count. Once the nadir link writes again the zenith count leads by
+  // 513 to 523, beyond the offset limit, so the pairer must flush again when the
+  // window ends and realign from there with both links running.
+  task automatic run_zenith_lead();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic signed [15:0] offset;
+    int reads;
+    power_on();
+    bring_up(0, int'(event_param(0)));
+    check_alignment(STATUS_ALIGNED, 0);
+
+    // TIMEOUT IN THE OUTAGE
+    wait_slot(int'(event_param(1)), "timeout in the nadir outage");
+    check_register(top_address(LINK_STATUS), event_param(2), 32'h1F, "LINK_STATUS after the timeout");
+    write_register(top_address(LINK_STATUS), STATUS_SLIP | STATUS_TIMEOUT | STATUS_OVERFLOW);
+    check_register(top_address(LINK_STATUS), 32'h0, 32'h1F, "LINK_STATUS cleared in the outage");
+
+    // OFFSET BEYOND THE LIMIT
+    // The check comes late in the second window, when a pairer that took the
+    // limited offset would already pair.
+    wait_slot(int'(event_param(3)), "offset beyond the limit");
+    read_register(top_address(LINK_STATUS), status);
+    read_register(top_address(ALIGN_OFFSET), data);
+    offset = data[15:0];
+    if (status[0] !== 1'b0)
+      fail($sformatf("pairs made at ALIGN_OFFSET %0d after a window that rounds to %0d", offset,
+                     int'(event_param(5))));
+    if (offset != 16'sd512)
+      fail($sformatf("ALIGN_OFFSET %0d after a window that rounds to %0d, expected 512", offset,
+                     int'(event_param(5))));
+    if ((status & 32'h1F) !== STATUS_TIMEOUT)
+      fail($sformatf("LINK_STATUS %02h after the offset beyond the limit, expected the timeout alone",
+                     status[4:0]));
+    check_window_sum(int'(event_param(4)), int'(event_param(5)), "after the outage");
+
+    // REALIGNMENT FROM THE SECOND FLUSH
+    reads = 0;
+    do begin
+      read_register(top_address(LINK_STATUS), status);
+      reads++;
+      if (reads > 400)
+        fail("links not aligned again after the offset beyond the limit");
+    end while (status[0] !== 1'b1);
+    check_register(top_address(LINK_STATUS), STATUS_ALIGNED | STATUS_TIMEOUT, 32'h1F,
+                   "LINK_STATUS aligned again");
+    check_register(top_address(ALIGN_OFFSET), event_param(6), 32'hFFFF, "ALIGN_OFFSET aligned again");
+    check_window_sum(int'(event_param(8)), int'(event_param(6)), "aligned again");
+    read_register(top_address(LOST_COUNT), data);
+    if (data != event_param(7))
+      fail($sformatf("LOST_COUNT %0d aligned again, expected %0d", data, event_param(7)));
+    $display("aligned again with ALIGN_OFFSET %0d and LOST_COUNT %0d", int'(event_param(6)), data);
+
+    wait_segment(0);
+    final_checks(0);
   endtask
 
   // LOST_COUNT is read while the pairer discards entries to realign. It must never
@@ -2443,6 +2515,7 @@ module funen_corr_tb;
           "max_rate": run_max_rate();
           "late_link": run_late_link();
           "outage": run_outage();
+          "zenith_lead": run_zenith_lead();
           "ref_reset": run_ref_reset();
           "saturate": run_saturate();
           "resets": run_resets();
