@@ -998,12 +998,19 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
        may arrive, whose kept reads first meet and then overtake their writes and
        return the words of the first segment
    * - ``late_link``
-     - zenith 41 slots late, then each link 800 samples late after a stop
+     - zenith 41 slots late, then each link 800 samples late after a stop, then the
+       nadir link 518 samples late after a stop
      - ``ALIGN_OFFSET`` and its limits, timeout, realignment, waveforms
    * - ``outage``
      - a 41-slot nadir stop, then a core reset while the nadir clock is stopped
      - sticky flags and their clearing, slip in the header, top registers after the
        core reset, realignment, waveforms
+   * - ``zenith_lead``
+     - a nadir stop of 538 to 544 slots while the channels track, which leaves the zenith
+       count 518 or 519 ahead of the nadir count after the timeout flush
+     - flags after the timeout, ``ALIGN_OFFSET`` at 512 with ``timeout`` alone and no
+       pair late in the next window, realignment from the second flush with the modelled
+       offset, ``ALIGN_SUM`` and ``LOST_COUNT``, waveforms across both realignments
    * - ``ref_reset``
      - nadir resets of 4 and 40 cycles, a resync inside the long one, a register read
        raised inside a core reset
@@ -1070,10 +1077,15 @@ with the ports. At 10 ns every landing pair lies 2 to 4 cycles before that edge,
 3 to 4 and at 8 ns 4 to 6. ``make test-case-aim`` requires the case generator to refuse a
 write whose neighbours one pair earlier and later give the same waveforms.
 
+The sign-off command takes twelve runs at most, so ``zenith_lead`` runs only in
+``make bench-runs``, on the RTL at ``PERIOD_NS``. Its case comes from a model of the
+pairer's core cycles (the pointer synchronisers, the timeout and the window), which
+gives the window sums that the run reads in ``ALIGN_SUM``.
+
 Three more runs of the same testbench stay out of the twelve that sign-off repeats on
-netlists and mutants, since the sign-off command takes twelve runs at most and these
-are long. They run on the RTL alone as our own checks, on idle links that send
-zero samples at a pair every two cycles, and need no case folder.
+netlists and mutants, since these are long. They run on the RTL alone as our own
+checks, on idle links that send zero samples at a pair every two cycles, and need no
+case folder.
 
 ``drop_saturation`` (``make check-drop-saturation``) runs channel 0 alone at the
 highest ``CODE_STEP`` with ``COH_LEN`` and ``INC_LEN`` at 0 and ``wf_ready`` low from
