@@ -42,6 +42,7 @@
     "files": [
       "rtl/lib/sync_2ff.sv",
       "rtl/lib/reset_sync.sv",
+      "rtl/lib/clocked_reset_sync.sv",
       "rtl/lib/clock_mux.sv",
       "rtl/lib/clock_inv.sv",
       "rtl/top/link_rx.sv",

@@ -160,9 +160,11 @@ module funen_corr (
   );
 
   // A writer enters reset at once with its read side, so that a core reset
-  // clears the write pointer even while the link clock is stopped
-  assign dir_writer_reset_n = dir_rst_n & dir_ready;
-  assign ref_writer_reset_n = ref_rst_n & ref_ready;
+  // clears the write pointer even while the link clock is stopped. A link reset
+  // reaches its writer only through the read side, since the read side samples
+  // the writer and must be in reset before the writer clears.
+  assign dir_writer_reset_n = dir_ready;
+  assign ref_writer_reset_n = ref_ready;
 
   reset_sync u_dir_reset (
     .clk       (dir_clock),
@@ -178,21 +180,25 @@ module funen_corr (
     .rst_out_n (ref_reset_n)
   );
 
-  reset_sync u_reg_reset (
+  // The bus side enters reset at a reg_clk edge, because its held request has
+  // no reset and loads from flops that the reset clears
+  clocked_reset_sync u_reg_reset (
     .clk       (reg_clock),
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (reg_reset_n)
   );
 
-  reset_sync u_dir_core_reset (
+  // A link reset enters the read side at a core_clk edge, because the pairer and
+  // the register bank, which stay out of that reset, take the read side's flops
+  clocked_reset_sync u_dir_core_reset (
     .clk       (core_clock),
     .rst_in_n  (dir_rst_n),
     .test_mode (test_mode),
     .rst_out_n (dir_core_reset_n)
   );
 
-  reset_sync u_ref_core_reset (
+  clocked_reset_sync u_ref_core_reset (
     .clk       (core_clock),
     .rst_in_n  (ref_rst_n),
     .test_mode (test_mode),

@@ -30,7 +30,8 @@ module reg_port (
   logic [31:0] held_wdata;
   logic        core_idle_synced;
   logic        core_done_synced;
-  logic        done_reset_n;
+  logic        core_running_synced;
+  logic        complete;
 
   logic        request_synced;
   logic        core_idle;        // crossing flag, low while an access is in flight
@@ -55,16 +56,24 @@ module reg_port (
     .q     (core_idle_synced)
   );
 
-  // A core reset also clears the done flag on this side, because a flag still in
-  // the synchroniser would acknowledge a write that the reset has undone
-  assign done_reset_n = reg_rst_n & core_rst_n;
-
   sync_2ff u_done_sync (
     .clk   (reg_clk),
-    .rst_n (done_reset_n),
+    .rst_n (reg_rst_n),
     .d     (core_done),
     .q     (core_done_synced)
   );
+
+  // The core's reset state holds off the acknowledge, because a done flag still
+  // in the synchroniser would acknowledge a write that the reset has undone. It
+  // crosses as a level, so a core reset never clears flops of this side.
+  sync_2ff u_core_state_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_rst_n),
+    .q     (core_running_synced)
+  );
+
+  assign complete = request && core_done_synced && core_running_synced;
 
   // After a bus reset no request is taken until the core is seen idle again, because
   // the idle flag resets low on this side
@@ -76,7 +85,7 @@ module reg_port (
       reg_ack <= 1'b0;
     end else if (capture) begin
       request <= 1'b1;
-    end else if (request && core_done_synced) begin
+    end else if (complete) begin
       request <= 1'b0;
       reg_ack <= 1'b1;
     end else if (reg_ack && !request_in) begin
@@ -89,7 +98,7 @@ module reg_port (
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;
-    end else if (request && core_done_synced) begin
+    end else if (complete) begin
       reg_rdata <= core_rdata;
     end
   end
@@ -149,11 +158,11 @@ module reg_port (
     end
   end
 
-  // Read data has no reset either. A core reset would otherwise change it while the bus
-  // side takes it after a late acknowledge
+  // Read data has no reset either, and its gate stays shut in a core reset, because
+  // the bus side may still take it within its synchroniser's two cycles
   clock_gate u_result_gate (
     .clk         (core_clk),
-    .reset_n     (core_rst_n),
+    .reset_n     (1'b1),
     .enable      (!core_idle && !core_done && access_done),
     .test_enable (scan_en),
     .gclk        (result_clock)

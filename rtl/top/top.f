@@ -1,5 +1,6 @@
 rtl/lib/sync_2ff.sv
 rtl/lib/reset_sync.sv
+rtl/lib/clocked_reset_sync.sv
 rtl/lib/clock_mux.sv
 rtl/lib/clock_inv.sv
 -f rtl/chan/chan.f
