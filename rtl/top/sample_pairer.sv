@@ -78,6 +78,8 @@ module sample_pairer (
   logic signed [27:0] running_next;
   logic signed [16:0] rounded;
   logic signed [10:0] clamped;
+  logic               beyond_limit;
+  logic               offset_beyond;
   logic signed [27:0] deviation;
   logic               drift;
   logic               computing;
@@ -215,6 +217,8 @@ module sample_pairer (
   // OFFSET
   assign rounded = 17'((signed'(window_sum) + 28'sd1024) >>> 11);
 
+  assign beyond_limit = (rounded > 17'sd512) || (rounded < -17'sd512);
+
   always_comb begin
     if (rounded > 17'sd512) begin
       clamped = 11'sd512;
@@ -263,6 +267,7 @@ module sample_pairer (
   assign computing = window_done && !offset_valid;
   assign overshoot = (state == ALIGN) && offset_valid
                      && (ref_reads > REF_TARGET || dir_reads > {5'd0, dir_target});
+  assign offset_beyond = (state == ALIGN) && computing && beyond_limit;
   assign at_target = offset_valid && (ref_reads == REF_TARGET) && (dir_reads == {5'd0, dir_target});
 
   assign dir_discard = (state == ALIGN) && (dir_occupancy != '0) && !computing
@@ -275,12 +280,14 @@ module sample_pairer (
   assign ref_read = ref_discard || pair;
 
   // FLUSH REQUESTS
+  // An offset beyond the limit flushes in the cycle that takes it, because the
+  // limited offset would pair samples that arrived apart
   assign overflow      = (dir_occupancy >= OVERFLOW_LEVEL) || (ref_occupancy >= OVERFLOW_LEVEL);
   assign flush_request = resync || !dir_ready || !ref_ready || dir_timeout || ref_timeout
-                         || overflow || drift || overshoot;
+                         || overflow || drift || overshoot || offset_beyond;
 
   assign slip_event     = (state == PAIR) && flush_request;
-  assign timeout_event  = dir_timeout || ref_timeout || overshoot;
+  assign timeout_event  = dir_timeout || ref_timeout || overshoot || offset_beyond;
   assign overflow_event = (state != FLUSH) && overflow;
   assign drift_event    = (state != FLUSH) && drift;
 
