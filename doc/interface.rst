@@ -175,8 +175,10 @@ its pin.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through its own domain's
-synchroniser. Minimum lengths:
+The core reset is asserted asynchronously and released through the core's reset
+synchroniser. The link and bus resets are sampled by two flops at the clock edges of
+the logic that they reset, so that logic enters and leaves reset at the second edge
+after the pin changes. Minimum lengths:
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +191,11 @@ synchroniser. Minimum lengths:
      - every core_clk register, the read side of both FIFOs, all four partitions, and
        (through the writer hold) both FIFO write sides
    * - ``dir_rst_n``
-     - 4 cycles of ``dir_fclk`` (97.8 ns), with ``dir_fclk`` running
-     - the zenith capture and FIFO write side, and, synchronised into core_clk, the
-       zenith FIFO read side; the pairer flushes and realigns
+     - 4 cycles of ``dir_fclk`` (97.8 ns), with ``core_clk`` running
+     - the zenith FIFO read side, sampled at core_clk edges, and through it the
+       zenith capture and FIFO write side; the pairer flushes and realigns
    * - ``ref_rst_n``
-     - 4 cycles of ``ref_fclk`` (97.8 ns), with ``ref_fclk`` running
+     - 4 cycles of ``ref_fclk`` (97.8 ns), with ``core_clk`` running
      - as for ``dir_rst_n``, for the nadir link
    * - ``reg_rst_n``
      - 4 cycles of ``reg_clk`` (80 ns), with ``reg_clk`` running
@@ -203,17 +205,20 @@ The lengths are those of release 2.1 and are checked at 125 MHz against every cl
 whose logic each reset clears:
 
 - ``core_rst_n`` holds at least 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
-  ``reg_clk`` edges, since it also clears the register port's acknowledge
-  synchroniser in the ``reg_clk`` domain. It clears the writers through the read
+  ``reg_clk`` edges, since the register port's bus side must see it through a
+  synchroniser in the ``reg_clk`` domain before it ends. It clears the writers through the read
   side, which holds them until it has left reset, so it needs no link clock edge.
-- ``dir_rst_n`` and ``ref_rst_n`` hold at least 4 edges of their link clock and 12
-  ``core_clk`` edges in 97.8 ns (9 at 100 MHz) for the read side's synchroniser.
+- ``dir_rst_n`` and ``ref_rst_n`` hold at least 12 ``core_clk`` edges in 97.8 ns (9 at
+  100 MHz) for the two flops that sample them and the read side's reset. The read side
+  holds the writer in reset at once and releases it through the link's synchroniser,
+  which needs link clock edges only after the reset.
 - ``reg_rst_n`` clears logic in ``reg_clk`` alone, and the core clock does not change
-  its length.
+  its length. Its 4 edges cover the two that sample it.
 
-Every reset asserts asynchronously and clears its flops without a clock. The edges
-matter where a simulation starts in reset, since its flops are then cleared only on a
-clock edge (specification, Resets and test).
+The core reset clears its flops without a clock, and the link and bus resets need
+their clocks to take effect. The edges also matter where a simulation starts in
+reset, since its flops are then cleared only on a clock edge (specification, Resets
+and test).
 
 A reset of one domain alone has these effects:
 
@@ -225,8 +230,10 @@ A reset of one domain alone has these effects:
   set, ``LOST_COUNT`` counts the discarded entries, and the pairer realigns once both
   links write again. Registers and channels keep their state. The NCOs hold while no
   sample arrives.
-- ``reg_rst_n`` alone: ``reg_ack`` falls and the port returns to idle. A request already
-  seen by the core is performed as issued, and a request not yet seen is not performed.
+- ``reg_rst_n`` alone: from the second ``reg_clk`` edge after the fall, ``reg_ack`` is
+  low and the port is idle. A request that the port captures at those two edges is in
+  flight like any other. A request already seen by the core is performed as issued,
+  and a request not yet seen is not performed.
   The held address and data have no reset, so a write in flight either completes as
   issued or does not happen. After the reset the port accepts a new request once the
   core has finished any access in flight.
@@ -265,11 +272,17 @@ whose first stage resolves late can add one ``reg_clk`` cycle. A channel read wa
 12 core cycles for the read-back chain (specification, Configuration bus and
 read-back), which is why it takes longer at either clock.
 
-While ``core_rst_n`` is low no request is accepted: ``reg_ack`` stays low and the request is
-performed after the reset ends. If ``core_rst_n`` falls after a write was performed but
-before its acknowledge crossed back, the write is performed a second time after the
-reset, which repeats the same value. ``COMMIT`` and the write-one-to-clear bits are
-idempotent, so the repeat changes nothing further.
+The bus side sees the core reset through a two-flop synchroniser on ``reg_clk``. From
+the third ``reg_clk`` edge after ``core_rst_n`` falls (the fourth where a first stage
+resolves late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low
+and the request is performed after the reset ends. If ``core_rst_n`` falls after a
+write was performed but before its acknowledge could rise, the write is performed a
+second time after the reset, which repeats the same value. ``COMMIT`` and the
+write-one-to-clear bits are idempotent, so the repeat changes nothing further. An
+acknowledge that rises at the first two edges after the fall (three where a first
+stage resolves late) is for an access that the core completed before the reset. A
+read so acknowledged returns its data, and a write so acknowledged is cleared by the
+reset, like one acknowledged before it.
 
 Address map
 ~~~~~~~~~~~

@@ -201,11 +201,11 @@ edge, through a clock inverter wrapper (``clock_inv``). On the next rising edge 
 writes the pair {I, Q} into its FIFO, while ``LINK_CTRL.start``, synchronised into
 the link domain by two flops, is 1.
 
-The writer's reset is the link reset, or the read side's reset, asserted at once and
-released by two flops on the link clock. A core reset therefore clears the write side
-even while the link clock is stopped, and the writer then leaves reset on the second
-rising edge of the link clock after the read side has left reset (the two edges write
-nothing).
+The writer's reset is its read side's reset, asserted at once and released by two
+flops on the link clock. A link reset therefore reaches the writer through the read
+side, a core reset clears the write side even while the link clock is stopped, and
+the writer leaves reset on the second rising edge of the link clock after the read
+side has left reset (the two edges write nothing).
 
 Number the link's rising edges 0, 1, 2 and so on from the first edge at which the
 writer is out of reset and the first synchroniser flop sees ``start`` at 1, and call
@@ -221,12 +221,15 @@ the read pointer: it writes one entry per link clock cycle, so its write count
 measures time. The read side declares an overflow when the occupancy it sees
 reaches 12 entries.
 
-Each FIFO is reset as one unit. The link reset clears the write side at once and,
-synchronised into core_clk, clears the read side. The core reset clears the read
-side. The read side's reset state (``core_rst_n`` or the synchronised link reset)
-resets the writer at once and is released into the link domain by its synchroniser, so
-a writer is released only after its read side has left reset, whether or not the link
-clock runs during the reset. The pointers therefore always start together from zero.
+Each FIFO is reset as one unit. The link reset is sampled by two flops on core_clk,
+so the read side enters and leaves that reset at a core_clk edge, and the pairer,
+which stays out of it, never takes a read side whose flops are clearing. The core
+reset clears the read side at once. The read side's reset state (``core_rst_n`` or
+the sampled link reset) resets the writer at once and is released into the link
+domain by its synchroniser, so the writer clears only while its read side is in
+reset and is released only after the read side has left reset, whether or not the
+link clock runs during the reset. The pointers therefore always start together from
+zero.
 
 Pairing and alignment
 ---------------------
@@ -246,8 +249,11 @@ count. It has three states.
   pairer adds the difference *D* = (zenith write count - nadir write count) over a
   window of 2048 core cycles into the window sum *S*. It then sets the pairing offset
   *d* = floor((*S* + 1024) / 2048), which is *S* / 2048 rounded to the nearest integer
-  (halves up), limited to -512 to 512. It goes on discarding up to nadir entry 1023 and
-  zenith entry 1023 + *d*, counted from 0 at the first entry written after the flush.
+  (halves up), limited to -512 to 512. Where the rounded value lies beyond that limit,
+  the pairer flushes again in the cycle that takes *d* and counts a timeout, so no
+  pair is made with the limited offset. Otherwise it goes on discarding up to nadir
+  entry 1023 and zenith entry 1023 + *d*, counted from 0 at the first entry written
+  after the flush.
   Next: Pair, with ``aligned`` set. The first pair is therefore nadir entry 1024 with
   zenith entry 1024 + *d*, whatever the cycle timing. 1024 entries take 25 us, which
   is longer than the window (838 samples at 100 MHz, 670 at 125 MHz) for any start
@@ -941,8 +947,15 @@ times 2^-29 samples per second: 0.2328 samples/s at 125 MHz against 0.1863 at
 Resets and test
 ---------------
 
-Each domain has one reset synchroniser, which asserts at once and releases after two
-cycles of its clock. In test mode every synchroniser's output is held inactive. The
+The core reset and each link writer's reset have a synchroniser that asserts at once
+and releases after two cycles of its clock. The link resets' copies in core_clk and
+the bus reset are sampled by two flops without a reset of their own, so each asserts
+and releases at the second edge of its clock after the pin changes. Logic outside
+each of these three resets takes flops that it clears (the pairer and the register
+bank take the FIFO read sides, and the bus side's held request loads from its
+handshake flops), so the flops must clear right after an edge. The bus side sees the
+core reset's state through a two-flop synchroniser and clears none of its flops on
+it. In test mode every synchroniser's output is held inactive. The
 top registers the core reset twice more for the partitions (the partition reset
 pipeline), so a partition's ``rst_n`` rises two cycles after the top's core logic
 leaves reset. The partition registers it once more, and its logic leaves reset three
@@ -951,7 +964,8 @@ effect of each reset alone are in the interface note.
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1``), and every clock gate is
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gate is also open while
-its domain's reset is asserted. The flops reset asynchronously and need no clock for
+its domain's reset is asserted, except the gate of the register port's read data,
+which has no reset and must keep its value through a core reset for the bus side. The flops reset asynchronously and need no clock for
 it, but a simulation whose reset is low from time zero gives them no reset edge and
 resets them only on a clock edge. Scan is inserted after synthesis, and the RTL
 declares the scan ports, with ``scan_out`` tied low until insertion.
