@@ -50,26 +50,28 @@ stage = "layout"
 reason = "scan flops, lockup latches and chains are inserted after synthesis"
 
 # CROSSINGS
-# The core reset asserts at once, since other domains see the core's flops
+# The core reset asserts at once, since the bus side sees the core's flops
 # only through two-flop synchronisers or as held data that the reset leaves
-# alone. The link and bus resets are sampled at the clock edges of the logic
-# that they reset, so that logic enters reset only at an edge.
+# alone, and the link writers through the read sides' ready (below). The link
+# and bus resets are sampled at the clock edges of the logic that they reset,
+# so that logic enters reset only at an edge.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes = ["func"]
-reason = "the core reset asserts at once into core_clk logic that other domains see only through synchronisers or as held data, and its synchroniser releases it"
+reason = "the core reset asserts at once into core_clk logic that the bus side sees only through synchronisers or as held data, and its synchroniser releases it"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["dir_rst_n", "ref_rst_n", "reg_rst_n"]
+from = ["dir_rst_n", "ref_rst_n", "reg_rst_n", "core_rst_n"]
 modes = ["func"]
-reason = "link and bus resets, each sampled by two flops at the clock edges of the logic that it resets"
+reason = "link and bus resets, each sampled by two flops at the clock edges of the logic that it resets, and the core reset's pin, sampled by two flops on the bus side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dir_rx.write_gray", "u_ref_rx.write_gray", "u_reg_bank.link_start", "u_reg_port.core_done", "u_reg_port.core_idle", "u_reg_port.request", "u_core_reset.second_stage"]
-reason = "Gray write pointers, the link start level, the register handshake flags and the core's reset state, each into a two-flop synchroniser"
+from = ["u_dir_rx.write_gray", "u_ref_rx.write_gray", "u_reg_bank.link_start", "u_reg_port.core_done", "u_reg_port.core_idle", "u_reg_port.request"]
+reason = "Gray write pointers, the link start level and the register handshake flags, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -93,7 +95,7 @@ reason = "held request, loaded before the request flag and taken after its synch
 scheme = "qualified"
 from = ["u_reg_port.core_rdata"]
 to = ["u_reg_port.reg_rdata"]
-reason = "held read data, loaded before the done flag, kept through a core reset and taken after the done flag's synchroniser"
+reason = "held read data, loaded with the done flag, kept through a core reset and taken after the done flag's synchroniser, and never with a done flag that the reset cut short, which the core reset pin's synchroniser holds off"
 
 [[allow]]
 what = "latch"

@@ -48,6 +48,7 @@ module funen_corr (
   logic             dir_writer_reset_n;
   logic             ref_writer_reset_n;
   logic             reg_reset_n;
+  logic             reg_warning_n;
   logic             dir_core_reset_n;
   logic             ref_core_reset_n;
   logic             dir_read_reset_n;
@@ -181,11 +182,16 @@ module funen_corr (
   );
 
   // The bus side enters reset at a reg_clk edge, because its held request has
-  // no reset and loads from flops that the reset clears
-  clocked_reset_sync u_reg_reset (
+  // no reset and loads from flops that the reset clears. The warning stops the
+  // handshake one edge before, so no handshake flop rises at the edge that
+  // asserts the reset.
+  clocked_reset_sync #(
+    .WARNED (1'b1)
+  ) u_reg_reset (
     .clk       (reg_clock),
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
+    .warning_n (reg_warning_n),
     .rst_out_n (reg_reset_n)
   );
 
@@ -195,6 +201,7 @@ module funen_corr (
     .clk       (core_clock),
     .rst_in_n  (dir_rst_n),
     .test_mode (test_mode),
+    .warning_n (),
     .rst_out_n (dir_core_reset_n)
   );
 
@@ -202,6 +209,7 @@ module funen_corr (
     .clk       (core_clock),
     .rst_in_n  (ref_rst_n),
     .test_mode (test_mode),
+    .warning_n (),
     .rst_out_n (ref_core_reset_n)
   );
 
@@ -305,6 +313,7 @@ module funen_corr (
   reg_port u_reg_port (
     .reg_clk        (reg_clock),
     .reg_rst_n      (reg_reset_n),
+    .reg_warning_n  (reg_warning_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -313,6 +322,7 @@ module funen_corr (
     .reg_rdata      (reg_rdata),
     .core_clk       (core_clock),
     .core_rst_n     (core_reset_n),
+    .core_pin_rst_n (core_rst_n),
     .scan_en        (scan_en),
     .access_start   (access_start),
     .access_write   (access_write),

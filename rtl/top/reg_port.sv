@@ -3,6 +3,7 @@ module reg_port (
   // bus side
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_warning_n,   // low from the edge before reg_rst_n asserts
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -13,6 +14,7 @@ module reg_port (
   // core side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_pin_rst_n,  // core_rst_n as at the pin
   input  logic        scan_en,
   output logic        access_start,
   output logic        access_write,
@@ -63,21 +65,25 @@ module reg_port (
     .q     (core_done_synced)
   );
 
-  // The core's reset state holds off the acknowledge, because a done flag still
-  // in the synchroniser would acknowledge a write that the reset has undone. It
-  // crosses as a level, so a core reset never clears flops of this side.
+  // The core reset's pin holds off the acknowledge of a done flag that rose at
+  // the edge where the reset cleared the read data's sources. The pin falls
+  // before the reset tree clears any core flop, so this synchroniser sees the
+  // reset no later than the done synchroniser sees such a flag. It crosses as a
+  // level, so a core reset never clears flops of this side.
   sync_2ff u_core_state_sync (
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
-    .d     (core_rst_n),
+    .d     (core_pin_rst_n),
     .q     (core_running_synced)
   );
 
-  assign complete = request && core_done_synced && core_running_synced;
+  // Neither capture nor acknowledge at the edge that asserts the bus reset
+  assign complete = request && core_done_synced && core_running_synced && reg_warning_n;
 
   // After a bus reset no request is taken until the core is seen idle again, because
   // the idle flag resets low on this side
-  assign capture = request_in && !request && !reg_ack && core_idle_synced && !core_done_synced;
+  assign capture = request_in && !request && !reg_ack && core_idle_synced && !core_done_synced
+                   && reg_warning_n;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
