@@ -595,10 +595,12 @@ Resets
 ------
 
 The minimum low time of each reset, and what each reset clears on its own, are given
-in the interface note (Resets). The resets need no order among themselves. Each is
-released through its own domain's synchroniser, and a FIFO's writer leaves reset only
-after its read side (see the specification, Sample links). The chip must hold each
-reset for its minimum time with its own clock running, as the note states.
+in the interface note (Resets). The resets need no order among themselves. The core
+reset asserts at once, and the link and bus resets take effect at edges of the clock
+that samples them (``core_clk`` for the link resets, ``reg_clk`` for the bus reset).
+Each is released through a synchroniser, and a FIFO's writer leaves reset only after
+its read side (see the specification, Sample links). The chip must hold each reset
+for its minimum time with the clocks that the note names running.
 
 Waveform stream
 ---------------
@@ -703,7 +705,8 @@ Every flop of the block is a scan flop on one of 11 chains, shifted at 25 MHz on
 ``scan_clk`` (40 ns). In the shift mode ``test_mode`` and ``scan_en`` are 1, every
 clock mux passes ``scan_clk``, every reset synchroniser stays inactive and every clock
 gate stays open. In the func mode both must be held at 0. Most flops of both levels sit
-behind a clock gate, and every gate is also open while its domain's reset is asserted.
+behind a clock gate, and every gate but the register port's read-data gate is also
+open while its domain's reset is asserted.
 Only the shift mode is constrained, so a capture cycle (``test_mode`` 1, ``scan_en`` 0)
 is not timed by the delivered constraints.
 

@@ -176,9 +176,10 @@ Resets
 ------
 
 The core reset is asserted asynchronously and released through the core's reset
-synchroniser. The link and bus resets are sampled by two flops at the clock edges of
-the logic that they reset, so that logic enters and leaves reset at the second edge
-after the pin changes. Minimum lengths:
+synchroniser. The link resets are sampled by two flops at ``core_clk`` edges, so the
+FIFO read side enters and leaves reset at the second edge after the pin changes. The
+bus reset is sampled by three flops at ``reg_clk`` edges, and the bus side enters and
+leaves reset at the third edge. Minimum lengths:
 
 .. list-table::
    :header-rows: 1
@@ -205,15 +206,16 @@ The lengths are those of release 2.1 and are checked at 125 MHz against every cl
 whose logic each reset clears:
 
 - ``core_rst_n`` holds at least 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
-  ``reg_clk`` edges, since the register port's bus side must see it through a
-  synchroniser in the ``reg_clk`` domain before it ends. It clears the writers through the read
+  ``reg_clk`` edges, so that the register port's done synchroniser sees the done flag
+  that the reset clears, and the bus side sees the reset itself, before it ends. It
+  clears the writers through the read
   side, which holds them until it has left reset, so it needs no link clock edge.
 - ``dir_rst_n`` and ``ref_rst_n`` hold at least 12 ``core_clk`` edges in 97.8 ns (9 at
   100 MHz) for the two flops that sample them and the read side's reset. The read side
   holds the writer in reset at once and releases it through the link's synchroniser,
   which needs link clock edges only after the reset.
 - ``reg_rst_n`` clears logic in ``reg_clk`` alone, and the core clock does not change
-  its length. Its 4 edges cover the two that sample it.
+  its length. Its 4 edges cover the three flops that sample it.
 
 The core reset clears its flops without a clock, and the link and bus resets need
 their clocks to take effect. The edges also matter where a simulation starts in
@@ -230,10 +232,12 @@ A reset of one domain alone has these effects:
   set, ``LOST_COUNT`` counts the discarded entries, and the pairer realigns once both
   links write again. Registers and channels keep their state. The NCOs hold while no
   sample arrives.
-- ``reg_rst_n`` alone: from the second ``reg_clk`` edge after the fall, ``reg_ack`` is
-  low and the port is idle. A request that the port captures at those two edges is in
-  flight like any other. A request already seen by the core is performed as issued,
-  and a request not yet seen is not performed.
+- ``reg_rst_n`` alone: at the first two ``reg_clk`` edges after the fall (three where
+  the first of its two sampling flops resolves late) the port works as usual, at the
+  next edge it neither captures nor acknowledges, and after that edge it is in reset,
+  with ``reg_ack`` low and the port idle. A request that the port captured before is
+  in flight like any other. A request already seen by the core is performed as
+  issued, and a request not yet seen is not performed.
   The held address and data have no reset, so a write in flight either completes as
   issued or does not happen. After the reset the port accepts a new request once the
   core has finished any access in flight.
@@ -272,10 +276,11 @@ whose first stage resolves late can add one ``reg_clk`` cycle. A channel read wa
 12 core cycles for the read-back chain (specification, Configuration bus and
 read-back), which is why it takes longer at either clock.
 
-The bus side sees the core reset through a two-flop synchroniser on ``reg_clk``. From
-the third ``reg_clk`` edge after ``core_rst_n`` falls (the fourth where a first stage
-resolves late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low
-and the request is performed after the reset ends. If ``core_rst_n`` falls after a
+The bus side sees the core reset through two-flop synchronisers on ``reg_clk``, one on
+the core's done flag, which the reset clears, and one on the pin. From the third
+``reg_clk`` edge after ``core_rst_n`` falls (the fourth where a first stage resolves
+late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low and the
+request is performed after the reset ends. If ``core_rst_n`` falls after a
 write was performed but before its acknowledge could rise, the write is performed a
 second time after the reset, which repeats the same value. ``COMMIT`` and the
 write-one-to-clear bits are idempotent, so the repeat changes nothing further. An
@@ -678,13 +683,17 @@ outcomes, and checks that the outcome changes only once along the sweep.
    * - register read while ``core_rst_n`` is low
      - not accepted until the reset ends, then performed; it reads the reset values
      - ``+test=ref_reset``: ``LINK_CTRL`` read raised inside a core reset
-   * - ``core_rst_n`` falls during a register write handshake
-     - a write acknowledged before the reset is cleared by it; any other is performed
-       after the reset, a second time if it was performed before, and ``reg_ack``
-       stays low while ``core_rst_n`` is low
-     - ``+test=resets``: a core reset in each reg_clk cycle of a write handshake
+   * - ``core_rst_n`` falls during a register handshake
+     - a write acknowledged before the reset, or at the first two ``reg_clk`` edges
+       after the fall (three where a first stage resolves late), is cleared by it, and
+       a read so acknowledged returns the value before the reset. Any other access is
+       performed after the reset, a second time if it was performed before, and
+       ``reg_ack`` stays low for the rest of the reset
+     - ``+test=resets``: a core reset in each reg_clk cycle of a write handshake and
+       of a read handshake
    * - register request while ``reg_rst_n`` is low
-     - ignored; the master raises it again after the reset
+     - ignored once the bus side is in reset (from the third ``reg_clk`` edge after
+       the fall); the master raises it again after the reset
      - ``+test=resets``: a write raised and lowered inside a register reset is not
        performed and gets no ``reg_ack``
    * - ``reg_rst_n`` falls during a register handshake

@@ -948,14 +948,19 @@ Resets and test
 ---------------
 
 The core reset and each link writer's reset have a synchroniser that asserts at once
-and releases after two cycles of its clock. The link resets' copies in core_clk and
-the bus reset are sampled by two flops without a reset of their own, so each asserts
-and releases at the second edge of its clock after the pin changes. Logic outside
-each of these three resets takes flops that it clears (the pairer and the register
-bank take the FIFO read sides, and the bus side's held request loads from its
-handshake flops), so the flops must clear right after an edge. The bus side sees the
-core reset's state through a two-flop synchroniser and clears none of its flops on
-it. In test mode every synchroniser's output is held inactive. The
+and releases after two cycles of its clock. The link resets' copies in core_clk are
+sampled by two flops without a reset of their own, so each asserts and releases at
+the second edge after the pin changes. The bus reset is sampled by three such flops
+on reg_clk. The second gives a warning that stops the handshake, so that no
+handshake flop rises at the third edge, which asserts the reset. Logic outside each
+of these three resets takes flops that it clears (the pairer and the register bank
+take the FIFO read sides, and the bus side's held request loads from its handshake
+flops), so the flops must clear right after an edge. The core reset clears no flop of
+the bus side. The bus side sees it through its done synchroniser, and through a
+two-flop synchroniser of the pin, which holds off the acknowledge of a done flag that
+the reset cut short. The pin falls before the reset tree clears any core flop, so
+that synchroniser sees the reset no later than the done synchroniser sees such a
+flag. In test mode every synchroniser's output is held inactive. The
 top registers the core reset twice more for the partitions (the partition reset
 pipeline), so a partition's ``rst_n`` rises two cycles after the top's core logic
 leaves reset. The partition registers it once more, and its logic leaves reset three
@@ -1825,7 +1830,8 @@ loads only in the cycles in which its value is read.
   gated registers came 0.6 to 0.8 ns late (``core_clk`` skew 1.514 ns in run R24) and
   the leaves behind the gates reached 0.26 ns of slew. In the partition the tree
   builder, which starts at the clock pin there, balanced the gates unaided.
-- Every clock gate is also open during reset (see Resets and test).
+- Every clock gate but the register port's read-data gate is also open during reset
+  (see Resets and test).
 
 What did not pay: sizing cells down on paths with slack (``repair_timing
 -recover_power``, keeping 0.45 ns of setup) at the partition's global route changed
