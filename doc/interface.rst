@@ -206,9 +206,8 @@ The lengths are those of release 2.1 and are checked at 125 MHz against every cl
 whose logic each reset clears:
 
 - ``core_rst_n`` holds at least 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
-  ``reg_clk`` edges, so that the register port's done synchroniser sees the done flag
-  that the reset clears, and the bus side sees the reset itself, before it ends. It
-  clears the writers through the read
+  ``reg_clk`` edges, so that the register port's done synchroniser sees the cleared
+  done flag before it ends. It clears the writers through the read
   side, which holds them until it has left reset, so it needs no link clock edge.
 - ``dir_rst_n`` and ``ref_rst_n`` hold at least 12 ``core_clk`` edges in 97.8 ns (9 at
   100 MHz) for the two flops that sample them and the read side's reset. The read side
@@ -276,8 +275,8 @@ whose first stage resolves late can add one ``reg_clk`` cycle. A channel read wa
 12 core cycles for the read-back chain (specification, Configuration bus and
 read-back), which is why it takes longer at either clock.
 
-The bus side sees the core reset through two-flop synchronisers on ``reg_clk``, one on
-the core's done flag, which the reset clears, and one on the pin. From the third
+The bus side sees the core reset only through the synchroniser of the core's done
+flag on ``reg_clk``, since the reset clears that flag. From the third
 ``reg_clk`` edge after ``core_rst_n`` falls (the fourth where a first stage resolves
 late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low and the
 request is performed after the reset ends. If ``core_rst_n`` falls after a

@@ -956,11 +956,8 @@ handshake flop rises at the third edge, which asserts the reset. Logic outside e
 of these three resets takes flops that it clears (the pairer and the register bank
 take the FIFO read sides, and the bus side's held request loads from its handshake
 flops), so the flops must clear right after an edge. The core reset clears no flop of
-the bus side. The bus side sees it through its done synchroniser, and through a
-two-flop synchroniser of the pin, which holds off the acknowledge of a done flag that
-the reset cut short. The pin falls before the reset tree clears any core flop, so
-that synchroniser sees the reset no later than the done synchroniser sees such a
-flag. In test mode every synchroniser's output is held inactive. The
+the bus side, which sees it only through the synchroniser of the core's done flag.
+In test mode every synchroniser's output is held inactive. The
 top registers the core reset twice more for the partitions (the partition reset
 pipeline), so a partition's ``rst_n`` rises two cycles after the top's core logic
 leaves reset. The partition registers it once more, and its logic leaves reset three

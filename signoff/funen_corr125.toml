@@ -64,9 +64,9 @@ reason = "the core reset asserts at once into core_clk logic that the bus side s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["dir_rst_n", "ref_rst_n", "reg_rst_n", "core_rst_n"]
+from = ["dir_rst_n", "ref_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "link and bus resets, each sampled by two flops at the clock edges of the logic that it resets, and the core reset's pin, sampled by two flops on the bus side"
+reason = "link and bus resets, each sampled by flops at the clock edges of the logic that it resets"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -95,7 +95,7 @@ reason = "held request, loaded before the request flag and taken after its synch
 scheme = "qualified"
 from = ["u_reg_port.core_rdata"]
 to = ["u_reg_port.reg_rdata"]
-reason = "held read data, loaded with the done flag, kept through a core reset and taken after the done flag's synchroniser, and never with a done flag that the reset cut short, which the core reset pin's synchroniser holds off"
+reason = "held read data, loaded with the done flag, kept through a core reset and taken after the done flag's synchroniser"
 
 [[allow]]
 what = "latch"
