@@ -50,23 +50,14 @@ stage = "layout"
 reason = "scan flops, lockup latches and chains are inserted after synthesis"
 
 # CROSSINGS
-# The core reset asserts at once, since the bus side sees the core's flops
-# only through two-flop synchronisers or as held data that the reset leaves
-# alone, and the link writers through the read sides' ready (below). The link
-# and bus resets are sampled at the clock edges of the logic that they reset,
-# so that logic enters reset only at an edge.
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
-modes = ["func"]
-reason = "the core reset asserts at once into core_clk logic that the bus side sees only through synchronisers or as held data, and its synchroniser releases it"
-
+# Every reset is sampled at the clock edges of the logic that it resets, so
+# that logic enters reset only at an edge. The link writers are reset through
+# the read sides' ready (below).
 [[crossing]]
 scheme = "synchroniser"
-from = ["dir_rst_n", "ref_rst_n", "reg_rst_n"]
+from = ["core_rst_n", "dir_rst_n", "ref_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "link and bus resets, each sampled by flops at the clock edges of the logic that it resets"
+reason = "core, link and bus resets, each sampled by flops at the clock edges of the logic that it resets"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -153,10 +153,13 @@ module funen_corr (
   );
 
   // RESETS
-  reset_sync u_core_reset (
+  // The core reset enters the core logic at a core_clk edge, because the bus
+  // side's read data has no reset and loads from flops that the reset clears
+  clocked_reset_sync u_core_reset (
     .clk       (core_clock),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
+    .warning_n (),
     .rst_out_n (core_reset_n)
   );
 
