@@ -595,9 +595,9 @@ Resets
 ------
 
 The minimum low time of each reset, and what each reset clears on its own, are given
-in the interface note (Resets). The resets need no order among themselves. The core
-reset asserts at once, and the link and bus resets take effect at edges of the clock
-that samples them (``core_clk`` for the link resets, ``reg_clk`` for the bus reset).
+in the interface note (Resets). The resets need no order among themselves. Each reset
+takes effect at edges of the clock that samples it (``core_clk`` for the core and link
+resets, ``reg_clk`` for the bus reset).
 Each is released through a synchroniser, and a FIFO's writer leaves reset only after
 its read side (see the specification, Sample links). The chip must hold each reset
 for its minimum time with the clocks that the note names running.

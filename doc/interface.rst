@@ -114,8 +114,8 @@ Top-level ports
 In the func mode ``test_mode`` and ``scan_en`` are 0. In the shift mode both are 1, every
 clock is replaced by ``scan_clk``, and every reset is held inactive.
 
-Every output comes from a flop. The outputs take these values at once when their reset
-is asserted, and hold them until the first transfer after it:
+Every output comes from a flop. The outputs take these values when their logic enters
+reset, and hold them until the first transfer after it:
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +175,9 @@ its pin.
 Resets
 ------
 
-The core reset is asserted asynchronously and released through the core's reset
-synchroniser. The link resets are sampled by two flops at ``core_clk`` edges, so the
-FIFO read side enters and leaves reset at the second edge after the pin changes. The
+The core reset and the link resets are sampled by two flops at ``core_clk`` edges, so
+the top's core logic, or the FIFO read side, enters and leaves reset at the second
+edge after the pin changes (the third where the first flop resolves late). The
 bus reset is sampled by three flops at ``reg_clk`` edges, and the bus side enters and
 leaves reset at the third edge. Minimum lengths:
 
@@ -206,8 +206,9 @@ The lengths are those of release 2.1 and are checked at 125 MHz against every cl
 whose logic each reset clears:
 
 - ``core_rst_n`` holds at least 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
-  ``reg_clk`` edges, so that the register port's done synchroniser sees the cleared
-  done flag before it ends. It clears the writers through the read
+  ``reg_clk`` edges. The core logic enters reset by the third ``core_clk`` edge, and
+  the register port's done synchroniser sees the cleared done flag within three more
+  ``reg_clk`` edges, before the reset ends. It clears the writers through the read
   side, which holds them until it has left reset, so it needs no link clock edge.
 - ``dir_rst_n`` and ``ref_rst_n`` hold at least 12 ``core_clk`` edges in 97.8 ns (9 at
   100 MHz) for the two flops that sample them and the read side's reset. The read side
@@ -216,8 +217,7 @@ whose logic each reset clears:
 - ``reg_rst_n`` clears logic in ``reg_clk`` alone, and the core clock does not change
   its length. Its 4 edges cover the three flops that sample it.
 
-The core reset clears its flops without a clock, and the link and bus resets need
-their clocks to take effect. The edges also matter where a simulation starts in
+Every reset needs the clock that samples it to take effect. The edges also matter where a simulation starts in
 reset, since its flops are then cleared only on a clock edge (specification, Resets
 and test).
 
@@ -277,15 +277,14 @@ read-back), which is why it takes longer at either clock.
 
 The bus side sees the core reset only through the synchroniser of the core's done
 flag on ``reg_clk``, since the reset clears that flag. From the third
-``reg_clk`` edge after ``core_rst_n`` falls (the fourth where a first stage resolves
-late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low and the
+``reg_clk`` edge after the core logic enters reset (the fourth where a first stage
+resolves late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low and the
 request is performed after the reset ends. If ``core_rst_n`` falls after a
 write was performed but before its acknowledge could rise, the write is performed a
 second time after the reset, which repeats the same value. ``COMMIT`` and the
 write-one-to-clear bits are idempotent, so the repeat changes nothing further. An
-acknowledge that rises at the first two edges after the fall (three where a first
-stage resolves late) is for an access that the core completed before the reset. A
-read so acknowledged returns its data, and a write so acknowledged is cleared by the
+acknowledge that rises while ``core_rst_n`` is low is for an access that the core
+completed before its logic entered reset. A read so acknowledged returns its data, and a write so acknowledged is cleared by the
 reset, like one acknowledged before it.
 
 Address map
@@ -683,11 +682,12 @@ outcomes, and checks that the outcome changes only once along the sweep.
      - not accepted until the reset ends, then performed; it reads the reset values
      - ``+test=ref_reset``: ``LINK_CTRL`` read raised inside a core reset
    * - ``core_rst_n`` falls during a register handshake
-     - a write acknowledged before the reset, or at the first two ``reg_clk`` edges
-       after the fall (three where a first stage resolves late), is cleared by it, and
-       a read so acknowledged returns the value before the reset. Any other access is
-       performed after the reset, a second time if it was performed before, and
-       ``reg_ack`` stays low for the rest of the reset
+     - a write acknowledged before the reset, or while ``core_rst_n`` is low, is
+       cleared by it, and a read so acknowledged returns the value before the reset.
+       Any other access is performed after the reset, a second time if it was
+       performed before. ``reg_ack`` stays low from the third ``reg_clk`` edge after
+       the core logic enters reset (the fourth where a first stage resolves late)
+       until the reset ends
      - ``+test=resets``: a core reset in each reg_clk cycle of a write handshake and
        of a read handshake
    * - register request while ``reg_rst_n`` is low
@@ -701,8 +701,8 @@ outcomes, and checks that the outcome changes only once along the sweep.
      - ``+test=resets``: a register reset in each reg_clk cycle of a write handshake,
        and one in a channel 3 read
    * - ``core_rst_n`` falls while a waveform streams
-     - ``wf_valid`` falls with the reset and the rest of the waveform is lost; the
-       channels stop
+     - ``wf_valid`` falls when the core logic enters reset and the rest of the
+       waveform is lost; the channels stop
      - ``+test=resets``: a core reset in the middle of a waveform, ``wf_valid`` low
        through it and for 40 cycles after
    * - ``core_rst_n`` falls while the links write

@@ -224,7 +224,7 @@ reaches 12 entries.
 Each FIFO is reset as one unit. The link reset is sampled by two flops on core_clk,
 so the read side enters and leaves that reset at a core_clk edge, and the pairer,
 which stays out of it, never takes a read side whose flops are clearing. The core
-reset clears the read side at once. The read side's reset state (``core_rst_n`` or
+reset is sampled in the same way. The read side's reset state (``core_rst_n`` or
 the sampled link reset) resets the writer at once and is released into the link
 domain by its synchroniser, so the writer clears only while its read side is in
 reset and is released only after the read side has left reset, whether or not the
@@ -947,15 +947,16 @@ times 2^-29 samples per second: 0.2328 samples/s at 125 MHz against 0.1863 at
 Resets and test
 ---------------
 
-The core reset and each link writer's reset have a synchroniser that asserts at once
-and releases after two cycles of its clock. The link resets' copies in core_clk are
+Each link writer's reset has a synchroniser that asserts at once and releases after
+two cycles of its clock. The core reset and the link resets' copies in core_clk are
 sampled by two flops without a reset of their own, so each asserts and releases at
 the second edge after the pin changes. The bus reset is sampled by three such flops
 on reg_clk. The second gives a warning that stops the handshake, so that no
 handshake flop rises at the third edge, which asserts the reset. Logic outside each
-of these three resets takes flops that it clears (the pairer and the register bank
-take the FIFO read sides, and the bus side's held request loads from its handshake
-flops), so the flops must clear right after an edge. The core reset clears no flop of
+of these four resets takes flops that it clears (the bus side's read data loads from
+the core's registers, the pairer and the register bank take the FIFO read sides, and
+the bus side's held request loads from its handshake flops), so the flops must clear
+right after an edge. The core reset clears no flop of
 the bus side, which sees it only through the synchroniser of the core's done flag.
 In test mode every synchroniser's output is held inactive. The
 top registers the core reset twice more for the partitions (the partition reset
@@ -967,8 +968,7 @@ effect of each reset alone are in the interface note.
 Every flop is a scan flop (``sg13g2_sdfrbpq_1``), and every clock gate is
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every gate is also open while
 its domain's reset is asserted, except the gate of the register port's read data,
-which has no reset and must keep its value through a core reset for the bus side. The flops reset asynchronously and need no clock for
-it, but a simulation whose reset is low from time zero gives them no reset edge and
+which has no reset and must keep its value through a core reset for the bus side. The flops' reset pins act without a clock, but a simulation whose reset is low from time zero gives them no reset edge and
 resets them only on a clock edge. Scan is inserted after synthesis, and the RTL
 declares the scan ports, with ``scan_out`` tied low until insertion.
 
