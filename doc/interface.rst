@@ -217,9 +217,9 @@ whose logic each reset clears:
 - ``reg_rst_n`` clears logic in ``reg_clk`` alone, and the core clock does not change
   its length. Its 4 edges cover the three flops that sample it.
 
-Every reset needs the clock that samples it to take effect. The edges also matter where a simulation starts in
-reset, since its flops are then cleared only on a clock edge (specification, Resets
-and test).
+Every reset needs the clock that samples it to take effect. The edges also matter
+where a simulation starts in reset, since its flops are then cleared only on a clock
+edge (specification, Resets and test).
 
 A reset of one domain alone has these effects:
 
@@ -278,14 +278,14 @@ read-back), which is why it takes longer at either clock.
 The bus side sees the core reset only through the synchroniser of the core's done
 flag on ``reg_clk``, since the reset clears that flag. From the third
 ``reg_clk`` edge after the core logic enters reset (the fourth where a first stage
-resolves late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low and the
-request is performed after the reset ends. If ``core_rst_n`` falls after a
+resolves late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low
+and the request is performed after the reset ends. If ``core_rst_n`` falls after a
 write was performed but before its acknowledge could rise, the write is performed a
 second time after the reset, which repeats the same value. ``COMMIT`` and the
 write-one-to-clear bits are idempotent, so the repeat changes nothing further. An
 acknowledge that rises while ``core_rst_n`` is low is for an access that the core
-completed before its logic entered reset. A read so acknowledged returns its data, and a write so acknowledged is cleared by the
-reset, like one acknowledged before it.
+completed before its logic entered reset. A read so acknowledged returns its data,
+and a write so acknowledged is cleared by the reset, like one acknowledged before it.
 
 Address map
 ~~~~~~~~~~~
