@@ -232,7 +232,7 @@ A reset of one domain alone has these effects:
   links write again. Registers and channels keep their state. The NCOs hold while no
   sample arrives.
 - ``reg_rst_n`` alone: at the first two ``reg_clk`` edges after the fall (three where
-  the first of its two sampling flops resolves late) the port works as usual, at the
+  the first of its three sampling flops resolves late) the port works as usual, at the
   next edge it neither captures nor acknowledges, and after that edge it is in reset,
   with ``reg_ack`` low and the port idle. A request that the port captured before is
   in flight like any other. A request already seen by the core is performed as
@@ -278,8 +278,9 @@ read-back), which is why it takes longer at either clock.
 The bus side sees the core reset only through the synchroniser of the core's done
 flag on ``reg_clk``, since the reset clears that flag. From the third
 ``reg_clk`` edge after the core logic enters reset (the fourth where a first stage
-resolves late) until the reset ends, no request is acknowledged: ``reg_ack`` stays low
-and the request is performed after the reset ends. If ``core_rst_n`` falls after a
+resolves late) until the reset ends, ``reg_ack`` does not rise, and a request not yet
+acknowledged is performed after the reset ends. An acknowledge that is already high
+falls as usual once ``reg_req`` falls. If ``core_rst_n`` falls after a
 write was performed but before its acknowledge could rise, the write is performed a
 second time after the reset, which repeats the same value. ``COMMIT`` and the
 write-one-to-clear bits are idempotent, so the repeat changes nothing further. An
@@ -685,9 +686,9 @@ outcomes, and checks that the outcome changes only once along the sweep.
      - a write acknowledged before the reset, or while ``core_rst_n`` is low, is
        cleared by it, and a read so acknowledged returns the value before the reset.
        Any other access is performed after the reset, a second time if it was
-       performed before. ``reg_ack`` stays low from the third ``reg_clk`` edge after
-       the core logic enters reset (the fourth where a first stage resolves late)
-       until the reset ends
+       performed before. ``reg_ack`` does not rise from the third ``reg_clk`` edge
+       after the core logic enters reset (the fourth where a first stage resolves
+       late) until the reset ends
      - ``+test=resets``: a core reset in each reg_clk cycle of a write handshake and
        of a read handshake
    * - register request while ``reg_rst_n`` is low
