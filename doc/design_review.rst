@@ -28,7 +28,10 @@ side by side (518,323 dumps, 8,168 restarts, 189 core resets) and in bounded pro
 27 and 40 cycles at 8 and 16 lags. No unbounded proof was reached. Release 3.2's other
 two power changes (the coherent multiplier's operands between lags and the read-back
 chain's clock gates) keep every captured value by construction and were not reviewed
-apart.
+apart. The mends of the pairer's offset limit and of the resets (M-1 to M-3, found by
+testing and by reading the crossings) were reviewed in the same way, from the
+requirements, the changed specification and interface note and the RTL before and
+after them, and gave M-4 to M-6.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
@@ -197,10 +200,13 @@ why.
        and the write, already performed, was undone by the reset and not repeated
        (cycles 5 and 6 of an 11-cycle handshake).
      - serious
-     - The core reset also clears the done synchroniser on the bus side, so the
-       request stays open through the reset and is performed again after it.
-     - ``resets`` (core reset in each reg_clk cycle of a write handshake; it fails on
-       the earlier RTL)
+     - First fixed by clearing the done synchroniser with the core reset, which M-3
+       replaced. An acknowledge while ``core_rst_n`` is low is now stated to be for an
+       access that the core completed before its logic entered reset, and a write so
+       acknowledged is cleared by the reset, like one acknowledged before it. Any
+       other access is performed after the reset.
+     - ``resets`` (core reset in each reg_clk cycle of a write and of a read
+       handshake, with the three outcomes in order)
    * - F-1
      - The channel check's new repeater pattern ``sg13g2_(buf|dlygate|inv)_`` does not
        match ``sg13g2_dlygate4sd3_1``, so a hold delay cell that repair puts in a
@@ -516,3 +522,70 @@ why.
      - minor
      - The patch now removes the written flag from the tap registers' dump select.
      - ``make test-prove-lane-dump`` (the lane proof fails on it at step 84)
+   * - M-1
+     - Found by testing: a zenith lead of 512.5 to 523 samples, after a nadir outage of
+       some 545 sample periods or a nadir start 13 us late, rounds to an offset of 513
+       to 523. The pairer limited it to 512 and did nothing else, so it paired samples 1
+       to 11 apart for about 2048 cycles while ``LINK_STATUS`` read aligned, and up to
+       three waveforms held those pairs without a slip flag.
+     - serious
+     - A rounded offset beyond +-512 flushes again at the end of its window and counts
+       a timeout (specification, Pairing and alignment).
+     - ``zenith_lead`` (nadir outages of 544, 542 and 538 slots at 10, 9 and 8 ns) and
+       the third stop of ``late_link`` (nadir 518 samples late); both fail on the
+       earlier RTL
+   * - M-2
+     - Found by reading the crossings: a link reset cleared its FIFO read side at once,
+       while the pairer and the register bank, which stay out of that reset, take the
+       read side's flops at the next ``core_clk`` edge. Depending on the phase they saw
+       a false overflow, took one pair from a FIFO being cleared (``LOST_COUNT`` one
+       short), or entered Flush without recording the slip.
+     - serious
+     - The link reset's copy in core_clk is sampled by two flops, so the read side
+       enters reset at a ``core_clk`` edge. The writer is reset only through the read
+       side's ready.
+     - sign-off ``crossings`` with each reset entry narrowed to what its reason covers
+       (12 unlisted crossings on the earlier netlist, none after the fix)
+   * - M-3
+     - Found by reading the crossings: the core reset cleared the register port's
+       reg_clk done synchroniser at once (the first fix of L-3), while ``reg_ack``, the
+       request flag and ``reg_rdata``, which stay out of that reset, load on its output.
+       At the next ``reg_clk`` edge ``reg_ack`` could rise with a partly loaded word, or
+       beside a request that stayed open, so that a master took a second acknowledge
+       for its next access.
+     - serious
+     - The done synchroniser is reset by the bus reset alone. The bus side sees the
+       core reset only through the done flag, which the reset clears.
+     - sign-off ``crossings`` (as M-2); ``resets`` (core reset in each reg_clk cycle of
+       a handshake)
+   * - M-4
+     - The bus reset, sampled by two flops, asserted at the edge at which a handshake
+       flop could rise, so the held request (no reset) could load from a flop that was
+       being cleared, and ``reg_ack`` could rise as the reset cleared it.
+     - moderate
+     - Three sampling flops. The second stops capture and acknowledge one edge before
+       the third asserts the reset.
+     - ``resets`` (register reset in each reg_clk cycle of a write handshake: no
+       capture or acknowledge at the third edge, ``reg_ack`` low after it)
+   * - M-5
+     - The first fix of M-3 also gave the bus side a synchroniser of the core reset
+       pin, to hold off the acknowledge of a done flag that the reset cut short. At the
+       slow corner the pin reached it in 2.98 ns and the reset tree reached the core's
+       flops in 2.9 to 3.2 ns, so it could see the reset too late.
+     - moderate
+     - Removed. M-6 takes away the short done flag.
+     - the path delays of the top's layout with that synchroniser (record of R55 to
+       R57)
+   * - M-6
+     - With the core reset asserted at once, a reset that fell just before the
+       ``core_clk`` edge that completes a read could clear some of the read data's
+       sources before that edge, while the done flag still rose for a fraction of a
+       cycle. The done synchroniser could take it, and ``reg_ack`` rise with a partly
+       cleared word.
+     - serious
+     - The core reset is sampled by two flops like the link resets, and the core logic
+       enters reset at a ``core_clk`` edge, so the read data loads before any source
+       clears.
+     - sign-off ``crossings`` (the core reset pin passes only as a synchronised reset;
+       the earlier netlist fails it); ``resets`` (core reset in each reg_clk cycle of a
+       read handshake)
