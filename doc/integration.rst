@@ -11,7 +11,8 @@ new layouts built from RTL that holds release 2.1's two changes (rate aiding on 
 running channel and ``ID`` revision 3). Pins, port names, outline limits and every
 budget set outside the block are those of release 2.1. What the chip and its software
 see differently is listed under Changes from release 2.1. Release 3.1 keeps release
-3.0's RTL and ports (see Changes from release 3.0).
+3.0's RTL and ports (see Changes from release 3.0). Release 3.3 mends three faults of the top's RTL (see
+Changes from release 3.2).
 
 Release 2.1 ran at 100 MHz on release 2.0's 64-lag layouts with two metal-only ECOs
 (runs R33 to R35). Release 3.0's layouts are new, and the layout figures below
@@ -964,6 +965,24 @@ Their wrappers tie the pins that the function does not use:
 The memories are on no scan chain and their BIST inputs are tied off, so the block gives
 the chip no memory test access. The memories can be tested only through the block's
 function.
+
+Changes from release 3.2
+------------------------
+
+Release 3.3 keeps release 3.2's pins, port names, outlines, registers, ``ID`` and
+budgets, and the partition is unchanged. The top is laid out again. What the chip and
+its software see differently:
+
+- The core reset takes effect at the second ``core_clk`` edge after ``core_rst_n``
+  falls, as the link resets do, instead of at once. An acknowledge that rises while
+  ``core_rst_n`` is low is for an access that the core completed before its logic
+  entered reset (interface note, Register port).
+- The bus reset is sampled by three flops on ``reg_clk``, and the register port neither
+  captures nor acknowledges at the edge that asserts it (interface note, Resets).
+- A link reset takes effect at a ``core_clk`` edge. What it does is unchanged.
+- A measured alignment offset beyond 512 samples either way flushes the pairer again
+  at the end of its window and counts a timeout, where release 3.2 paired at the
+  limited offset (specification, Pairing and alignment).
 
 Changes from release 3.0
 ------------------------

@@ -13,12 +13,14 @@ The block is built in IHP SG13G2 and runs at 125 MHz (8 ns) at the slow corner
 (1.08 V, 125 C) with 5% OCV. It has two levels: the top ``funen_corr`` and the channel
 partition ``corr_channel``, placed four times (``u_chan0`` to ``u_chan3``).
 
-Release 3.2, described here, is release 2.1's function (64 lags, rate aiding and its
+Release 3.3, described here, is release 2.1's function (64 lags, rate aiding and its
 fix of the split double, ``ID`` 0x464E4003) at a 125 MHz core clock, signed off as the
 levels ``corr_channel125`` and ``funen_corr125``. Release 3.0 first closed that
 function at 125 MHz in new layouts, and release 3.2 changed three parts of the RTL for
 power (Lag bank, Dump, Configuration bus and read-back) without changing what the
-ports see. Release
+ports see. Release 3.3 changes the top alone: an alignment offset beyond the pairer's
+limit flushes again (Pairing and alignment), and every reset enters its logic at a
+clock edge (Resets and test). Release
 2.1 ran the same function at 100 MHz on release 2.0's layouts, and release 2.0 was the
 64-lag derivative of release 1.3, which had 48 lags. The links, the register port,
 scan shift, the corners, the pins and the port names are those of release 2.1. A
