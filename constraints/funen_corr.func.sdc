@@ -79,13 +79,15 @@ set_output_delay {*}$bus -max 5.0 [get_ports "scan_out\[10\]"]
 set_output_delay {*}$bus -min 0.0 [get_ports "scan_out\[10\]"]
 
 # RESETS
-# Every reset is sampled by flops in the domain that it resets. Every path
-# from a reset pin ends at a synchroniser, so it is bounded in length and has
-# no hold check. Each reset is given to its sampling clock, which makes its
-# path into the first flop a timed path under that bound.
+# Every reset is sampled by flops in the domain that it resets, and the bus
+# side also samples the core reset. Every path from a reset pin ends at a
+# synchroniser, so it is bounded in length and has no hold check. Each reset
+# is given to its sampling clocks, which makes its path into each first flop a
+# timed path under that bound.
 set resets [get_ports {core_rst_n dir_rst_n ref_rst_n reg_rst_n}]
 set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n dir_rst_n ref_rst_n}]
 set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
+set_input_delay 0.0 -clock reg_clk -add_delay [get_ports core_rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -974,9 +974,10 @@ budgets, and the partition is unchanged. The top is laid out again. What the chi
 its software see differently:
 
 - The core reset takes effect at the second ``core_clk`` edge after ``core_rst_n``
-  falls, as the link resets do, instead of at once. An acknowledge that rises while
-  ``core_rst_n`` is low is for an access that the core completed before its logic
-  entered reset (interface note, Register port).
+  falls, as the link resets do, instead of at once. ``reg_ack`` may rise at the first
+  two ``reg_clk`` edges after the fall, for an access that the core completed before
+  its logic entered reset, and does not rise from the third until the reset ends
+  (interface note, Register port).
 - The bus reset is sampled by three flops on ``reg_clk``, and the register port neither
   captures nor acknowledges at the edge that asserts it (interface note, Resets).
 - A link reset takes effect at a ``core_clk`` edge. What it does is unchanged.

@@ -208,7 +208,8 @@ whose logic each reset clears:
 - ``core_rst_n`` holds at least 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
   ``reg_clk`` edges. The core logic enters reset by the third ``core_clk`` edge, and
   the register port's done synchroniser sees the cleared done flag within three more
-  ``reg_clk`` edges, before the reset ends. It clears the writers through the read
+  ``reg_clk`` edges, before the reset ends and its pin's synchroniser on ``reg_clk``
+  lets an acknowledge through again. It clears the writers through the read
   side, which holds them until it has left reset, so it needs no link clock edge.
 - ``dir_rst_n`` and ``ref_rst_n`` hold at least 12 ``core_clk`` edges in 97.8 ns (9 at
   100 MHz) for the two flops that sample them and the read side's reset. The read side
@@ -275,17 +276,18 @@ whose first stage resolves late can add one ``reg_clk`` cycle. A channel read wa
 12 core cycles for the read-back chain (specification, Configuration bus and
 read-back), which is why it takes longer at either clock.
 
-The bus side sees the core reset only through the synchroniser of the core's done
-flag on ``reg_clk``, since the reset clears that flag. From the third
-``reg_clk`` edge after the core logic enters reset (the fourth where a first stage
-resolves late) until the reset ends, ``reg_ack`` does not rise, and a request not yet
-acknowledged is performed after the reset ends. An acknowledge that is already high
+The bus side sees the core reset through two synchronisers on ``reg_clk``: one of the
+pin, which holds off the acknowledge, and one of the core's done flag, which the reset
+clears. From the third ``reg_clk`` edge after ``core_rst_n`` falls (the fourth where a
+first stage resolves late) until the reset ends, ``reg_ack`` does not rise, and a
+request not yet acknowledged is performed after the reset ends. An acknowledge that is already high
 falls as usual once ``reg_req`` falls. If ``core_rst_n`` falls after a
 write was performed but before its acknowledge could rise, the write is performed a
 second time after the reset, which repeats the same value. ``COMMIT`` and the
 write-one-to-clear bits are idempotent, so the repeat changes nothing further. An
-acknowledge that rises while ``core_rst_n`` is low is for an access that the core
-completed before its logic entered reset. A read so acknowledged returns its data,
+acknowledge that rises at the first two ``reg_clk`` edges after the fall (three where
+a first stage resolves late) is for an access that the core completed before its
+logic entered reset. A read so acknowledged returns its data,
 and a write so acknowledged is cleared by the reset, like one acknowledged before it.
 
 Address map
@@ -683,12 +685,12 @@ outcomes, and checks that the outcome changes only once along the sweep.
      - not accepted until the reset ends, then performed; it reads the reset values
      - ``+test=ref_reset``: ``LINK_CTRL`` read raised inside a core reset
    * - ``core_rst_n`` falls during a register handshake
-     - a write acknowledged before the reset, or while ``core_rst_n`` is low, is
-       cleared by it, and a read so acknowledged returns the value before the reset.
-       Any other access is performed after the reset, a second time if it was
-       performed before. ``reg_ack`` does not rise from the third ``reg_clk`` edge
-       after the core logic enters reset (the fourth where a first stage resolves
-       late) until the reset ends
+     - a write acknowledged before the reset, or at the first two ``reg_clk`` edges
+       after the fall (three where a first stage resolves late), is cleared by it, and
+       a read so acknowledged returns the value before the reset. Any other access is
+       performed after the reset, a second time if it was performed before.
+       ``reg_ack`` does not rise from the third ``reg_clk`` edge after the fall (the
+       fourth where a first stage resolves late) until the reset ends
      - ``+test=resets``: a core reset in each reg_clk cycle of a write handshake and
        of a read handshake
    * - register request while ``reg_rst_n`` is low

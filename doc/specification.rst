@@ -954,12 +954,15 @@ two cycles of its clock. The core reset and the link resets' copies in core_clk 
 sampled by two flops without a reset of their own, so each asserts and releases at
 the second edge after the pin changes. The bus reset is sampled by three such flops
 on reg_clk. The second gives a warning that stops the handshake, so that no
-handshake flop rises at the third edge, which asserts the reset. Logic outside each
+request is captured or acknowledged at the third edge, which asserts the reset. Logic outside each
 of these four resets takes flops that it clears (the bus side's read data loads from
 the core's registers, the pairer and the register bank take the FIFO read sides, and
 the bus side's held request loads from its handshake flops), so the flops must clear
 right after an edge. The core reset clears no flop of
-the bus side, which sees it only through the synchroniser of the core's done flag.
+the bus side, which sees it through the synchroniser of the core's done flag and
+through a two-flop synchroniser of the pin, which holds off the acknowledge. The pin
+reaches that synchroniser a core_clk cycle before the core logic enters reset, so it
+also holds off a done flag that rises at the edge that asserts the reset.
 In test mode every synchroniser's output is held inactive. The
 top registers the core reset twice more for the partitions (the partition reset
 pipeline), so a partition's ``rst_n`` rises two cycles after the top's core logic

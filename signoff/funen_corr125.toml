@@ -52,12 +52,12 @@ reason = "scan flops, lockup latches and chains are inserted after synthesis"
 # CROSSINGS
 # Every reset is sampled at the clock edges of the logic that it resets, so
 # that logic enters reset only at an edge. The link writers are reset through
-# the read sides' ready (below).
+# the read sides' ready (below), and the bus side samples the core reset too.
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "dir_rst_n", "ref_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "core, link and bus resets, each sampled by flops at the clock edges of the logic that it resets"
+reason = "core, link and bus resets, each sampled by flops at the clock edges of the logic that it resets (a link writer follows its read side, listed below), and the core reset also by two flops on the bus side that hold off the acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -68,7 +68,7 @@ reason = "Gray write pointers, the link start level and the register handshake f
 scheme = "reset"
 from = ["u_dir_fifo.ready", "u_ref_fifo.ready"]
 modes = ["func"]
-reason = "a FIFO read side's ready falls in its reset and resets the writer at once, while the read side, the only logic that samples the writer, stays in reset. The link's synchroniser releases the writer"
+reason = "a FIFO read side's ready falls in its reset and resets the writer at once, while the read side stays in reset and, with its occupancy at 0, lets the pairer take no entry. The link's synchroniser releases the writer"
 
 [[crossing]]
 scheme = "qualified"

@@ -325,6 +325,7 @@ module funen_corr (
     .reg_rdata      (reg_rdata),
     .core_clk       (core_clock),
     .core_rst_n     (core_reset_n),
+    .core_pin_rst_n (core_rst_n),
     .scan_en        (scan_en),
     .access_start   (access_start),
     .access_write   (access_write),

@@ -14,6 +14,7 @@ module reg_port (
   // core side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_pin_rst_n,  // core_rst_n as at the pin
   input  logic        scan_en,
   output logic        access_start,
   output logic        access_write,
@@ -31,6 +32,7 @@ module reg_port (
   logic [31:0] held_wdata;
   logic        core_idle_synced;
   logic        core_done_synced;
+  logic        core_running_synced;
   logic        complete;
 
   logic        request_synced;
@@ -63,10 +65,20 @@ module reg_port (
     .q     (core_done_synced)
   );
 
-  // A core reset clears the done flag on the core side only, so a flag already in
-  // this synchroniser can still acknowledge in the first two cycles of the reset.
-  // Neither capture nor acknowledge at the edge that asserts the bus reset.
-  assign complete = request && core_done_synced && reg_warning_n;
+  // The core reset's pin holds off the acknowledge from the third edge of a core
+  // reset, so a done flag still in its synchroniser, or one that the reset cut
+  // short, is not taken. The core logic enters reset a core_clk cycle after the
+  // pin reaches its first flop, so this synchroniser sees the pin first. It
+  // crosses as a level, so a core reset never clears flops of this side.
+  sync_2ff u_core_state_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_pin_rst_n),
+    .q     (core_running_synced)
+  );
+
+  // Neither capture nor acknowledge at the edge that asserts the bus reset
+  assign complete = request && core_done_synced && core_running_synced && reg_warning_n;
 
   // After a bus reset no request is taken until the core is seen idle again, because
   // the idle flag resets low on this side
