@@ -201,10 +201,11 @@ why.
        (cycles 5 and 6 of an 11-cycle handshake).
      - serious
      - First fixed by clearing the done synchroniser with the core reset, which M-3
-       replaced. An acknowledge while ``core_rst_n`` is low is now stated to be for an
-       access that the core completed before its logic entered reset, and a write so
-       acknowledged is cleared by the reset, like one acknowledged before it. Any
-       other access is performed after the reset.
+       replaced. A two-flop synchroniser of the core reset pin on ``reg_clk`` holds off
+       the acknowledge from the third ``reg_clk`` edge after the fall. An acknowledge at
+       the first two edges is for an access that the core completed before its logic
+       entered reset, and a write so acknowledged is cleared by the reset, like one
+       acknowledged before it. Any other access is performed after the reset.
      - ``resets`` (core reset in each reg_clk cycle of a write and of a read
        handshake, with the three outcomes in order)
    * - F-1
@@ -554,8 +555,8 @@ why.
        beside a request that stayed open, so that a master took a second acknowledge
        for its next access.
      - serious
-     - The done synchroniser is reset by the bus reset alone. The bus side sees the
-       core reset only through the done flag, which the reset clears.
+     - The done synchroniser is reset by the bus reset alone. A two-flop synchroniser
+       of the core reset pin on ``reg_clk`` holds off the acknowledge (M-5).
      - sign-off ``crossings`` (as M-2); ``resets`` (core reset in each reg_clk cycle of
        a handshake)
    * - M-4
@@ -568,14 +569,17 @@ why.
      - ``resets`` (register reset in each reg_clk cycle of a write handshake: no
        capture or acknowledge at the third edge, ``reg_ack`` low after it)
    * - M-5
-     - The first fix of M-3 also gave the bus side a synchroniser of the core reset
-       pin, to hold off the acknowledge of a done flag that the reset cut short. At the
-       slow corner the pin reached it in 2.98 ns and the reset tree reached the core's
-       flops in 2.9 to 3.2 ns, so it could see the reset too late.
-     - moderate
-     - Removed. M-6 takes away the short done flag.
-     - the path delays of the top's layout with that synchroniser (record of R55 to
-       R57)
+     - The fix of M-3 holds off the acknowledge by a synchroniser of the core reset
+       pin. While the core reset asserted at once, the pin reached it at the slow
+       corner in 2.98 ns and the reset tree reached the core's flops in 2.9 to 3.2 ns,
+       so it could see a done flag that the reset cut short too late. Without that
+       synchroniser, a done flag still in its own synchroniser acknowledged a write
+       during the reset, which the reset then undid (the case of L-3).
+     - serious
+     - The synchroniser stays. Since M-6 the core logic enters reset a ``core_clk``
+       cycle after the pin reaches it, so it sees the pin first.
+     - ``resets`` (core reset in each reg_clk cycle of a write and of a read
+       handshake); the path delays of the top's layout (record of R55 to R57)
    * - M-6
      - With the core reset asserted at once, a reset that fell just before the
        ``core_clk`` edge that completes a read could clear some of the read data's
