@@ -31,9 +31,11 @@ chain's clock gates) keep every captured value by construction and were not revi
 apart. The mends of the pairer's offset limit and of the resets (M-1 to M-3, found by
 testing and by reading the crossings) were reviewed in the same way, from the
 requirements, the changed specification and interface note and the RTL before and
-after them, and gave M-4 to M-6. The fixes of M-5 and M-6 were reviewed again in the
-same way, which gave the second case of M-5 and corrections to the interface note
-and the crossing reasons.
+after them, and gave M-4 to M-6. The change that followed (M-6, with the pin's
+synchroniser of M-5 taken out) was reviewed again in the same way, which gave the
+second case of M-5 and corrections to the interface note and the crossing reasons.
+The synchroniser then went back in as the first review had seen it, and that last
+step was not reviewed again.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
