@@ -1067,9 +1067,11 @@ therefore delivered as one layout built from its own RTL.
 Left to the chip
 ----------------
 
-- Metal fill and the density rules. Both levels hold filler cells but no metal fill.
-  DRC, with the kit's extra rules, and LVS passed at both levels in R38, but density
-  has not been checked at either level.
+- Fill and density around the block. Both levels' GDS carry Activ and metal fill (see
+  Views), and the kit's density rules pass on the top with its partitions (sign-off
+  DRC). The partition alone breaks the global TopMetal1 and TopMetal2 minimums, whose
+  shapes over it are the top's, so it is judged only inside the top. Fill and density
+  outside the block are the chip's.
 - Pads, seal ring and the chip's supply grid, with its feed to both ends of every full
   TopMetal2 strap.
 - The SRAMs' insides. Sign-off DRC and LVS take the kit's SRAMs as black boxes at both

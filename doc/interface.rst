@@ -295,7 +295,8 @@ Address map
 
 ``reg_addr[11:9]`` selects the target: 0 the top's own registers, 1 to 4 channel 0 to
 3. Other values read 0 and ignore writes. ``reg_addr[8:0]`` is the word address inside
-the target. An address not listed reads 0 and ignores writes.
+the target. An address not listed reads 0 and ignores writes. Bits not listed read 0
+and ignore writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -389,7 +390,8 @@ Channel registers
      - R/W1C
      - 0x2
      - [0] ``locked`` (R); [1] ``clamped`` (R, while the delay is clamped);
-       [2] ``sat`` (sticky, W1C); [3] ``slip`` (sticky, W1C); [4] ``drop`` (sticky, W1C)
+       [2] ``sat`` (sticky, W1C); [3] ``slip`` (sticky, W1C; set by a pair with ``smp_slip`` that the
+       running channel takes); [4] ``drop`` (sticky, W1C)
    * - 0x002
      - ``CARR_DIR``
      - RW
@@ -509,7 +511,8 @@ to 63, with ``wf_last`` high on the final word. Inside the block each partition 
 it as 130 beats of 16 bits, upper half first. A word transfers in each cycle in which
 ``wf_valid`` and ``wf_ready`` are both high. ``wf_valid`` does not fall and the word does
 not change until it has transferred. Waveforms of the four channels are taken whole, in
-turn (round robin), so words of two waveforms never interleave. The shortest waveform
+turn (round robin), so words of two waveforms never interleave. When a waveform ends,
+the top takes the next channel in turn whose partition has begun to send one. The shortest waveform
 period that streams without a drop is derived in the specification (Stream).
 
 .. list-table:: Header word

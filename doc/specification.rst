@@ -215,7 +215,9 @@ sample *k* the I of edge *k* with the Q of the falling edge after it. The second
 sample 1, and edge *k* + 1 writes sample *k* from then on. A bench that sets ``start``
 while the link clock is stopped, and then starts the clock, therefore knows that the
 first entry holds the sample sent with the clock's second rising edge, or with its
-fourth if the writer was still in reset when the clock started.
+fourth if the writer was still in reset when the clock started, provided the clock
+last ran while ``start`` was 0. A writer that still holds ``start`` at 1 first writes
+the sample captured before the clock stopped.
 
 The FIFO has 16 entries of 8 bits, a write pointer and a read pointer of 5 bits in
 Gray code, and two-flop synchronisers for each pointer. The writer does not look at
@@ -245,7 +247,8 @@ count. It has three states.
   timeout, on an overflow or on drift. The read pointers are set to the synchronised
   write pointers, the entries so discarded are added to ``LOST_COUNT``, and both
   counts are cleared. If the pairer was aligned, ``slip`` is set and a slip is
-  flagged to the channels with the next valid. Next: Align.
+  flagged to the channels with the next valid. The pairer stays in Flush while either
+  FIFO's read side is in reset. Next: Align.
 - **Align.** Every entry that arrives is read and discarded (and counted in
   ``LOST_COUNT`` and in the read counts). Once both write counts are non-zero, the
   pairer adds the difference *D* = (zenith write count - nadir write count) over a
@@ -306,7 +309,8 @@ On the rising edge of ``enable``, before the next pair: both code generators loa
 flags 1, all NCO accumulators become 0, the W-chip integrator, the lag accumulators,
 the shift line, the dump, the coherent and incoherent counts and the four buffers are
 cleared, ``OFFSET``, ``WF_COUNT``, ``DLL_CORR`` and ``DLL_VEL`` become 0, and ``locked``
-becomes 0. ``EDGE``, ``DROP_COUNT`` and the sticky status bits keep their values. While ``enable`` is 0 the
+becomes 0. A waveform whose stream has begun still leaves whole, with its header, and
+frees its buffer after its last beat; the other complete waveforms are discarded. ``EDGE``, ``DROP_COUNT`` and the sticky status bits keep their values. While ``enable`` is 0 the
 channel ignores pairs, and its stream ends after any waveform in flight.
 
 Carrier wipe-off
@@ -794,9 +798,12 @@ channel field of the header is sent as 0 and filled in by the top.
 
 The partition's ``wf_ready`` is registered on both sides, so the partition may send a
 beat in any cycle in which the ``wf_ready`` it has registered is 1, and the top
-accepts up to four beats after it lowers ``wf_ready``. ``stream_mux`` holds an
-eight-beat FIFO for each partition, and raises ``wf_ready`` while at least five places
-are free. It takes waveforms whole, round robin, and joins beat pairs into words.
+accepts up to four beats after it lowers ``wf_ready``. A beat reaches the partition's
+``wf_valid`` pin three cycles after a cycle in which its ``wf_ready`` pin is 1.
+``stream_mux`` holds an eight-beat FIFO for each partition, and raises ``wf_ready``
+while at least five places are free. It takes waveforms whole, round robin, and joins
+beat pairs into words. When a waveform ends, the top takes the next channel in turn
+whose partition has begun to send one.
 
 A waveform costs the loop, the stream and the top the same time however many W chips
 it sums, so a channel keeps up only while its waveforms are long enough. Below the shortest
@@ -811,10 +818,12 @@ period derived here, the four buffers fill and intervals are dropped with
      - Core cycles
      - Made of
    * - loop
-     - 141
+     - 141 to 153
      - one to start, 64 reads of the peak pass, two of read latency, eight to form the
-       threshold, 64 reads of the search and two of read latency. The search reads all
-       64 lags when no lag qualifies, which is the worst case
+       threshold, and the search. With no lag qualifying the search reads all 64 lags
+       and waits two cycles of read latency, 141 cycles in all. An edge at lag *k*
+       ends the loop after 90 + *k* cycles (Delay-lock loop), so an edge at the last
+       lag takes 153, which is the worst case
    * - partition stream
      - 134
      - 130 beats at one a cycle, with one read of port B every two cycles, and four
@@ -827,15 +836,18 @@ period derived here, the four buffers fill and intervals are dropped with
 We first took the period from port B alone, with the loop's 128 reads and the stream's
 65 words, 193 cycles. The RTL needs more, because a waveform's stream starts only
 after its loop is done and sends one beat a cycle. The derivation below follows what
-the RTL does, and the rate runs (see Test plan) measured the thresholds.
+the RTL does, and the rate runs (see Test plan) measured the thresholds. Their
+waveforms are zero, so they measure the case with no lag qualifying. An edge at the
+last lag adds 12 cycles to each loop, and we have not measured the thresholds for it.
 
 One channel alone:
 
-- The loop and the stream of one waveform take 141 + 134 = 275 cycles in series.
+- The loop and the stream of one waveform take 141 + 134 = 275 cycles in series with
+  no lag qualifying, and up to 153 + 134 = 287 with an edge at the last lag.
 - The stream of a waveform may run on into the loop of the next one. The stream still
   sends the three words it holds while the loop reads its peak pass, and it reads again
   in the ten cycles between the loop's two passes. That hides about 20 cycles, so one
-  channel needs 255 cycles a waveform.
+  channel needs 255 cycles a waveform with no lag qualifying.
 - With a shorter period the stream's last words fall in the loop's search, which
   holds port B for another 64 cycles. The stream then ends later each waveform until
   all four buffers are full.
@@ -849,11 +861,12 @@ All four channels:
 - The worst case is four channels that complete their waveforms in the same cycle,
   as channels with equal codes, waveform lengths and delays do. Their loops run at
   once, and the four streams follow one another, so the last word leaves
-  141 + 524 = 665 cycles after the completion.
+  141 + 524 = 665 cycles after the completion with no lag qualifying, and up to
+  153 + 524 = 677 cycles with edges at the last lag.
 - With a shorter period the next completion falls in the last channel's turn. That
   channel's loop then takes port B from its stream, and the turn grows from 131 to
   about 244 cycles. A round takes 3 × 131 + 244 = 637 cycles, and the measured
-  threshold is 636 cycles.
+  threshold with no lag qualifying is 636 cycles.
 
 .. list-table:: Shortest waveform period without a drop
    :header-rows: 1
@@ -933,7 +946,9 @@ written *D*\ [39:8] on the configuration bus at cycle 32 *k* + 1 of each 128-cyc
 period, which is at least once per W chip (244 cycles at 40.92 Msps and 125 MHz, 195
 at 100 MHz, and at least 140 at the broadcast's highest rate).
 
-Channel *k* is updated in cycle 32 *k* of the period. From release 3.0 the update's
+Channel *k* is updated in cycle 32 *k* of the period. Cycle 0 of the period begins at
+the second ``core_clk`` edge after ``core_rst_n`` rises, when the top's core logic
+leaves reset. From release 3.0 the update's
 operands are registered in the cycle before it, from the channel's *D* and *R*, or
 from ``DELAY_NEXT`` and ``RATE_NEXT`` when an epoch commits the channel in that cycle,
 so the update adds exactly what the channel's registers hold. The adder adds its upper
@@ -1125,7 +1140,8 @@ after the 20 W chips of drops at 0xFFFF.
 channel, or all four with equal delays so that they complete their waveforms in the
 same cycle, sum waveforms of ``rate_chips`` W chips (``COH_LEN`` is ``rate_chips`` - 1
 and ``INC_LEN`` 0) with the loop on and ``wf_ready`` high. The waveforms are zero, so
-the loop's search reads all 64 lags. The W chips are those of the highest
+no lag qualifies and the loop's search reads all 64 lags (141 cycles, not the longest
+loop). The W chips are those of the highest
 ``CODE_STEP`` unless ``rate_period`` asks for a longer period in core cycles, which
 the run sets through ``CODE_STEP``. ``rate_offset1`` to ``rate_offset3`` add that
 many samples to the delays of channels 1 to 3. Each run waits for ``rate_waveforms``
