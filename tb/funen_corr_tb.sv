@@ -1368,6 +1368,8 @@ module funen_corr_tb;
     logic [31:0] value;
     int handshake;
     int completed;
+    int first_completed;
+    int lost;
     logic acknowledged;
     logic acknowledged_in_reset;
     int misses;
@@ -1489,6 +1491,8 @@ module funen_corr_tb;
     end
     previous = 32'h5A00_0000;
     completed = 0;
+    lost = 0;
+    first_completed = -1;
     for (int cycle = 0; cycle <= handshake + 1; cycle++) begin
       value = 32'h5A00_0100 + cycle;
       @(posedge reg_clk);
@@ -1504,17 +1508,35 @@ module funen_corr_tb;
       end
       #1 reg_rst_n = 1'b0;
       reg_req = 1'b0;
-      repeat (4) @(posedge reg_clk);
-      #1 reg_rst_n = 1'b1;
+      for (int count = 1; count <= 4; count++) begin
+        @(posedge reg_clk);
+        #0.5;
+        if (count >= 2 && reg_ack !== 1'b0)
+          fail($sformatf("reg_ack high at edge %0d of a register reset in handshake cycle %0d", count, cycle));
+      end
+      #0.5 reg_rst_n = 1'b1;
       read_register(top_address(DELAY_NEXT + 9'h4), data);
       if (data !== value && data !== previous)
         fail($sformatf("register reset in handshake cycle %0d left %08h (wrote %08h over %08h)", cycle, data,
                        value, previous));
-      if (data === value)
+
+      // A reset later in the handshake can only find the write further on
+      if (data === value) begin
+        if (completed == 0)
+          first_completed = cycle;
         completed++;
+      end else if (completed > 0) begin
+        fail($sformatf("register reset in handshake cycle %0d lost the write, although cycle %0d kept it",
+                       cycle, first_completed));
+      end else begin
+        lost++;
+      end
       previous = data;
     end
-    $display("register resets over a %0d-cycle handshake: %0d writes completed", handshake, completed);
+    $display("register resets over a %0d-cycle handshake: %0d writes completed, from cycle %0d", handshake,
+             completed, first_completed);
+    if (completed == 0 || lost == 0)
+      fail("the register reset sweep does not span the capture of the write");
     check_register(top_address(DELAY_NEXT), 32'h1234_5678, '1, "DELAY_NEXT 0 after the register resets");
     check_register(top_address(RATE_NEXT + 9'h4), 32'h0BAD_CAFE, '1, "RATE_NEXT 1 after the register resets");
 
