@@ -1370,8 +1370,12 @@ module funen_corr_tb;
     int completed;
     int first_completed;
     int lost;
-    logic acknowledged;
-    logic acknowledged_in_reset;
+    int outcome;
+    int ack_edge;
+    int outcome_counts [0:2];
+    int last_outcome;
+    logic [31:0] expected;
+    logic reading;
     int misses;
     int waited;
     realtime step;
@@ -1587,58 +1591,149 @@ module funen_corr_tb;
     wait_segment(1);
     final_checks(1);
 
-    // core reset in each cycle of a write handshake
-    // A write acknowledged before the reset is cleared by it, and any other is
-    // performed after the reset. Every cycle is tried before the run fails.
+    // core reset in each cycle of a write handshake, then of a read
+    // A write acknowledged before the reset or at its first edges is cleared by
+    // it, and any other is performed after it. A read so acknowledged returns the
+    // value written before the trial, and any other the reset value. Every cycle
+    // is tried before the run fails.
     misses = 0;
-    for (int cycle = 0; cycle <= handshake + 1; cycle++) begin
-      value = 32'h6C00_0000 + cycle;
-      acknowledged = 1'b0;
-      acknowledged_in_reset = 1'b0;
-      @(posedge reg_clk);
-      #1;
-      reg_req = 1'b1;
-      reg_write = 1'b1;
-      reg_addr = top_address(DELAY_NEXT + 9'h8);
-      reg_wdata = value;
-      repeat (cycle) begin
-        @(posedge reg_clk);
-        if (reg_ack === 1'b1 && !acknowledged) begin
-          acknowledged = 1'b1;
-          #1 reg_req = 1'b0;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      reading = sweep == 1;
+      outcome_counts = '{default: 0};
+      last_outcome = PERFORMED_AFTER;
+      for (int cycle = 0; cycle <= handshake + 1; cycle++) begin
+        if (reading) begin
+          value = 32'h7D00_0000 + cycle;
+          write_register(top_address(DELAY_NEXT + 9'h8), value);
+          core_reset_in_handshake(1'b0, top_address(DELAY_NEXT + 9'h8), 32'd0, cycle, outcome, ack_edge, data);
+          expected = outcome == PERFORMED_AFTER ? 32'h0 : value;
+        end else begin
+          value = 32'h6C00_0000 + cycle;
+          core_reset_in_handshake(1'b1, top_address(DELAY_NEXT + 9'h8), value, cycle, outcome, ack_edge, data);
+          read_register(top_address(DELAY_NEXT + 9'h8), data);
+          expected = outcome == PERFORMED_AFTER ? value : 32'h0;
+        end
+
+        if (outcome == ACKNOWLEDGED_LATE || data !== expected) begin
+          $display("BENCH MISS core reset in %s handshake cycle %0d of %0d: %s, DELAY_NEXT 2 %s %08h, expected %08h",
+                   reading ? "read" : "write", cycle, handshake, outcome_name(outcome, ack_edge),
+                   reading ? "returned" : "reads", data, expected);
+          misses++;
+        end else if (outcome < last_outcome) begin
+          $display("BENCH MISS core reset in %s handshake cycle %0d of %0d: %s, although an earlier cycle was %s",
+                   reading ? "read" : "write", cycle, handshake, outcome_name(outcome, ack_edge),
+                   outcome_name(last_outcome, ack_edge));
+          misses++;
+        end
+        if (outcome == ACKNOWLEDGED_IN_WINDOW)
+          $display("core reset in %s handshake cycle %0d: reg_ack rose at edge %0d after the fall",
+                   reading ? "read" : "write", cycle, ack_edge);
+        if (outcome != ACKNOWLEDGED_LATE) begin
+          outcome_counts[outcome]++;
+          if (outcome > last_outcome)
+            last_outcome = outcome;
         end
       end
-      // An acknowledge that rose on the last edge counts as before the reset
-      #2;
-      if (reg_ack === 1'b1 && !acknowledged)
-        acknowledged = 1'b1;
-      fork
-        core_reset(100.0);
-        begin
-          #0.5;
-          while (core_rst_n !== 1'b1) begin
-            @(posedge reg_clk or posedge core_rst_n);
-            if (core_rst_n !== 1'b1 && reg_ack === 1'b1 && !acknowledged)
-              acknowledged_in_reset = 1'b1;
-          end
+
+      $display("core resets over a %0d-cycle %s handshake: %0d performed after the reset, ", handshake,
+               reading ? "read" : "write", outcome_counts[PERFORMED_AFTER],
+               "%0d acknowledged at its first edges, %0d acknowledged before it",
+               outcome_counts[ACKNOWLEDGED_IN_WINDOW], outcome_counts[ACKNOWLEDGED_BEFORE]);
+      for (int kind = PERFORMED_AFTER; kind <= ACKNOWLEDGED_BEFORE; kind++) begin
+        if (outcome_counts[kind] == 0) begin
+          $display("BENCH MISS the %s sweep has no trial %s", reading ? "read" : "write", outcome_name(kind, 1));
+          misses++;
         end
-      join
-      finish_handshake();
-      read_register(top_address(DELAY_NEXT + 9'h8), data);
-      if (acknowledged_in_reset || data !== (acknowledged ? 32'h0 : value)) begin
-        $display("BENCH MISS core reset in handshake cycle %0d of %0d: %sDELAY_NEXT 2 reads %08h, expected %08h",
-                 cycle, handshake, acknowledged_in_reset ? "reg_ack rose during the reset, " : "", data,
-                 acknowledged ? 32'h0 : value);
-        misses++;
       end
     end
     if (misses > 0)
-      fail($sformatf("%0d core resets in a write handshake broke the stated outcome", misses));
+      fail($sformatf("%0d core resets in a handshake broke the stated outcome", misses));
   endtask
 
-  // The master completes a handshake that a reset interrupted.
-  task automatic finish_handshake();
+  // CORE RESET IN A HANDSHAKE
+  // Outcomes in the order in which a sweep over the handshake meets them
+  localparam int PERFORMED_AFTER = 0;
+  localparam int ACKNOWLEDGED_IN_WINDOW = 1;
+  localparam int ACKNOWLEDGED_BEFORE = 2;
+  localparam int ACKNOWLEDGED_LATE = 3;
+
+  // The interface allows a third edge where a first stage resolves late, which
+  // a zero-delay simulation never shows, so the window here is two edges.
+  localparam int ACK_WINDOW_EDGES = 2;
+
+  function automatic string outcome_name(input int outcome, input int ack_edge);
+    case (outcome)
+      PERFORMED_AFTER: return "performed after the reset";
+      ACKNOWLEDGED_IN_WINDOW: return "acknowledged at the first edges after the fall";
+      ACKNOWLEDGED_BEFORE: return "acknowledged before the reset";
+      default: return $sformatf("reg_ack rose at edge %0d after the fall", ack_edge);
+    endcase
+  endfunction
+
+  // The request is raised after a reg_clk edge and core_rst_n falls 100 ns long
+  // after the given number of further edges. The master lowers reg_req at the
+  // first acknowledge and otherwise holds it until the acknowledge after the reset.
+  task automatic core_reset_in_handshake(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                         input int cycle, output int outcome, output int ack_edge,
+                                         output logic [31:0] rdata);
+    logic acknowledged;
+    int edges;
     int cycles;
+    acknowledged = 1'b0;
+    ack_edge = 0;
+    rdata = 'x;
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    repeat (cycle) begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1 && !acknowledged) begin
+        acknowledged = 1'b1;
+        rdata = reg_rdata;
+        #1 reg_req = 1'b0;
+      end
+    end
+
+    // An acknowledge that rose on the last edge counts as before the reset
+    #2;
+    if (reg_ack === 1'b1 && !acknowledged) begin
+      acknowledged = 1'b1;
+      rdata = reg_rdata;
+    end
+
+    // reg_ack is sampled 1 ns after each edge, so an acknowledge is counted at the edge that raised it
+    edges = 0;
+    fork
+      core_reset(100.0);
+      begin
+        #0.5;
+        while (core_rst_n !== 1'b1) begin
+          @(posedge reg_clk or posedge core_rst_n);
+          if (core_rst_n !== 1'b1) begin
+            edges++;
+            #1;
+            if (reg_ack === 1'b1 && !acknowledged && ack_edge == 0) begin
+              ack_edge = edges;
+              rdata = reg_rdata;
+            end
+          end
+        end
+      end
+    join
+
+    if (acknowledged)
+      outcome = ACKNOWLEDGED_BEFORE;
+    else if (ack_edge == 0)
+      outcome = PERFORMED_AFTER;
+    else if (ack_edge <= ACK_WINDOW_EDGES)
+      outcome = ACKNOWLEDGED_IN_WINDOW;
+    else
+      outcome = ACKNOWLEDGED_LATE;
+
+    // the master completes the handshake
     cycles = 0;
     while (reg_req === 1'b1 && reg_ack !== 1'b1) begin
       @(posedge reg_clk);
@@ -1646,6 +1741,8 @@ module funen_corr_tb;
       if (cycles > 2000)
         fail("no acknowledge after a reset");
     end
+    if (outcome == PERFORMED_AFTER)
+      rdata = reg_rdata;
     #1 reg_req = 1'b0;
     while (reg_ack !== 1'b0) begin
       @(posedge reg_clk);
