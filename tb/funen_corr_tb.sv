@@ -1362,6 +1362,108 @@ module funen_corr_tb;
     check_register(top_address(ALIGN_OFFSET), 32'h0, '1, {"ALIGN_OFFSET ", what});
   endtask
 
+  // CORE RESET IN A HANDSHAKE
+  // Outcomes in the order in which a sweep over the handshake meets them
+  localparam int PERFORMED_AFTER = 0;
+  localparam int ACKNOWLEDGED_IN_WINDOW = 1;
+  localparam int ACKNOWLEDGED_BEFORE = 2;
+  localparam int ACKNOWLEDGED_LATE = 3;
+
+  // The interface allows a third edge where a first stage resolves late, which
+  // a zero-delay simulation never shows, so the window here is two edges.
+  localparam int ACK_WINDOW_EDGES = 2;
+
+  function automatic string outcome_name(input int outcome, input int ack_edge);
+    case (outcome)
+      PERFORMED_AFTER: return "performed after the reset";
+      ACKNOWLEDGED_IN_WINDOW: return "acknowledged at the first edges after the fall";
+      ACKNOWLEDGED_BEFORE: return "acknowledged before the reset";
+      default: return $sformatf("reg_ack rose at edge %0d after the fall", ack_edge);
+    endcase
+  endfunction
+
+  // The request is raised after a reg_clk edge and core_rst_n falls 100 ns long
+  // after the given number of further edges. The master lowers reg_req at the
+  // first acknowledge and otherwise holds it until the acknowledge after the reset.
+  task automatic core_reset_in_handshake(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                         input int cycle, output int outcome, output int ack_edge,
+                                         output logic [31:0] rdata);
+    logic acknowledged;
+    int edges;
+    int cycles;
+    acknowledged = 1'b0;
+    ack_edge = 0;
+    rdata = 'x;
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    repeat (cycle) begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1 && !acknowledged) begin
+        acknowledged = 1'b1;
+        rdata = reg_rdata;
+        #1 reg_req = 1'b0;
+      end
+    end
+
+    // An acknowledge that rose on the last edge counts as before the reset
+    #2;
+    if (reg_ack === 1'b1 && !acknowledged) begin
+      acknowledged = 1'b1;
+      rdata = reg_rdata;
+    end
+
+    // reg_ack is sampled 1 ns after each edge, so an acknowledge is counted at the edge that raised it
+    edges = 0;
+    fork
+      core_reset(100.0);
+      begin
+        #0.5;
+        while (core_rst_n !== 1'b1) begin
+          @(posedge reg_clk or posedge core_rst_n);
+          if (core_rst_n !== 1'b1) begin
+            edges++;
+            #1;
+            if (reg_ack === 1'b1 && !acknowledged && ack_edge == 0) begin
+              ack_edge = edges;
+              rdata = reg_rdata;
+            end
+          end
+        end
+      end
+    join
+
+    if (acknowledged)
+      outcome = ACKNOWLEDGED_BEFORE;
+    else if (ack_edge == 0)
+      outcome = PERFORMED_AFTER;
+    else if (ack_edge <= ACK_WINDOW_EDGES)
+      outcome = ACKNOWLEDGED_IN_WINDOW;
+    else
+      outcome = ACKNOWLEDGED_LATE;
+
+    // the master completes the handshake
+    cycles = 0;
+    while (reg_req === 1'b1 && reg_ack !== 1'b1) begin
+      @(posedge reg_clk);
+      cycles++;
+      if (cycles > 2000)
+        fail("no acknowledge after a reset");
+    end
+    if (outcome == PERFORMED_AFTER)
+      rdata = reg_rdata;
+    #1 reg_req = 1'b0;
+    while (reg_ack !== 1'b0) begin
+      @(posedge reg_clk);
+      cycles++;
+      if (cycles > 2000)
+        fail("acknowledge stuck after a reset");
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] previous;
@@ -1648,108 +1750,6 @@ module funen_corr_tb;
     end
     if (misses > 0)
       fail($sformatf("%0d core resets in a handshake broke the stated outcome", misses));
-  endtask
-
-  // CORE RESET IN A HANDSHAKE
-  // Outcomes in the order in which a sweep over the handshake meets them
-  localparam int PERFORMED_AFTER = 0;
-  localparam int ACKNOWLEDGED_IN_WINDOW = 1;
-  localparam int ACKNOWLEDGED_BEFORE = 2;
-  localparam int ACKNOWLEDGED_LATE = 3;
-
-  // The interface allows a third edge where a first stage resolves late, which
-  // a zero-delay simulation never shows, so the window here is two edges.
-  localparam int ACK_WINDOW_EDGES = 2;
-
-  function automatic string outcome_name(input int outcome, input int ack_edge);
-    case (outcome)
-      PERFORMED_AFTER: return "performed after the reset";
-      ACKNOWLEDGED_IN_WINDOW: return "acknowledged at the first edges after the fall";
-      ACKNOWLEDGED_BEFORE: return "acknowledged before the reset";
-      default: return $sformatf("reg_ack rose at edge %0d after the fall", ack_edge);
-    endcase
-  endfunction
-
-  // The request is raised after a reg_clk edge and core_rst_n falls 100 ns long
-  // after the given number of further edges. The master lowers reg_req at the
-  // first acknowledge and otherwise holds it until the acknowledge after the reset.
-  task automatic core_reset_in_handshake(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                                         input int cycle, output int outcome, output int ack_edge,
-                                         output logic [31:0] rdata);
-    logic acknowledged;
-    int edges;
-    int cycles;
-    acknowledged = 1'b0;
-    ack_edge = 0;
-    rdata = 'x;
-    @(posedge reg_clk);
-    #1;
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = wdata;
-    repeat (cycle) begin
-      @(posedge reg_clk);
-      if (reg_ack === 1'b1 && !acknowledged) begin
-        acknowledged = 1'b1;
-        rdata = reg_rdata;
-        #1 reg_req = 1'b0;
-      end
-    end
-
-    // An acknowledge that rose on the last edge counts as before the reset
-    #2;
-    if (reg_ack === 1'b1 && !acknowledged) begin
-      acknowledged = 1'b1;
-      rdata = reg_rdata;
-    end
-
-    // reg_ack is sampled 1 ns after each edge, so an acknowledge is counted at the edge that raised it
-    edges = 0;
-    fork
-      core_reset(100.0);
-      begin
-        #0.5;
-        while (core_rst_n !== 1'b1) begin
-          @(posedge reg_clk or posedge core_rst_n);
-          if (core_rst_n !== 1'b1) begin
-            edges++;
-            #1;
-            if (reg_ack === 1'b1 && !acknowledged && ack_edge == 0) begin
-              ack_edge = edges;
-              rdata = reg_rdata;
-            end
-          end
-        end
-      end
-    join
-
-    if (acknowledged)
-      outcome = ACKNOWLEDGED_BEFORE;
-    else if (ack_edge == 0)
-      outcome = PERFORMED_AFTER;
-    else if (ack_edge <= ACK_WINDOW_EDGES)
-      outcome = ACKNOWLEDGED_IN_WINDOW;
-    else
-      outcome = ACKNOWLEDGED_LATE;
-
-    // the master completes the handshake
-    cycles = 0;
-    while (reg_req === 1'b1 && reg_ack !== 1'b1) begin
-      @(posedge reg_clk);
-      cycles++;
-      if (cycles > 2000)
-        fail("no acknowledge after a reset");
-    end
-    if (outcome == PERFORMED_AFTER)
-      rdata = reg_rdata;
-    #1 reg_req = 1'b0;
-    while (reg_ack !== 1'b0) begin
-      @(posedge reg_clk);
-      cycles++;
-      if (cycles > 2000)
-        fail("acknowledge stuck after a reset");
-    end
   endtask
 
   task automatic check_read_write(input logic [11:0] address, input logic [31:0] mask, input string name);
