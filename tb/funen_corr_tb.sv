@@ -1362,6 +1362,84 @@ module funen_corr_tb;
     check_register(top_address(ALIGN_OFFSET), 32'h0, '1, {"ALIGN_OFFSET ", what});
   endtask
 
+  // REGISTER RESET IN A HANDSHAKE
+  // A first stage that resolves late moves the bus reset to the fourth reg_clk
+  // edge after the fall. reg_rst_n changes 1 ns after an edge here, so the bus
+  // side must enter reset at exactly the third.
+  localparam int BUS_RESET_EDGE = 3;
+
+  int ack_rises;                     // rises of reg_ack, runts included
+
+  initial ack_rises = 0;
+  always @(posedge reg_ack) ack_rises++;
+
+  // The write is raised after a reg_clk edge and reg_rst_n falls after the given
+  // number of further edges, or one edge before the write where the number is -1.
+  // The master holds reg_req until reg_ack rises or the bus side is in reset, and
+  // the reset lasts its minimum of 4 cycles. An acknowledge at the first two edges
+  // after the fall is returned by its edge.
+  task automatic register_reset_in_handshake(input logic [11:0] address, input logic [31:0] wdata,
+                                             input int cycle, output logic acknowledged, output int ack_edge);
+    int rises;
+    acknowledged = 1'b0;
+    ack_edge = 0;
+    @(posedge reg_clk);
+    #1;
+    if (cycle >= 0) begin
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = address;
+      reg_wdata = wdata;
+    end
+    for (int count = 1; count <= cycle; count++) begin
+      @(posedge reg_clk);
+      #1;
+      if (reg_ack === 1'b1 && !acknowledged) begin
+        acknowledged = 1'b1;
+        reg_req = 1'b0;
+      end
+    end
+    reg_rst_n = 1'b0;
+
+    // reg_ack is sampled 1 ns after each edge, and a rise that is already
+    // gone by then is a runt
+    for (int count = 1; count <= 4; count++) begin
+      rises = ack_rises;
+      @(posedge reg_clk);
+      #1;
+      if (count < BUS_RESET_EDGE && ack_rises != rises) begin
+        if (reg_ack !== 1'b1)
+          fail($sformatf("reg_ack rose and fell at edge %0d of a register reset in handshake cycle %0d", count,
+                         cycle));
+        if (!acknowledged && ack_edge == 0)
+          ack_edge = count;
+      end
+      if (count >= BUS_RESET_EDGE) begin
+        if (ack_rises != rises)
+          fail($sformatf("reg_ack rose at edge %0d of a register reset in handshake cycle %0d", count, cycle));
+        if (reg_ack !== 1'b0)
+          fail($sformatf("reg_ack high at edge %0d of a register reset in handshake cycle %0d", count, cycle));
+      end
+
+      if (count == -cycle) begin
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = address;
+        reg_wdata = wdata;
+      end
+      if (reg_ack === 1'b1 || count == BUS_RESET_EDGE)
+        reg_req = 1'b0;
+    end
+    reg_rst_n = 1'b1;
+
+    // no acknowledge without a request, up to the edge after the release
+    rises = ack_rises;
+    repeat (BUS_RESET_EDGE + 1) @(posedge reg_clk);
+    #1;
+    if (ack_rises != rises)
+      fail($sformatf("reg_ack rose after a register reset in handshake cycle %0d with no request", cycle));
+  endtask
+
   // CORE RESET IN A HANDSHAKE
   // Outcomes in the order in which a sweep over the handshake meets them
   localparam int PERFORMED_AFTER = 0;
@@ -1478,6 +1556,10 @@ module funen_corr_tb;
     int last_outcome;
     logic [31:0] expected;
     logic reading;
+    logic acknowledged;
+    int rises;
+    int window_acks [1:2];
+    int window_captures [1:2];
     int misses;
     int waited;
     realtime step;
@@ -1497,24 +1579,24 @@ module funen_corr_tb;
     link_reset(1'b0, 4, 0.375 * link_period);
     check_register(top_address(ID), ID_VALUE, '1, "ID after a nadir reset");
 
-    // register reset alone, with a write raised and lowered inside it
+    // register reset alone, with a write raised and lowered once the bus side is in reset
     write_register(top_address(DELAY_NEXT + 9'hC), 32'h2468_ACE0);
     @(posedge reg_clk);
     #1 reg_rst_n = 1'b0;
-    @(posedge reg_clk);
+    rises = ack_rises;
+    repeat (BUS_RESET_EDGE) @(posedge reg_clk);
     #1;
     reg_req = 1'b1;
     reg_write = 1'b1;
     reg_addr = top_address(DELAY_NEXT + 9'hC);
     reg_wdata = 32'h1111_2222;
-    repeat (2) begin
-      @(posedge reg_clk);
-      if (reg_ack !== 1'b0)
-        fail("reg_ack high during the register reset");
-    end
+    repeat (2) @(posedge reg_clk);
     #1 reg_req = 1'b0;
     @(posedge reg_clk);
     #1 reg_rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    if (ack_rises != rises)
+      fail("reg_ack rose for a write raised and lowered inside a register reset");
     check_register(top_address(ID), ID_VALUE, '1, "ID after a register reset");
     check_register(top_address(DELAY_NEXT + 9'hC), 32'h2468_ACE0, '1,
                    "DELAY_NEXT 3 after a write raised inside a register reset");
@@ -1599,32 +1681,27 @@ module funen_corr_tb;
     completed = 0;
     lost = 0;
     first_completed = -1;
-    for (int cycle = 0; cycle <= handshake + 1; cycle++) begin
+    window_acks = '{default: 0};
+    window_captures = '{default: 0};
+    for (int cycle = -1; cycle <= handshake + 1; cycle++) begin
       value = 32'h5A00_0100 + cycle;
-      @(posedge reg_clk);
-      #1;
-      reg_req = 1'b1;
-      reg_write = 1'b1;
-      reg_addr = top_address(DELAY_NEXT + 9'h4);
-      reg_wdata = value;
-      repeat (cycle) begin
-        @(posedge reg_clk);
-        if (reg_ack === 1'b1)
-          #1 reg_req = 1'b0;
-      end
-      #1 reg_rst_n = 1'b0;
-      reg_req = 1'b0;
-      for (int count = 1; count <= 4; count++) begin
-        @(posedge reg_clk);
-        #0.5;
-        if (count >= 2 && reg_ack !== 1'b0)
-          fail($sformatf("reg_ack high at edge %0d of a register reset in handshake cycle %0d", count, cycle));
-      end
-      #0.5 reg_rst_n = 1'b1;
+      register_reset_in_handshake(top_address(DELAY_NEXT + 9'h4), value, cycle, acknowledged, ack_edge);
       read_register(top_address(DELAY_NEXT + 9'h4), data);
       if (data !== value && data !== previous)
         fail($sformatf("register reset in handshake cycle %0d left %08h (wrote %08h over %08h)", cycle, data,
                        value, previous));
+      if ((acknowledged || ack_edge > 0) && data !== value)
+        fail($sformatf("register reset in handshake cycle %0d lost a write that reg_ack acknowledged", cycle));
+      if (ack_edge > 0)
+        window_acks[ack_edge]++;
+
+      // The port captures at the second edge at which reg_req is high, so a write
+      // raised after the first edge of the reset meets the third edge, where the
+      // port takes no request
+      if (data === value && cycle < 0)
+        fail("a write raised after the first edge of a register reset was captured at the third edge");
+      if (data === value && cycle <= 1)
+        window_captures[2 - cycle]++;
 
       // A reset later in the handshake can only find the write further on
       if (data === value) begin
@@ -1641,8 +1718,12 @@ module funen_corr_tb;
     end
     $display("register resets over a %0d-cycle handshake: %0d writes completed, from cycle %0d", handshake,
              completed, first_completed);
+    $display("register resets at edges 1 and 2 after the fall: reg_ack rose %0d and %0d times, ", window_acks[1],
+             window_acks[2], "%0d and %0d writes captured there kept", window_captures[1], window_captures[2]);
     if (completed == 0 || lost == 0)
       fail("the register reset sweep does not span the capture of the write");
+    if (window_acks[1] + window_acks[2] == 0)
+      fail("the register reset sweep has no acknowledge at the first two edges after the fall");
     check_register(top_address(DELAY_NEXT), 32'h1234_5678, '1, "DELAY_NEXT 0 after the register resets");
     check_register(top_address(RATE_NEXT + 9'h4), 32'h0BAD_CAFE, '1, "RATE_NEXT 1 after the register resets");
 
