@@ -1468,6 +1468,8 @@ module funen_corr_tb;
                                          output logic [31:0] rdata);
     logic acknowledged;
     int edges;
+    int late_edge;
+    int rises;
     int cycles;
     acknowledged = 1'b0;
     ack_edge = 0;
@@ -1494,34 +1496,44 @@ module funen_corr_tb;
       rdata = reg_rdata;
     end
 
-    // reg_ack is sampled 1 ns after each edge, so an acknowledge is counted at the edge that raised it
+    // reg_ack is sampled 1 ns after each edge, so an acknowledge is counted at the
+    // edge that raised it. Every rise counts, and the first after an acknowledge,
+    // after the window or of a runt ends the trial as late.
     edges = 0;
+    late_edge = 0;
     fork
       core_reset(100.0);
       begin
         #0.5;
         while (core_rst_n !== 1'b1) begin
+          rises = ack_rises;
           @(posedge reg_clk or posedge core_rst_n);
           if (core_rst_n !== 1'b1) begin
             edges++;
             #1;
-            if (reg_ack === 1'b1 && !acknowledged && ack_edge == 0) begin
-              ack_edge = edges;
-              rdata = reg_rdata;
+            if (ack_rises != rises && late_edge == 0) begin
+              if (acknowledged || ack_edge > 0 || edges > ACK_WINDOW_EDGES || reg_ack !== 1'b1) begin
+                late_edge = edges;
+              end else begin
+                ack_edge = edges;
+                rdata = reg_rdata;
+              end
             end
           end
         end
       end
     join
 
-    if (acknowledged)
-      outcome = ACKNOWLEDGED_BEFORE;
-    else if (ack_edge == 0)
-      outcome = PERFORMED_AFTER;
-    else if (ack_edge <= ACK_WINDOW_EDGES)
-      outcome = ACKNOWLEDGED_IN_WINDOW;
-    else
+    if (late_edge > 0) begin
       outcome = ACKNOWLEDGED_LATE;
+      ack_edge = late_edge;
+    end else if (acknowledged) begin
+      outcome = ACKNOWLEDGED_BEFORE;
+    end else if (ack_edge == 0) begin
+      outcome = PERFORMED_AFTER;
+    end else begin
+      outcome = ACKNOWLEDGED_IN_WINDOW;
+    end
 
     // the master completes the handshake
     cycles = 0;
