@@ -1411,8 +1411,10 @@ module funen_corr_tb;
         if (reg_ack !== 1'b1)
           fail($sformatf("reg_ack rose and fell at edge %0d of a register reset in handshake cycle %0d", count,
                          cycle));
-        if (!acknowledged && ack_edge == 0)
-          ack_edge = count;
+        if (acknowledged || ack_edge > 0)
+          fail($sformatf("reg_ack rose again at edge %0d of a register reset in handshake cycle %0d", count,
+                         cycle));
+        ack_edge = count;
       end
       if (count >= BUS_RESET_EDGE) begin
         if (ack_rises != rises)
