@@ -445,14 +445,6 @@ module funen_corr_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic reg_reset(input int cycles);
-    @(posedge reg_clk);
-    #1 reg_rst_n = 1'b0;
-    reg_req = 1'b0;
-    repeat (cycles) @(posedge reg_clk);
-    #1 reg_rst_n = 1'b1;
-  endtask
-
   // CHANNEL SET-UP
   task automatic configure_channels(input logic reset_state);
     logic [31:0] value;
