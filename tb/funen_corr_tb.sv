@@ -234,8 +234,34 @@ module funen_corr_tb;
   int          outcome [0:WRITES_MAX-1];
 
   initial core_count = 0;
-  always @(posedge core_clk) core_count++;
   always @(posedge reg_ack) ack_count = core_count;
+
+  int          ack_rises;            // rises of reg_ack, runts included
+
+  initial ack_rises = 0;
+  always @(posedge reg_ack) ack_rises++;
+
+  // CORE RESET EDGES
+  // The top's core logic enters and leaves reset at the second core_clk edge
+  // after core_rst_n changes. The bench changes core_rst_n with nonblocking
+  // assignments, so that a change at a core_clk edge is taken at the next edge
+  // by the block and by these counts alike.
+  localparam int CORE_RESET_EDGES = 2;
+
+  longint      entry_edge = CORE_RESET_EDGES;  // core_clk edge at which the core logic last entered reset
+  longint      release_edge = -1;              // and at which it last left reset
+  logic        core_logic_reset = 1'b0;        // from the entry edge to the release edge
+
+  always @(posedge core_clk) begin
+    core_count++;
+    if (core_count == entry_edge)
+      core_logic_reset <= 1'b1;
+    if (core_count == release_edge)
+      core_logic_reset <= 1'b0;
+  end
+
+  always @(negedge core_rst_n) entry_edge = core_count + CORE_RESET_EDGES;
+  always @(posedge core_rst_n) release_edge = core_count + CORE_RESET_EDGES;
 
   // TEST MODE
   logic        core_clock_on = 1'b1;
@@ -388,7 +414,7 @@ module funen_corr_tb;
     reg_rst_n = 1'b0;
     link_mode = LINKS_IDLE;
     #200;
-    core_rst_n = 1'b1;
+    core_rst_n <= 1'b1;
     dir_rst_n = 1'b1;
     ref_rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -414,7 +440,7 @@ module funen_corr_tb;
         dir_rst_n = 1'b1;
         ref_rst_n = 1'b1;
       end
-      #100.0 core_rst_n = 1'b1;
+      #100.0 core_rst_n <= 1'b1;
     join
     core_cycles(60);
     link_mode = LINKS_PLAYING;
@@ -440,9 +466,9 @@ module funen_corr_tb;
   endtask
 
   task automatic core_reset(input realtime length);
-    core_rst_n = 1'b0;
+    core_rst_n <= 1'b0;
     #(length);
-    core_rst_n = 1'b1;
+    core_rst_n <= 1'b1;
   endtask
 
   // CHANNEL SET-UP
@@ -607,7 +633,7 @@ module funen_corr_tb;
   endtask
 
   always @(posedge stream_clock) begin
-    if (!monitor_on || core_rst_n !== 1'b1) begin
+    if (!monitor_on || core_logic_reset) begin
       word_index = 0;
       held_valid = 1'b0;
     end else begin
@@ -1221,6 +1247,7 @@ module funen_corr_tb;
     int second_reset;
     int core_reset_slot;
     int reset_slot;
+    int rises;
     first_reset = int'(event_param(0));
     second_reset = int'(event_param(2));
     core_reset_slot = int'(event_param(4));
@@ -1261,25 +1288,30 @@ module funen_corr_tb;
 
     // core reset in mid-traffic with a request waiting
     // The links stop 30 slots after it, and the model has both writers leave
-    // reset before that.
+    // reset before that. No access is in flight when core_rst_n falls, and the
+    // read is raised once the core logic is in reset, so reg_ack must not rise
+    // until the core logic has left reset.
     wait_slot_exactly(core_reset_slot, "core reset");
     wait_segment(2);
     segment = -1;
+    rises = ack_rises;
     fork
       begin
         core_reset(150.0);
         require_before(core_reset_slot + 27, "core reset");
       end
       begin
-        #40;
+        #0.5;
+        while (core_count < entry_edge)
+          @(posedge core_clk);
         read_register(top_address(LINK_CTRL), data);
       end
       begin
-        while (core_rst_n !== 1'b1) begin
-          @(posedge reg_clk);
-          if (reg_ack === 1'b1 && core_rst_n !== 1'b1)
-            fail("register acknowledge while core_rst_n is low");
-        end
+        #0.5;
+        while (core_rst_n !== 1'b1 || core_count < release_edge)
+          @(posedge core_clk);
+        if (ack_rises != rises)
+          fail("reg_ack rose in a core reset that no access was in flight for");
       end
     join
     if (data !== 32'h0)
@@ -1360,11 +1392,6 @@ module funen_corr_tb;
   // side must enter reset at exactly the third.
   localparam int BUS_RESET_EDGE = 3;
 
-  int ack_rises;                     // rises of reg_ack, runts included
-
-  initial ack_rises = 0;
-  always @(posedge reg_ack) ack_rises++;
-
   // The write is raised after a reg_clk edge and reg_rst_n falls after the given
   // number of further edges, or one edge before the write where the number is -1.
   // The master holds reg_req until reg_ack rises or the bus side is in reset, and
@@ -1441,16 +1468,21 @@ module funen_corr_tb;
   localparam int ACKNOWLEDGED_BEFORE = 2;
   localparam int ACKNOWLEDGED_LATE = 3;
 
-  // The interface allows a third edge where a first stage resolves late, which
-  // a zero-delay simulation never shows, so the window here is two edges.
+  // reg_ack may rise up to the second reg_clk edge after the core logic enters
+  // reset. The interface allows a third where a first stage resolves late,
+  // which a zero-delay simulation never shows.
   localparam int ACK_WINDOW_EDGES = 2;
 
+  // An acknowledge edge counts the reg_clk edges after the core logic entered
+  // reset, and is 0 for an edge between the fall of core_rst_n and the entry.
   function automatic string outcome_name(input int outcome, input int ack_edge);
     case (outcome)
       PERFORMED_AFTER: return "performed after the reset";
-      ACKNOWLEDGED_IN_WINDOW: return "acknowledged at the first edges after the fall";
+      ACKNOWLEDGED_IN_WINDOW: return "acknowledged while core_rst_n is low";
       ACKNOWLEDGED_BEFORE: return "acknowledged before the reset";
-      default: return $sformatf("reg_ack rose at edge %0d after the fall", ack_edge);
+      default: return ack_edge == 0 ? "reg_ack rose again or as a runt before the core logic entered reset"
+                                    : $sformatf("reg_ack rose at reg_clk edge %0d after the core logic entered reset",
+                                                ack_edge);
     endcase
   endfunction
 
@@ -1461,11 +1493,14 @@ module funen_corr_tb;
                                          input int cycle, output int outcome, output int ack_edge,
                                          output logic [31:0] rdata);
     logic acknowledged;
-    int edges;
+    logic window_ack;
+    int entered;
     int late_edge;
+    logic late;
     int rises;
     int cycles;
     acknowledged = 1'b0;
+    window_ack = 1'b0;
     ack_edge = 0;
     rdata = 'x;
     @(posedge reg_clk);
@@ -1490,40 +1525,45 @@ module funen_corr_tb;
       rdata = reg_rdata;
     end
 
-    // reg_ack is sampled 1 ns after each edge, so an acknowledge is counted at the
-    // edge that raised it. Every rise counts, and the first after an acknowledge,
-    // after the window or of a runt ends the trial as late.
-    edges = 0;
+    // reg_ack is sampled 1 ns after each reg_clk edge, so an acknowledge is
+    // counted at the edge that raised it, up to the edge at which the core logic
+    // leaves reset. Every rise counts, and the first after an acknowledge, from
+    // the third edge after the entry or of a runt ends the trial as late.
+    entered = 0;
+    late = 1'b0;
     late_edge = 0;
     fork
       core_reset(100.0);
       begin
         #0.5;
-        while (core_rst_n !== 1'b1) begin
+        while (core_rst_n !== 1'b1 || core_count < release_edge) begin
           rises = ack_rises;
-          @(posedge reg_clk or posedge core_rst_n);
-          if (core_rst_n !== 1'b1) begin
-            edges++;
-            #1;
-            if (ack_rises != rises && late_edge == 0) begin
-              if (acknowledged || ack_edge > 0 || edges > ACK_WINDOW_EDGES || reg_ack !== 1'b1) begin
-                late_edge = edges;
-              end else begin
-                ack_edge = edges;
-                rdata = reg_rdata;
-              end
+          @(posedge reg_clk);
+          if (core_rst_n === 1'b1 && core_count >= release_edge)
+            break;
+          if (core_count >= entry_edge)
+            entered++;
+          #1;
+          if (ack_rises != rises && !late) begin
+            if (acknowledged || window_ack || entered > ACK_WINDOW_EDGES || reg_ack !== 1'b1) begin
+              late = 1'b1;
+              late_edge = entered;
+            end else begin
+              window_ack = 1'b1;
+              ack_edge = entered;
+              rdata = reg_rdata;
             end
           end
         end
       end
     join
 
-    if (late_edge > 0) begin
+    if (late) begin
       outcome = ACKNOWLEDGED_LATE;
       ack_edge = late_edge;
     end else if (acknowledged) begin
       outcome = ACKNOWLEDGED_BEFORE;
-    end else if (ack_edge == 0) begin
+    end else if (!window_ack) begin
       outcome = PERFORMED_AFTER;
     end else begin
       outcome = ACKNOWLEDGED_IN_WINDOW;
@@ -1633,6 +1673,8 @@ module funen_corr_tb;
                      data, value));
 
     // core reset alone in mid-traffic, in the middle of a waveform on the stream
+    // wf_ready is held low from there, so a word that waits on the stream must
+    // stay until the core logic enters reset, and must be gone right after.
     wait_slot(int'(event_param(2)), "core reset");
     waited = 0;
     while (word_index < 8 || word_index >= WORDS - 8) begin
@@ -1641,15 +1683,33 @@ module funen_corr_tb;
       if (waited > 5000)
         fail("no waveform on the stream for the core reset");
     end
+    ready_forced_low = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100)
+        fail("no word waiting on the stream for the core reset");
+    end while (wf_valid !== 1'b1 || wf_ready !== 1'b0);
     #2;
     fork
       core_reset(100.0);
       begin
         #0.5;
-        if (wf_valid !== 1'b0)
-          fail("wf_valid did not fall with core_rst_n");
-        while (core_rst_n !== 1'b1) begin
+        while (core_count < entry_edge) begin
+          if (wf_valid !== 1'b1)
+            fail($sformatf("wf_valid fell %s, before the core logic entered reset",
+                           core_count + CORE_RESET_EDGES == entry_edge ? "with core_rst_n"
+                           : $sformatf("at core_clk edge %0d after core_rst_n fell",
+                                       CORE_RESET_EDGES - (entry_edge - core_count))));
           @(posedge core_clk);
+          #0.5;
+        end
+        if (wf_valid !== 1'b0)
+          fail("wf_valid did not fall when the core logic entered reset");
+        while (core_rst_n !== 1'b1 || core_count < release_edge) begin
+          @(posedge core_clk);
+          #0.5;
           if (wf_valid !== 1'b0)
             fail("wf_valid high during a core reset");
         end
@@ -1660,6 +1720,7 @@ module funen_corr_tb;
       if (wf_valid !== 1'b0)
         fail("wf_valid high after a core reset with the channels stopped");
     end
+    ready_forced_low = 1'b0;
     check_top_reset("after a core reset in mid-traffic");
     check_register(top_address(LINK_CTRL), 32'h0, '1, "LINK_CTRL after a core reset");
     check_register(channel_address(2, CODE_STEP), 32'h4000_0000, '1, "CODE_STEP after a core reset");
@@ -1763,13 +1824,13 @@ module funen_corr_tb;
 
     // all resets together, then an access in the first cycle
     wait_slot(int'(event_param(7)), "all resets");
-    core_rst_n = 1'b0;
+    core_rst_n <= 1'b0;
     dir_rst_n = 1'b0;
     ref_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     #120;
-    core_rst_n = 1'b1;
+    core_rst_n <= 1'b1;
     dir_rst_n = 1'b1;
     ref_rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -1781,10 +1842,10 @@ module funen_corr_tb;
     final_checks(1);
 
     // core reset in each cycle of a write handshake, then of a read
-    // A write acknowledged before the reset or at its first edges is cleared by
-    // it, and any other is performed after it. A read so acknowledged returns the
-    // value written before the trial, and any other the reset value. Every cycle
-    // is tried before the run fails.
+    // A write acknowledged before the reset or while core_rst_n is low is
+    // cleared by it, and any other is performed after it. A read so
+    // acknowledged returns the value written before the trial, and any other
+    // the reset value. Every cycle is tried before the run fails.
     misses = 0;
     for (int sweep = 0; sweep < 2; sweep++) begin
       reading = sweep == 1;
@@ -1815,8 +1876,9 @@ module funen_corr_tb;
           misses++;
         end
         if (outcome == ACKNOWLEDGED_IN_WINDOW)
-          $display("core reset in %s handshake cycle %0d: reg_ack rose at edge %0d after the fall",
-                   reading ? "read" : "write", cycle, ack_edge);
+          $display("core reset in %s handshake cycle %0d: reg_ack rose %s", reading ? "read" : "write", cycle,
+                   ack_edge == 0 ? "before the core logic entered reset"
+                                 : $sformatf("at reg_clk edge %0d after the core logic entered reset", ack_edge));
         if (outcome != ACKNOWLEDGED_LATE) begin
           outcome_counts[outcome]++;
           if (outcome > last_outcome)
@@ -1826,7 +1888,7 @@ module funen_corr_tb;
 
       $display("core resets over a %0d-cycle %s handshake: %0d performed after the reset, ", handshake,
                reading ? "read" : "write", outcome_counts[PERFORMED_AFTER],
-               "%0d acknowledged at its first edges, %0d acknowledged before it",
+               "%0d acknowledged while core_rst_n was low, %0d acknowledged before it",
                outcome_counts[ACKNOWLEDGED_IN_WINDOW], outcome_counts[ACKNOWLEDGED_BEFORE]);
       for (int kind = PERFORMED_AFTER; kind <= ACKNOWLEDGED_BEFORE; kind++) begin
         if (outcome_counts[kind] == 0) begin
@@ -2464,7 +2526,7 @@ module funen_corr_tb;
     reg_rst_n = 1'b0;
     link_mode = LINKS_IDLE;
     #200;
-    core_rst_n = 1'b1;
+    core_rst_n <= 1'b1;
     dir_rst_n = 1'b1;
     ref_rst_n = 1'b1;
     reg_rst_n = 1'b1;
