@@ -14,7 +14,7 @@ bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/benc
 
 .PHONY: check-drop-saturation test-drop-saturation check-waveform-rate test-waveform-rate \
     check-rate-writes test-rate-writes timelines test-case-aim cases check-cases test-check-cases bench-runs \
-    bench-periods test-bench-periods bench-signoff-period test-line-reads
+    bench-periods test-bench-periods bench-signoff-period test-line-reads check-bus-reset-capture
 
 # CASES
 # The cases of every core period that a level uses, and of 9 ns between
@@ -99,7 +99,7 @@ bench-signoff-period:
 bench-periods:
 	for period in 10 9 8; do \
 	    $(MAKE) --no-print-directory PERIOD_NS=$$period bench-runs bench-signoff-period check-waveform-rate \
-	        check-rate-writes check-drop-saturation fourstate || exit 1; done
+	        check-rate-writes check-drop-saturation check-bus-reset-capture fourstate || exit 1; done
 
 # BAD INPUTS OF THE PERIOD CHECKS
 # Each run must fail with the bench's message for its fault: links of 2.5
@@ -127,6 +127,19 @@ test-bench-periods: $(PERIOD_CHECKS)/rtl.f
 	awk '!/^\/\// { word++ } word == 6 || word == 7 { $$0 = (word == 6 ? "00000000" : "00000003") } { print }' \
 	    tests/cases/core_$(PERIOD_PS)ps/dll/writes.hex > $(BAD_INPUTS)/narrow/core_$(PERIOD_PS)ps/dll/writes.hex
 	$(call must_fail,+test=dll +case_root=$(BAD_INPUTS)/narrow,narrow_ack,running write 0: reg_ack rose)
+
+# BUS RESET CAPTURE
+# A capture at the reg_clk edge that asserts the bus reset sets the register
+# port's request flag, which the reset clears in the same instant, so the
+# bench cannot see it at the ports. The reset run with the probe watches the
+# flag itself.
+CAPTURE_TEST = $(PERIOD_CHECKS)/bus_reset_capture
+
+check-bus-reset-capture:
+	@mkdir -p $(CAPTURE_TEST)
+	$(call bench_files,$(SHIPPED_RTL),$(CAPTURE_TEST)/rtl.f)
+	$(call bench_probe_run,$(CAPTURE_TEST)/rtl.f,+test=resets +period_ns=$(PERIOD_NS),$(CAPTURE_TEST)/resets.log) > /dev/null
+	grep -q "^BENCH PASS" $(CAPTURE_TEST)/resets.log
 
 # DELAY-LINE READS
 # A copy of the RTL whose delay-line write goes before a read of the same

@@ -54,6 +54,20 @@ module partition_probe;
     edge_cycle = cycle;
   end
 
+  // The port must not capture a request from the third reg_clk edge after
+  // reg_rst_n falls. A capture at that edge sets the request flag, which the
+  // reset clears in the same instant, so only a watch of the flag shows it,
+  // and the run fails through the bench.
+  int bus_reset_edges = 0;              // reg_clk edges since reg_rst_n fell, 0 while it is high
+
+  always @(posedge funen_corr_tb.reg_clk)
+    bus_reset_edges = funen_corr_tb.reg_rst_n === 1'b0 ? bus_reset_edges + 1 : 0;
+
+  always @(posedge funen_corr_tb.dut.u_reg_port.request)
+    if (bus_reset_edges >= 3)
+      funen_corr_tb.fail($sformatf("the register port captured a request at reg_clk edge %0d of a bus reset",
+                                   bus_reset_edges));
+
   // The delay model's writes of DELAY show its slot, and channel 3's new
   // values the pair at which a new DELAY arrives.
   logic [31:0] channel3_delay = 32'd0;
