@@ -1060,14 +1060,18 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
      - every reset alone and together in mid-traffic, sweeps of each reset over the
        handshake and the link clocks, a bus reset one ``reg_clk`` edge before a write
        and in each cycle of it, a core reset in each cycle of a write and of a read of
-       ``DELAY_NEXT`` 2, a core reset in the middle of a waveform
+       ``DELAY_NEXT`` 2, a core reset in the middle of a waveform with a word held by
+       ``wf_ready`` low
      - accesses right after each reset, register values and read data after each sweep
        step, a write acknowledged at the first two edges of a bus reset kept,
        ``reg_ack`` not rising and low from its third edge, no write performed from a
-       request raised after its first edge, no rise of ``reg_ack`` from the third edge
-       of a core reset, each outcome of a core reset in a handshake (performed after
-       it, acknowledged at its first two edges, acknowledged before it) seen and met in
-       that order, ``wf_valid`` low in a core reset, alignment and waveforms after
+       request raised after its first edge, no capture from its third edge (seen by
+       the probe in ``make check-bus-reset-capture``), no rise of ``reg_ack`` from the
+       third ``reg_clk`` edge after the core logic enters a core reset until it leaves
+       it, each outcome of a core reset in a handshake (performed after it,
+       acknowledged while ``core_rst_n`` is low, acknowledged before it) seen and met in
+       that order, the held word kept up to the second ``core_clk`` edge of a core
+       reset and ``wf_valid`` low from it, alignment and waveforms after
    * - ``random_start``
      - random register and memory values, all four resets at their minimum length
        together, channel 0 at 200 samples of delay
