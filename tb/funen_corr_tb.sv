@@ -1468,58 +1468,78 @@ module funen_corr_tb;
   localparam int ACKNOWLEDGED_BEFORE = 2;
   localparam int ACKNOWLEDGED_LATE = 3;
 
-  // reg_ack may rise up to the second reg_clk edge after the core logic enters
-  // reset. The interface allows a third where a first stage resolves late,
-  // which a zero-delay simulation never shows.
+  // reg_ack may rise at the first two reg_clk edges after core_rst_n falls. The
+  // interface allows a third where a first stage resolves late, which a
+  // zero-delay simulation never shows.
   localparam int ACK_WINDOW_EDGES = 2;
 
-  // An acknowledge edge counts the reg_clk edges after the core logic entered
-  // reset, and is 0 for an edge between the fall of core_rst_n and the entry.
+  // core_rst_n falls at each of these times after a reg_clk edge, from just after
+  // it to just before the next. A fall within NEAR_EDGE of an edge counts as just
+  // after or just before it.
+  localparam int FALL_PHASES = 9;
+  localparam realtime FALL_OFFSETS [0:FALL_PHASES-1] = '{0.1, 2.5, 5.0, 7.5, 10.0, 12.5, 15.0, 17.5, 19.9};
+  localparam realtime NEAR_EDGE = 0.5;
+
+  // An acknowledge edge counts the reg_clk edges after core_rst_n fell
   function automatic string outcome_name(input int outcome, input int ack_edge);
     case (outcome)
       PERFORMED_AFTER: return "performed after the reset";
       ACKNOWLEDGED_IN_WINDOW: return "acknowledged while core_rst_n is low";
       ACKNOWLEDGED_BEFORE: return "acknowledged before the reset";
-      default: return ack_edge == 0 ? "reg_ack rose again or as a runt before the core logic entered reset"
-                                    : $sformatf("reg_ack rose at reg_clk edge %0d after the core logic entered reset",
-                                                ack_edge);
+      default: return ack_edge > ACK_WINDOW_EDGES
+                      ? $sformatf("reg_ack rose at reg_clk edge %0d after core_rst_n fell", ack_edge)
+                      : $sformatf("reg_ack rose again or as a runt at reg_clk edge %0d after core_rst_n fell",
+                                  ack_edge);
     endcase
   endfunction
 
   // The request is raised after a reg_clk edge and core_rst_n falls 100 ns long
-  // after the given number of further edges. The master lowers reg_req at the
-  // first acknowledge and otherwise holds it until the acknowledge after the reset.
+  // at the offset after the given number of further edges. The master lowers
+  // reg_req at the first acknowledge and otherwise holds it until the acknowledge
+  // after the reset. The trial also tells whether the fall came just after or
+  // just before a reg_clk edge, and whether a reg_clk edge came between the
+  // second and third core_clk edges after it.
   task automatic core_reset_in_handshake(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                                         input int cycle, output int outcome, output int ack_edge,
-                                         output logic [31:0] rdata);
+                                         input int cycle, input realtime offset, output int outcome,
+                                         output int ack_edge, output logic [31:0] rdata, output logic just_after,
+                                         output logic just_before, output logic edge_after_entry);
     logic acknowledged;
     logic window_ack;
-    int entered;
+    int fall_edges;
     int late_edge;
     logic late;
     int rises;
     int cycles;
+    realtime settle;
+    realtime edge_time;
+    realtime fall_time;
     acknowledged = 1'b0;
     window_ack = 1'b0;
     ack_edge = 0;
     rdata = 'x;
+
+    // The master acts 1 ns after a reg_clk edge, or with the fall where that
+    // comes earlier
+    settle = offset < 1.0 ? offset : 1.0;
     @(posedge reg_clk);
-    #1;
+    edge_time = $realtime;
+    #(cycle == 0 ? settle : 1.0);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
     reg_wdata = wdata;
-    repeat (cycle) begin
+    for (int count = 1; count <= cycle; count++) begin
       @(posedge reg_clk);
+      edge_time = $realtime;
       if (reg_ack === 1'b1 && !acknowledged) begin
         acknowledged = 1'b1;
         rdata = reg_rdata;
-        #1 reg_req = 1'b0;
+        #(count == cycle ? settle : 1.0) reg_req = 1'b0;
       end
     end
 
     // An acknowledge that rose on the last edge counts as before the reset
-    #2;
+    #(edge_time + offset - $realtime);
     if (reg_ack === 1'b1 && !acknowledged) begin
       acknowledged = 1'b1;
       rdata = reg_rdata;
@@ -1528,33 +1548,38 @@ module funen_corr_tb;
     // reg_ack is sampled 1 ns after each reg_clk edge, so an acknowledge is
     // counted at the edge that raised it, up to the edge at which the core logic
     // leaves reset. Every rise counts, and the first after an acknowledge, from
-    // the third edge after the entry or of a runt ends the trial as late.
-    entered = 0;
+    // the third edge after the fall or of a runt ends the trial as late.
+    fall_time = $realtime;
+    just_after = fall_time - edge_time <= NEAR_EDGE;
+    just_before = 1'b0;
+    edge_after_entry = 1'b0;
+    fall_edges = 0;
     late = 1'b0;
     late_edge = 0;
+    rises = ack_rises;
     fork
       core_reset(100.0);
-      begin
-        #0.5;
-        while (core_rst_n !== 1'b1 || core_count < release_edge) begin
-          rises = ack_rises;
-          @(posedge reg_clk);
-          if (core_rst_n === 1'b1 && core_count >= release_edge)
-            break;
-          if (core_count >= entry_edge)
-            entered++;
-          #1;
-          if (ack_rises != rises && !late) begin
-            if (acknowledged || window_ack || entered > ACK_WINDOW_EDGES || reg_ack !== 1'b1) begin
-              late = 1'b1;
-              late_edge = entered;
-            end else begin
-              window_ack = 1'b1;
-              ack_edge = entered;
-              rdata = reg_rdata;
-            end
+      while (1) begin
+        @(posedge reg_clk);
+        if (core_rst_n === 1'b1 && core_count >= release_edge)
+          break;
+        fall_edges++;
+        if (fall_edges == 1)
+          just_before = $realtime - fall_time <= NEAR_EDGE;
+        if (core_count == entry_edge)
+          edge_after_entry = 1'b1;
+        #1;
+        if (ack_rises != rises && !late) begin
+          if (acknowledged || window_ack || fall_edges > ACK_WINDOW_EDGES || reg_ack !== 1'b1) begin
+            late = 1'b1;
+            late_edge = fall_edges;
+          end else begin
+            window_ack = 1'b1;
+            ack_edge = fall_edges;
+            rdata = reg_rdata;
           end
         end
+        rises = ack_rises;
       end
     join
 
@@ -1609,6 +1634,15 @@ module funen_corr_tb;
     int misses;
     int waited;
     realtime step;
+    realtime offset;
+    int edge_acks [1:ACK_WINDOW_EDGES];
+    int near_after;
+    int near_before;
+    int entry_trials;
+    int phase_entry_trials;
+    logic just_after;
+    logic just_before;
+    logic edge_after_entry;
 
     power_on();
     bring_up(0, 0);
@@ -1841,60 +1875,86 @@ module funen_corr_tb;
     wait_segment(1);
     final_checks(1);
 
-    // core reset in each cycle of a write handshake, then of a read
+    // core reset in each cycle of a write handshake, then of a read, at each fall phase
     // A write acknowledged before the reset or while core_rst_n is low is
     // cleared by it, and any other is performed after it. A read so
     // acknowledged returns the value written before the trial, and any other
-    // the reset value. Every cycle is tried before the run fails.
+    // the reset value. Every trial runs before the run fails.
     misses = 0;
     for (int sweep = 0; sweep < 2; sweep++) begin
       reading = sweep == 1;
-      outcome_counts = '{default: 0};
-      last_outcome = PERFORMED_AFTER;
-      for (int cycle = 0; cycle <= handshake + 1; cycle++) begin
-        if (reading) begin
-          value = 32'h7D00_0000 + cycle;
-          write_register(top_address(DELAY_NEXT + 9'h8), value);
-          core_reset_in_handshake(1'b0, top_address(DELAY_NEXT + 9'h8), 32'd0, cycle, outcome, ack_edge, data);
-          expected = outcome == PERFORMED_AFTER ? 32'h0 : value;
-        end else begin
-          value = 32'h6C00_0000 + cycle;
-          core_reset_in_handshake(1'b1, top_address(DELAY_NEXT + 9'h8), value, cycle, outcome, ack_edge, data);
-          read_register(top_address(DELAY_NEXT + 9'h8), data);
-          expected = outcome == PERFORMED_AFTER ? value : 32'h0;
-        end
+      near_after = 0;
+      near_before = 0;
+      entry_trials = 0;
+      for (int phase = 0; phase < FALL_PHASES; phase++) begin
+        offset = FALL_OFFSETS[phase];
+        outcome_counts = '{default: 0};
+        edge_acks = '{default: 0};
+        phase_entry_trials = 0;
+        last_outcome = PERFORMED_AFTER;
+        for (int cycle = 0; cycle <= handshake + 1; cycle++) begin
+          if (reading) begin
+            value = 32'h7D00_0000 + cycle;
+            write_register(top_address(DELAY_NEXT + 9'h8), value);
+            core_reset_in_handshake(1'b0, top_address(DELAY_NEXT + 9'h8), 32'd0, cycle, offset, outcome, ack_edge,
+                                    data, just_after, just_before, edge_after_entry);
+            expected = outcome == PERFORMED_AFTER ? 32'h0 : value;
+          end else begin
+            value = 32'h6C00_0000 + cycle;
+            core_reset_in_handshake(1'b1, top_address(DELAY_NEXT + 9'h8), value, cycle, offset, outcome, ack_edge,
+                                    data, just_after, just_before, edge_after_entry);
+            read_register(top_address(DELAY_NEXT + 9'h8), data);
+            expected = outcome == PERFORMED_AFTER ? value : 32'h0;
+          end
+          near_after += just_after;
+          near_before += just_before;
+          phase_entry_trials += edge_after_entry;
 
-        if (outcome == ACKNOWLEDGED_LATE || data !== expected) begin
-          $display("BENCH MISS core reset in %s handshake cycle %0d of %0d: %s, DELAY_NEXT 2 %s %08h, expected %08h",
-                   reading ? "read" : "write", cycle, handshake, outcome_name(outcome, ack_edge),
-                   reading ? "returned" : "reads", data, expected);
-          misses++;
-        end else if (outcome < last_outcome) begin
-          $display("BENCH MISS core reset in %s handshake cycle %0d of %0d: %s, although an earlier cycle was %s",
-                   reading ? "read" : "write", cycle, handshake, outcome_name(outcome, ack_edge),
-                   outcome_name(last_outcome, ack_edge));
-          misses++;
+          if (outcome == ACKNOWLEDGED_LATE || data !== expected) begin
+            $display("BENCH MISS core reset %0.1f ns after a reg_clk edge in %s handshake cycle %0d of %0d: %s, ",
+                     offset, reading ? "read" : "write", cycle, handshake, outcome_name(outcome, ack_edge),
+                     "DELAY_NEXT 2 %s %08h, expected %08h", reading ? "returned" : "reads", data, expected);
+            misses++;
+          end else if (outcome < last_outcome) begin
+            $display("BENCH MISS core reset %0.1f ns after a reg_clk edge in %s handshake cycle %0d of %0d: %s, ",
+                     offset, reading ? "read" : "write", cycle, handshake, outcome_name(outcome, ack_edge),
+                     "although an earlier cycle was %s", outcome_name(last_outcome, ack_edge));
+            misses++;
+          end
+          if (outcome == ACKNOWLEDGED_IN_WINDOW)
+            edge_acks[ack_edge]++;
+          if (outcome != ACKNOWLEDGED_LATE) begin
+            outcome_counts[outcome]++;
+            if (outcome > last_outcome)
+              last_outcome = outcome;
+          end
         end
-        if (outcome == ACKNOWLEDGED_IN_WINDOW)
-          $display("core reset in %s handshake cycle %0d: reg_ack rose %s", reading ? "read" : "write", cycle,
-                   ack_edge == 0 ? "before the core logic entered reset"
-                                 : $sformatf("at reg_clk edge %0d after the core logic entered reset", ack_edge));
-        if (outcome != ACKNOWLEDGED_LATE) begin
-          outcome_counts[outcome]++;
-          if (outcome > last_outcome)
-            last_outcome = outcome;
+        entry_trials += phase_entry_trials;
+
+        $display("core resets %0.1f ns after a reg_clk edge over a %0d-cycle %s handshake: ", offset, handshake,
+                 reading ? "read" : "write", "%0d performed after the reset, ", outcome_counts[PERFORMED_AFTER],
+                 "%0d acknowledged while core_rst_n was low (%0d at edge 1, %0d at edge 2), ",
+                 outcome_counts[ACKNOWLEDGED_IN_WINDOW], edge_acks[1], edge_acks[2],
+                 "%0d acknowledged before it, %0d with a reg_clk edge between the second and third core_clk edges",
+                 outcome_counts[ACKNOWLEDGED_BEFORE], phase_entry_trials);
+        for (int kind = PERFORMED_AFTER; kind <= ACKNOWLEDGED_BEFORE; kind++) begin
+          if (outcome_counts[kind] == 0) begin
+            $display("BENCH MISS the %s sweep %0.1f ns after a reg_clk edge has no trial %s",
+                     reading ? "read" : "write", offset, outcome_name(kind, 1));
+            misses++;
+          end
         end
       end
 
-      $display("core resets over a %0d-cycle %s handshake: %0d performed after the reset, ", handshake,
-               reading ? "read" : "write", outcome_counts[PERFORMED_AFTER],
-               "%0d acknowledged while core_rst_n was low, %0d acknowledged before it",
-               outcome_counts[ACKNOWLEDGED_IN_WINDOW], outcome_counts[ACKNOWLEDGED_BEFORE]);
-      for (int kind = PERFORMED_AFTER; kind <= ACKNOWLEDGED_BEFORE; kind++) begin
-        if (outcome_counts[kind] == 0) begin
-          $display("BENCH MISS the %s sweep has no trial %s", reading ? "read" : "write", outcome_name(kind, 1));
-          misses++;
-        end
+      // The phases must place the fall on both sides of a reg_clk edge, and a
+      // reg_clk edge between the second and third core_clk edges after it
+      $display("core resets in the %s sweep: %0d falls just after a reg_clk edge, %0d just before one, ",
+               reading ? "read" : "write", near_after, near_before,
+               "%0d with a reg_clk edge between the second and third core_clk edges", entry_trials);
+      if (near_after == 0 || near_before == 0 || entry_trials == 0) begin
+        $display("BENCH MISS the %s sweep lacks a fall just after or just before a reg_clk edge, ",
+                 reading ? "read" : "write", "or a reg_clk edge between the second and third core_clk edges");
+        misses++;
       end
     end
     if (misses > 0)
