@@ -27,7 +27,7 @@ module partition_probe;
     if (funen_corr_tb.dut.u_chan1.smp_valid !== funen_corr_tb.dut.u_chan0.smp_valid
         || funen_corr_tb.dut.u_chan2.smp_valid !== funen_corr_tb.dut.u_chan0.smp_valid
         || funen_corr_tb.dut.u_chan3.smp_valid !== funen_corr_tb.dut.u_chan0.smp_valid)
-      $display("PROBE FAIL partitions see smp_valid in different cycles at %0d", cycle);
+      funen_corr_tb.fail($sformatf("partitions see smp_valid in different cycles at core_clk edge %0d", cycle));
     probe_write(0, funen_corr_tb.dut.u_chan0.cfg_sel, funen_corr_tb.dut.u_chan0.cfg_write,
                 funen_corr_tb.dut.u_chan0.cfg_addr, funen_corr_tb.dut.u_chan0.cfg_wdata);
     probe_write(1, funen_corr_tb.dut.u_chan1.cfg_sel, funen_corr_tb.dut.u_chan1.cfg_write,
