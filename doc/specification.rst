@@ -1060,18 +1060,21 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
      - every reset alone and together in mid-traffic, sweeps of each reset over the
        handshake and the link clocks, a bus reset one ``reg_clk`` edge before a write
        and in each cycle of it, a core reset in each cycle of a write and of a read of
-       ``DELAY_NEXT`` 2, a core reset in the middle of a waveform with a word held by
-       ``wf_ready`` low
+       ``DELAY_NEXT`` 2 at nine points of the ``reg_clk`` period, from just after an edge
+       to just before the next, a core reset in the middle of a waveform with a word held
+       by ``wf_ready`` low
      - accesses right after each reset, register values and read data after each sweep
        step, a write acknowledged at the first two edges of a bus reset kept,
        ``reg_ack`` not rising and low from its third edge, no write performed from a
        request raised after its first edge, no capture from its third edge (seen by
        the probe in ``make check-bus-reset-capture``), no rise of ``reg_ack`` from the
-       third ``reg_clk`` edge after the core logic enters a core reset until it leaves
-       it, each outcome of a core reset in a handshake (performed after it,
+       third ``reg_clk`` edge after ``core_rst_n`` falls until the core logic leaves
+       reset, each outcome of a core reset in a handshake (performed after it,
        acknowledged while ``core_rst_n`` is low, acknowledged before it) seen and met in
-       that order, the held word kept up to the second ``core_clk`` edge of a core
-       reset and ``wf_valid`` low from it, alignment and waveforms after
+       that order at each point, falls just before and just after a ``reg_clk`` edge and
+       a ``reg_clk`` edge between the second and third ``core_clk`` edges after the fall
+       all met, the held word kept up to the second ``core_clk`` edge of a core reset and
+       ``wf_valid`` low from it, alignment and waveforms after
    * - ``random_start``
      - random register and memory values, all four resets at their minimum length
        together, channel 0 at 200 samples of delay
