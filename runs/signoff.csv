@@ -40,19 +40,19 @@ corr_channel64-eco,synth_cells,29512
 corr_channel64-eco,timed_endpoints,24931
 corr_channel64-eco,wire_length_um,1.47693e+06
 funen_corr125,bench_channel_msps,40.919
-funen_corr125,cell_area_um2,270710
+funen_corr125,cell_area_um2,271338
 funen_corr125,core_area_um2,7.10109e+06
 funen_corr125,die_area_um2,7.14658e+06
-funen_corr125,excepted_endpoints,260
+funen_corr125,excepted_endpoints,246
 funen_corr125,exceptions,12
-funen_corr125,hold_slack_ns,0.094627
+funen_corr125,hold_slack_ns,0.022916
 funen_corr125,max_delays_ns,8
 funen_corr125,period_ns,8
-funen_corr125,power_mw,53.0759
-funen_corr125,setup_slack_ns,0.744869
-funen_corr125,synth_cells,8805
-funen_corr125,timed_endpoints,12107
-funen_corr125,wire_length_um,1.19009e+06
+funen_corr125,power_mw,52.9017
+funen_corr125,setup_slack_ns,0.35086
+funen_corr125,synth_cells,8945
+funen_corr125,timed_endpoints,12121
+funen_corr125,wire_length_um,1.20364e+06
 funen_corr64,bench_channel_msps,40.921
 funen_corr64,cell_area_um2,254979
 funen_corr64,core_area_um2,7.10109e+06
