@@ -228,8 +228,8 @@ reaches 12 entries.
 Each FIFO is reset as one unit. The link reset is sampled by two flops on core_clk,
 so the read side enters and leaves that reset at a core_clk edge, and the pairer,
 which stays out of it, never takes a read side whose flops are clearing. The core
-reset is sampled in the same way. The read side's reset state (``core_rst_n`` or
-the sampled link reset) resets the writer at once and is released into the link
+reset is sampled in the same way. The read side's reset state (the sampled core or
+link reset) resets the writer at once and is released into the link
 domain by its synchroniser, so the writer clears only while its read side is in
 reset and is released only after the read side has left reset, whether or not the
 link clock runs during the reset. The pointers therefore always start together from
