@@ -608,6 +608,54 @@ clocks and placement parasitics. A record follows for each run that decided some
      - as R53
      - 0 (sign-off DRC, both, and the extra rules on both)
      - as R53
+   * - R55
+     - 64f27dc, a06e11f and 0a236d0
+     - funen_corr
+     - crossings only on release 3.2's top (FAIL, 12 unlisted); the first fixed top
+       routed and judged without DRC, LVS and the bench; the top with the pin's
+       synchroniser routed in the flow (+0.757, hold +0.101), whose delays showed M-5
+     - +0.716 (sign-off)
+     - 0.000
+     - +0.084 (sign-off)
+     - not read
+     - not run
+     - not read
+   * - R56
+     - 83f2487, c334015 and 089dc83
+     - both
+     - routed, trials: the partition judged in full (the reset run not yet adapted), the
+       final top without DRC, LVS, power and the bench, and the crossings of the top
+       before the core reset's fix (FAIL)
+     - +0.714; top +0.351
+     - 0.000
+     - +0.083; top +0.023
+     - as R57
+     - not run
+     - as R57
+   * - R57
+     - b9ded03
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 61 minutes (SIGNOFF
+       PASS on both levels); every own check passed, glitch power, grids and hand-off
+       among them
+     - +0.714; top +0.351
+     - 0.000
+     - +0.083; top +0.023
+     - first route 2 tracks on two edges (top), 2 after the repair, with free tracks
+     - 0 (sign-off DRC with the extra rules, both; density at the top)
+     - 595,018; top 271,338
+   * - R58
+     - e3aba71
+     - both
+     - release run of 3.3, as R57 with the release bars and DRC alone again on both
+       levels with the kit's extra rules, 62 minutes (SIGNOFF PASS on both levels,
+       extra-rule DRC PASS on both); every own check passed
+     - as R57 (record check passed)
+     - 0.000
+     - as R57
+     - as R57
+     - 0 (sign-off DRC, both, and the extra rules on both)
+     - as R57
 
 Records
 -------
@@ -658,14 +706,18 @@ Records
 - R48 to R54 (r48_r54_release_3_2.rst): the three causes of glitch power removed in the
   RTL, the two trials not kept, the mutants' new draw, the grids and the fill, and the
   record and release runs of 3.2.
+- R55 to R58 (r55_r58_release_3_3.rst): the pairer's offset limit and the resets that
+  cleared flops sampled outside their reset, the tests that failed before the fixes,
+  the fixes and their reviews, the reset run's new checks and the faults each was seen
+  to catch, the top laid out again, and the record and release runs of 3.3.
 - Testbench at 10, 9 and 8 ns (bench_periods.rst): the bench and cases at any core
   period, every run at the three periods on release 2.1's RTL, and each time in the
   bench and the generator that stood for core cycles. No layout was built.
 - runs/signoff.csv holds the sign-off figures of release 2.0's levels,
   ``corr_channel64`` and ``funen_corr64``, of release 2.1's, ``corr_channel64-eco`` and
-  ``funen_corr64-eco``, and of release 3.2's, ``corr_channel125`` and
-  ``funen_corr125`` (R53; the R46 rows of release 3.1 and the R38 rows of release 3.0
-  stay in their commits), written by the
+  ``funen_corr64-eco``, and of release 3.3's, ``corr_channel125`` and
+  ``funen_corr125`` (R57; release 3.2's R53 rows, release 3.1's R46 rows and release
+  3.0's R38 rows stay in their commits), written by the
   sign-off command itself (``make signoff
   SIGNOFF_ARGS=--record``). The rows of release 1.3's configurations stay in that
   release's commit.
