@@ -571,7 +571,8 @@ why.
      - Three sampling flops. The second stops capture and acknowledge one edge before
        the third asserts the reset.
      - ``resets`` (register reset in each reg_clk cycle of a write handshake: no
-       capture or acknowledge at the third edge, ``reg_ack`` low after it)
+       acknowledge from the third edge); ``make check-bus-reset-capture`` (no capture
+       at the third edge, seen by a probe of the request flag)
    * - M-5
      - The fix of M-3 holds off the acknowledge by a synchroniser of the core reset
        pin. While the core reset asserted at once, the pin reached it at the slow
@@ -583,7 +584,7 @@ why.
      - The synchroniser stays. Since M-6 the core logic enters reset a ``core_clk``
        cycle after the pin reaches it, so it sees the pin first.
      - ``resets`` (core reset in each reg_clk cycle of a write and of a read
-       handshake); the path delays of the top's layout (record of R55 to R57)
+       handshake); the path delays of the top's layout (record of R55 to R58)
    * - M-6
      - With the core reset asserted at once, a reset that fell just before the
        ``core_clk`` edge that completes a read could clear some of the read data's
