@@ -15,6 +15,109 @@ What the chip and its software see differently in each release is in the Integra
 notes (Changes from release 3.0 and the sections after it). Each run is described in
 its run record.
 
+Release 3.3
+-----------
+
+Release 3.3 is commit e3aba71 at 125 MHz. It is release 3.2 with three faults of the
+top's RTL mended, at both levels ``corr_channel125`` and ``funen_corr125``. The
+partition's RTL, flow and layout are release 3.2's. The top is laid out again from
+the changed RTL. Its figures come from the record run R57 at commit b9ded03, whose
+design the release commit builds unchanged.
+
+Changes
+~~~~~~~
+
+- **Pairer.** A rounded alignment offset beyond 512 samples either way flushes again
+  at the end of its window and counts a timeout, where release 3.2 paired at the
+  offset limited to 512, samples 1 to 11 apart, for about 2048 cycles while it
+  reported aligned (specification, Pairing and alignment).
+- **Resets.** Every reset enters its logic at a clock edge. The core reset and the
+  link resets are sampled by two flops on ``core_clk``, the bus reset by three on
+  ``reg_clk``, whose second stops the handshake one edge early. The register port's
+  done synchroniser is reset by the bus reset alone, and a synchroniser of the core
+  reset pin on ``reg_clk`` holds off the acknowledge from the third ``reg_clk`` edge
+  of a core reset (interface note, Resets and Register port).
+- **Sign-off configuration.** Each reset pin's crossing entry covers only the flops
+  that sample it, and each reason is true of all that its entry passes.
+- **Testbench.** ``zenith_lead`` and a third stop of ``late_link`` show the pairer's
+  fault. The reset run checks the bus reset's and the core reset's stated outcomes at
+  nine phases against ``reg_clk``, and a probe of the register port's request flag
+  (``make check-bus-reset-capture``) shows a capture at the edge that asserts the bus
+  reset. ``zenith_lead`` runs in ``make bench-runs``, beside the sign-off's twelve.
+- **Documents.** The specification's Sample links, Pairing and alignment, Stream,
+  Delay model and Resets and test, the interface note's resets, register port, address
+  map and requests that meet, the integration notes (Changes from release 3.2), the
+  design review with M-1 to M-6, this document and the README.
+
+Release run
+~~~~~~~~~~~
+
+Run R58 built both levels from a clean checkout at e3aba71 with an empty build folder
+and ran ``make signoff SIGNOFF_ARGS=--release``: both levels from the RTL to filled
+GDS, the sign-off command with its release bars on ``corr_channel125`` and
+``funen_corr125``, DRC alone again on both levels with the kit's extra rules, the
+project's checks and the hand-off. It took 62 minutes on 15 cores. The verdicts as
+printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_channel125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS funen_corr125: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed on both levels against R57, and DRC alone with the kit's extra
+rules passed on both. Every project check passed, and ``make signoff`` ended without an
+error. The record run R57 (b9ded03, 61 minutes) had given the same verdicts without
+the release bars. ``make test-own-checks`` was not run on either build. The project's
+CI (``.ci/run`` on a clean clone with an empty home folder) passed at b9ded03 in 8
+minutes, with the partition's mutants and coverage.
+
+Release 3.2 stays buildable from fcbb49c.
+
+Closed
+~~~~~~
+
+Release 3.3 closes the three faults of release 3.2's top: the pairer's silent offset
+limit, a link reset that cleared the FIFO read side under logic outside that reset,
+and a core reset that cleared the register port's done synchroniser under the bus
+side's flops. It also closes three that its reviews found: the bus reset asserting at
+an edge where a handshake flop could rise, the read data loading from registers that
+an asynchronously asserted core reset was clearing, and an acknowledge during a core
+reset for a write that the reset undid (M-4 to M-6). Every item that release 3.2
+closed stays closed.
+
+Weaknesses and items not checked or not tested
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's new layout is worse than release 3.2's in setup (+0.351 against +0.745
+  ns), hold (+0.023 against +0.095 ns), ``core_clk`` insertion and skew (2.911 and
+  0.470 ns against 2.565 and 0.321 ns), flat timing and static drop, each within its
+  limit. Its worst setup path is ``wf_ready`` through an input buffer that hold repair
+  sized into a delay cell which hold does not need at sign-off. With grounded fill the
+  top's setup comes to +0.229 ns, under the 0.3 ns kept for an ECO (run record of R55
+  to R58).
+- No simulation with the routed delays sweeps a reset across a clock period. The
+  crossing check shows that each reset enters its logic at a clock edge, and the reset
+  run shows the outcomes with zero delay.
+- A first synchroniser stage that resolves late is never simulated, so only the
+  shorter form of each stated window is exercised.
+- The reset run's faults put back (run record of R55 to R58) were shown once each by
+  hand, and no make target repeats them. At 8 ns the missing pin synchroniser shows
+  only where ``core_rst_n`` falls 12.5 to 19.9 ns after a ``reg_clk`` edge, since the
+  testbench fixes the phase of ``reg_clk`` against ``core_clk``.
+- Whether a write captured at the first two edges of a bus reset is performed depends
+  on whether the core has seen it, which the ports cannot show. The reset run reports
+  it and does not require it (each such write was performed at 8, 9 and 10 ns).
+- The reset run's ``wf_valid`` check fires before the stream monitor's own check of a
+  late fall, so the monitor's change has no failing trial of its own. Without the
+  probe, the reset run passes with one partition's ``smp_valid`` a cycle late; only
+  the probe runs, on the RTL, catch that.
+- The last step of the reset fixes, the return of the core reset pin's synchroniser,
+  was not reviewed again.
+- The waveform rate thresholds are measured with no lag qualifying. An edge at the last
+  lag adds 12 cycles to each loop, and its thresholds have not been measured
+  (specification, Stream).
+- Every weakness that release 3.2 listed below stands.
+
 Release 3.2
 -----------
 
