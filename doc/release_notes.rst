@@ -67,7 +67,8 @@ printed:
 The record check passed on both levels against R57, and DRC alone with the kit's extra
 rules passed on both. Every project check passed, and ``make signoff`` ended without an
 error. The record run R57 (b9ded03, 61 minutes) had given the same verdicts without
-the release bars. ``make test-own-checks`` was not run on either build. The project's
+the release bars. ``make -k test-own-checks`` on R57's build saw every own check fail on
+its bad input (21 minutes). The project's
 CI (``.ci/run`` on a clean clone with an empty home folder) passed at b9ded03 in 8
 minutes, with the partition's mutants and coverage.
 
