@@ -80,7 +80,7 @@ reason = "FIFO words, read only below the synchronised Gray write pointer"
 scheme = "qualified"
 from = ["u_reg_port.held_write", "u_reg_port.held_wdata", "u_reg_port.held_address"]
 to = ["u_reg_port.access_write", "u_reg_port.access_wdata", "u_reg_port.access_address"]
-reason = "held request, loaded before the request flag and taken after its synchroniser"
+reason = "held request, loaded at the edge that raises the request flag and taken only after the flag's two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
