@@ -601,7 +601,8 @@ takes effect at edges of the clock that samples it (``core_clk`` for the core an
 resets, ``reg_clk`` for the bus reset).
 Each is released through a synchroniser, and a FIFO's writer leaves reset only after
 its read side (see the specification, Sample links). The chip must hold each reset
-for its minimum time with the clocks that the note names running.
+for its minimum time with the clocks that the note names running (``core_clk`` and
+``reg_clk`` for the core reset).
 
 Waveform stream
 ---------------

@@ -179,7 +179,10 @@ The core reset and the link resets are sampled by two flops at ``core_clk`` edge
 the top's core logic, or the FIFO read side, enters and leaves reset at the second
 edge after the pin changes (the third where the first flop resolves late). The
 bus reset is sampled by three flops at ``reg_clk`` edges, and the bus side enters and
-leaves reset at the third edge. Minimum lengths:
+leaves reset at the third edge. Edges are counted from the first one that the pin's
+change reaches at the sampling flop. The constraints bound each path from a reset pin
+to its first flop to 8 ns, so an edge that comes sooner after the pin changes may not
+count. Minimum lengths:
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +191,7 @@ leaves reset at the third edge. Minimum lengths:
      - Minimum low time
      - What it clears
    * - ``core_rst_n``
-     - 100 ns, with ``core_clk`` running
+     - 100 ns, with ``core_clk`` and ``reg_clk`` running
      - every core_clk register, the read side of both FIFOs, all four partitions, and
        (through the writer hold) both FIFO write sides
    * - ``dir_rst_n``
@@ -208,8 +211,10 @@ whose logic each reset clears:
 - ``core_rst_n`` holds at least 12 ``core_clk`` edges in 100 ns (10 at 100 MHz) and 5
   ``reg_clk`` edges. The core logic enters reset by the third ``core_clk`` edge, and
   the register port's done synchroniser sees the cleared done flag within three more
-  ``reg_clk`` edges, before the reset ends and its pin's synchroniser on ``reg_clk``
-  lets an acknowledge through again. It clears the writers through the read
+  ``reg_clk`` edges (four where a path delay puts it past an edge), before the pin's
+  synchroniser on ``reg_clk`` lets an acknowledge through again, two edges after the
+  reset ends. ``reg_clk`` must run through the reset, since a done flag held in a
+  stopped synchroniser could be taken when the clock starts again. It clears the writers through the read
   side, which holds them until it has left reset, so it needs no link clock edge.
 - ``dir_rst_n`` and ``ref_rst_n`` hold at least 12 ``core_clk`` edges in 97.8 ns (9 at
   100 MHz) for the two flops that sample them and the read side's reset. The read side
@@ -278,8 +283,8 @@ read-back), which is why it takes longer at either clock.
 
 The bus side sees the core reset through two synchronisers on ``reg_clk``: one of the
 pin, which holds off the acknowledge, and one of the core's done flag, which the reset
-clears. From the third ``reg_clk`` edge after ``core_rst_n`` falls (the fourth where a
-first stage resolves late) until the reset ends, ``reg_ack`` does not rise, and a
+clears. From the third ``reg_clk`` edge after ``core_rst_n`` falls (counted as under
+Resets, and the fourth where a first stage resolves late) until the reset ends, ``reg_ack`` does not rise, and a
 request not yet acknowledged is performed after the reset ends. An acknowledge that is already high
 falls as usual once ``reg_req`` falls. If ``core_rst_n`` falls after a
 write was performed but before its acknowledge could rise, the write is performed a

@@ -975,9 +975,12 @@ the core's registers, the pairer and the register bank take the FIFO read sides,
 the bus side's held request loads from its handshake flops), so the flops must clear
 right after an edge. The core reset clears no flop of
 the bus side, which sees it through the synchroniser of the core's done flag and
-through a two-flop synchroniser of the pin, which holds off the acknowledge. The pin
-reaches that synchroniser a core_clk cycle before the core logic enters reset, so it
-also holds off a done flag that rises at the edge that asserts the reset.
+through a two-flop synchroniser of the pin, which holds off the acknowledge. The core
+logic enters reset a core_clk cycle after its own first flop samples the pin. In the
+layout of release 3.3 the pin reaches the bus side's first flop at most 0.42 ns after
+the core's (3.15 and 2.73 ns at the slow corner), so that synchroniser sees the pin
+well before the done flag of an access that the reset cuts short, and holds it off.
+The constraints bound each of these paths to 8 ns but do not hold their difference.
 In test mode every synchroniser's output is held inactive. The
 top registers the core reset twice more for the partitions (the partition reset
 pipeline), so a partition's ``rst_n`` rises two cycles after the top's core logic
