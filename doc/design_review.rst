@@ -34,8 +34,9 @@ requirements, the changed specification and interface note and the RTL before an
 after them, and gave M-4 to M-6. The change that followed (M-6, with the pin's
 synchroniser of M-5 taken out) was reviewed again in the same way, which gave the
 second case of M-5 and corrections to the interface note and the crossing reasons.
-The synchroniser then went back in as the first review had seen it, and that last
-step was not reviewed again.
+The synchroniser then went back in, and that final form was reviewed once more in the
+same way. It showed no fault in the RTL, and gave M-7, M-8 and a corrected reason for
+the held request's crossing.
 
 Each row gives the failing case, its severity, the fix (or why there is none) and what
 covers it. A name in plain code type is a run of the top-level testbench (``resets``
@@ -598,3 +599,23 @@ why.
      - sign-off ``crossings`` (the core reset pin passes only as a synchronised reset;
        the earlier netlist fails it); ``resets`` (core reset in each reg_clk cycle of a
        read handshake)
+   * - M-7
+     - The interface note asked only for ``core_clk`` to run through a core reset. With
+       ``reg_clk`` stopped while a read's done flag was in its synchroniser, and
+       started again after the reset, ``reg_ack`` rose at the second edge after the
+       restart with the read data that the core had loaded after the reset.
+     - moderate
+     - The note requires ``reg_clk`` to run through a core reset, as the minimum of 5
+       ``reg_clk`` edges already implied.
+     - Nothing runs it: the reset run keeps ``reg_clk`` running, as the note requires.
+   * - M-8
+     - The edge counts of the reset windows, and the pin's lead over a done flag that a
+       core reset cuts short, rest on path delays. The constraints bound each path from
+       a reset pin to 8 ns but do not hold the difference between the pin's paths to
+       the core's and the bus side's first flops.
+     - minor
+     - The note counts edges from the first edge that the pin's change reaches at the
+       first flop. The specification gives the layout's delays (3.15 and 2.73 ns at the
+       slow corner), a lead of some 7.5 ns over such a done flag.
+     - the path delays of R57's layout (record of R55 to R59); no check holds later
+       layouts to them

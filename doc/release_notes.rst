@@ -112,8 +112,11 @@ Weaknesses and items not checked or not tested
   late fall, so the monitor's change has no failing trial of its own. Without the
   probe, the reset run passes with one partition's ``smp_valid`` a cycle late; only
   the probe runs, on the RTL, catch that.
-- The last step of the reset fixes, the return of the core reset pin's synchroniser,
-  was not reviewed again.
+- The core reset pin's lead, at the bus side's synchroniser, over a done flag that the
+  reset cuts short rests on the layout's path delays (3.15 and 2.73 ns at the slow
+  corner into the two first flops). The constraints bound each path to 8 ns but do not
+  hold their difference, and no check holds a later layout to it (design review M-8).
+- ``reg_clk`` must run through a core reset (design review M-7). No test stops it.
 - The waveform rate thresholds are measured with no lag qualifying. An edge at the last
   lag adds 12 cycles to each loop, and its thresholds have not been measured
   (specification, Stream).
