@@ -585,7 +585,7 @@ why.
      - The synchroniser stays. Since M-6 the core logic enters reset a ``core_clk``
        cycle after the pin reaches it, so it sees the pin first.
      - ``resets`` (core reset in each reg_clk cycle of a write and of a read
-       handshake); the path delays of the top's layout (record of R55 to R58)
+       handshake); the path delays of the top's layout (record of R55 to R59)
    * - M-6
      - With the core reset asserted at once, a reset that fell just before the
        ``core_clk`` edge that completes a read could clear some of the read data's
@@ -617,5 +617,5 @@ why.
      - The note counts edges from the first edge that the pin's change reaches at the
        first flop. The specification gives the layout's delays (3.15 and 2.73 ns at the
        slow corner), a lead of some 7.5 ns over such a done flag.
-     - the path delays of R57's layout (record of R55 to R59); no check holds later
+     - the path delays of R58's layout (record of R55 to R59); no check holds later
        layouts to them

@@ -987,7 +987,7 @@ its software see differently:
   limited offset (specification, Pairing and alignment).
 
 The layout figures elsewhere in these notes are release 3.0's (R38). Release 3.3's top
-layout differs, and its figures are in the README and the run record of R55 to R58:
+layout differs, and its figures are in the README and the run record of R55 to R59:
 ``core_clk`` reaches the top's flops and SRAMs with up to 2.911 ns of insertion and
 0.470 ns of skew, and the hand-off's timing views carry each clock pin's insertion.
 

@@ -18,7 +18,7 @@ its run record.
 Release 3.3
 -----------
 
-Release 3.3 is commit e3aba71 at 125 MHz. It is release 3.2 with three faults of the
+Release 3.3 is commit 2fb2a50 at 125 MHz. It is release 3.2 with three faults of the
 top's RTL mended, at both levels ``corr_channel125`` and ``funen_corr125``. The
 partition's RTL, flow and layout are release 3.2's. The top is laid out again from
 the changed RTL. Its figures come from the record run R57 at commit b9ded03, whose
@@ -52,11 +52,11 @@ Changes
 Release run
 ~~~~~~~~~~~
 
-Run R58 built both levels from a clean checkout at e3aba71 with an empty build folder
+Run R59 built both levels from a clean checkout at 2fb2a50 with an empty build folder
 and ran ``make signoff SIGNOFF_ARGS=--release``: both levels from the RTL to filled
 GDS, the sign-off command with its release bars on ``corr_channel125`` and
 ``funen_corr125``, DRC alone again on both levels with the kit's extra rules, the
-project's checks and the hand-off. It took 62 minutes on 15 cores. The verdicts as
+project's checks and the hand-off. It took 66 minutes on 15 cores. The verdicts as
 printed:
 
 .. code-block:: text
@@ -64,7 +64,8 @@ printed:
    SIGNOFF PASS corr_channel125: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS funen_corr125: 31 passed; not applicable: frozen, rebuilt, faults
 
-The record check passed on both levels against R57, and DRC alone with the kit's extra
+R58 had given the same at e3aba71, before one crossing reason and the documents were
+corrected. The record check passed on both levels against R57, and DRC alone with the kit's extra
 rules passed on both. Every project check passed, and ``make signoff`` ended without an
 error. The record run R57 (b9ded03, 61 minutes) had given the same verdicts without
 the release bars. ``make -k test-own-checks`` on R57's build saw every own check fail on
@@ -95,13 +96,13 @@ Weaknesses and items not checked or not tested
   limit. Its worst setup path is ``wf_ready`` through an input buffer that hold repair
   sized into a delay cell which hold does not need at sign-off. With grounded fill the
   top's setup comes to +0.229 ns, under the 0.3 ns kept for an ECO (run record of R55
-  to R58).
+  to R59).
 - No simulation with the routed delays sweeps a reset across a clock period. The
   crossing check shows that each reset enters its logic at a clock edge, and the reset
   run shows the outcomes with zero delay.
 - A first synchroniser stage that resolves late is never simulated, so only the
   shorter form of each stated window is exercised.
-- The reset run's faults put back (run record of R55 to R58) were shown once each by
+- The reset run's faults put back (run record of R55 to R59) were shown once each by
   hand, and no make target repeats them. At 8 ns the missing pin synchroniser shows
   only where ``core_rst_n`` falls 12.5 to 19.9 ns after a ``reg_clk`` edge, since the
   testbench fixes the phase of ``reg_clk`` against ``core_clk``.

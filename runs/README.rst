@@ -656,6 +656,18 @@ clocks and placement parasitics. A record follows for each run that decided some
      - as R57
      - 0 (sign-off DRC, both, and the extra rules on both)
      - as R57
+   * - R59
+     - 2fb2a50
+     - both
+     - release run of 3.3 again, as R58 after one crossing reason was corrected, 66
+       minutes (SIGNOFF PASS on both levels, extra-rule DRC PASS on both); every own
+       check passed
+     - as R57 (record check passed)
+     - 0.000
+     - as R57
+     - as R57
+     - 0 (sign-off DRC, both, and the extra rules on both)
+     - as R57
 
 Records
 -------
@@ -706,7 +718,7 @@ Records
 - R48 to R54 (r48_r54_release_3_2.rst): the three causes of glitch power removed in the
   RTL, the two trials not kept, the mutants' new draw, the grids and the fill, and the
   record and release runs of 3.2.
-- R55 to R58 (r55_r58_release_3_3.rst): the pairer's offset limit and the resets that
+- R55 to R59 (r55_r59_release_3_3.rst): the pairer's offset limit and the resets that
   cleared flops sampled outside their reset, the tests that failed before the fixes,
   the fixes and their reviews, the reset run's new checks and the faults each was seen
   to catch, the top laid out again, and the record and release runs of 3.3.

@@ -1,4 +1,4 @@
-R55 to R58: release 3.3
+R55 to R59: release 3.3
 =======================
 
 Release 3.3 mends three faults of the top's RTL, each with a legal input at which the
@@ -83,6 +83,18 @@ synchroniser acknowledged a write during the reset, which the reset undid: the c
 L-3, and a failing trial of the reset run. With the core reset entering at an edge the
 pin reaches its synchroniser a ``core_clk`` cycle before the core logic enters reset,
 so the synchroniser went back in.
+
+A last review of that final form found no fault in the RTL. It showed that the
+interface note asked only for ``core_clk`` to run through a core reset, while a done
+flag held in a stopped ``reg_clk`` synchroniser can be taken when the clock starts
+again (M-7); that the reset windows' edge counts and the pin's lead rest on path delays
+(M-8); and that the held request's crossing reason said it loaded before the request
+flag, where it loads at the same edge. The note, the specification and that reason
+were corrected, and R59 repeated the release run with the corrected reason. On R58's
+layout, with the sign-off's parasitics, the pin reaches the bus side's first flop in
+3.15 ns and the core's in 2.73 ns at the slow corner (1.08 and 0.93 ns at the fast
+corner), so the bus side sees the pin some 7.5 ns before the done flag of an access
+that the reset cuts short.
 
 The crossing entries now read: every reset pin into the flops that sample it (the core
 reset also into the bus side's synchroniser), and each read side's ready into its
@@ -170,6 +182,13 @@ Runs
      SIGNOFF PASS corr_channel125: 30 passed; not applicable: frozen, rebuilt, levels, faults
      SIGNOFF PASS funen_corr125: 31 passed; not applicable: frozen, rebuilt, faults
 
+  ``make -k test-own-checks`` on R57's build then saw every own check fail on its bad
+  input (21 minutes).
+- R59 (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout at 2fb2a50):
+  R58 again after the held request's crossing reason and the documents were corrected,
+  66 minutes, with the same verdicts, record checks against R57, extra-rule DRC and own
+  checks, all passing, and the hand-off written.
+
 The partition's RTL and flow are release 3.2's, so its layout and figures are R53's
 again. The top was laid out afresh, and its figures moved:
 
@@ -234,4 +253,6 @@ What was not run or not shown
 - No simulation with the routed delays sweeps a reset across a clock period. The
   crossing check shows that every reset enters its logic at a clock edge, and the reset
   run shows the outcomes with zero delay.
-- The return of the pin's synchroniser, the last step, was not reviewed again.
+- The pin's lead over a done flag cut short rests on the layout's path delays. The
+  constraints bound each path from the pin to 8 ns but do not hold their difference.
+- No test stops ``reg_clk`` during a core reset, which the interface note forbids.
