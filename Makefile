@@ -309,13 +309,15 @@ early: $(CHANNEL)/layout/place.odb $(TOP)/layout/place.odb
 	signoff run signoff/funen_corr125.toml --early $(TOP)/layout/place.def --out $(SIGNOFF_OUT)/early_funen_corr
 
 # What every landing runs, in this order. The bench also runs at 8 ns on the
-# RTL with its bad inputs, and its reset run once more with the probe on the
-# register port, and the cases must be as the generator writes them.
+# RTL with its bad inputs, its reset run once more with the probe on the
+# register port, and its registers run on a copy of the RTL whose channel
+# DELAY keeps its value through a core reset, which must fail; and the cases
+# must be as the generator writes them.
 ci: function ci-bench-8ns check-cases ci-flow equiv test-check-floorplan early
 
 .PHONY: ci-bench-8ns
 ci-bench-8ns:
-	$(MAKE) --no-print-directory PERIOD_NS=8 bench-runs test-bench-periods check-bus-reset-capture
+	$(MAKE) --no-print-directory PERIOD_NS=8 bench-runs test-bench-periods check-bus-reset-capture test-delay-reset
 
 # FULL SIGN-OFF
 # Both levels are built from their sources to GDS. The partition is judged

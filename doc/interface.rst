@@ -692,6 +692,14 @@ outcomes, and checks that the outcome changes only once along the sweep.
    * - register read while ``core_rst_n`` is low
      - not accepted until the reset ends, then performed; it reads the reset values
      - ``+test=ref_reset``: ``LINK_CTRL`` read raised inside a core reset
+   * - read of a channel's ``DELAY`` right after a core reset
+     - reads 0, its reset value, until the delay model writes the channel in cycle
+       32 *k* + 1 of its period, and then the model's delay, which the reset also
+       cleared
+     - ``+test=registers``: channel 2's ``DELAY``, saturated by the model before the
+       reset, read within 64 cycles of ``core_rst_n`` rising, before the model's
+       first write in cycle 65. A copy of the RTL whose ``DELAY`` keeps its value
+       through the reset fails (``make test-delay-reset``)
    * - ``core_rst_n`` falls during a register handshake
      - a write acknowledged before the reset, or at the first two ``reg_clk`` edges
        after the fall (three where a first stage resolves late), is cleared by it, and

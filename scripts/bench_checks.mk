@@ -14,7 +14,7 @@ bench_files = { echo "-f $1/top/top.f"; printf '%s\n' $(KIT_MODELS); cat tb/benc
 
 .PHONY: check-drop-saturation test-drop-saturation check-waveform-rate test-waveform-rate \
     check-rate-writes test-rate-writes timelines test-case-aim cases check-cases test-check-cases bench-runs \
-    bench-periods test-bench-periods bench-signoff-period test-line-reads check-bus-reset-capture
+    bench-periods test-bench-periods bench-signoff-period test-line-reads test-delay-reset check-bus-reset-capture
 
 # CASES
 # The cases of every core period that a level uses, and of 9 ns between
@@ -156,6 +156,22 @@ test-line-reads:
 	if $(call bench_run,$(LINE_TEST)/write_first.f,+test=max_rate +period_ns=$(PERIOD_NS),$(LINE_TEST)/write_first.log) \
 	    > /dev/null && grep -q "^BENCH PASS" $(LINE_TEST)/write_first.log; then echo "the write-first delay line passed"; exit 1; fi
 	grep "BENCH FAIL segment 1 channel 3 waveform 0" $(LINE_TEST)/write_first.log
+
+# DELAY AFTER A CORE RESET
+# A copy of the RTL whose channel DELAY keeps its value through a core reset
+# must fail the registers run, which reads channel 2's DELAY after a core
+# reset and before the delay model writes it again.
+DELAY_RESET_TEST = $(PERIOD_CHECKS)/delay_reset
+
+test-delay-reset:
+	rm -rf $(DELAY_RESET_TEST) && mkdir -p $(DELAY_RESET_TEST)/unreset
+	cp -r rtl $(DELAY_RESET_TEST)/unreset/
+	patch -s -p1 -d $(DELAY_RESET_TEST)/unreset < tests/cases/delay_unreset.patch
+	sed -i 's#^\(-f \)\?rtl/#\1$(DELAY_RESET_TEST)/unreset/rtl/#' $(DELAY_RESET_TEST)/unreset/rtl/*/*.f
+	$(call bench_files,$(DELAY_RESET_TEST)/unreset/rtl,$(DELAY_RESET_TEST)/unreset.f)
+	if $(call bench_run,$(DELAY_RESET_TEST)/unreset.f,+test=registers +period_ns=$(PERIOD_NS),$(DELAY_RESET_TEST)/unreset.log) \
+	    > /dev/null && grep -q "^BENCH PASS" $(DELAY_RESET_TEST)/unreset.log; then echo "the unreset DELAY passed"; exit 1; fi
+	grep "BENCH FAIL channel 2 DELAY reads ffffffff after a core reset" $(DELAY_RESET_TEST)/unreset.log
 
 # DROP COUNT SATURATION
 # Channel 0 drops every interval behind a stalled stream until DROP_COUNT

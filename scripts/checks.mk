@@ -140,7 +140,7 @@ test-own-checks: test-check-flat-timing test-check-clocks test-check-lanes test-
     test-prove-lane-dump test-prove-queue-single test-prove-lag0-estimate test-prove-edge-count test-prove-delay-read \
     test-prove-lag0-read-spacing test-prove-write-spacing test-prove-held-estimate test-prove-delay-sum \
     test-prove-w-chip-pairs test-drop-saturation test-waveform-rate \
-    test-rate-writes test-case-aim test-ir-shift test-bench-periods test-check-cases test-line-reads \
+    test-rate-writes test-case-aim test-ir-shift test-bench-periods test-check-cases test-line-reads test-delay-reset \
     test-glitch-power test-grid-current test-fill-timing
 
 # A 5 ns core clock fails setup.

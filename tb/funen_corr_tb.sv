@@ -2362,7 +2362,29 @@ module funen_corr_tb;
     sweep_epoch_delay();
     sweep_epoch_rate();
     sweep_configuration_slot();
+
+    // DELAY AFTER A CORE RESET
+    // Channel 2's DELAY is brought to the model's saturated value. The core
+    // reset must clear it, and the delay model writes channel 2 again only in
+    // cycle 65 of its period, which begins at the second core_clk edge after
+    // core_rst_n rises. A read that ends within 64 cycles of the rise was
+    // performed before that write.
+    write_register(top_address(DELAY_NEXT + 9'h8), 32'hFFFF_FFF0);
+    write_register(top_address(RATE_NEXT + 9'h8), 32'h7FFF_FFFF);
+    write_register(top_address(COMMIT + 9'h8), 32'd1);
+    pulse_epoch();
+    core_cycles(140);
+    check_register(channel_address(2, DELAY), '1, '1, "channel 2 DELAY before the core reset");
     core_reset(100.0);
+    first_time = $realtime;
+    read_register(channel_address(2, DELAY), data);
+    second_time = $realtime;
+    $display("DELAY READ %0.1f ns after the core reset's release", second_time - first_time);
+    if (second_time - first_time >= 64.0 * core_period)
+      fail($sformatf("the read of channel 2 DELAY ended %0.1f ns after the core reset, past the model's write",
+                     second_time - first_time));
+    if (data !== 32'h0)
+      fail($sformatf("channel 2 DELAY reads %08h after a core reset, expected 00000000", data));
 
     // TRAFFIC
     bring_up(0, 0);
