@@ -1095,9 +1095,10 @@ bit for bit, checks the valid/ready rule and the 65-word length, and fails on
        and ``RATE_NEXT`` writes, channel accesses over the model's slot, a stalled
        stream, link gaps and a resync
      - reset values, writable bits, unmapped addresses, write-one-to-clear bits,
-       ``DELAY`` override, settings and channel 2's ``DELAY`` (saturated by the model
-       before) read back after a core reset, that ``DELAY`` within 64 cycles of the
-       reset's release, before the model writes it, commit rule, drop, drift and slip
+       ``DELAY`` override, ``CARR_DIR``, ``CODE_STEP``, ``SHIFTS``, ``PRN`` and
+       ``DELAY_NEXT`` 2 after a core reset, channel 2's ``DELAY`` (saturated by the
+       model) read within 64 cycles of a core reset's release, before the model writes
+       it, commit rule, drop, drift and slip
    * - ``delay_step``
      - a 25-sample step of channel 3's target at the highest ``CODE_STEP``, a new
        ``CODE_STEP`` in the cycle of a pair on which a double is due, the last waveforms
