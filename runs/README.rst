@@ -668,6 +668,18 @@ clocks and placement parasitics. A record follows for each run that decided some
      - as R57
      - 0 (sign-off DRC, both, and the extra rules on both)
      - as R57
+   * - R60
+     - 0cf54f5
+     - both
+     - ``make signoff`` from a clean checkout, 64 minutes, with the registers run that
+       reads channel 2's ``DELAY`` right after a core reset (SIGNOFF PASS on both
+       levels, mutants as R57); every own check passed
+     - as R57 (record check passed)
+     - 0.000
+     - as R57
+     - as R57
+     - 0 (sign-off DRC with the extra rules, both; density at the top)
+     - as R57
 
 Records
 -------
@@ -722,6 +734,11 @@ Records
   cleared flops sampled outside their reset, the tests that failed before the fixes,
   the fixes and their reviews, the reset run's new checks and the faults each was seen
   to catch, the top laid out again, and the record and release runs of 3.3.
+- R60 (no record of its own): the design of release 3.3 judged again after the
+  registers run gained its read of channel 2's ``DELAY`` within 64 cycles of a core
+  reset's release. A copy of the RTL whose ``DELAY`` kept its value through a core
+  reset had passed every test; it now fails that run (``make test-delay-reset``). The
+  RTL and the layouts are unchanged.
 - Testbench at 10, 9 and 8 ns (bench_periods.rst): the bench and cases at any core
   period, every run at the three periods on release 2.1's RTL, and each time in the
   bench and the generator that stood for core cycles. No layout was built.
